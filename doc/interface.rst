@@ -6,6 +6,216 @@ link, returns decoded messages on the message link and is configured over SPI.
 Its decoder is the hardened partition ``frame_engine``. The function behind
 these ports is given in the Goslarite-AISD specification.
 
+Chip ports
+----------
+
+The chip has 32 signal pads and 24 supply pads, 14 pads a side. Each side
+carries 8 signals and 6 supplies (2 ``VDD``, 2 ``VSS``, 1 ``IOVDD`` and
+1 ``IOVSS``). Port budgets are given at the pads, at the slow corner with
+OCV and at the fast corner, and every output drives 10 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 6 20 50
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Budget and behaviour
+   * - ``frame_clk``
+     - in
+     - W
+     - 
+     - link clock, 100 MHz (10 ns), asynchronous to ``core_clk``
+   * - ``frame_data[3:0]``
+     - in
+     - W
+     - ``frame_clk`` rise
+     - valid from 2.0 ns before to 2.0 ns after each rising edge
+   * - ``frame_valid``
+     - in
+     - W
+     - ``frame_clk`` rise
+     - as ``frame_data``
+   * - ``frame_start``
+     - in
+     - W
+     - ``frame_clk`` rise
+     - as ``frame_data``
+   * - ``frame_ready``
+     - out
+     - W
+     - asynchronous
+     - level from a ``frame_clk`` flop, synchronized by the sender
+   * - ``msg_clk``
+     - out
+     - S
+     - 
+     - ``frame_clk`` forwarded through an output pad
+   * - ``msg_data[3:0]``
+     - out
+     - S
+     - ``frame_clk`` fall
+     - valid at the FPGA from 2.0 ns before to 1.0 ns after each rising
+       ``msg_clk`` edge
+   * - ``msg_valid``
+     - out
+     - S
+     - ``frame_clk`` fall
+     - as ``msg_data``
+   * - ``msg_start``
+     - out
+     - S
+     - ``frame_clk`` fall
+     - as ``msg_data``
+   * - ``msg_ready``
+     - in
+     - S
+     - asynchronous
+     - level, synchronized in the link clock domain
+   * - ``core_clk``
+     - in
+     - E
+     - 
+     - 118 MHz (8.47 ns) in ``func``, 20 MHz (50 ns) in ``shift``
+   * - ``rst_n``
+     - in
+     - E
+     - asynchronous
+     - active low, at least 20 ns
+   * - ``test_mode``
+     - in
+     - E
+     - static
+     - 1 in ``shift``, 0 in ``func``
+   * - ``scan_en``
+     - in
+     - E
+     - ``core_clk``
+     - 1 in ``shift``, 0 in ``func``
+   * - ``spi_sclk``
+     - in
+     - E
+     - 
+     - up to 20 MHz (50 ns), asynchronous to the other clocks
+   * - ``spi_cs_n``
+     - in
+     - E
+     - ``spi_sclk`` rise
+     - input delay 45% of the SCLK period
+   * - ``spi_mosi``
+     - in
+     - E
+     - ``spi_sclk`` rise
+     - input delay 45% of the SCLK period
+   * - ``spi_miso``
+     - out
+     - E
+     - ``spi_sclk`` rise
+     - launched on the rising edge, output delay 45% of the SCLK period
+   * - ``scan_in[3:0]``
+     - in
+     - N
+     - ``core_clk``
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - N
+     - ``core_clk``
+     - scan chain outputs, held at 0 while ``test_mode`` is 0
+
+In ``shift`` every data port has an input delay of 10% to 40% and an output
+delay of up to 40% of the 50 ns shift period.
+
+Frame link
+----------
+
+A burst is a sequence of 154 nibbles. The chip takes a nibble at every rising
+``frame_clk`` edge at which ``frame_valid`` is 1. A nibble with
+``frame_start`` at 1 is nibble 0 of a burst, and ``frame_start`` is ignored
+while ``frame_valid`` is 0. The sender may pause with ``frame_valid`` at 0
+anywhere in a burst and for any number of cycles. The nibble order and the
+header and soft-value formats are given in the Goslarite-AISD specification,
+section Burst format.
+
+A start nibble that arrives before the current burst's nibble 153 has been
+received cuts that burst short. The cut burst is discarded, counted in ``CUT_BURSTS``, and its
+entry stays free. The start nibble begins a new burst. Nibbles that follow
+nibble 153 without a start are discarded, as are nibbles received after any
+reset before the first start.
+
+``frame_ready`` is 1 when the input FIFO has at least 8 free entries by its
+write side's count and neither the link logic nor the core logic is in reset.
+The sender stops presenting nibbles no later than 8 ``frame_clk`` cycles after
+``frame_ready`` falls at the pin, and may resume once it has seen
+``frame_ready`` at 1. A sender that breaks this rule can fill the FIFO. A byte
+that finds the FIFO full is then dropped together with the rest of its burst,
+the burst reaches the ingress short and is discarded as a cut burst when the
+next start arrives. No other data are lost.
+
+Message link
+------------
+
+A message is a sequence of 58 nibbles, one nibble a ``frame_clk`` cycle with
+``msg_valid`` at 1 and ``msg_start`` at 1 on nibble 0. The message format is
+given in the Goslarite-AISD specification, section Output message.
+``msg_data``, ``msg_valid`` and ``msg_start`` are launched by flops on the
+falling edge of ``frame_clk`` beside the south pads, and the FPGA samples them
+on the rising edge of ``msg_clk``. It ignores ``msg_data`` and ``msg_start``
+while ``msg_valid`` is 0.
+
+The transmitter starts the oldest queued message when its synchronized copy
+of ``msg_ready`` is 1. While that copy is 0 it pauses between nibbles with
+``msg_valid`` at 0, also inside a message. Because of the synchronizer, the
+FPGA must accept up to 4 further nibbles after it lowers ``msg_ready``. A
+message leaves the output queue after its nibble 57 has been sent.
+
+SPI
+---
+
+The SPI is a mode 0 slave. A transfer lasts while ``spi_cs_n`` is 0, SCLK is
+low whenever ``spi_cs_n`` changes, and both sides sample on the rising SCLK
+edge. Rising edges are numbered from 0 at the start of each transfer. Bits are
+sent MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Phase
+     - Rising edges
+     - Content
+   * - Command
+     - 0 to 7
+     - ``{rw, address[6:0]}`` on ``spi_mosi``, ``rw`` = 1 for a read
+   * - Write data
+     - 8 to 39
+     - data bits 31 to 0 on ``spi_mosi``
+   * - Read turnaround
+     - 8 to 15
+     - ``spi_mosi`` ignored
+   * - Read data
+     - 16 to 47
+     - data bits 31 to 0 on ``spi_miso``, sampled by the master
+
+A write takes place after edge 39 and lands in the core a few core cycles
+later through a request and acknowledge handshake. It completes even if
+``spi_cs_n`` rises before it lands. For a read, the chip launches data bit 31
+on edge 15 and each further bit on the next rising edge, so the master samples
+on each rising edge the bit launched one edge earlier. ``spi_miso`` is 0
+outside the read data phase. Clocks after the last edge of a transfer are
+ignored. A read has no side effect.
+
+A transfer cut short by ``spi_cs_n`` rising before its last edge (edge 39 for
+a write) changes nothing. ``spi_cs_n`` must stay high for at least 50 ns
+between transfers and for at least 50 ns after ``rst_n`` rises before the
+first transfer. The SPI shifter and bit counter are held in reset while
+``rst_n`` is 0, while ``spi_cs_n`` is 1 and while the SPI is not armed. The SPI
+is disarmed by ``rst_n`` and armed once the core has seen a synchronized
+``spi_cs_n`` of 1 after ``rst_n`` is released. A transfer that is in progress
+when ``rst_n`` is released is therefore ignored up to its end.
+
 SPI register map
 ----------------
 
@@ -123,15 +333,10 @@ alone, so ``link_reset`` and ``core_reset`` leave them unchanged.
        Any write clears it, whatever the data.
 
 A write to ``AGE_PERIOD`` restarts the ageing timer and clears the ageing
-snapshots, even when it writes the value already held. Writes to the match
-thresholds and to ``AGE_PERIOD`` take effect at the next search, and a write to
-``MAX_FLIP_WEIGHT`` takes effect at the next job.
-
-A counter read returns the value held in the core cycle that serves the read
-request. A clear that lands in the cycle of an increment leaves the counter at
-1, because the clear acts first and the increment then applies. For
-``LATENCY_MAX`` the same order applies, so a clear in the cycle of a verdict
-leaves the latency of that verdict.
+snapshots, even when it writes the value already held. A counter read returns
+the value held in the core cycle that serves the read request. Section
+Contention gives the cycle at which a configuration write takes effect and the
+outcome of a clear that meets an increment.
 
 The verdict latency of a job is the number of core cycles from the cycle of
 its new burst's tag write to the cycle in which its result reaches the top
@@ -271,3 +476,115 @@ Read order
    arrives later, so job reads have priority over queued writes. This is safe
    because a row that is being written belongs to a free entry, and a burst's
    nine words have left the queue long before its search ends.
+
+Resets at the ports
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset. The resets
+and what each clears are specified in the Goslarite-AISD specification,
+section Resets. The table gives what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Reset
+     - Frame link
+     - Message link
+     - SPI and partition
+   * - ``rst_n``
+     - ``frame_ready`` is 0, nibbles are discarded
+     - ``msg_valid`` is 0, queued messages are lost
+     - SPI held in reset and disarmed, partition ready outputs 0
+   * - ``link_reset``
+     - ``frame_ready`` is 0, the input FIFO is emptied
+     - ``msg_valid`` is 0, queued messages are lost
+     - SPI served, partition runs
+   * - ``core_reset``
+     - ``frame_ready`` is 0, bytes already in the input FIFO are kept
+     - queued messages are still sent
+     - SPI served, partition in reset
+
+After ``link_reset`` or ``core_reset`` the ingress discards bytes up to the
+next start byte, so the first complete burst after the reset is taken whole.
+A transfer may begin in the first cycle after a reset ends.
+
+Contention
+----------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Entry numbers are taken modulo 512, ``n`` is the new entry of a
+search and ``wp`` the write pointer, which equals ``n + 1`` during that
+search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Tag write against the search's tag reads
+     - They never meet. The ingress writes a tag only while the search is
+       idle, and the search for that entry starts in the following cycle.
+       Until then the ingress holds its complete burst and pops no more bytes.
+   * - Frame-store writes against a job's reads
+     - The job's reads go first, ahead of every queued write and every write
+       that arrives later. A burst's nine strip words leave the write queue
+       long before its search ends, so every row that a job reads is
+       complete.
+   * - Allocation of an entry that an outstanding job refers to
+     - After the job for ``n`` is sent, the tag write of ``n + 1`` moves
+       ``wp`` to ``n + 2``, and the next start byte frees entry ``n + 2``,
+       which can be a row of that job. The job was accepted before the
+       allocation and its reads go first, so it combines the entry's old
+       content. Its verdict can then mark the entry decoded while the new
+       burst is written. That state is never seen, because the entry at
+       ``wp`` is never matched, and the entry's tag write sets it pending
+       (a cut burst leaves it to be freed again by the next start).
+   * - Next allocation against a running search
+     - The entry at ``wp`` is excluded from matching, whatever its state, so
+       the outcome of a search never depends on when the next start byte
+       frees that entry.
+   * - Verdict that changes entry states during a search
+     - A compare uses the entry's state at the cycle of the compare, and for
+       the pair compared in the verdict's own cycle the order is free. At
+       dispatch each kept candidate is checked again. A candidate that is
+       still pending is kept, one that is now decoded with the same slot and
+       channel makes the new burst a duplicate, and any other is dropped. A
+       candidate seen as pending that is not among the three newest is not
+       checked again, even if it becomes decoded.
+   * - Output queue full
+     - The dispatcher sends a job only while the output queue has a free
+       entry, no job is outstanding and its copy of ``job_ready`` is 1. Until
+       then the search stays busy, the ingress holds its burst, the input
+       FIFO fills and ``frame_ready`` falls. No burst or message is lost. A
+       result always finds room, because its queue entry was free at
+       dispatch and only that job can fill it. A duplicate is retired
+       without a queue entry.
+   * - Configuration write in mid-search
+     - ``HAMMING_MAX``, ``SLOT_WINDOW``, ``DRIFT_RATE``,
+       ``DOPPLER_TOLERANCE`` and the ageing state are copied into shadow
+       registers when a search starts, so a write that lands during a search
+       takes effect at the next search. ``MAX_FLIP_WEIGHT`` is copied when
+       a job is accepted. Because a write lands a synchronizer delay after
+       SCLK edge 39, a testbench that drives SPI without regard to the core
+       clock must accept either outcome for a write that lands within a few
+       core cycles of a search start.
+   * - Ageing period end against a tag write
+     - When the timer ends a period in the cycle of a tag write, the order
+       is free, so the count of expired entries for that period may differ
+       by one.
+   * - Counter cleared in the cycle it increments
+     - The clear acts first and the increment then applies, so the counter
+       holds 1. ``LATENCY_MAX`` follows the same order and holds the latency
+       of the verdict in that cycle.
+   * - SPI access during ``link_reset`` or ``core_reset``
+     - Registers and counters are reset by ``rst_n`` alone, so reads and
+       writes are served as usual. Counters do not increment while the logic
+       that feeds them is in reset. Writing 1 to a ``CONTROL`` bit while its
+       pulse is active restarts the pulse, which then ends 16 core cycles
+       after the last write. Writing both bits starts both pulses together.
+   * - SPI transfer against ``rst_n``
+     - ``rst_n`` clears the handshake, so a write that has not landed when
+       ``rst_n`` falls is lost. A transfer in progress when ``rst_n`` is
+       released is ignored up to its end.
