@@ -1,0 +1,805 @@
+Goslarite-AISD specification
+============================
+
+Goslarite-AISD combines repeated copies of AIS bursts that failed their CRC in
+the payload's demodulators. It keeps up to 512 failed bursts as soft values,
+finds other copies of the same transmission by their tags, sums a new burst
+with up to three copies and runs a Chase decoder on the sum. Decoded messages
+leave on the message link. The chip is built in IHP SG13G2 with a 118 MHz core
+clock, about 31,000 standard cells (estimate) and eleven SRAMs, in a 56-lead
+ceramic flatpack. The ports and registers are specified in the Goslarite-AISD
+interface specification.
+
+Units and data flow
+-------------------
+
+A burst arrives on the frame link and passes through an asynchronous FIFO to
+the core clock. The ingress allocates the entry at the write pointer, writes
+the burst's soft values as one row across the nine frame-store strips and then
+writes the burst's tag. The search engine compares the new tag with every
+older entry, two tags a cycle, and the dispatcher sends the new burst and up
+to three matching copies to the frame engine as one job. The frame engine sums
+the copies, finds the eight least reliable positions, tests 256 flip patterns
+against the CRC syndrome and returns a verdict. A decoded message is queued
+for the message link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 10 40 12
+
+   * - Unit
+     - Module
+     - Level
+     - Function
+     - Cells (estimate)
+   * - Frame link receiver
+     - ``frame_rx``
+     - top
+     - nibble capture on the link clock, byte assembly, FIFO to the core
+       clock
+     - 1,500
+   * - Ingress
+     - ``ingress``
+     - top
+     - entry allocation, strip words, tag
+     - 800
+   * - Search engine
+     - ``search``, ``match``
+     - top
+     - tag SRAMs, match logic, collection, entry states, ageing, dispatcher,
+       verdict
+     - 5,000
+   * - Output queue
+     - ``out_queue``
+     - top
+     - four whole messages, FIFO to the link clock
+     - 2,000
+   * - Message link transmitter
+     - ``msg_tx``
+     - top
+     - nibble serializer on the link clock
+     - 500
+   * - SPI registers
+     - ``spi_regs``
+     - top
+     - SPI slave, configuration, domain reset pulses, counters
+     - 2,000
+   * - Clock, reset and test
+     - ``clock_reset``
+     - top
+     - test clock muxes, reset synchronizers
+     - 700
+   * - Frame engine
+     - ``frame_engine``
+     - partition
+     - frame store, combiner, least-reliable search, syndrome, pattern
+       test, result
+     - 18,000
+
+The top level holds about 12,500 cells and the partition about 18,000. All
+cell counts are estimates until the first synthesis, which replaces them with
+measured counts.
+
+Pipeline and budgets
+--------------------
+
+The search engine sets the rate. After a tag write it is busy for 262 search
+cycles and one dispatch cycle, and the next tag write can follow in the cycle
+after dispatch, so one burst takes 264 core cycles against the sustained limit
+of 288. The frame link delivers a burst of 154 nibbles in 1.54 us
+(182 core cycles), the frame engine is busy for about 50 cycles a job and the
+message link sends a message in 0.58 us (69 core cycles), so none of these
+limits the rate. The workload run of the testbench measures the rate.
+
+The verdict latency is counted from the cycle of the tag write (cycle 0) to
+the cycle in which the result reaches the top level's input flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12 12
+
+   * - Step
+     - Cycles
+     - Ends in cycle
+     - At 92 lanes
+   * - Search (256 pair reads, SRAM access, capture, two compare stages,
+       collection)
+     - 262
+     - 262
+     - 262
+   * - Dispatch with state re-check, job into the top's output flop
+     - 1
+     - 263
+     - 263
+   * - Job pin register in the partition
+     - 1
+     - 264
+     - 264
+   * - Frame reads of up to four rows, SRAM access, capture, delivery
+     - 8
+     - 272
+     - 272
+   * - Last accumulation
+     - 1
+     - 273
+     - 277
+   * - Least-reliable search, syndrome in parallel
+     - 20
+     - 293
+     - 297
+   * - Pattern test, 16 patterns a cycle, and selection
+     - 18
+     - 311
+     - 315
+   * - Result pin register in the partition
+     - 1
+     - 312
+     - 316
+   * - Verdict at the top level's input flop
+     - 1
+     - 313
+     - 317
+
+The limit is 320 cycles, which leaves three cycles at 184 lanes. The
+partition takes 48 cycles from its job pin register to its result pin
+register (52 at 92 lanes, where each row takes two combiner cycles). The
+latency run of the testbench measures the total on isolated bursts.
+
+Burst format
+------------
+
+A burst is 154 nibbles. Nibbles 0 to 15 carry the 64-bit header, nibble
+``n`` being ``header[4n+3:4n]``. Nibbles 16 to 153 carry the 552-bit soft
+field, nibble ``16+n`` being ``soft[4n+3:4n]``. Soft value ``i`` (0 to 183)
+is ``soft[3i+2:3i]``. Soft values 0 to 167 are the 168 data bits in reception
+order and 168 to 183 the 16 FCS bits.
+
+``frame_rx`` pairs the nibbles into 77 bytes (8 header bytes and 69 soft
+bytes). Byte ``k`` holds nibble ``2k`` in bits [3:0] and nibble ``2k+1`` in
+bits [7:4], and a start nibble begins a new byte. Each byte enters a
+16-entry FIFO together with its start flag.
+
+.. list-table:: Header
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:0]
+     - slot
+     - slot number within the AIS frame, 0 to 2249
+   * - [19:12]
+     - doppler
+     - Doppler estimate, two's complement, 32 Hz per LSB
+   * - [24:20]
+     - beam
+     - beam number, 0 to 31
+   * - [25]
+     - channel
+     - 0 for AIS 1 (161.975 MHz), 1 for AIS 2 (162.025 MHz)
+   * - [63:26]
+     - reserved
+     - ignored
+
+A soft value is three bits ``{h, m1, m0}``. ``h`` is the hard decision and
+``m`` the reliability, 0 to 3. Its numeric value is
+``v = (h ? +1 : -1) * (2m + 1)``, one of ±1, ±3, ±5 and ±7.
+
+Frame store and tags
+--------------------
+
+Entry ``e`` (0 to 511) owns frame-store row ``e`` and tag ``e``. A row is 576
+bits across strips 0 to 8, strip ``k`` holding row bits [64k+63:64k]. Row bits
+[551:0] hold the soft field and bits [575:552] are written as 0. Strip ``k``
+holds soft bytes ``8k`` to ``8k+7`` with byte ``8k`` in bits [7:0], and strip 8
+holds soft bytes 64 to 68 in bits [39:0]. Tag SRAM 0 holds the even entries and
+tag SRAM 1 the odd entries, at address ``e >> 1``.
+
+The tag is built from the header and from the hard decisions ``d_j`` of the
+first 38 data bits, where ``d_j`` is soft-field bit ``3j+2``. Tag bit
+``37-j`` is ``d_j`` for ``j`` from 0 to 37, so each field has its first
+received bit as its MSB.
+
+.. list-table:: Tag
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Source
+   * - [5:0]
+     - message type
+     - ``d_0`` to ``d_5``
+   * - [7:6]
+     - repeat indicator
+     - ``d_6`` and ``d_7``
+   * - [37:8]
+     - MMSI
+     - ``d_8`` to ``d_37``
+   * - [49:38]
+     - slot
+     - header slot
+   * - [57:50]
+     - doppler
+     - header doppler
+   * - [62:58]
+     - beam
+     - header beam
+   * - [63]
+     - channel
+     - header channel
+
+The header fields of the output message are taken from the new burst's tag,
+which the top level holds until the verdict, because the 26 header bits do not
+fit the row's 24 spare bits.
+
+Entry states
+------------
+
+Each entry has a 2-bit state in flops in the search unit: free (00), pending
+(01) or decoded (10). The write pointer ``wp`` (9 bits, reset to 0) names the
+next entry to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - From
+     - To
+     - Event
+   * - any
+     - free
+     - a start byte allocates entry ``wp``, or ``rst_n`` or ``core_reset``
+       clears all entries
+   * - free
+     - pending
+     - the tag write of entry ``wp``, which also advances ``wp`` by one
+   * - pending
+     - decoded
+     - a decoded verdict of a job that holds the entry, or the new entry
+       retired as a duplicate
+   * - any
+     - decoded
+     - a decoded verdict for a job row that the ingress has allocated since
+       the job was sent (seen only at ``wp``, which never matches)
+
+A failed verdict changes no state. A decoded entry keeps its state until it is
+allocated again.
+
+Ingress
+-------
+
+On a start byte the ingress frees entry ``wp`` and begins a burst for it. It
+collects the 8 header bytes, then packs each 8 soft bytes into a strip word and
+sends strips 0 to 8 of row ``wp`` to the partition's write port. After the
+ninth word, and once the search is idle, it writes the tag in one cycle (tag
+SRAM write, entry ``wp`` pending, ``wp`` advanced) and the search for that
+entry starts in the next cycle. A tag therefore always has a complete row.
+
+A start byte that arrives before the 77th byte of a burst cuts that burst
+short. The cut burst writes no tag, its entry stays free and the next burst
+uses it. The ingress holds one complete burst while it waits for the search,
+and pops no more bytes meanwhile. Bytes that arrive with no burst in progress
+are discarded.
+
+Search and match
+----------------
+
+A search for the new entry ``n`` makes 256 reads of both tag SRAMs. Read ``k``
+(0 to 255) uses address ``(start + k) mod 256`` with
+``start = ((n + 1) mod 512) >> 1``. Each read returns entries ``2a`` and
+``2a + 1``, and the even entry is taken first. The scan thus visits the
+entries in ring order from the oldest to the newest.
+
+Entry ``c`` is a candidate only if it is not ``n``, not ``wp`` (which is
+``n + 1``), not expired, and pending or decoded in the cycle of its compare.
+``wp`` is excluded because the ingress frees it at the next start byte, and the
+outcome must not depend on when that byte arrives. For the new tag ``N`` and
+the candidate's tag ``O`` the match terms are as follows, with the tag fields
+taken as unsigned slot values and signed Doppler values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Definition
+   * - ``hd``
+     - ``popcount(N[37:0] ^ O[37:0])``
+   * - ``ok_h``
+     - ``hd <= hamming_max``
+   * - ``ds``
+     - ``d = |N.slot - O.slot|``, then ``ds = d`` if ``d <= 1125``, else
+       ``|2250 - d|``
+   * - ``ok_s``
+     - ``ds <= slot_window``
+   * - ``dd``
+     - ``|N.doppler - O.doppler|``, 0 to 255
+   * - ``ok_d``
+     - ``256 * dd <= drift_rate * ds + 256 * doppler_tolerance``
+   * - ``match``
+     - ``ok_h & ok_s & ok_d``
+   * - ``same_tx``
+     - ``(N.slot == O.slot) & (N.channel == O.channel)``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - State of ``c``
+     - Condition
+     - Effect
+   * - decoded
+     - ``match & same_tx``
+     - duplicate flag set
+   * - decoded
+     - ``match & !same_tx``
+     - ignored, because a decoded entry is never combined
+   * - pending
+     - ``match``
+     - combine candidate
+
+Collection keeps the last three combine candidates in scan order, which are the
+newest three, each with its ``same_tx``, and a sticky duplicate flag.
+
+Dispatch follows one cycle after collection ends. If the duplicate flag is
+set, the new entry becomes decoded, ``DUPLICATES`` increments and no job is
+sent. Otherwise each kept candidate is checked against its current state. A
+candidate still pending is kept, and one now decoded with ``same_tx`` makes
+the new burst a duplicate as above. Any other candidate is dropped. Otherwise
+a job is sent with ``job_row0 = n``, the kept candidates newest first in
+``job_row1`` onward, and ``job_count`` equal to one plus the kept candidates.
+The dispatcher sends a job only when no job is outstanding, its copy of
+``job_ready`` is 1 and the output queue has a free entry, and the search stays
+busy until it can. After the job is sent or the duplicate retired the search
+is idle.
+
+A candidate that the scan saw as pending but that is not among the newest
+three is not checked again at dispatch. If an earlier job's verdict makes it
+decoded during the search, the new burst is not retired on its account.
+
+When ``res_valid`` reaches the top level's input flop, a decoded verdict makes
+every job row decoded, increments ``DECODED`` and pushes the message into the
+output queue. A failed verdict increments ``FAILED`` and leaves the states
+unchanged. ``LATENCY_MAX`` keeps the largest verdict latency.
+
+Ageing
+------
+
+Slot numbers repeat every minute (2250 slots of 26.67 ms), so an entry older
+than 60 s less the slot window could match a new burst whose slot lies in the
+window of a different minute. Ageing stops an entry from matching before that
+age.
+
+A timer ends a period every ``AGE_PERIOD * 1024`` core cycles. At every period
+end, the count of tags written is snapshotted into a ring of seven counters,
+each saturating at 512, that count the tags written since their snapshot.
+At a period end the expired count becomes ``512 - count`` of the snapshot
+taken seven period ends earlier, if that snapshot exists and its count is
+below 512, and 0 otherwise. Each tag write lowers the expired count by one,
+down to 0. Entry ``c`` is expired when ``(c - wp) mod 512`` is below the
+expired count, that is when it is among that many oldest entries in ring
+order. ``AGE_PERIOD`` at 0 turns ageing off. A write to ``AGE_PERIOD``
+restarts the timer and clears the snapshots.
+
+An entry written just before a snapshot expires seven periods later, and one
+written just after it expires at the next period end, so an entry stops
+matching between seven and eight periods after its tag write. The default
+period of 720,000 units is 737,280,000 core cycles, or 6.245 s, so entries
+stop matching between 43.71 s and 49.96 s of age. The default slot window of
+375 slots is 10 s, which sets the bound at 50 s. For other settings the
+bound holds while ``8 * AGE_PERIOD * 1024 * 8.47 ns`` is at most
+``60 s - SLOT_WINDOW * 26.67 ms``.
+
+Entries written before a write to ``AGE_PERIOD`` do not expire until seven
+new periods have ended, so the bound does not hold for them until then.
+
+Frame engine
+------------
+
+A job reads its rows ``job_row0`` to ``job_row(count-1)``, one whole row a
+cycle. The combiner has ``COMBINE_LANES`` lanes (184, or 92 with two cycles a
+row).
+
+Combining
+   For each soft position ``i`` the sum starts at the value from
+   ``job_row0`` and adds the value from each further row in job order. After
+   every addition the sum is clamped to the range -15 to +15. The combined
+   hard decision ``b_i`` is 1 when the sum is above 0, and the reliability
+   ``r_i`` is the magnitude of the sum (0 to 15).
+
+Least-reliable search
+   The eight positions of all 184 with the smallest ``r_i`` are chosen,
+   ordered by ``r_i`` and then by index, so ties go to the lower index. They
+   are ranked ``p_0`` (least reliable) to ``p_7``.
+
+CRC and syndrome
+   The CRC is the HDLC frame check sequence (CRC-16-CCITT,
+   ``x^16 + x^12 + x^5 + 1``) in reflected form. The register is preset to
+   0xFFFF, and for each bit ``b`` the feedback ``f = reg[0] ^ b`` is taken,
+   the register shifts right by one and is XORed with 0x8408 when ``f`` is 1.
+   Run over ``b_0`` to ``b_183``, it leaves the good-FCS residue 0xF0B8 for a
+   correct frame. The syndrome ``s`` is the final register XOR 0xF0B8, and
+   the frame passes when ``s`` is 0. Column ``h_i`` is the change of ``s``
+   caused by flipping bit ``i`` alone, which does not depend on the data.
+
+Pattern test
+   Pattern ``q`` (0 to 255) flips ``p_j`` for every set bit ``j`` of ``q``.
+   It clears the syndrome when the XOR of ``h_{p_j}`` over its set bits
+   equals ``s``. Its weight ``w(q)`` is the number of set bits. Among the
+   clearing patterns with ``w(q) <= max_flip_weight``, the pattern of least
+   weight is accepted, and among those of equal weight the smallest ``q``. If
+   none clears, the job is not decoded. Pattern 0 accepts a frame whose
+   combined decisions already pass.
+
+Result
+   ``res_decoded`` tells whether a pattern was accepted, ``res_weight`` is
+   its weight (0 when not decoded) and ``res_copies`` is ``job_count``.
+   ``res_data[i]`` is data bit ``i`` after the accepted flips, or the combined
+   hard decision when not decoded.
+
+Output message
+--------------
+
+A message is a 232-bit word sent as 58 nibbles, nibble ``n`` being
+``message[4n+3:4n]``. Bits [63:0] are the message header and bit ``64 + i``
+is data bit ``i`` of ``res_data``. The output queue holds four whole messages.
+
+.. list-table:: Message header
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - slot of the new burst
+   * - [19:12]
+     - doppler of the new burst
+   * - [24:20]
+     - beam of the new burst
+   * - [25]
+     - channel of the new burst
+   * - [28:26]
+     - copies combined, 1 to 4
+   * - [32:29]
+     - flip weight, 0 to 8
+   * - [41:33]
+     - entry index of the new burst
+   * - [63:42]
+     - zero
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 22 18
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - Frame store
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 9
+     - 784.48 x 191.34
+     - one strip each
+   * - Tag store
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784.48 x 118.78
+     - even and odd entries
+
+Each macro stands behind a wrapper (``sram_frame``, ``sram_tag``) that holds
+the bit mask high, the BIST inputs low and ``A_DLY`` high. A read returns its
+data after the rising edge that samples the address, and the output holds the
+word until the next read. All signal pins lie on one long edge on Metal2, and
+the supply pins run vertically on Metal4.
+
+.. list-table:: Timing figures of the macros' Liberty models
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Clock to output
+     - 6.48 ns
+     -
+   * - Data input hold
+     - 1.05 ns
+     - 0.41 ns
+   * - Address hold
+     - 0.85 ns
+     - 0.34 ns
+
+Setup times of the inputs are negative. After the 5% derate, the 3% clock
+uncertainty and flop setup, about 1.2 ns of the 8.47 ns period is left after
+the clock-to-output time (estimate). Every SRAM output therefore drives a flop
+beside its pin directly, at most 64 fF, and the 576-bit row is pipelined after
+those flops. SRAM inputs are launched from falling-edge flops beside the pins,
+which gives half a period of hold margin without delay cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - pad ``core_clk``
+     - 8.47 ns, 50 ns in ``shift``
+     - core logic, SRAMs, partition
+   * - ``frame_clk``
+     - pad ``frame_clk``
+     - 10 ns
+     - frame link capture, message link launch
+   * - ``msg_clk``
+     - output pad ``msg_clk``, forwarded ``frame_clk``
+     - 10 ns
+     - message link data at the FPGA
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 50 ns or longer
+     - SPI shifter
+
+The four clocks are asynchronous to each other except ``msg_clk``, which is
+generated from ``frame_clk``. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps. Inside the chip ``link_clk`` and ``spi_clk`` come from test
+clock muxes (``clock_mux``) that select ``core_clk`` when ``test_mode`` is 1.
+
+Data cross between clocks through two-flop synchronizers (``sync_cell``), the
+16-entry input FIFO and the 4-entry output queue with Gray pointers, and a
+request and acknowledge handshake with held data between ``spi_sclk`` and
+``core_clk``. ``frame_ready`` is synchronized by the sender and ``msg_ready``
+in the link domain.
+
+There are two modes. In ``func`` ``test_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, every flop is clocked from ``core_clk`` at 50 ns, the
+reset synchronizers are bypassed, the clock gates are open and the domain
+reset pulses are masked so that shifted control flops cannot reset logic.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 46 20
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - pad, asserts asynchronously
+     - everything (link, core, partition, SPI, configuration, counters)
+     - 20 ns low
+   * - ``link_reset``
+     - ``CONTROL[0]`` pulse
+     - ``frame_rx``, input FIFO and output queue with their pointers on
+       both sides, ``msg_tx``
+     - fixed, 16 core cycles
+   * - ``core_reset``
+     - ``CONTROL[1]`` pulse
+     - ingress, search, match, entry states (all free), ``wp`` to 0,
+       dispatcher, ageing state, partition through ``core_rst_n``
+     - fixed, 16 core cycles
+   * - ``spi_cs_n`` high
+     - pad
+     - SPI shifter and bit counter
+     - 50 ns
+
+``core_reset`` leaves the FIFOs, the configuration and the counters alone, so
+messages already queued are still sent. After either domain reset the ingress
+discards bytes up to the next start byte, and because each output queue entry
+holds a whole message, no reset can split one.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset net
+     - Made from
+     - Resets
+   * - ``sys_rst_n``
+     - ``rst_n`` through a synchronizer on ``core_clk``
+     - configuration, counters, SPI core side, armed flag
+   * - ``core_rst_n``
+     - ``rst_n`` and not ``core_reset``, synchronized on ``core_clk``
+     - ingress, search, partition
+   * - ``link_core_rst_n``
+     - ``rst_n`` and not ``link_reset``, synchronized on ``core_clk``
+     - core side of both FIFOs
+   * - ``link_rst_n``
+     - ``rst_n`` and not ``link_reset``, synchronized on ``link_clk``
+     - link side of both FIFOs, ``frame_rx`` capture, ``msg_tx``
+   * - SPI reset
+     - ``rst_n`` and not ``spi_cs_n`` and armed, or ``rst_n`` alone in
+       ``shift``
+     - SPI shifter and bit counter
+
+Every reset asserts asynchronously and is released through a two-flop
+synchronizer on its own clock, so no clock has to run while a reset is held
+and ``rst_n`` takes effect without a clock edge. The 16-cycle pulses (135 ns)
+hold both sides of each FIFO in reset together for more than ten link clock
+cycles. The 50 ns high time of ``spi_cs_n`` covers its synchronizer and the
+armed flag, which take at most four core cycles (34 ns). The partition releases ``core_rst_n`` through its
+own synchronizer. ``frame_ready`` is 0 while the link or core logic is in
+reset, and ``msg_valid`` is 0 while the link logic is in reset.
+
+Levels
+------
+
+``frame_engine`` is a hardened partition that holds the nine frame-store strips
+and all logic that touches the 576-bit row, so that the SRAM read path, the wide
+bus and the wide trees close inside one block. Its interface is narrow and
+registered on both sides and is specified in the interface specification,
+section Partition interface. ``goslarite_chip`` holds the pad ring, the tag
+SRAMs, every other unit and the partition as a macro. The match logic lies
+at the top level beside the tag SRAMs, so the planned ECO leaves the
+partition untouched.
+
+Floorplan
+---------
+
+The core is an L around an empty notch in its north-east corner, about a fifth
+of the core's bounding box, which holds no cells, straps or signal wires. Its
+size follows from the cell estimate and the SRAMs. All figures below are
+estimates until the first synthesis and placement, and the outline is set
+again from them so that placed standard cells fill 52% of the L less the SRAMs
+and their halos. The outline is fixed at RTL freeze.
+
+.. list-table:: Core size (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Quantity
+     - Area
+   * - Standard cells, from 6,800 scan flops at 69 um\ :sup:`2` and 24,200
+       other cells at 11 um\ :sup:`2`, plus 15% for the clock tree and repair
+     - 0.85 mm\ :sup:`2`
+   * - Area free for standard cells at 52% utilization
+     - 1.63 mm\ :sup:`2`
+   * - Eleven SRAMs
+     - 1.54 mm\ :sup:`2`
+   * - 10 um halos around the SRAMs
+     - 0.22 mm\ :sup:`2`
+   * - L-shaped core needed
+     - 3.39 mm\ :sup:`2`
+   * - Bounding box fitted to the regions, 2.2 x 1.97 mm
+     - 4.33 mm\ :sup:`2`
+   * - Notch, 1.33 x 0.65 mm
+     - 0.86 mm\ :sup:`2`
+   * - L-shaped core as fitted
+     - 3.47 mm\ :sup:`2`
+
+The fitted L is 0.08 mm\ :sup:`2` larger than needed, so the estimate places
+at about 50% rather than 52%. The die with pad ring, bond pads and seal ring is
+about 2.8 x 2.6 mm.
+
+The partition's size follows from its strip stack. The strips stand in two
+columns around a vertical spine, five on the east and four on the west, in
+orientations R0 and MX so that their Metal4 supply pins stay vertical under
+the Metal5 straps. Facing pairs share a horizontal channel of about 90 um that
+holds the capture flops beside the outputs, the falling-edge flops beside the
+inputs and the delivery flops, and every channel opens onto the spine.
+
+.. list-table:: Strip stack (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Size
+   * - East column, 5 strips of 191.34 um and 3 channels of 90 um
+     - 1.22 mm tall
+   * - West column, 4 strips and 2 channels
+     - 0.95 mm tall
+   * - Two columns of 784.48 um with halos and a spine of 0.33 mm
+     - 1.95 mm wide
+   * - Space above the west column
+     - 0.8 x 0.28 mm
+
+The spine holds the combiner lanes in row order, with the least-reliable search
+and syndrome trees along it. The space above the west column holds the pattern
+test, the result registers and the pin registers, so the partition's pins lie
+on its west edge and the west end of its north edge, facing the units they
+serve.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Place
+     - Contents
+   * - ``frame_engine``
+     - south leg, 1.95 x 1.22 mm, inset 40 um from the east and south core
+       edges
+     - strips, channels, spine
+   * - West band
+     - 0.2 mm wide, beside the partition
+     - ``frame_rx`` beside the frame link pads, ``ingress``, ``out_queue``,
+       ``msg_tx`` beside the message link pads
+   * - West leg
+     - above the partition, 0.85 mm wide
+     - tag SRAMs facing each other across ``match``, search control and
+       entry states, SPI registers, reset synchronizers, core clock root
+   * - North band
+     - between the partition and the notch, 60 um
+     - SPI shifter beside the east pads, routing from the east pads to the
+       west leg
+   * - East and south gaps
+     - the 40 um inset
+     - routing from the east pads around the partition
+
+The west leg is just wide enough for the tag SRAMs (804 um with halos), and the
+west band has little slack at 52%. If the first placement cannot meet 52% in
+this arrangement, the arrangement is changed before RTL freeze, for example by
+moving the strips to the top level and hardening only the spine, and the
+design review records why.
+
+Pads are placed so that no signal crosses the notch. The frame link pads are in
+the lower half of the west side, the message link pads in the west half of the
+south side, the east signal pads below the notch and the scan pads over the
+west leg as far as the pad pitch allows. Pads beside the notch carry supplies.
+Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA`` for 10 pF, and
+every pad has a 70 um bond pad. Leads follow the pad ring, 14 a side.
+
+Power
+-----
+
+The core ring runs on TopMetal1 and TopMetal2 around the core's bounding box,
+outside the notch, fed from the 16 core supply pads. The top-level grid has
+horizontal straps on TopMetal2 and Metal5, vertical straps on TopMetal1 and
+rails on Metal1, and none in the notch. The partition has its own grid on
+Metal5 and TopMetal1 with its supply pins on TopMetal1, and the top level
+joins it from TopMetal2 straps that cross it. Metal5 straps cross the Metal4
+supply pins of every SRAM. Signals use Metal1 to Metal5 and TopMetal1 between
+straps.
+
+The static IR drop limit of 3% a rail is shared between the levels, whose drops
+add. The top level is allowed 2.0% and the partition 1.0%. Current density on
+every strap and via is held to the technology's DC limits.
+
+Scan
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbp``). The flops form four chains of
+balanced length, about 1,700 flops each (estimate). Chain ``k`` starts at
+``scan_in[k]``, passes a top-level segment and the partition's segment ``k``
+and ends at ``scan_out[k]``, which is forced to 0 while ``test_mode`` is 0.
+Flops are swapped after the floorplan and the chains are stitched by location
+after the first global placement.
+
+In ``shift`` the reset synchronizers are bypassed, the clock gates
+(``clock_gate``) are opened by ``scan_en``, the link and SPI domains run on
+``core_clk`` and the domain reset pulses are masked. A lockup latch, added when
+the chains are stitched, separates falling-edge flops (SRAM inputs, message
+link launch) from rising-edge flops within a chain. No chain ends on the first
+stage of a synchronizer, and the SRAMs are outside the chains.
+
+Sizing
+------
+
+The combiner width ``COMBINE_LANES`` is the sizing parameter, 184 (planned) or
+92. It is set after the first synthesis to bring the total nearest 31,000
+cells. If the design comes in under 31,000 cells at 184 lanes, the width stays
+at 184 and the estimate is corrected. At 92 lanes a job takes four more
+cycles. The cell counts in section Units and data flow are estimates and are
+replaced by the first synthesis's measured counts.
+
+ECO provisions
+--------------
+
+The planned ECO lets position reports combine only across beams within one
+slot. It needs the message type, slot, beam and channel of both tags, which the
+tag holds and the match stage registers. The match logic is placed as one group
+between the tag SRAMs, with tied-off spare gates placed in that group after
+global placement.
