@@ -1,0 +1,488 @@
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import ais, crc, engine, formats  # noqa: E402
+from model.match import Thresholds, compare, slot_distance  # noqa: E402
+from model.system import (DECODED, ENTRIES, PENDING, REGISTER_AGE_PERIOD, Ageing,  # noqa: E402
+                          ChipModel)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def byte_bits(data):
+    return [(byte >> k) & 1 for byte in data for k in range(8)]
+
+
+def random_frame(rng):
+    return ais.frame([rng.getrandbits(1) for _ in range(168)])
+
+
+def clean_copy(bits, reliability=3):
+    return [formats.soft_code(bit, reliability) for bit in bits]
+
+
+def make_tag(identity=0, slot=0, doppler=0, beam=0, channel=0):
+    tag = identity & ((1 << 38) - 1)
+    tag |= slot << 38
+    tag |= (doppler & 0xFF) << 50
+    tag |= beam << 58
+    tag |= channel << 63
+    return tag
+
+
+# crc
+
+def test_crc_check_value():
+    assert crc.run_register(byte_bits(b"123456789")) ^ 0xFFFF == 0x906E
+
+
+def test_crc_good_residue():
+    rng = random.Random(1)
+    for _ in range(20):
+        assert crc.run_register(random_frame(rng)) == crc.GOOD_RESIDUE
+    bits = ais.frame(ais.position_report(211000111))
+    assert crc.syndrome(bits) == 0
+    bits[170] ^= 1
+    assert crc.syndrome(bits) == crc.COLUMNS[170]
+
+
+def test_crc_residue_of_empty_message_fcs():
+    bits = [0] * 168
+    fcs = crc.frame_check_sequence(bits)
+    assert crc.run_register(bits + fcs) == 0xF0B8
+    assert crc.run_register(bits + [bit ^ 1 for bit in fcs]) != 0xF0B8
+
+
+def test_syndrome_columns_linear():
+    rng = random.Random(2)
+    for _ in range(10):
+        bits = [rng.getrandbits(1) for _ in range(184)]
+        base = crc.syndrome(bits)
+        for index in range(184):
+            flipped = list(bits)
+            flipped[index] ^= 1
+            assert crc.syndrome(flipped) ^ base == crc.COLUMNS[index]
+        other = [rng.getrandbits(1) for _ in range(184)]
+        mixed = [a ^ b for a, b in zip(bits, other)]
+        assert crc.syndrome(mixed) == base ^ crc.syndrome(other) ^ crc.syndrome([0] * 184)
+
+
+def test_syndrome_columns_distinct():
+    assert len(set(crc.COLUMNS)) == 184
+    assert 0 not in crc.COLUMNS
+    assert crc.COLUMNS[183] == 0x8408
+
+
+# soft values, packing, tag, message
+
+def test_soft_values():
+    assert [formats.soft_value(code) for code in range(8)] == [-1, -3, -5, -7, 1, 3, 5, 7]
+
+
+def test_burst_packing():
+    codes = [(index * 5) % 8 for index in range(184)]
+    header = formats.pack_header(slot=2249, doppler=-3, beam=17, channel=1)
+    nibbles = formats.burst_nibbles(header, codes)
+    assert len(nibbles) == 154
+    assert nibbles[:3] == [0x9, 0xC, 0x8]
+    assert nibbles[3] == 0xD and nibbles[4] == 0xF
+    field = formats.pack_soft_field(codes)
+    assert field & 7 == codes[0] and (field >> 3) & 7 == codes[1]
+    assert nibbles[16] == field & 0xF
+    assert nibbles[153] == (field >> 548) & 0xF
+    assert formats.unpack_soft_field(field) == codes
+    data = formats.burst_bytes(header, codes)
+    assert data[0] == nibbles[0] | nibbles[1] << 4
+    assert data[8] == field & 0xFF
+
+
+def test_frame_row_strips():
+    codes = [7] * 184
+    strips = formats.frame_strips(codes)
+    assert strips[:8] == [(1 << 64) - 1] * 8
+    assert strips[8] == (1 << 40) - 1
+
+
+def test_tag_bits():
+    bits = ais.frame(ais.position_report(0x2AAAAAAA, repeat=2))
+    codes = clean_copy(bits)
+    header = formats.pack_header(slot=1234, doppler=-100, beam=31, channel=1)
+    tag = formats.build_tag(header, codes)
+    for j in range(38):
+        assert (tag >> (37 - j)) & 1 == bits[j]
+    assert (tag >> 32) & 0x3F == 1
+    assert (tag >> 30) & 3 == 2
+    assert tag & ((1 << 30) - 1) == 0x2AAAAAAA
+    fields = formats.tag_fields(tag)
+    assert (fields["slot"], fields["doppler"], fields["beam"], fields["channel"]) == (1234, -100, 31, 1)
+
+
+def test_message_format():
+    tag = make_tag(slot=7, doppler=-1, beam=5, channel=1)
+    data = [1 if index in (0, 167) else 0 for index in range(168)]
+    word = formats.message_word(tag, copies=3, weight=8, entry=511, data_bits=data)
+    assert word & 0xFFF == 7
+    assert (word >> 12) & 0xFF == 0xFF
+    assert (word >> 20) & 0x1F == 5
+    assert (word >> 25) & 1 == 1
+    assert (word >> 26) & 7 == 3
+    assert (word >> 29) & 0xF == 8
+    assert (word >> 33) & 0x1FF == 511
+    assert (word >> 42) & ((1 << 22) - 1) == 0
+    assert (word >> 64) & 1 == 1 and (word >> 231) & 1 == 1
+    nibbles = formats.message_nibbles(word)
+    assert len(nibbles) == 58 and nibbles[16] == 1 and nibbles[57] == 8
+
+
+def test_ais_message_lengths():
+    builders = [
+        ais.position_report(211000111),
+        ais.class_b_position_report(211000111),
+        ais.static_report_name(211000111, "NAME"),
+        ais.static_report_dimensions(211000111, "CALL"),
+        ais.static_voyage_head(211000111, "CALL", "NAME"),
+    ]
+    for bits, kind in zip(builders, (1, 18, 24, 24, 5)):
+        assert len(bits) == 168
+        assert int("".join(map(str, bits[:6])), 2) == kind
+
+
+# combining and the least-reliable search
+
+def test_saturation_in_job_order():
+    plus, minus = formats.soft_code(1, 3), formats.soft_code(0, 3)
+    rows = [[plus] * 184, [plus] * 184, [plus] * 184, [minus] * 184]
+    assert engine.combine(rows)[0] == 8
+    assert engine.combine(rows[::-1])[0] == 14
+    assert engine.combine(rows[:3])[0] == 15
+    assert engine.combine([[minus] * 184] * 4)[0] == -15
+
+
+def test_zero_sum_is_hard_zero():
+    rows = [[formats.soft_code(1, 0)] * 184, [formats.soft_code(0, 0)] * 184]
+    result = engine.decode(rows, 8)
+    assert result.sums[0] == 0
+    assert result.data[0] == 0
+
+
+def test_least_reliable_tie_break():
+    sums = [9] * 184
+    for index in (150, 3, 77, 20, 100, 5, 60, 40, 41):
+        sums[index] = 1
+    sums[183] = -1
+    sums[90] = 0
+    assert engine.least_reliable(sums) == [90, 3, 5, 20, 40, 41, 60, 77]
+
+
+# pattern test
+
+def test_pattern_least_weight_wins():
+    positions = list(range(8))
+    syndrome = crc.COLUMNS[0] ^ crc.COLUMNS[1] ^ crc.COLUMNS[2]
+    assert engine.accepted_pattern(syndrome, positions, 8) == (3, 0b111)
+    assert engine.accepted_pattern(syndrome, positions, 2) is None
+    assert engine.accepted_pattern(0, positions, 0) == (0, 0)
+
+
+def four_way_dependence():
+    seen = {}
+    for first in range(184):
+        for second in range(first + 1, 184):
+            value = crc.COLUMNS[first] ^ crc.COLUMNS[second]
+            if value in seen and not {first, second} & set(seen[value]):
+                return seen[value] + (first, second)
+            seen.setdefault(value, (first, second))
+    raise AssertionError("no four columns add to zero")
+
+
+def test_pattern_tie_break_smallest_pattern():
+    a, b, c, d = four_way_dependence()
+    assert crc.COLUMNS[a] ^ crc.COLUMNS[b] ^ crc.COLUMNS[c] ^ crc.COLUMNS[d] == 0
+    others = [index for index in range(184) if index not in (a, b, c, d)][:4]
+    positions = [c, d] + others[:2] + [a, b] + others[2:]
+    syndrome = crc.COLUMNS[a] ^ crc.COLUMNS[b]
+    assert engine.accepted_pattern(syndrome, positions, 2) == (2, 0b11)
+    positions = [a, others[0], b, others[1], c, others[2], d, others[3]]
+    assert engine.accepted_pattern(syndrome, positions, 2) == (2, 0b101)
+
+
+def test_lighter_pattern_beats_heavier():
+    a, b, c, d = four_way_dependence()
+    others = [index for index in range(184) if index not in (a, b, c, d)][:4]
+    positions = [a, b, c] + others + [d]
+    syndrome = crc.COLUMNS[a] ^ crc.COLUMNS[b] ^ crc.COLUMNS[c]
+    assert engine.accepted_pattern(syndrome, positions, 4) == (1, 0x80)
+    assert engine.accepted_pattern(syndrome, positions, 0) is None
+
+
+def test_max_flip_weight_above_eight():
+    rng = random.Random(3)
+    bits = random_frame(rng)
+    errors = rng.sample(range(184), 8)
+    codes = [formats.soft_code(bit ^ (index in errors), 0 if index in errors else 3)
+             for index, bit in enumerate(bits)]
+    assert not engine.decode([codes], 7).decoded
+    for limit in (8, 9, 15):
+        result = engine.decode([codes], limit)
+        assert result.decoded and result.weight == 8 and result.pattern == 0xFF
+        assert result.data == bits[:168]
+
+
+def test_undecoded_data_is_combined_hard_decision():
+    rng = random.Random(4)
+    bits = random_frame(rng)
+    codes = clean_copy(bits)
+    codes[10] = formats.soft_code(bits[10] ^ 1, 3)
+    result = engine.decode([codes], 4)
+    assert not result.decoded and result.weight == 0
+    assert result.data[10] == bits[10] ^ 1
+
+
+# match rules
+
+def test_slot_wrap():
+    assert slot_distance(2249, 0) == 1
+    assert slot_distance(0, 2249) == 1
+    assert slot_distance(0, 1125) == 1125
+    assert slot_distance(0, 1126) == 1124
+    assert slot_distance(2200, 325) == 375
+    assert slot_distance(600, 600) == 0
+
+
+def test_hamming_boundary():
+    thresholds = Thresholds()
+    assert compare(make_tag(0b111), make_tag(0), thresholds)[0]
+    assert not compare(make_tag(0b1111), make_tag(0), thresholds)[0]
+    assert compare(make_tag(1 << 37 | 1 << 36 | 1 << 35, slot=5), make_tag(0, slot=5), thresholds)[0]
+    assert compare(make_tag(0), make_tag(0, beam=3), Thresholds(hamming_max=0))[0]
+    assert not compare(make_tag(1 << 20), make_tag(0), Thresholds(hamming_max=0))[0]
+
+
+def test_slot_window_boundary():
+    thresholds = Thresholds(doppler_tolerance=0)
+    assert compare(make_tag(slot=375), make_tag(slot=0), thresholds)[0]
+    assert not compare(make_tag(slot=376), make_tag(slot=0), thresholds)[0]
+    assert compare(make_tag(slot=325), make_tag(slot=2200), thresholds)[0]
+    assert not compare(make_tag(slot=326), make_tag(slot=2200), thresholds)[0]
+    wide = Thresholds(slot_window=1124)
+    assert compare(make_tag(slot=1126), make_tag(slot=0), wide)[0]
+    assert not compare(make_tag(slot=1125), make_tag(slot=0), wide)[0]
+
+
+def test_doppler_boundary():
+    thresholds = Thresholds()
+    assert compare(make_tag(slot=64, doppler=8), make_tag(slot=0), thresholds)[0]
+    assert not compare(make_tag(slot=64, doppler=9), make_tag(slot=0), thresholds)[0]
+    assert compare(make_tag(doppler=-4), make_tag(doppler=0), thresholds)[0]
+    assert not compare(make_tag(doppler=-5), make_tag(doppler=0), thresholds)[0]
+    assert compare(make_tag(slot=100, doppler=-118), make_tag(slot=0, doppler=-128), thresholds)[0]
+    assert not compare(make_tag(slot=100, doppler=-117), make_tag(slot=0, doppler=-128), thresholds)[0]
+    widest = Thresholds(drift_rate=0, doppler_tolerance=255)
+    assert compare(make_tag(doppler=127), make_tag(doppler=-128), widest)[0]
+    assert not compare(make_tag(doppler=127), make_tag(doppler=-128), Thresholds(drift_rate=0,
+                                                                                doppler_tolerance=254))[0]
+
+
+def test_same_transmission():
+    thresholds = Thresholds()
+    assert compare(make_tag(slot=9, beam=1), make_tag(slot=9, beam=2), thresholds) == (True, True)
+    assert compare(make_tag(slot=9, channel=1), make_tag(slot=9), thresholds) == (True, False)
+    assert compare(make_tag(slot=10), make_tag(slot=9), thresholds) == (True, False)
+
+
+# system model
+
+def burst_of(bits, slot, beam=0, channel=0, doppler=0, errors=(), reliability=3):
+    codes = [formats.soft_code(bit ^ (index in errors), 0 if index in errors else reliability)
+             for index, bit in enumerate(bits)]
+    return formats.pack_header(slot, doppler, beam, channel), codes
+
+
+def test_duplicate_combine_ignore():
+    bits = ais.frame(ais.static_report_name(235000333, "GOSLAR"))
+    model = ChipModel()
+    assert model.burst(*burst_of(bits, 100, beam=1)).kind == "decoded"
+    assert model.burst(*burst_of(bits, 100, beam=2)).kind == "duplicate"
+    outcome = model.burst(*burst_of(bits, 101, beam=2))
+    assert outcome.kind == "decoded" and outcome.rows == [2]
+    outcome = model.burst(*burst_of(bits, 100, beam=3, channel=1))
+    assert outcome.kind == "decoded" and outcome.rows == [3]
+    assert model.counters["duplicates"] == 1 and model.counters["jobs"] == 3
+
+    other = ais.frame(ais.static_report_name(366000444, "PENDING"))
+    wrong = list(range(40, 50))
+    first = model.burst(*burst_of(other, 200, beam=1, errors=wrong, reliability=1))
+    assert first.kind == "failed"
+    second = model.burst(*burst_of(other, 200, beam=2, reliability=3))
+    assert second.kind == "decoded" and second.rows == [5, 4]
+    assert model.states[4] == DECODED and model.states[5] == DECODED
+
+
+def test_newest_three_kept():
+    bits = ais.frame(ais.static_report_name(235000333, "MANY"))
+    model = ChipModel()
+    for copy in range(5):
+        outcome = model.burst(*burst_of(bits, 50, beam=copy, errors=range(40, 52)))
+        assert outcome.kind == "failed"
+    assert outcome.rows == [4, 3, 2, 1]
+
+
+def test_excluded_entries():
+    bits = ais.frame(ais.static_report_name(235000333, "EXCLUDED"))
+    model = ChipModel()
+    header, codes = burst_of(bits, 50, errors=range(40, 52))
+    assert model.burst(header, codes).kind == "failed"
+    model.states[2] = PENDING
+    model.tags[2] = formats.build_tag(header, codes)
+    model.rows[2] = codes
+    outcome = model.burst(header, codes)
+    assert outcome.entry == 1 and outcome.rows == [1, 0]
+
+
+def test_in_order_check():
+    bits = ais.frame(ais.static_report_name(235000333, "WRAP"))
+    model = ChipModel()
+    header, codes = burst_of(bits, 50, errors=range(40, 52))
+    model.burst(header, codes)
+    model.write_pointer = 400
+    assert model.burst(header, codes, settled=True).rows == [400, 0]
+    try:
+        model.burst(header, codes)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a burst that may overtake the last verdict was accepted")
+    model.burst(header, codes, settled=True)
+
+
+def test_cut_burst_leaves_entry_free():
+    bits = ais.frame(ais.static_report_name(235000333, "CUT"))
+    model = ChipModel()
+    model.cut_burst()
+    assert model.burst(*burst_of(bits, 50)).entry == 0
+    assert model.counters["cut_bursts"] == 1 and model.counters["bursts"] == 1
+
+
+def test_ageing_periods():
+    ageing = Ageing(period=1, start_time=0)
+    ageing.tag_written()
+    for time, expired in ((8191, False), (8192, True)):
+        probe = Ageing(period=1, start_time=0)
+        probe.tag_written()
+        probe.advance(time)
+        assert probe.expired(0, 1) == expired
+    probe = Ageing(period=1, start_time=0)
+    probe.advance(1500)
+    probe.tag_written()
+    probe.advance(9215)
+    assert not probe.expired(0, 1)
+    probe.advance(9216)
+    assert probe.expired(0, 1)
+    probe.tag_written()
+    assert probe.expired(0, 2) and not probe.expired(1, 2)
+    off = Ageing(period=0)
+    off.tag_written()
+    off.advance(1 << 40)
+    assert not off.expired(0, 1)
+
+
+def test_ageing_in_system():
+    fresh = ais.frame(ais.static_report_name(235000333, "FRESH"))
+    old = ais.frame(ais.static_report_name(366000444, "OLD"))
+    model = ChipModel()
+    model.write_register(REGISTER_AGE_PERIOD, 1, time=0)
+    model.burst(*burst_of(fresh, 10), time=100)
+    model.burst(*burst_of(old, 20), time=200, settled=True)
+    assert model.burst(*burst_of(fresh, 10, beam=1), time=100 + 6 * 1024, settled=True).kind == "duplicate"
+    assert model.burst(*burst_of(old, 20, beam=1), time=200 + 9 * 1024, settled=True).kind == "decoded"
+
+
+def test_entry_count():
+    assert ENTRIES == 512
+    model = ChipModel()
+    assert len(list(model.scan_order(0))) == 512
+    order = list(model.scan_order(6))
+    assert order[:2] == [6, 7] and order[-2:] == [4, 5]
+    order = list(model.scan_order(7))
+    assert order[:2] == [8, 9] and order[-2:] == [6, 7]
+
+
+# generated vectors
+
+def read_hex(path):
+    words = []
+    for line in path.read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if line:
+            words.append(int(line, 16))
+    return words
+
+
+def replay(stimulus):
+    model = ChipModel()
+    count, width = stimulus[0], stimulus[1]
+    blocks = []
+    link_time = 0
+    for index in range(count):
+        record = stimulus[2 + width * index:2 + width * (index + 1)]
+        operation = record[0] >> 24
+        if operation == 0x01:
+            nibbles = record[0] & 0xFFFF
+            vector = sum(word << (32 * k) for k, word in enumerate(record[4:24]))
+            header = vector & ((1 << 64) - 1)
+            codes = formats.unpack_soft_field(vector >> 64)
+            link_time += record[1] + record[3] + nibbles
+            if nibbles == 154:
+                model.burst(header, codes, time=int(link_time * 10 / 8.47), settled=True)
+            else:
+                model.cut_burst()
+        elif operation == 0x02:
+            if (record[0] >> 16) & 0xFF == 0:
+                link_time += record[1] + 200
+            model.write_register(record[2], record[3], time=int(link_time * 10 / 8.47))
+        elif operation == 0x03:
+            link_time += record[1]
+            counters = [model.counters[name] for name in
+                        ("bursts", "cut_bursts", "duplicates", "jobs", "decoded", "failed")]
+            blocks.append(counters + [320, len(model.messages)])
+        else:
+            break
+    return blocks, model.messages
+
+
+def test_generated_vectors_replay():
+    files = sorted(CASES.glob("*.stim.hex"))
+    assert files, "no generated vectors"
+    for path in files:
+        assert path.read_text().startswith("// generated by python3 model/generate_cases.py")
+        stimulus = read_hex(path)
+        expected = read_hex(path.with_name(path.name.replace(".stim.", ".expect.")))
+        blocks, messages = replay(stimulus)
+        block_count, message_count = expected[0], expected[1]
+        assert block_count == len(blocks) and message_count == len(messages), path.name
+        for index, block in enumerate(blocks):
+            assert expected[2 + 8 * index:10 + 8 * index] == block, path.name
+        base = 2 + 8 * block_count
+        for index, message in enumerate(messages):
+            words = expected[base + 8 * index:base + 8 * (index + 1)]
+            assert sum(word << (32 * k) for k, word in enumerate(words)) == message, path.name
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
