@@ -140,8 +140,8 @@ header and soft-value formats are given in the Goslarite-AISD specification,
 section Burst format.
 
 A start nibble that arrives before the current burst's nibble 153 has been
-received cuts that burst short. The cut burst is discarded, counted in ``CUT_BURSTS``, and its
-entry stays free. The start nibble begins a new burst. Nibbles that follow
+received cuts that burst short. The cut burst is discarded and counted in
+``CUT_BURSTS``, and its entry stays free. The start nibble begins a new burst. Nibbles that follow
 nibble 153 without a start are discarded, as are nibbles received after any
 reset before the first start.
 
@@ -150,8 +150,8 @@ write side's count and neither the link logic nor the core logic is in reset.
 The sender stops presenting nibbles no later than 8 ``frame_clk`` cycles after
 ``frame_ready`` falls at the pin, and may resume once it has seen
 ``frame_ready`` at 1. A sender that breaks this rule can fill the FIFO. A byte
-that finds the FIFO full is then dropped together with the rest of its burst,
-the burst reaches the ingress short and is discarded as a cut burst when the
+that finds the FIFO full is then dropped together with the rest of its burst.
+The burst reaches the ingress short and is discarded as a cut burst when the
 next start arrives. No other data are lost.
 
 Message link
@@ -474,8 +474,9 @@ Read order
    A job reads its rows, one row (all nine strips at one address) a cycle.
    These reads are done before any write that is still queued or that
    arrives later, so job reads have priority over queued writes. This is safe
-   because a row that is being written belongs to a free entry, and a burst's
-   nine words have left the queue long before its search ends.
+   because every row of a job was complete when the job was sent, and a row
+   allocated again after that is written only after the job's reads (section
+   Contention).
 
 Resets at the ports
 -------------------
@@ -526,7 +527,8 @@ search.
    * - Tag write against the search's tag reads
      - They never meet. The ingress writes a tag only while the search is
        idle, and the search for that entry starts in the following cycle.
-       Until then the ingress holds its complete burst and pops no more bytes.
+       While the search is busy the ingress holds its complete burst and pops
+       no more bytes.
    * - Frame-store writes against a job's reads
      - The job's reads go first, ahead of every queued write and every write
        that arrives later. A burst's nine strip words leave the write queue
