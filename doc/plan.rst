@@ -295,9 +295,11 @@ entries in ring order from the oldest to the newest.
 Entry ``c`` is a candidate only if it is not ``n``, not ``wp`` (which is
 ``n + 1``), not expired, and pending or decoded in the cycle of its compare.
 ``wp`` is excluded because the ingress frees it at the next start byte, and the
-outcome must not depend on when that byte arrives. For the new tag ``N`` and
-the candidate's tag ``O`` the match terms are as follows, with the tag fields
-taken as unsigned slot values and signed Doppler values.
+outcome must not depend on when that byte arrives. The thresholds below are
+the copies of ``HAMMING_MAX``, ``SLOT_WINDOW``, ``DRIFT_RATE`` and
+``DOPPLER_TOLERANCE`` taken when the search starts. For the new tag ``N`` and
+the candidate's tag ``O`` the match terms are as follows, with slots taken as
+unsigned and Doppler values as signed numbers.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +349,8 @@ Dispatch follows one cycle after collection ends. If the duplicate flag is
 set, the new entry becomes decoded, ``DUPLICATES`` increments and no job is
 sent. Otherwise each kept candidate is checked against its current state. A
 candidate still pending is kept, and one now decoded with ``same_tx`` makes
-the new burst a duplicate as above. Any other candidate is dropped. Otherwise
-a job is sent with ``job_row0 = n``, the kept candidates newest first in
+the new burst a duplicate as above. Any other candidate is dropped. If the
+burst is not a duplicate, a job is sent with ``job_row0 = n``, the kept candidates newest first in
 ``job_row1`` onward, and ``job_count`` equal to one plus the kept candidates.
 The dispatcher sends a job only when no job is outstanding, its copy of
 ``job_ready`` is 1 and the output queue has a free entry, and the search stays
@@ -427,8 +429,10 @@ CRC and syndrome
 Pattern test
    Pattern ``q`` (0 to 255) flips ``p_j`` for every set bit ``j`` of ``q``.
    It clears the syndrome when the XOR of ``h_{p_j}`` over its set bits
-   equals ``s``. Its weight ``w(q)`` is the number of set bits. Among the
-   clearing patterns with ``w(q) <= max_flip_weight``, the pattern of least
+   equals ``s``. Its weight ``w(q)`` is the number of set bits.
+   ``max_flip_weight`` is ``MAX_FLIP_WEIGHT`` as sampled when the job is
+   accepted, with values above 8 taken as 8. Among the clearing patterns
+   with ``w(q) <= max_flip_weight``, the pattern of least
    weight is accepted, and among those of equal weight the smallest ``q``. If
    none clears, the job is not decoded. Pattern 0 accepts a frame whose
    combined decisions already pass.
