@@ -63,8 +63,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import ais  # noqa: E402
+from model.crc import COLUMNS  # noqa: E402
 from model.engine import decode  # noqa: E402
-from model.formats import BURST_NIBBLES, burst_vector, pack_header  # noqa: E402
+from model.formats import BURST_NIBBLES, burst_vector, pack_header, soft_code  # noqa: E402
 from model.system import (COUNTER_NAMES, REGISTER_AGE_PERIOD, REGISTER_DOPPLER_TOLERANCE,  # noqa: E402
                           REGISTER_DRIFT_RATE, REGISTER_HAMMING_MAX, REGISTER_MAX_FLIP_WEIGHT,
                           REGISTER_SLOT_WINDOW, ChipModel)
@@ -83,7 +84,7 @@ IDLE_BEFORE_WRITE = 600
 DRAIN_CYCLES = 1500
 SPI_WRITE_CYCLES = 200
 CORE_CYCLES_PER_FRAME_CYCLE = 10.0 / 8.47
-TAG_BITS = range(38)
+AGEING_MARGIN = 0.5
 BODY_POSITIONS = range(38, 184)
 
 
@@ -97,6 +98,7 @@ class Scenario:
         self.lines = []
         self.link_time = 0
         self.burst_count = 0
+        self.tag_times = {}
 
     def core_time(self):
         return int(self.link_time * CORE_CYCLES_PER_FRAME_CYCLE)
@@ -114,7 +116,9 @@ class Scenario:
     def burst(self, header, codes, gap=0, pause_at=0, pause_length=0, note=""):
         settled = gap >= SETTLE_GAP
         self.link_time += gap + pause_length + BURST_NIBBLES
+        self.check_ageing_margin()
         outcome = self.model.burst(header, codes, self.core_time(), settled=settled)
+        self.tag_times[outcome.entry] = self.core_time()
         vector = burst_vector(header, codes)
         words = [(vector >> (32 * index)) & 0xFFFFFFFF for index in range(20)]
         operation = OPERATION_BURST << 24 | (self.burst_count & 0xFF) << 16 | BURST_NIBBLES
@@ -125,6 +129,17 @@ class Scenario:
             text += f" rows {outcome.rows} weight {outcome.result.weight}"
         self.lines.append(text + (f"  {note}" if note else ""))
         return outcome
+
+    def check_ageing_margin(self):
+        period = self.model.ageing.period * 1024
+        if period == 0 or period > 1 << 20:
+            return
+        for entry, time in self.tag_times.items():
+            age = (self.core_time() - time) / period
+            if not self.model.states[entry]:
+                continue
+            if 7 - AGEING_MARGIN < age < 8 + AGEING_MARGIN:
+                raise ValueError(f"entry {entry} is {age:.2f} periods old, too close to expiry")
 
     def cut_burst(self, header, codes, nibbles, gap=0, note=""):
         if nibbles % 2 or not 2 <= nibbles < BURST_NIBBLES:
@@ -167,23 +182,25 @@ class Scenario:
         }
 
 
-def copies(bits, count, rng, shared=6, own=4, residual=1, strong_last=True):
+def copies(bits, count, rng, shared=6, own=4, residual=1, tag_errors=()):
     """Soft copies of one frame that decode only when all of them are combined.
 
     Copies 1 to count-1 share wrong weak values on the shared positions, which
     the last copy holds strongly, so every combination without the last copy
     keeps more errors than the Chase search can flip. Each copy also has its own
-    wrong weak positions, which any other copy corrects, and all copies are
-    wrong on the residual positions, which the Chase search flips after
-    combining.
+    wrong weak positions, which the other copies hold strongly, and all copies
+    are wrong on the residual positions, which the Chase search flips after
+    combining. tag_errors are further wrong weak positions of the last copy.
     """
     if count == 1:
         shared, own = 0, 0
-    positions = rng.sample(list(BODY_POSITIONS), shared + own * count + residual)
+    body = [index for index in BODY_POSITIONS if index not in tag_errors]
+    positions = rng.sample(body, shared + own * count + residual)
     shared_positions = positions[:shared]
     residual_positions = positions[shared:shared + residual]
     own_positions = [positions[shared + residual + own * k:shared + residual + own * (k + 1)]
                      for k in range(count)]
+    own_positions[-1] = own_positions[-1] + list(tag_errors)
     result = []
     for k in range(count):
         errors = set(own_positions[k]) | set(residual_positions)
@@ -193,15 +210,33 @@ def copies(bits, count, rng, shared=6, own=4, residual=1, strong_last=True):
                 strong |= set(own_positions[other])
         if k < count - 1:
             errors |= set(shared_positions)
-        elif strong_last:
+        else:
             strong |= set(shared_positions)
         result.append(ais.soft_copy(bits, rng, errors=errors, strong=strong - errors))
     return result
 
 
-def single(bits, rng, errors=0, weak=0):
-    positions = rng.sample(list(BODY_POSITIONS), max(errors, weak))
-    return ais.soft_copy(bits, rng, errors=positions[:errors], weak=positions)
+def single(bits, rng, errors=0, weak=0, strong_errors=0):
+    positions = rng.sample(list(BODY_POSITIONS), max(errors, weak) + strong_errors)
+    wrong = positions[:errors]
+    weak_positions = positions[:max(errors, weak)]
+    hard = positions[max(errors, weak):]
+    codes = ais.soft_copy(bits, rng, errors=wrong, weak=weak_positions)
+    for index in hard:
+        codes[index] = soft_code(bits[index] ^ 1, 3)
+    return codes
+
+
+def explicit(bits, rng, weak, errors):
+    return ais.soft_copy(bits, rng, errors=errors, weak=weak)
+
+
+def poison(bits, rng, group):
+    codes = ais.soft_copy(bits, rng)
+    for index in BODY_POSITIONS:
+        if all((group[k][index] >> 2) != bits[index] for k in range(len(group) - 1)):
+            codes[index] = soft_code(bits[index] ^ 1, 3)
+    return codes
 
 
 def expect_group(bits, group, max_flip_weight=4):
@@ -211,6 +246,50 @@ def expect_group(bits, group, max_flip_weight=4):
     result = decode(group[::-1][:4], max_flip_weight)
     if not result.decoded or result.data != bits[:168]:
         raise ValueError("the full group does not decode")
+
+
+def expect(outcome, kind, copies_count=None, weight=None):
+    if outcome.kind != kind:
+        raise ValueError(f"entry {outcome.entry}: {outcome.kind}, planned {kind}")
+    if copies_count is not None and len(outcome.rows) != copies_count:
+        raise ValueError(f"entry {outcome.entry}: {len(outcome.rows)} rows, planned {copies_count}")
+    if weight is not None and outcome.result.weight != weight:
+        raise ValueError(f"entry {outcome.entry}: weight {outcome.result.weight}, planned {weight}")
+    return outcome
+
+
+class Fleet:
+    """Distinct ship identities whose tags lie far apart."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.identities = []
+
+    def mmsi(self, country=None):
+        while True:
+            country = country or self.rng.choice((211, 219, 230, 235, 244, 257, 265, 273, 366, 412, 636))
+            value = country * 1000000 + self.rng.randrange(1000000)
+            if all(bin(value ^ other).count("1") >= 8 for other in self.identities):
+                self.identities.append(value)
+                return value
+
+
+def dependent_quads(limit=4):
+    quads = []
+    seen = {}
+    used = set()
+    for first in range(40, 184):
+        for second in range(first + 1, 184):
+            value = COLUMNS[first] ^ COLUMNS[second]
+            pair = seen.get(value)
+            if pair and not {first, second} & set(pair) and not {first, second, *pair} & used:
+                quad = tuple(sorted(pair + (first, second)))
+                quads.append(quad)
+                used |= set(quad)
+                if len(quads) == limit:
+                    return quads
+            seen.setdefault(value, (first, second))
+    return quads
 
 
 def scenario_latency():
@@ -235,7 +314,251 @@ def scenario_latency():
     return scenario
 
 
-SCENARIOS = [scenario_latency]
+def pair_test(scenario, bits, rng, old_header, new_header, matched, tag_errors=(), note=""):
+    first, second = copies(bits, 2, rng, tag_errors=tag_errors)
+    expect_group(bits, [first, second])
+    if decode([second], scenario.model.max_flip_weight).decoded:
+        raise ValueError("the second copy decodes alone")
+    expect(scenario.burst(old_header, first, note=f"{note}, old copy"), "failed")
+    outcome = scenario.burst(new_header, second, note=f"{note}, new copy")
+    if matched:
+        return expect(outcome, "decoded", 2)
+    return expect(outcome, "failed", 1)
+
+
+def scenario_rules():
+    scenario = Scenario("rules", "match rules at and beyond each boundary, duplicates, collection, "
+                                 "flip weight limits and tie-breaks")
+    rng = ais.make_rng(23)
+    fleet = Fleet(rng)
+
+    def name_report(name):
+        return ais.frame(ais.static_report_name(fleet.mmsi(), name))
+
+    def header(slot, doppler=0, beam=0, channel=0):
+        return pack_header(slot=slot, doppler=doppler, beam=beam, channel=channel)
+
+    # tag hamming distance
+    tag_bits = rng.sample(range(8, 38), 5)
+    pair_test(scenario, name_report("HAMMING THREE"), rng, header(40), header(40, beam=1), True,
+              tag_errors=tag_bits[:3], note="hamming 3 of 3")
+    pair_test(scenario, name_report("HAMMING FOUR"), rng, header(60), header(60, beam=1), False,
+              tag_errors=tag_bits[:4], note="hamming 4 of 3")
+    scenario.write(REGISTER_HAMMING_MAX, 5)
+    pair_test(scenario, name_report("HAMMING FIVE"), rng, header(80), header(80, beam=1), True,
+              tag_errors=tag_bits, note="hamming 5 of 5")
+    scenario.write(REGISTER_HAMMING_MAX, 0)
+    pair_test(scenario, name_report("HAMMING ZERO"), rng, header(90), header(90, beam=1), True,
+              note="hamming 0 of 0")
+    pair_test(scenario, name_report("HAMMING ONE"), rng, header(95), header(95, beam=1), False,
+              tag_errors=tag_bits[:1], note="hamming 1 of 0")
+    scenario.write(REGISTER_HAMMING_MAX, 3)
+
+    # slot window and its wrap at 2250
+    pair_test(scenario, name_report("SLOT 375"), rng, header(1000), header(1375), True, note="slot 375 of 375")
+    pair_test(scenario, name_report("SLOT 376"), rng, header(1000), header(1376), False, note="slot 376 of 375")
+    pair_test(scenario, name_report("WRAP 375"), rng, header(2200), header(325), True,
+              note="slots 2200 and 325, distance 375")
+    pair_test(scenario, name_report("WRAP 376"), rng, header(2200), header(326), False,
+              note="slots 2200 and 326, distance 376")
+    pair_test(scenario, name_report("WRAP ONE"), rng, header(2249), header(0), True,
+              note="slots 2249 and 0, distance 1")
+    scenario.write(REGISTER_SLOT_WINDOW, 1124)
+    pair_test(scenario, name_report("HALF 1126"), rng, header(0), header(1126), True,
+              note="difference 1126, distance 1124 of 1124")
+    pair_test(scenario, name_report("HALF 1125"), rng, header(10), header(1135), False,
+              note="difference 1125, distance 1125 of 1124")
+    scenario.write(REGISTER_SLOT_WINDOW, 375)
+    scenario.check()
+
+    # doppler drift and tolerance
+    pair_test(scenario, name_report("DRIFT EIGHT"), rng, header(500, 20), header(564, 28), True,
+              note="64 slots, doppler 8, limit 8")
+    pair_test(scenario, name_report("DRIFT NINE"), rng, header(600, 20), header(664, 11), False,
+              note="64 slots, doppler 9, limit 8")
+    pair_test(scenario, name_report("SAME FOUR"), rng, header(700, -3, beam=2), header(700, -7, beam=3), True,
+              note="same slot, doppler 4, tolerance 4")
+    pair_test(scenario, name_report("SAME FIVE"), rng, header(710, -3, beam=2), header(710, 2, beam=3), False,
+              note="same slot, doppler 5, tolerance 4")
+    pair_test(scenario, name_report("NEGATIVE"), rng, header(800, -128), header(900, -118), True,
+              note="100 slots, doppler -128 to -118, limit 10")
+    scenario.write(REGISTER_DRIFT_RATE, 0)
+    scenario.write(REGISTER_DOPPLER_TOLERANCE, 255)
+    pair_test(scenario, name_report("FULL SPAN"), rng, header(1000, -128), header(1001, 127), True,
+              note="doppler -128 to 127, tolerance 255")
+    scenario.write(REGISTER_DOPPLER_TOLERANCE, 254)
+    pair_test(scenario, name_report("SHORT SPAN"), rng, header(1100, -128), header(1101, 127), False,
+              note="doppler -128 to 127, tolerance 254")
+    scenario.write(REGISTER_DRIFT_RATE, 16)
+    scenario.write(REGISTER_DOPPLER_TOLERANCE, 4)
+
+    # duplicate, new transmission, other channel
+    bits = name_report("REPEATED")
+    expect(scenario.burst(header(1200, 5, beam=1), single(bits, rng, errors=1), note="decodes alone"),
+           "decoded", 1, 1)
+    expect(scenario.burst(header(1200, 5, beam=2), single(bits, rng, errors=6), note="same slot and channel"),
+           "duplicate")
+    expect(scenario.burst(header(1201, 5, beam=2), single(bits, rng, errors=2), note="next slot, new transmission"),
+           "decoded", 1, 2)
+    expect(scenario.burst(header(1200, 5, beam=3, channel=1), single(bits, rng), note="same slot, other channel"),
+           "decoded", 1, 0)
+    expect(scenario.burst(header(1200, 4, beam=4, channel=1), single(bits, rng, errors=7),
+                          note="same slot and channel as the last"), "duplicate")
+
+    # more than three candidates: the oldest copy would spoil the job
+    bits = name_report("NEWEST THREE")
+    group = copies(bits, 4, rng)
+    first = poison(bits, rng, group)
+    expect_group(bits, group)
+    if decode([group[3], group[1], group[0], first], 4).decoded:
+        raise ValueError("the oldest copy does not spoil the job")
+    expect(scenario.burst(header(1300, beam=0), first, note="spoiled copy"), "failed", 1)
+    for index, codes in enumerate(group):
+        outcome = scenario.burst(header(1300, beam=index + 1), codes, note=f"copy {index + 2} of 5")
+    expect(outcome, "decoded", 4)
+    scenario.check()
+
+    # flip weight limits
+    expect(scenario.burst(header(1400), single(name_report("WEIGHT FIVE"), rng, errors=5), note="5 errors, limit 4"),
+           "failed")
+    scenario.write(REGISTER_MAX_FLIP_WEIGHT, 5)
+    expect(scenario.burst(header(1410), single(name_report("WEIGHT FIVE OK"), rng, errors=5),
+                          note="5 errors, limit 5"), "decoded", 1, 5)
+    scenario.write(REGISTER_MAX_FLIP_WEIGHT, 0)
+    expect(scenario.burst(header(1420), single(name_report("CLEAN"), rng, weak=3), note="no error, limit 0"),
+           "decoded", 1, 0)
+    expect(scenario.burst(header(1430), single(name_report("ONE ERROR"), rng, errors=1), note="1 error, limit 0"),
+           "failed")
+    scenario.write(REGISTER_MAX_FLIP_WEIGHT, 15)
+    expect(scenario.burst(header(1440), single(name_report("EIGHT ERRORS"), rng, errors=8),
+                          note="8 errors, limit 15 acting as 8"), "decoded", 1, 8)
+    scenario.write(REGISTER_MAX_FLIP_WEIGHT, 4)
+
+    # least-reliable tie-break: nine equal positions, the lowest eight are searched
+    weak = sorted(rng.sample(list(BODY_POSITIONS), 9))
+    expect(scenario.burst(header(1500), explicit(name_report("EIGHTH"), rng, weak, [weak[2], weak[7]]),
+                          note="errors at ranks 2 and 7 of 9 tied"), "decoded", 1, 2)
+    expect(scenario.burst(header(1510), explicit(name_report("NINTH"), rng, weak, [weak[2], weak[8]]),
+                          note="error at rank 8 of 9 tied"), "failed")
+
+    # pattern tie-breaks on four positions whose columns add to zero
+    quads = dependent_quads(3)
+    low, _, _, high = quads[0]
+    first, second, third, fourth = quads[0]
+    fillers = [index for index in BODY_POSITIONS if index > high and index not in sum(quads, ())][:4]
+    weak = list(quads[0]) + fillers
+    bits = name_report("TIE LOW")
+    outcome = scenario.burst(header(1600), explicit(bits, rng, weak, [third, fourth]),
+                             note="equal weight, the lower pattern flips the wrong pair")
+    if expect(outcome, "decoded", 1, 2).result.data == bits[:168]:
+        raise ValueError("the tie-break case decodes the sent message")
+    bits = name_report("TIE HIGH")
+    outcome = scenario.burst(header(1610), explicit(bits, rng, weak, [first, second]),
+                             note="equal weight, the lower pattern is right")
+    if expect(outcome, "decoded", 1, 2).result.data != bits[:168]:
+        raise ValueError("the tie-break case does not decode the sent message")
+    first, second, third, fourth = quads[1]
+    weak = list(quads[1]) + [index for index in BODY_POSITIONS if index > fourth
+                             and index not in sum(quads, ())][:4]
+    bits = name_report("LIGHTER")
+    outcome = scenario.burst(header(1620), explicit(bits, rng, weak, [first, second, third]),
+                             note="three errors, one flip clears first")
+    if expect(outcome, "decoded", 1, 1).result.data == bits[:168]:
+        raise ValueError("the lighter pattern case decodes the sent message")
+
+    # a burst cut short, then one with a long pause inside
+    bits = name_report("AFTER CUT")
+    codes = single(bits, rng, errors=1)
+    scenario.cut_burst(header(1700), codes, 60, note="cut after 30 bytes")
+    expect(scenario.burst(header(1700), codes, note="full burst after the cut"), "decoded", 1, 1)
+    expect(scenario.burst(header(1710), single(name_report("PAUSED"), rng, errors=2), pause_at=48,
+                          pause_length=200, note="200-cycle pause before nibble 48"), "decoded", 1, 2)
+    scenario.check()
+    return scenario
+
+
+def scenario_review():
+    scenario = Scenario("review", "next position report after a decode, three beams, two channels in one "
+                                  "slot, threshold written during a search")
+    rng = ais.make_rng(37)
+    fleet = Fleet(rng)
+
+    # next position report of a decoded ship
+    ship = fleet.mmsi(211)
+    report = ais.frame(ais.position_report(ship, latitude=54.40, longitude=10.30, second=14))
+    expect(scenario.burst(pack_header(500, 12, 7, 0), single(report, rng, errors=2), note="position report"),
+           "decoded", 1, 2)
+    later = ais.frame(ais.position_report(ship, latitude=54.41, longitude=10.31, second=22))
+    expect(scenario.burst(pack_header(800, 14, 7, 0), single(later, rng, errors=1),
+                          note="next report 300 slots later, one error"), "decoded", 1, 1)
+
+    # three beams, the first decodes alone
+    bits = ais.frame(ais.class_b_position_report(fleet.mmsi(244)))
+    expect(scenario.burst(pack_header(900, -30, 4, 1), single(bits, rng, errors=1), note="beam 4 decodes"),
+           "decoded", 1, 1)
+    expect(scenario.burst(pack_header(900, -31, 5, 1), single(bits, rng, errors=6), note="beam 5"), "duplicate")
+    expect(scenario.burst(pack_header(900, -29, 6, 1), single(bits, rng, errors=6), note="beam 6"), "duplicate")
+
+    # two transmissions in one slot, one beam, channels A and B, identities one bit apart
+    ship = fleet.mmsi(230)
+    first = ais.frame(ais.position_report(ship, latitude=60.1, longitude=24.9))
+    second = ais.frame(ais.position_report(ship ^ 1, latitude=60.2, longitude=25.0))
+    expect(scenario.burst(pack_header(1000, 40, 9, 0), single(first, rng, errors=1), note="channel A"),
+           "decoded", 1, 1)
+    expect(scenario.burst(pack_header(1000, 40, 9, 1), single(second, rng, errors=1), note="channel B"),
+           "decoded", 1, 1)
+    ship = fleet.mmsi(265)
+    first = ais.frame(ais.position_report(ship, latitude=58.1, longitude=11.9))
+    second = ais.frame(ais.position_report(ship ^ 4, latitude=58.3, longitude=12.0))
+    expect(scenario.burst(pack_header(1050, 40, 9, 0), single(first, rng, errors=6), note="channel A fails"),
+           "failed")
+    scenario.burst(pack_header(1050, 40, 9, 1), single(second, rng, errors=1),
+                   note="channel B combined with the other ship's copy")
+
+    # slot window written during a search
+    bits = ais.frame(ais.static_report_dimensions(fleet.mmsi(257), "LA4711"))
+    other = ais.frame(ais.static_report_name(fleet.mmsi(273), "KAMA RIVER"))
+    first, second = copies(bits, 2, rng)
+    other_first, other_second = copies(other, 2, rng)
+    expect(scenario.burst(pack_header(1200, 0, 1, 0), first, note="copy 1"), "failed")
+    expect(scenario.burst(pack_header(1500, 0, 2, 0), other_first, note="other ship copy 1"), "failed")
+    outcome = scenario.burst(pack_header(1500, 5, 3, 0), second, gap=SETTLE_GAP, note="copy 2, 300 slots later")
+    expect(outcome, "decoded", 2)
+    scenario.write(REGISTER_SLOT_WINDOW, 100, during_search=BURST_NIBBLES + 125)
+    expect(scenario.burst(pack_header(1700, 3, 4, 0), other_second, gap=SETTLE_GAP,
+                          note="other ship copy 2, 200 slots later, window 100"), "failed", 1)
+    scenario.check()
+    return scenario
+
+
+def scenario_ageing():
+    scenario = Scenario("ageing", "AGE_PERIOD 1: copies older than eight periods expire, younger ones match")
+    rng = ais.make_rng(41)
+    fleet = Fleet(rng)
+    scenario.write(REGISTER_AGE_PERIOD, 1, idle=0)
+    expired = ais.frame(ais.static_report_name(fleet.mmsi(), "EXPIRED"))
+    kept = ais.frame(ais.static_report_name(fleet.mmsi(), "KEPT"))
+    sent_again = ais.frame(ais.static_report_name(fleet.mmsi(), "SENT AGAIN"))
+    retired = ais.frame(ais.static_report_name(fleet.mmsi(), "RETIRED"))
+    expired_copies = copies(expired, 2, rng)
+    kept_copies = copies(kept, 2, rng)
+
+    expect(scenario.burst(pack_header(100, 0, 1, 0), expired_copies[0], gap=SETTLE_GAP), "failed")
+    expect(scenario.burst(pack_header(110, 0, 1, 0), single(sent_again, rng, errors=1)), "decoded")
+    expect(scenario.burst(pack_header(200, 0, 2, 0), kept_copies[0], gap=3500), "failed")
+    expect(scenario.burst(pack_header(210, 0, 2, 0), single(retired, rng, errors=1)), "decoded")
+    expect(scenario.burst(pack_header(120, 0, 3, 0), expired_copies[1], gap=4400, note="first copy expired"),
+           "failed", 1)
+    expect(scenario.burst(pack_header(110, 0, 3, 0), single(sent_again, rng, errors=2),
+                          note="decoded copy expired, sent again"), "decoded", 1, 2)
+    expect(scenario.burst(pack_header(220, 0, 4, 0), kept_copies[1], note="first copy kept"), "decoded", 2)
+    expect(scenario.burst(pack_header(210, 0, 4, 0), single(retired, rng, errors=2),
+                          note="decoded copy kept"), "duplicate")
+    scenario.check()
+    return scenario
+
+
+SCENARIOS = [scenario_latency, scenario_rules, scenario_review, scenario_ageing]
 
 
 def main():
