@@ -1,10 +1,15 @@
 module pad_in (
-    inout  wire  pad,
+    input  wire  pad,
     output logic core
 );
 
+    // the cell model declares its pad pin inout, so the input port reaches it through a net
+    wire pad_net;
+
+    assign pad_net = pad;
+
     sg13g2_IOPadIn u_cell (
-        .pad (pad),
+        .pad (pad_net),
         .p2c (core)
     );
 

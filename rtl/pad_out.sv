@@ -1,6 +1,6 @@
 module pad_out (
     input  logic core,
-    inout  wire  pad
+    output wire  pad
 );
 
     sg13g2_IOPadOut16mA u_cell (
