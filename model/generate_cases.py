@@ -81,7 +81,7 @@ LATENCY_LIMIT = 320
 # frame_clk cycles after which every earlier burst has its verdict
 SETTLE_GAP = 600
 IDLE_BEFORE_WRITE = 600
-DRAIN_CYCLES = 1500
+DRAIN_CYCLES = 1000
 SPI_WRITE_CYCLES = 200
 CORE_CYCLES_PER_FRAME_CYCLE = 10.0 / 8.47
 AGEING_MARGIN = 0.5
@@ -558,7 +558,109 @@ def scenario_ageing():
     return scenario
 
 
-SCENARIOS = [scenario_latency, scenario_rules, scenario_review, scenario_ageing]
+def scenario_workload():
+    scenario = Scenario("workload", "40 mixed bursts back to back at the full link rate")
+    rng = ais.make_rng(5)
+    fleet = Fleet(rng)
+    state = {"slot": 2150}
+
+    def next_slot():
+        state["slot"] = (state["slot"] + rng.randrange(3, 13)) % 2250
+        return state["slot"]
+
+    def later(slot, distance):
+        return (slot + distance) % 2250
+
+    def doppler_after(doppler, distance):
+        return max(-128, min(127, doppler + distance // 40 * rng.choice((-1, 1)) + rng.choice((-1, 0, 1))))
+
+    def send(slot, doppler, beam, codes, kind, count=None, note="", channel=0):
+        header = pack_header(slot, doppler, beam, channel)
+        return expect(scenario.burst(header, codes, note=note), kind, count)
+
+    def position(ship, second):
+        return ais.frame(ais.position_report(ship, latitude=50 + rng.random() * 10, longitude=rng.random() * 20,
+                                             speed=rng.random() * 20, course=rng.random() * 359,
+                                             heading=rng.randrange(360), second=second))
+
+    def unique(kind, errors, strong_errors=0, note="unique"):
+        bits = position(fleet.mmsi(), rng.randrange(60))
+        codes = single(bits, rng, errors=errors, weak=max(errors, 4), strong_errors=strong_errors)
+        send(next_slot(), rng.randrange(-90, 90), rng.randrange(32), codes, kind, note=note)
+
+    def group(count, note):
+        bits = ais.frame(ais.class_b_position_report(fleet.mmsi(), second=rng.randrange(60)))
+        members = copies(bits, count, rng)
+        expect_group(bits, members)
+        slot, doppler = next_slot(), rng.randrange(-90, 90)
+        beams = rng.sample(range(32), count)
+        for index, codes in enumerate(members):
+            kind = "decoded" if index == count - 1 else "failed"
+            send(slot, doppler + rng.choice((-1, 0, 1)), beams[index], codes, kind, index + 1,
+                 note=f"{note}, copy {index + 1} of {count}")
+
+    def duplicates(count, note):
+        bits = position(fleet.mmsi(), rng.randrange(60))
+        slot, doppler = next_slot(), rng.randrange(-90, 90)
+        beams = rng.sample(range(32), count)
+        send(slot, doppler, beams[0], single(bits, rng, errors=1, weak=3), "decoded", 1, note=f"{note}, first beam")
+        for beam in beams[1:]:
+            send(slot, doppler + rng.choice((-1, 1)), beam, single(bits, rng, errors=5), "duplicate",
+                 note=f"{note}, later beam")
+
+    def static_first(bits, note):
+        members = copies(bits, 2, rng)
+        expect_group(bits, members)
+        slot, doppler = next_slot(), rng.randrange(-90, 90)
+        send(slot, doppler, rng.randrange(32), members[0], "failed", 1, note=f"{note}, first slot")
+        return slot, doppler, members[1]
+
+    def static_second(pending, distance, note):
+        slot, doppler, codes = pending
+        send(later(slot, distance), doppler_after(doppler, distance), rng.randrange(32), codes, "decoded", 2,
+             note=f"{note}, {distance} slots later")
+
+    unique("decoded", 2)
+    group(3, "three beams")
+    name = static_first(ais.frame(ais.static_report_name(fleet.mmsi(), "WESER EXPRESS")), "type 24 name")
+    unique("failed", 6)
+    duplicates(3, "decoded then retired")
+    unique("decoded", 0)
+    group(2, "two beams")
+    static_second(name, 40, "type 24 name")
+    voyage = static_first(ais.frame(ais.static_voyage_head(fleet.mmsi(), "DGOS", "ELBE STAR")), "type 5")
+    ship = fleet.mmsi()
+    report = position(ship, 10)
+    slot, doppler = next_slot(), rng.randrange(-90, 90)
+    send(slot, doppler, 12, single(report, rng, errors=3), "decoded", 1, note="position report")
+    group(4, "four beams")
+    unique("decoded", 4)
+    static_second(voyage, 60, "type 5")
+    send(later(slot, 150), doppler_after(doppler, 150), 12, single(position(ship, 16), rng, errors=1),
+         "decoded", 1, note="next position report")
+    unique("failed", 1, strong_errors=2, note="unique, strong errors")
+    dimensions = static_first(ais.frame(ais.static_report_dimensions(fleet.mmsi(), "PC6543")), "type 24 dimensions")
+    moving = fleet.mmsi()
+    slot, doppler = next_slot(), rng.randrange(-90, 90)
+    send(slot, doppler, 20, single(position(moving, 30), rng, errors=6), "failed", 1, note="position report fails")
+    static_second(dimensions, 30, "type 24 dimensions")
+    send(later(slot, 100), doppler_after(doppler, 100), 20, single(position(moving, 37), rng, errors=1),
+         "failed", 2, note="next report combined with the changed one")
+    for index in range(3):
+        unique("decoded", rng.randrange(5))
+    duplicates(2, "decoded then retired")
+    bits = ais.frame(ais.class_b_position_report(fleet.mmsi()))
+    slot, doppler = next_slot(), rng.randrange(-90, 90)
+    for index in range(2):
+        send(slot, doppler, 3 + index, single(bits, rng, errors=4, strong_errors=3), "failed", index + 1,
+             note="two beams that fail together")
+    group(3, "three beams")
+    duplicates(3, "decoded then retired")
+    scenario.check()
+    return scenario
+
+
+SCENARIOS = [scenario_workload, scenario_latency, scenario_rules, scenario_review, scenario_ageing]
 
 
 def main():

@@ -471,6 +471,14 @@ def test_generated_vectors_replay():
             assert sum(word << (32 * k) for k, word in enumerate(words)) == message, path.name
 
 
+def test_generated_vectors_current():
+    from model import generate_cases
+    for build in generate_cases.SCENARIOS:
+        scenario = build()
+        for name, text in scenario.files().items():
+            assert (CASES / name).read_text() == text, f"{name} is stale, run {generate_cases.COMMAND}"
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     failed = 0
