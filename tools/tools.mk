@@ -1,0 +1,37 @@
+# synthesis, placement and routing, and equivalence, as the Makefile and flow/*/rules.mk call them
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1200
+
+# synthesis of one level
+# $(call synthesize,TOP,RTL FILES,SDC,LIBERTY FILES,MACRO LEFS,OUTPUT FOLDER)
+synthesize = mkdir -p $(6) && \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(5)" SYNTH_OUT=$(6) \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP_GATES="$(CLOCK_GATE_CELLS)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn --run-record $(6)/run.json tools/synth.tcl > $(6)/synth.log 2>&1
+
+# one stage of the layout flow, a Tcl script of OpenROAD commands
+# $(call layout,SCRIPT,LOG)
+layout = FLOW_HOOKS=$(CURDIR)/tools/hooks \
+	laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) > $(2) 2>&1
+
+# equivalence of a netlist against the RTL
+# $(call equivalence,TOP,RTL FILES,LIBERTY FILES,NETLIST,WORK FOLDER,STAGES FOLDER,CLOCKS)
+# the check refuses paths through links and inputs in its own folder, so it works in the real
+# folder with the inputs one level below
+equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out \
+		-o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 && \
+	$(PYTHON) tools/netlist_copy.py $(4) $(5)/in/netlist.v $(1) scan_out && \
+	cp -r $(6) $(5)/in/stages && \
+	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(3)))|' \
+		-e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(7)))|' \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+		tools/equivalence.yaml.in > $(5)/job.yaml && \
+	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
+
+# abstract views of a placed partition are written by the layout tool from flow scripts
