@@ -39,24 +39,364 @@ module search (
     output logic         job_outstanding
 );
 
-    assign wp = 9'd0;
-    assign tag_done = 1'b0;
-    assign job_valid = 1'b0;
-    assign job_count = 3'd0;
-    assign job_row0 = 9'd0;
-    assign job_row1 = 9'd0;
-    assign job_row2 = 9'd0;
-    assign job_row3 = 9'd0;
-    assign msg_push = 1'b0;
-    assign msg_word = 232'd0;
-    assign count_burst = 1'b0;
-    assign count_duplicate = 1'b0;
-    assign count_job = 1'b0;
-    assign count_decoded = 1'b0;
-    assign count_failed = 1'b0;
-    assign latency_valid = 1'b0;
-    assign latency = 10'd0;
-    assign search_busy = 1'b0;
-    assign job_outstanding = 1'b0;
+    localparam logic [1:0] PENDING = 2'b01;
+    localparam logic [1:0] DECODED = 2'b10;
+    localparam logic [12:0] SLOT_COUNT = 13'd2250;
+
+    logic        idle;
+    logic        tag_write;
+    logic [9:0]  search_cycles;
+    logic [8:0]  wp_next;
+    logic        retire;
+
+    logic [63:0] new_tag;
+    logic [5:0]  hamming_max;
+    logic [11:0] slot_window;
+    logic [7:0]  drift_rate;
+    logic [7:0]  doppler_tolerance;
+    logic [9:0]  expired_count;
+    logic [9:0]  expired_next;
+    logic        start_clock;
+    logic [12:0] slot_far_low;
+    logic [12:0] slot_far_high;
+
+    logic        reading;
+    logic        first_read;
+    logic        access_valid;
+    logic        capture_valid;
+    logic        distance_valid;
+    logic        compare_valid;
+    logic        collect_valid;
+    logic        scan_done;
+    logic [7:0]  compare_address;
+    logic [7:0]  collect_address;
+
+    logic        even_enable;
+    logic        even_write;
+    logic [7:0]  even_address;
+    logic [63:0] even_din;
+    logic [63:0] even_dout;
+    logic [63:0] even_capture;
+    logic        odd_enable;
+    logic        odd_write;
+    logic [7:0]  odd_address;
+    logic [63:0] odd_din;
+    logic [63:0] odd_dout;
+    logic [63:0] odd_capture;
+
+    logic        even_hit;
+    logic        even_same;
+    logic        odd_hit;
+    logic        odd_same;
+
+    logic [1:0]  even_state;
+    logic [1:0]  odd_state;
+    logic [8:0]  even_position;
+    logic [8:0]  odd_position;
+    logic [1:0]  even_state_d;
+    logic [1:0]  odd_state_d;
+    logic        even_excluded_d;
+    logic        odd_excluded_d;
+
+    logic        even_considered;
+    logic        odd_considered;
+    logic        even_combine;
+    logic        odd_combine;
+    logic        any_duplicate;
+    logic        duplicate_seen;
+    logic [2:0]  candidate_valid;
+    logic [2:0]  candidate_same;
+    logic [8:0]  candidate [3];
+
+    logic        newest_decoded;
+    logic        rows_decoded;
+
+    // search control
+    assign tag_write = tag_request & idle;
+    assign tag_done = tag_write;
+    assign count_burst = tag_write;
+    assign search_busy = ~idle;
+    assign wp_next = wp + 9'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle <= 1'b1;
+            wp <= 9'd0;
+            search_cycles <= 10'd0;
+        end else begin
+            if (tag_write) begin
+                idle <= 1'b0;
+                wp <= wp_next;
+                search_cycles <= 10'd1;
+            end else begin
+                if (retire) begin
+                    idle <= 1'b1;
+                end
+                if (~&search_cycles) begin
+                    search_cycles <= search_cycles + 10'd1;
+                end
+            end
+        end
+    end
+
+    // new tag, thresholds and expiry held for the search
+    clock_gate u_gate_start (
+        .clk         (clk),
+        .enable      (tag_write),
+        .test_enable (scan_en),
+        .gated_clk   (start_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+        new_tag <= tag;
+        hamming_max <= cfg_hamming_max;
+        slot_window <= cfg_slot_window;
+        drift_rate <= cfg_drift_rate;
+        doppler_tolerance <= cfg_doppler_tolerance;
+        expired_count <= expired_next;
+    end
+
+    // bounds of the wrapped slot window
+    always_ff @(posedge clk) begin
+        slot_far_low <= ({1'b0, slot_window} >= SLOT_COUNT) ? 13'd0 : SLOT_COUNT - {1'b0, slot_window};
+        slot_far_high <= SLOT_COUNT + {1'b0, slot_window};
+    end
+
+    ageing u_ageing (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .age_period   (cfg_age_period),
+        .age_write    (cfg_age_write),
+        .tag_write    (tag_write),
+        .expired_next (expired_next)
+    );
+
+    // scan sequence, one pair a cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reading <= 1'b0;
+            first_read <= 1'b0;
+            access_valid <= 1'b0;
+            capture_valid <= 1'b0;
+            distance_valid <= 1'b0;
+            compare_valid <= 1'b0;
+            collect_valid <= 1'b0;
+            scan_done <= 1'b0;
+            compare_address <= 8'd0;
+            collect_address <= 8'd0;
+        end else begin
+            if (tag_write) begin
+                reading <= 1'b1;
+            end else if (search_cycles == 10'd256) begin
+                reading <= 1'b0;
+            end
+            first_read <= tag_write;
+            access_valid <= reading;
+            capture_valid <= access_valid;
+            distance_valid <= capture_valid;
+            compare_valid <= distance_valid;
+            collect_valid <= compare_valid;
+
+            if (collect_valid & ~compare_valid) begin
+                scan_done <= 1'b1;
+            end else if (retire) begin
+                scan_done <= 1'b0;
+            end
+
+            if (tag_write) begin
+                compare_address <= wp_next[8:1] - 8'd4;
+            end else begin
+                compare_address <= compare_address + 8'd1;
+            end
+            collect_address <= compare_address;
+        end
+    end
+
+    // tag SRAM inputs launched on the falling edge
+    always_ff @(negedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_enable <= 1'b0;
+            even_write <= 1'b0;
+            even_address <= 8'd0;
+            odd_enable <= 1'b0;
+            odd_write <= 1'b0;
+            odd_address <= 8'd0;
+        end else begin
+            even_enable <= (tag_write & ~wp[0]) | reading;
+            even_write <= tag_write & ~wp[0];
+            even_address <= (reading & ~first_read) ? even_address + 8'd1 : wp[8:1];
+            odd_enable <= (tag_write & wp[0]) | reading;
+            odd_write <= tag_write & wp[0];
+            odd_address <= (reading & ~first_read) ? odd_address + 8'd1 : wp[8:1];
+        end
+    end
+
+    always_ff @(negedge clk) begin
+        even_din <= tag;
+        odd_din <= tag;
+    end
+
+    sram_tag u_tag_even (
+        .clk    (clk),
+        .enable (even_enable),
+        .write  (even_write),
+        .addr   (even_address),
+        .din    (even_din),
+        .dout   (even_dout)
+    );
+
+    sram_tag u_tag_odd (
+        .clk    (clk),
+        .enable (odd_enable),
+        .write  (odd_write),
+        .addr   (odd_address),
+        .din    (odd_din),
+        .dout   (odd_dout)
+    );
+
+    // read data straight into capture flops
+    always_ff @(posedge clk) begin
+        even_capture <= even_dout;
+        odd_capture <= odd_dout;
+    end
+
+    // match lanes
+    match u_match_even (
+        .clk               (clk),
+        .new_tag           (new_tag),
+        .old_tag           (even_capture),
+        .hamming_max       (hamming_max),
+        .slot_window       (slot_window),
+        .slot_far_low      (slot_far_low),
+        .slot_far_high     (slot_far_high),
+        .drift_rate        (drift_rate),
+        .doppler_tolerance (doppler_tolerance),
+        .hit               (even_hit),
+        .same_tx           (even_same)
+    );
+
+    match u_match_odd (
+        .clk               (clk),
+        .new_tag           (new_tag),
+        .old_tag           (odd_capture),
+        .hamming_max       (hamming_max),
+        .slot_window       (slot_window),
+        .slot_far_low      (slot_far_low),
+        .slot_far_high     (slot_far_high),
+        .drift_rate        (drift_rate),
+        .doppler_tolerance (doppler_tolerance),
+        .hit               (odd_hit),
+        .same_tx           (odd_same)
+    );
+
+    // entry states, sampled in the compare stage
+    entry_table u_entry_table (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .wp             (wp),
+        .alloc          (alloc),
+        .tag_write      (tag_write),
+        .newest_decoded (newest_decoded),
+        .rows_decoded   (rows_decoded),
+        .job_count      (job_count),
+        .job_row0       (job_row0),
+        .job_row1       (job_row1),
+        .job_row2       (job_row2),
+        .job_row3       (job_row3),
+        .read_address   (compare_address),
+        .even_state     (even_state),
+        .odd_state      (odd_state)
+    );
+
+    // ring position from wp, for the new entry, wp itself and expiry
+    assign even_position = {compare_address, 1'b0} - wp;
+    assign odd_position = {compare_address, 1'b1} - wp;
+
+    always_ff @(posedge clk) begin
+        even_state_d <= even_state;
+        odd_state_d <= odd_state;
+        even_excluded_d <= (even_position == 9'd0) | (&even_position) | ({1'b0, even_position} < expired_count);
+        odd_excluded_d <= (odd_position == 9'd0) | (&odd_position) | ({1'b0, odd_position} < expired_count);
+    end
+
+    // collection of the newest three combine candidates
+    assign even_considered = collect_valid & ~even_excluded_d & even_hit;
+    assign odd_considered = collect_valid & ~odd_excluded_d & odd_hit;
+    assign even_combine = even_considered & (even_state_d == PENDING);
+    assign odd_combine = odd_considered & (odd_state_d == PENDING);
+    assign any_duplicate = (even_considered & (even_state_d == DECODED) & even_same)
+                         | (odd_considered & (odd_state_d == DECODED) & odd_same);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            duplicate_seen <= 1'b0;
+            candidate_valid <= 3'd0;
+            candidate_same <= 3'd0;
+            for (int index = 0; index < 3; index++) begin
+                candidate[index] <= 9'd0;
+            end
+        end else if (tag_write) begin
+            duplicate_seen <= 1'b0;
+            candidate_valid <= 3'd0;
+        end else begin
+            if (any_duplicate) begin
+                duplicate_seen <= 1'b1;
+            end
+            if (even_combine & odd_combine) begin
+                candidate_valid <= {candidate_valid[0], 2'b11};
+                candidate_same <= {candidate_same[0], even_same, odd_same};
+                candidate[2] <= candidate[0];
+                candidate[1] <= {collect_address, 1'b0};
+                candidate[0] <= {collect_address, 1'b1};
+            end else if (even_combine | odd_combine) begin
+                candidate_valid <= {candidate_valid[1:0], 1'b1};
+                candidate_same <= {candidate_same[1:0], even_combine ? even_same : odd_same};
+                candidate[2] <= candidate[1];
+                candidate[1] <= candidate[0];
+                candidate[0] <= {collect_address, odd_combine};
+            end
+        end
+    end
+
+    dispatcher u_dispatcher (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .scan_done       (scan_done),
+        .new_entry       (wp - 9'd1),
+        .new_header      (new_tag[63:38]),
+        .search_cycles   (search_cycles),
+        .duplicate_seen  (duplicate_seen),
+        .candidate_valid (candidate_valid),
+        .candidate_same  (candidate_same),
+        .candidate0      (candidate[0]),
+        .candidate1      (candidate[1]),
+        .candidate2      (candidate[2]),
+        .retire          (retire),
+        .newest_decoded  (newest_decoded),
+        .rows_decoded    (rows_decoded),
+        .job_valid       (job_valid),
+        .job_count       (job_count),
+        .job_row0        (job_row0),
+        .job_row1        (job_row1),
+        .job_row2        (job_row2),
+        .job_row3        (job_row3),
+        .job_ready       (job_ready),
+        .res_valid       (res_valid),
+        .res_decoded     (res_decoded),
+        .res_weight      (res_weight),
+        .res_copies      (res_copies),
+        .res_data        (res_data),
+        .msg_push        (msg_push),
+        .msg_word        (msg_word),
+        .queue_free      (queue_free),
+        .count_duplicate (count_duplicate),
+        .count_job       (count_job),
+        .count_decoded   (count_decoded),
+        .count_failed    (count_failed),
+        .latency_valid   (latency_valid),
+        .latency         (latency),
+        .job_outstanding (job_outstanding)
+    );
 
 endmodule
