@@ -1,0 +1,432 @@
+"""Vectors for the unit testbench of ingress and search (tb/unit/search_tb.sv).
+
+Run from the repository root as ``python3 tests/cases/search/generate.py``. It writes one
+``<case>.txt`` file a case into this folder. Expected outcomes come from the reference model's
+match rules, scan order and ageing (model/match.py, model/system.py); the verdict of each job is
+chosen here and played by the testbench's stand-in for the frame engine.
+
+Each line is one record:
+
+===============================  ==================================================================
+record                           meaning
+===============================  ==================================================================
+config H S D T                   hamming_max, slot_window, drift_rate, doppler_tolerance
+age P                            AGE_PERIOD := P with a write pulse, the age time base restarts
+stall W J Q                      percent of cycles with wr_ready, job_ready, queue_free held low
+wait                             hold the next burst until the search is idle and no job is out
+sync M                           hold the next burst until 1024 M + 64 cycles after the last age
+junk N BYTES                     N bytes without a start flag (BYTES as one hex number, byte 0 low)
+burst N BYTES                    a burst of 77 bytes, of which the first N are sent (N < 77 cuts it)
+job E D L C R0 R1 R2 R3 W DATA   expected job for entry E with C rows, the stand-in answers after
+                                 L cycles with decoded D, weight W and the 168 data bits DATA
+duplicate E                      expected duplicate retirement of entry E
+end B X U J D F                  expected totals of bursts, cuts, duplicates, jobs, decoded, failed
+===============================  ==================================================================
+
+A verdict changes entry states while the next search runs. A record is placed before a burst
+(``wait``) whenever the outcome of its search would depend on that timing, except in the case
+that tests the timing on purpose (``mid``), where the stand-in latency fixes the pair at which
+the verdict lands.
+"""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", ".."))
+
+from model.formats import burst_bytes, build_tag, pack_header, soft_code  # noqa: E402
+from model.match import Thresholds, compare  # noqa: E402
+from model.system import DECODED, ENTRIES, FREE, PENDING, Ageing  # noqa: E402
+
+PAIRS = ENTRIES // 2
+LATENCY = 50
+AGE_DELAY = 64
+
+
+class Golden:
+    def __init__(self, rng):
+        self.rng = rng
+        self.lines = []
+        self.states = [FREE] * ENTRIES
+        self.tags = [0] * ENTRIES
+        self.write_pointer = 0
+        self.thresholds = Thresholds()
+        self.ageing = Ageing(720000, 0)
+        self.age_time = 0
+        self.previous = None
+        self.totals = dict(bursts=0, cuts=0, duplicates=0, jobs=0, decoded=0, failed=0)
+
+    def config(self, hamming_max, slot_window, drift_rate, doppler_tolerance):
+        self.thresholds = Thresholds(hamming_max, slot_window, drift_rate, doppler_tolerance)
+        self.lines.append(f"config {hamming_max} {slot_window} {drift_rate} {doppler_tolerance}")
+
+    def age(self, period):
+        self.ageing.restart(period, 0)
+        self.lines.append(f"age {period}")
+
+    def sync(self, period_ends):
+        self.ageing.advance(period_ends * 1024 + AGE_DELAY)
+        self.lines.append(f"sync {period_ends}")
+
+    def stall(self, write, job, queue):
+        self.lines.append(f"stall {write} {job} {queue}")
+
+    def wait(self):
+        self.lines.append("wait")
+        self.previous = None
+
+    def junk(self, count):
+        data = [self.rng.randrange(256) for _ in range(count)]
+        value = sum(byte << (8 * index) for index, byte in enumerate(data))
+        self.lines.append(f"junk {count} {value:x}")
+
+    def codes(self, identity):
+        codes = []
+        for index in range(184):
+            hard = (identity >> (37 - index)) & 1 if index < 38 else self.rng.randrange(2)
+            codes.append(soft_code(hard, self.rng.randrange(4)))
+        return codes
+
+    def emit_burst(self, header, codes, sent):
+        data = burst_bytes(header, codes)
+        value = sum(byte << (8 * index) for index, byte in enumerate(data))
+        self.lines.append(f"burst {sent} {value:0154x}")
+
+    def cut(self, identity, slot, doppler, sent, beam=0, channel=0):
+        self.emit_burst(pack_header(slot, doppler, beam, channel), self.codes(identity), sent)
+        self.states[self.write_pointer] = FREE
+        self.totals["cuts"] += 1
+
+    def search(self, entry, tag, split_pair, before_states):
+        """Kept candidates and duplicate flag; pairs below split_pair see before_states."""
+        start = ((entry + 1) % ENTRIES) >> 1
+        kept = []
+        duplicate = False
+        for step in range(PAIRS):
+            address = (start + step) % PAIRS
+            for candidate in (2 * address, 2 * address + 1):
+                if candidate == entry or candidate == self.write_pointer:
+                    continue
+                state = before_states[candidate] if step < split_pair else self.states[candidate]
+                if state == FREE or self.ageing.expired(candidate, self.write_pointer):
+                    continue
+                matched, same = compare(tag, self.tags[candidate], self.thresholds)
+                if not matched:
+                    continue
+                if state == DECODED:
+                    duplicate = duplicate or same
+                    continue
+                kept.append((candidate, same))
+                kept = kept[-3:]
+        return kept, duplicate
+
+    def outcome(self, entry, tag, split_pair, before_states):
+        kept, duplicate = self.search(entry, tag, split_pair, before_states)
+        rows = [entry]
+        if not duplicate:
+            for candidate, same in reversed(kept):
+                if self.states[candidate] == PENDING:
+                    rows.append(candidate)
+                elif self.states[candidate] == DECODED and same:
+                    duplicate = True
+        return ("duplicate", []) if duplicate else ("job", rows)
+
+    def burst(self, identity, slot, doppler, beam=0, channel=0, decoded=False, latency=LATENCY,
+              mid=False, expect=None):
+        """Send a complete burst; returns (kind, rows). expect checks the designed outcome."""
+        header = pack_header(slot, doppler, beam, channel)
+        codes = self.codes(identity)
+        tag = build_tag(header, codes)
+        entry = self.write_pointer
+
+        self.states[entry] = PENDING
+        self.tags[entry] = tag
+        self.write_pointer = (entry + 1) % ENTRIES
+        self.ageing.tag_written()
+        self.totals["bursts"] += 1
+
+        split = 0
+        before = self.states
+        if self.previous is not None:
+            rows, previous_latency, before = self.previous
+            split = max(0, previous_latency - 3)
+            start = self.write_pointer >> 1
+            early = [row for row in rows if (row // 2 - start) % PAIRS < split]
+            if not early:
+                split = 0
+            elif not mid:
+                self.lines.append("wait")
+                split = 0
+        result = self.outcome(entry, tag, split, before)
+        if expect is not None and result != expect:
+            raise AssertionError(f"entry {entry}: designed {expect}, model gives {result}")
+        self.emit_burst(header, codes, 77)
+
+        kind, rows = result
+        self.previous = None
+        if kind == "duplicate":
+            self.states[entry] = DECODED
+            self.totals["duplicates"] += 1
+            self.lines.append(f"duplicate {entry}")
+            return result
+        self.totals["jobs"] += 1
+        weight = self.rng.randrange(9) if decoded else 0
+        data = self.rng.getrandbits(168)
+        padded = rows + [0] * (4 - len(rows))
+        self.lines.append(f"job {entry} {int(decoded)} {latency} {len(rows)} "
+                          f"{padded[0]} {padded[1]} {padded[2]} {padded[3]} {weight} {data:042x}")
+        if decoded:
+            self.totals["decoded"] += 1
+            before_verdict = list(self.states)
+            for row in rows:
+                self.states[row] = DECODED
+            self.previous = (rows, latency, before_verdict)
+        else:
+            self.totals["failed"] += 1
+        return result
+
+    def random_burst(self, decoded_share=0.3):
+        return self.burst(self.rng.getrandbits(38), self.rng.randrange(2250), self.rng.randrange(-128, 128),
+                          self.rng.randrange(32), self.rng.randrange(2),
+                          decoded=self.rng.random() < decoded_share)
+
+    def write(self, name):
+        totals = self.totals
+        self.lines.append(f"end {totals['bursts']} {totals['cuts']} {totals['duplicates']} {totals['jobs']} "
+                          f"{totals['decoded']} {totals['failed']}")
+        with open(os.path.join(HERE, f"{name}.txt"), "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+
+
+def flip(identity, count, rng):
+    for position in rng.sample(range(38), count):
+        identity ^= 1 << position
+    return identity
+
+
+def case_rules(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+
+    def pair(old, new, match):
+        golden.wait()
+        entry = golden.write_pointer
+        golden.burst(*old, expect=("job", [entry]))
+        golden.burst(*new, expect=("job", [entry + 1, entry] if match else [entry + 1]))
+
+    base = rng.getrandbits(38)
+    pair((base, 100, 0), (flip(base, 3, rng), 100, 0), True)
+    base = rng.getrandbits(38)
+    pair((base, 100, 0), (flip(base, 4, rng), 100, 0), False)
+
+    base = rng.getrandbits(38)
+    pair((base, 1000, 0), (base, 1375, 0), True)
+    base = rng.getrandbits(38)
+    pair((base, 1000, 0), (base, 1376, 0), False)
+    base = rng.getrandbits(38)
+    pair((base, 2000, 0), (base, 125, 0), True)
+    base = rng.getrandbits(38)
+    pair((base, 2000, 0), (base, 126, 0), False)
+    base = rng.getrandbits(38)
+    pair((base, 4095, 0), (base, 0, 0), False)
+
+    golden.config(0, 1125, 0, 255)
+    base = rng.getrandbits(38)
+    pair((base, 0, 0), (base, 1125, 0), True)
+    base = rng.getrandbits(38)
+    pair((base, 0, 0), (base, 1126, 0), True)
+    golden.config(0, 1124, 0, 255)
+    base = rng.getrandbits(38)
+    pair((base, 0, 0), (base, 1125, 0), False)
+    base = rng.getrandbits(38)
+    pair((base, 0, 0), (base, 1126, 0), True)
+    golden.config(0, 1844, 0, 255)
+    base = rng.getrandbits(38)
+    pair((base, 4095, 0), (base, 0, 0), False)
+    golden.config(0, 1845, 0, 255)
+    base = rng.getrandbits(38)
+    pair((base, 4095, 0), (base, 0, 0), True)
+    golden.config(0, 4095, 0, 255)
+    base = rng.getrandbits(38)
+    pair((base, 2249, 127), (base, 3000, -128), True)
+
+    golden.config(3, 375, 16, 4)
+    base = rng.getrandbits(38)
+    pair((base, 500, 10), (base, 516, 15), True)
+    base = rng.getrandbits(38)
+    pair((base, 500, 10), (base, 516, 16), False)
+    base = rng.getrandbits(38)
+    pair((base, 500, -3), (base, 484, -8), True)
+    golden.config(3, 375, 20, 4)
+    base = rng.getrandbits(38)
+    pair((base, 2240, 0), (base, 3, -5), True)
+    base = rng.getrandbits(38)
+    pair((base, 2240, 0), (base, 3, 6), False)
+    golden.config(3, 2000, 255, 0)
+    base = rng.getrandbits(38)
+    pair((base, 0, -128), (base, 256, 127), True)
+    base = rng.getrandbits(38)
+    pair((base, 0, -128), (base, 255, 127), False)
+    golden.config(3, 375, 0, 0)
+    base = rng.getrandbits(38)
+    pair((base, 10, 5), (base, 10, 5), True)
+    base = rng.getrandbits(38)
+    pair((base, 10, 5), (base, 10, 6), False)
+    golden.write("rules")
+
+
+def case_classes(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+
+    base = rng.getrandbits(38)
+    golden.burst(base, 700, 3, beam=1, decoded=True, expect=("job", [0]))
+    golden.wait()
+    golden.burst(flip(base, 2, rng), 700, 3, beam=2, expect=("duplicate", []))
+
+    base = rng.getrandbits(38)
+    golden.burst(base, 900, 3, channel=0, decoded=True, expect=("job", [2]))
+    golden.wait()
+    golden.burst(base, 900, 3, channel=1, expect=("job", [3]))
+    golden.burst(base, 905, 3, channel=0, expect=("job", [4, 3]))
+
+    base = rng.getrandbits(38)
+    golden.burst(base, 1200, 0, expect=("job", [5]))
+    golden.burst(base, 1201, 0, decoded=True, expect=("job", [6, 5]))
+    golden.wait()
+    golden.burst(base, 1200, 0, expect=("duplicate", []))
+    golden.burst(base, 1202, 0, expect=("job", [8]))
+
+    base = rng.getrandbits(38)
+    for index in range(6):
+        golden.burst(base, 1500 + index, 0)
+    golden.burst(base, 1510, 0, expect=("job", [15, 14, 13, 12]))
+    golden.wait()
+    for index in range(4):
+        golden.burst(rng.getrandbits(38), 200, 0)
+    base = rng.getrandbits(38)
+    golden.burst(base, 50, 0, decoded=True, expect=("job", [20]))
+    golden.wait()
+    golden.burst(base, 60, 0, expect=("job", [21]))
+    golden.burst(base, 50, 0, channel=1, expect=("job", [22, 21]))
+    golden.write("classes")
+
+
+def case_order(rng):
+    golden = Golden(rng)
+    golden.config(0, 375, 16, 4)
+    for parity in (0, 1):
+        while golden.write_pointer % 2 != parity:
+            golden.random_burst(0)
+        golden.wait()
+        base = rng.getrandbits(38)
+        for index in range(5):
+            golden.burst(base, 300, 0)
+        entry = golden.write_pointer
+        golden.burst(base, 300, 0, expect=("job", [entry, entry - 1, entry - 2, entry - 3]))
+    golden.write("order")
+
+
+def case_ring(rng, name, total, stall):
+    """Full input rate over more than one trip round the ring, planted copies across the wrap."""
+    golden = Golden(rng)
+    golden.config(2, 375, 16, 4)
+    if stall:
+        golden.stall(*stall)
+    base = rng.getrandbits(38)
+    planted = {509, 510, 511, 0, 1, 2, 3}
+    count = 0
+    while count < total:
+        if count >= 505 and golden.write_pointer in planted:
+            golden.burst(base, 1700 + golden.write_pointer % 8, 0)
+        else:
+            golden.random_burst()
+        count += 1
+    golden.write(name)
+
+
+def case_recheck(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    base_same = rng.getrandbits(38)
+    base_other = rng.getrandbits(38)
+    golden.burst(base_same, 800, 0, expect=("job", [0]))
+    golden.burst(base_other, 820, 0, expect=("job", [1]))
+    for index in range(40):
+        golden.random_burst(0)
+    golden.wait()
+    golden.burst(base_same, 805, 0, beam=3, decoded=True, latency=245, expect=("job", [42, 0]))
+    golden.burst(base_same, 800, 0, beam=4, mid=True, expect=("duplicate", []))
+    golden.wait()
+    golden.burst(base_other, 821, 0, decoded=True, latency=245, expect=("job", [44, 1]))
+    golden.burst(base_other, 830, 0, mid=True, expect=("job", [45]))
+    golden.write("recheck")
+
+
+def case_expiry(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    golden.age(1)
+    base = rng.getrandbits(38)
+    golden.sync(0)
+    golden.burst(base, 100, 0, expect=("job", [0]))
+    for period in range(1, 7):
+        golden.sync(period)
+        golden.random_burst(0)
+    golden.sync(7)
+    golden.burst(base, 101, 0, expect=("job", [7, 0]))
+    golden.sync(8)
+    golden.burst(base, 102, 0, expect=("job", [8, 7]))
+    golden.sync(8)
+    golden.random_burst(0)
+    golden.age(0)
+    golden.sync(30)
+    golden.burst(base, 103, 0, expect=("job", [10, 8, 7, 0]))
+    golden.write("expiry")
+
+
+def case_cut(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    golden.junk(13)
+    base = rng.getrandbits(38)
+    golden.cut(base, 10, 0, 40)
+    golden.cut(base, 10, 0, 1)
+    golden.burst(base, 10, 0, expect=("job", [0]))
+    golden.junk(20)
+    golden.cut(base, 11, 0, 76)
+    golden.burst(base, 12, 0, expect=("job", [1, 0]))
+    golden.cut(base, 11, 0, 9)
+    golden.junk(3)
+    golden.burst(rng.getrandbits(38), 12, 0, expect=("job", [2]))
+    golden.write("cut")
+
+
+def case_stall(rng):
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    golden.stall(60, 40, 40)
+    base = rng.getrandbits(38)
+    for index in range(24):
+        if index % 4 == 3:
+            golden.burst(base, 900 + index, 0, decoded=index % 8 == 3)
+        else:
+            golden.random_burst()
+    golden.write("stall")
+
+
+def main():
+    case_rules(random.Random(1))
+    case_classes(random.Random(2))
+    case_order(random.Random(3))
+    case_recheck(random.Random(4))
+    case_expiry(random.Random(5))
+    case_cut(random.Random(6))
+    case_stall(random.Random(7))
+    case_ring(random.Random(8), "ring", 530, None)
+
+
+if __name__ == "__main__":
+    main()
