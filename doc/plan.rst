@@ -208,15 +208,15 @@ received bit as its MSB.
    * - Bits
      - Field
      - Source
-   * - [5:0]
+   * - [37:32]
      - message type
-     - ``d_0`` to ``d_5``
-   * - [7:6]
+     - ``d_0`` (bit 37) to ``d_5`` (bit 32)
+   * - [31:30]
      - repeat indicator
-     - ``d_6`` and ``d_7``
-   * - [37:8]
+     - ``d_6`` (bit 31) and ``d_7`` (bit 30)
+   * - [29:0]
      - MMSI
-     - ``d_8`` to ``d_37``
+     - ``d_8`` (bit 29) to ``d_37`` (bit 0)
    * - [49:38]
      - slot
      - header slot
