@@ -8,7 +8,7 @@ module pad_in (
 
     assign pad_net = pad;
 
-    sg13g2_IOPadIn u_cell (
+    (* keep *) sg13g2_IOPadIn u_cell (
         .pad (pad_net),
         .p2c (core)
     );

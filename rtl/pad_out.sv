@@ -3,7 +3,7 @@ module pad_out (
     output wire  pad
 );
 
-    sg13g2_IOPadOut16mA u_cell (
+    (* keep *) sg13g2_IOPadOut16mA u_cell (
         .c2p (core),
         .pad (pad)
     );

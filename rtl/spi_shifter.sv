@@ -33,7 +33,7 @@ module spi_shifter (
     // SCLK runs only during a transfer, so the shifter and bit counter take this reset with no
     // synchronizer. SCLK is low while spi_cs_n is high, which makes the release safe. In test mode
     // the pad reset alone controls them, for scan.
-    assign transfer_rst_n = test_mode ? rst_n : rst_n & ~spi_cs_n & armed;
+    assign transfer_rst_n = rst_n & (test_mode | (~spi_cs_n & armed));
 
     // bit counter
     always_ff @(posedge spi_clk or negedge transfer_rst_n) begin
