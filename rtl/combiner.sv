@@ -25,7 +25,6 @@ module combiner #(
     logic                 lane_valid;
     logic                 lane_first;
     logic                 lane_last;
-    logic                 lane_upper;
     logic [GROUPS-1:0]    sum_clk;
     logic [LANES-1:0][4:0] lane_sum;
 
@@ -118,8 +117,6 @@ module combiner #(
                 lane_last  <= carried_last;
             end
         end
-
-        assign lane_upper = 1'b0;
     end else begin : half_width
         logic upper_valid;
         logic upper_first;
@@ -135,7 +132,6 @@ module combiner #(
                 lane_valid  <= 1'b0;
                 lane_first  <= 1'b0;
                 lane_last   <= 1'b0;
-                lane_upper  <= 1'b0;
             end else begin
                 upper_valid <= carried_valid;
                 upper_first <= carried_first;
@@ -143,7 +139,6 @@ module combiner #(
                 lane_valid  <= carried_valid || upper_valid;
                 lane_first  <= upper_valid ? upper_first : carried_first;
                 lane_last   <= upper_last;
-                lane_upper  <= upper_valid;
             end
         end
 
@@ -159,34 +154,33 @@ module combiner #(
         end
     end
 
-    // saturating adders, each lane serves PASSES positions
+    // saturating adders
     for (genvar lane = 0; lane < LANES; lane++) begin : adders
-        logic [4:0] operand;
-
-        if (PASSES == 1) begin : direct
-            assign operand = sums[lane];
-        end else begin : shared
-            assign operand = lane_upper ? sums[lane + LANES] : sums[lane];
-        end
-
-        assign lane_sum[lane] = accumulate(operand, lane_data[3*lane +: 3], lane_first);
+        assign lane_sum[lane] = accumulate(sums[lane], lane_data[3*lane +: 3], lane_first);
     end
 
-    // accumulators, one bank per group of positions
+    // accumulators, one bank per group of positions; at half width the two
+    // halves trade places at every pass, so a lane always adds to its own register
     for (genvar group = 0; group < GROUPS; group++) begin : sum_banks
-        localparam int HALF = group / (GROUPS / PASSES);
+        localparam bit LOWER = group < GROUPS / PASSES;
+
+        logic [GROUP_SIZE-1:0][4:0] bank;
 
         clock_gate u_sum_gate (
             .clk         (clk),
-            .enable      (lane_valid && lane_upper == 1'(HALF)),
+            .enable      (lane_valid),
             .test_enable (scan_en),
             .gated_clk   (sum_clk[group])
         );
 
-        logic [GROUP_SIZE-1:0][4:0] bank;
-
-        always_ff @(posedge sum_clk[group]) begin
-            bank <= lane_sum[group * GROUP_SIZE - HALF * LANES +: GROUP_SIZE];
+        if (PASSES == 1 || !LOWER) begin : adding
+            always_ff @(posedge sum_clk[group]) begin
+                bank <= lane_sum[group * GROUP_SIZE - (PASSES - 1) * LANES +: GROUP_SIZE];
+            end
+        end else begin : trading
+            always_ff @(posedge sum_clk[group]) begin
+                bank <= sums[(group + GROUPS / PASSES) * GROUP_SIZE +: GROUP_SIZE];
+            end
         end
 
         assign sums[group * GROUP_SIZE +: GROUP_SIZE] = bank;

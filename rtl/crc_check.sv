@@ -5,7 +5,7 @@ module crc_check (
     input  logic              start,
     input  logic [183:0][4:0] sums,
     input  logic              lookup,
-    input  logic [7:0][7:0]   positions,
+    input  logic [1:0][7:0]   positions,
     output logic [15:0]       syndrome,
     output logic [7:0][15:0]  columns,
     output logic              test_start
@@ -126,16 +126,9 @@ module crc_check (
 
     assign step = {step_pending, lookup};
 
-    always_comb begin
-        address_even = '0;
-        address_odd  = '0;
-        for (int pair = 0; pair < 4; pair++) begin
-            if (step[pair]) begin
-                address_even = address_even | positions[2 * pair];
-                address_odd  = address_odd | positions[2 * pair + 1];
-            end
-        end
-    end
+    // the search presents the pairs in turn at positions 0 and 1
+    assign address_even = positions[0];
+    assign address_odd  = positions[1];
 
     for (genvar pair = 0; pair < 4; pair++) begin : column_banks
         clock_gate u_column_gate (

@@ -193,7 +193,7 @@ module frame_engine #(
         .start      (sums_done),
         .sums       (sums),
         .lookup     (search_done),
-        .positions  (positions),
+        .positions  (positions[1:0]),
         .syndrome   (syndrome),
         .columns    (columns),
         .test_start (test_start)

@@ -32,6 +32,9 @@ module reliability_search (
     logic [7:0][3:0]    kept_value;
     logic               kept_valid;
     logic               kept_clk;
+    logic               rotate;
+    logic [2:0]         rotate_pending;
+    logic               position_clk;
     logic [3:0]         read_valid;
     logic [3:0]         read_last;
     logic [3:0]         ranked_number;
@@ -174,20 +177,40 @@ module reliability_search (
 
     always_ff @(posedge kept_clk) begin
         kept_value <= kept_value_next;
-        positions  <= kept_position_next;
+    end
+
+    // once done, the list turns by two positions a cycle for four cycles, so the
+    // column lookup reads pairs from positions 0 and 1 and the list ends as it was
+    assign rotate = done || rotate_pending != 3'd0;
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (read_valid[3] || rotate),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
+        if (rotate) begin
+            positions <= {positions[1:0], positions[7:2]};
+        end else begin
+            positions <= kept_position_next;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kept_valid <= 1'b0;
-            done       <= 1'b0;
+            kept_valid     <= 1'b0;
+            done           <= 1'b0;
+            rotate_pending <= 3'd0;
         end else begin
             if (start) begin
                 kept_valid <= 1'b0;
             end else if (read_valid[3]) begin
                 kept_valid <= 1'b1;
             end
-            done <= read_last[3];
+            done           <= read_last[3];
+            rotate_pending <= {rotate_pending[1:0], done};
         end
     end
 
