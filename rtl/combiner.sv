@@ -159,8 +159,9 @@ module combiner #(
         assign lane_sum[lane] = accumulate(sums[lane], lane_data[3*lane +: 3], lane_first);
     end
 
-    // accumulators, one bank per group of positions; at half width the two
-    // halves trade places at every pass, so a lane always adds to its own register
+    // accumulators, one bank per group of positions
+    // At half width the two halves trade places at every pass, so a lane always
+    // adds to its own register and no operand choice is needed.
     for (genvar group = 0; group < GROUPS; group++) begin : sum_banks
         localparam bit LOWER = group < GROUPS / PASSES;
 

@@ -21,7 +21,7 @@ module crc_check (
         return {1'b0, register[15:1]} ^ ((register[0] ^ bit_in) ? POLYNOMIAL : 16'h0000);
     endfunction
 
-    // syndrome change from flipping one position; positions 184 and up are never looked up
+    // syndrome change from flipping one position, zero above position 183
     function automatic logic [255:0][15:0] column_table();
         logic [255:0][15:0] table_value;
 
@@ -147,7 +147,9 @@ module crc_check (
         assign columns[2 * pair +: 2] = bank;
     end
 
-    // patterns that need no column above 3 are tested first
+    // Testing starts while columns 4 to 7 are still loading. High nibble k is
+    // tested k cycles after the start and needs column 4 + j only where bit j of
+    // k is set, which is never before that column is loaded.
     assign test_start = step[2];
 
 endmodule

@@ -14,7 +14,7 @@ module leaf_sort (
     logic            rank_clk;
     logic            sorted_clk;
 
-    // rank = earlier lanes not above plus later lanes below, so ties keep lane order
+    // rank counts earlier lanes not above and later lanes below, so ties keep lane order
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
             rank_next[lane] = 3'd0;

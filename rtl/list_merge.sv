@@ -10,10 +10,10 @@ module list_merge #(
     output logic [7:0][TAG_BITS-1:0] merged_tag
 );
 
-    // first_passed[k][n]: at least n entries of the second list sort before entry k
-    // of the first; second_passed[j][n]: at least n entries of the first list sort
-    // no later than entry j of the second. Ties go to the first list, and an empty
-    // first list sorts after everything.
+    // first_passed[k][n] is set when at least n entries of the second list sort
+    // before entry k of the first, second_passed[j][n] when at least n entries of
+    // the first list sort no later than entry j of the second. Ties go to the first
+    // list, and an empty first list sorts after everything.
     logic [7:0][8:0] first_passed;
     logic [7:0][8:0] second_passed;
 

@@ -120,7 +120,7 @@ module pattern_test (
         choice_pattern <= {clears_high, low_now};
     end
 
-    // keep the lightest so far; later patterns of equal weight have larger values
+    // lightest so far, kept against later patterns of equal weight
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             found <= 1'b0;

@@ -122,7 +122,7 @@ module reliability_search (
         .sorted_lane  (high_lane)
     );
 
-    // merge the halves, then into the kept list; lower positions win ties
+    // merge the halves, then into the kept list, lower positions winning ties
     always_comb begin
         for (int slot = 0; slot < 8; slot++) begin
             low_tag[slot]  = {1'b0, low_lane[slot]};
