@@ -4,7 +4,7 @@ module frame_engine_tb;
 
     parameter int COMBINE_LANES = 184;
 
-    localparam int RECORDS = 1024;
+    localparam int RECORDS = 2048;
     localparam int LATENCY_LIMIT = COMBINE_LANES == 184 ? 48 : 52;
 
     localparam logic [7:0] END = 8'h00;
@@ -110,6 +110,12 @@ module frame_engine_tb;
                 if (latency < latency_low) latency_low = latency;
                 if (latency > latency_high) latency_high = latency;
                 if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d above %0d", latency, LATENCY_LIMIT));
+                if (dut.u_reliability_search.positions !== expected_job[580:517]) begin
+                    fail("least reliable positions differ");
+                end
+                if (dut.u_crc_check.syndrome !== expected_job[516:501]) begin
+                    fail("syndrome differs");
+                end
                 if (res_decoded !== expected_job[588] || res_weight !== expected_job[587:584]
                     || res_copies !== expected_job[583:581] || res_data !== expected_job[167:0]) begin
                     fail($sformatf("job of rows %0d %0d %0d %0d: decoded %b weight %0d copies %0d, expected %b %0d %0d%s",

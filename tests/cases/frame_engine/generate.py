@@ -14,7 +14,8 @@ code    operation and fields
 0x02    SYNC: wait until every queued strip word has been sent, then 12 cycles
 0x03    JOB: send once idle. count [631:629], rows [628:620] [619:611]
         [610:602] [601:593], max_flip_weight [592:589]; expected decoded
-        [588], weight [587:584], copies [583:581], data [167:0]
+        [588], weight [587:584], copies [583:581], least reliable positions
+        [580:517] (rank j in [524+8j:517+8j]), syndrome [516:501], data [167:0]
 0x04    WAIT: wait for the outstanding result
 0x05    RESET: hold core_rst_n low for [631:616] cycles; an outstanding job is
         dropped and must not answer
@@ -67,6 +68,9 @@ class Scenario:
         fields |= int(result.decoded) << 588
         fields |= result.weight << 584
         fields |= result.copies << 581
+        for rank, position in enumerate(result.least_reliable):
+            fields |= position << (517 + 8 * rank)
+        fields |= result.syndrome << 501
         for index, bit in enumerate(result.data):
             fields |= bit << index
         self.record(0x03, fields)
@@ -264,6 +268,15 @@ def build():
         scenario.job(rows, 8, "random soft values")
         scenario.wait()
 
+    # random soft values, so reliabilities tie often
+    for _ in range(60):
+        rows = take(generator.randrange(1, 5))
+        for row in rows:
+            scenario.write_row(row, [generator.randrange(8) for _ in range(SOFT_BITS)])
+        scenario.sync()
+        scenario.job(rows, 8, f"random soft values, {len(rows)} rows")
+        scenario.wait()
+
     # noisy copies of one frame
     for _ in range(40):
         bits = codeword(generator)
@@ -321,6 +334,12 @@ def build():
     scenario.reset(1)
     scenario.job(rows[:2], 3, "job after a one-cycle reset")
     scenario.wait()
+    for offset in (2, 4, 6, 8, 10, 13, 16, 25, 35, 41, 43, 44, 45, 46, 47):
+        scenario.job(rows[:3], 8, f"dropped by reset {offset} cycles in")
+        scenario.idle(offset)
+        scenario.reset(2)
+        scenario.job(rows[1:], 5, "job after a reset in mid-job")
+        scenario.wait()
 
     scenario.end()
     return scenario
