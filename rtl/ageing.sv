@@ -18,20 +18,24 @@ module ageing (
     logic [9:0]  written [SNAPSHOTS];
     logic [9:0]  expired_count;
     logic [9:0]  expired_base;
+    logic [9:0]  expired_less;
 
     // period timer in units of 1024 cycles
+    // the period end is decided a cycle ahead, while the prescaler passes 1022
     assign period_next = period_count + 24'd1;
-    assign period_end = (age_period != 24'd0) & (&prescale) & (period_next == age_period);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prescale <= 10'd0;
             period_count <= 24'd0;
+            period_end <= 1'b0;
         end else if (age_write) begin
             prescale <= 10'd0;
             period_count <= 24'd0;
+            period_end <= 1'b0;
         end else begin
             prescale <= prescale + 10'd1;
+            period_end <= (age_period != 24'd0) & (prescale == 10'd1022) & (period_next == age_period);
             if (period_end) begin
                 period_count <= 24'd0;
             end else if (&prescale) begin
@@ -50,11 +54,10 @@ module ageing (
                 expired_base = 10'd0;
             end
         end
-        expired_next = expired_base;
-        if (tag_write & (expired_base != 10'd0)) begin
-            expired_next = expired_base - 10'd1;
-        end
     end
+
+    assign expired_less = (expired_base == 10'd0) ? 10'd0 : expired_base - 10'd1;
+    assign expired_next = tag_write ? expired_less : expired_base;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

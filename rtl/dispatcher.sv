@@ -3,6 +3,7 @@ module dispatcher (
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         scan_done,
+    input  logic         alloc,
     input  logic [8:0]   new_entry,
     input  logic [25:0]  new_header,
     input  logic [9:0]   search_cycles,
@@ -82,7 +83,8 @@ module dispatcher (
     assign duplicate = duplicate_seen | (|(now_decoded & candidate_same));
 
     assign send = scan_done & ~duplicate & ~job_outstanding & ready_seen & queue_free;
-    assign newest_decoded = scan_done & duplicate;
+    // a duplicate waits one cycle for an allocation, which has the entry table's write port
+    assign newest_decoded = scan_done & duplicate & ~alloc;
     assign retire = send | newest_decoded;
 
     // kept candidates packed newest first

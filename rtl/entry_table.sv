@@ -2,6 +2,7 @@ module entry_table (
     input  logic       clk,
     input  logic       rst_n,
     input  logic [8:0] wp,
+    input  logic [8:0] newest_entry,
     input  logic       alloc,
     input  logic       tag_write,
     input  logic       newest_decoded,
@@ -16,47 +17,111 @@ module entry_table (
     output logic [1:0] odd_state
 );
 
+    localparam logic [1:0] FREE = 2'b00;
+    localparam logic [1:0] PENDING = 2'b01;
+    localparam logic [1:0] DECODED = 2'b10;
+
     logic [511:0] pending;
     logic [511:0] decoded;
+    logic [3:0]   waiting;
+    logic [8:0]   row [4];
+    logic         pointer_write;
+    logic         row_write;
+    logic [3:0]   row_served;
+    logic [8:0]   write_index;
+    logic [1:0]   write_state;
+    logic         write_enable;
+    logic         staged_enable;
+    logic [8:0]   staged_index;
+    logic [1:0]   staged_state;
     logic [511:0] write_select;
-    logic [511:0] newest_select;
-    logic [511:0] row_select;
-    logic [511:0] pointer_write;
-    logic [511:0] decode_set;
+    logic [8:0]   even_entry;
+    logic [8:0]   odd_entry;
+    logic         even_waiting;
+    logic         odd_waiting;
 
-    // write decoders
-    assign write_select = 512'd1 << wp;
-    assign newest_select = {write_select[0], write_select[511:1]};
+    assign row[0] = job_row0;
+    assign row[1] = job_row1;
+    assign row[2] = job_row2;
+    assign row[3] = job_row3;
+
+    // one write a cycle: wp first, then the newest entry, then the rows of a decoded job one by one
+    assign pointer_write = tag_write | alloc;
+    assign row_write = ~pointer_write & ~newest_decoded & (|waiting);
 
     always_comb begin
-        row_select = 512'd1 << job_row0;
-        if (job_count > 3'd1) begin
-            row_select = row_select | (512'd1 << job_row1);
+        row_served = 4'd0;
+        write_index = row[3];
+        for (int index = 3; index >= 0; index--) begin
+            if (waiting[index]) begin
+                row_served = 4'd1 << index;
+                write_index = row[index];
+            end
         end
-        if (job_count > 3'd2) begin
-            row_select = row_select | (512'd1 << job_row2);
-        end
-        if (job_count > 3'd3) begin
-            row_select = row_select | (512'd1 << job_row3);
+        write_state = DECODED;
+        if (pointer_write) begin
+            write_index = wp;
+            write_state = tag_write ? PENDING : FREE;
+        end else if (newest_decoded) begin
+            write_index = newest_entry;
         end
     end
 
-    assign pointer_write = write_select & {512{alloc | tag_write}};
-    assign decode_set = (newest_select & {512{newest_decoded}}) | (row_select & {512{rows_decoded}});
+    assign write_enable = pointer_write | newest_decoded | row_write;
 
-    // a write at wp wins over a late verdict for a row that was freed since its job
+    // the write is staged in flops so that the decode and its fan-out to 512 entries get a cycle of their own
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_enable <= 1'b0;
+            staged_index <= 9'd0;
+            staged_state <= FREE;
+        end else begin
+            staged_enable <= write_enable;
+            staged_index <= write_index;
+            staged_state <= write_state;
+        end
+    end
+
+    assign write_select = {511'd0, staged_enable} << staged_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= 4'd0;
+        end else if (rows_decoded) begin
+            waiting <= 4'b1111 >> (3'd4 - job_count);
+        end else if (row_write) begin
+            waiting <= waiting & ~row_served;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 512'd0;
             decoded <= 512'd0;
         end else begin
-            pending <= (pointer_write & {512{tag_write}}) | (~pointer_write & pending & ~decode_set);
-            decoded <= ~pointer_write & (decoded | decode_set);
+            for (int entry = 0; entry < 512; entry++) begin
+                if (write_select[entry]) begin
+                    pending[entry] <= staged_state[0];
+                    decoded[entry] <= staged_state[1];
+                end
+            end
         end
     end
 
-    // scan read of one even and one odd entry
-    assign even_state = {decoded[{read_address, 1'b0}], pending[{read_address, 1'b0}]};
-    assign odd_state = {decoded[{read_address, 1'b1}], pending[{read_address, 1'b1}]};
+    // rows still waiting or staged for their write already read as decoded, so the verdict acts at once
+    assign even_entry = {read_address, 1'b0};
+    assign odd_entry = {read_address, 1'b1};
+
+    always_comb begin
+        even_waiting = staged_enable & staged_state[1] & (staged_index == even_entry);
+        odd_waiting = staged_enable & staged_state[1] & (staged_index == odd_entry);
+        for (int index = 0; index < 4; index++) begin
+            even_waiting = even_waiting | (waiting[index] & (row[index] == even_entry));
+            odd_waiting = odd_waiting | (waiting[index] & (row[index] == odd_entry));
+        end
+    end
+
+    assign even_state = even_waiting ? DECODED : {decoded[even_entry], pending[even_entry]};
+    assign odd_state = odd_waiting ? DECODED : {decoded[odd_entry], pending[odd_entry]};
 
 endmodule

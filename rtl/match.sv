@@ -7,6 +7,7 @@ module match (
     input  logic [12:0] slot_far_low,
     input  logic [12:0] slot_far_high,
     input  logic [7:0]  drift_rate,
+    input  logic [9:0]  drift_triple,
     input  logic [7:0]  doppler_tolerance,
     output logic        hit,
     output logic        same_tx
@@ -43,6 +44,8 @@ module match (
     logic [7:0]  doppler_excess_c;
     logic        same_c;
 
+    logic [11:0] span_digits;
+    logic [9:0]  drift_multiple [6];
     logic [18:0] drift_product;
     logic [10:0] drift_allowance;
 
@@ -93,8 +96,22 @@ module match (
         same_c <= same_b;
     end
 
-    // doppler drift allowance
-    assign drift_product = {11'd0, drift_rate} * {8'd0, slot_span_c};
+    // doppler drift allowance, two bits of the slot span a partial product
+    assign span_digits = {1'b0, slot_span_c};
+
+    always_comb begin
+        drift_product = 19'd0;
+        for (int digit = 0; digit < 6; digit++) begin
+            case (span_digits[2*digit +: 2])
+                2'd0: drift_multiple[digit] = 10'd0;
+                2'd1: drift_multiple[digit] = {2'd0, drift_rate};
+                2'd2: drift_multiple[digit] = {1'b0, drift_rate, 1'b0};
+                default: drift_multiple[digit] = drift_triple;
+            endcase
+            drift_product = drift_product + ({9'd0, drift_multiple[digit]} << (2 * digit));
+        end
+    end
+
     // the low byte cannot change a comparison with a multiple of 256
     assign drift_allowance = drift_product[18:8];
 

@@ -44,9 +44,12 @@ module search (
     localparam logic [12:0] SLOT_COUNT = 13'd2250;
 
     logic        idle;
+    logic        request_seen;
+    logic        alloc_seen;
     logic        tag_write;
     logic [9:0]  search_cycles;
     logic [8:0]  wp_next;
+    logic [8:0]  newest_entry;
     logic        retire;
 
     logic [63:0] new_tag;
@@ -59,6 +62,7 @@ module search (
     logic        start_clock;
     logic [12:0] slot_far_low;
     logic [12:0] slot_far_high;
+    logic [9:0]  drift_triple;
 
     logic        reading;
     logic        first_read;
@@ -111,19 +115,24 @@ module search (
     logic        newest_decoded;
     logic        rows_decoded;
 
-    // search control
-    assign tag_write = tag_request & idle;
+    // search control, with the ingress's request and allocation taken into flops first
+    assign tag_write = request_seen & idle;
     assign tag_done = tag_write;
     assign count_burst = tag_write;
     assign search_busy = ~idle;
     assign wp_next = wp + 9'd1;
+    assign newest_entry = wp - 9'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            request_seen <= 1'b0;
+            alloc_seen <= 1'b0;
             idle <= 1'b1;
             wp <= 9'd0;
             search_cycles <= 10'd0;
         end else begin
+            request_seen <= tag_request & ~tag_write;
+            alloc_seen <= alloc;
             if (tag_write) begin
                 idle <= 1'b0;
                 wp <= wp_next;
@@ -156,8 +165,9 @@ module search (
         expired_count <= expired_next;
     end
 
-    // bounds of the wrapped slot window
+    // values derived from the thresholds, settled before the first compare
     always_ff @(posedge clk) begin
+        drift_triple <= {2'd0, drift_rate} + {1'b0, drift_rate, 1'b0};
         slot_far_low <= ({1'b0, slot_window} >= SLOT_COUNT) ? 13'd0 : SLOT_COUNT - {1'b0, slot_window};
         slot_far_high <= SLOT_COUNT + {1'b0, slot_window};
     end
@@ -270,6 +280,7 @@ module search (
         .slot_far_low      (slot_far_low),
         .slot_far_high     (slot_far_high),
         .drift_rate        (drift_rate),
+        .drift_triple      (drift_triple),
         .doppler_tolerance (doppler_tolerance),
         .hit               (even_hit),
         .same_tx           (even_same)
@@ -284,6 +295,7 @@ module search (
         .slot_far_low      (slot_far_low),
         .slot_far_high     (slot_far_high),
         .drift_rate        (drift_rate),
+        .drift_triple      (drift_triple),
         .doppler_tolerance (doppler_tolerance),
         .hit               (odd_hit),
         .same_tx           (odd_same)
@@ -294,7 +306,8 @@ module search (
         .clk            (clk),
         .rst_n          (rst_n),
         .wp             (wp),
-        .alloc          (alloc),
+        .newest_entry   (newest_entry),
+        .alloc          (alloc_seen),
         .tag_write      (tag_write),
         .newest_decoded (newest_decoded),
         .rows_decoded   (rows_decoded),
@@ -363,7 +376,8 @@ module search (
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .scan_done       (scan_done),
-        .new_entry       (wp - 9'd1),
+        .alloc           (alloc_seen),
+        .new_entry       (newest_entry),
         .new_header      (new_tag[63:38]),
         .search_cycles   (search_cycles),
         .duplicate_seen  (duplicate_seen),
