@@ -307,6 +307,8 @@ module search_tb;
 
     // outcome monitors
     int total_bursts, total_cuts, total_duplicates, total_jobs, total_decoded, total_failed;
+    int duplicate_after_alloc;
+    logic [2:0] alloc_history;
 
     function automatic logic [63:0] message_header(input logic [615:0] burst, input int copies, input int weight,
                                                    input int entry);
@@ -366,6 +368,11 @@ module search_tb;
                 if (int'(latency) != cycle - entry_tag_cycle[job_entry]) begin
                     fail($sformatf("latency %0d, measured %0d", latency, cycle - entry_tag_cycle[job_entry]));
                 end
+            end
+
+            alloc_history <= {alloc_history[1:0], alloc};
+            if (count_duplicate & alloc_history[2]) begin
+                duplicate_after_alloc++;
             end
 
             total_bursts += int'(count_burst);
@@ -430,6 +437,9 @@ module search_tb;
                 @(posedge clk);
             end
             paced = 1'b1;
+        end else if (word == "delay") begin
+            void'($sscanf(record, "delay %d", a));
+            repeat (a) @(posedge clk);
         end else if (word == "junk") begin
             void'($sscanf(record, "junk %d %h", a, value));
             for (int index = 0; index < a; index++) begin
@@ -463,6 +473,7 @@ module search_tb;
 
     task automatic report();
         int minimum, maximum, at_minimum;
+        $display("COVER duplicate retirement two cycles after an allocation: %0d", duplicate_after_alloc);
         if (intervals.size() != 0) begin
             minimum = intervals[0];
             maximum = intervals[0];
@@ -530,6 +541,8 @@ module search_tb;
         cycle = 0;
         errors = 0;
         last_tag_cycle = 0;
+        duplicate_after_alloc = 0;
+        alloc_history = 3'd0;
         paced = 1'b0;
         for (int entry = 0; entry < 512; entry++) begin
             strips_written[entry] = '0;
@@ -557,11 +570,10 @@ module search_tb;
             end
         join_any
         report();
-        if (errors == 0) begin
-            $display("PASS %s", path);
-        end else begin
-            $display("FAIL %s with %0d errors", path, errors);
+        if (errors != 0) begin
+            $fatal(1, "FAIL %s with %0d errors", path, errors);
         end
+        $display("PASS %s", path);
         $finish;
     end
 

@@ -16,6 +16,7 @@ stall W J Q                      percent of cycles with wr_ready, job_ready, que
 wait                             hold the next burst until the search is idle and no job is out
 sync M                           hold the next burst until 1024 M + 64 cycles after the last age
 junk N BYTES                     N bytes without a start flag (BYTES as one hex number, byte 0 low)
+delay N                          hold the next bytes for N cycles
 burst N BYTES                    a burst of 77 bytes, of which the first N are sent (N < 77 cuts it)
 job E D L C R0 R1 R2 R3 W DATA   expected job for entry E with C rows, the stand-in answers after
                                  L cycles with decoded D, weight W and the 168 data bits DATA
@@ -76,6 +77,9 @@ class Golden:
     def wait(self):
         self.lines.append("wait")
         self.previous = None
+
+    def delay(self, cycles):
+        self.lines.append(f"delay {cycles}")
 
     def junk(self, count):
         data = [self.rng.randrange(256) for _ in range(count)]
@@ -387,6 +391,48 @@ def case_expiry(rng):
     golden.write("expiry")
 
 
+def case_window(rng, name, latency):
+    """A row of a decoded job is read one to three cycles after its verdict, before its state is written.
+
+    The search must see it decoded at once, or it fills a place among the newest three candidates and
+    pushes an older one out.
+    """
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    identity = rng.getrandbits(38)
+    bits = rng.sample(range(38), 5)
+    older = identity ^ (1 << bits[0]) ^ (1 << bits[1])
+    row = identity ^ (1 << bits[2])
+    golden.burst(older, 100, 0, expect=("job", [0]))
+    golden.burst(row, 101, 0, expect=("job", [1, 0]))
+    while golden.write_pointer < 57:
+        golden.random_burst(0)
+    golden.burst(identity ^ (1 << bits[0]), 102, 0)
+    golden.burst(identity ^ (1 << bits[1]), 103, 0, expect=("job", [58, 57, 1, 0]))
+    golden.burst(row ^ (1 << bits[3]) ^ (1 << bits[4]), 104, 0, decoded=True, latency=latency,
+                  expect=("job", [59, 1]))
+    golden.burst(identity, 110, 0, mid=True, expect=("job", [60, 58, 57, 0]))
+    golden.write(name)
+
+
+def case_collision(rng):
+    """Sweep the start of the next burst over the cycle in which a duplicate retires."""
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    for delay in range(425, 465):
+        identity = rng.getrandbits(38)
+        bits = rng.sample(range(38), 4)
+        copy = identity ^ (1 << bits[0]) ^ (1 << bits[1])
+        golden.wait()
+        golden.burst(identity, 500, 0, decoded=True)
+        golden.wait()
+        golden.burst(copy, 500, 0, expect=("duplicate", []))
+        golden.delay(delay)
+        golden.random_burst(0)
+        golden.burst(copy ^ (1 << bits[2]) ^ (1 << bits[3]), 500, 0, expect=("duplicate", []))
+    golden.write("collision")
+
+
 def case_cut(rng):
     golden = Golden(rng)
     golden.config(3, 375, 16, 4)
@@ -425,6 +471,9 @@ def main():
     case_expiry(random.Random(5))
     case_cut(random.Random(6))
     case_stall(random.Random(7))
+    case_window(random.Random(9), "window", 229)
+    case_window(random.Random(9), "window_staged", 227)
+    case_collision(random.Random(10))
     case_ring(random.Random(8), "ring", 530, None)
 
 
