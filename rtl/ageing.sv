@@ -20,8 +20,7 @@ module ageing (
     logic [9:0]  expired_base;
     logic [9:0]  expired_less;
 
-    // period timer in units of 1024 cycles
-    // the period end is decided a cycle ahead, while the prescaler passes 1022
+    // period timer in units of 1024 cycles, the end decided a cycle ahead
     assign period_next = period_count + 24'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin

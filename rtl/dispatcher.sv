@@ -66,9 +66,9 @@ module dispatcher (
     assign candidate[2] = candidate2;
 
     // state re-check of the kept candidates
-    // A kept candidate was pending when compared, and during a search the only state change that can reach it is
-    // the verdict of the one outstanding job, whose rows are still in the job port flops. Matching against those
-    // rows after a decoded verdict therefore gives the current state without reading the entry table.
+    // a kept candidate was pending when compared, and during a search only the verdict of the one outstanding job
+    // can change it. Its rows are still in the job port flops, so matching against them after a decoded verdict
+    // gives the current state without a read of the entry table.
     always_comb begin
         for (int index = 0; index < 3; index++) begin
             in_rows[index] = (candidate[index] == job_row0)
