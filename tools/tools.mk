@@ -28,8 +28,8 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 		-o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 && \
 	$(PYTHON) tools/netlist_copy.py $(4) $(5)/in/netlist.v $(1) scan_out && \
 	cp -r $(6) $(5)/in/stages && \
-	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(3)))|' \
-		-e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(7)))|' \
+	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(3)))'|" \
+		-e "s|@CLOCKS@|'$(subst $(space),'$(comma) ',$(strip $(7)))'|" \
 		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
 		tools/equivalence.yaml.in > $(5)/job.yaml && \
 	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
