@@ -19,7 +19,8 @@ RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 DONT_USE := sg13g2_IOPad* sg13g2_sighold
 CLOCK_GATE_CELLS := sg13g2_slgcp_1
 
-.PHONY: all ci-flow clean-flow
+.DELETE_ON_ERROR:
+.PHONY: all ci-flow
 all: ci-flow
 
 include tools/tools.mk

@@ -108,8 +108,8 @@ proc macros_matching {pattern} {
 }
 
 # timing and size of the design as it stands, into the stage's reports and figures
-proc report_stage {} {
-    set figures {}
+proc report_stage {{settings {}}} {
+    set figures $settings
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} \
         -digits 3 > [report_file setup.rpt]
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > [report_file hold.rpt]
@@ -117,6 +117,19 @@ proc report_stage {} {
     report_design_area > [report_file area.rpt]
     lappend figures wns [sta::worst_slack -max] tns [sta::total_negative_slack -max] \
         hold_wns [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min]
+
+    # lockup latches borrow time and read as zero slack, so the edge-triggered ends are also given apart
+    set worst ""
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$worst ne ""} {
+        lappend figures register_wns $worst register_wns_pin $worst_pin
+    }
     set cells 0
     set buffers 0
     set area 0.0

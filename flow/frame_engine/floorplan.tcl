@@ -46,7 +46,7 @@ set west_count [expr {$count / 2}]
 
 proc column_slots {count} {
     set slots {}
-    set y $::halo
+    set y [expr {$::row_height + $::halo}]
     for {set index 0} {$index + 1 < $count} {incr index 2} {
         if {$index > 0} {
             set y [expr {$y + $::back_gap}]
@@ -68,13 +68,18 @@ proc column_slots {count} {
 lassign [column_slots $east_count] east_slots east_top
 lassign [column_slots $west_count] west_slots west_top
 
-set west_x [snap_up $halo $site_width]
+# the core stands two sites and one row inside the die, so that rails and straps end within the outline
+set core_x [expr {2 * $site_width}]
+set core_y $row_height
+set west_x [snap_up [expr {$core_x + $halo}] $site_width]
 set east_x [snap_up [expr {$west_x + $strip_width + 2 * $halo + $spine}] $site_width]
-set die_width [snap_up [expr {$east_x + $strip_width + $halo}] $site_width]
-set die_height [snap_up [expr {max($east_top, $west_top) + $halo}] $row_height]
+set core_width [snap_up [expr {$east_x + $strip_width + $halo - $core_x}] $site_width]
+set core_height [snap_up [expr {max($east_top, $west_top) + $halo - $core_y}] $row_height]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site CoreSite
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] -site CoreSite
 source [file join [file dirname [info script]] .. common tracks.tcl]
 
 # strips in row order: at each level the west pair, then the east pair, so that the row runs up the spine

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 load_stage grid
 
 # signals on Metal1 to TopMetal1; TopMetal1 only between the straps
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal2-TopMetal1
+set signal_layers Metal1-TopMetal1
+set clock_layers Metal2-TopMetal1
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing-driven global placement; the density leaves room in the channels for the row bus
 set density 0.65
@@ -12,4 +14,4 @@ global_placement -timing_driven -density $density
 
 estimate_parasitics -placement
 save_stage
-report_stage
+report_stage [list signal_layers $signal_layers clock_layers $clock_layers top_layer [lindex [split $signal_layers -] end]]

@@ -69,3 +69,63 @@ $(FE_BUILD)/global_place/$(FE).odb: $(FE_STAMPS)/global_place.sha
 	$(call fe_stage,global_place,flow/frame_engine/global_place.tcl)
 
 fe-global-place: $(FE_BUILD)/global_place/$(FE).odb
+
+# scan chains by location
+$(FE_STAMPS)/stitch.sha: $(FE_BUILD)/global_place/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/common/scan_stitch.tcl $(FE_COMMON)
+
+$(FE_BUILD)/stitch/$(FE).odb: $(FE_STAMPS)/stitch.sha
+	$(call fe_stage,stitch,flow/common/scan_stitch.tcl)
+
+fe-stitch: $(FE_BUILD)/stitch/$(FE).odb
+
+# repair, legal placement and timing before the tree
+$(FE_STAMPS)/place.sha: $(FE_BUILD)/stitch/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/place.tcl $(FE_COMMON)
+
+$(FE_BUILD)/place/$(FE).odb: $(FE_STAMPS)/place.sha
+	$(call fe_stage,place,flow/frame_engine/place.tcl)
+
+fe-place: $(FE_BUILD)/place/$(FE).odb
+
+# checks of the placed partition: constraints, macros, supplies
+$(FE_BUILD)/check/reports/checks.rpt: $(FE_BUILD)/place/$(FE).odb flow/common/checks.tcl
+	$(call fe_stage,check,flow/common/checks.tcl,CHECKED_STAGE=place)
+	@! grep -h "WARNING STA-[0-9]*\] .* not found" $(FE_BUILD)/*/*.log || \
+		{ echo "a constraint matches nothing"; exit 1; }
+
+# equivalence of the placed netlist with the RTL, in functional mode
+$(FE_BUILD)/equivalence/report.json: $(FE_BUILD)/place/$(FE).odb tools/equivalence.yaml.in
+	$(call equivalence,$(FE),$(FE_RTL),$(FE_LIBS_SLOW),$(FE_BUILD)/place/$(FE).v,$(FE_BUILD)/equivalence,$(FE_BUILD)/synth/stages,core_clk) || \
+		{ tail -5 $(CURDIR)/$(FE_BUILD)/equivalence/check.log; exit 1; }
+
+fe-equivalence: $(FE_BUILD)/equivalence/report.json
+
+# views for the top: the abstract from the grid on, timing models per corner from the placement on
+FE_VIEW_ENV = VIEW_STAGE=$(1) VIEW=$(2) VIEW_SDC=1
+FE_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(foreach macro,$(FE_MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+FE_LIBS_FAST := $(CELL_LIB_FAST) $(foreach macro,$(FE_MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+$(FE_BUILD)/views/$(FE).lef: $(FE_BUILD)/grid/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,grid,lef))
+
+$(FE_BUILD)/views/$(FE)_slow.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,slow))
+
+$(FE_BUILD)/views/$(FE)_typical.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,typical) LIBS="$(FE_LIBS_TYPICAL)")
+
+$(FE_BUILD)/views/$(FE)_fast.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,fast) LIBS="$(FE_LIBS_FAST)")
+
+fe-abstract: $(FE_BUILD)/views/$(FE).lef
+fe-views: $(FE_BUILD)/views/$(FE).lef $(foreach corner,slow typical fast,$(FE_BUILD)/views/$(FE)_$(corner).lib)
+
+# floorplan and scan targets of the placed partition
+fe-check-floorplan: $(FE_BUILD)/place/$(FE).odb
+	$(PYTHON) scripts/check_floorplan.py flow/frame_engine/floorplan_checks.toml
+
+# CI: the flow through placement, its checks, the equivalence proof and the floorplan targets
+ci-frame_engine: $(FE_BUILD)/check/reports/checks.rpt
+	$(MAKE) --no-print-directory fe-equivalence
+	$(MAKE) --no-print-directory fe-check-floorplan
