@@ -485,7 +485,7 @@ module search_tb;
             foreach (intervals[index]) begin
                 at_minimum += int'(intervals[index] == minimum);
             end
-            $display("FIGURE cycles_per_burst_min %0d (%0d of %0d back-to-back bursts), max %0d", minimum,
+            $display("MEASURED cycles_per_burst_min %0d (%0d of %0d back-to-back bursts), max %0d", minimum,
                      at_minimum, intervals.size(), maximum);
         end
         if (dispatch_latencies.size() != 0) begin
@@ -493,14 +493,14 @@ module search_tb;
             foreach (dispatch_latencies[index]) begin
                 minimum = (dispatch_latencies[index] < minimum) ? dispatch_latencies[index] : minimum;
             end
-            $display("FIGURE tag_write_to_dispatch_min %0d", minimum);
+            $display("MEASURED tag_write_to_dispatch_min %0d", minimum);
         end
         if (verdict_latencies.size() != 0) begin
             minimum = verdict_latencies[0];
             foreach (verdict_latencies[index]) begin
                 minimum = (verdict_latencies[index] < minimum) ? verdict_latencies[index] : minimum;
             end
-            $display("FIGURE tag_write_to_verdict_min %0d (stand-in latency 50)", minimum);
+            $display("MEASURED tag_write_to_verdict_min %0d (stand-in latency 50)", minimum);
         end
     endtask
 
