@@ -37,6 +37,8 @@ module frame_link_driver (
     int      most_after_fall = 0;
     int      bursts_queued = 0;
     int      last_started = -1;
+    int      current_burst = -1;
+    int      current_nibble = -1;
     int      errors = 0;
 
     initial begin
@@ -61,7 +63,8 @@ module frame_link_driver (
         ready_history <= {ready_history[6:0], frame_ready === 1'b1};
     end
 
-    assign ready_seen = ready_history[ready_lag - 1];
+    // a lag of 0 follows the pin itself, so a burst can start on the first edge with frame_ready high
+    assign ready_seen = ready_lag == 0 ? frame_ready === 1'b1 : ready_history[ready_lag - 1];
 
     // sender rule bookkeeping: nibbles taken since frame_ready fell at the pin
     always @(posedge frame_clk) begin
@@ -142,6 +145,8 @@ module frame_link_driver (
             frame_start = item[4];
             frame_data = item[3:0];
             nibbles_sent++;
+            current_burst = burst;
+            current_nibble = nibble;
             if (nibble == 0) begin
                 first_time[burst % MAX_BURSTS] = $realtime + 5.0;
                 last_started = burst;

@@ -67,7 +67,7 @@ module goslarite_tb;
 
     logic drive_core_clk = 1'b0;
     logic drive_frame_clk = 1'b0;
-    logic drive_rst_n = 1'b0;
+    logic drive_rst_n = 1'b1;
 
     assign core_clk = drive_core_clk;
     assign frame_clk = drive_frame_clk;
@@ -163,6 +163,8 @@ module goslarite_tb;
     int           write_pointer = 0;
 
     logic [31:0]  counter_values [7];
+    logic [47:0]  miso_ignored;
+    int           cut_points [5] = '{1, 8, 9, 20, 39};
     int           latency_read = 0;
 
     function automatic int unsigned next_random();
@@ -210,8 +212,8 @@ module goslarite_tb;
         longint a;
         longint b;
         longint t;
-        core_ps = longint'(core_period * 1000.0 + 0.5);
-        frame_ps = longint'(frame_period * 1000.0 + 0.5);
+        core_ps = longint'(core_period * 1000.0);
+        frame_ps = longint'(frame_period * 1000.0);
         a = core_ps;
         b = frame_ps;
         while (b != 0) begin
@@ -244,8 +246,18 @@ module goslarite_tb;
     // port protocol checks
 
     // outputs in reset: frame_ready and msg_valid low while rst_n is low
+    realtime reset_fall_time = 0;
+    bit      verbose = 1'b0;
+
+    always @(negedge drive_rst_n) begin
+        reset_fall_time = $realtime;
+        if (verbose) begin
+            $display("%0t rst_n falls", $realtime);
+        end
+    end
+
     always @(posedge frame_clk or negedge frame_clk) begin
-        if (checking && drive_rst_n === 1'b0) begin
+        if (checking && drive_rst_n === 1'b0 && $realtime > reset_fall_time + 0.5) begin
             if (frame_ready !== 1'b0) begin
                 fail($sformatf("frame_ready is %b while rst_n is low", frame_ready));
             end
@@ -298,6 +310,9 @@ module goslarite_tb;
 
     always @(negedge msg_clk) begin
         while (compared < u_message.messages.size()) begin
+            if (verbose) begin
+                $display("%0t message %0d: %s", $realtime, compared, describe(u_message.messages[compared]));
+            end
             check_message(u_message.messages[compared], compared);
             compared++;
         end
@@ -332,6 +347,10 @@ module goslarite_tb;
     endfunction
 
     // wait until the scoreboard has seen every expected message
+    task automatic expect_message(input logic [231:0] word);
+        expect_queue.push_back(word);
+    endtask
+
     task automatic wait_messages(input int timeout_cycles);
         int waited;
         waited = 0;
@@ -397,23 +416,39 @@ module goslarite_tb;
 
     // rst_n low for length_ns; the sender drops what it had queued
     task automatic pulse_rst_n(input real length_ns);
+        reset_fall_time = $realtime;
         drive_rst_n = 1'b0;
         u_frame.flush();
         #(length_ns);
         drive_rst_n = 1'b1;
+        u_spi.deselect_time = $realtime;
         u_message.link_was_reset();
         write_pointer = 0;
     endtask
 
+    // at power-up rst_n starts high for three core cycles, so that every synchronized
+    // reset falls even where a two-state simulator starts it at 0
     task automatic start_chip(input real length_ns);
+        bit power_up;
+        power_up = !checking;
+        if (power_up) begin
+            #(3.0 * core_period);
+        end
+        reset_fall_time = $realtime;
         drive_rst_n = 1'b0;
         #1.0;
         checking = 1'b1;
         #(length_ns > 1.0 ? length_ns - 1.0 : 0.0);
         drive_rst_n = 1'b1;
+        u_spi.deselect_time = $realtime;
         u_message.link_was_reset();
         write_pointer = 0;
         wait_frame_ready(200, "rst_n");
+
+        // an empty select gives the shifter's reset a falling edge after a random start
+        if (power_up) begin
+            u_spi.transfer('0, 0, miso_ignored);
+        end
     endtask
 
     // link_reset and core_reset pulses: frame_ready falls soon after the write and
@@ -532,6 +567,12 @@ module goslarite_tb;
         bursts_played++;
     endfunction
 
+    // the last full burst queued was cut short after all, so its entry is taken again
+    function automatic void burst_was_cut();
+        write_pointer = (write_pointer + ENTRIES - 1) % ENTRIES;
+        full_bursts--;
+    endfunction
+
     task automatic wait_link_idle();
         while (!u_frame.idle()) begin
             @(posedge frame_clk);
@@ -637,10 +678,114 @@ module goslarite_tb;
         write_register(7'(address), data);
     endtask
 
+
+    // probe: burst 0 of the latency case, which decodes alone; its slot keeps it apart
+    logic [615:0] probe_base;
+    logic [231:0] probe_message_base;
+    bit           probe_loaded = 1'b0;
+
+    task automatic load_probe();
+        if (!probe_loaded) begin
+            load_case("latency");
+            probe_base = record_burst(0);
+            probe_message_base = case_message(0);
+            probe_loaded = 1'b1;
+        end
+    endtask
+
+    function automatic logic [615:0] probe_burst(input int slot);
+        logic [615:0] bits;
+        bits = probe_base;
+        bits[11:0] = 12'(slot);
+        return bits;
+    endfunction
+
+    function automatic logic [231:0] probe_expect(input int slot, input int entry);
+        logic [231:0] word;
+        word = probe_message_base;
+        word[11:0] = 12'(slot);
+        word[41:33] = 9'(entry);
+        return word;
+    endfunction
+
+    // the probe on the first frame_clk edge that frame_ready allows, and its message
+    task automatic send_probe(input int slot);
+        int lag;
+        lag = u_frame.ready_lag;
+        u_frame.ready_lag = 0;
+        expect_message(probe_expect(slot, write_pointer));
+        send_burst(probe_burst(slot), 0, 154, 0, 0);
+        wait_link_idle();
+        u_frame.ready_lag = lag;
+    endtask
+
+    bit latency_contention = 1'b0;
+
+    task automatic check_counter_values(input int bursts, input int cut, input int duplicates, input int jobs,
+                                        input int decoded, input int failed, input string what);
+        int want [6];
+        want[0] = bursts;
+        want[1] = cut;
+        want[2] = duplicates;
+        want[3] = jobs;
+        want[4] = decoded;
+        want[5] = failed;
+        read_counters();
+        for (int i = 0; i < 6; i++) begin
+            if (counter_values[i] !== 32'(want[i])) begin
+                fail($sformatf("%s: %s is %0d, expected %0d", what, counter_text(i), counter_values[i], want[i]));
+            end
+        end
+        if (!latency_contention && counter_values[COUNTER_LATENCY] > LATENCY_LIMIT) begin
+            fail($sformatf("%s: LATENCY_MAX %0d above %0d", what, counter_values[COUNTER_LATENCY], LATENCY_LIMIT));
+        end
+    endtask
+
+    // latency case bursts 0 to count-1 with gap idle cycles before each
+    int traffic_base = 0;
+
+    task automatic send_traffic(input int count, input int gap);
+        load_case("latency");
+        traffic_base = bursts_played;
+        for (int b = 0; b < count; b++) begin
+            send_burst(record_burst(b), gap, 154, 0, 0);
+        end
+    endtask
+
+    task automatic wait_nibble(input int burst, input int nibble);
+        while (u_frame.current_burst < burst || (u_frame.current_burst == burst && u_frame.current_nibble < nibble)) begin
+            @(posedge frame_clk);
+        end
+    endtask
+
+    // a CONTROL write whose 40th rising edge comes delay frame_clk cycles after nibble 0 of a burst;
+    // that burst follows the one before it after gap idle cycles with frame_ready high
+    task automatic control_during_burst(input int burst, input int gap, input int delay, input logic [1:0] which,
+                                        input string what);
+        realtime first;
+        realtime start;
+        while (u_frame.last_started < burst - 1) begin
+            @(posedge frame_clk);
+        end
+        first = u_frame.first_time[(burst - 1) % MAX_BURSTS] + real'(154 + gap) * frame_period;
+        start = first + real'(delay) * frame_period - 80.0 * u_spi.half_period;
+        if (start > $realtime) begin
+            #(start - $realtime);
+        end else begin
+            fail($sformatf("%s write for burst %0d comes too late", what, burst));
+        end
+        control_reset(which, what);
+        if (u_frame.first_time[burst % MAX_BURSTS] != first) begin
+            fail($sformatf("burst %0d started at %0t, not %0t as planned for the %s write", burst,
+                           u_frame.first_time[burst % MAX_BURSTS], first, what));
+        end
+    endtask
+
     // watchdog
     initial begin
+        #1.0;
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
-        #(watchdog_us * 1000.0);
+        #(watchdog_us * 1000.0 - 1.0);
         $display("ERROR %0t watchdog after %0.0f us in run %s", $realtime, watchdog_us, test);
         $display("BENCH FAIL");
         $finish;
@@ -664,18 +809,323 @@ module goslarite_tb;
     initial begin
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
         random_state = 32'h1357_9bdf ^ (seed * 32'h9E37_79B9);
         u_frame.random_state = next_random() | 1;
         u_message.random_state = next_random() | 1;
         case (test)
+            "registers", "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
+            default: watchdog_us = 500.0;
+        endcase
+        case (test)
+            "workload": run_workload();
             "latency": run_latency();
             "registers": run_registers();
+            "backpressure": run_backpressure();
+            "resets": run_resets();
+            "reset_sweep": run_reset_sweep();
+            "reset_random": run_reset_random();
+            "review": run_review();
+            "rules": run_case_alone("rules");
+            "ageing": run_case_alone("ageing");
             default: begin
                 fail($sformatf("no run named %s", test));
             end
         endcase
         finish_run();
     end
+
+
+    // sustained workload at the full link rate
+    task automatic run_workload();
+        int first;
+        int last;
+        real cycles;
+        start_chip(100.0);
+        play_case("workload");
+        first = full_bursts / 4;
+        last = full_bursts - 1;
+        cycles = (u_frame.last_time[last] - u_frame.last_time[first]) / core_period / real'(last - first);
+        $display("workload: %0d bursts, steady part %0d to %0d, %0.1f core cycles a burst", full_bursts,
+                 first, last, cycles);
+        $display("FIGURE cycles_per_burst %0d", int'($ceil(cycles)));
+    endtask
+
+    task automatic run_case_alone(input string name);
+        start_chip(100.0);
+        play_case(name);
+    endtask
+
+    // the review case file, then the review cases that the bench composes itself
+    task automatic run_review();
+        start_chip(100.0);
+        play_case("review");
+
+        // burst with a 200 link-clock gap after nibble 48, then a start in mid-burst at an odd nibble
+        start_chip(100.0);
+        load_probe();
+        expect_message(probe_expect(300, 0));
+        send_burst(probe_burst(300), 0, 154, 49, 200);
+        send_burst(probe_burst(900), 30, 101, 0, 0);
+        expect_message(probe_expect(1500, 1));
+        send_burst(probe_burst(1500), 0, 154, 0, 0);
+        wait_link_idle();
+        wait_messages(3000);
+        check_counter_values(2, 1, 0, 2, 2, 0, "gap and mid-burst start");
+    endtask
+
+    // each reset alone in mid-traffic, and an access in the first cycle after it ends
+    task automatic run_resets();
+        logic [31:0] data;
+
+        // rst_n at its minimum length
+        start_chip(100.0);
+        load_probe();
+        send_traffic(6, 120);
+        expect_message(case_message(0));
+        expect_message(case_message(1));
+        wait_nibble(traffic_base + 5, 100);
+        pulse_rst_n(20.0);
+        fork
+            send_probe(1100);
+            begin
+                u_spi.deselect_time = $realtime;
+                u_spi.select_gap = 50.0;
+                write_register(ADDRESS_HAMMING_MAX, 32'd5);
+                u_spi.select_gap = 100.0;
+            end
+        join
+        wait_messages(3000);
+        check_counter_values(1, 0, 0, 1, 1, 0, "after rst_n in mid-traffic");
+        check_register(ADDRESS_HAMMING_MAX, 32'd5, "written first after rst_n");
+        check_register(ADDRESS_SLOT_WINDOW, 32'd375, "after rst_n");
+
+        // link_reset at nibble 100
+        start_chip(100.0);
+        send_traffic(6, 120);
+        expect_message(case_message(0));
+        expect_message(case_message(1));
+        control_during_burst(traffic_base + 5, 120, 100, 2'b01, "link_reset");
+        burst_was_cut();
+        u_frame.flush();
+        fork
+            send_probe(1100);
+            write_register(ADDRESS_HAMMING_MAX, 32'd5);
+        join
+        wait_messages(3000);
+        check_counter_values(6, 1, 0, 6, 3, 3, "after link_reset in mid-traffic");
+        check_register(ADDRESS_HAMMING_MAX, 32'd5, "written first after link_reset");
+
+        // core_reset in mid-burst while a message is held in flight
+        start_chip(100.0);
+        send_traffic(6, 120);
+        expect_message(case_message(0));
+        expect_message(case_message(1));
+        fork
+            begin
+                while (!(compared == expect_queue.size() - 1 && u_message.nibble_count >= 10)) begin
+                    @(posedge frame_clk);
+                end
+                u_message.ready_mode = 2;
+            end
+            control_during_burst(traffic_base + 5, 120, 60, 2'b10, "core_reset");
+        join
+        u_frame.flush();
+        fork
+            send_probe(1100);
+            write_register(ADDRESS_HAMMING_MAX, 32'd5);
+        join
+        u_message.ready_mode = 0;
+        wait_messages(3000);
+        if (u_message.cut_messages != 0) begin
+            fail("a message was cut by core_reset");
+        end
+        check_counter_values(6, 0, 0, 5, 3, 2, "after core_reset in mid-traffic");
+
+        // transfers cut short by spi_cs_n in mid-traffic, each followed at once by a write
+        start_chip(100.0);
+        send_traffic(10, 120);
+        for (int m = 0; m < 4; m++) begin
+            expect_message(case_message(m));
+        end
+        foreach (cut_points[i]) begin
+            u_spi.select_gap = 50.0;
+            u_spi.cut_write(ADDRESS_SLOT_WINDOW, 32'd0, cut_points[i]);
+            write_register(ADDRESS_DOPPLER_TOLERANCE, 32'(5 + i));
+            u_spi.select_gap = 100.0;
+            check_register(ADDRESS_DOPPLER_TOLERANCE, 32'(5 + i), "written after a cut transfer");
+            check_register(ADDRESS_SLOT_WINDOW, 32'd375, "after a cut write");
+        end
+        wait_link_idle();
+        wait_messages(3000);
+        check_counter_values(10, 0, 0, 10, 4, 6, "after cut transfers in mid-traffic");
+
+        // SPI write in the first transfer after rst_n at its minimum length
+        pulse_rst_n(20.0);
+        u_spi.deselect_time = $realtime;
+        u_spi.select_gap = 50.0;
+        write_register(ADDRESS_SLOT_WINDOW, 32'd123);
+        u_spi.select_gap = 100.0;
+        check_register(ADDRESS_SLOT_WINDOW, 32'd123, "first write after rst_n");
+
+        // rst_n released in the middle of a read; the rest would look like a write
+        write_register(ADDRESS_DRIFT_RATE, 32'd77);
+        u_spi.quiet = 1'b1;
+        fork
+            u_spi.transfer({1'b1, ADDRESS_ID, 1'b0, ADDRESS_HAMMING_MAX, 32'h0000_002A}, 48, miso_ignored);
+            begin
+                wait (u_spi.edges_done == 8);
+                #10.0;
+                reset_fall_time = $realtime;
+                drive_rst_n = 1'b0;
+                #20.0;
+                drive_rst_n = 1'b1;
+            end
+        join
+        u_spi.quiet = 1'b0;
+        check_register(ADDRESS_HAMMING_MAX, 32'd3, "after rst_n released in a read");
+        check_register(ADDRESS_DRIFT_RATE, 32'd16, "after rst_n released in a read");
+        check_register(ADDRESS_SLOT_WINDOW, 32'd375, "after rst_n released in a read");
+        write_register(ADDRESS_DRIFT_RATE, 32'd78);
+        check_register(ADDRESS_DRIFT_RATE, 32'd78, "written after the interrupted read");
+    endtask
+
+
+    // each reset swept over the cycles of one FIFO word's crossing, nibble 101 of a burst
+    localparam int SWEEP_STEPS = 12;
+    localparam real SWEEP_STEP_NS = 3.9;
+    localparam int SWEEP_PAUSE = 150;
+
+    task automatic run_reset_sweep();
+        realtime origin;
+        realtime first;
+        realtime target;
+        int slot;
+        int jobs;
+        int cut;
+        int burst;
+        load_probe();
+        slot = 10;
+        for (int kind = 0; kind < 3; kind++) begin
+            jobs = 0;
+            cut = 0;
+            start_chip(100.0);
+            for (int step = 0; step < SWEEP_STEPS; step++) begin
+                wait_phase(1.0);
+                origin = $realtime;
+
+                // nibble 0 goes out on the negedge after the pause, so nibble 101 is taken here
+                first = origin - 1.0 + frame_period * real'(SWEEP_PAUSE + 1) + frame_period / 2.0;
+                target = first + 101.0 * frame_period - 10.0 + SWEEP_STEP_NS * real'(step);
+                burst = bursts_played;
+                u_frame.queue_pause(SWEEP_PAUSE);
+                send_burst(probe_burst(slot), 0, 154, 0, 0);
+                if (kind == 0) begin
+                    #(target - $realtime);
+                    pulse_rst_n(20.0);
+                    jobs = 0;
+                end else begin
+                    #(target - 80.0 * u_spi.half_period - $realtime);
+                    control_reset(kind == 1 ? 2'b01 : 2'b10, kind == 1 ? "link_reset" : "core_reset");
+                    if (kind == 1) begin
+                        cut++;
+                        burst_was_cut();
+                    end
+                end
+                if (u_frame.first_time[burst % MAX_BURSTS] != first) begin
+                    fail($sformatf("sweep burst started at %0t, not %0t", u_frame.first_time[burst % MAX_BURSTS], first));
+                end
+                slot = (slot + 7) % 2250;
+                send_probe(slot);
+                jobs++;
+                wait_messages(3000);
+                slot = (slot + 7) % 2250;
+            end
+            check_counter_values(jobs, cut, 0, jobs, jobs, 0,
+                                 kind == 0 ? "rst_n sweep" : kind == 1 ? "link_reset sweep" : "core_reset sweep");
+        end
+    endtask
+
+    // minimum-length resets from a random start state, alone and together
+    task automatic run_reset_random();
+        int slot;
+        load_probe();
+        start_chip(20.0);
+        check_configuration("after a 20 ns rst_n from a random state");
+        check_counter_values(0, 0, 0, 0, 0, 0, "after a 20 ns rst_n from a random state");
+        slot = 40;
+        send_probe(slot);
+        wait_messages(3000);
+
+        control_reset(2'b01, "link_reset");
+        slot += 400;
+        send_probe(slot);
+        wait_messages(3000);
+
+        control_reset(2'b10, "core_reset");
+        slot += 400;
+        send_probe(slot);
+        wait_messages(3000);
+
+        control_reset(2'b11, "link_reset and core_reset");
+        slot += 400;
+        send_probe(slot);
+        wait_messages(3000);
+        check_counter_values(4, 0, 0, 4, 4, 0, "after resets at minimum length");
+
+        // rst_n inside a CONTROL pulse
+        write_register(ADDRESS_CONTROL, 32'd3);
+        #(5.0 * core_period);
+        pulse_rst_n(20.0);
+        wait_frame_ready(200, "rst_n inside a CONTROL pulse");
+        slot += 400;
+        send_probe(slot);
+        wait_messages(3000);
+        check_counter_values(1, 0, 0, 1, 1, 0, "after rst_n inside a CONTROL pulse");
+    endtask
+
+    // msg_ready patterns, a full output queue, sender at its latest stop
+    task automatic run_backpressure();
+        logic [31:0] status;
+        int slot;
+        start_chip(100.0);
+        u_frame.ready_lag = 7;
+        u_message.ready_mode = 1;
+        play_case("workload");
+        u_message.ready_mode = 0;
+
+        // hold msg_ready low until the queue, the search and the input FIFO are full
+        start_chip(100.0);
+        load_probe();
+        u_message.ready_mode = 2;
+        ready_low_limit = 1000000;
+        slot = 5;
+        for (int b = 0; b < 8; b++) begin
+            expect_message(probe_expect(slot, write_pointer));
+            send_burst(probe_burst(slot), 0, 154, 0, 0);
+            slot += 400;
+        end
+        repeat (4000) @(posedge frame_clk);
+        if (frame_ready !== 1'b0) begin
+            fail("frame_ready high with the output queue and the search full");
+        end
+        read_register(ADDRESS_STATUS, status);
+        if (status[6:4] != 3'd4 || status[2] != 1'b1) begin
+            fail($sformatf("STATUS %h with the output queue full, expected 4 entries used and the search busy",
+                           status));
+        end
+        u_message.ready_mode = 0;
+        ready_low_limit = 4000;
+        wait_link_idle();
+        wait_messages(5000);
+        latency_contention = 1'b1;
+        check_counter_values(8, 0, 0, 8, 8, 0, "after a full output queue");
+        latency_contention = 1'b0;
+        read_register(ADDRESS_STATUS, status);
+        if (status != 32'h0) begin
+            fail($sformatf("STATUS %h when idle", status));
+        end
+    endtask
 
     // isolated bursts with zero to three earlier copies
     task automatic run_latency();

@@ -20,6 +20,8 @@ module spi_master (
     realtime deselect_time = -1000.0;
     logic    tail_miso = 1'b0;
     int      transfers = 0;
+    int      edges_done = 0;
+    bit      quiet = 1'b0;
     int      errors = 0;
 
     initial begin
@@ -31,7 +33,7 @@ module spi_master (
     // miso is 0 whenever the slave is deselected
     always @(posedge spi_cs_n) begin
         #(half_period);
-        if (checking && spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+        if (checking && !quiet && spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
             errors++;
             $display("ERROR %0t spi_miso is %b while deselected", $realtime, spi_miso);
         end
@@ -47,6 +49,7 @@ module spi_master (
         if (since < select_gap) begin
             #(select_gap - since);
         end
+        edges_done = 0;
         spi_cs_n = 1'b0;
         spi_mosi = mosi_bits[47];
         #(select_setup);
@@ -56,6 +59,7 @@ module spi_master (
             miso_bits[47 - edge_index] = spi_miso;
             spi_sclk = 1'b1;
             last_edge_time = $realtime;
+            edges_done = edge_index + 1;
             #(half_period);
             spi_sclk = 1'b0;
         end
@@ -70,7 +74,7 @@ module spi_master (
     task automatic write(input logic [6:0] address, input logic [31:0] data);
         logic [47:0] miso_bits;
         transfer({1'b0, address, data, 8'h00}, WRITE_EDGES, miso_bits);
-        if (checking && miso_bits[47:8] !== '0) begin
+        if (checking && !quiet && miso_bits[47:8] !== '0) begin
             errors++;
             $display("ERROR %0t spi_miso not 0 during a write: %h", $realtime, miso_bits[47:8]);
         end
@@ -80,15 +84,15 @@ module spi_master (
         logic [47:0] miso_bits;
         transfer({1'b1, address, 8'h00, 32'h0}, READ_EDGES, miso_bits);
         data = miso_bits[31:0];
-        if (checking && tail_miso !== 1'b0) begin
+        if (checking && !quiet && tail_miso !== 1'b0) begin
             errors++;
             $display("ERROR %0t spi_miso not 0 after the data phase", $realtime);
         end
-        if (checking && miso_bits[47:32] !== '0) begin
+        if (checking && !quiet && miso_bits[47:32] !== '0) begin
             errors++;
             $display("ERROR %0t spi_miso not 0 ahead of the data phase: %h", $realtime, miso_bits[47:32]);
         end
-        if (checking && $isunknown(data)) begin
+        if (checking && !quiet && $isunknown(data)) begin
             errors++;
             $display("ERROR %0t spi read of 0x%02h returned %h", $realtime, address, data);
         end
