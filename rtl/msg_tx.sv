@@ -46,9 +46,16 @@ module msg_tx (
     always_ff @(posedge link_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             primed <= 1'b0;
-            nibble <= 4'd0;
         end else begin
             primed <= msg_available & ~msg_done;
+        end
+    end
+
+    // the head entry is held while msg_available is high, so only then is it sampled
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            nibble <= 4'd0;
+        end else if (msg_available) begin
             nibble <= msg_head[4*next_index +: 4];
         end
     end
