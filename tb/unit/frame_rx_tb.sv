@@ -191,11 +191,13 @@ module frame_rx_tb;
     burst_t    received [$];
     byte unsigned loose [$];
 
+    burst_t fresh;
+
     always @(posedge core_clk) begin
         if (rx_valid && rx_pop) begin
             if (rx_start) begin
-                received.push_back({});
-                received[$].push_back(rx_data);
+                fresh = {rx_data};
+                received.push_back(fresh);
             end else if (received.size() == 0) begin
                 loose.push_back(rx_data);
             end else begin
@@ -315,7 +317,7 @@ module frame_rx_tb;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) begin
-            process::self().srandom(seed);
+            void'($urandom(seed));
         end
         frame_phase = $urandom_range(999) / 100.0;
         core_phase  = $urandom_range(846) / 100.0;

@@ -225,7 +225,7 @@ module msg_link_tb;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) begin
-            process::self().srandom(seed);
+            void'($urandom(seed));
         end
         frame_phase = $urandom_range(999) / 100.0;
         core_phase  = $urandom_range(846) / 100.0;

@@ -278,7 +278,7 @@ module spi_regs_tb;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) begin
-            process::self().srandom(seed);
+            void'($urandom(seed));
         end
         core_phase = $urandom_range(846) / 100.0;
         phase_set  = 1'b1;
