@@ -1,19 +1,22 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+export PDK_ROOT FLOW_HOME
 BUILD := build
 
 comma := ,
 space := $(subst ,, )
 
-IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-CELL_LIB_TYPICAL := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-CELL_LIB_FAST := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM := $(IHP)/sg13g2_sram
-RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# the kit's views as the flow's platform folder holds them, which sign-off reads too
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYPICAL := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LEF_DIR := $(PLATFORM)/lef
+MACRO_LIB_DIR := $(PLATFORM)/lib
+RC_FILE := $(PLATFORM)/setRC.tcl
 
 # pads and the bus keeper never serve as logic
 DONT_USE := sg13g2_IOPad* sg13g2_sighold

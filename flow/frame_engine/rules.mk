@@ -4,8 +4,8 @@ FE_RTL_DIR ?= rtl
 FE_RTL = $(shell $(PYTHON) flow/common/rtl_files.py $(FE) $(FE_RTL_DIR))
 FE_SDC := constraints/$(FE).sdc
 FE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
-FE_MACRO_LEFS := $(foreach macro,$(FE_MACROS),$(SRAM)/lef/$(macro).lef)
-FE_LIBS_SLOW := $(CELL_LIB_SLOW) $(foreach macro,$(FE_MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+FE_MACRO_LEFS := $(foreach macro,$(FE_MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
+FE_LIBS_SLOW := $(CELL_LIB_SLOW) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
 FE_STAMPS := $(FE_BUILD)/stamps
 FE_COMMON := flow/common/stage.tcl flow/common/tracks.tcl
 
@@ -103,8 +103,8 @@ fe-equivalence: $(FE_BUILD)/equivalence/report.json
 
 # views for the top: the abstract from the grid on, timing models per corner from the placement on
 FE_VIEW_ENV = VIEW_STAGE=$(1) VIEW=$(2) VIEW_SDC=1
-FE_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(foreach macro,$(FE_MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
-FE_LIBS_FAST := $(CELL_LIB_FAST) $(foreach macro,$(FE_MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+FE_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
+FE_LIBS_FAST := $(CELL_LIB_FAST) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 
 $(FE_BUILD)/views/$(FE).lef: $(FE_BUILD)/grid/$(FE).odb flow/common/views.tcl
 	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,grid,lef))
