@@ -52,6 +52,11 @@ if {![info exists ::env(VIEW_SDC)]} {
 set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# frame-store outputs
+# the SRAM's Liberty gives its 64 fF output limit in farads, where the library counts picofarads, so it
+# reads as zero and no load meets it; the datasheet's limit is held here instead
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
+
 # port budgets
 # both sides of every registered port are flops beside their pins, so each side gets half the period,
 # counted from the mean clock arrival at the registers

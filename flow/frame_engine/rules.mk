@@ -97,7 +97,7 @@ $(FE_BUILD)/check/reports/checks.rpt: $(FE_BUILD)/place/$(FE).odb flow/common/ch
 # equivalence of the placed netlist with the RTL, in functional mode
 $(FE_BUILD)/equivalence/report.json: $(FE_BUILD)/place/$(FE).odb tools/equivalence.yaml.in
 	$(call equivalence,$(FE),$(FE_RTL),$(FE_LIBS_SLOW),$(FE_BUILD)/place/$(FE).v,$(FE_BUILD)/equivalence,$(FE_BUILD)/synth/stages,core_clk) || \
-		{ tail -5 $(CURDIR)/$(FE_BUILD)/equivalence/check.log; exit 1; }
+		{ tail -5 $(CURDIR)/$(FE_BUILD)/equivalence/*.log; exit 1; }
 
 fe-equivalence: $(FE_BUILD)/equivalence/report.json
 
