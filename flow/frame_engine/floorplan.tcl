@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 load_netlist $::env(NETLIST)
 
 # strip stack
-# facing strips share one channel for the capture flops at their DOUT pins, the falling-edge
-# flops at their DIN and address pins, and the delivery flops: a strip needs about four rows of
-# scan flops (64 of 18 um beside 784 um of pins, twice), a pair eight, the delivery flops four
-# more, so 70 um of rows at 60 % use with a 10 um halo on each side gives the 90 um channel
+# facing strips share one channel, which holds the capture flops at their DOUT pins, the falling-edge
+# flops at their DIN and address pins, and the delivery flops. A strip needs about four rows of scan
+# flops (64 flops of 18 um along 784 um of pins, once for outputs and once for inputs), a pair eight,
+# and the delivery flops four more. That is 70 um of rows at 60 % use, and with a 10 um halo on each
+# side the channel is 90 um.
 set strip_pattern *strip*
 set halo 10.0
 set pair_channel 90.0
