@@ -24,3 +24,8 @@ total negative slack                   0           0
 worst hold slack                       +0.176 ns   +0.176 ns
 CI flow, 4 threads                     22 s        25 s
 =====================================  ==========  ==========
+
+A trial global route of this placement, outside the flow, with layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above, ended with 76 gcell edges over their adjusted capacity by
+107 tracks, all of which still had free tracks, so the channels and the spine route at this size.
+The tree, hold repair and detailed routing were not run.
