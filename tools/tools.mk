@@ -34,4 +34,3 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 		tools/equivalence.yaml.in > $(5)/job.yaml && \
 	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
 
-# abstract views of a placed partition are written by the layout tool from flow scripts
