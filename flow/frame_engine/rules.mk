@@ -107,16 +107,16 @@ FE_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_
 FE_LIBS_FAST := $(CELL_LIB_FAST) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 
 $(FE_BUILD)/views/$(FE).lef: $(FE_BUILD)/grid/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,grid,lef))
+	$(call fe_stage,views_lef,flow/common/views.tcl,$(call FE_VIEW_ENV,grid,lef))
 
 $(FE_BUILD)/views/$(FE)_slow.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,slow))
+	$(call fe_stage,views_slow,flow/common/views.tcl,$(call FE_VIEW_ENV,place,slow))
 
 $(FE_BUILD)/views/$(FE)_typical.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,typical) LIBS="$(FE_LIBS_TYPICAL)")
+	$(call fe_stage,views_typical,flow/common/views.tcl,$(call FE_VIEW_ENV,place,typical) LIBS="$(FE_LIBS_TYPICAL)")
 
 $(FE_BUILD)/views/$(FE)_fast.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_$(2),flow/common/views.tcl,$(call FE_VIEW_ENV,place,fast) LIBS="$(FE_LIBS_FAST)")
+	$(call fe_stage,views_fast,flow/common/views.tcl,$(call FE_VIEW_ENV,place,fast) LIBS="$(FE_LIBS_FAST)")
 
 fe-abstract: $(FE_BUILD)/views/$(FE).lef
 fe-views: $(FE_BUILD)/views/$(FE).lef $(foreach corner,slow typical fast,$(FE_BUILD)/views/$(FE)_$(corner).lib)
