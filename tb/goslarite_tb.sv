@@ -10,6 +10,11 @@ module goslarite_tb;
     localparam int LATENCY_LIMIT = 320;
     localparam int SEARCH_READS = 256;
 
+    // resets and clears swept at a fixed clock phase, in steps that land in every cycle
+    localparam int SWEEP_STEPS = 12;
+    localparam real SWEEP_STEP_NS = 3.9;
+    localparam int SWEEP_PAUSE = 150;
+
     localparam logic [7:0] OPERATION_END = 8'h00;
     localparam logic [7:0] OPERATION_BURST = 8'h01;
     localparam logic [7:0] OPERATION_WRITE = 8'h02;
@@ -164,6 +169,7 @@ module goslarite_tb;
 
     logic [31:0]  counter_values [7];
     logic [47:0]  miso_ignored;
+    logic [31:0]  kept_values [7];
     int           cut_points [5] = '{1, 8, 9, 20, 39};
     int           latency_read = 0;
 
@@ -814,7 +820,8 @@ module goslarite_tb;
         u_frame.random_state = next_random() | 1;
         u_message.random_state = next_random() | 1;
         case (test)
-            "registers", "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
+            "registers": watchdog_us = 1500.0;
+            "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
             default: watchdog_us = 500.0;
         endcase
         case (test)
@@ -992,9 +999,6 @@ module goslarite_tb;
 
 
     // each reset swept over the cycles of one FIFO word's crossing, nibble 101 of a burst
-    localparam int SWEEP_STEPS = 12;
-    localparam real SWEEP_STEP_NS = 3.9;
-    localparam int SWEEP_PAUSE = 150;
 
     task automatic run_reset_sweep();
         realtime origin;
@@ -1234,6 +1238,7 @@ module goslarite_tb;
             end
         end
         check_register(ADDRESS_ID, ID_VALUE, "after writes to read-only and unused addresses");
+        check_register(ADDRESS_CONTROL, 32'h0, "after writes to read-only and unused addresses");
         check_register(ADDRESS_STATUS, 32'h0, "after writes to read-only and unused addresses");
         check_configuration("after writes to read-only and unused addresses");
         for (int a = 0; a < 128; a++) begin
@@ -1241,6 +1246,133 @@ module goslarite_tb;
                 check_register(7'(a), 32'h0, "after a write to it");
             end
         end
+
+        // CONTROL written with zeros starts no reset
+        write_register(ADDRESS_CONTROL, 32'h0);
+        repeat (100) begin
+            @(posedge frame_clk);
+            if (frame_ready !== 1'b1) begin
+                fail("frame_ready fell after CONTROL was written with zeros");
+            end
+        end
+
+        // every counter cleared by a write of any value, the others kept
+        load_probe();
+        expect_message(probe_expect(700, write_pointer));
+        send_burst(probe_burst(700), 0, 154, 0, 0);
+        expect_message(probe_expect(703, write_pointer));
+        send_burst(probe_burst(703), 0, 154, 0, 0);
+        send_burst(probe_burst(703), 0, 154, 0, 0);
+        send_burst(probe_burst(900), 0, 100, 0, 0);
+        send_burst(probe_burst(1300), 0, 154, 0, 0);
+        expect_message(probe_expect(1300, write_pointer - 1));
+        wait_link_idle();
+        wait_messages(3000);
+        check_counter_values(4, 1, 1, 3, 3, 0, "before the clears");
+        for (int i = 0; i < 7; i++) begin
+            kept_values[i] = counter_values[i];
+        end
+        for (int i = 0; i < 7; i++) begin
+            write_register(ADDRESS_BURSTS + 7'(i), next_random());
+            read_counters();
+            for (int j = 0; j <= i; j++) begin
+                if (counter_values[j] !== 32'h0) begin
+                    fail($sformatf("%s is %0d after its clear", counter_text(j), counter_values[j]));
+                end
+            end
+            for (int j = i + 1; j < 7; j++) begin
+                if (counter_values[j] !== kept_values[j]) begin
+                    fail($sformatf("%s changed by a write to %s", counter_text(j), counter_text(i)));
+                end
+            end
+        end
+
+        // a clear swept over the cycle of an increment
+        expect_message(probe_expect(clear_slot, write_pointer));
+        send_burst(probe_burst(clear_slot), 0, 154, 0, 0);
+        wait_link_idle();
+        wait_messages(3000);
+        clear_sweep(COUNTER_BURSTS);
+        clear_sweep(COUNTER_LATENCY);
+    endtask
+
+    // One counter is cleared by a write whose 40th SCLK edge is swept over the cycle in which a
+    // burst increments it: BURSTS at the tag write of a duplicate, LATENCY_MAX at a verdict. The
+    // clear acts first, so every clear up to the increment's cycle leaves the new value, and only
+    // a later one leaves 0. A bisection finds the edge and a 1 ns sweep around it checks each cycle.
+    int clear_slot = 1400;
+    localparam int CLEAR_PAUSE = 110;
+
+    task automatic clear_once(input int counter, input real delay_ns, output logic [31:0] value);
+        realtime first;
+        realtime start;
+        wait_phase(1.0);
+        first = $realtime - 1.0 + frame_period * real'(CLEAR_PAUSE + 1) + frame_period / 2.0;
+        u_frame.queue_pause(CLEAR_PAUSE);
+        if (counter == COUNTER_BURSTS) begin
+            send_burst(probe_burst(clear_slot), 0, 154, 0, 0);
+        end else begin
+            clear_slot = (clear_slot + 1) % 2250;
+            expect_message(probe_expect(clear_slot, write_pointer));
+            send_burst(probe_burst(clear_slot), 0, 154, 0, 0);
+        end
+        start = first + delay_ns - 80.0 * u_spi.half_period;
+        if (start > $realtime) begin
+            #(start - $realtime);
+        end
+        write_register(ADDRESS_BURSTS + 7'(counter), 32'hFFFF_FFFF);
+        repeat (100) @(posedge frame_clk);
+        read_register(ADDRESS_BURSTS + 7'(counter), value);
+    endtask
+
+    task automatic clear_sweep(input int counter);
+        logic [31:0] value;
+        logic [31:0] increment;
+        real early;
+        real late;
+        real middle;
+        int changes;
+        logic [31:0] previous;
+        early = counter == COUNTER_BURSTS ? 1000.0 : 3000.0;
+        late = counter == COUNTER_BURSTS ? 3000.0 : 6000.0;
+
+        // the value that the increment leaves after a clear
+        clear_once(counter, early, increment);
+        clear_once(counter, late, value);
+        if (increment == 32'h0 || (counter == COUNTER_BURSTS && increment != 32'h1) || value != 32'h0) begin
+            fail($sformatf("%s cleared well before and after its increment reads %0d and %0d",
+                           counter_text(counter), increment, value));
+            return;
+        end
+        while (late - early > 1.0) begin
+            middle = (early + late) / 2.0;
+            clear_once(counter, middle, value);
+            if (value == increment) begin
+                early = middle;
+            end else if (value == 32'h0) begin
+                late = middle;
+            end else begin
+                fail($sformatf("%s reads %0d after a clear near its increment", counter_text(counter), value));
+                return;
+            end
+        end
+        changes = 0;
+        previous = increment;
+        for (int step = -3; step <= 3; step++) begin
+            clear_once(counter, early + real'(step), value);
+            if (value != increment && value != 32'h0) begin
+                fail($sformatf("%s reads %0d after a clear near its increment", counter_text(counter), value));
+            end
+            if (value != previous) begin
+                changes++;
+            end
+            previous = value;
+        end
+        if (changes != 1) begin
+            fail($sformatf("%s clears around its increment do not change over once", counter_text(counter)));
+        end
+        $display("registers: %s clear lands with its increment at SCLK edge 40 %0.1f ns after nibble 0",
+                 counter_text(counter), early);
     endtask
 
 endmodule
