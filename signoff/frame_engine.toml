@@ -40,3 +40,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# both sides of every registered boundary port are flops beside their pins, so each side takes half the period
+[[timing.port]]
+name = ["test_mode", "scan_en"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+against = "mean"
+
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty states its 64 fF output limit in farads where the library counts picofarads, so it reads as zero; the constraints hold the datasheet's 64 fF"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between falling-edge and rising-edge flops in the scan chains"
