@@ -796,8 +796,33 @@ The combiner width ``COMBINE_LANES`` is the sizing parameter, 184 (planned) or
 92. It is set after the first synthesis to bring the total nearest 31,000
 cells. If the design comes in under 31,000 cells at 184 lanes, the width stays
 at 184 and the estimate is corrected. At 92 lanes a job takes four more
-cycles. The cell counts in section Units and data flow are estimates and are
-replaced by the first synthesis's measured counts.
+cycles.
+
+The first synthesis (run synth-01) gave 35,034 standard cells at 184 lanes and
+32,203 at 92, so ``COMBINE_LANES`` is 92.
+
+.. list-table:: Cells at the first synthesis (run synth-01)
+   :header-rows: 1
+
+   * - Level
+     - 184 lanes
+     - 92 lanes
+     - Estimate
+   * - ``frame_engine``
+     - 20,282
+     - 17,451
+     - 18,000
+   * - ``goslarite_chip``, own cells
+     - 14,752
+     - 14,752
+     - 12,500
+   * - Total
+     - 35,034
+     - 32,203
+     - 31,000
+
+The top level's own cells exceed the estimate mainly in ``search``, where the
+512 entry states with their read and write ports take about 5,600 cells.
 
 ECO provisions
 --------------

@@ -1,5 +1,5 @@
 module frame_engine #(
-    parameter int COMBINE_LANES = 184
+    parameter int COMBINE_LANES = 92
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
