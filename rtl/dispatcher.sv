@@ -55,6 +55,7 @@ module dispatcher (
     logic [2:0]   now_decoded;
     logic [2:0]   kept;
     logic         duplicate;
+    logic [2:0]   table_busy;
     logic         send;
     logic [8:0]   kept_row [3];
     logic [2:0]   kept_count;
@@ -82,7 +83,9 @@ module dispatcher (
     assign kept = candidate_valid & ~now_decoded;
     assign duplicate = duplicate_seen | (|(now_decoded & candidate_same));
 
-    assign send = scan_done & ~duplicate & ~job_outstanding & ready_seen & queue_free;
+    // the entry table writes a decoded job's rows from the job port flops, one a cycle and at most one allocation
+    // in between, so a new job waits until the last of them is written
+    assign send = scan_done & ~duplicate & ~job_outstanding & ready_seen & queue_free & (table_busy == 3'd0);
     // a duplicate waits one cycle for an allocation, which has the entry table's write port
     assign newest_decoded = scan_done & duplicate & ~alloc;
     assign retire = send | newest_decoded;
@@ -115,12 +118,19 @@ module dispatcher (
             rows_marked <= 1'b0;
             verdict_seen <= 1'b0;
             count_duplicate <= 1'b0;
+            table_busy <= 3'd0;
             job_cycles <= 10'd0;
         end else begin
             ready_seen <= job_ready;
             job_valid <= send;
             verdict_seen <= res_valid;
             count_duplicate <= newest_decoded;
+
+            if (rows_decoded) begin
+                table_busy <= 3'd4;
+            end else if (table_busy != 3'd0) begin
+                table_busy <= table_busy - 3'd1;
+            end
 
             if (send) begin
                 job_count <= 3'd1 + kept_count;

@@ -256,6 +256,12 @@ module search_tb;
                 if (!queue_history[0]) begin
                     fail("job sent while the output queue had no free entry");
                 end
+                if (u_search.u_entry_table.waiting != 4'd0) begin
+                    fail("job sent while the entry table still writes the rows of the last decoded job");
+                end
+                if (cycle - decoded_cycle <= 8) begin
+                    job_after_verdict++;
+                end
                 check_job();
                 engine_busy <= 1'b1;
             end
@@ -308,6 +314,8 @@ module search_tb;
     // outcome monitors
     int total_bursts, total_cuts, total_duplicates, total_jobs, total_decoded, total_failed;
     int duplicate_after_alloc;
+    int job_after_verdict;
+    int decoded_cycle;
     logic [2:0] alloc_history;
 
     function automatic logic [63:0] message_header(input logic [615:0] burst, input int copies, input int weight,
@@ -368,6 +376,10 @@ module search_tb;
                 if (int'(latency) != cycle - entry_tag_cycle[job_entry]) begin
                     fail($sformatf("latency %0d, measured %0d", latency, cycle - entry_tag_cycle[job_entry]));
                 end
+            end
+
+            if (count_decoded) begin
+                decoded_cycle = cycle;
             end
 
             alloc_history <= {alloc_history[1:0], alloc};
@@ -474,6 +486,7 @@ module search_tb;
     task automatic report();
         int minimum, maximum, at_minimum;
         $display("COVER duplicate retirement two cycles after an allocation: %0d", duplicate_after_alloc);
+        $display("COVER job sent within eight cycles of a decoded verdict: %0d", job_after_verdict);
         if (intervals.size() != 0) begin
             minimum = intervals[0];
             maximum = intervals[0];
@@ -542,6 +555,8 @@ module search_tb;
         errors = 0;
         last_tag_cycle = 0;
         duplicate_after_alloc = 0;
+        job_after_verdict = 0;
+        decoded_cycle = -1000;
         alloc_history = 3'd0;
         paced = 1'b0;
         for (int entry = 0; entry < 512; entry++) begin
