@@ -7,12 +7,11 @@ module dispatcher (
     input  logic [8:0]   new_entry,
     input  logic [25:0]  new_header,
     input  logic [9:0]   search_cycles,
-    input  logic         duplicate_seen,
-    input  logic [2:0]   candidate_valid,
-    input  logic [2:0]   candidate_same,
-    input  logic [8:0]   candidate0,
-    input  logic [8:0]   candidate1,
-    input  logic [8:0]   candidate2,
+    input  logic         duplicate,
+    input  logic [1:0]   kept_count,
+    input  logic [8:0]   kept_row0,
+    input  logic [8:0]   kept_row1,
+    input  logic [8:0]   kept_row2,
     output logic         retire,
     output logic         newest_decoded,
     output logic         rows_decoded,
@@ -42,7 +41,6 @@ module dispatcher (
 
     logic         ready_seen;
     logic         verdict_seen;
-    logic         rows_marked;
     logic [9:0]   job_cycles;
     logic [25:0]  job_header;
     logic         result_decoded;
@@ -50,59 +48,18 @@ module dispatcher (
     logic [2:0]   result_copies;
     logic [167:0] result_data;
 
-    logic [8:0]   candidate [3];
-    logic [2:0]   in_rows;
-    logic [2:0]   now_decoded;
-    logic [2:0]   kept;
-    logic         duplicate;
     logic [2:0]   table_busy;
     logic         send;
-    logic [8:0]   kept_row [3];
-    logic [2:0]   kept_count;
     logic         header_clock;
     logic         result_clock;
 
-    assign candidate[0] = candidate0;
-    assign candidate[1] = candidate1;
-    assign candidate[2] = candidate2;
-
-    // state re-check of the kept candidates
-    // a kept candidate was pending when compared, and during a search only the verdict of the one outstanding job
-    // can change it. Its rows are still in the job port flops, so matching against them after a decoded verdict
-    // gives the current state without a read of the entry table.
-    always_comb begin
-        for (int index = 0; index < 3; index++) begin
-            in_rows[index] = (candidate[index] == job_row0)
-                           | ((job_count > 3'd1) & (candidate[index] == job_row1))
-                           | ((job_count > 3'd2) & (candidate[index] == job_row2))
-                           | ((job_count > 3'd3) & (candidate[index] == job_row3));
-        end
-    end
-
-    assign now_decoded = candidate_valid & in_rows & {3{rows_marked}};
-    assign kept = candidate_valid & ~now_decoded;
-    assign duplicate = duplicate_seen | (|(now_decoded & candidate_same));
-
+    // dispatch
     // the entry table writes a decoded job's rows from the job port flops, one a cycle and at most one allocation
     // in between, so a new job waits until the last of them is written
     assign send = scan_done & ~duplicate & ~job_outstanding & ready_seen & queue_free & (table_busy == 3'd0);
     // a duplicate waits one cycle for an allocation, which has the entry table's write port
     assign newest_decoded = scan_done & duplicate & ~alloc;
     assign retire = send | newest_decoded;
-
-    // kept candidates packed newest first
-    always_comb begin
-        kept_row[0] = candidate2;
-        kept_row[1] = candidate2;
-        kept_row[2] = candidate2;
-        if (kept[0]) begin
-            kept_row[0] = candidate0;
-            kept_row[1] = kept[1] ? candidate1 : candidate2;
-        end else if (kept[1]) begin
-            kept_row[0] = candidate1;
-        end
-        kept_count = {2'd0, kept[0]} + {2'd0, kept[1]} + {2'd0, kept[2]};
-    end
 
     // job port
     always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +72,6 @@ module dispatcher (
             job_row2 <= 9'd0;
             job_row3 <= 9'd0;
             job_outstanding <= 1'b0;
-            rows_marked <= 1'b0;
             verdict_seen <= 1'b0;
             count_duplicate <= 1'b0;
             table_busy <= 3'd0;
@@ -133,16 +89,14 @@ module dispatcher (
             end
 
             if (send) begin
-                job_count <= 3'd1 + kept_count;
+                job_count <= 3'd1 + {1'b0, kept_count};
                 job_row0 <= new_entry;
-                job_row1 <= kept_row[0];
-                job_row2 <= kept_row[1];
-                job_row3 <= kept_row[2];
+                job_row1 <= kept_row0;
+                job_row2 <= kept_row1;
+                job_row3 <= kept_row2;
                 job_outstanding <= 1'b1;
-                rows_marked <= 1'b0;
             end else if (verdict_seen) begin
                 job_outstanding <= 1'b0;
-                rows_marked <= result_decoded;
             end
 
             if (send) begin

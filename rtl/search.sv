@@ -39,8 +39,6 @@ module search (
     output logic         job_outstanding
 );
 
-    localparam logic [1:0] PENDING = 2'b01;
-    localparam logic [1:0] DECODED = 2'b10;
     localparam logic [12:0] SLOT_COUNT = 13'd2250;
 
     logic        idle;
@@ -102,15 +100,13 @@ module search (
     logic        even_excluded_d;
     logic        odd_excluded_d;
 
-    logic        even_considered;
-    logic        odd_considered;
-    logic        even_combine;
-    logic        odd_combine;
-    logic        any_duplicate;
-    logic        duplicate_seen;
-    logic [2:0]  candidate_valid;
-    logic [2:0]  candidate_same;
-    logic [8:0]  candidate [3];
+    logic        even_in_job_d;
+    logic        odd_in_job_d;
+    logic        duplicate;
+    logic [1:0]  kept_count;
+    logic [8:0]  kept_row0;
+    logic [8:0]  kept_row1;
+    logic [8:0]  kept_row2;
 
     logic        newest_decoded;
     logic        rows_decoded;
@@ -321,6 +317,14 @@ module search (
         .odd_state      (odd_state)
     );
 
+    // rows of the last job, which stay in the job port flops until the next job is sent
+    function automatic logic in_job(input logic [8:0] entry);
+        return (entry == job_row0)
+             | ((job_count > 3'd1) & (entry == job_row1))
+             | ((job_count > 3'd2) & (entry == job_row2))
+             | ((job_count > 3'd3) & (entry == job_row3));
+    endfunction
+
     // ring position from wp, for the new entry, wp itself and expiry
     assign even_position = {compare_address, 1'b0} - wp;
     assign odd_position = {compare_address, 1'b1} - wp;
@@ -330,46 +334,34 @@ module search (
         odd_state_d <= odd_state;
         even_excluded_d <= (even_position == 9'd0) | (&even_position) | ({1'b0, even_position} < expired_count);
         odd_excluded_d <= (odd_position == 9'd0) | (&odd_position) | ({1'b0, odd_position} < expired_count);
+        even_in_job_d <= in_job({compare_address, 1'b0});
+        odd_in_job_d <= in_job({compare_address, 1'b1});
     end
 
-    // collection of the newest three combine candidates
-    assign even_considered = collect_valid & ~even_excluded_d & even_hit;
-    assign odd_considered = collect_valid & ~odd_excluded_d & odd_hit;
-    assign even_combine = even_considered & (even_state_d == PENDING);
-    assign odd_combine = odd_considered & (odd_state_d == PENDING);
-    assign any_duplicate = (even_considered & (even_state_d == DECODED) & even_same)
-                         | (odd_considered & (odd_state_d == DECODED) & odd_same);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            duplicate_seen <= 1'b0;
-            candidate_valid <= 3'd0;
-            candidate_same <= 3'd0;
-            for (int index = 0; index < 3; index++) begin
-                candidate[index] <= 9'd0;
-            end
-        end else if (tag_write) begin
-            duplicate_seen <= 1'b0;
-            candidate_valid <= 3'd0;
-        end else begin
-            if (any_duplicate) begin
-                duplicate_seen <= 1'b1;
-            end
-            if (even_combine & odd_combine) begin
-                candidate_valid <= {candidate_valid[0], 2'b11};
-                candidate_same <= {candidate_same[0], even_same, odd_same};
-                candidate[2] <= candidate[0];
-                candidate[1] <= {collect_address, 1'b0};
-                candidate[0] <= {collect_address, 1'b1};
-            end else if (even_combine | odd_combine) begin
-                candidate_valid <= {candidate_valid[1:0], 1'b1};
-                candidate_same <= {candidate_same[1:0], even_combine ? even_same : odd_same};
-                candidate[2] <= candidate[1];
-                candidate[1] <= candidate[0];
-                candidate[0] <= {collect_address, odd_combine};
-            end
-        end
-    end
+    // collection of the newest seven combine candidates
+    collection u_collection (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .start         (tag_write),
+        .collect_valid (collect_valid),
+        .address       (collect_address),
+        .even_hit      (even_hit),
+        .odd_hit       (odd_hit),
+        .even_same     (even_same),
+        .odd_same      (odd_same),
+        .even_state    (even_state_d),
+        .odd_state     (odd_state_d),
+        .even_excluded (even_excluded_d),
+        .odd_excluded  (odd_excluded_d),
+        .even_in_job   (even_in_job_d),
+        .odd_in_job    (odd_in_job_d),
+        .rows_decoded  (rows_decoded),
+        .duplicate     (duplicate),
+        .kept_count    (kept_count),
+        .kept_row0     (kept_row0),
+        .kept_row1     (kept_row1),
+        .kept_row2     (kept_row2)
+    );
 
     dispatcher u_dispatcher (
         .clk             (clk),
@@ -380,12 +372,11 @@ module search (
         .new_entry       (newest_entry),
         .new_header      (new_tag[63:38]),
         .search_cycles   (search_cycles),
-        .duplicate_seen  (duplicate_seen),
-        .candidate_valid (candidate_valid),
-        .candidate_same  (candidate_same),
-        .candidate0      (candidate[0]),
-        .candidate1      (candidate[1]),
-        .candidate2      (candidate[2]),
+        .duplicate       (duplicate),
+        .kept_count      (kept_count),
+        .kept_row0       (kept_row0),
+        .kept_row1       (kept_row1),
+        .kept_row2       (kept_row2),
         .retire          (retire),
         .newest_decoded  (newest_decoded),
         .rows_decoded    (rows_decoded),
