@@ -24,10 +24,11 @@ duplicate E                      expected duplicate retirement of entry E
 end B X U J D F                  expected totals of bursts, cuts, duplicates, jobs, decoded, failed
 ===============================  ==================================================================
 
-A verdict changes entry states while the next search runs. A record is placed before a burst
-(``wait``) whenever the outcome of its search would depend on that timing, except in the case
-that tests the timing on purpose (``mid``), where the stand-in latency fixes the pair at which
-the verdict lands.
+A verdict may change entry states while the next search runs. The search's outcome is then that
+of a search that saw the verdict first, so the expected outcomes apply every verdict before the
+next burst, whatever its timing. The cases on late verdicts choose the stand-in latency so that
+the verdict lands after the scan has compared the job's rows, and they check that the collection
+of three candidates that the search had before gives a different outcome.
 """
 
 import os
@@ -58,6 +59,7 @@ class Golden:
         self.age_time = 0
         self.previous = None
         self.totals = dict(bursts=0, cuts=0, duplicates=0, jobs=0, decoded=0, failed=0)
+        self.late_differences = 0
 
     def config(self, hamming_max, slot_window, drift_rate, doppler_tolerance):
         self.thresholds = Thresholds(hamming_max, slot_window, drift_rate, doppler_tolerance)
@@ -103,11 +105,9 @@ class Golden:
         self.states[self.write_pointer] = FREE
         self.totals["cuts"] += 1
 
-    def search(self, entry, tag, split_pair, before_states):
-        """Kept candidates and duplicate flag; pairs below split_pair see before_states."""
+    def scan(self, entry, split_pair, before_states):
+        """Matching candidates in scan order with the state seen; pairs below split_pair see before_states."""
         start = ((entry + 1) % ENTRIES) >> 1
-        kept = []
-        duplicate = False
         for step in range(PAIRS):
             address = (start + step) % PAIRS
             for candidate in (2 * address, 2 * address + 1):
@@ -116,30 +116,46 @@ class Golden:
                 state = before_states[candidate] if step < split_pair else self.states[candidate]
                 if state == FREE or self.ageing.expired(candidate, self.write_pointer):
                     continue
-                matched, same = compare(tag, self.tags[candidate], self.thresholds)
-                if not matched:
-                    continue
-                if state == DECODED:
-                    duplicate = duplicate or same
-                    continue
-                kept.append((candidate, same))
-                kept = kept[-3:]
-        return kept, duplicate
+                yield candidate, state
 
-    def outcome(self, entry, tag, split_pair, before_states):
-        kept, duplicate = self.search(entry, tag, split_pair, before_states)
+    def outcome(self, entry, tag):
+        """Outcome of a search that saw every earlier verdict."""
         rows = [entry]
-        if not duplicate:
-            for candidate, same in reversed(kept):
-                if self.states[candidate] == PENDING:
-                    rows.append(candidate)
-                elif self.states[candidate] == DECODED and same:
-                    duplicate = True
+        for candidate, state in self.scan(entry, 0, self.states):
+            matched, same = compare(tag, self.tags[candidate], self.thresholds)
+            if matched and state == DECODED and same:
+                return ("duplicate", [])
+            if matched and state == PENDING:
+                rows.insert(1, candidate)
+        return ("job", rows[:4])
+
+    def three_kept_outcome(self, entry, tag, split_pair, before_states):
+        """Outcome with the newest three candidates re-checked at dispatch, the collection before the fix."""
+        kept = []
+        duplicate = False
+        for candidate, state in self.scan(entry, split_pair, before_states):
+            matched, same = compare(tag, self.tags[candidate], self.thresholds)
+            if not matched:
+                continue
+            if state == DECODED:
+                duplicate = duplicate or same
+                continue
+            kept = (kept + [(candidate, same)])[-3:]
+        rows = [entry]
+        for candidate, same in reversed(kept):
+            if self.states[candidate] == PENDING:
+                rows.append(candidate)
+            elif self.states[candidate] == DECODED and same:
+                duplicate = True
         return ("duplicate", []) if duplicate else ("job", rows)
 
     def burst(self, identity, slot, doppler, beam=0, channel=0, decoded=False, latency=LATENCY,
-              mid=False, expect=None):
-        """Send a complete burst; returns (kind, rows). expect checks the designed outcome."""
+              expect=None, former=None):
+        """Send a complete burst; returns (kind, rows).
+
+        expect checks the designed outcome. former is the outcome that the collection of three gave
+        when the last job's verdict lands late, which must differ from expect.
+        """
         header = pack_header(slot, doppler, beam, channel)
         codes = self.codes(identity)
         tag = build_tag(header, codes)
@@ -151,21 +167,19 @@ class Golden:
         self.ageing.tag_written()
         self.totals["bursts"] += 1
 
-        split = 0
-        before = self.states
-        if self.previous is not None:
-            rows, previous_latency, before = self.previous
-            split = max(0, previous_latency - 3)
-            start = self.write_pointer >> 1
-            early = [row for row in rows if (row // 2 - start) % PAIRS < split]
-            if not early:
-                split = 0
-            elif not mid:
-                self.lines.append("wait")
-                split = 0
-        result = self.outcome(entry, tag, split, before)
+        result = self.outcome(entry, tag)
         if expect is not None and result != expect:
             raise AssertionError(f"entry {entry}: designed {expect}, model gives {result}")
+        late = None
+        if self.previous is not None:
+            rows, previous_latency, before = self.previous
+            split = previous_latency - 3
+            start = self.write_pointer >> 1
+            if any((row // 2 - start) % PAIRS < split for row in rows):
+                late = self.three_kept_outcome(entry, tag, split, before)
+                self.late_differences += late != result
+        if former is not None and (late != former or late == result):
+            raise AssertionError(f"entry {entry}: the collection of three gives {late}, designed {former}")
         self.emit_burst(header, codes, 77)
 
         kind, rows = result
@@ -362,10 +376,10 @@ def case_recheck(rng):
         golden.random_burst(0)
     golden.wait()
     golden.burst(base_same, 805, 0, beam=3, decoded=True, latency=245, expect=("job", [42, 0]))
-    golden.burst(base_same, 800, 0, beam=4, mid=True, expect=("duplicate", []))
+    golden.burst(base_same, 800, 0, beam=4, expect=("duplicate", []))
     golden.wait()
     golden.burst(base_other, 821, 0, decoded=True, latency=245, expect=("job", [44, 1]))
-    golden.burst(base_other, 830, 0, mid=True, expect=("job", [45]))
+    golden.burst(base_other, 830, 0, expect=("job", [45]))
     golden.write("recheck")
 
 
@@ -394,8 +408,8 @@ def case_expiry(rng):
 def case_window(rng, name, latency):
     """A row of a decoded job is read one to three cycles after its verdict, before its state is written.
 
-    The search must see it decoded at once, or it fills a place among the newest three candidates and
-    pushes an older one out.
+    The search sees it decoded at once. A row seen pending would be dropped at dispatch instead, so the
+    outcome is the same either way.
     """
     golden = Golden(rng)
     golden.config(3, 375, 16, 4)
@@ -411,8 +425,91 @@ def case_window(rng, name, latency):
     golden.burst(identity ^ (1 << bits[1]), 103, 0, expect=("job", [58, 57, 1, 0]))
     golden.burst(row ^ (1 << bits[3]) ^ (1 << bits[4]), 104, 0, decoded=True, latency=latency,
                   expect=("job", [59, 1]))
-    golden.burst(identity, 110, 0, mid=True, expect=("job", [60, 58, 57, 0]))
+    golden.burst(identity, 110, 0, expect=("job", [60, 58, 57, 0]))
     golden.write(name)
+
+
+def case_late_rows(rng):
+    """More than three pending matches, and the last job's rows among them decoded by a late verdict.
+
+    The job's three older rows are compared early in the scan. The first verdict lands in mid-scan,
+    the second after the scan, while the search waits to dispatch, with eight matches of which the
+    job's four rows are the newest. The job must still carry the three newest copies that stay
+    pending.
+    """
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+
+    base = rng.getrandbits(38)
+    for index in range(3):
+        golden.burst(base, 900 + index, 0)
+    for index in range(3):
+        golden.burst(base, 1250 + index, 0)
+    while golden.write_pointer < 39:
+        golden.random_burst(0)
+    golden.burst(base, 1500, 0, decoded=True, latency=248, expect=("job", [39, 5, 4, 3]))
+    golden.burst(base, 1000, 0, expect=("job", [40, 2, 1, 0]), former=("job", [40]))
+
+    golden.wait()
+    base = rng.getrandbits(38)
+    first = golden.write_pointer
+    for index in range(4):
+        golden.burst(base, 900 + index, 0)
+    for index in range(3):
+        golden.burst(base, 1250 + index, 0)
+    golden.burst(base, 1125, 0, decoded=True, latency=300,
+                 expect=("job", [first + 7, first + 6, first + 5, first + 4]))
+    golden.burst(base, 1000, 0, expect=("job", [first + 8, first + 3, first + 2, first + 1]),
+                 former=("job", [first + 8]))
+    golden.write("late_rows")
+
+
+def case_late_duplicate(rng):
+    """A row of the last job with the new burst's slot and channel, pushed out of the newest three.
+
+    Three newer pending matches follow it in the scan. The job's verdict decodes it after its compare,
+    in mid-scan and then after the scan, and the new burst must retire as a duplicate.
+    """
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    for latency, fill in ((248, 39), (300, 0)):
+        golden.wait()
+        base = rng.getrandbits(38)
+        bits = rng.sample(range(38), 4)
+        near = base ^ (1 << bits[0]) ^ (1 << bits[1])
+        other = base ^ (1 << bits[2]) ^ (1 << bits[3])
+        first = golden.write_pointer
+        for index in range(3):
+            golden.burst(base, 1000 + 10 * index, 0)
+        for index in range(3):
+            golden.burst(near, 900 + index, 0)
+        while golden.write_pointer < fill:
+            golden.random_burst(0)
+        last = golden.write_pointer
+        golden.burst(other, 1005, 0, decoded=True, latency=latency,
+                     expect=("job", [last, first + 2, first + 1, first]))
+        golden.burst(near, 1000, 0, expect=("duplicate", []),
+                     former=("job", [last + 1, first + 5, first + 4, first + 3]))
+    golden.write("late_duplicate")
+
+
+def case_late_random(rng):
+    """Runs of copies of many vessels, with decoded verdicts that land at random points of the next search.
+
+    Each vessel's earlier copies lie far back in the ring, early in the scan, so a late verdict often
+    changes rows that the next search has already compared.
+    """
+    golden = Golden(rng)
+    golden.config(3, 375, 16, 4)
+    vessels = [(rng.getrandbits(38), rng.randrange(2250), rng.randrange(2)) for _ in range(24)]
+    while golden.totals["bursts"] < 600:
+        identity, slot, channel = rng.choice(vessels)
+        for _ in range(rng.randrange(2, 5)):
+            golden.burst(flip(identity, rng.randrange(3), rng), (slot + rng.randrange(30)) % 2250, 0,
+                         rng.randrange(32), channel, decoded=rng.random() < 0.15, latency=rng.randrange(200, 330))
+    if golden.late_differences < 10:
+        raise AssertionError(f"only {golden.late_differences} searches depend on a late verdict")
+    golden.write("late_random")
 
 
 def case_collision(rng):
@@ -474,6 +571,9 @@ def main():
     case_window(random.Random(9), "window", 229)
     case_window(random.Random(9), "window_staged", 227)
     case_collision(random.Random(10))
+    case_late_rows(random.Random(11))
+    case_late_duplicate(random.Random(12))
+    case_late_random(random.Random(13))
     case_ring(random.Random(8), "ring", 530, None)
 
 
