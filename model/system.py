@@ -8,7 +8,6 @@ ENTRIES = 512
 FREE = 0
 PENDING = 1
 DECODED = 2
-IN_ORDER_DISTANCE = 160
 PERIOD_CYCLES = 1024
 SNAPSHOTS = 7
 
@@ -69,14 +68,13 @@ class ChipModel:
     """Transaction-level model of the chip from tag write to verdict.
 
     Bursts are processed strictly in order, so each burst's search sees every
-    verdict of the bursts before it. The chip behaves this way when the verdict
-    of the last job arrives before the search of the next burst compares any row
-    of that job. The search visits entries in ring order from the oldest (the
-    write pointer) to the newest, two a cycle, and a verdict comes about 60 cycles
-    after dispatch. The order therefore holds when every row of the last job sits
-    at ring position IN_ORDER_DISTANCE or later counted from the write pointer, or
-    when the burst is sent after the chip has gone idle (settled=True). burst()
-    raises when neither holds.
+    verdict of the bursts before it. The chip gives the same outcome when the
+    verdict of the last job lands while the next search runs: the search keeps
+    seven combine candidates and drops those of that job at dispatch, and a row
+    of that job that it matched with the same slot and channel makes the burst
+    a duplicate. A duplicate needs no verdict, and a later verdict only adds
+    decoded entries, so it stays a duplicate. No burst therefore has to wait for
+    the chip to go idle; settled is accepted and changes nothing.
     """
 
     def __init__(self):
@@ -94,7 +92,6 @@ class ChipModel:
         self.tags = [0] * ENTRIES
         self.rows = [None] * ENTRIES
         self.write_pointer = 0
-        self.previous_rows = []
         period = getattr(self, "ageing", None)
         self.ageing = Ageing(period.period if period else 720000, time)
 
@@ -132,13 +129,6 @@ class ChipModel:
         self.write_pointer = (entry + 1) % ENTRIES
         self.ageing.tag_written()
         self.counters["bursts"] += 1
-
-        if not settled:
-            for row in self.previous_rows:
-                if (row - self.write_pointer) % ENTRIES < IN_ORDER_DISTANCE:
-                    raise ValueError(
-                        f"entry {entry}: row {row} of the previous job is too close to the write pointer; "
-                        "send this burst after the chip has gone idle")
 
         kept, duplicate = self.search(entry, tag)
         return self.dispatch(entry, tag, kept, duplicate)
@@ -187,7 +177,6 @@ class ChipModel:
             return Outcome(entry, "duplicate")
 
         self.counters["jobs"] += 1
-        self.previous_rows = rows
         result = engine.decode([self.rows[row] for row in rows], self.max_flip_weight)
         if not result.decoded:
             self.counters["failed"] += 1
