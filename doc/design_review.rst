@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R12 come from that review
-and R13 to R18 from a later reading of the plan. Every fix is part of the
+and R13 to R18 from a later reading of the plan. R19 comes from a review of
+the design. Every fix is part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
 a run that does not exist yet.
@@ -165,3 +166,18 @@ a run that does not exist yet.
      - minor
      - The entry at the write pointer is excluded from matching.
      - review run (planned)
+   * - R19
+     - The verdict of the outstanding job landed while the next search ran,
+       after the scan had compared some of that job's rows as pending. With
+       only the newest three candidates kept, decoded job rows could push
+       older pending copies out, so the job carried fewer copies than in a
+       search that saw the verdict first. A job row with the same slot and
+       channel that was no longer among the three was missed as a duplicate,
+       so the same message could be sent twice.
+     - serious
+     - Collection keeps the newest seven candidates and drops the job's rows
+       at dispatch when its verdict decoded during the search. A job row that
+       matched as pending with the same slot and channel makes the burst a
+       duplicate after that verdict.
+     - search unit cases late_rows, late_duplicate and late_random, review
+       run (planned)

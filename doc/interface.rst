@@ -548,13 +548,15 @@ search.
        the outcome of a search never depends on when the next start byte
        frees that entry.
    * - Verdict that changes entry states during a search
-     - A compare uses the entry's state at the cycle of the compare, and for
-       the pair compared in the verdict's own cycle the order is free. At
-       dispatch each kept candidate is checked again. A candidate that is
-       still pending is kept, one that is now decoded with the same slot and
-       channel makes the new burst a duplicate, and any other is dropped. A
-       candidate seen as pending that is not among the three newest is not
-       checked again, even if it becomes decoded.
+     - A compare uses the entry's state at the cycle of the compare. The
+       search keeps its newest seven combine candidates and records whether
+       a row of the outstanding job matched as pending with the same slot and
+       channel. When that job's verdict decodes during the search, its rows
+       are dropped from the candidates at dispatch and a recorded match makes
+       the new burst a duplicate. The outcome equals that of a search which
+       saw the verdict first, wherever it lands, also for the pair compared
+       in the verdict's own cycle. A new job waits four cycles after a decoded
+       verdict, while the entry table writes that job's rows.
    * - Output queue full
      - The dispatcher sends a job only while the output queue has a free
        entry, no job is outstanding and its copy of ``job_ready`` is 1. Until

@@ -342,24 +342,34 @@ unsigned and Doppler values as signed numbers.
      - ``match``
      - combine candidate
 
-Collection keeps the last three combine candidates in scan order, which are the
-newest three, each with its ``same_tx``, and a sticky duplicate flag.
+The verdict of the outstanding job can land while the next search runs, after
+the scan has compared some of that job's rows as pending. Collection therefore
+keeps the last seven combine candidates in scan order, which are the newest
+seven, each marked when it is a row of the outstanding job. It also keeps a
+sticky duplicate flag and a record of whether a row of the outstanding job
+matched as pending with ``same_tx``. The job's rows stay in the job port flops
+until the next job is sent, so the compare stage tests each entry against them.
 
-Dispatch follows one cycle after collection ends. If the duplicate flag is
-set, the new entry becomes decoded, ``DUPLICATES`` increments and no job is
-sent. Otherwise each kept candidate is checked against its current state. A
-candidate still pending is kept, and one now decoded with ``same_tx`` makes
-the new burst a duplicate as above. Any other candidate is dropped. If the
-burst is not a duplicate, a job is sent with ``job_row0 = n``, the kept candidates newest first in
+Dispatch follows one cycle after collection ends. The burst is a duplicate if
+the duplicate flag is set, or if the record is set and the outstanding job's
+verdict decoded during the search. A duplicate's entry becomes decoded,
+``DUPLICATES`` increments and no job is sent. Otherwise the candidates marked
+as job rows are dropped when that verdict decoded during the search, and the
+newest three of the rest form the job. A decoded job holds at most four of the
+seven, so the job has the rows that a search which saw the verdict first would
+give. A job is sent with ``job_row0 = n``, the kept candidates newest first in
 ``job_row1`` onward, and ``job_count`` equal to one plus the kept candidates.
 The dispatcher sends a job only when no job is outstanding, its copy of
 ``job_ready`` is 1 and the output queue has a free entry, and the search stays
-busy until it can. After the job is sent or the duplicate retired the search
-is idle.
+busy until it can. It also waits four cycles after a decoded verdict, while the
+entry table writes that job's rows from the job port flops. After the job is
+sent or the duplicate retired the search is idle.
 
-A candidate that the scan saw as pending but that is not among the newest
-three is not checked again at dispatch. If an earlier job's verdict makes it
-decoded during the search, the new burst is not retired on its account.
+Every search thus ends as if it had seen each earlier verdict first. A
+duplicate retired before the verdict stays a duplicate, because a decoded
+verdict only adds decoded entries. The re-check takes no stage of its own, so
+the tag write to dispatch latency stays 263 cycles (unit testbench of ingress
+and search, all cases).
 
 When ``res_valid`` reaches the top level's input flop, a decoded verdict makes
 every job row decoded, increments ``DECODED`` and pushes the message into the
