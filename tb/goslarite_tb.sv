@@ -1048,6 +1048,19 @@ module goslarite_tb;
             check_counter_values(jobs, cut, 0, jobs, jobs, 0,
                                  kind == 0 ? "rst_n sweep" : kind == 1 ? "link_reset sweep" : "core_reset sweep");
         end
+
+        // spi_cs_n rising at each point of a write's crossing, the next write 50 ns later
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+            wait_phase(1.0 + SWEEP_STEP_NS * real'(step));
+            u_spi.select_hold = 0.5 + SWEEP_STEP_NS * real'(step);
+            u_spi.select_gap = 50.0;
+            write_register(ADDRESS_DRIFT_RATE, 32'(100 + step));
+            u_spi.select_hold = 25.0;
+            write_register(ADDRESS_DOPPLER_TOLERANCE, 32'(200 + step));
+            u_spi.select_gap = 100.0;
+            check_register(ADDRESS_DRIFT_RATE, 32'(100 + step), "written with spi_cs_n rising early");
+            check_register(ADDRESS_DOPPLER_TOLERANCE, 32'(200 + step), "written 50 ns after the last write");
+        end
     endtask
 
     // minimum-length resets from a random start state, alone and together
