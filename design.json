@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
+    "rtl/collection.sv",
     "rtl/combiner.sv",
     "rtl/config_register.sv",
     "rtl/crc_check.sv",

@@ -36,6 +36,7 @@
       "rtl/ageing.sv",
       "rtl/clock_mux.sv",
       "rtl/clock_reset.sv",
+      "rtl/collection.sv",
       "rtl/config_register.sv",
       "rtl/dispatcher.sv",
       "rtl/entry_table.sv",

@@ -4,7 +4,7 @@ Design review
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R12 come from that review
 and R13 to R18 from a later reading of the plan. R19 comes from a review of
-the design. Every fix is part of the
+the design and R20 from the search unit's own testbench. Every fix is part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
 a run that does not exist yet.
@@ -181,3 +181,15 @@ a run that does not exist yet.
        duplicate after that verdict.
      - search unit cases late_rows, late_duplicate and late_random, review
        run (planned)
+   * - R20
+     - A job sent within four cycles of a decoded verdict overwrote the job
+       rows while the entry table was still writing the decoded job's rows
+       from them, one a cycle. The decoded job's rows stayed pending and the
+       new job's rows became decoded. It needs a verdict more than about 260
+       cycles after dispatch, which the frame engine never gives, so it was
+       found with a slower stand-in partition.
+     - minor
+     - The dispatcher sends no job until the decoded rows are written, four
+       cycles after the verdict.
+     - search unit case late_random, whose check fails a job sent while rows
+       are still being written

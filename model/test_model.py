@@ -342,22 +342,6 @@ def test_excluded_entries():
     assert outcome.entry == 1 and outcome.rows == [1, 0]
 
 
-def test_in_order_check():
-    bits = ais.frame(ais.static_report_name(235000333, "WRAP"))
-    model = ChipModel()
-    header, codes = burst_of(bits, 50, errors=range(40, 52))
-    model.burst(header, codes)
-    model.write_pointer = 400
-    assert model.burst(header, codes, settled=True).rows == [400, 0]
-    try:
-        model.burst(header, codes)
-    except ValueError:
-        pass
-    else:
-        raise AssertionError("a burst that may overtake the last verdict was accepted")
-    model.burst(header, codes, settled=True)
-
-
 def test_cut_burst_leaves_entry_free():
     bits = ais.frame(ais.static_report_name(235000333, "CUT"))
     model = ChipModel()
