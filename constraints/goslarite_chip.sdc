@@ -1,0 +1,146 @@
+# mode from the caller: func (default) or shift
+if {![info exists MODE]} {
+    if {[info exists ::env(MODE)]} {
+        set MODE $::env(MODE)
+    } else {
+        set MODE func
+    }
+}
+
+set frame_inputs [get_ports {frame_data[*] frame_valid frame_start}]
+set msg_outputs [get_ports {msg_data[*] msg_valid msg_start}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# clocks
+if {$MODE eq "shift"} {
+    set core_period 50.0
+} else {
+    set core_period 8.47
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+if {$MODE eq "func"} {
+    create_clock -name frame_clk -period 10.0 [get_ports frame_clk]
+    create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+    set link_master [get_ports frame_clk]
+} else {
+    set link_master [get_ports core_clk]
+}
+
+# msg_clk is frame_clk forwarded through its output pad, and the message link counts from that pin
+create_generated_clock -name msg_clk -source $link_master -divide_by 1 [get_ports msg_clk]
+
+# uncertainty, 3% of each period for setup
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {$MODE eq "func"} {
+    set_clock_uncertainty -setup 0.2541 [get_clocks core_clk]
+    set_clock_uncertainty -setup 0.30 [get_clocks {frame_clk msg_clk}]
+    set_clock_uncertainty -setup 1.5 [get_clocks spi_sclk]
+} else {
+    set_clock_uncertainty -setup 1.5 [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test mode pins
+# test_mode and scan_en are static in each mode: low in func, high while scan chains shift
+if {$MODE eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+if {$MODE eq "func"} {
+
+    # frame link, valid 2.0 ns either side of the rising edge at the pads
+    set_input_delay -clock frame_clk -max 8.0 $frame_inputs
+    set_input_delay -clock frame_clk -min 2.0 $frame_inputs
+
+    # message link, launched on the falling edge, 2.0 ns setup and 1.0 ns hold at the receiver
+    set_output_delay -clock msg_clk -max 2.0 $msg_outputs
+    set_output_delay -clock msg_clk -min -1.0 $msg_outputs
+
+    # spi mode 0, 45% of the sclk period each way
+    set_input_delay -clock spi_sclk -max 22.5 [get_ports {spi_mosi spi_cs_n}]
+    set_input_delay -clock spi_sclk -min 22.5 [get_ports {spi_mosi spi_cs_n}]
+    set_output_delay -clock spi_sclk -max 22.5 [get_ports spi_miso]
+    set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+    # scan ports, idle in func but timed at the shift shares of the core period
+    set_input_delay -clock core_clk -max [expr {0.40 * $core_period}] $scan_inputs
+    set_input_delay -clock core_clk -min [expr {0.10 * $core_period}] $scan_inputs
+    set_output_delay -clock core_clk -max [expr {0.40 * $core_period}] $scan_outputs
+    set_output_delay -clock core_clk -min 0.0 $scan_outputs
+
+    # asynchronous ports
+    # frame_ready is a level that the sender synchronizes, so only its delay to the pin is bounded
+    set_max_delay 8.0 -ignore_clock_latency -to [get_ports frame_ready]
+    # frame_ready has no hold relation to any clock at the sender
+    set_false_path -hold -to [get_ports frame_ready]
+    # msg_ready enters a two-flop synchronizer on the link clock
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports msg_ready]
+    # msg_ready is sampled by a synchronizer, so hold against the link clock does not apply
+    set_false_path -hold -from [get_ports msg_ready]
+    # rst_n asserts asynchronously and is released through synchronizers in each domain; its assertion
+    # also reaches the flops through the synchronizers' output gates, and must do so within its 20 ns
+    # minimum low time
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n release is retimed by the reset synchronizers, so hold does not apply
+    set_false_path -hold -from [get_ports rst_n]
+
+    # clock domain crossings
+    # core and link clocks meet only at two-flop synchronizers, Gray pointers and held FIFO words, so skew among pointer bits must stay under one core period
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks frame_clk]
+    # the same crossing seen from the link side
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks frame_clk] -to [get_clocks core_clk]
+    # synchronized crossings have no hold relation between the asynchronous clocks
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks frame_clk]
+    # the same hold reason for the link-to-core direction
+    set_false_path -hold -from [get_clocks frame_clk] -to [get_clocks core_clk]
+    # spi requests and acknowledges are toggles into synchronizers with the address and data held until acknowledged
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+    # the acknowledge toggle, read data and the armed flag going to the sclk side
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+    # spi_cs_n also enters the core's synchronizer for the armed flag, and its bound counts from the sclk edge behind its input delay
+    set_max_delay [expr {22.5 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+    # handshake crossings have no hold relation between the asynchronous clocks
+    set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+    # the same hold reason for the core-to-sclk direction
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+} else {
+
+    # every port shifts on core_clk, 40% of the period each way and 10% held
+    set shift_inputs [get_ports {frame_data[*] frame_valid frame_start spi_mosi spi_cs_n scan_in[*]}]
+    set_input_delay -clock core_clk -max [expr {0.40 * $core_period}] $shift_inputs
+    set_input_delay -clock core_clk -min [expr {0.10 * $core_period}] $shift_inputs
+    set_output_delay -clock core_clk -max [expr {0.40 * $core_period}] [get_ports {spi_miso scan_out[*]}]
+    set_output_delay -clock core_clk -min 0.0 [get_ports {spi_miso scan_out[*]}]
+    set_output_delay -clock msg_clk -max [expr {0.40 * $core_period}] $msg_outputs
+    set_output_delay -clock msg_clk -min 0.0 $msg_outputs
+
+    # asynchronous ports
+    # frame_ready is a level that the sender synchronizes, so only its delay to the pin is bounded
+    set_max_delay 20.0 -ignore_clock_latency -to [get_ports frame_ready]
+    # frame_ready has no hold relation to any clock at the sender
+    set_false_path -hold -to [get_ports frame_ready]
+    # msg_ready enters a two-flop synchronizer, here clocked from core_clk
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports msg_ready]
+    # msg_ready is sampled by a synchronizer, so hold does not apply
+    set_false_path -hold -from [get_ports msg_ready]
+    # rst_n is held high while chains shift and reaches every flop through the bypassed synchronizers
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+    # rst_n does not change while the shift clock runs, so hold does not apply
+    set_false_path -hold -from [get_ports rst_n]
+}
