@@ -1,26 +1,32 @@
-# mode from the caller: func (default) or shift
-if {![info exists MODE]} {
-    if {[info exists ::env(MODE)]} {
-        set MODE $::env(MODE)
-    } else {
-        set MODE func
-    }
+# mode: func and shift for sign-off, flow while the layout is built (func with scan_en left free, so
+# that shift paths get hold repair)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {func shift flow}} {
+    error "goslarite_chip.sdc: unknown mode $mode"
 }
 
 set frame_inputs [get_ports {frame_data[*] frame_valid frame_start}]
 set msg_outputs [get_ports {msg_data[*] msg_valid msg_start}]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
 
 # clocks
-if {$MODE eq "shift"} {
+if {$mode eq "shift"} {
     set core_period 50.0
 } else {
     set core_period 8.47
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-if {$MODE eq "func"} {
+if {$mode ne "shift"} {
     create_clock -name frame_clk -period 10.0 [get_ports frame_clk]
     create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
     set link_master [get_ports frame_clk]
@@ -33,7 +39,7 @@ create_generated_clock -name msg_clk -source $link_master -divide_by 1 [get_port
 
 # uncertainty, 3% of each period for setup
 set_clock_uncertainty -hold 0.05 [all_clocks]
-if {$MODE eq "func"} {
+if {$mode ne "shift"} {
     set_clock_uncertainty -setup 0.2541 [get_clocks core_clk]
     set_clock_uncertainty -setup 0.30 [get_clocks {frame_clk msg_clk}]
     set_clock_uncertainty -setup 1.5 [get_clocks spi_sclk]
@@ -48,12 +54,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test mode pins
-# test_mode and scan_en are static in each mode: low in func, high while scan chains shift
-if {$MODE eq "shift"} {
+if {$mode eq "shift"} {
+    # the tester holds test_mode high while the chains shift, so every flop runs on core_clk
     set_case_analysis 1 [get_ports test_mode]
+    # the tester holds scan_en high while the chains shift
     set_case_analysis 1 [get_ports scan_en]
 } else {
+    # test_mode is low in mission mode, so the clock muxes pass the link and spi clocks
     set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+    # scan_en is low in mission mode, so flops take their functional data
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -61,7 +72,7 @@ if {$MODE eq "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-if {$MODE eq "func"} {
+if {$mode ne "shift"} {
 
     # frame link, valid 2.0 ns either side of the rising edge at the pads
     set_input_delay -clock frame_clk -max 8.0 $frame_inputs
@@ -77,11 +88,11 @@ if {$MODE eq "func"} {
     set_output_delay -clock spi_sclk -max 22.5 [get_ports spi_miso]
     set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-    # scan ports, idle in func but timed at the shift shares of the core period
-    set_input_delay -clock core_clk -max [expr {0.40 * $core_period}] $scan_inputs
-    set_input_delay -clock core_clk -min [expr {0.10 * $core_period}] $scan_inputs
-    set_output_delay -clock core_clk -max [expr {0.40 * $core_period}] $scan_outputs
-    set_output_delay -clock core_clk -min 0.0 $scan_outputs
+    # scan inputs carry no data in func, where scan_en deselects the scan data pins that they reach, so
+    # they are bounded as asynchronous inputs, at one core period
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # the scan data pins that scan_in reaches are not selected in func, so hold does not apply
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 
     # asynchronous ports
     # frame_ready is a level that the sender synchronizes, so only its delay to the pin is bounded
