@@ -1,0 +1,136 @@
+CHIP := goslarite_chip
+CHIP_BUILD := $(BUILD)/$(CHIP)
+CHIP_FLOW := flow/$(CHIP)
+CHIP_RTL_DIR ?= rtl
+CHIP_RTL = $(shell $(PYTHON) $(CHIP_FLOW)/top_files.py $(CHIP) $(CHIP_RTL_DIR) frame_engine)
+CHIP_SDC := constraints/$(CHIP).sdc
+CHIP_STAMPS := $(CHIP_BUILD)/stamps
+CHIP_COMMON := flow/common/stage.tcl flow/common/tracks.tcl
+
+# partition views: a copy of its own abstract, taken whenever the partition has written one, so that
+# the top keeps the last one while the partition rebuilds; before the first, a stand-in at the planned
+# outline. The timing view stays the stand-in's (registered pins, estimated delays) until the partition
+# has a clock tree, because a view taken from an unbuffered clock net carries that net's latency and
+# pulse widths into the top
+CHIP_PARTITION_VIEWS := $(BUILD)/frame_engine/views
+CHIP_PARTITION_COPY := $(CHIP_BUILD)/partition/frame_engine.lef
+CHIP_PARTITION_LEF := $(if $(wildcard $(CHIP_PARTITION_VIEWS)/frame_engine.lef $(CHIP_PARTITION_COPY)),$(CHIP_PARTITION_COPY),$(CHIP_BUILD)/stub/frame_engine.lef)
+CHIP_PARTITION_TIMING ?= stub
+ifeq ($(CHIP_PARTITION_TIMING),own)
+CHIP_PARTITION_LIB := $(CHIP_PARTITION_VIEWS)/frame_engine_slow.lib
+else
+CHIP_PARTITION_LIB := $(CHIP_BUILD)/stub/frame_engine_slow_1p08V_125C.lib
+endif
+CHIP_PARTITION_DEP := $(filter $(CHIP_BUILD)/%,$(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIB))
+
+CHIP_TAG_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+CHIP_MACRO_LEFS := $(MACRO_LEF_DIR)/sg13g2_io.lef $(MACRO_LEF_DIR)/bondpad_70x70.lef \
+	$(MACRO_LEF_DIR)/$(CHIP_TAG_SRAM).lef $(CHIP_PARTITION_LEF)
+CHIP_LIBS_SLOW := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(MACRO_LIB_DIR)/$(CHIP_TAG_SRAM)_slow_1p08V_125C.lib $(CHIP_PARTITION_LIB)
+
+# environment of every layout stage
+CHIP_ENV = DESIGN=$(CHIP) DESIGN_BUILD=$(CHIP_BUILD) SDC=$(CHIP_SDC) RC_FILE=$(RC_FILE) MODE=flow \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(CHIP_MACRO_LEFS)" LIBS="$(CHIP_LIBS_SLOW)"
+
+# $(call chip_stage,STAGE,SCRIPT,EXTRA ENVIRONMENT)
+chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
+	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
+	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
+
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-place chip-image \
+	chip-early chip-check-floorplan ci-goslarite_chip
+
+# stand-in views of the partition
+$(CHIP_STAMPS)/stub.sha: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(CHIP_FLOW)/partition_stub.py $(CHIP_RTL_DIR)/frame_engine.sv
+
+$(CHIP_BUILD)/stub/frame_engine.lef: $(CHIP_STAMPS)/stub.sha
+	$(PYTHON) $(CHIP_FLOW)/partition_stub.py $(CHIP_RTL_DIR)/frame_engine.sv $(CHIP_BUILD)/stub
+
+$(CHIP_BUILD)/stub/frame_engine_slow_1p08V_125C.lib: $(CHIP_BUILD)/stub/frame_engine.lef
+
+chip-stub: $(CHIP_BUILD)/stub/frame_engine.lef
+
+# the partition's abstract as the top last took it; the copy's date moves only when its content does
+$(CHIP_PARTITION_COPY): FORCE
+	@mkdir -p $(dir $@)
+	@if [ -f $(CHIP_PARTITION_VIEWS)/frame_engine.lef ] && ! cmp -s $(CHIP_PARTITION_VIEWS)/frame_engine.lef $@; then \
+		cp $(CHIP_PARTITION_VIEWS)/frame_engine.lef $@; echo "partition abstract taken"; fi
+	@test -f $@
+
+# synthesis, the partition a black box by its views
+$(CHIP_STAMPS)/synth.sha: $(CHIP_PARTITION_DEP) FORCE
+	@test -n "$(CHIP_RTL)" || { echo "no $(CHIP) in $(CHIP_RTL_DIR)"; exit 1; }
+	@$(PYTHON) flow/common/stamp.py $@ $(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl $(CHIP_PARTITION_LIB) $(CHIP_PARTITION_LEF) \
+		--setting="$(CHIP_LIBS_SLOW) $(CHIP_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)"
+
+$(CHIP_BUILD)/synth/$(CHIP).v: $(CHIP_STAMPS)/synth.sha
+	$(call synthesize,$(CHIP),$(CHIP_RTL),$(CHIP_SDC),$(CHIP_LIBS_SLOW),$(CHIP_MACRO_LEFS),$(CHIP_BUILD)/synth) || \
+		{ tail -20 $(CHIP_BUILD)/synth/synth.log; exit 1; }
+
+chip-synth: $(CHIP_BUILD)/synth/$(CHIP).v
+
+# floorplan: pad ring, L-shaped core, macros and groups
+$(CHIP_STAMPS)/floorplan.sha: $(CHIP_BUILD)/synth/$(CHIP).v FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/floorplan.py $(CHIP_FLOW)/floorplan.tcl \
+		$(CHIP_PARTITION_LEF) $(CHIP_COMMON)
+
+$(CHIP_BUILD)/floorplan/$(CHIP).odb: $(CHIP_STAMPS)/floorplan.sha
+	$(PYTHON) $(CHIP_FLOW)/floorplan.py $(CHIP_BUILD)/floorplan $(CHIP_PARTITION_LEF)
+	$(call chip_stage,floorplan,$(CHIP_FLOW)/floorplan.tcl,NETLIST=$(CHIP_BUILD)/synth/$(CHIP).v)
+
+chip-floorplan: $(CHIP_BUILD)/floorplan/$(CHIP).odb
+
+# scan flops, before the grid
+$(CHIP_STAMPS)/scan.sha: $(CHIP_BUILD)/floorplan/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< flow/common/scan_swap.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/scan/$(CHIP).odb: $(CHIP_STAMPS)/scan.sha
+	$(call chip_stage,scan,flow/common/scan_swap.tcl)
+
+chip-scan: $(CHIP_BUILD)/scan/$(CHIP).odb
+
+# power grid
+$(CHIP_STAMPS)/grid.sha: $(CHIP_BUILD)/scan/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_FLOW)/grid.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/grid/$(CHIP).odb: $(CHIP_STAMPS)/grid.sha
+	$(call chip_stage,grid,$(CHIP_FLOW)/grid.tcl)
+
+chip-grid: $(CHIP_BUILD)/grid/$(CHIP).odb
+
+# global placement, then spare gates in the match group
+$(CHIP_STAMPS)/global_place.sha: $(CHIP_BUILD)/grid/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/global_place/$(CHIP).odb: $(CHIP_STAMPS)/global_place.sha
+	$(call chip_stage,global_place,$(CHIP_FLOW)/global_place.tcl)
+
+chip-global-place: $(CHIP_BUILD)/global_place/$(CHIP).odb
+
+# legal places and timing at the slow corner
+$(CHIP_STAMPS)/place.sha: $(CHIP_BUILD)/global_place/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/place/$(CHIP).odb: $(CHIP_STAMPS)/place.sha
+	$(call chip_stage,place,$(CHIP_FLOW)/place.tcl)
+
+chip-place: $(CHIP_BUILD)/place/$(CHIP).odb
+
+# picture of the placed top
+$(CHIP_BUILD)/place/$(CHIP).png: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_FLOW)/image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CHIP_FLOW)/image.py -rd placed=$(CHIP_BUILD)/place/$(CHIP).def \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(CHIP_MACRO_LEFS))" -rd png=$@ > $(CHIP_BUILD)/place/image.log 2>&1
+
+chip-image: $(CHIP_BUILD)/place/$(CHIP).png
+
+# constraints before routing, on the placed DEF
+chip-early: $(CHIP_BUILD)/place/$(CHIP).odb
+	signoff run signoff/$(CHIP).toml --early $(CHIP_BUILD)/place/$(CHIP).def
+
+# the placed top against its floorplan targets
+chip-check-floorplan: $(CHIP_BUILD)/place/$(CHIP).odb
+	$(PYTHON) scripts/check_floorplan.py $(CHIP_FLOW)/floorplan_checks.toml
+
+ci-goslarite_chip: chip-global-place
