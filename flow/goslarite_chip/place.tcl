@@ -27,10 +27,10 @@ foreach row [[block] getRows] {
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 set timing {}
-foreach group {core_clk frame_clk msg_clk spi_sclk asynchronous} {
-    set paths [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
+foreach group {core_clk frame_clk msg_clk spi_sclk asynchronous {path delay}} {
+    set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1]
     if {[llength $paths]} {
-        lappend timing ${group}_wns [get_property [lindex $paths 0] slack]
+        lappend timing [string map {{ } _} $group]_wns [get_property [lindex $paths 0] slack]
     }
 }
 write_figures [file join $stage_dir chip_figures.json] [list standard_cells $cells standard_cell_area $cell_area \
