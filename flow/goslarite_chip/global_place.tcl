@@ -216,24 +216,29 @@ estimate_parasitics -placement
 repair_design
 
 # the legalizer keeps cells of no group out of every region, so each new buffer and tie cell joins the
-# region that it stands in, and those in the gaps stay free
+# nearest region within reach, and those in the gaps or far over the partition stay free
+set reach [dbu 100.0]
 set joined 0
 foreach inst [loose_cells] {
     lassign [$inst getLocation] x y
+    set nearest NULL
+    set least $reach
     foreach group [[block] getGroups] {
         foreach box [[$group getRegion] getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr joined
-                break
+            set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+            set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+            if {$dx + $dy <= $least} {
+                set nearest $group
+                set least [expr {$dx + $dy}]
             }
         }
-        if {[$inst getGroup] ne "NULL"} {
-            break
-        }
+    }
+    if {$nearest ne "NULL"} {
+        $nearest addInst $inst
+        incr joined
     }
 }
-puts "new cells joined to the region that they stand in: $joined"
+puts "new cells joined to the nearest region: $joined"
 
 # spare gates spread over the match group, inputs tied low, kept from optimization
 set spare_masters {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_mux2_2}
