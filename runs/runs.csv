@@ -2,3 +2,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
 fe-01-scan-enable-budget,2026-12-23,frame_engine,global placement,-2.085,-1129.514,0.195,,,502514
 fe-02-placed,2026-12-23,frame_engine,detailed placement,1.107,0.000,0.176,,,497732
 fe-03-platform-views,2026-12-23,frame_engine,detailed placement,0.950,0.000,0.176,0,,502670
+chip-01-placed,2026-12-23,goslarite_chip,detailed placement,-2.386,-14.255,0.232,,,364466
