@@ -111,7 +111,8 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_ports rst_n]
 
     # clock domain crossings
-    # core and link clocks meet only at two-flop synchronizers, Gray pointers and held FIFO words, so skew among pointer bits must stay under one core period
+    # core and link clocks meet only at two-flop synchronizers, Gray pointers and held FIFO words, so
+    # the skew among pointer bits must stay under one core period
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks frame_clk]
     # the same crossing seen from the link side
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks frame_clk] -to [get_clocks core_clk]
@@ -119,11 +120,13 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks frame_clk]
     # the same hold reason for the link-to-core direction
     set_false_path -hold -from [get_clocks frame_clk] -to [get_clocks core_clk]
-    # spi requests and acknowledges are toggles into synchronizers with the address and data held until acknowledged
+    # spi requests and acknowledges are toggles into synchronizers, with the address and data held
+    # until acknowledged
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
     # the acknowledge toggle, read data and the armed flag going to the sclk side
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
-    # spi_cs_n also enters the core's synchronizer for the armed flag, and its bound counts from the sclk edge behind its input delay
+    # spi_cs_n also enters the core's synchronizer for the armed flag, and its bound counts from the
+    # sclk edge behind its input delay
     set_max_delay [expr {22.5 + $core_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
     # handshake crossings have no hold relation between the asynchronous clocks
     set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
