@@ -43,9 +43,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps along the rows, in a grid of their own on the same TopMetal1 straps: in the core grid
-# the builder takes Metal5 as the layer that must feed the rails, which run beside it and never meet it
+# the builder takes Metal5 as the layer that must feed the rails, which run beside it and never meet it.
+# The offset centres each strap between two rails, clear of the rails' vias to TopMetal1
 set metal5_pitch 37.8
-set metal5_offset 0.89
+set metal5_offset 1.89
 define_pdn_grid -name metal5 -voltage_domains CORE
 add_pdn_stripe -grid metal5 -layer Metal5 -width 2.0 -pitch $metal5_pitch -offset $metal5_offset
 add_pdn_stripe -grid metal5 -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $top1_offset
