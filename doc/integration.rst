@@ -5,15 +5,15 @@ Goslarite-AISD chip integration
 the hardened partition ``frame_engine`` as a macro, the two tag SRAMs and the rest of the logic.
 This note gives what the package, the board and the partition's owner see of it: the die, the
 pads and their leads, the partition's place and pins, and the clocks and resets at the pins.
-Figures come from run chip-01 (``runs/chip-01-placed.rst``) and are set again whenever the
-partition's outline changes. The floorplan script ``flow/goslarite_chip/floorplan.py`` holds every
+Figures come from run chip-02 (``runs/chip-02-partition-abstract.rst``) and are set again whenever
+the partition's outline changes. The floorplan script ``flow/goslarite_chip/floorplan.py`` holds every
 size named here.
 
 .. image:: goslarite_chip_placed.png
    :width: 600
-   :alt: placed top level of run chip-01
+   :alt: placed top level of run chip-02
 
-The picture shows run chip-01 after detailed placement: pads and bond pads in orange, the tag
+The picture shows run chip-02 after detailed placement: pads and bond pads in orange, the tag
 SRAMs and the partition in grey, standard cells in blue, the notch hatched in red, the
 TopMetal1 straps in orange and the TopMetal2 straps and core ring in green.
 
@@ -136,22 +136,21 @@ Core and partition
 The notch holds no rows, cells or wires: a placement blockage and routing blockages on every
 layer from Metal1 to TopMetal2 cover it, and the grid leaves it out.
 
-========================  ====================================  ===========
+========================  ====================================  ===============
 Macro                     Lower-left corner (um), orientation   Size (um)
-========================  ====================================  ===========
-``u_frame_engine``        (560.16, 393.12), R0                  1950 x 1220
-``u_search.u_tag_even``   (393.12, 1693.44), MX                 784.48 x 118.78
+========================  ====================================  ===============
+``u_frame_engine``        (568.32, 393.12), R0                  1941.6 x 1232.28
+``u_search.u_tag_even``   (393.12, 1708.56), MX                 784.48 x 118.78
 ``u_search.u_tag_odd``    (393.12, 2199.96), R0                 784.48 x 118.78
-========================  ====================================  ===========
+========================  ====================================  ===============
 
-The partition lies in the south leg, 40 um in from the east core edge and 41.6 um from the south
-edge, on the site and row grid, so that its pins meet the routing tracks. Its place follows its
-abstract's size: the figures above are the stand-in's; with the partition's own abstract of
-1941.6 x 1232.28 um it moves to (568.32, 393.12). Its write port, clock, reset and test inputs
-face the west band from its west edge on Metal3; the job, configuration, result and scan pins
-face the west leg from the west end of its north edge. The top joins its TopMetal1 supply pins
-from TopMetal2 straps that cross it. Every cell of the top keeps 10 um from the partition and the
-SRAMs.
+The partition lies in the south leg, 40.3 um in from the east core edge and 41.6 um from the south
+edge, on the site and row grid, so that its pins meet the routing tracks. Its place follows the
+size in its abstract, which leaves a north band of 45.4 um below the notch. Its write port faces
+the west band from the upper part of its west edge on Metal3; the job, configuration, result,
+clock, reset, test and scan pins face the west leg from the west end of its north edge on Metal4.
+The top joins its TopMetal1 supply pins from TopMetal2 straps that cross it. Every cell of the top
+keeps 10 um from the partition and the SRAMs.
 
 The tag SRAMs are centred in the west leg with their pins facing each other across the match
 logic: the lower one is mirrored so that its pins face up. The lower one stands 80 um above the
@@ -213,5 +212,5 @@ Supplies
 The 16 core supply pads (eight VDD, eight VSS) feed a core ring on TopMetal1 and TopMetal2 around
 the core's bounding box. Inside it the grid has TopMetal1 straps in VDD and VSS pairs every 75.6
 um, TopMetal2 straps every 75.6 um, Metal5 straps every 37.8 um along the rows, which also cross
-the tag SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair stands in the 30 um between
+the tag SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair stands in the 30.3 um between
 the partition's halo and the east core edge. The eight I/O supply pads feed the pads' own ring.
