@@ -34,3 +34,10 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 		tools/equivalence.yaml.in > $(5)/job.yaml && \
 	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
 
+
+# the design tools must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
