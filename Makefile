@@ -28,5 +28,17 @@ all: ci-flow
 
 include tools/tools.mk
 include flow/frame_engine/rules.mk
+include flow/goslarite_chip/rules.mk
 
 ci-flow: ci-frame_engine
+
+# the project's tests, as continuous integration runs them
+.PHONY: test bench model-test
+test:
+	scripts/test.sh
+
+bench:
+	scripts/run_bench.sh
+
+model-test:
+	$(PYTHON) model/test_model.py

@@ -29,7 +29,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "frame_engine"
 lef = "build/frame_engine/views/frame_engine.lef"
 gds = "build/frame_engine/final/frame_engine.gds"
-lib = { slow = "build/frame_engine/views/frame_engine_slow.lib", typical = "build/frame_engine/views/frame_engine_typ.lib", fast = "build/frame_engine/views/frame_engine_fast.lib" }
+lib = { slow = "build/frame_engine/views/frame_engine_slow.lib", typical = "build/frame_engine/views/frame_engine_typical.lib", fast = "build/frame_engine/views/frame_engine_fast.lib" }
 
 [[mode]]
 name = "func"

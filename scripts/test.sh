@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# the project's test command: every step runs, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/test
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+    fi
+    tail -6 "$out/$name.log"
+}
+
+
+step model python3 model/test_model.py
+step function-frame_engine signoff run signoff/frame_engine.toml --only lock,design,bench,mutants -j 4 \
+    --out "$out/signoff-function-frame_engine"
+step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,mutants -j 4 \
+    --out "$out/signoff-function-goslarite_chip"
+step flow-frame_engine make ci-flow
+step early-frame_engine signoff run signoff/frame_engine.toml --early build/frame_engine/place/frame_engine.def \
+    --out "$out/signoff-early-frame_engine"
+step flow-goslarite_chip make ci-goslarite_chip
+step early-goslarite_chip signoff run signoff/goslarite_chip.toml --early build/goslarite_chip/place/goslarite_chip.def \
+    --out "$out/signoff-early-goslarite_chip"
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
