@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 load_stage global_place
 
@@ -26,12 +27,18 @@ foreach row [[block] getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-set timing {}
-foreach group {core_clk frame_clk msg_clk spi_sclk asynchronous {path delay}} {
-    set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1]
-    if {[llength $paths]} {
-        lappend timing [string map {{ } _} $group]_wns [get_property [lindex $paths 0] slack]
-    }
-}
+set timing [group_slacks {}]
+
+# the forwarded clock leaves through an output pad as the data do, and with ideal clocks its edge at the
+# pin misses that pad's delay and the link tree's; so the placement is timed again on a trial tree, not
+# saved, with every clock propagated from its pad through the test clock muxes
+build_clock_trees
+estimate_parasitics -placement
+set trial [group_slacks trial_]
+lappend trial trial_wns [sta::worst_slack -max] trial_tns [sta::total_negative_slack -max] \
+    trial_hold_wns [sta::worst_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > [report_file trial_setup.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > [report_file trial_hold.rpt]
+
 write_figures [file join $stage_dir chip_figures.json] [list standard_cells $cells standard_cell_area $cell_area \
-    row_area $row_area row_utilization [expr {$cell_area / $row_area}] {*}$timing]
+    row_area $row_area row_utilization [expr {$cell_area / $row_area}] {*}$timing {*}$trial]

@@ -111,7 +111,7 @@ chip-global-place: $(CHIP_BUILD)/global_place/$(CHIP).odb
 
 # legal places and timing at the slow corner
 $(CHIP_STAMPS)/place.sha: $(CHIP_BUILD)/global_place/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_COMMON)
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_COMMON)
 
 $(CHIP_BUILD)/place/$(CHIP).odb: $(CHIP_STAMPS)/place.sha
 	$(call chip_stage,place,$(CHIP_FLOW)/place.tcl)

@@ -1,0 +1,69 @@
+# clock trees of the top, from the clock pads' core side; the placement's trial tree and the tree stage
+# build them alike
+
+set clock_pads {core_clk frame_clk spi_sclk}
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_16
+
+# the library's fanout limit of 8 binds the tree too
+set clock_cluster_size 8
+
+# every net of the clock network: the pads' core-side nets and those behind the test clock muxes, the
+# inverters of the falling-edge flops and the clock gates, since the tree builder gives a tree only to
+# the nets that it is given
+proc clock_network_nets {} {
+    set found [dict create]
+    set frontier [lmap pad $::clock_pads {[[[block] findInst u_pad_$pad.u_cell] findITerm p2c] getNet}]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $found $net]} {
+                continue
+            }
+            dict set found $net 1
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set cell [[$inst getMaster] getName]
+                set pin [[$term getMTerm] getName]
+                set passes [expr {[string match *_inv_* $cell] || [string match *_buf_* $cell] ||
+                    ([string match *_mux2_* $cell] && $pin ne "S") || ([string match *gcp* $cell] && $pin eq "CLK")}]
+                if {!$passes} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    dict keys $found
+}
+
+proc build_clock_trees {args} {
+    set nets [lmap net [clock_network_nets] {$net getName}]
+    clock_tree_synthesis -clk_nets $nets -buf_list $::clock_tree_cells -root_buf $::clock_root_cell \
+        -sink_clustering_size $::clock_cluster_size {*}$args
+    set_propagated_clock [all_clocks]
+    return [llength $nets]
+}
+
+# worst setup and hold slack of each path group, as figures
+proc group_slacks {prefix} {
+    set figures {}
+    foreach group {core_clk frame_clk msg_clk spi_sclk asynchronous {path delay}} {
+        set label [string map {{ } _} $group]
+        foreach {kind delay} {wns max hold_wns min} {
+            set paths [find_timing_paths -path_group [list $group] -path_delay $delay -sort_by_slack -group_path_count 1]
+            if {[llength $paths]} {
+                lappend figures ${prefix}${label}_$kind [get_property [lindex $paths 0] slack]
+            }
+        }
+    }
+    return $figures
+}
