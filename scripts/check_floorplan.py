@@ -16,7 +16,7 @@ def expand(path):
 
 
 def read_lef(paths):
-    sizes, blocks, pins = {}, set(), {}
+    sizes, blocks, pins, classes = {}, set(), {}, {}
     for path in paths:
         macro = None
         site = None
@@ -35,15 +35,17 @@ def read_lef(paths):
                 pin = None
             elif macro and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[:2] == ["CLASS", "BLOCK"]:
-                blocks.add(macro)
+            elif macro and words[0] == "CLASS":
+                classes[macro] = words[1].rstrip(";")
+                if words[1] == "BLOCK":
+                    blocks.add(macro)
             elif macro and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
                 pins[macro][pin] = words[1]
             elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, blocks, pins
+    return sizes, blocks, pins, classes
 
 
 class Def:
@@ -74,10 +76,12 @@ class Def:
             use = re.search(r"\+ USE (\S+)", rest)
             where = (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None
             self.pins[name] = (net, layers, where, use.group(1) if use else "SIGNAL")
+        # the pad ring's signal nets are special nets
         self.nets = {}
-        for match in re.finditer(r"- (\S+)((?:\s+\( [^)]*\))*)", self.section(text, "\nNETS")):
-            name, body = match.groups()
-            self.nets[name] = re.findall(r"\( (\S+) (\S+)", body)
+        for section in ("\nSPECIALNETS", "\nNETS"):
+            for match in re.finditer(r"- (\S+)((?:\s+\( [^)]*\))*)", self.section(text, section)):
+                name, body = match.groups()
+                self.nets[name] = re.findall(r"\( (\S+) (\S+)", body)
 
     @staticmethod
     def section(text, name):
@@ -91,7 +95,7 @@ class Def:
 class Level:
     def __init__(self, table):
         self.table = table
-        self.sizes, self.blocks, self.directions = read_lef(table["lefs"])
+        self.sizes, self.blocks, self.directions, self.classes = read_lef(table["lefs"])
         self.layout = Def(table["def"])
         self.settings = {}
         for path in table.get("settings", []):
@@ -113,8 +117,10 @@ class Level:
 
 
 def check_utilization(level, row):
-    cells = sum(level.sizes[level.layout.components[name][0]][0] * level.sizes[level.layout.components[name][0]][1]
-                for name in level.cells())
+    # pads, I/O fillers, corners and bond pads stand outside the rows
+    masters = [level.layout.components[name][0] for name in level.cells()]
+    masters = [master for master in masters if level.classes.get(master) not in ("PAD", "COVER")]
+    cells = sum(level.sizes[master][0] * level.sizes[master][1] for master in masters)
     row_height = level.sizes["site " + row["site"]][1]
     rows = sum(width * row_height for _, _, width in level.layout.rows)
     figure = cells / rows
@@ -194,23 +200,27 @@ def check_chains(level, row):
             else:
                 loads.setdefault(net, []).append((inst, pin))
 
+    # at a top a chain ends on a partition's scan input, and its input pads pass it on
+    passing_pins = ("A", "D", "pad")
+
     def next_steps(net, depth=0):
         found = []
         for inst, pin in loads.get(net, []):
-            if inst == "PIN" or pin == "SCD":
+            if inst == "PIN" or pin == "SCD" or (inst, pin) == end_pin:
                 found.append((inst, pin))
             elif depth < 8 and any(fnmatch.fnmatchcase(layout.components[inst][0], cell) for cell in row["passing"]) \
-                    and pin in ("A", "D") and inst in output_net:
+                    and pin in passing_pins and inst in output_net:
                 found += next_steps(output_net[inst], depth + 1)
         return found
 
     lengths, faults = [], []
     for chain in range(row["count"]):
         start, end = f"{row['scan_in']}[{chain}]", f"{row['scan_out']}[{chain}]"
+        end_pin = tuple(row["end_pin"].format(chain=chain).rsplit("/", 1)) if "end_pin" in row else None
         net, seen, flops, last = layout.pins.get(start, (None,))[0], set(), 0, None
         while True:
             steps = [step for step in next_steps(net) if step[0] != "PIN" or step[1] == end] if net else []
-            if steps == [("PIN", end)]:
+            if steps in ([("PIN", end)], [end_pin]):
                 lengths.append(flops)
                 break
             if len(steps) != 1 or steps[0][0] in seen:

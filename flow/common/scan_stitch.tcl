@@ -13,6 +13,26 @@ set tie_high_cell sg13g2_tiehi
 # no chain may end on the first stage of a synchronizer
 set first_stages {*stage1*}
 
+# at a top the chains start on the scan pads' core side and end on a partition's scan inputs, ahead of
+# its own segments, and the lockup latches take the clock pad's core side; each names an instance pin,
+# with %d for the chain
+set scan_in_pin [expr {[info exists ::env(SCAN_IN_PIN)] ? $::env(SCAN_IN_PIN) : ""}]
+set scan_end_pin [expr {[info exists ::env(SCAN_END_PIN)] ? $::env(SCAN_END_PIN) : ""}]
+set clock_pin [expr {[info exists ::env(SCAN_CLOCK_PIN)] ? $::env(SCAN_CLOCK_PIN) : ""}]
+
+# the partition's own chain lengths and order, so that each whole chain gets the same length
+set partition_lengths [lrepeat $chain_count 0]
+set partition_chains {}
+if {[info exists ::env(SCAN_PARTITION)] && $::env(SCAN_PARTITION) ne ""} {
+    lassign $::env(SCAN_PARTITION) partition_instance partition_figures partition_chains
+    set channel [open $partition_figures]
+    if {![regexp {"chain_lengths": \[([0-9, ]+)\]} [read $channel] -> found]} {
+        error "scan stitch: no chain lengths in $partition_figures"
+    }
+    close $channel
+    set partition_lengths [split [string map {{ } {}} $found] ,]
+}
+
 proc find_master {name} {
     foreach library [[ord::get_db] getLibs] {
         set master [$library findMaster $name]
@@ -34,6 +54,34 @@ proc port_net {name} {
         $term connect $net
     }
     return $net
+}
+
+# the net on an instance pin named as INSTANCE/PIN
+proc pin_term {name} {
+    set split [string last / $name]
+    set inst [[block] findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "scan stitch: no instance for $name"
+    }
+    set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$term eq "NULL"} {
+        error "scan stitch: no pin $name"
+    }
+    return $term
+}
+
+proc clock_net {} {
+    if {$::clock_pin ne ""} {
+        return [[pin_term $::clock_pin] getNet]
+    }
+    port_net $::clock_port
+}
+
+proc chain_start {chain} {
+    if {$::scan_in_pin ne ""} {
+        return [[pin_term [format $::scan_in_pin $chain]] getNet]
+    }
+    port_net scan_in\[$chain\]
 }
 
 proc net_driver {net} {
@@ -95,7 +143,7 @@ proc lockup {name input near} {
     set output [odb::dbNet_create [block] ${name}_q]
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
-    [$latch findITerm GATE_N] connect [port_net $::clock_port]
+    [$latch findITerm GATE_N] connect [clock_net]
     [$latch findITerm D] connect $input
     [$latch findITerm Q] connect $output
     lassign [center $near] x y
@@ -125,14 +173,39 @@ if {$total < $chain_count} {
     error "scan stitch: $total scan flops for $chain_count chains"
 }
 
+set partition_chains_lines {}
+if {$partition_chains ne ""} {
+    set channel [open $partition_chains]
+    set partition_chains_lines [split [string trim [read $channel]] \n]
+    close $channel
+}
+
 set latches 0
 set lengths {}
 set chain_file [open [file join $stage_dir chains.txt] w]
+set whole [expr {$total + [tcl::mathop::+ {*}$partition_lengths]}]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set end [expr {($chain + 1) * $total / $chain_count}]
+    set end [expr {$start + ($chain + 1) * $whole / $chain_count - $chain * $whole / $chain_count -
+        [lindex $partition_lengths $chain]}]
+    if {$chain == $chain_count - 1} {
+        set end $total
+    }
     set segment [lrange $flops $start [expr {$end - 1}]]
     set start $end
+
+    # at a top the segment runs from the end nearer its scan pad to the end nearer the partition
+    if {$scan_end_pin ne "" && [llength $segment] > 1} {
+        lassign [center [[pin_term [format $scan_in_pin $chain]] getInst]] pad_x pad_y
+        lassign [center [[pin_term [format $scan_end_pin $chain]] getInst]] end_x end_y
+        lassign [center [lindex $segment 0 1]] first_x first_y
+        lassign [center [lindex $segment end 1]] last_x last_y
+        set along [expr {abs($pad_x - $first_x) + abs($pad_y - $first_y) + abs($last_x - $end_x) + abs($last_y - $end_y)}]
+        set back [expr {abs($pad_x - $last_x) + abs($pad_y - $last_y) + abs($first_x - $end_x) + abs($first_y - $end_y)}]
+        if {$back < $along} {
+            set segment [lreverse $segment]
+        }
+    }
 
     # falling-edge flops first, so the edge changes once inside the segment
     set falling [lmap item $segment {if {[lindex $item 2]} {lindex $item 1} else continue}]
@@ -146,7 +219,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [concat $falling $rising]
 
     # the segment starts behind a lockup latch, and another stands where the edge changes
-    set previous [lockup scan_lockup_${chain}_in [port_net scan_in\[$chain\]] [lindex $order 0]]
+    set previous [lockup scan_lockup_${chain}_in [chain_start $chain] [lindex $order 0]]
     set edge 1
     foreach inst $order {
         set this_edge [expr {[lsearch -exact $falling $inst] >= 0}]
@@ -159,6 +232,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $data connect $previous
         set previous [[$inst findITerm Q] getNet]
         puts $chain_file "$chain [expr {$this_edge ? {fall} : {rise}}] [$inst getName]"
+    }
+
+    # at a top the last flop drives the partition's scan input in place of the scan pad, and the
+    # partition's own segment follows in the chain file
+    if {$scan_end_pin ne ""} {
+        set term [pin_term [format $scan_end_pin $chain]]
+        $term disconnect
+        $term connect $previous
+        foreach line $partition_chains_lines {
+            if {[regexp {^(\d+) (\S+) (.*)$} $line -> number edge name] && $number == $chain} {
+                puts $chain_file "$chain $edge $partition_instance/$name"
+            }
+        }
+        lappend lengths [llength $order]
+        continue
     }
 
     # the last flop drives the port, through the port buffer where synthesis put one
@@ -193,5 +281,7 @@ global_connect
 hook stitch
 save_stage
 
+set whole_lengths [lmap top $lengths partition $partition_lengths {expr {$top + $partition}}]
 write_figures [file join $stage_dir figures.json] [list \
-    chains $chain_count chain_lengths $lengths lockup_latches $latches scan_flops $total]
+    chains $chain_count chain_lengths $lengths lockup_latches $latches scan_flops $total \
+    whole_chain_lengths $whole_lengths]

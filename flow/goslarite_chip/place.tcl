@@ -1,7 +1,21 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
-load_stage global_place
+load_stage stitch
+
+# the groups served global placement; the legalizer would keep every later cell of no group out of
+# their regions, far from its place, so the lockup latches and all clock and repair buffers from here
+# on go where they are needed
+foreach group [[block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# buffers on the scan wires that the stitch drew between far cells
+estimate_parasitics -placement
+repair_design
 
 # legal places, for the early sign-off and the picture
 detailed_placement

@@ -38,7 +38,7 @@ chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
 	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
 	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-place chip-image \
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-image \
 	chip-early chip-check-floorplan ci-goslarite_chip
 
 # stand-in views of the partition
@@ -109,8 +109,24 @@ $(CHIP_BUILD)/global_place/$(CHIP).odb: $(CHIP_STAMPS)/global_place.sha
 
 chip-global-place: $(CHIP_BUILD)/global_place/$(CHIP).odb
 
+# scan chains by location: each from its scan pad through a segment of the top's flops into the
+# partition's chain of the same number, balanced on the partition's own chain lengths where it has them
+CHIP_PARTITION_CHAINS := $(wildcard $(BUILD)/frame_engine/stitch/figures.json $(BUILD)/frame_engine/stitch/chains.txt)
+CHIP_SCAN_ENV = SCAN_IN_PIN=u_pad_scan_in_%d.u_cell/p2c SCAN_END_PIN=u_frame_engine/scan_in[%d] \
+	SCAN_CLOCK_PIN=u_pad_core_clk.u_cell/p2c \
+	SCAN_PARTITION="$(if $(word 2,$(CHIP_PARTITION_CHAINS)),u_frame_engine $(CHIP_PARTITION_CHAINS))"
+
+$(CHIP_STAMPS)/stitch.sha: $(CHIP_BUILD)/global_place/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< flow/common/scan_stitch.tcl $(CHIP_PARTITION_CHAINS) $(CHIP_COMMON) \
+		--setting="$(CHIP_SCAN_ENV)"
+
+$(CHIP_BUILD)/stitch/$(CHIP).odb: $(CHIP_STAMPS)/stitch.sha
+	$(call chip_stage,stitch,flow/common/scan_stitch.tcl,$(CHIP_SCAN_ENV))
+
+chip-stitch: $(CHIP_BUILD)/stitch/$(CHIP).odb
+
 # legal places and timing at the slow corner
-$(CHIP_STAMPS)/place.sha: $(CHIP_BUILD)/global_place/$(CHIP).odb FORCE
+$(CHIP_STAMPS)/place.sha: $(CHIP_BUILD)/stitch/$(CHIP).odb FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_COMMON)
 
 $(CHIP_BUILD)/place/$(CHIP).odb: $(CHIP_STAMPS)/place.sha
