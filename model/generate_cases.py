@@ -64,8 +64,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import ais  # noqa: E402
 from model.crc import COLUMNS  # noqa: E402
-from model.engine import decode  # noqa: E402
-from model.formats import BURST_NIBBLES, burst_vector, pack_header, soft_code  # noqa: E402
+from model.engine import decode, least_reliable  # noqa: E402
+from model.formats import BURST_NIBBLES, burst_vector, pack_header, soft_code, soft_value  # noqa: E402
 from model.system import (COUNTER_NAMES, REGISTER_AGE_PERIOD, REGISTER_DOPPLER_TOLERANCE,  # noqa: E402
                           REGISTER_DRIFT_RATE, REGISTER_HAMMING_MAX, REGISTER_MAX_FLIP_WEIGHT,
                           REGISTER_SLOT_WINDOW, ChipModel)
@@ -231,6 +231,34 @@ def explicit(bits, rng, weak, errors):
     return ais.soft_copy(bits, rng, errors=errors, weak=weak)
 
 
+def shaped(bits, levels, errors=()):
+    """Soft values with reliability levels[i] (0 to 3, default 3) at each position, wrong at errors."""
+    errors = set(errors)
+    return [soft_code(bit ^ (1 if index in errors else 0), levels.get(index, 3)) for index, bit in enumerate(bits)]
+
+
+def landscape(bits, rng):
+    """Weak values spread over the sort's lanes and batches, wrong at all eight least reliable positions.
+
+    Many ties and several weak values in one batch make every merge and rank of the
+    least-reliable search matter. Only the pattern that flips all eight clears.
+    """
+    while True:
+        levels = {}
+        batches = rng.sample(range(12), 3)
+        for batch in batches:
+            lanes = [16 * batch + lane for lane in range(16) if 16 * batch + lane < 184]
+            for index in rng.sample(lanes, rng.randrange(2, 7)):
+                levels[index] = rng.choice((0, 0, 1, 1, 2))
+        for index in rng.sample(range(184), 4):
+            levels[index] = rng.choice((0, 1))
+        chosen = least_reliable([soft_value(code) for code in shaped(bits, levels)])
+        codes = shaped(bits, levels, errors=chosen)
+        result = decode([codes], 8)
+        if result.decoded and result.weight == 8:
+            return codes
+
+
 def poison(bits, rng, group):
     codes = ais.soft_copy(bits, rng)
     for index in BODY_POSITIONS:
@@ -246,6 +274,17 @@ def expect_group(bits, group, max_flip_weight=4):
     result = decode(group[::-1][:4], max_flip_weight)
     if not result.decoded or result.data != bits[:168]:
         raise ValueError("the full group does not decode")
+
+
+def checked_copies(bits, count, rng, **options):
+    """Copies that decode only all together, drawn again when a partial set happens to decode."""
+    while True:
+        members = copies(bits, count, rng, **options)
+        try:
+            expect_group(bits, members)
+        except ValueError:
+            continue
+        return members
 
 
 def expect(outcome, kind, copies_count=None, weight=None):
@@ -354,6 +393,15 @@ def scenario_rules():
               tag_errors=tag_bits[:1], note="hamming 1 of 0")
     scenario.write(REGISTER_HAMMING_MAX, 3)
 
+    # tag bit 4 in each match lane: the old copy on an even entry, then on an odd one
+    for parity in (0, 1):
+        if scenario.model.write_pointer % 2 != parity:
+            expect(scenario.burst(header(30 + parity), single(name_report("ALIGN"), rng, errors=1),
+                                  note="moves the next copy to the other lane"), "decoded", 1)
+        pair_test(scenario, name_report(f"TAG BIT FOUR {parity}"), rng, header(98 + parity), header(98 + parity, beam=1),
+                  False, tag_errors=[33] + [j for j in tag_bits if j != 33][:3],
+                  note=f"hamming 4 of 3 with tag bit 4, old copy in lane {parity}")
+
     # slot window and its wrap at 2250
     pair_test(scenario, name_report("SLOT 375"), rng, header(1000), header(1375), True, note="slot 375 of 375")
     pair_test(scenario, name_report("SLOT 376"), rng, header(1000), header(1376), False, note="slot 376 of 375")
@@ -432,6 +480,25 @@ def scenario_rules():
     scenario.write(REGISTER_MAX_FLIP_WEIGHT, 15)
     expect(scenario.burst(header(1440), single(name_report("EIGHT ERRORS"), rng, errors=8),
                           note="8 errors, limit 15 acting as 8"), "decoded", 1, 8)
+
+    # least-reliable search: weak values spread over lanes and batches, all eight flipped
+    for index in range(24):
+        expect(scenario.burst(header(1442 + 2 * index, beam=index % 32), landscape(name_report(f"SPREAD {index}"), rng),
+                              note="eight weak values spread over the sort, all wrong"), "decoded", 1, 8)
+    for slot, name, levels, note in (
+            (1490, "LOW SLOT FIVE", {96: 0, 97: 0, 98: 0, 99: 0, 100: 0, 101: 0, 50: 1, 53: 1, 57: 1},
+             "six weakest in the low lanes of a batch, three ties of the next level in an earlier batch"),
+            (1492, "HIGH SLOT SIX", {120: 0, 121: 0, 122: 0, 123: 0, 124: 0, 125: 0, 126: 0, 50: 1},
+             "seven weakest in the high lanes of a batch"),
+            (1494, "LANE TWELVE", {94: 0, 92: 1, 45: 0, 60: 0, 120: 0, 130: 0, 150: 0, 170: 1},
+             "lane 12 of a batch behind a weaker lane 14"),
+            (1496, "LANE TWELVE SIXTH", {104: 0, 105: 0, 106: 0, 107: 0, 109: 0, 108: 1, 140: 1, 170: 1},
+             "lane 12 of a batch sorted sixth in its half"),
+            (1498, "LANE TWO SIXTH", {144: 0, 145: 0, 146: 1, 147: 0, 148: 0, 149: 0, 165: 1, 175: 1},
+             "lane 2 of a batch sorted sixth in its half")):
+        bits = name_report(name)
+        chosen = least_reliable([soft_value(code) for code in shaped(bits, levels)])
+        expect(scenario.burst(header(slot), shaped(bits, levels, errors=chosen), note=note), "decoded", 1, 8)
     scenario.write(REGISTER_MAX_FLIP_WEIGHT, 4)
 
     # least-reliable tie-break: nine equal positions, the lowest eight are searched
@@ -440,6 +507,13 @@ def scenario_rules():
                           note="errors at ranks 2 and 7 of 9 tied"), "decoded", 1, 2)
     expect(scenario.burst(header(1510), explicit(name_report("NINTH"), rng, weak, [weak[2], weak[8]]),
                           note="error at rank 8 of 9 tied"), "failed")
+
+    # flips at chosen ranks and positions: rank 3 on position 99, rank 5 on 137, rank 4 among the tag bits
+    for slot, name, weak, errors in ((1520, "RANK THREE", [40, 52, 70, 99, 120, 140, 150, 160], [99, 150]),
+                                     (1525, "RANK FIVE", [42, 60, 75, 90, 110, 137, 150, 165], [42, 137]),
+                                     (1530, "RANK FOUR", [3, 9, 12, 14, 20, 33, 50, 60], [9, 20])):
+        expect(scenario.burst(header(slot), explicit(name_report(name), rng, weak, errors),
+                              note=f"errors at positions {errors[0]} and {errors[1]} of 8 weak"), "decoded", 1, 2)
 
     # pattern tie-breaks on four positions whose columns add to zero
     quads = dependent_quads(3)
@@ -660,7 +734,82 @@ def scenario_workload():
     return scenario
 
 
-SCENARIOS = [scenario_workload, scenario_latency, scenario_rules, scenario_review, scenario_ageing]
+def scenario_entries():
+    scenario = Scenario("entries", "every entry written, its pending and decoded states read back, verdicts "
+                                   "landing in the next search")
+    rng = ais.make_rng(43)
+    fleet = Fleet(rng)
+    state = {"slot": 0}
+
+    def next_slot():
+        state["slot"] = (state["slot"] + 7) % 2250
+        return state["slot"]
+
+    def header(slot, beam=0):
+        return pack_header(slot=slot, doppler=0, beam=beam, channel=0)
+
+    def ship():
+        return ais.frame(ais.class_b_position_report(fleet.mmsi(), second=rng.randrange(60)))
+
+    def filler(note):
+        expect(scenario.burst(header(next_slot()), single(ship(), rng, errors=2), note=note), "decoded", 1, 2)
+
+    # first copies on entries 0 to 2, combined after every other entry has been written
+    long_lived = []
+    for index in range(3):
+        bits = ship()
+        first, second = checked_copies(bits, 2, rng)
+        slot = next_slot()
+        expect(scenario.burst(header(slot), first, note="first copy, combined at the end"), "failed", 1)
+        long_lived.append((slot, second))
+
+    # a decoded job whose last row is even: the odd entry after that row is combined by the next search
+    if scenario.model.write_pointer % 2:
+        filler("puts the next copy on an even entry")
+    bits = ship()
+    group = checked_copies(bits, 4, rng)
+    other = ship()
+    other_group = checked_copies(other, 2, rng)
+    slot, other_slot = next_slot(), next_slot()
+    expect(scenario.burst(header(slot, beam=1), group[0], note="copy 1 of 4, the job's last row"), "failed", 1)
+    expect(scenario.burst(header(other_slot, beam=1), other_group[0], note="other ship, the entry after it"),
+           "failed", 1)
+    for index in (1, 2):
+        expect(scenario.burst(header(slot, beam=index + 1), group[index], note=f"copy {index + 1} of 4"),
+               "failed", index + 1)
+    expect(scenario.burst(header(slot, beam=4), group[3], note="copy 4 of 4"), "decoded", 4)
+    expect(scenario.burst(header(other_slot, beam=2), other_group[1],
+                          note="other ship, searched while the last job decodes"), "decoded", 2)
+
+    # groups of three: a copy that fails alone, a second copy that is combined with it, and a third that
+    # matches only the first and is retired as a duplicate, so that the first entry is read as pending
+    # and as decoded. Fillers put the first copy on entries 62, 327 and 363.
+    targets = [62, 327, 363]
+    while scenario.model.write_pointer < 372:
+        entry = scenario.model.write_pointer
+        upcoming = [target for target in targets if target >= entry]
+        if upcoming and (upcoming[0] - entry) % 3:
+            filler("moves the next group")
+            continue
+        bits = ship()
+        tag_bits = rng.sample(range(8, 38), 4)
+        first, second = checked_copies(bits, 2, rng, tag_errors=tag_bits[:3])
+        slot = next_slot()
+        expect(scenario.burst(header(slot, beam=1), first, note="fails alone"), "failed", 1)
+        expect(scenario.burst(header(slot, beam=2), second, note="tag 3 bits from the first"), "decoded", 2)
+        third = ais.soft_copy(bits, rng, errors=tag_bits[3:])
+        expect(scenario.burst(header(slot, beam=3), third, note="tag 1 bit from the first, 4 from the second"),
+               "duplicate")
+
+    for slot, second in long_lived:
+        expect(scenario.burst(header(slot, beam=5), second, note="second copy of an entry written first"),
+               "decoded", 2)
+    scenario.check()
+    return scenario
+
+
+SCENARIOS = [scenario_workload, scenario_latency, scenario_rules, scenario_review, scenario_ageing,
+             scenario_entries]
 
 
 def main():
