@@ -85,7 +85,8 @@
       "+test=reset_random",
       "+test=review",
       "+test=rules",
-      "+test=ageing"
+      "+test=ageing",
+      "+test=entries"
     ]
   },
   "spec": "doc/plan.rst",

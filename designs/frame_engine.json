@@ -75,7 +75,8 @@
       "+test=reset_random",
       "+test=review",
       "+test=rules",
-      "+test=ageing"
+      "+test=ageing",
+      "+test=entries"
     ],
     "instance": "dut.u_frame_engine"
   },

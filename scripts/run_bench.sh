@@ -28,6 +28,7 @@ runs=(
     "+test=review"
     "+test=rules"
     "+test=ageing"
+    "+test=entries"
 )
 if [ "$#" -gt 0 ]; then
     runs=("$@")

@@ -457,8 +457,18 @@ module goslarite_tb;
         end
     endtask
 
-    // link_reset and core_reset pulses: frame_ready falls soon after the write and
-    // stays low for about 16 core cycles
+    // link_reset and core_reset pulses: frame_ready falls soon after the write and stays low
+    // while the logic is in reset. The core logic is held for the 16-cycle pulse and the two
+    // edges of its synchronizer, 18 core cycles, and frame_ready follows it through a link-side
+    // synchronizer both ways, so it stays low for at least 18 core cycles less one frame_clk
+    // cycle. After link_reset it falls at once and rises only after 16 core cycles and the link
+    // synchronizer, which is longer.
+    realtime ready_fall_time = 0;
+
+    always @(negedge frame_ready) begin
+        ready_fall_time = $realtime;
+    end
+
     task automatic control_reset(input logic [1:0] which, input string what);
         realtime written;
         realtime fell;
@@ -472,7 +482,7 @@ module goslarite_tb;
                 while (frame_ready === 1'b1 && $realtime < written + 100.0 * core_period) begin
                     @(frame_ready or frame_clk);
                 end
-                fell = $realtime;
+                fell = ready_fall_time;
                 if (frame_ready === 1'b1) begin
                     fell = 0;
                 end else begin
@@ -485,7 +495,7 @@ module goslarite_tb;
         join
         if (fell == 0) begin
             fail($sformatf("frame_ready did not fall after the %s write", what));
-        end else if (rose - fell < 12.0 * core_period) begin
+        end else if (rose - fell < 18.0 * core_period - frame_period) begin
             fail($sformatf("frame_ready low for %0.1f ns only after the %s write", rose - fell, what));
         end
         if (which[0]) begin
@@ -820,7 +830,7 @@ module goslarite_tb;
         u_frame.random_state = next_random() | 1;
         u_message.random_state = next_random() | 1;
         case (test)
-            "registers": watchdog_us = 1500.0;
+            "registers", "entries": watchdog_us = 1500.0;
             "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
             default: watchdog_us = 500.0;
         endcase
@@ -835,6 +845,7 @@ module goslarite_tb;
             "review": run_review();
             "rules": run_case_alone("rules");
             "ageing": run_case_alone("ageing");
+            "entries": run_case_alone("entries");
             default: begin
                 fail($sformatf("no run named %s", test));
             end
