@@ -33,12 +33,15 @@ include flow/goslarite_chip/rules.mk
 ci-flow: ci-frame_engine
 
 # the project's tests, as continuous integration runs them
-.PHONY: test bench model-test
+.PHONY: test bench unit model-test
 test:
 	scripts/test.sh
 
 bench:
 	scripts/run_bench.sh
+
+unit:
+	scripts/run_unit.sh
 
 model-test:
 	$(PYTHON) model/test_model.py
