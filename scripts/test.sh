@@ -27,6 +27,7 @@ step() {
 
 
 step model python3 model/test_model.py
+step unit scripts/run_unit.sh
 step function-frame_engine signoff run signoff/frame_engine.toml --only lock,design,bench,mutants -j 4 \
     --out "$out/signoff-function-frame_engine"
 step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,mutants -j 4 \
