@@ -37,6 +37,11 @@ if {$mode ne "shift"} {
 # msg_clk is frame_clk forwarded through its output pad, and the message link counts from that pin
 create_generated_clock -name msg_clk -source $link_master -divide_by 1 [get_ports msg_clk]
 
+# behind the tree every clock is timed through it
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # uncertainty, 3% of each period for setup
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode ne "shift"} {

@@ -52,18 +52,3 @@ proc build_clock_trees {args} {
     set_propagated_clock [all_clocks]
     return [llength $nets]
 }
-
-# worst setup and hold slack of each path group, as figures
-proc group_slacks {prefix} {
-    set figures {}
-    foreach group {core_clk frame_clk msg_clk spi_sclk asynchronous {path delay}} {
-        set label [string map {{ } _} $group]
-        foreach {kind delay} {wns max hold_wns min} {
-            set paths [find_timing_paths -path_group [list $group] -path_delay $delay -sort_by_slack -group_path_count 1]
-            if {[llength $paths]} {
-                lappend figures ${prefix}${label}_$kind [get_property [lindex $paths 0] slack]
-            }
-        }
-    }
-    return $figures
-}

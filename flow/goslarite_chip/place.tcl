@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] figures.tcl]
 
 load_stage stitch
 
@@ -25,22 +26,6 @@ estimate_parasitics -placement
 save_stage
 report_stage
 
-# standard cells against the rows, which leave out the notch, the macros and their halos; the stage
-# figures count pads and bond pads as cells, which a chip top must not
-set cells 0
-set cell_area 0.0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[string match CORE* [$master getType]]} {
-        incr cells
-        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-}
-set row_area 0.0
-foreach row [[block] getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-}
 set timing [group_slacks {}]
 
 # the forwarded clock leaves through an output pad as the data do, and with ideal clocks its edge at the
@@ -54,5 +39,4 @@ lappend trial trial_wns [sta::worst_slack -max] trial_tns [sta::total_negative_s
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > [report_file trial_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > [report_file trial_hold.rpt]
 
-write_figures [file join $stage_dir chip_figures.json] [list standard_cells $cells standard_cell_area $cell_area \
-    row_area $row_area row_utilization [expr {$cell_area / $row_area}] {*}$timing {*}$trial]
+write_figures [file join $stage_dir chip_figures.json] [concat [core_cell_figures] $timing $trial]
