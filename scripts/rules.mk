@@ -7,7 +7,8 @@ CHECK_TOP_DEF ?= $(BUILD)/goslarite_chip/$(CHECK_STAGE)/goslarite_chip.def
 CHECK_PARTITION_DEF ?= $(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.def
 CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 
-.PHONY: checks check-utilization check-utilization-cases check-power check-power-cases
+.PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
+	check-flat-timing-placed check-flat-timing-estimated
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -53,4 +54,48 @@ check-power-cases:
 	$(SPLIT_CASE) $(POWER_CASES)/partition_report.json
 	! $(SPLIT_CASE) $(POWER_CASES)/partition_report_over.json
 
-checks: check-utilization check-power
+# flat timing across both levels, each mode and corner: the sign-off runs' final netlists and SPEFs
+FLAT_TIMING = sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-flat-timing:
+	FLAT_TIMING_ARGS="--out $(CHECKS_BUILD)/flat_timing/final" $(FLAT_TIMING)
+
+# before routing: the placed netlists, written from the top's DEF where its stage writes none, timed
+# without parasitics and with ideal clocks, and marked so
+FLAT_PLACED := $(CHECKS_BUILD)/flat_timing/placed
+FLAT_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_DIR)/sg13g2_io.lef $(MACRO_LEF_DIR)/bondpad_70x70.lef \
+	$(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(CHECK_PARTITION_LEF)
+FLAT_TOP_PLACED := $(or $(wildcard $(BUILD)/goslarite_chip/place/goslarite_chip.v),$(FLAT_PLACED)/goslarite_chip.v)
+
+$(FLAT_PLACED)/goslarite_chip.v: $(BUILD)/goslarite_chip/place/goslarite_chip.def scripts/def_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_LEFS="$(FLAT_TOP_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+		openroad -no_init -no_splash -threads 4 -exit scripts/def_netlist.tcl > $(FLAT_PLACED)/netlist.log 2>&1
+
+check-flat-timing-placed: $(FLAT_TOP_PLACED)
+	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(BUILD)/frame_engine/place/frame_engine.v \
+		--out $(FLAT_PLACED) --no-parasitics" $(FLAT_TIMING)
+
+# the reading of both SPEFs tried on parasitics estimated from the placed levels; without a clock tree
+# its slacks mean nothing
+FLAT_ESTIMATED := $(CHECKS_BUILD)/flat_timing/estimated
+FLAT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+estimate_spef = ESTIMATE_LEFS="$(1)" ESTIMATE_LIBS="$(2)" ESTIMATE_DEF=$(3) ESTIMATE_RC=$(RC_FILE) \
+	ESTIMATE_OUT=$(FLAT_ESTIMATED)/$(4) ESTIMATE_CORNERS="$(FLAT_CORNERS)" \
+	openroad -no_init -no_splash -threads 4 -exit $(CHECKS_CASES)/flat_timing/estimated_parasitics.tcl \
+	> $(FLAT_ESTIMATED)/$(4).log 2>&1
+
+FLAT_PARTITION_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+FLAT_PARTITION_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLAT_TOP_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(MACRO_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+check-flat-timing-estimated: $(FLAT_TOP_PLACED)
+	mkdir -p $(FLAT_ESTIMATED)
+	$(call estimate_spef,$(FLAT_PARTITION_LEFS),$(FLAT_PARTITION_LIBS),$(BUILD)/frame_engine/place/frame_engine.def,frame_engine)
+	$(call estimate_spef,$(FLAT_TOP_LEFS),$(FLAT_TOP_LIBS),$(BUILD)/goslarite_chip/place/goslarite_chip.def,goslarite_chip)
+	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(BUILD)/frame_engine/place/frame_engine.v \
+		--top-parasitics $(FLAT_ESTIMATED)/goslarite_chip --partition-parasitics $(FLAT_ESTIMATED)/frame_engine \
+		--out $(FLAT_ESTIMATED)/run" $(FLAT_TIMING)
+
+checks: check-utilization check-power check-flat-timing

@@ -1,0 +1,51 @@
+Flat timing across the hierarchy
+================================
+
+``make check-flat-timing`` (``scripts/flat_timing.tcl``, options in ``FLAT_TIMING_ARGS``) reads the
+partition's and the top's netlists, links the top with ``u_frame_engine`` as the partition's netlist
+(never its timing view), reads each level's SPEF for the corner (the partition's under the path
+``u_frame_engine``), sources the top's constraints for the mode, propagates the clocks and reports the
+worst setup and hold slack and their totals. Each mode (``func``, ``shift``) and corner (slow, typical,
+fast) runs in a session of its own, as the sign-off run times them. It reads the sign-off runs'
+``layout/final.v`` and ``parasitics/CORNER.spef`` of both levels by default and fails when any of them
+is missing. ``--no-parasitics`` times without SPEF and with ideal clocks, and every figure of such a
+run is marked "unextracted, ideal clocks".
+
+Neither level is routed, so the default run fails on its missing inputs::
+
+    FAIL flat timing: no file build/signoff/goslarite_chip/layout/final.v
+
+``make check-flat-timing-placed`` times the placed levels (the partition's ``place/frame_engine.v``, and
+the top's netlist written from ``place/goslarite_chip.def`` by ``scripts/def_netlist.tcl``, since that
+stage writes none) with ``--no-parasitics``, in 20 s::
+
+    mode   corner                 setup ns    setup tns      hold ns     hold tns
+    func   slow_1p08V_125C         -2.2753     -13.5620       0.3037       0.0000
+    func   typ_1p20V_25C           -0.3331      -1.9393       0.1685       0.0000
+    func   fast_1p32V_m40C          0.0000       0.0000       0.0965       0.0000
+    shift  slow_1p08V_125C         -1.4752      -8.7616       0.3037       0.0000
+    shift  typ_1p20V_25C            0.0000       0.0000       0.1684       0.0000
+    shift  fast_1p32V_m40C          0.0000       0.0000       0.0965       0.0000
+    FAIL flat timing (unextracted, ideal clocks): worst setup -2.2753 ns (func slow_1p08V_125C), worst hold 0.0965 ns (func fast_1p32V_m40C)
+
+The setup misses are the message link outputs (``u_msg_tx.msg_data[*]`` to ``msg_data[*]``, against
+``msg_clk``), the top level's own known miss with ideal clocks (run chip-01), not a path across the
+boundary. A slack of exactly zero comes from the scan lockup latches, which borrow time. With ideal
+clocks these figures say nothing about skew between the levels, which is what this check is for.
+
+``make check-flat-timing-estimated`` tries the reading of both SPEFs on parasitics estimated from the
+placed levels (``tests/cases/flat_timing/estimated_parasitics.tcl``), in a minute. Both files are read with no
+warning, and every path of the partition is timed through its SPEF. Without a clock tree the
+propagated clocks give slacks near -100 ns, which only show that the clocks' unbuffered nets are
+loaded. ``report_parasitic_annotation`` (in each session's log) counts 147 drivers without parasitics
+(the top's input ports and the unconnected spare gates) and 313 partly annotated, the nets that cross
+the boundary, whose two halves lie in different files.
+
+The script was seen to fail on two bad inputs: the default run, whose SPEFs are missing (message
+above, also with the placed netlists given), and a partition instance name that links nothing
+(``--partition-instance u_frame_enginex``)::
+
+    FAIL flat timing: func at slow_1p08V_125C did not finish: child process exited abnormally (see build/checks/flat_timing/nospef/func_slow_1p08V_125C.log)
+    Error: flat_timing.tcl, 61 u_frame_enginex is not linked to its netlist
+
+The figures that count wait for the routed levels and their sign-off runs.
