@@ -153,3 +153,125 @@ proc report_stage {{settings {}}} {
         utilization [expr {$area / $rows}]
     write_figures [file join $::stage_dir figures.json] $figures
 }
+
+# behind the tree: both timed modes, each at the slow and the fast corner
+set timed_modes {func shift}
+set timed_corners {slow fast}
+
+proc read_mode_constraints {} {
+    set saved [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+    foreach mode $::timed_modes {
+        set ::env(MODE) $mode
+        read_sdc -mode $mode $::env(SDC)
+    }
+    if {$saved eq ""} {
+        unset ::env(MODE)
+    } else {
+        set ::env(MODE) $saved
+    }
+    set_mode [lindex $::timed_modes 0]
+}
+
+proc load_stage_scenes {previous} {
+    set libraries [dict create slow $::env(LIBS) fast $::env(LIBS_FAST)]
+    foreach corner $::timed_corners {
+        foreach lib [dict get $libraries $corner] {
+            read_liberty $lib
+        }
+    }
+    read_db [file join $::env(DESIGN_BUILD) $previous $::design.odb]
+    set ::clock_tree_built [expr {$previous ni {floorplan scan grid global_place stitch place}}]
+    read_mode_constraints
+    foreach mode $::timed_modes {
+        foreach corner $::timed_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+        }
+    }
+    set_mode [lindex $::timed_modes 0]
+    source $::env(RC_FILE)
+    hook after_load
+}
+
+proc scenes {} {
+    set names {}
+    foreach mode $::timed_modes {
+        foreach corner $::timed_corners {
+            lappend names ${mode}_$corner
+        }
+    }
+    return $names
+}
+
+# setup and hold of every scene, the worst of each kind, and the figures that the run table keeps
+proc report_scenes {{settings {}}} {
+    set figures $settings
+    set worst_setup ""
+    set worst_hold ""
+    set setup_total 0.0
+    set hold_total 0.0
+    foreach scene [scenes] {
+        set setup [sta::worst_slack -max -scene $scene]
+        set hold [sta::worst_slack -min -scene $scene]
+        set setup_tns [sta::total_negative_slack -max -scene $scene]
+        set hold_tns [sta::total_negative_slack -min -scene $scene]
+        lappend figures setup_$scene $setup hold_$scene $hold
+        if {$worst_setup eq "" || $setup < $worst_setup} {
+            set worst_setup $setup
+        }
+        if {$worst_hold eq "" || $hold < $worst_hold} {
+            set worst_hold $hold
+        }
+        set setup_total [expr {min($setup_total, $setup_tns)}]
+        set hold_total [expr {min($hold_total, $hold_tns)}]
+        report_checks -scenes $scene -path_delay max -group_path_count 10 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 > [report_file setup_$scene.rpt]
+        report_checks -scenes $scene -path_delay min -group_path_count 10 -format full_clock_expanded \
+            -digits 3 > [report_file hold_$scene.rpt]
+    }
+    lappend figures wns $worst_setup tns $setup_total hold_wns $worst_hold hold_tns $hold_total
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file limits.rpt]
+    report_design_area > [report_file area.rpt]
+
+    # lockup latches borrow time and read as zero slack, so the edge-triggered ends are also given apart
+    set worst ""
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$worst ne ""} {
+        lappend figures register_wns $worst register_wns_pin $worst_pin
+    }
+    write_figures [file join $::stage_dir figures.json] [concat $figures [size_figures]]
+}
+
+# cells without macros and fillers, their buffers and area, and the share of the rows that they take
+proc size_figures {} {
+    set cells 0
+    set buffers 0
+    set fillers 0
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isFiller]} {
+            incr fillers
+            continue
+        }
+        incr cells
+        if {[string match *_buf_* [$master getName]]} {
+            incr buffers
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set rows 0.0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        set rows [expr {$rows + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+    list cells $cells buffers $buffers fillers $fillers cell_area $area row_area $rows utilization [expr {$area / $rows}]
+}

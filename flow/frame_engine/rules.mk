@@ -101,22 +101,23 @@ $(FE_BUILD)/equivalence/report.json: $(FE_BUILD)/place/$(FE).odb tools/equivalen
 
 fe-equivalence: $(FE_BUILD)/equivalence/report.json
 
-# views for the top: the abstract from the grid on, timing models per corner from the placement on
-FE_VIEW_ENV = VIEW_STAGE=$(1) VIEW=$(2) VIEW_SDC=1
+# views for the top, from the routed partition: the abstract, and a timing model of each corner on the
+# extracted wires, each in a session of its own
+FE_VIEW_ENV = VIEW_STAGE=$(1) VIEW=$(2) VIEW_SDC=1 VIEW_PROPAGATED=1 VIEW_SPEF=$(FE_BUILD)/final/$(FE).spef
 FE_LIBS_TYPICAL := $(CELL_LIB_TYPICAL) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_typ_1p20V_25C.lib)
 FE_LIBS_FAST := $(CELL_LIB_FAST) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib)
 
-$(FE_BUILD)/views/$(FE).lef: $(FE_BUILD)/grid/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_lef,flow/common/views.tcl,$(call FE_VIEW_ENV,grid,lef))
+$(FE_BUILD)/views/$(FE).lef: $(FE_BUILD)/final/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_lef,flow/common/views.tcl,$(call FE_VIEW_ENV,final,lef))
 
-$(FE_BUILD)/views/$(FE)_slow.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_slow,flow/common/views.tcl,$(call FE_VIEW_ENV,place,slow))
+$(FE_BUILD)/views/$(FE)_slow.lib: $(FE_BUILD)/final/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_slow,flow/common/views.tcl,$(call FE_VIEW_ENV,final,slow))
 
-$(FE_BUILD)/views/$(FE)_typical.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_typical,flow/common/views.tcl,$(call FE_VIEW_ENV,place,typical) LIBS="$(FE_LIBS_TYPICAL)")
+$(FE_BUILD)/views/$(FE)_typical.lib: $(FE_BUILD)/final/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_typical,flow/common/views.tcl,$(call FE_VIEW_ENV,final,typical) LIBS="$(FE_LIBS_TYPICAL)")
 
-$(FE_BUILD)/views/$(FE)_fast.lib: $(FE_BUILD)/place/$(FE).odb flow/common/views.tcl
-	$(call fe_stage,views_fast,flow/common/views.tcl,$(call FE_VIEW_ENV,place,fast) LIBS="$(FE_LIBS_FAST)")
+$(FE_BUILD)/views/$(FE)_fast.lib: $(FE_BUILD)/final/$(FE).odb flow/common/views.tcl
+	$(call fe_stage,views_fast,flow/common/views.tcl,$(call FE_VIEW_ENV,final,fast) LIBS="$(FE_LIBS_FAST)")
 
 fe-abstract: $(FE_BUILD)/views/$(FE).lef
 fe-views: $(FE_BUILD)/views/$(FE).lef $(foreach corner,slow typical fast,$(FE_BUILD)/views/$(FE)_$(corner).lib)
@@ -129,3 +130,96 @@ fe-check-floorplan: $(FE_BUILD)/place/$(FE).odb
 ci-frame_engine: $(FE_BUILD)/check/reports/checks.rpt
 	$(MAKE) --no-print-directory fe-equivalence
 	$(MAKE) --no-print-directory fe-check-floorplan
+
+# stages behind the tree are timed in both modes at the slow and the fast corner
+FE_SCENE_ENV = LIBS_FAST="$(FE_LIBS_FAST)" RCX_RULES=$(FE_RCX_RULES)
+FE_HOOK_FILES = $(wildcard tools/hooks/*.tcl)
+FE_RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+
+.PHONY: fe-cts fe-repair fe-global-route fe-antenna fe-route fe-fill fe-final fe-gds fe-signoff signoff-frame_engine
+
+# clock tree
+$(FE_STAMPS)/cts.sha: $(FE_BUILD)/place/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/cts.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/cts/$(FE).odb: $(FE_STAMPS)/cts.sha
+	$(call fe_stage,cts,flow/frame_engine/cts.tcl,$(FE_SCENE_ENV))
+
+fe-cts: $(FE_BUILD)/cts/$(FE).odb
+
+# limits, setup and hold behind the tree
+$(FE_STAMPS)/repair.sha: $(FE_BUILD)/cts/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/repair.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/repair/$(FE).odb: $(FE_STAMPS)/repair.sha
+	$(call fe_stage,repair,flow/frame_engine/repair.tcl,$(FE_SCENE_ENV))
+
+fe-repair: $(FE_BUILD)/repair/$(FE).odb
+
+# global route, with diodes at the inputs
+$(FE_STAMPS)/global_route.sha: $(FE_BUILD)/repair/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/global_route.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/global_route/$(FE).odb: $(FE_STAMPS)/global_route.sha
+	$(call fe_stage,global_route,flow/frame_engine/global_route.tcl,$(FE_SCENE_ENV))
+
+fe-global-route: $(FE_BUILD)/global_route/$(FE).odb
+
+# antenna repair on the global routes
+$(FE_STAMPS)/antenna.sha: $(FE_BUILD)/global_route/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/antenna.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/antenna/$(FE).odb: $(FE_STAMPS)/antenna.sha
+	$(call fe_stage,antenna,flow/frame_engine/antenna.tcl,$(FE_SCENE_ENV))
+
+fe-antenna: $(FE_BUILD)/antenna/$(FE).odb
+
+# detailed route
+$(FE_STAMPS)/detail_route.sha: $(FE_BUILD)/antenna/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/detail_route.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/detail_route/$(FE).odb: $(FE_STAMPS)/detail_route.sha
+	$(call fe_stage,detail_route,flow/frame_engine/detail_route.tcl,$(FE_SCENE_ENV))
+
+fe-route: $(FE_BUILD)/detail_route/$(FE).odb
+
+# fill cells
+$(FE_STAMPS)/fill.sha: $(FE_BUILD)/detail_route/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/fill.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/fill/$(FE).odb: $(FE_STAMPS)/fill.sha
+	$(call fe_stage,fill,flow/frame_engine/fill.tcl,$(FE_SCENE_ENV))
+
+fe-fill: $(FE_BUILD)/fill/$(FE).odb
+
+# the routed partition as sign-off reads it, with its extracted timing
+$(FE_STAMPS)/final.sha: $(FE_BUILD)/fill/$(FE).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/final.tcl $(FE_COMMON) $(FE_HOOK_FILES)
+
+$(FE_BUILD)/final/$(FE).odb: $(FE_STAMPS)/final.sha
+	$(call fe_stage,final,flow/frame_engine/final.tcl,$(FE_SCENE_ENV))
+
+# the DEF, netlist and SPEF come with the database
+$(FE_BUILD)/final/$(FE).def $(FE_BUILD)/final/$(FE).spef: $(FE_BUILD)/final/$(FE).odb
+
+fe-final: $(FE_BUILD)/final/$(FE).gds
+
+# GDS: the routed DEF with the kit's cell layouts and the SRAM's
+FE_GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(FE_MACROS),$(PLATFORM)/gds/$(macro).gds)
+
+$(FE_BUILD)/final/$(FE).gds: $(FE_BUILD)/final/$(FE).odb flow/common/gds_merge.py
+	$(PYTHON) flow/common/gds_merge.py --def $(FE_BUILD)/final/$(FE).def --top $(FE) --technology $(PLATFORM)/sg13g2.lyt \
+		--map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(FE_MACRO_LEFS)) \
+		$(addprefix --gds ,$(FE_GDS_FILES)) --out $@ > $(FE_BUILD)/final/gds.log 2>&1 || \
+		{ tail -5 $(FE_BUILD)/final/gds.log; exit 1; }
+
+# sign-off of the partition; each run empties its folder first
+FE_SIGNOFF_OUT ?= $(BUILD)/signoff/$(FE)
+SIGNOFF_JOBS ?= 6
+
+fe-signoff: $(FE_BUILD)/final/$(FE).gds
+	signoff run signoff/$(FE).toml -j $(SIGNOFF_JOBS) --out $(FE_SIGNOFF_OUT)
+
+# from a clean checkout: synthesis to GDS, the views for the top, then sign-off
+signoff-frame_engine: $(FE_BUILD)/final/$(FE).gds fe-views
+	$(MAKE) --no-print-directory fe-signoff

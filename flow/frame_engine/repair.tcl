@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+load_stage_scenes cts
+
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# limits first, then setup with some slack in hand for the routes to come, then hold at both corners
+# and in both modes; the SRAMs' inputs want 0.1 ns of hold in hand at sign-off
+set setup_margin 0.2
+set hold_margin 0.1
+hook repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name [report_file placement.rpt]
+
+estimate_parasitics -placement
+save_stage -netlist
+report_scenes [list setup_margin $setup_margin hold_margin $hold_margin]
