@@ -1,5 +1,7 @@
 include = "signoff/frame_engine.limits.toml"
 design = "designs/frame_engine.json"
+# the kit's decks on 2.4 mm2 of core take a good part of an hour
+patience = 3
 
 [files]
 synth = "build/frame_engine/synth/frame_engine.v"
@@ -65,3 +67,7 @@ reason = "the SRAM's Liberty states its 64 fF output limit in farads where the l
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between falling-edge and rising-edge flops in the scan chains"
+
+# over 10,000 cells the release leaves the extra rules out too, and they run on one core for most of an hour
+[decks]
+extra_rules = false
