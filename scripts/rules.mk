@@ -8,7 +8,7 @@ CHECK_PARTITION_DEF ?= $(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.def
 CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
-	check-flat-timing-placed check-flat-timing-estimated
+	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -98,4 +98,25 @@ check-flat-timing-estimated: $(FLAT_TOP_PLACED)
 		--top-parasitics $(FLAT_ESTIMATED)/goslarite_chip --partition-parasitics $(FLAT_ESTIMATED)/frame_engine \
 		--out $(FLAT_ESTIMATED)/run" $(FLAT_TIMING)
 
-checks: check-utilization check-power check-flat-timing
+# clock arrival spread and insertion delay of every register and macro clock pin: the partition alone,
+# then the top with the partition's registers, from the sign-off runs' final netlists and SPEFs
+CLOCK_REPORT = sta -no_init -no_splash -exit scripts/clock_report.tcl
+SIGNOFF_FE := $(CHECK_SIGNOFF)/frame_engine
+SIGNOFF_CHIP := $(CHECK_SIGNOFF)/goslarite_chip
+
+check-clock-report:
+	CLOCK_REPORT_ARGS="--out $(CHECKS_BUILD)/clock_report/frame_engine" $(CLOCK_REPORT)
+	CLOCK_REPORT_ARGS="--top goslarite_chip --netlists {$(SIGNOFF_FE)/layout/final.v $(SIGNOFF_CHIP)/layout/final.v} \
+		--blocks u_frame_engine --parasitics {u_frame_engine $(SIGNOFF_FE)/parasitics {} $(SIGNOFF_CHIP)/parasitics} \
+		--sdc constraints/goslarite_chip.sdc --out $(CHECKS_BUILD)/clock_report/goslarite_chip" $(CLOCK_REPORT)
+
+# a balanced hand-made tree passes, and one whose last flop is clocked 2 ns late fails
+CLOCK_CASE = CLOCK_REPORT_ARGS="--top tiny --netlists $(CHECKS_CASES)/clock_report/$(1)/tiny.v \
+	--parasitics {{} $(CHECKS_CASES)/clock_report/$(1)} --sdc $(CHECKS_CASES)/clock_report/tiny.sdc --modes func \
+	--corners slow_1p08V_125C --out $(CHECKS_BUILD)/clock_report/case_$(1)" $(CLOCK_REPORT)
+
+check-clock-report-cases:
+	$(call CLOCK_CASE,balanced)
+	! $(call CLOCK_CASE,skewed)
+
+checks: check-utilization check-power check-flat-timing check-clock-report

@@ -1,0 +1,46 @@
+Clock arrival spread and insertion delay
+========================================
+
+``make check-clock-report`` (``scripts/clock_report.tcl``, options in ``CLOCK_REPORT_ARGS``) loads a
+level's netlist with its SPEF and constraints for each mode and corner, propagates the clocks, and takes
+the arrival of each clock's active edge at every edge-triggered register and macro clock pin (midway
+between early and late, less the edge's own time). For each clock it prints the pin count, the mean
+arrival (the insertion delay), the earliest and latest pin and the largest distance from the mean. The
+partition is run alone, and the top with the partition's netlist and SPEF below ``u_frame_engine``, so
+that the partition's registers and the SRAMs' clock pins count, which the sign-off command's skew
+figures leave out.
+
+Every pin must lie within 3 % of the period or 500 ps of its clock's mean, whichever is more: the
+bound that the sign-off command sets for registers on port paths of a level with macros, here applied
+to all of them. That is 0.5 ns for ``core_clk`` and ``frame_clk`` and 1.5 ns for ``spi_sclk`` and
+every clock in ``shift``. The specification leaves about 1.2 ns of the SRAM read path for skew and
+wire, so an SRAM clocked 0.5 ns late still leaves margin there. The insertion delay is printed but not
+bounded, since the specification gives no figure for it and the top's tree is balanced to whatever the
+partition has.
+
+The script needs SPEF files and fails without them. Neither level has a clock tree or a sign-off run
+yet, so ``make check-clock-report`` fails on its first missing input::
+
+    FAIL clock report: no file build/signoff/frame_engine/layout/final.v
+
+On the placed levels with parasitics estimated from placement (those of ``make
+check-flat-timing-estimated``), func mode at the slow corner, the top with the partition took 19 s::
+
+    mode   corner           clock        pins   mean ns    min ns    max ns    off ns    bar ns macros
+    func   slow_1p08V_125C  core_clk     8123    27.067     0.692   135.529   108.461     0.500     11
+      over: u_search.odd_din[0]$_DFF_N_/CLK at 135.5287 ns, mean 27.067 ns
+    func   slow_1p08V_125C  frame_clk     213     4.513     3.394     6.967     2.454     0.500      0
+      over: u_msg_tx.msg_data[0]$_DFF_NP0_/CLK at 6.9669 ns, mean 4.513 ns
+    func   slow_1p08V_125C  spi_sclk       82     4.047     3.974     4.086     0.073     1.500      0
+
+These are the unbuffered clock nets before the tree, and show only that all 8,123 clock pins of both
+levels, the eleven SRAM clock pins among them, are found and timed.
+
+``make check-clock-report-cases`` runs the hand-made netlists of ``tests/cases/clock_report`` (written
+by ``generate.py`` there): a buffer driving four flops passes, and the bad input, the same netlist with
+the last flop's clock behind four delay cells, fails::
+
+    PASS clock report: 0 clocks over their bar; tightest: clk u_flop_0/CLK 0.000 ns from the mean, func slow_1p08V_125C, margin 0.500 ns
+    FAIL clock report: 1 clocks over their bar; tightest: clk u_flop_3/CLK 1.768 ns from the mean, func slow_1p08V_125C, margin -1.268 ns
+
+The figures that count wait for both levels' clock trees and sign-off runs.
