@@ -28,9 +28,9 @@ step() {
 
 step model python3 model/test_model.py
 step unit scripts/run_unit.sh
-step function-frame_engine signoff run signoff/frame_engine.toml --only lock,design,bench,mutants -j 4 \
+step function-frame_engine signoff run signoff/frame_engine.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out "$out/signoff-function-frame_engine"
-step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,mutants -j 4 \
+step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out "$out/signoff-function-goslarite_chip"
 step flow-frame_engine make ci-flow
 step early-frame_engine signoff run signoff/frame_engine.toml --early build/frame_engine/place/frame_engine.def \

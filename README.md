@@ -35,7 +35,7 @@ are open. Open items stand in `signoff/pending` and `tb/pending`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model self-tests, function checks of both levels with mutants, the partition's flow through placement with its equivalence and floorplan checks, the top's flow through global placement, and the early sign-off run on each level |
+| `make test` | the continuous-integration checks: model self-tests, function checks of both levels with coverage and mutants, the unit testbenches, the partition's flow through placement with its equivalence and floorplan checks, the top's flow through global placement, and the early sign-off run on each level |
 | `make bench` | builds the top-level testbench once and runs its ten runs |
 | `make ci-flow` | the partition's flow through placement, its equivalence proof and floorplan check |
 | `make chip-place` | the top level through detailed placement |
