@@ -23,7 +23,7 @@ are open. Open items stand in `signoff/pending` and `tb/pending`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 3% uncertainty | 8.47 ns | partition placed, worst slack +0.79 ns | fe-04 (make ci-flow, commit b733cca) |
-| Core clock at the top level | 8.47 ns | placed, worst slack -2.383 ns on the forwarded message-link outputs with ideal clocks | chip-02 |
+| Core clock at the top level | 8.47 ns | placed, worst setup slack +0.338 ns on a trial clock tree (hold not yet repaired) | chip-03 |
 | Sustained throughput | at most 288 cycles a burst | 263 | testbench run workload (signoff bench, commit b6ff98d) |
 | Tag write to verdict | at most 320 cycles | 315 | testbench run latency (signoff bench, commit b6ff98d) |
 | Cells, both levels | about 31,000 | 32,203 synthesized at 92 lanes | synth-01 |
