@@ -9,18 +9,20 @@ CHIP_COMMON := flow/common/stage.tcl flow/common/tracks.tcl
 
 # partition views: a copy of its own abstract, taken whenever the partition has written one, so that
 # the top keeps the last one while the partition rebuilds; before the first, a stand-in at the planned
-# outline. The timing view stays the stand-in's (registered pins, estimated delays) until the partition
-# has a clock tree, because a view taken from an unbuffered clock net carries that net's latency and
-# pulse widths into the top
+# outline. The timing views are the partition's own once it has written them from its routed layout,
+# with the insertion delay of its tree on the clock pin, and the stand-in's (registered pins, estimated
+# delays) before that
 CHIP_PARTITION_VIEWS := $(BUILD)/frame_engine/views
 CHIP_PARTITION_COPY := $(CHIP_BUILD)/partition/frame_engine.lef
 CHIP_PARTITION_LEF := $(if $(wildcard $(CHIP_PARTITION_VIEWS)/frame_engine.lef $(CHIP_PARTITION_COPY)),$(CHIP_PARTITION_COPY),$(CHIP_BUILD)/stub/frame_engine.lef)
-CHIP_PARTITION_TIMING ?= stub
+CHIP_PARTITION_TIMING ?= $(if $(wildcard $(CHIP_PARTITION_VIEWS)/frame_engine_slow.lib),own,stub)
 ifeq ($(CHIP_PARTITION_TIMING),own)
 CHIP_PARTITION_LIB := $(CHIP_PARTITION_VIEWS)/frame_engine_slow.lib
 else
 CHIP_PARTITION_LIB := $(CHIP_BUILD)/stub/frame_engine_slow_1p08V_125C.lib
 endif
+# the stand-in has a slow view only, which then serves the fast corner too
+CHIP_PARTITION_LIB_FAST := $(if $(filter own,$(CHIP_PARTITION_TIMING)),$(CHIP_PARTITION_VIEWS)/frame_engine_fast.lib,$(CHIP_PARTITION_LIB))
 CHIP_PARTITION_DEP := $(filter $(CHIP_BUILD)/%,$(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIB))
 
 CHIP_TAG_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -28,6 +30,8 @@ CHIP_MACRO_LEFS := $(MACRO_LEF_DIR)/sg13g2_io.lef $(MACRO_LEF_DIR)/bondpad_70x70
 	$(MACRO_LEF_DIR)/$(CHIP_TAG_SRAM).lef $(CHIP_PARTITION_LEF)
 CHIP_LIBS_SLOW := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(MACRO_LIB_DIR)/$(CHIP_TAG_SRAM)_slow_1p08V_125C.lib $(CHIP_PARTITION_LIB)
+CHIP_LIBS_FAST := $(CELL_LIB_FAST) $(MACRO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(MACRO_LIB_DIR)/$(CHIP_TAG_SRAM)_fast_1p32V_m55C.lib $(CHIP_PARTITION_LIB_FAST)
 
 # environment of every layout stage
 CHIP_ENV = DESIGN=$(CHIP) DESIGN_BUILD=$(CHIP_BUILD) SDC=$(CHIP_SDC) RC_FILE=$(RC_FILE) MODE=flow \
@@ -38,7 +42,7 @@ chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
 	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
 	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-image \
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-image \
 	chip-early chip-check-floorplan ci-goslarite_chip
 
 # stand-in views of the partition
@@ -127,12 +131,73 @@ chip-stitch: $(CHIP_BUILD)/stitch/$(CHIP).odb
 
 # legal places and timing at the slow corner
 $(CHIP_STAMPS)/place.sha: $(CHIP_BUILD)/stitch/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_COMMON)
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl $(CHIP_COMMON)
 
 $(CHIP_BUILD)/place/$(CHIP).odb: $(CHIP_STAMPS)/place.sha
 	$(call chip_stage,place,$(CHIP_FLOW)/place.tcl)
 
 chip-place: $(CHIP_BUILD)/place/$(CHIP).odb
+
+# clock trees, then timing repair at the slow and fast corners in both modes
+CHIP_SCENE_ENV = LIBS_FAST="$(CHIP_LIBS_FAST)" RCX_RULES=$(PLATFORM)/rcx_patterns.rules
+CHIP_HOOKS := $(wildcard tools/hooks/*.tcl)
+
+$(CHIP_STAMPS)/cts.sha: $(CHIP_BUILD)/place/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl $(CHIP_COMMON) \
+		$(CHIP_HOOKS) $(CHIP_PARTITION_LIB_FAST) --setting="$(CHIP_LIBS_FAST)"
+
+$(CHIP_BUILD)/cts/$(CHIP).odb: $(CHIP_STAMPS)/cts.sha
+	$(call chip_stage,cts,$(CHIP_FLOW)/cts.tcl,$(CHIP_SCENE_ENV))
+
+chip-cts: $(CHIP_BUILD)/cts/$(CHIP).odb
+
+# global route, with diodes at the partition's edge
+$(CHIP_STAMPS)/global_route.sha: $(CHIP_BUILD)/cts/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/figures.tcl \
+		$(CHIP_COMMON) $(CHIP_HOOKS)
+
+$(CHIP_BUILD)/global_route/$(CHIP).odb: $(CHIP_STAMPS)/global_route.sha
+	$(call chip_stage,global_route,$(CHIP_FLOW)/global_route.tcl,$(CHIP_SCENE_ENV))
+
+chip-global-route: $(CHIP_BUILD)/global_route/$(CHIP).odb
+
+# antenna repair on the global routes
+$(CHIP_STAMPS)/antenna.sha: $(CHIP_BUILD)/global_route/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/antenna.tcl $(CHIP_FLOW)/figures.tcl \
+		$(CHIP_COMMON) $(CHIP_HOOKS)
+
+$(CHIP_BUILD)/antenna/$(CHIP).odb: $(CHIP_STAMPS)/antenna.sha
+	$(call chip_stage,antenna,$(CHIP_FLOW)/antenna.tcl,$(CHIP_SCENE_ENV))
+
+chip-antenna: $(CHIP_BUILD)/antenna/$(CHIP).odb
+
+# detailed route, with antenna rounds
+$(CHIP_STAMPS)/detail_route.sha: $(CHIP_BUILD)/antenna/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/detail_route.tcl $(CHIP_FLOW)/figures.tcl \
+		$(CHIP_COMMON) $(CHIP_HOOKS)
+
+$(CHIP_BUILD)/detail_route/$(CHIP).odb: $(CHIP_STAMPS)/detail_route.sha
+	$(call chip_stage,detail_route,$(CHIP_FLOW)/detail_route.tcl,$(CHIP_SCENE_ENV))
+
+chip-route: $(CHIP_BUILD)/detail_route/$(CHIP).odb
+
+# fill cells
+$(CHIP_STAMPS)/fill.sha: $(CHIP_BUILD)/detail_route/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/fill.tcl $(CHIP_FLOW)/figures.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/fill/$(CHIP).odb: $(CHIP_STAMPS)/fill.sha
+	$(call chip_stage,fill,$(CHIP_FLOW)/fill.tcl,$(CHIP_SCENE_ENV))
+
+chip-fill: $(CHIP_BUILD)/fill/$(CHIP).odb
+
+# the routed top as sign-off reads it, with its checks and extracted timing
+$(CHIP_STAMPS)/final.sha: $(CHIP_BUILD)/fill/$(CHIP).odb FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/final.tcl $(CHIP_FLOW)/figures.tcl $(CHIP_COMMON)
+
+$(CHIP_BUILD)/final/$(CHIP).odb: $(CHIP_STAMPS)/final.sha
+	$(call chip_stage,final,$(CHIP_FLOW)/final.tcl,$(CHIP_SCENE_ENV))
+
+$(CHIP_BUILD)/final/$(CHIP).def: $(CHIP_BUILD)/final/$(CHIP).odb
 
 # picture of the placed top
 $(CHIP_BUILD)/place/$(CHIP).png: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_FLOW)/image.py
