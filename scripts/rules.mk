@@ -1,3 +1,5 @@
+include tools/checks.mk
+
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_CASES := tests/cases
 
@@ -8,7 +10,8 @@ CHECK_PARTITION_DEF ?= $(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.def
 CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
-	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases
+	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
+	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -119,4 +122,40 @@ check-clock-report-cases:
 	$(call CLOCK_CASE,balanced)
 	! $(call CLOCK_CASE,skewed)
 
-checks: check-utilization check-power check-flat-timing check-clock-report
+# scan shift through every chain of a level's netlist, in the order its stitch stage wrote
+CHECK_MODELS := $(CHECKS_BUILD)/models
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+SCAN_PARTITION_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_FE)/layout/final.v,$(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.v)
+SCAN_TOP_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_CHIP)/layout/final.v,$(BUILD)/goslarite_chip/$(CHECK_STAGE)/goslarite_chip.v)
+
+$(CHECK_MODELS)/cells.v: tools/checks.mk
+	$(call cell_models,$(CELL_LIB_TYPICAL) $(MACRO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib,\
+		$(MACRO_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+		$(MACRO_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib,$(CHECK_MODELS))
+
+# $(call scan_shift,TOP,NETLIST,CHAINS,WORK FOLDER), one shell command, so that a bad input can be
+# expected to fail as a whole
+scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) --netlist $(2) --chains $(3) --out $(4) \
+		--cells $(CHECK_MODELS)/cells.v --macros $(CHECK_MODELS)/macros.v --model scripts/cell_models/sg13g2_slgcp_1.v && \
+	{ $(call two_state_sim,scan_shift_tb,$(4)/files.f,$(4),1,$(4)/shift.log) || \
+		{ tail -5 $(4)/build.log $(4)/shift.log; echo "FAIL scan shift: the simulation did not build or run"; exit 1; }; } && \
+	$(PYTHON) scripts/scan_shift_sim.py judge --out $(4) --log $(4)/shift.log )
+
+check-scan-shift-partition: $(CHECK_MODELS)/cells.v
+	$(call scan_shift,frame_engine,$(SCAN_PARTITION_NETLIST),$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_BUILD)/frame_engine)
+
+check-scan-shift-top: $(CHECK_MODELS)/cells.v
+	$(call scan_shift,goslarite_chip,$(SCAN_TOP_NETLIST),$(BUILD)/goslarite_chip/stitch/chains.txt,$(SCAN_BUILD)/goslarite_chip)
+
+check-scan-shift: check-scan-shift-partition check-scan-shift-top
+
+# the bad input: a copy of the partition's netlist with one link of chain 1 cut
+SCAN_CUT := $(SCAN_BUILD)/frame_engine_cut
+
+check-scan-shift-cut: $(CHECK_MODELS)/cells.v
+	mkdir -p $(SCAN_CUT)
+	$(PYTHON) $(CHECKS_CASES)/scan_shift_sim/break_chain.py --netlist $(SCAN_PARTITION_NETLIST) \
+		--chains $(BUILD)/frame_engine/stitch/chains.txt --chain 1 --out $(SCAN_CUT)/frame_engine.v
+	! $(call scan_shift,frame_engine,$(SCAN_CUT)/frame_engine.v,$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_CUT))
+
+checks: check-utilization check-power check-flat-timing check-clock-report check-scan-shift

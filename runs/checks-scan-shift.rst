@@ -1,0 +1,38 @@
+Scan shift simulation
+=====================
+
+``make check-scan-shift-partition`` (``scripts/scan_shift_sim.py``) reads a level's netlist and the chain
+order that its stitch stage wrote (``stitch/chains.txt``), writes a testbench that holds ``test_mode``,
+``scan_en`` and the resets high and every other input low, clocks ``core_clk`` at 50 ns (20 MHz), and
+shifts a 64-bit random pattern into every ``scan_in[k]`` from a random two-state start. The run is
+judged on the ``scan_out[k]`` samples taken before each rising edge: each pattern must arrive intact
+after exactly as many clocks as its chain has flops. The lockup latches add no clock of their own, so
+a chain of N flops, whether it starts with falling-edge flops or not, delivers bit i before rising edge
+i + N + 1. The search for any other delay that matches is printed to show how a chain fails.
+
+The cells are the kit's Liberty functions (``tools/checks.mk``, ``cell_models``), with the SRAMs as
+ports only and a model of the clock gate ``sg13g2_slgcp_1`` (``scripts/cell_models``), which the
+Liberty gives as a state table. Every flop and latch output changes 0.1 ns after its edge, as in
+silicon: with zero delays a latch that opens on the falling edge would pass its new value to the
+falling-edge flop behind it in the same step and hide a lost clock.
+
+On the placed partition (``build/frame_engine/place/frame_engine.v``, 92 lanes, 4,556 scan flops and
+8 lockup latches) the build and the run took 86 s on 4 threads::
+
+    pass chain 0: 1139 flops (293 falling-edge), the pattern arrives after 1139 cycles
+    pass chain 1: 1139 flops (118 falling-edge), the pattern arrives after 1139 cycles
+    pass chain 2: 1139 flops (229 falling-edge), the pattern arrives after 1139 cycles
+    pass chain 3: 1139 flops (11 falling-edge), the pattern arrives after 1139 cycles
+    PASS scan shift: 4 of 4 chains shift 64 bits intact through 4556 flops (frame_engine.v)
+
+``make check-scan-shift-cut`` writes a copy of that netlist with one link cut
+(``tests/cases/scan_shift_sim/break_chain.py`` ties the scan input of flop 569 of chain 1,
+``u_combiner.sum_banks[3].bank[65]``, to 0) and expects the check to fail, which it did::
+
+    FAIL chain 1: 1139 flops (118 falling-edge), the pattern never arrives intact
+    FAIL scan shift: 3 of 4 chains shift 64 bits intact through 4556 flops (frame_engine.v)
+
+Not run yet: the top level (``make check-scan-shift-top``), whose chains file comes with its stitch
+stage and whose pads get their models from the I/O Liberty, and both levels' routed netlists with
+their clock trees (``CHECK_STAGE=final``). Until the top is run, the chains are shifted through the
+partition's segments alone.
