@@ -11,7 +11,8 @@ CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
 	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
-	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut
+	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut \
+	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-dropped
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -158,4 +159,40 @@ check-scan-shift-cut: $(CHECK_MODELS)/cells.v
 		--chains $(BUILD)/frame_engine/stitch/chains.txt --chain 1 --out $(SCAN_CUT)/frame_engine.v
 	! $(call scan_shift,frame_engine,$(SCAN_CUT)/frame_engine.v,$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_CUT))
 
-checks: check-utilization check-power check-flat-timing check-clock-report check-scan-shift
+# four-state reset from all-X: rst_n low for its minimum length with the clocks running, and no
+# control output unknown in the reset or after it
+XCHECK_BUILD := $(CHECKS_BUILD)/reset_xcheck
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XCHECK_MODELS := $(addprefix --model ,$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) --define FUNCTIONAL --nospecify
+CHIP_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XCHECK_CHIP = --top goslarite_chip --clock core_clk=8.47 --clock frame_clk=10.0 --reset rst_n --reset-ns 20 \
+	--hold msg_ready=1 --hold spi_cs_n=1 --watch frame_ready --watch msg_valid --watch msg_start --watch spi_miso \
+	--watch scan_out --watch u_frame_engine.wr_ready --watch u_frame_engine.job_ready --watch u_frame_engine.res_valid
+XCHECK_PARTITION = --top frame_engine --clock core_clk=8.47 --reset core_rst_n --reset-ns 20 \
+	--watch wr_ready --watch job_ready --watch res_valid
+
+# $(call reset_xcheck,OPTIONS,WORK FOLDER), one shell command
+reset_xcheck = ( $(PYTHON) scripts/reset_xcheck.py prepare $(1) $(XCHECK_MODELS) --out $(2) && \
+	{ $(call four_state_sim,reset_xcheck_tb,$(2)/files.f,$(2),$(2)/xcheck.log); \
+		$(PYTHON) scripts/reset_xcheck.py judge --out $(2) --log $(2)/xcheck.log; } )
+
+check-reset-xcheck-rtl:
+	$(call reset_xcheck,$(XCHECK_CHIP) $(addprefix --source ,$(CHIP_RTL_FILES)),$(XCHECK_BUILD)/rtl)
+
+check-reset-xcheck-partition:
+	$(call reset_xcheck,$(XCHECK_PARTITION) --source $(SCAN_PARTITION_NETLIST),$(XCHECK_BUILD)/frame_engine)
+
+check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-partition
+
+# the bad input: a copy of the RTL whose msg_valid flop has lost its reset
+XCHECK_DROPPED := $(XCHECK_BUILD)/dropped
+
+check-reset-xcheck-dropped:
+	$(PYTHON) $(CHECKS_CASES)/reset_xcheck/drop_reset.py --rtl rtl --out $(XCHECK_DROPPED)/rtl
+	! $(call reset_xcheck,$(XCHECK_CHIP) $(addprefix --source $(XCHECK_DROPPED)/,$(CHIP_RTL_FILES)),$(XCHECK_DROPPED))
+
+checks: check-utilization check-power check-flat-timing check-clock-report check-scan-shift check-reset-xcheck
