@@ -7,6 +7,10 @@ set clock_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# a buffer at every switching port, so that the level above sees the same drive and load whatever
+# the flop behind the pin
+buffer_ports
+
 # limits first, then setup with some slack in hand for the routes to come, then hold at both corners
 # and in both modes; the SRAMs' inputs want 0.1 ns of hold in hand at sign-off
 set setup_margin 0.2

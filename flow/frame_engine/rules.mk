@@ -223,3 +223,11 @@ fe-signoff: $(FE_BUILD)/final/$(FE).gds
 # from a clean checkout: synthesis to GDS, the views for the top, then sign-off
 signoff-frame_engine: $(FE_BUILD)/final/$(FE).gds fe-views
 	$(MAKE) --no-print-directory fe-signoff
+
+# picture of the routed partition; doc/frame_engine_routed.png is a copy of it
+$(FE_BUILD)/final/$(FE).png: $(FE_BUILD)/final/$(FE).gds flow/frame_engine/image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/frame_engine/image.py -rd gds=$< -rd layers=$(PLATFORM)/sg13g2.lyp \
+		-rd png=$@ -rd width=1000 > $(FE_BUILD)/final/image.log 2>&1
+
+.PHONY: fe-image
+fe-image: $(FE_BUILD)/final/$(FE).png
