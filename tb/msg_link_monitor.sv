@@ -84,58 +84,66 @@ module msg_link_monitor (
         late_nibbles = 0;
     end
 
+    // a random start state may drive any framing before the first reset has acted, so the
+    // monitor judges and records nothing until the bench sets checking
     always @(posedge msg_clk) begin
-        if (checking && msg_valid !== 1'b0 && msg_valid !== 1'b1) begin
-            errors++;
-            $display("ERROR %0t msg_valid unknown", $realtime);
-        end
-        if (msg_valid === 1'b1) begin
-            nibbles_seen++;
-
-            // the receiver takes up to four nibbles after lowering msg_ready
-            if (msg_ready === 1'b0) begin
-                late_nibbles++;
-                if (late_nibbles > most_late) begin
-                    most_late = late_nibbles;
-                end
-                if (late_nibbles == LATE_NIBBLES + 1) begin
-                    errors++;
-                    $display("ERROR %0t message link sent %0d nibbles after msg_ready fell",
-                             $realtime, late_nibbles);
-                end
-            end
-
-            if ($isunknown({msg_start, msg_data})) begin
+        if (!checking) begin
+            nibble_count = 0;
+            late_nibbles = 0;
+        end else begin
+            if (msg_valid !== 1'b0 && msg_valid !== 1'b1) begin
                 errors++;
-                $display("ERROR %0t msg_start or msg_data unknown with msg_valid", $realtime);
+                $display("ERROR %0t msg_valid unknown", $realtime);
             end
+            if (msg_valid === 1'b1) begin
+                nibbles_seen++;
 
-            if (msg_start === 1'b1) begin
-                if (nibble_count != 0) begin
-                    errors++;
-                    $display("ERROR %0t message start after %0d nibbles of the previous message",
-                             $realtime, nibble_count);
+                // the receiver takes up to four nibbles after lowering msg_ready
+                if (msg_ready === 1'b0) begin
+                    late_nibbles++;
+                    if (late_nibbles > most_late) begin
+                        most_late = late_nibbles;
+                    end
+                    if (late_nibbles == LATE_NIBBLES + 1) begin
+                        errors++;
+                        $display("ERROR %0t message link sent %0d nibbles after msg_ready fell",
+                                 $realtime, late_nibbles);
+                    end
                 end
-                current = '0;
-                current[3:0] = msg_data;
-                current_start = $realtime;
-                nibble_count = 1;
-            end else if (nibble_count == 0) begin
-                errors++;
-                $display("ERROR %0t message nibble without a message start", $realtime);
-            end else begin
-                current[4 * nibble_count +: 4] = msg_data;
-                nibble_count++;
-            end
 
-            if (nibble_count == NIBBLES) begin
-                messages.push_back(current);
-                start_times.push_back(current_start);
-                end_times.push_back($realtime);
-                nibble_count = 0;
+                if ($isunknown({msg_start, msg_data})) begin
+                    errors++;
+                    $display("ERROR %0t msg_start or msg_data unknown with msg_valid", $realtime);
+                end
+
+                if (msg_start === 1'b1) begin
+                    if (nibble_count != 0) begin
+                        errors++;
+                        cut_messages++;
+                        $display("ERROR %0t message start after %0d nibbles of the previous message",
+                                 $realtime, nibble_count);
+                    end
+                    current = '0;
+                    current[3:0] = msg_data;
+                    current_start = $realtime;
+                    nibble_count = 1;
+                end else if (nibble_count == 0) begin
+                    errors++;
+                    $display("ERROR %0t message nibble without a message start", $realtime);
+                end else begin
+                    current[4 * nibble_count +: 4] = msg_data;
+                    nibble_count++;
+                end
+
+                if (nibble_count == NIBBLES) begin
+                    messages.push_back(current);
+                    start_times.push_back(current_start);
+                    end_times.push_back($realtime);
+                    nibble_count = 0;
+                end
+            end else if (msg_valid === 1'b0 && nibble_count != 0) begin
+                paused_inside++;
             end
-        end else if (msg_valid === 1'b0 && nibble_count != 0) begin
-            paused_inside++;
         end
     end
 
