@@ -895,6 +895,8 @@ module goslarite_tb;
     // each reset alone in mid-traffic, and an access in the first cycle after it ends
     task automatic run_resets();
         logic [31:0] data;
+        int cuts_before;
+        realtime held_time;
 
         // rst_n at its minimum length
         start_chip(100.0);
@@ -934,20 +936,27 @@ module goslarite_tb;
         check_counter_values(6, 1, 0, 6, 3, 3, "after link_reset in mid-traffic");
         check_register(ADDRESS_HAMMING_MAX, 32'd5, "written first after link_reset");
 
-        // core_reset in mid-burst while a message is held in flight
+        // core_reset in mid-burst while a message is held in flight; cuts counted in earlier
+        // parts, where rst_n and link_reset may cut one, are left out
         start_chip(100.0);
+        cuts_before = u_message.cut_messages;
         send_traffic(6, 120);
         expect_message(case_message(0));
         expect_message(case_message(1));
+        held_time = 0;
         fork
             begin
                 while (!(compared == expect_queue.size() - 1 && u_message.nibble_count >= 10)) begin
                     @(posedge frame_clk);
                 end
                 u_message.ready_mode = 2;
+                held_time = $realtime;
             end
             control_during_burst(traffic_base + 5, 120, 60, 2'b10, "core_reset");
         join
+        if (!(held_time < u_spi.last_edge_time && u_message.nibble_count != 0)) begin
+            fail("no message held in flight across the core_reset write");
+        end
         u_frame.flush();
         fork
             send_probe(1100);
@@ -955,7 +964,7 @@ module goslarite_tb;
         join
         u_message.ready_mode = 0;
         wait_messages(3000);
-        if (u_message.cut_messages != 0) begin
+        if (u_message.cut_messages != cuts_before || u_message.nibble_count != 0) begin
             fail("a message was cut by core_reset");
         end
         check_counter_values(6, 0, 0, 5, 3, 2, "after core_reset in mid-traffic");
