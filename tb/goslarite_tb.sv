@@ -173,6 +173,16 @@ module goslarite_tb;
     int           cut_points [5] = '{1, 8, 9, 20, 39};
     int           latency_read = 0;
 
+    // the bench's arrays start from random values in a gate-level run
+    initial begin
+        for (int i = 0; i < MAX_BURSTS; i++) begin
+            burst_entry[i] = -1;
+        end
+        for (int i = 0; i < ENTRIES; i++) begin
+            entry_burst[i] = -1;
+        end
+    end
+
     function automatic int unsigned next_random();
         random_state ^= random_state << 13;
         random_state ^= random_state >> 17;
@@ -1007,6 +1017,8 @@ module goslarite_tb;
                 drive_rst_n = 1'b0;
                 #20.0;
                 drive_rst_n = 1'b1;
+                u_message.link_was_reset();
+                write_pointer = 0;
             end
         join
         u_spi.quiet = 1'b0;
@@ -1174,6 +1186,10 @@ module goslarite_tb;
         most_port = 0;
         for (int m = 0; m < u_message.messages.size(); m++) begin
             word = u_message.messages[m];
+            if (entry_burst[word[41:33]] < 0) begin
+                fail($sformatf("message %0d names entry %0d, which no burst took", m, word[41:33]));
+                continue;
+            end
             port = int'((u_message.start_times[m] - u_frame.last_time[entry_burst[word[41:33]]]) / core_period);
             if (port > most_port) begin
                 most_port = port;
