@@ -15,8 +15,12 @@ buffer_ports
 # and in both modes; the SRAMs' inputs want 0.1 ns of hold in hand at sign-off
 set setup_margin 0.2
 set hold_margin 0.1
+# sign-off reads the slow corner with 1.12 times the extracted capacitance, and the routes add
+# some more to the estimate, so the limits keep a fifth in hand
+set cap_margin 20
+set slew_margin 20
 hook repair
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -25,4 +29,4 @@ check_placement -verbose -report_file_name [report_file placement.rpt]
 
 estimate_parasitics -placement
 save_stage -netlist
-report_scenes [list setup_margin $setup_margin hold_margin $hold_margin]
+report_scenes [list setup_margin $setup_margin hold_margin $hold_margin cap_margin $cap_margin slew_margin $slew_margin]
