@@ -32,7 +32,20 @@ On the placed partition (``build/frame_engine/place/frame_engine.v``, 92 lanes, 
     FAIL chain 1: 1139 flops (118 falling-edge), the pattern never arrives intact
     FAIL scan shift: 3 of 4 chains shift 64 bits intact through 4556 flops (frame_engine.v)
 
-Not run yet: the top level (``make check-scan-shift-top``), whose chains file comes with its stitch
-stage and whose pads get their models from the I/O Liberty, and both levels' routed netlists with
-their clock trees (``CHECK_STAGE=final``). Until the top is run, the chains are shifted through the
-partition's segments alone.
+``make check-scan-shift-top`` runs the top's placed netlist (written from its DEF) with the placed
+partition's netlist below ``u_frame_engine``, in the order of the top's chain file, which names the
+partition's flops ``u_frame_engine/NAME``. The chains pass the pads, the top's segments, the
+partition's segments and the scan-out gating; build and run took 170 s::
+
+    pass chain 0: 2101 flops (299 falling-edge), the pattern arrives after 2101 cycles
+    pass chain 1: 2102 flops (118 falling-edge), the pattern arrives after 2102 cycles
+    pass chain 2: 2102 flops (302 falling-edge), the pattern arrives after 2102 cycles
+    pass chain 3: 2102 flops (86 falling-edge), the pattern arrives after 2102 cycles
+    PASS scan shift: 4 of 4 chains shift 64 bits intact through 8407 flops (goslarite_chip.v)
+
+The partition's routed netlist from its flow (``build/frame_engine/final/frame_engine.v``, with 1,071
+clock tree buffers) passes as well, each chain's pattern arriving after 1,139 cycles
+(``SCAN_PARTITION_NETLIST=build/frame_engine/final/frame_engine.v``).
+
+Not run yet: the sign-off runs' final netlists of both levels (``CHECK_STAGE=final``), and the routed
+top, whose netlist the flow has not written.

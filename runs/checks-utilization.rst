@@ -8,35 +8,39 @@ pads, fill and decap cells (LEF classes other than ``CORE``, and ``CORE SPACER``
 target is 52 %, and a figure within 2 points passes, because the clock tree and repair add 15 to 20 %
 of cell area after placement and that spread alone is about 2 points at 52 %.
 
-It was run on the placed layouts of both levels (``build/goslarite_chip/place``, with the partition's
-own abstract, and ``build/frame_engine/place`` at 92 lanes)::
+It was run on the placed layouts of both levels (``CHECK_STAGE=place``) and on the first routed ones
+(``CHECK_STAGE=final``, the flow's ``final`` stage of each level, not yet a sign-off run)::
 
     L-shaped core             3.468 mm2 (bounding box 4.332, notch 0.865)
     SRAMs and 10 um halos     1.725 mm2 (2 top, 9 partition)
     free for cells            1.743 mm2
-    standard cells            0.823 mm2 (top 0.365, partition 0.458)
-    left out at top: 3 BLOCK, 56 COVER, 19 PAD INPUT, 13 PAD OUTPUT, 24 PAD POWER, 296 PAD SPACER
-    FAIL utilization: 47.2 % of the free L-shaped core, -4.8 points from 52 % (tolerance 2)
+    standard cells            0.871 mm2 (top 0.393, partition 0.478)
+    left out at top: 3 BLOCK, 37400 CORE SPACER, 56 COVER, 19 PAD INPUT, 13 PAD OUTPUT, 24 PAD POWER, 296 PAD SPACER
+    left out at partition: 9 BLOCK, 37047 CORE SPACER
+    FAIL utilization: 49.99 % of the free L-shaped core, -2.01 points from 52 % (tolerance 2)
 
-==============================  ==============  ===============
-figure                          estimate        placed
-==============================  ==============  ===============
-L-shaped core                   3.47 mm2        3.468 mm2
-free for standard cells         1.63 mm2        1.743 mm2
-standard cells, both levels     0.85 mm2        0.823 mm2
-utilization                     52 %            47.2 %
-==============================  ==============  ===============
+==============================  ==============  ===============  ===============
+figure                          estimate        placed           routed
+==============================  ==============  ===============  ===============
+L-shaped core                   3.47 mm2        3.468 mm2        3.468 mm2
+free for standard cells         1.63 mm2        1.743 mm2        1.743 mm2
+standard cells, top             not given       0.369 mm2        0.393 mm2
+standard cells, partition       not given       0.458 mm2        0.478 mm2
+utilization                     52 %            47.43 %          49.99 %
+==============================  ==============  ===============  ===============
 
-The placed figure has neither clock tree nor hold repair, which the plan's estimate counts at 15 %.
-At that growth the routed figure would be about 54 %. The free area is 0.11 mm2 above the estimate,
-because the fitted L is 0.08 mm2 larger than needed, as the specification notes, and the halos take
-0.19 mm2 rather than 0.22 where they meet the core's edge or each other. The miss stands until the
-final layouts of both levels are checked (``CHECK_STAGE=final``).
+The routed layouts miss the target by 2.01 points, just outside the tolerance. The tree and repair
+added 5 % of cell area, less than the 15 % that the estimate counts, so the fitted core is about 0.07
+mm2 too large for 52 %. The free area is 0.11 mm2 above the estimate, because the fitted L is 0.08
+mm2 larger than needed, as the specification notes, and the halos take 0.19 mm2 rather than 0.22
+where they meet the core's edge or each other. The outline is fixed at RTL freeze, so this miss stands
+with its figure until the outline or the cell area changes; the routed top was built before the
+partition's latest routed run, and both are to be checked again on the sign-off runs' layouts.
 
 ``make check-utilization-cases`` runs the hand-made layouts of ``tests/cases/check_utilization``
 (written by ``generate.py`` there). The layout at exactly 52 % passes, and the script was seen to
 fail on the two bad inputs::
 
-    PASS utilization: 52.0 % of the free L-shaped core, +0.0 points from 52 % (tolerance 2)
-    FAIL utilization: 60.6 % of the free L-shaped core, +8.6 points from 52 % (tolerance 2)
+    PASS utilization: 52.00 % of the free L-shaped core, +0.00 points from 52 % (tolerance 2)
+    FAIL utilization: 60.57 % of the free L-shaped core, +8.57 points from 52 % (tolerance 2)
     FAIL utilization: can't be judged: tests/cases/check_utilization/top_no_notch.def: no placement blockage marks the notch

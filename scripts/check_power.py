@@ -155,8 +155,13 @@ class Layout:
 
         components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
         self.block_pins = 0
+        connections = body.split("+")[0]
+        self.every = set(re.findall(r"\(\s*\*\s+(\S+)\s*\)", connections))
+        self.joined = {}
+        for instance, pin in re.findall(r"\(\s*([^*\s]\S*)\s+(\S+)\s*\)", connections):
+            self.joined.setdefault(instance, set()).add(pin)
         for match in re.finditer(r"-\s+(\S+)\s+(\S+)([^;]*);", components.group(1) if components else ""):
-            self.add_block(match.group(1), match.group(2), match.group(3), net, body)
+            self.add_block(match.group(1), match.group(2), match.group(3))
 
     def add_def_via(self, name, body):
         cut = None
@@ -217,14 +222,14 @@ class Layout:
                 self.wires.add(layer, box, "wire")
                 self.wire_count += 1
 
-    def add_block(self, name, master, rest, net, body):
-        # pins of the macros and blocks that the net reaches by name, such as ( * VDD! )
+    def add_block(self, name, master, rest):
+        # supply pins of the cells, macros and blocks that the net reaches, by name or as ( * VDD )
         place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
         entry = self.technology.masters.get(master)
         if not place or not entry or not entry[2]:
             return
         width, height, pins = entry
-        joined = set(re.findall(r"\(\s*\*\s+(\S+)\s*\)", body)) | set(re.findall(rf"\(\s*{re.escape(name)}\s+(\S+)\s*\)", body))
+        joined = self.every | self.joined.get(name, set())
         x, y = int(place.group(1)) / self.scale, int(place.group(2)) / self.scale
         turn = ORIENT.get(place.group(3))
         if not turn:
@@ -243,7 +248,12 @@ class Layout:
                 # the cross-section of a segment is the extent of its wire across it
                 across = box[3] - box[1] if abs(b[0] - a[0]) >= abs(b[1] - a[1]) else box[2] - box[0]
                 widths.append(across)
-        return min(widths) if widths else None
+        if widths:
+            return min(widths)
+        # a segment between two touching shapes, such as the parts of a cell's supply pin, is held to the
+        # narrower side of the narrower shape
+        ends = [[min(box[2] - box[0], box[3] - box[1]) for box, _ in self.wires.at(layer, *point)] for point in (a, b)]
+        return min(min(ends[0]), min(ends[1])) if ends[0] and ends[1] else None
 
     def cuts_at(self, cut, x, y):
         return sum(count for _, count in self.vias.at(cut, x, y))

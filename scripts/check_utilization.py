@@ -185,8 +185,8 @@ def main():
     for level, left_out in (("top", top_left_out), ("partition", partition_left_out)):
         print(f"left out at {level}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(left_out.items())))
     ok = abs(off) <= TOLERANCE_PCT
-    print(f"{'PASS' if ok else 'FAIL'} utilization: {figure:.1f} % of the free L-shaped core, "
-          f"{off:+.1f} points from {TARGET_PCT:g} % (tolerance {TOLERANCE_PCT:g})")
+    print(f"{'PASS' if ok else 'FAIL'} utilization: {figure:.2f} % of the free L-shaped core, "
+          f"{off:+.2f} points from {TARGET_PCT:g} % (tolerance {TOLERANCE_PCT:g})")
     sys.exit(0 if ok else 1)
 
 

@@ -12,7 +12,7 @@ CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
 	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
 	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut \
-	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-dropped
+	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-dropped checks-cases
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -127,16 +127,17 @@ check-clock-report-cases:
 CHECK_MODELS := $(CHECKS_BUILD)/models
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
 SCAN_PARTITION_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_FE)/layout/final.v,$(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.v)
-SCAN_TOP_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_CHIP)/layout/final.v,$(BUILD)/goslarite_chip/$(CHECK_STAGE)/goslarite_chip.v)
+SCAN_TOP_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_CHIP)/layout/final.v,$(FLAT_TOP_PLACED))
 
 $(CHECK_MODELS)/cells.v: tools/checks.mk
 	$(call cell_models,$(CELL_LIB_TYPICAL) $(MACRO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib,\
 		$(MACRO_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
 		$(MACRO_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib,$(CHECK_MODELS))
 
-# $(call scan_shift,TOP,NETLIST,CHAINS,WORK FOLDER), one shell command, so that a bad input can be
-# expected to fail as a whole
-scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) --netlist $(2) --chains $(3) --out $(4) \
+# $(call scan_shift,TOP,NETLISTS,CHAIN FILE,WORK FOLDER), one shell command, so that a bad input can be
+# expected to fail as a whole; a level's netlist comes first, then those of its blocks
+scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
+		--chains $(3) --out $(4) \
 		--cells $(CHECK_MODELS)/cells.v --macros $(CHECK_MODELS)/macros.v --model scripts/cell_models/sg13g2_slgcp_1.v && \
 	{ $(call two_state_sim,scan_shift_tb,$(4)/files.f,$(4),1,$(4)/shift.log) || \
 		{ tail -5 $(4)/build.log $(4)/shift.log; echo "FAIL scan shift: the simulation did not build or run"; exit 1; }; } && \
@@ -145,8 +146,10 @@ scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) --netlist 
 check-scan-shift-partition: $(CHECK_MODELS)/cells.v
 	$(call scan_shift,frame_engine,$(SCAN_PARTITION_NETLIST),$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_BUILD)/frame_engine)
 
-check-scan-shift-top: $(CHECK_MODELS)/cells.v
-	$(call scan_shift,goslarite_chip,$(SCAN_TOP_NETLIST),$(BUILD)/goslarite_chip/stitch/chains.txt,$(SCAN_BUILD)/goslarite_chip)
+# the top's chains run through the partition's segments, whose flops its chain file names INSTANCE/NAME
+check-scan-shift-top: $(CHECK_MODELS)/cells.v $(SCAN_TOP_NETLIST)
+	$(call scan_shift,goslarite_chip,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),\
+		$(BUILD)/goslarite_chip/stitch/chains.txt,$(SCAN_BUILD)/goslarite_chip)
 
 check-scan-shift: check-scan-shift-partition check-scan-shift-top
 
@@ -196,3 +199,7 @@ check-reset-xcheck-dropped:
 	! $(call reset_xcheck,$(XCHECK_CHIP) $(addprefix --source $(XCHECK_DROPPED)/,$(CHIP_RTL_FILES)),$(XCHECK_DROPPED))
 
 checks: check-utilization check-power check-flat-timing check-clock-report check-scan-shift check-reset-xcheck
+
+# every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
+checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-scan-shift-cut \
+	check-reset-xcheck-dropped

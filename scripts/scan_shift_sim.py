@@ -83,14 +83,16 @@ def testbench(top, ports, chains, patterns, cycles):
 def prepare(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+
     chains = read_chains(args.chains)
-    text = Path(args.netlist).read_text()
-    ports, body = read_ports(text, args.top)
+    texts = [Path(path).read_text() for path in args.netlist]
+    ports, body = read_ports(texts[0], args.top)
     names = {name for _, _, name in ports}
     if not {CLOCK, "scan_in", "scan_out"} <= names:
         raise Failure(f"module {args.top} lacks {CLOCK}, scan_in or scan_out")
-    instances = set(match.replace("\\", "") for match in re.findall(r"^\s*\S+\s+(\\\S+|\w+)\s*\(", body, re.M))
-    missing = [name for members in chains.values() for _, name in members if name not in instances]
+    instances = {match.replace("\\", "") for text in texts for match in re.findall(r"^\s*\S+\s+(\\\S+|\w+)\s*\(", text, re.M)}
+    # a block's flops are named INSTANCE/NAME, and found in the block's own netlist
+    missing = [name for members in chains.values() for _, name in members if name.rpartition("/")[2] not in instances]
     if missing:
         raise Failure(f"{len(missing)} chain members are not in the netlist, such as {missing[0]}")
 
@@ -99,9 +101,9 @@ def prepare(args):
     cycles = max(len(members) for members in chains.values()) + PATTERN_BITS + 2
     (out / "models.v").write_text(models(Path(args.cells).read_text(), args.model))
     (out / "scan_shift_tb.sv").write_text(testbench(args.top, ports, chains, patterns, cycles))
-    files = [out / "models.v", Path(args.macros), Path(args.netlist), out / "scan_shift_tb.sv"]
+    files = [out / "models.v", Path(args.macros)] + [Path(path) for path in reversed(args.netlist)] + [out / "scan_shift_tb.sv"]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
-    expected = {"netlist": args.netlist, "lengths": {str(chain): len(members) for chain, members in chains.items()},
+    expected = {"netlist": args.netlist[0], "lengths": {str(chain): len(members) for chain, members in chains.items()},
                 "falling": {str(chain): sum(edge == "fall" for edge, _ in members) for chain, members in chains.items()},
                 "patterns": {str(chain): bits for chain, bits in patterns.items()}, "cycles": cycles}
     (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
@@ -151,7 +153,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("prepare", help="write the testbench, the models and the expected streams")
-    one.add_argument("--netlist", required=True)
+    one.add_argument("--netlist", action="append", required=True, help="the level's netlist, then those of blocks below it")
     one.add_argument("--chains", required=True)
     one.add_argument("--top", required=True)
     one.add_argument("--cells", required=True, help="cell models written from Liberty")
