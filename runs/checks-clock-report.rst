@@ -18,10 +18,22 @@ wire, so an SRAM clocked 0.5 ns late still leaves margin there. The insertion de
 bounded, since the specification gives no figure for it and the top's tree is balanced to whatever the
 partition has.
 
-The script needs SPEF files and fails without them. Neither level has a clock tree or a sign-off run
-yet, so ``make check-clock-report`` fails on its first missing input::
+The script needs SPEF files and fails without them. On the partition's sign-off run (its
+``layout/final.v`` and three SPEFs, copied to ``build/checks/signoff_copy/frame_engine``), all modes
+and corners took 72 s::
 
-    FAIL clock report: no file build/signoff/frame_engine/layout/final.v
+    mode   corner           clock        pins   mean ns    min ns    max ns    off ns    bar ns macros macro late
+    func   slow_1p08V_125C  core_clk     4565     1.635     1.516     1.825     0.190     0.500      9    +0.051
+    func   typ_1p20V_25C    core_clk     4565     1.029     0.949     1.143     0.114     0.500      9    +0.017
+    func   fast_1p32V_m40C  core_clk     4565     0.689     0.613     0.796     0.107     0.500      9    +0.001
+    shift  slow_1p08V_125C  core_clk     4565     1.635     1.516     1.825     0.190     1.500      9    +0.051
+    shift  typ_1p20V_25C    core_clk     4565     1.029     0.949     1.143     0.114     1.500      9    +0.017
+    shift  fast_1p32V_m40C  core_clk     4565     0.689     0.613     0.796     0.107     1.500      9    +0.001
+    PASS clock report: 0 clocks over their bar; tightest: core_clk u_frame_store.strips[4].u_strip.read_data[55]$_DFF_P_/CLK 0.190 ns from the mean, func slow_1p08V_125C, margin 0.310 ns
+
+The insertion delay is 1.64 ns at the slow corner, as the sign-off run's ``clock_latency_ns`` (1.633)
+gives. The spread of all 4,565 pins is 0.31 ns, and the latest SRAM clock pin lies 51 ps after the
+mean, so the SRAM read path loses little of its 1.2 ns to the tree. The top has no sign-off run yet.
 
 On the placed levels with parasitics estimated from placement (those of ``make
 check-flat-timing-estimated``), func mode at the slow corner, the top with the partition took 19 s::
@@ -43,4 +55,4 @@ the last flop's clock behind four delay cells, fails::
     PASS clock report: 0 clocks over their bar; tightest: clk u_flop_0/CLK 0.000 ns from the mean, func slow_1p08V_125C, margin 0.500 ns
     FAIL clock report: 1 clocks over their bar; tightest: clk u_flop_3/CLK 1.768 ns from the mean, func slow_1p08V_125C, margin -1.268 ns
 
-The figures that count wait for both levels' clock trees and sign-off runs.
+The top's figures, with the partition's registers below it, wait for the top's sign-off run.

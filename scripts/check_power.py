@@ -15,6 +15,7 @@ SHARES_PCT = {"top": 2.0, "partition": 1.0}
 
 BIN_UM = 50.0
 SLACK_UM = 0.005
+VIA_REACH_UM = 3.0
 
 ORIENT = {
     "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
@@ -256,7 +257,19 @@ class Layout:
         return min(min(ends[0]), min(ends[1])) if ends[0] and ends[1] else None
 
     def cuts_at(self, cut, x, y):
-        return sum(count for _, count in self.vias.at(cut, x, y))
+        found = sum(count for _, count in self.vias.at(cut, x, y))
+        if found:
+            return found
+        # the solver's nodes lie on the straps' own grid, up to a via's size away from its origin: take the
+        # nearest via of the cut layer within that reach
+        near = []
+        for bx in (int(x // BIN_UM) - 1, int(x // BIN_UM), int(x // BIN_UM) + 1):
+            for by in (int(y // BIN_UM) - 1, int(y // BIN_UM), int(y // BIN_UM) + 1):
+                for box, count in self.vias.bins.get((cut, bx, by), []):
+                    distance = max(abs(box[0] - x), abs(box[1] - y))
+                    if distance <= VIA_REACH_UM:
+                        near.append((distance, count))
+        return min(near)[1] if near else 0
 
 
 def density(args):
@@ -290,7 +303,8 @@ def density(args):
                     items = []
                     for below, above in zip(stack[::2], stack[2::2]):
                         cut = technology.cuts.get((below, above))
-                        cuts = layout.cuts_at(cut, *a) if cut else 0
+                        # the solver may put a via's lower node on its rail and the upper one at the via
+                        cuts = max(layout.cuts_at(cut, *a), layout.cuts_at(cut, *b)) if cut else 0
                         if not cuts:
                             unmatched.append(f"{below} to {above} at ({a[0]:g}, {a[1]:g})")
                             continue

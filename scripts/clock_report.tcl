@@ -87,7 +87,7 @@ set least 0.5
 
 set failed 0
 set worst ""
-puts [format "%-6s %-16s %-10s %6s %9s %9s %9s %9s %9s %6s" mode corner clock pins "mean ns" "min ns" "max ns" "off ns" "bar ns" macros]
+puts [format "%-6s %-16s %-10s %6s %9s %9s %9s %9s %9s %6s %9s" mode corner clock pins "mean ns" "min ns" "max ns" "off ns" "bar ns" macros "macro late"]
 foreach mode ${--modes} {
     foreach corner ${--corners} {
         set log [file join ${--out} ${mode}_$corner.log]
@@ -121,9 +121,12 @@ foreach mode ${--modes} {
             set off [lindex [lsort -real -decreasing -index 0 [lmap entry $pins {
                 list [expr {abs([lindex $entry 2] - $mean)}] [lindex $entry 1] [lindex $entry 2]
             }]] 0]
-            set macros [llength [lsearch -all -index 0 $pins macro]]
-            puts [format "%-6s %-16s %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %6d" $mode $corner $clock [llength $pins] \
-                $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [lindex $off 0] $bar $macros]
+            set macro_pins [lsearch -all -inline -index 0 $pins macro]
+            set macro_off [expr {[llength $macro_pins] ? [tcl::mathfunc::max {*}[lmap entry $macro_pins {
+                expr {[lindex $entry 2] - $mean}}]] : 0.0}]
+            puts [format "%-6s %-16s %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %6d %+9.3f" $mode $corner $clock [llength $pins] \
+                $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [lindex $off 0] $bar \
+                [llength $macro_pins] $macro_off]
             if {[lindex $off 0] > $bar} {
                 incr failed
                 puts "  over: [lindex $off 1] at [lindex $off 2] ns, mean [format %.3f $mean] ns"

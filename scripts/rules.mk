@@ -32,13 +32,13 @@ check-utilization-cases:
 
 # current density of every strap and via, and the IR-drop split, from the sign-off runs of both levels
 CHECK_SIGNOFF ?= $(BUILD)/signoff
-POWER_LEFS := --lef $(TECH_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
+POWER_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
 	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 check-power:
-	$(PYTHON) scripts/check_power.py density --def $(BUILD)/frame_engine/final/frame_engine.def $(POWER_LEFS) \
+	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/frame_engine/layout/final.def $(POWER_LEFS) \
 		$(or $(wildcard $(CHECK_SIGNOFF)/frame_engine/ir/*.current.csv),$(CHECK_SIGNOFF)/frame_engine/ir/VDD.current.csv)
-	$(PYTHON) scripts/check_power.py density --def $(BUILD)/goslarite_chip/final/goslarite_chip.def $(POWER_LEFS) \
+	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/goslarite_chip/layout/final.def $(POWER_LEFS) \
 		--lef $(BUILD)/frame_engine/views/frame_engine.lef \
 		$(or $(wildcard $(CHECK_SIGNOFF)/goslarite_chip/ir/*.current.csv),$(CHECK_SIGNOFF)/goslarite_chip/ir/VDD.current.csv)
 	$(PYTHON) scripts/check_power.py split \
