@@ -1,0 +1,15 @@
+name,figure,value
+frame_engine,bench_cycles_per_burst,263
+frame_engine,bench_verdict_latency,315
+frame_engine,cell_area_um2,478459
+frame_engine,core_area_um2,2.37556e+06
+frame_engine,die_area_um2,2.39259e+06
+frame_engine,excepted_endpoints,0
+frame_engine,exceptions,5
+frame_engine,hold_slack_ns,0.055682
+frame_engine,period_ns,8.47
+frame_engine,power_mw,8.05572
+frame_engine,setup_slack_ns,0
+frame_engine,synth_cells,17442
+frame_engine,timed_endpoints,20132
+frame_engine,wire_length_um,2.08524e+06
