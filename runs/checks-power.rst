@@ -14,24 +14,30 @@ the partition) and adds the drop of each rail at both levels from their ``report
 ``drop/NET`` of the check ``ir``); the sum must stay within 3 %. Whether each level stays within its
 own share is judged by the sign-off command itself and is not repeated here.
 
-The partition's sign-off run (verdict FAIL on ``electrical`` alone) wrote its segment currents; they
-were copied with its ``layout/final.def`` to ``build/checks/signoff_copy`` before the next run emptied
-the folder, and checked with ``CHECK_SIGNOFF=build/checks/signoff_copy`` in 13 s::
+The partition's sign-off run (SIGNOFF PASS) and a partial sign-off run of the top
+(``build/signoff/goslarite_chip_try``, the layout groups and timing only, verdict FAIL on macros,
+routing, slack and clocks) wrote their segment currents. Their ``ir`` files, ``layout/final.def`` and
+``report.json`` were copied to ``build/checks/signoff_copy`` before later runs emptied the folders, and
+checked with ``CHECK_SIGNOFF=build/checks/signoff_copy`` in 25 s::
 
     VDD: 162163 segments and vias, 0 over their limit, 0 not found in the layout (2235 wires, 16361 vias, 123900 block pins)
     VSS: 162266 segments and vias, 0 over their limit, 0 not found in the layout (2154 wires, 16635 vias, 122233 block pins)
     PASS current density: 0 faults in 324429 items, worst 14.4 % of its limit (Metal1 at (786.775, 699.725), 0.03601 mA over 0.25 um wide)
+    VDD: 148339 segments and vias, 0 over their limit, 0 not found in the layout (2417 wires, 10373 vias, 109054 block pins)
+    VSS: 148114 segments and vias, 0 over their limit, 0 not found in the layout (2475 wires, 10857 vias, 107845 block pins)
+    PASS current density: 0 faults in 296453 items, worst 50.9 % of its limit (Metal1 at (367.61, 1844.97), 0.1323 mA over 0.26 um wide)
+    VDD: 0.319 % at the top and 0.0265 % in the partition, 0.346 % together
+    VSS: 0.221 % at the top and 0.0439 % in the partition, 0.265 % together
+    PASS IR-drop split: limits 2 + 1 %, worst rail VDD at 0.346 % against 3 %
 
-The first try found 30,764 segments on no wire: the solver runs the Metal1 current through the cells'
-own supply pins, and puts a via's nodes on the straps' grid up to 2 um from the via's origin. The
-script now reads the cells' supply pins from the cell LEF (a segment between two touching pin shapes
-is held to the narrower one) and takes the nearest via of the cut layer within 3 um of either node.
-The worst item is inside a cell's pin at 14 % of the Metal1 limit. The straps and vias stay far below
-theirs, as the partition's drop of 0.046 % suggests.
-
-The top has no sign-off run yet, so its density and the split fail on the missing files::
-
-    FAIL current density: can't be judged: [Errno 2] No such file or directory: 'build/checks/signoff_copy/goslarite_chip/layout/final.def'
+The first tries found tens of thousands of segments on no wire, and each was traced to a shape that
+the solver uses and the script did not yet read: the cells' own Metal1 supply pins, the metal of a
+via array on either side of its cuts, the bond pad's pin that the supply pads' nets name, and via
+nodes that the solver puts on the straps' grid, up to 4.5 um outside the cut array. The script now
+reads all of these; a segment between two touching shapes is held to the narrower side of the
+narrower one, and a via row takes the nearest via of its cut layer within 5 um of either node. Both
+worst items lie inside cells' supply pins, where that rule is pessimistic. The straps and vias stay
+far below their limits, as the drops of 0.35 % and less suggest.
 
 ``make check-power-cases`` runs the hand-made grid of ``tests/cases/check_power`` (written by
 ``generate.py`` there): a 2 um Metal5 strap, a 4 um TopMetal1 strap, a 2 x 2 TopVia1 array, a Metal1
@@ -47,4 +53,4 @@ The second line is the bad input it was seen to fail on, 5 mA along the 2 um str
 2). The third has a segment on Metal3, where the net has no wire, and the last drops that add to 3.2 %.
 
 The cut limits are read as per cut, as the sign-off command's notes state for this kit. The top's
-density and the split wait for the top's sign-off run.
+figures come from a partial run; they are to be taken again from the top's whole sign-off run.

@@ -15,7 +15,7 @@ SHARES_PCT = {"top": 2.0, "partition": 1.0}
 
 BIN_UM = 50.0
 SLACK_UM = 0.005
-VIA_REACH_UM = 3.0
+VIA_REACH_UM = 5.0
 
 ORIENT = {
     "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
@@ -90,8 +90,7 @@ class Technology:
         size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body)
         pins = []
         for pin in re.finditer(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", body, re.M | re.S):
-            if not re.search(r"USE\s+(POWER|GROUND)\s*;", pin.group(2)):
-                continue
+            supply = bool(re.search(r"USE\s+(POWER|GROUND)\s*;", pin.group(2)))
             layer = None
             for line in pin.group(2).splitlines():
                 words = line.replace(";", " ").split()
@@ -99,7 +98,7 @@ class Technology:
                     layer = words[1]
                 elif words[:1] == ["RECT"] and layer:
                     x0, y0, x1, y1 = (float(value) for value in words[1:5])
-                    pins.append((pin.group(1), layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                    pins.append((pin.group(1), supply, layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
         if size:
             self.masters[name] = (float(size.group(1)), float(size.group(2)), pins)
 
@@ -136,7 +135,7 @@ class Layout:
         self.scale = float(units.group(1))
         self.technology = technology
         self.wires, self.vias = Grid(), Grid()
-        self.via_cuts = {}
+        self.via_cuts, self.via_sizes, self.via_metals = {}, {}, {}
         vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
         for match in re.finditer(r"-\s+(\S+)([^;]*);", vias.group(1) if vias else ""):
             self.add_def_via(*match.groups())
@@ -169,8 +168,22 @@ class Layout:
         layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", body)
         if layers:
             rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", body)
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
             cut = layers.group(2)
-            self.via_cuts[name] = {cut: int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1}
+            self.via_cuts[name] = {cut: rows * columns}
+            size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", body)
+            spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", body)
+            if size and spacing:
+                width = columns * int(size.group(1)) + (columns - 1) * int(spacing.group(1))
+                height = rows * int(size.group(2)) + (rows - 1) * int(spacing.group(2))
+                self.via_sizes[name] = (width / self.scale / 2, height / self.scale / 2)
+                # the metal on either side of the cuts, which the solver also runs current through
+                enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", body)
+                if enclosure:
+                    bottom_x, bottom_y, top_x, top_y = (int(value) for value in enclosure.groups())
+                    self.via_metals[name] = [
+                        (layers.group(1), (width / 2 + bottom_x) / self.scale, (height / 2 + bottom_y) / self.scale),
+                        (layers.group(3), (width / 2 + top_x) / self.scale, (height / 2 + top_y) / self.scale)]
         else:
             counts = {}
             for rect in re.finditer(r"\+\s*RECT\s+(\S+)", body):
@@ -212,8 +225,11 @@ class Layout:
             elif token == "DO":
                 index += 7
             else:
+                for metal, reach_x, reach_y in self.via_metals.get(token, []):
+                    self.wires.add(metal, (last[0] - reach_x, last[1] - reach_y, last[0] + reach_x, last[1] + reach_y), "via")
+                half_x, half_y = self.via_sizes.get(token, (0.0, 0.0))
                 for cut, count in self.cuts_of(token).items():
-                    self.vias.add(cut, (last[0], last[1], last[0], last[1]), count)
+                    self.vias.add(cut, (last[0] - half_x, last[1] - half_y, last[0] + half_x, last[1] + half_y), count)
                     self.via_count += 1
                 index += 1
         if width > 0:
@@ -230,13 +246,14 @@ class Layout:
         if not place or not entry or not entry[2]:
             return
         width, height, pins = entry
-        joined = self.every | self.joined.get(name, set())
+        named = self.joined.get(name, set())
         x, y = int(place.group(1)) / self.scale, int(place.group(2)) / self.scale
         turn = ORIENT.get(place.group(3))
         if not turn:
             raise Failure(f"{name}: orientation {place.group(3)}")
-        for pin, layer, (x0, y0, x1, y1) in pins:
-            if pin not in joined:
+        for pin, supply, layer, (x0, y0, x1, y1) in pins:
+            # a supply pin joins by its name alone, any other pin (a bond pad's) only where the net names it
+            if pin not in named and not (supply and pin in self.every):
                 continue
             (ax, ay), (bx, by) = turn(x0, y0, width, height), turn(x1, y1, width, height)
             self.wires.add(layer, (x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)), "pin")
@@ -260,13 +277,13 @@ class Layout:
         found = sum(count for _, count in self.vias.at(cut, x, y))
         if found:
             return found
-        # the solver's nodes lie on the straps' own grid, up to a via's size away from its origin: take the
+        # the solver's nodes lie on the straps' own grid, up to a cut array's size outside it: take the
         # nearest via of the cut layer within that reach
         near = []
         for bx in (int(x // BIN_UM) - 1, int(x // BIN_UM), int(x // BIN_UM) + 1):
             for by in (int(y // BIN_UM) - 1, int(y // BIN_UM), int(y // BIN_UM) + 1):
                 for box, count in self.vias.bins.get((cut, bx, by), []):
-                    distance = max(abs(box[0] - x), abs(box[1] - y))
+                    distance = max(box[0] - x, x - box[2], box[1] - y, y - box[3], 0.0)
                     if distance <= VIA_REACH_UM:
                         near.append((distance, count))
         return min(near)[1] if near else 0

@@ -33,7 +33,8 @@ check-utilization-cases:
 # current density of every strap and via, and the IR-drop split, from the sign-off runs of both levels
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 POWER_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
-	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	--lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 check-power:
 	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/frame_engine/layout/final.def $(POWER_LEFS) \
