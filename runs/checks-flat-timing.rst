@@ -11,7 +11,43 @@ fast) runs in a session of its own, as the sign-off run times them. It reads the
 is missing. ``--no-parasitics`` times without SPEF and with ideal clocks, and every figure of such a
 run is marked "unextracted, ideal clocks".
 
-Neither level is routed, so the default run fails on its missing inputs::
+Routed run
+----------
+
+The partition's sign-off run (SIGNOFF PASS) and a partial sign-off run of the top
+(``build/signoff/goslarite_chip_try``, its layout and timing groups only) gave both final netlists and
+SPEFs, which were copied to ``build/checks/signoff_copy`` and timed in 79 s::
+
+    mode   corner                 setup ns    setup tns      hold ns     hold tns
+    func   slow_1p08V_125C          0.0000       0.0000      -0.4588      -4.8588
+    func   typ_1p20V_25C            0.0000       0.0000      -0.3222      -4.6781
+    func   fast_1p32V_m40C          0.0000       0.0000      -0.2408      -5.2013
+    shift  slow_1p08V_125C          0.0000       0.0000      -0.4588      -4.8588
+    shift  typ_1p20V_25C            0.0000       0.0000      -0.3222      -4.6790
+    shift  fast_1p32V_m40C          0.0000       0.0000      -0.2408      -5.2458
+    FAIL flat timing: worst setup 0.0000 ns (func slow_1p08V_125C), worst hold -0.4588 ns (func slow_1p08V_125C)
+
+The hold misses that only flat timing shows are on the result port, from the partition's result pin
+registers to the dispatcher's capture registers at the top (``u_frame_engine/res_data[4]`` to
+``u_search.u_dispatcher.result_data[4]``, and ``res_weight``, ``res_copies`` likewise). At the slow
+corner the partition's register is clocked at 2.63 ns and the top's at 4.16 ns, so 1.5 ns of skew
+across the boundary eats the path's 0.72 ns of delay. The top's tree is not balanced to the
+partition's own insertion delay of 1.64 ns. The top's own run saw only -0.075 ns (one endpoint in
+``u_search.new_tag``), since its timing view of the partition hides this. The other misses listed in
+the reports are that one and ones inside the top (``u_frame_rx``, ``u_spi_regs``, the message link
+outputs), which the top's run reports as well or which lie in its clock domains apart from the
+partition. A zero setup slack comes from the scan lockup latches, which borrow time.
+
+The first routed run gave -4.19 ns of setup inside the partition (``u_combiner.half_width.upper_valid``
+to ``u_combiner.lane_data[20]``), which the partition's own run does not have. The partition's nets
+carried twice their wire capacitance (``net6117``: 0.3115 pF flat, 0.1558 pF alone), because the
+script read each SPEF again after the constraints and a second reading under ``-path`` adds to the
+first. It now reads a block's SPEF once and only the top's again.
+
+Before routing
+--------------
+
+The default run fails on missing inputs when there is no sign-off run::
 
     FAIL flat timing: no file build/signoff/goslarite_chip/layout/final.v
 
@@ -48,4 +84,4 @@ above, also with the placed netlists given), and a partition instance name that 
     FAIL flat timing: func at slow_1p08V_125C did not finish: child process exited abnormally (see build/checks/flat_timing/nospef/func_slow_1p08V_125C.log)
     Error: flat_timing.tcl, 61 u_frame_enginex is not linked to its netlist
 
-The figures that count wait for the routed levels and their sign-off runs.
+The top's whole sign-off run is still to be timed flat; its figures will replace those of the partial run.

@@ -57,8 +57,16 @@ proc timing_session {top netlists blocks parasitics sdc mode corner} {
                 set_propagated_clock $clock
             }
         }
-        # loads that the constraints set after an arrival was asked for reach the nets only once read again
-        read_parasitics $parasitics $corner
+        # loads that the constraints set on the ports after an arrival was asked for reach their nets only
+        # once read again; a block's SPEF is read once, because a second reading under -path adds its
+        # wire capacitance to the first
+        set own {}
+        foreach {instance folder} $parasitics {
+            if {$instance eq ""} {
+                lappend own $instance $folder
+            }
+        }
+        read_parasitics $own $corner
         with_output_to_variable annotation report_parasitic_annotation
         puts $annotation
     }
