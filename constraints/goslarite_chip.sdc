@@ -59,23 +59,30 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test mode pins
+# each is held at its port and at its pad's core side as well, because the input pad's pad pin is
+# bidirectional and a search that follows the netlist carries no constant through it
+set test_mode_pins [list [get_ports test_mode] [get_pins u_pad_test_mode.u_cell/p2c]]
+set scan_en_pins [list [get_ports scan_en] [get_pins u_pad_scan_en.u_cell/p2c]]
 if {$mode eq "shift"} {
     # the tester holds test_mode high while the chains shift, so every flop runs on core_clk
-    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 $test_mode_pins
     # the tester holds scan_en high while the chains shift
-    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 $scan_en_pins
 } else {
     # test_mode is low in mission mode, so the clock muxes pass the link and spi clocks
-    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 $test_mode_pins
 }
 if {$mode eq "func"} {
     # scan_en is low in mission mode, so flops take their functional data
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 $scan_en_pins
 }
 
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+
+# the tag SRAMs' outputs drive at most 64 fF by their datasheet, which their Liberty misstates
+set_max_capacitance 0.064 [get_pins u_search.u_tag_*.u_macro/A_DOUT*]
 
 if {$mode ne "shift"} {
 

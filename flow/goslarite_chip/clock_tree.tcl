@@ -45,8 +45,36 @@ proc clock_network_nets {} {
     dict keys $found
 }
 
+# a net behind an inverter with no more sinks than a leaf takes gets no tree of its own: the inverter,
+# sized up, drives its flops straight, so that the falling-edge launch flops of the message link sit
+# as close to the link tree's leaves as the capture flops do
+set small_net_inverter sg13g2_inv_4
+proc small_inverted_net {net} {
+    set driver ""
+    set sinks 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [[[$term getInst] getMaster] getName]
+        } elseif {[$term isInputSignal]} {
+            incr sinks
+        }
+    }
+    expr {[string match *_inv_* $driver] && $sinks <= $::clock_cluster_size}
+}
+
 proc build_clock_trees {args} {
-    set nets [lmap net [clock_network_nets] {$net getName}]
+    set nets {}
+    foreach net [clock_network_nets] {
+        if {[small_inverted_net $net]} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    replace_cell [[$term getInst] getName] $::small_net_inverter
+                }
+            }
+        } else {
+            lappend nets [$net getName]
+        }
+    }
     clock_tree_synthesis -clk_nets $nets -buf_list $::clock_tree_cells -root_buf $::clock_root_cell \
         -sink_clustering_size $::clock_cluster_size {*}$args
     set_propagated_clock [all_clocks]

@@ -55,6 +55,25 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 remove_io_rows
 
+# the bond pads take their ports on TopMetal2; a signal port moves down to TopMetal1 over the same
+# bond pad, whose pin spans every layer from Metal2 up, since no signal may lie above TopMetal1
+set signal_pin_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach term [[block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        set boxes [lmap box [$pin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set moved [odb::dbBPin_create $term]
+        foreach box $boxes {
+            odb::dbBox_create $moved $signal_pin_layer {*}$box
+        }
+        $moved setPlacementStatus $status
+    }
+}
+
 # partition in the south leg, tag SRAMs facing each other across the match logic in the west leg
 set halo 10.0
 proc place_fixed {inst place} {

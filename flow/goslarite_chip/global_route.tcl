@@ -75,6 +75,18 @@ hook global_route
 global_route -congestion_report_file [report_file congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
+
+# hold once more on the global routes, with more in hand than behind the tree, because extraction and
+# the fast corner's lower wire capacitance take up to 0.2 ns of it
+set hold_margin 0.15
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+check_placement -verbose -report_file_name [report_file placement.rpt]
+
+estimate_parasitics -global_routing
 save_stage
 report_scenes [list signal_layers $signal_layers clock_layers $clock_layers adjustments $adjustments \
-    partition_diodes $diodes {*}[group_slacks {}] {*}[core_cell_figures]]
+    partition_diodes $diodes hold_margin $hold_margin {*}[group_slacks {}] {*}[core_cell_figures]]
