@@ -55,4 +55,26 @@ the last flop's clock behind four delay cells, fails::
     PASS clock report: 0 clocks over their bar; tightest: clk u_flop_0/CLK 0.000 ns from the mean, func slow_1p08V_125C, margin 0.500 ns
     FAIL clock report: 1 clocks over their bar; tightest: clk u_flop_3/CLK 1.768 ns from the mean, func slow_1p08V_125C, margin -1.268 ns
 
-The top's figures, with the partition's registers below it, wait for the top's sign-off run.
+The top with the partition below it was run on a partial sign-off run of the top
+(``build/signoff/goslarite_chip_try``) and the partition's sign-off run, both copied to
+``build/checks/signoff_copy``, in 83 s::
+
+    mode   corner           clock        pins   mean ns    min ns    max ns    off ns    bar ns macros macro late
+    func   slow_1p08V_125C  core_clk     8123     3.123     2.670     4.231     1.108     0.500     11    -0.118
+      over: u_search.odd_din[35]$_DFF_N_/CLK at 4.2312 ns, mean 3.123 ns
+    func   slow_1p08V_125C  frame_clk     213     1.782     1.374     2.602     0.821     0.500      0    +0.000
+      over: u_msg_tx.msg_data[1]$_DFF_NP0_/CLK at 2.6023 ns, mean 1.782 ns
+    func   slow_1p08V_125C  spi_sclk       82     1.660     1.656     1.662     0.003     1.500      0    +0.000
+    func   typ_1p20V_25C    core_clk     8123     1.995     1.706     2.725     0.730     0.500     11    -0.087
+    func   typ_1p20V_25C    frame_clk     213     1.134     0.871     1.661     0.527     0.500      0    +0.000
+    func   fast_1p32V_m40C  core_clk     8123     1.346     1.131     1.833     0.487     0.500     11    -0.052
+    shift  slow_1p08V_125C  core_clk     8418     3.161     2.670     4.991     1.830     1.500     11    -0.155
+    shift  typ_1p20V_25C    core_clk     8418     2.019     1.706     3.199     1.180     1.500     11    -0.110
+    FAIL clock report: 5 clocks over their bar; tightest: core_clk u_search.odd_din[35]$_DFF_N_/CLK 1.108 ns from the mean, func slow_1p08V_125C, margin -0.608 ns
+
+At the slow corner in ``func`` the partition's 4,565 clock pins arrive at 2.88 ns on average (2.67 to
+3.56) and the top's 3,556 registers at 3.43 ns (2.96 to 4.23), so the top's tree does not balance its
+registers to the partition's, and the top's own spread is 1.27 ns. The latest pins are falling-edge
+flops (``u_search.odd_din``, the tag SRAM inputs, and ``u_msg_tx.msg_data``). The tag SRAMs' clock
+pins arrive 0.12 ns before the mean. This is the skew behind the result port's hold misses in the
+flat timing record. Both top-level figures are to be taken again on the top's whole sign-off run.

@@ -33,10 +33,10 @@ registers to the dispatcher's capture registers at the top (``u_frame_engine/res
 corner the partition's register is clocked at 2.63 ns and the top's at 4.16 ns, so 1.5 ns of skew
 across the boundary eats the path's 0.72 ns of delay. The top's tree is not balanced to the
 partition's own insertion delay of 1.64 ns. The top's own run saw only -0.075 ns (one endpoint in
-``u_search.new_tag``), since its timing view of the partition hides this. The other misses listed in
-the reports are that one and ones inside the top (``u_frame_rx``, ``u_spi_regs``, the message link
-outputs), which the top's run reports as well or which lie in its clock domains apart from the
-partition. A zero setup slack comes from the scan lockup latches, which borrow time.
+``u_search.new_tag``), since its timing view of the partition hides this. The reports (``paths_MODE_CORNER_hold.rpt``, the
+five worst paths of each clock) show only result-port endpoints among the violations, in every mode
+and corner, and the totals of -4.7 to -5.2 ns show that the misses are not limited to the few listed. A
+zero setup slack comes from the scan lockup latches, which borrow time.
 
 The first routed run gave -4.19 ns of setup inside the partition (``u_combiner.half_width.upper_valid``
 to ``u_combiner.lane_data[20]``), which the partition's own run does not have. The partition's nets
