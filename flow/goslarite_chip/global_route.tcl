@@ -76,10 +76,14 @@ global_route -congestion_report_file [report_file congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
 
-# hold once more on the global routes, with more in hand than behind the tree, because extraction and
-# the fast corner's lower wire capacitance take up to 0.2 ns of it
+# limits and hold once more on the global routes, with more in hand than behind the tree, because the
+# extracted wires load long nets, such as those from the partition's result pins, by a fifth more, and
+# extraction and the fast corner's lower wire capacitance take up to 0.2 ns of hold
+set cap_margin 20
+set slew_margin 10
 set hold_margin 0.15
 global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -89,4 +93,4 @@ check_placement -verbose -report_file_name [report_file placement.rpt]
 estimate_parasitics -global_routing
 save_stage
 report_scenes [list signal_layers $signal_layers clock_layers $clock_layers adjustments $adjustments \
-    partition_diodes $diodes hold_margin $hold_margin {*}[group_slacks {}] {*}[core_cell_figures]]
+    partition_diodes $diodes cap_margin $cap_margin slew_margin $slew_margin hold_margin $hold_margin {*}[group_slacks {}] {*}[core_cell_figures]]

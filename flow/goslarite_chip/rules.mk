@@ -42,7 +42,7 @@ chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
 	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
 	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-image \
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-final chip-image \
 	chip-early chip-check-floorplan ci-goslarite_chip
 
 # stand-in views of the partition
@@ -198,6 +198,34 @@ $(CHIP_BUILD)/final/$(CHIP).odb: $(CHIP_STAMPS)/final.sha
 	$(call chip_stage,final,$(CHIP_FLOW)/final.tcl,$(CHIP_SCENE_ENV))
 
 $(CHIP_BUILD)/final/$(CHIP).def: $(CHIP_BUILD)/final/$(CHIP).odb
+
+# the DEF, netlist and SPEF come with the database
+$(CHIP_BUILD)/final/$(CHIP).def $(CHIP_BUILD)/final/$(CHIP).spef: $(CHIP_BUILD)/final/$(CHIP).odb
+
+# seal ring of the die's size; the kit's script takes the die's height as its width
+CHIP_DIE = $(shell sed -n 's/^set fp_die {[^ ]* [^ ]* \([^ ]*\) \([^ ]*\)}/\1 \2/p' $(CHIP_BUILD)/floorplan/geometry.tcl)
+CHIP_KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(CHIP_BUILD)/final/sealring.gds: $(CHIP_BUILD)/floorplan/$(CHIP).odb
+	@mkdir -p $(dir $@)
+	$(CHIP_KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+		-rd width=$(word 2,$(CHIP_DIE)) -rd height=$(word 1,$(CHIP_DIE)) -rd output=$@ > $(CHIP_BUILD)/final/sealring.log 2>&1
+
+# GDS: the routed DEF with the layouts of the kit's cells, pads, bond pads and SRAMs and of the
+# partition, then the seal ring and density fill
+CHIP_PARTITION_GDS := $(BUILD)/frame_engine/final/frame_engine.gds
+CHIP_GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+	$(PLATFORM)/gds/$(CHIP_TAG_SRAM).gds $(CHIP_PARTITION_GDS)
+
+$(CHIP_BUILD)/final/$(CHIP).gds: $(CHIP_BUILD)/final/$(CHIP).odb $(CHIP_BUILD)/final/sealring.gds $(CHIP_FLOW)/gds.py \
+		$(CHIP_PARTITION_GDS)
+	$(PYTHON) $(CHIP_FLOW)/gds.py --def $(CHIP_BUILD)/final/$(CHIP).def --top $(CHIP) --technology $(PLATFORM)/sg13g2.lyt \
+		--map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(CHIP_MACRO_LEFS)) \
+		$(addprefix --gds ,$(CHIP_GDS_FILES)) --seal $(CHIP_BUILD)/final/sealring.gds \
+		--figures $(CHIP_BUILD)/final/gds.json --out $@ > $(CHIP_BUILD)/final/gds.log 2>&1 || \
+		{ tail -5 $(CHIP_BUILD)/final/gds.log; exit 1; }
+
+chip-final: $(CHIP_BUILD)/final/$(CHIP).gds
 
 # picture of the placed top
 $(CHIP_BUILD)/place/$(CHIP).png: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_FLOW)/image.py
