@@ -9,15 +9,25 @@ and released, and every other input is held idle (``msg_ready`` and ``spi_cs_n``
 An output that is X or Z at any time from 5 ns into the reset to 2 us after its release, checked at
 the start, at every change, at the release and at the end, is a fault.
 
-=========================  =====================================================  ==============
-level                      watched                                                result
-=========================  =====================================================  ==============
-``goslarite_chip``, RTL    ``frame_ready``, ``msg_valid``, ``msg_start``,          PASS, 0 unknown
-                           ``spi_miso``, ``scan_out``, and ``u_frame_engine``'s
-                           ``wr_ready``, ``job_ready``, ``res_valid``
-``frame_engine``, placed   ``wr_ready``, ``job_ready``, ``res_valid``               PASS, 0 unknown
-netlist (92 lanes)
-=========================  =====================================================  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Watched
+     - Result
+   * - ``goslarite_chip``, RTL
+     - ``frame_ready``, ``msg_valid``, ``msg_start``, ``spi_miso``, ``scan_out``, and
+       ``u_frame_engine``'s ``wr_ready``, ``job_ready``, ``res_valid``
+     - PASS, 0 unknown
+   * - ``frame_engine``, placed netlist (92 lanes)
+     - ``wr_ready``, ``job_ready``, ``res_valid``
+     - PASS, 0 unknown
+   * - ``frame_engine``, routed netlist of its sign-off run
+     - ``wr_ready``, ``job_ready``, ``res_valid``
+     - PASS, 0 unknown
+   * - ``goslarite_chip``, routed netlist of a partial sign-off run, with the partition's
+     - as for the RTL
+     - PASS, 0 unknown
 
 ::
 
@@ -42,5 +52,14 @@ The top masks it with ``test_mode``, and the chip's ``scan_out`` pads are known 
 above. Ending each partition chain on a flop with a reset, or gating ``scan_out`` inside the
 partition, would make the partition's ports known on their own.
 
-Not run yet: the top's placed or routed netlist, which needs its netlist written with the pads'
-models, and a reset from a random two-state start, which the testbench's own reset runs cover.
+The routed netlists (``make check-reset-xcheck-partition check-reset-xcheck-top`` with
+``SCAN_PARTITION_NETLIST`` and ``SCAN_TOP_NETLIST`` set to the sign-off runs' ``layout/final.v``, copied
+to ``build/checks/signoff_copy``) run with their clock trees and the pads' models. The top's first
+run failed, as it must, on a cell without a model::
+
+    final.v:19507: error: no module, interface, program or primitive is named bondpad_70x70
+    FAIL reset xcheck: can't be judged: build/checks/reset_xcheck_signoff/goslarite_chip/xcheck.log: the run did not finish
+
+The bond pad is metal alone, so ``scripts/cell_models/bondpad_70x70.v`` gives it its one pin and no
+function. Not run: a reset from a random two-state start, which the testbench's own reset runs cover,
+and the top's whole sign-off netlist, which is still to come.

@@ -47,5 +47,16 @@ The partition's routed netlist from its flow (``build/frame_engine/final/frame_e
 clock tree buffers) passes as well, each chain's pattern arriving after 1,139 cycles
 (``SCAN_PARTITION_NETLIST=build/frame_engine/final/frame_engine.v``).
 
-Not run yet: the sign-off runs' final netlists of both levels (``CHECK_STAGE=final``), and the routed
-top, whose netlist the flow has not written.
+The routed netlists of the partition's sign-off run and of a partial sign-off run of the top (both
+``layout/final.v``, copied to ``build/checks/signoff_copy``, with ``SCAN_TOP_NETLIST`` and
+``SCAN_PARTITION_NETLIST`` set to them) pass too, with both clock trees, in 196 s::
+
+    pass chain 0: 2101 flops (299 falling-edge), the pattern arrives after 2101 cycles
+    pass chain 1: 2102 flops (118 falling-edge), the pattern arrives after 2102 cycles
+    pass chain 2: 2102 flops (305 falling-edge), the pattern arrives after 2102 cycles
+    pass chain 3: 2102 flops (83 falling-edge), the pattern arrives after 2102 cycles
+    PASS scan shift: 4 of 4 chains shift 64 bits intact through 8407 flops (final.v)
+
+The routed top names its bond pads, which have no Liberty and so no model; the first try stopped on
+them (``FAIL scan shift: the simulation did not build or run``), and ``scripts/cell_models`` now gives
+the bond pad its pin alone. Not run yet: the top's whole sign-off run.

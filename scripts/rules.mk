@@ -12,7 +12,8 @@ CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
 	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
 	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut \
-	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-dropped checks-cases
+	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-top \
+	check-reset-xcheck-dropped checks-cases
 
 # utilization of the L-shaped core, both levels
 check-utilization:
@@ -139,9 +140,10 @@ $(CHECK_MODELS)/cells.v: tools/checks.mk
 # expected to fail as a whole; a level's netlist comes first, then those of its blocks
 scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
 		--chains $(3) --out $(4) \
-		--cells $(CHECK_MODELS)/cells.v --macros $(CHECK_MODELS)/macros.v --model scripts/cell_models/sg13g2_slgcp_1.v && \
+		--cells $(CHECK_MODELS)/cells.v --macros $(CHECK_MODELS)/macros.v --model scripts/cell_models/sg13g2_slgcp_1.v \
+		--model scripts/cell_models/bondpad_70x70.v && \
 	{ $(call two_state_sim,scan_shift_tb,$(4)/files.f,$(4),1,$(4)/shift.log) || \
-		{ tail -5 $(4)/build.log $(4)/shift.log; echo "FAIL scan shift: the simulation did not build or run"; exit 1; }; } && \
+		{ tail -n 5 $(4)/build.log $(4)/shift.log; echo "FAIL scan shift: the simulation did not build or run"; exit 1; }; } && \
 	$(PYTHON) scripts/scan_shift_sim.py judge --out $(4) --log $(4)/shift.log )
 
 check-scan-shift-partition: $(CHECK_MODELS)/cells.v
@@ -190,7 +192,11 @@ check-reset-xcheck-rtl:
 check-reset-xcheck-partition:
 	$(call reset_xcheck,$(XCHECK_PARTITION) --source $(SCAN_PARTITION_NETLIST),$(XCHECK_BUILD)/frame_engine)
 
-check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-partition
+check-reset-xcheck-top: $(SCAN_TOP_NETLIST)
+	$(call reset_xcheck,$(XCHECK_CHIP) --source $(SCAN_TOP_NETLIST) --source $(SCAN_PARTITION_NETLIST) \
+		--model scripts/cell_models/bondpad_70x70.v,$(XCHECK_BUILD)/goslarite_chip)
+
+check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-top
 
 # the bad input: a copy of the RTL whose msg_valid flop has lost its reset
 XCHECK_DROPPED := $(XCHECK_BUILD)/dropped
