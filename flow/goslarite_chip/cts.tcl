@@ -40,6 +40,63 @@ foreach {macro captures} {u_search.u_tag_even.u_macro u_search.even_capture* u_s
     }
 }
 
+# partition: its registers sit behind its own tree, whose insertion delay its view gives on the clock
+# pin, and the top's registers at its ports must meet them there, or hold across the boundary fails
+# where the top's capture flops are late. The tree builder leaves the pin early, so buffers in front of
+# the pin delay it until the partition's registers meet the mean of the top's boundary registers
+proc partition_insertion {} {
+    foreach lib $::env(LIBS) {
+        if {[string match *frame_engine* [file tail $lib]]} {
+            set channel [open $lib]
+            set text [read $channel]
+            close $channel
+            set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text]
+            set delays [lmap {match value} $values {set value}]
+            if {[llength $delays]} {
+                return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+            }
+        }
+    }
+    return 0.0
+}
+proc boundary_clock_pins {} {
+    set partition [[block] findInst u_frame_engine]
+    set pins {}
+    foreach term [$partition getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $partition || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {([$term isOutputSignal] && [[$other getMTerm] getName] eq "D") ||
+                ([$term isInputSignal] && [$other isOutputSignal])} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+set insertion [partition_insertion]
+set boundary_pins [boundary_clock_pins]
+set partition_delay_cell sg13g2_buf_4
+set partition_delays 0
+estimate_parasitics -placement
+while {$partition_delays < 12 && [llength $boundary_pins]} {
+    set gap [expr {[mean_arrival $boundary_pins] - [get_property [get_pins u_frame_engine/core_clk] arrival_max_rise] - $insertion}]
+    if {$gap < 0.08} {
+        break
+    }
+    insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins u_frame_engine/core_clk] \
+        -buffer_name partition_clock_delay_$partition_delays -net_name partition_clock_delay_$partition_delays
+    incr partition_delays
+    estimate_parasitics -placement
+}
+set partition_gap [expr {[mean_arrival $boundary_pins] - [get_property [get_pins u_frame_engine/core_clk] arrival_max_rise] - $insertion}]
+
 # port budgets and the propagated clocks of both modes now follow the tree
 set ::clock_tree_built 1
 read_mode_constraints
@@ -67,4 +124,6 @@ foreach scene [scenes] {
 
 save_stage -netlist
 report_scenes [list tree_nets $tree_nets tree_options $tree_options capture_buffers $capture_buffers \
+    partition_insertion $insertion boundary_registers [llength $boundary_pins] partition_delays $partition_delays \
+    partition_gap $partition_gap \
     setup_margin $setup_margin hold_margin $hold_margin {*}$clocks {*}[group_slacks {}] {*}[core_cell_figures]]

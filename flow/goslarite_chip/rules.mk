@@ -42,7 +42,7 @@ chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
 	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
 	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-final chip-image \
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-final chip-signoff chip-image \
 	chip-early chip-check-floorplan ci-goslarite_chip
 
 # stand-in views of the partition
@@ -226,6 +226,21 @@ $(CHIP_BUILD)/final/$(CHIP).gds: $(CHIP_BUILD)/final/$(CHIP).odb $(CHIP_BUILD)/f
 		{ tail -5 $(CHIP_BUILD)/final/gds.log; exit 1; }
 
 chip-final: $(CHIP_BUILD)/final/$(CHIP).gds
+
+# sign-off of the top, on the partition's own views, its GDS and its own run; each run empties its folder
+CHIP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(CHIP)
+
+chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
+	signoff run signoff/$(CHIP).toml -j $(SIGNOFF_JOBS) --out $(CHIP_SIGNOFF_OUT)
+
+# every level from a clean checkout to GDS, the partition first, then the sign-off of each; the top
+# runs even where the partition's run fails, and either failure fails the target
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frame_engine || status=1; \
+	$(MAKE) --no-print-directory chip-signoff || status=1; \
+	exit $$status
 
 # picture of the placed top
 $(CHIP_BUILD)/place/$(CHIP).png: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_FLOW)/image.py
