@@ -77,4 +77,17 @@ At the slow corner in ``func`` the partition's 4,565 clock pins arrive at 2.88 n
 registers to the partition's, and the top's own spread is 1.27 ns. The latest pins are falling-edge
 flops (``u_search.odd_din``, the tag SRAM inputs, and ``u_msg_tx.msg_data``). The tag SRAMs' clock
 pins arrive 0.12 ns before the mean. This is the skew behind the result port's hold misses in the
-flat timing record. Both top-level figures are to be taken again on the top's whole sign-off run.
+flat timing record.
+
+A later partial run of the top (05:37) moves little: at the slow corner the partition's pins arrive
+at 2.88 ns on average and the top's registers at 3.32 ns (2.87 to 4.10), and the check still fails::
+
+    func   slow_1p08V_125C  core_clk     8123     3.070     2.666     4.101     1.032     0.500     11    -0.183
+      over: u_search.odd_address[1]$_DFF_NP0_/CLK at 4.1013 ns, mean 3.070 ns
+    func   typ_1p20V_25C    core_clk     8123     1.954     1.699     2.623     0.669     0.500     11    -0.124
+    func   fast_1p32V_m40C  core_clk     8123     1.315     1.124     1.746     0.431     0.500     11    -0.085
+    FAIL clock report: 2 clocks over their bar; tightest: core_clk u_search.odd_address[1]$_DFF_NP0_/CLK 1.032 ns from the mean, func slow_1p08V_125C, margin -0.532 ns
+
+``frame_clk`` is now within its bar (0.375 ns). The late pins are the falling-edge flops that feed
+the tag SRAMs (``u_search.odd_address``, ``odd_din``). Both top-level figures are to be taken again on
+the top's whole sign-off run.

@@ -44,6 +44,23 @@ carried twice their wire capacitance (``net6117``: 0.3115 pF flat, 0.1558 pF alo
 script read each SPEF again after the constraints and a second reading under ``-path`` adds to the
 first. It now reads a block's SPEF once and only the top's again.
 
+A later partial run of the top (05:37, after its hold repair on the global routes and the change to
+the message link's launch clock) with the same partition closes most of it::
+
+    mode   corner                 setup ns    setup tns      hold ns     hold tns
+    func   slow_1p08V_125C          0.0000       0.0000       0.0449       0.0000
+    func   typ_1p20V_25C            0.0000       0.0000       0.0004       0.0000
+    func   fast_1p32V_m40C          0.0000       0.0000      -0.0285      -0.0285
+    shift  slow_1p08V_125C          0.0000       0.0000       0.0448       0.0000
+    shift  typ_1p20V_25C            0.0000       0.0000       0.0004       0.0000
+    shift  fast_1p32V_m40C          0.0000       0.0000      -0.0285      -0.0285
+    FAIL flat timing: worst setup 0.0000 ns (func slow_1p08V_125C), worst hold -0.0285 ns (func fast_1p32V_m40C)
+
+One endpoint still misses, again on the result port (``u_frame_engine/res_data[89]`` to
+``u_search.u_dispatcher.result_data[89]``), with the partition's register clocked at 1.11 ns and the
+top's at 1.72 ns at the fast corner. The miss stands until the top's tree or hold repair allows for the
+partition's own clock arrival at its result registers.
+
 Before routing
 --------------
 
