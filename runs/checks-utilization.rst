@@ -29,13 +29,19 @@ standard cells, partition       not given       0.458 mm2        0.478 mm2
 utilization                     52 %            47.43 %          49.99 %
 ==============================  ==============  ===============  ===============
 
-The routed layouts miss the target by 2.01 points, just outside the tolerance. The tree and repair
+Those routed layouts missed the target by 2.01 points, just outside the tolerance. The top's next
+routed layout (05:40, with hold repair on the global routes) added 0.003 mm2 of cells and passes, by a
+margin of 0.15 points::
+
+    standard cells            0.874 mm2 (top 0.396, partition 0.478)
+    PASS utilization: 50.15 % of the free L-shaped core, -1.85 points from 52 % (tolerance 2)
+ The tree and repair
 added 5 % of cell area, less than the 15 % that the estimate counts, so the fitted core is about 0.07
 mm2 too large for 52 %. The free area is 0.11 mm2 above the estimate, because the fitted L is 0.08
 mm2 larger than needed, as the specification notes, and the halos take 0.19 mm2 rather than 0.22
-where they meet the core's edge or each other. The outline is fixed at RTL freeze, so this miss stands
-with its figure until the outline or the cell area changes; the routed top was built before the
-partition's latest routed run, and both are to be checked again on the sign-off runs' layouts.
+where they meet the core's edge or each other. The outline is fixed at RTL freeze, so the figure sits at the
+tolerance's edge, and a smaller repair at either level would take it out again. Both levels are to be
+checked again on their final sign-off runs' layouts.
 
 ``make check-utilization-cases`` runs the hand-made layouts of ``tests/cases/check_utilization``
 (written by ``generate.py`` there). The layout at exactly 52 % passes, and the script was seen to
