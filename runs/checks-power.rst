@@ -30,6 +30,12 @@ checked with ``CHECK_SIGNOFF=build/checks/signoff_copy`` in 25 s::
     VSS: 0.221 % at the top and 0.0439 % in the partition, 0.265 % together
     PASS IR-drop split: limits 2 + 1 %, worst rail VDD at 0.346 % against 3 %
 
+The top's later partial run (05:40, copied to ``build/checks/signoff_copy2`` beside the same
+partition run) also passes::
+
+    PASS current density: 0 faults in 299150 items, worst 52.6 % of its limit (Metal1 at (367.13, 2178.02), 0.1368 mA over 0.26 um wide)
+    PASS IR-drop split: limits 2 + 1 %, worst rail VDD at 0.377 % against 3 %
+
 The first tries found tens of thousands of segments on no wire, and each was traced to a shape that
 the solver uses and the script did not yet read: the cells' own Metal1 supply pins, the metal of a
 via array on either side of its cuts, the bond pad's pin that the supply pads' nets name, and via
