@@ -33,6 +33,7 @@ step function-frame_engine signoff run signoff/frame_engine.toml --only lock,des
 step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out "$out/signoff-function-goslarite_chip"
 step flow-frame_engine make ci-flow
+step checks-cases make checks-cases
 step early-frame_engine signoff run signoff/frame_engine.toml --early build/frame_engine/place/frame_engine.def \
     --out "$out/signoff-early-frame_engine"
 step flow-goslarite_chip make ci-goslarite_chip
