@@ -55,10 +55,10 @@ sdc = ["constraints/goslarite_chip.sdc"]
 vars = { MODE = "shift" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_frame_engine/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after the first global placement, and each top segment's last flop now feeds the partition's scan input in place of the scan pad"
 
 [[allow]]
 what = "latch"
