@@ -37,7 +37,7 @@ step checks-cases make checks-cases
 step early-frame_engine signoff run signoff/frame_engine.toml --early build/frame_engine/place/frame_engine.def \
     --out "$out/signoff-early-frame_engine"
 step flow-goslarite_chip make ci-goslarite_chip
-step early-goslarite_chip signoff run signoff/goslarite_chip.toml --early build/goslarite_chip/place/goslarite_chip.def \
+step early-goslarite_chip signoff run signoff/goslarite_chip.toml --early build/goslarite_chip/global_place/goslarite_chip.def \
     --out "$out/signoff-early-goslarite_chip"
 
 if [ "$failed" -gt 0 ]; then
