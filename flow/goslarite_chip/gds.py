@@ -28,8 +28,8 @@ METAL_FILL = {
 ACTIV = 1
 GATPOLY = 5
 NO_METAL_FILL = (160, 0)
-EDGE_SEAL = (39, 0)
 PR_BOUNDARY = (189, 0)
+SEAL_CLEARANCE = 3.0
 
 # front end: Activ squares and GatPoly bars in one repeated tile, 1.1 um apart, so that no bar crosses
 # a square, and only where no cell stands
@@ -78,22 +78,19 @@ def read_design(args):
 
 
 def add_seal_ring(layout, top, path):
+    """Copies the seal ring's shapes into the top cell and returns the area that its drawn layers take."""
     seal = db.Layout()
     seal.read(path)
     source = seal.top_cell()
     source.flatten(True)
+    taken = db.Region()
     for index in seal.layer_indexes():
         info = seal.get_info(index)
         top.shapes(layout.layer(info.layer, info.datatype)).insert(source.shapes(index))
-
-
-def layer_region(layout, top, number, datatypes=None):
-    region = db.Region()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer == number and (datatypes is None or info.datatype in datatypes):
-            region.insert(top.begin_shapes_rec(index))
-    return region
+        # the drawn ring, without the die-sized boundary that comes with it
+        if info.datatype == 0:
+            taken.insert(source.shapes(index))
+    return taken.merged()
 
 
 def tiles(box, size):
@@ -232,12 +229,12 @@ def main():
     args = parser.parse_args()
 
     layout, top = read_design(args)
-    add_seal_ring(layout, top, args.seal)
+    seal = add_seal_ring(layout, top, args.seal)
 
-    # fill stays inside the seal ring's inner edge
-    seal = layer_region(layout, top, *EDGE_SEAL[:1], [EDGE_SEAL[1]])
-    inner = seal.holes() if not seal.is_empty() else db.Region(top.bbox())
-    inner.merge()
+    # fill stays inside the seal ring, clear of the inner edge of all its layers
+    if seal.is_empty():
+        sys.exit(f"gds: no seal ring in {args.seal}")
+    inner = seal.holes().merged().sized(-int(round(SEAL_CLEARANCE / layout.dbu)))
     counts = add_fill(layout, top, inner, args.tile, args.workers)
 
     # the die's outline, so that the density rules count over the whole die

@@ -42,7 +42,7 @@ chip_stage = mkdir -p $(CHIP_BUILD)/$(1) && \
 	$(CHIP_ENV) STAGE=$(1) $(3) $(call layout,$(2),$(CHIP_BUILD)/$(1)/$(1).log) || \
 	{ tail -20 $(CHIP_BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-final chip-signoff chip-image \
+.PHONY: chip-stub chip-synth chip-floorplan chip-scan chip-grid chip-global-place chip-stitch chip-place chip-cts chip-global-route chip-antenna chip-route chip-fill chip-final chip-signoff chip-routed-image chip-image \
 	chip-early chip-check-floorplan ci-goslarite_chip
 
 # stand-in views of the partition
@@ -241,6 +241,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-frame_engine || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	exit $$status
+
+# picture of the routed top; doc/goslarite_chip_routed.png is a copy of it
+$(CHIP_BUILD)/final/$(CHIP).png: $(CHIP_BUILD)/final/$(CHIP).gds $(CHIP_FLOW)/routed_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CHIP_FLOW)/routed_image.py -rd gds=$< -rd layers=$(PLATFORM)/sg13g2.lyp \
+		-rd png=$@ -rd width=1000 > $(CHIP_BUILD)/final/image.log 2>&1
+
+chip-routed-image: $(CHIP_BUILD)/final/$(CHIP).png
 
 # picture of the placed top
 $(CHIP_BUILD)/place/$(CHIP).png: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_FLOW)/image.py
