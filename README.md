@@ -18,7 +18,7 @@ north-east corner, the partition in the south leg and the tag SRAMs in the west 
 
 The design is **not signed off**. The RTL, its testbench, both levels' constraints and the
 flow through placement are in place; clock trees, routing, GDS and the whole sign-off run
-are open. Open items stand in `signoff/pending` and `tb/pending`.
+are open. Open items stand in `signoff/pending`, the one list that the sign-off command reads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
