@@ -19,6 +19,13 @@ module reset_sync (
     end
 
     // scan controls every reset straight from the pad
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // The bypass is a mux cell, not logic for synthesis to restructure: a merged gate let rst_n reach
+    // the flops' clears beside the two stages and could glitch when test_mode and rst_n change together.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
