@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R12 come from that review
 and R13 to R18 from a later reading of the plan. R19 comes from a review of
-the design and R20 from the search unit's own testbench. Every fix is part of the
+the design R20 from the search unit's own testbench and R21 from the sign-off crossing check of
+the first layout. Every fix is part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
 a run that does not exist yet.
@@ -193,3 +194,14 @@ a run that does not exist yet.
        cycles after the verdict.
      - search unit case late_random, whose check fails a job sent while rows
        are still being written
+   * - R21
+     - Synthesis merged each reset synchronizer's test bypass into one gate
+       with a consensus term on the raw reset. In functional mode the gate
+       still equals the second stage, but ``rst_n`` reached the clear of every
+       flop behind it beside the two stages, so the reset's release was not
+       the synchronizer's alone, and the bypass could glitch when
+       ``test_mode`` and ``rst_n`` change together.
+     - minor
+     - The bypass is a mux cell instantiated in the synchronizer, which
+       synthesis keeps as written.
+     - sign-off crossing check of both levels
