@@ -72,7 +72,7 @@
       "+test=backpressure",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review",
       "+test=rules",
       "+test=ageing",
