@@ -28,7 +28,7 @@ a run that does not exist yet.
      - Shifter and bit counter reset asynchronously while ``rst_n`` is 0 or
        ``spi_cs_n`` is 1, without a synchronizer, and the handshake toggles
        reset by ``rst_n`` alone.
-     - resets run (planned)
+     - resets run (first write 50 ns after a 20 ns ``rst_n``)
    * - R2
      - The search started at the tag write while the row was still being
        written. A sender pause of 200 link clocks after nibble 48, a
@@ -37,7 +37,8 @@ a run that does not exist yet.
      - serious
      - The tag is written and the entry made pending only after the ninth
        strip word, and a cut burst leaves its entry free.
-     - review run (planned), resets run (planned)
+     - review run (200-cycle pause after nibble 48, start after an odd
+       nibble count), resets run (``link_reset`` at nibble 100)
    * - R3
      - Domain resets split the link FIFOs. A ``core_reset`` that cleared one
        pointer of the output FIFO made the link side send stale entries, a
@@ -47,7 +48,8 @@ a run that does not exist yet.
      - Both FIFOs and their pointers are cleared by ``link_reset`` and
        ``rst_n`` only, an output entry holds a whole message, and input bytes
        carry a start flag up to which the ingress discards.
-     - resets run (planned)
+     - resets run (``core_reset`` with a message held in flight),
+       reset_sweep run (each reset over a FIFO word's crossing)
    * - R4
      - The floorplan did not fit. The south leg could not hold the five-strip
        column with its channels and a control band, the band under the notch
@@ -57,7 +59,7 @@ a run that does not exist yet.
      - Partition sized from its strip stack and inset 40 um, core about
        2.2 x 1.97 mm, SPI registers and clock root in the west leg, a
        fallback arrangement named if 52% cannot be met.
-     - first floorplan and placement (planned)
+     - runs fe-04 and chip-03, utilization check (checks-utilization)
    * - R5
      - The planned ECO needs the beam. Two position reports in one slot from
        one beam on different channels are two transmissions, and beam and
@@ -65,7 +67,7 @@ a run that does not exist yet.
      - serious
      - The tag carries beam and channel, with the slot narrowed to 12 bits
        modulo 2250 and the Doppler to 8 bits.
-     - review run (planned)
+     - review run (same beam and slot, channels A and B)
    * - R6
      - A message was sent twice. Beam A decoded alone and its entry was
        cleared, then copies from beams B and C matched each other and decoded
@@ -74,7 +76,7 @@ a run that does not exist yet.
      - Entries keep a decoded state, a new burst that matches a decoded entry
        of the same transmission is retired as a duplicate, and decoded
        entries are never combined.
-     - review run (planned)
+     - review run (three beams, the first decoding alone)
    * - R7
      - A threshold written in mid-search took effect at an unpredictable tag
        pair, because the handshake lands two or three core cycles after the
@@ -82,7 +84,7 @@ a run that does not exist yet.
      - minor
      - Thresholds are shadowed at search start and the flip weight at job
        start.
-     - review run (planned)
+     - review run (``SLOT_WINDOW`` written in mid-search)
    * - R8
      - Flops on the partition's clock, reset and scan enable ports would leave
        the partition unreset with a stopped clock and let shifted data toggle
@@ -90,7 +92,8 @@ a run that does not exist yet.
      - minor
      - These ports are not registered, and the partition synchronizes its own
        reset with the test-mode bypass.
-     - resets run (planned)
+     - four-state reset check and scan shift simulation of both routed
+       levels (checks-reset-xcheck, checks-scan-shift)
    * - R9
      - The latency table left out the partition's two pin registers, so 310
        cycles were 313 (317 at 92 lanes) against the limit of 320.
@@ -103,21 +106,22 @@ a run that does not exist yet.
        about 700 pins in full channels.
      - minor
      - SRAM inputs are launched from falling-edge flops beside the pins.
-     - sign-off timing (planned)
+     - partition sign-off run fe-06 (hold +0.056 ns at the fast corner),
+       top level planned
    * - R11
      - The top-level cell estimates summed to 12,000, not 13,000, and a width
        already at 184 lanes can only lower the count.
      - minor
      - Estimates corrected to 12,500 and 18,000, and an undershoot at 184
        lanes corrects the estimate.
-     - first floorplan and placement (planned)
+     - first synthesis, run synth-01
    * - R12
      - The SPI output pad delay was quoted at 3 pF (3.1 ns), while at 10 pF it
        is 4.1 to 4.3 ns. The conclusion to launch ``spi_miso`` on the rising
        edge holds.
      - minor
      - Figure corrected.
-     - sign-off timing (planned)
+     - top-level sign-off timing (planned)
    * - R13
      - A vessel's next position report, ten slots after its first, matched
        the decoded first entry within the thresholds and was retired as a
@@ -125,7 +129,8 @@ a run that does not exist yet.
      - serious
      - A new burst is retired only when slot and channel equal those of the
        decoded entry. Other decoded matches are ignored and a job runs.
-     - review run (planned)
+     - review run (next report 300 slots later with one error is decoded
+       and sent)
    * - R14
      - Slot numbers repeat every minute, so an entry older than 50 s matched a
        burst of a later minute whose slot fell within the 375-slot window.
@@ -133,7 +138,7 @@ a run that does not exist yet.
      - serious
      - Ageing by snapshots of the count of tags written, which stops an entry
        from matching between seven and eight periods after its tag write.
-     - review run (planned)
+     - ageing run (``AGE_PERIOD`` 1)
    * - R15
      - With registered ready signals, the sender saw ``wr_ready`` fall two
        cycles late and launched frame-store words that found no room, and a
@@ -142,7 +147,8 @@ a run that does not exist yet.
      - Ready is advance notice, the partition keeps a write queue of four
        words with ``wr_ready`` high only while three are free, and at most
        one job is outstanding.
-     - backpressure run (planned)
+     - frame engine unit bench (writes while a job holds the port), search
+       unit bench (random ``wr_ready`` and ``job_ready`` low), backpressure run
    * - R16
      - ``rst_n`` released during an SPI transfer let the shifter take the
        rest of the transfer as a command and data, so a register could be
@@ -151,7 +157,8 @@ a run that does not exist yet.
      - An armed flag, set once the core has seen ``spi_cs_n`` high after
        reset, holds the shifter in reset until then, and ``spi_cs_n`` has a
        minimum high time of 50 ns.
-     - resets run (planned)
+     - resets run (``rst_n`` released in a read whose remaining bits form a
+       write)
    * - R17
      - The output message needs the new burst's slot, Doppler, beam and
        channel, 26 bits, which do not fit the row's 24 spare bits.
@@ -166,7 +173,8 @@ a run that does not exist yet.
        outcomes.
      - minor
      - The entry at the write pointer is excluded from matching.
-     - review run (planned)
+     - model self-test of the excluded entries; no directed RTL case yet
+       (planned)
    * - R19
      - The verdict of the outstanding job landed while the next search ran,
        after the scan had compared some of that job's rows as pending. With
@@ -180,8 +188,7 @@ a run that does not exist yet.
        at dispatch when its verdict decoded during the search. A job row that
        matched as pending with the same slot and channel makes the burst a
        duplicate after that verdict.
-     - search unit cases late_rows, late_duplicate and late_random, review
-       run (planned)
+     - search unit cases late_rows, late_duplicate and late_random
    * - R20
      - A job sent within four cycles of a decoded verdict overwrote the job
        rows while the entry table was still writing the decoded job's rows
