@@ -106,8 +106,8 @@ reason = "in shift the reset synchronizers are bypassed, and rst_n is held high 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_spi_regs.link_reset", "u_spi_regs.core_reset"]
-reason = "a link or core reset written over SPI asserts the domain's reset asynchronously and is released through that domain's reset synchronizer"
+from = ["u_spi_regs.link_reset"]
+reason = "a link reset written over SPI asserts the link domain's reset asynchronously and is released through that domain's reset synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -234,7 +234,8 @@ def main():
     # fill stays inside the seal ring, clear of the inner edge of all its layers
     if seal.is_empty():
         sys.exit(f"gds: no seal ring in {args.seal}")
-    inner = seal.holes().merged().sized(-int(round(SEAL_CLEARANCE / layout.dbu)))
+    # the ring is drawn as concentric rings, whose holes nest, so the ring's own shapes are taken out
+    inner = seal.holes().merged() - seal.sized(int(round(SEAL_CLEARANCE / layout.dbu)))
     counts = add_fill(layout, top, inner, args.tile, args.workers)
 
     # the die's outline, so that the density rules count over the whole die

@@ -76,10 +76,10 @@ global_route -congestion_report_file [report_file congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
 
-# limits and hold once more on the global routes, with more in hand than behind the tree, because the
-# extracted wires load long nets, such as those from the partition's result pins, by a fifth more, and
-# extraction and the fast corner's lower wire capacitance take up to 0.2 ns of hold
-set cap_margin 20
+# limits and hold once more on the global routes, with more in hand than behind the tree: the
+# extracted wires load long nets, such as the write pointer and the partition's result pins, by up to
+# two fifths more, and extraction and the fast corner's lower wire capacitance take up to 0.2 ns of hold
+set cap_margin 40
 set slew_margin 10
 set hold_margin 0.15
 global_route -start_incremental
