@@ -5,15 +5,24 @@ Goslarite-AISD chip integration
 the hardened partition ``frame_engine`` as a macro, the two tag SRAMs and the rest of the logic.
 This note gives what the package, the board and the partition's owner see of it: the die, the
 pads and their leads, the partition's place and pins, and the clocks and resets at the pins.
-Figures come from run chip-02 (``runs/chip-02-partition-abstract.rst``) and are set again whenever
-the partition's outline changes. The floorplan script ``flow/goslarite_chip/floorplan.py`` holds every
-size named here.
+Figures of the floorplan come from run chip-02 (``runs/chip-02-partition-abstract.rst``) and are set
+again whenever the partition's outline changes; those of the routed top come from run chip-04
+(``runs/chip-04-routed.rst``) and its sign-off run (``runs/signoff-goslarite_chip.rst``). The floorplan
+script ``flow/goslarite_chip/floorplan.py`` holds every size named here.
+
+.. image:: goslarite_chip_routed.png
+   :width: 600
+   :alt: routed top level of run chip-04
+
+The picture shows the GDS of run chip-04, which passed sign-off, without fill and front-end layers:
+the pads and bond pads with the seal ring around them, the tag SRAMs and the partition's frame-store
+SRAMs in yellow, the routing of both levels, and the empty notch in the north-east corner.
 
 .. image:: goslarite_chip_placed.png
    :width: 600
    :alt: placed top level of run chip-02
 
-The picture shows run chip-02 after detailed placement: pads and bond pads in orange, the tag
+The second picture shows run chip-02 after detailed placement: pads and bond pads in orange, the tag
 SRAMs and the partition in grey, standard cells in blue, the notch hatched in red, the
 TopMetal1 straps in orange and the TopMetal2 straps and core ring in green.
 
@@ -50,7 +59,9 @@ The plan's estimate of about 2.8 x 2.6 mm left no room for the seal ring and the
 die is 0.1 mm wider and 0.07 mm taller. The gap between two pads is 85 um on the north and south
 sides and about 69 um on the east and west sides, and I/O fillers fill it, so no pad abuts
 another. The I/O supply ring runs through the pads and fillers by abutment. Each pad's 70 um bond
-pad lies outside it, 5 um in from its side edge.
+pad lies outside it, 5 um in from its side edge. A signal port is drawn on TopMetal1 over its bond
+pad, whose pin spans Metal2 to TopMetal2, since no signal may lie above TopMetal1; the supply ports
+stay on TopMetal2.
 
 Pads and leads
 --------------
@@ -214,3 +225,68 @@ the core's bounding box. Inside it the grid has TopMetal1 straps in VDD and VSS 
 um, TopMetal2 straps every 75.6 um, Metal5 straps every 37.8 um along the rows, which also cross
 the tag SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair stands in the 30.3 um between
 the partition's halo and the east core edge. The eight I/O supply pads feed the pads' own ring.
+
+Scan chains
+-----------
+
+Each of the four chains starts at its ``scan_in`` pad, passes a segment of the top's flops, enters
+the partition's chain of the same number at ``u_frame_engine.scan_in[k]`` and leaves through
+``scan_out[k]``, which the RTL holds low unless ``test_mode`` is high. The top's segments are cut so
+that the whole chains differ by one flop at most. A lockup latch (``sg13g2_dllrq_1``, reset tied
+high, open while ``core_clk`` is low) stands at each segment's start and where its flops pass from
+falling to rising edge, and no segment ends on a synchronizer's first stage. The chain order is written
+to ``build/goslarite_chip/stitch/chains.txt``, a line a flop: chain, edge and instance, the partition's
+flops under ``u_frame_engine/``.
+
+=====  ===========  =================  =====  ==============
+chain  top's flops  partition's flops  whole  lockup latches
+=====  ===========  =================  =====  ==============
+0      962          1,139              2,101  2
+1      963          1,139              2,102  1
+2      963          1,139              2,102  2
+3      963          1,139              2,102  2
+=====  ===========  =================  =====  ==============
+
+Clock trees
+-----------
+
+The trees start on the core side of the ``core_clk``, ``frame_clk`` and ``spi_sclk`` pads, pass the
+test clock muxes, and reach 44 nets with leaves of at most eight sinks. The tag SRAMs are clocked
+0.15 to 0.18 ns ahead of their capture flops, for the read path. The partition's clock pin has six
+buffers in front of it, so that its registers, behind the insertion delay that its slow view gives,
+meet the top's registers at its ports. ``msg_clk`` is the link clock leaving through its output
+pad, a sink of the link tree, and the six falling-edge launch flops of the message link hang straight
+on their inverter, beside the link tree's leaves that clock the capture flops behind the west pads.
+
+=========================================  ====================  ===================
+figure, sign-off run                       slow corner           fast corner
+=========================================  ====================  ===================
+mean clock arrival, core_clk registers     4.25 ns               1.82 ns
+mean clock arrival, frame_clk registers    1.76 ns               0.74 ns
+mean clock arrival, spi_sclk registers     1.66 ns               0.72 ns
+clock skew, all registers                  1.54 ns
+clock slew at registers, typical corner    63 ps
+=========================================  ====================  ===================
+
+Layout
+------
+
+=========================================  =======================================
+figure, run chip-04                        value
+=========================================  =======================================
+standard cells, area                       20,090, 398,553 um2
+utilization of the L less SRAMs and halos  50.9 %
+diodes at the partition's edge             313
+global route                               no gcell edge short of tracks
+detailed route, markers                    0
+fill density over the die                  Activ 36.7 %, GatPoly 15.7 %, Metal1 to
+                                           Metal5 36.5 to 55.9 %, TopMetal1 47.6 %,
+                                           TopMetal2 44.9 %
+static IR drop, sign-off run               1.02 % of VDD
+=========================================  =======================================
+
+The GDS (``make chip-final``) holds the routed DEF with the layouts of the kit's cells, pads, bond pads
+and tag SRAMs and of the partition, the kit's seal ring, and Activ, GatPoly and metal fill, all in the
+top cell. ``make chip-signoff`` runs the sign-off command on it, and ``make signoff`` builds and signs
+off the partition first and then the top.
+
