@@ -80,3 +80,46 @@ proc build_clock_trees {args} {
     set_propagated_clock [all_clocks]
     return [llength $nets]
 }
+
+# the partition's fast view reads its result registers later than flat timing of both levels does,
+# which found hold on the result port 0.05 ns short at the fast corner; the top's registers that take
+# the partition's outputs therefore keep more hold in hand in every repair, in both modes
+set partition_hold_extra 0.12
+proc partition_capture_clock_pins {} {
+    set partition [[block] findInst u_frame_engine]
+    set pins {}
+    foreach term [$partition getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set frontier [list [$term getNet]]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach load [$net getITerms] {
+                    set inst [$load getInst]
+                    set cell [[$inst getMaster] getName]
+                    if {$inst eq $partition || ![$load isInputSignal]} {
+                        continue
+                    }
+                    if {[string match sg13g2_sdfrbp* $cell] && [[$load getMTerm] getName] eq "D"} {
+                        lappend pins [get_pins [$inst getName]/CLK]
+                    } elseif {[string match *_buf_* $cell] || [string match *dlygate* $cell]} {
+                        lappend next [[$inst findITerm X] getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $pins
+}
+proc hold_in_hand_at_partition {} {
+    set pins [partition_capture_clock_pins]
+    foreach mode $::timed_modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $::partition_hold_extra}] $pins
+    }
+    set_mode [lindex $::timed_modes 0]
+    return [llength $pins]
+}

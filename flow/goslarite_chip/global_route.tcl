@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 
 load_stage_scenes cts
@@ -84,6 +85,7 @@ set slew_margin 10
 set hold_margin 0.15
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set partition_captures [hold_in_hand_at_partition]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -93,4 +95,4 @@ check_placement -verbose -report_file_name [report_file placement.rpt]
 estimate_parasitics -global_routing
 save_stage
 report_scenes [list signal_layers $signal_layers clock_layers $clock_layers adjustments $adjustments \
-    partition_diodes $diodes cap_margin $cap_margin slew_margin $slew_margin hold_margin $hold_margin {*}[group_slacks {}] {*}[core_cell_figures]]
+    partition_diodes $diodes partition_captures $partition_captures cap_margin $cap_margin slew_margin $slew_margin hold_margin $hold_margin {*}[group_slacks {}] {*}[core_cell_figures]]

@@ -153,7 +153,7 @@ chip-cts: $(CHIP_BUILD)/cts/$(CHIP).odb
 
 # global route, with diodes at the partition's edge
 $(CHIP_STAMPS)/global_route.sha: $(CHIP_BUILD)/cts/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/figures.tcl \
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl \
 		$(CHIP_COMMON) $(CHIP_HOOKS)
 
 $(CHIP_BUILD)/global_route/$(CHIP).odb: $(CHIP_STAMPS)/global_route.sha
@@ -173,7 +173,7 @@ chip-antenna: $(CHIP_BUILD)/antenna/$(CHIP).odb
 
 # detailed route, with antenna rounds
 $(CHIP_STAMPS)/detail_route.sha: $(CHIP_BUILD)/antenna/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/detail_route.tcl $(CHIP_FLOW)/figures.tcl \
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/detail_route.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl \
 		$(CHIP_COMMON) $(CHIP_HOOKS)
 
 $(CHIP_BUILD)/detail_route/$(CHIP).odb: $(CHIP_STAMPS)/detail_route.sha
