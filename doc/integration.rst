@@ -265,7 +265,7 @@ mean clock arrival, core_clk registers     4.25 ns               1.82 ns
 mean clock arrival, frame_clk registers    1.76 ns               0.74 ns
 mean clock arrival, spi_sclk registers     1.66 ns               0.72 ns
 clock skew, all registers                  1.54 ns
-clock slew at registers, typical corner    63 ps
+clock slew at registers, typical corner    64 ps
 =========================================  ====================  ===================
 
 Layout
@@ -274,8 +274,8 @@ Layout
 =========================================  =======================================
 figure, run chip-04                        value
 =========================================  =======================================
-standard cells, area                       20,090, 398,553 um2
-utilization of the L less SRAMs and halos  50.9 %
+standard cells, area                       20,244, 400,866 um2
+utilization of the L less SRAMs and halos  51.2 %
 diodes at the partition's edge             313
 global route                               no gcell edge short of tracks
 detailed route, markers                    0

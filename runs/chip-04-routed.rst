@@ -42,22 +42,27 @@ fanout of 8 at the leaves and the skew of each tree bounded to 250 ps. Three ste
   port registers (sign-off bar 0.5 ns);
 - the partition's clock pin gets six ``sg13g2_buf_4`` in front of it, until the partition's registers
   (the pin plus the 2.29 ns insertion delay of its slow view) meet the mean of the 227 top registers at
-  its ports within 0.08 ns (they end 0.04 ns past it). Flat timing of the earlier layout had the partition's result registers at
-  2.63 ns and the top's capture registers at 4.16 ns, and missed hold on the result port by 0.46 ns.
+  its ports within 0.08 ns (they end 0.04 ns past it). Flat timing of the earlier layout had the
+  partition's result registers at 2.63 ns and the top's capture registers at 4.16 ns, and missed hold on
+  the result port by 0.46 ns; with the delay it missed by 0.051 ns at the fast corner alone, since
+  the balance holds at the slow corner, and the 179 top registers that take the partition's outputs now
+  keep 0.12 ns more hold in hand in every repair.
 
 Route
 -----
 
 Global route holds back 0.65 of Metal2, 0.5 of Metal3 and 0.15 above. It ends with no gcell edge short
-of tracks, but 2,002 edges over the adjusted capacity by 3,328 tracks, in the channel between the
+of tracks, but 2,105 edges over the adjusted capacity by 3,440 tracks, in the channel between the
 partition and the lower tag SRAM and in the 33 um gaps beside that SRAM, through which all traffic
 between the west band and the west leg passes; the tightest gcell holds 131 % of what detailed
 routing can fill. Detailed routing then ends with no marker and no antenna violation in 1.5 minutes, but there the
 routes of that channel detour up to three times the global routes' length (``u_search.wp[4]``:
 0.10 pF estimated, 0.36 pF extracted). So the routed layout is extracted, load, slew (40 % in hand),
 setup (0.4 ns in hand, for the 12 % more wire capacitance of sign-off's slow corner) and hold are
-repaired with every other cell held in place, and the 287 nets whose pins or cells changed are routed
-again, again with no marker.
+repaired with every other cell held in place, and the nets whose pins or cells changed are routed
+again. A buffer that this repair adds may find room only far from its loads in that channel, so the
+repair runs again on the new routes until it changes nothing: 313, 13 and 0 nets, each round with no
+marker.
 The notch has no wire. Before global routing 313 ``sg13g2_antennanp`` diodes stand beside the
 partition's input pins and beside each top gate that its outputs drive; antenna repair adds 2.
 
@@ -86,6 +91,9 @@ capacitance, u_search.wp[7]                   332.9 fF (limit 300)         repai
 setup, u_entry_table.staged_index to pending  -0.272 ns                    the same, 0.4 ns in hand
 drc, AFil.c (a second run)                    844 in the seal ring's       fill clear of all its rings,
                                               inner ring                   which nest
+capacitance of the repair's own buffers       2 pins, 307.8 fF             repair rounds until no change
+flat hold, result port, fast corner           -0.051 ns                    0.12 ns more hold in hand at
+                                                                           the partition's capture flops
 ============================================  ===========================  ==============================
 
 The crossing check failed on the reset synchronizers: synthesis built each one's test bypass as
@@ -101,14 +109,14 @@ Slow corner, both modes and both corners behind the tree; before the tree the pl
 ``flow`` mode on a trial tree. Area and cells are the standard cells of the rows, without fill cells;
 utilization is over the rows of the L less the SRAMs and their halos (783,505 um2).
 
-=============  =======  =======  ========  ===========  ===========  ======  ========
-stage          setup    TNS      hold      cells        area (um2)   util.   markers
-=============  =======  =======  ========  ===========  ===========  ======  ========
-placement      0 (a)    0        -1.332    18,583       385,440      49.2 %
-clock tree     0 (a)    0        +0.100    18,842       387,169      49.4 %
-global route   0 (a)    0        +0.141    19,920       397,252      50.7 %
-detailed route                             20,090       398,553      50.9 %  0
-=============  =======  =======  ========  ===========  ===========  ======  ========
+==============  =======  =======  ========  ===========  ===========  ======  ========
+stage           setup    TNS      hold      cells        area (um2)   util.   markers
+==============  =======  =======  ========  ===========  ===========  ======  ========
+placement       0 (a)    0        -1.332    18,583       385,440      49.2 %
+clock tree      0 (a)    0        +0.100    18,842       387,169      49.4 %
+global route    0 (a)    0        +0.145    20,055       399,359      51.0 %
+detailed route                              20,244       400,866      51.2 %  0
+==============  =======  =======  ========  ===========  ===========  ======  ========
 
 (a) The scan lockup latches borrow time and read as zero slack; the worst edge-triggered end has
 +0.82 ns behind the tree. Hold at placement is before any hold repair. The flow's own extraction of the

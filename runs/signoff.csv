@@ -15,16 +15,16 @@ frame_engine,timed_endpoints,20132
 frame_engine,wire_length_um,2.08524e+06
 goslarite_chip,bench_cycles_per_burst,263
 goslarite_chip,bench_verdict_latency,315
-goslarite_chip,cell_area_um2,398553
+goslarite_chip,cell_area_um2,400866
 goslarite_chip,core_area_um2,4.33232e+06
 goslarite_chip,die_area_um2,7.743e+06
 goslarite_chip,excepted_endpoints,5053
 goslarite_chip,exceptions,27
-goslarite_chip,hold_slack_ns,0.078213
+goslarite_chip,hold_slack_ns,0.082832
 goslarite_chip,max_delays_ns,67.44
 goslarite_chip,period_ns,8.47
-goslarite_chip,power_mw,43.865
+goslarite_chip,power_mw,43.86
 goslarite_chip,setup_slack_ns,0
 goslarite_chip,synth_cells,14783
 goslarite_chip,timed_endpoints,19707
-goslarite_chip,wire_length_um,1.67346e+06
+goslarite_chip,wire_length_um,1.67464e+06
