@@ -9,5 +9,5 @@ chip-03-forwarded-clock,2026-12-23,goslarite_chip,detailed placement (trial tree
 fe-05-routed,2026-12-23,frame_engine,GDS,0.775,0.000,0.026,0,0,477693
 fe-06-signoff,2026-12-23,frame_engine,sign-off (pass),0.703,0.000,0.045,0,0,478459
 fe-07-reset-bypass,2026-12-23,frame_engine,sign-off (PASS),0.000,0.000,0.043,0,0,475665
-chip-04-routed,2026-12-23,goslarite_chip,GDS (seal ring and fill),0.000,0.000,0.078,0,0,398553
-signoff-goslarite_chip,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.078,0,0,398553
+chip-04-routed,2026-12-23,goslarite_chip,GDS (seal ring and fill),0.000,0.000,0.083,0,0,400866
+signoff-goslarite_chip,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.083,0,0,400866
