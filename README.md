@@ -19,21 +19,21 @@ strips in the south leg, and the tag SRAMs in the west leg.
 
 Both levels give SIGNOFF PASS from the sign-off command, the partition in run fe-07 and the
 top in run chip-04, in both modes at the slow, typical and fast corners. The design is **not
-yet signed off**, because two of the project's own checks that stand beside the command still
-miss: flat timing across the hierarchy misses hold by 0.051 ns on one result-port path at the
-fast corner, and the clock report holds the top's falling-edge tag-SRAM input flops 0.81 ns
-from the mean clock arrival against its 0.5 ns bar. Both stand in `signoff/pending`, the one
-list of open items, with the testbench's two rows on what the ports cannot show.
+yet signed off**, because one of the project's own checks beside the command still misses: the
+clock report holds the top's falling-edge tag-SRAM input flops 0.816 ns from the mean clock
+arrival against its 0.5 ns bar for every register (the command's own clocks check, which counts
+port registers only, passes). It stands in `signoff/pending`, the one list of open items, with
+the testbench's two rows on what the ports cannot show.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels | 8.47 ns | met; worst hold +0.043 ns (partition), +0.078 ns (top), fast corner | fe-07, chip-04 (sign-off) |
-| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold -0.051 ns on one path at the fast corner | chip-04, `make check-flat-timing` |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels | 8.47 ns | met; worst hold +0.043 ns (partition), +0.083 ns (top), fast corner | fe-07, chip-04 (sign-off) |
+| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | chip-04, `make check-flat-timing` |
 | Frame link window, message link, SPI budgets | locked limits | met (sign-off slack and sdc checks) | chip-04 (sign-off) |
 | Sustained throughput | at most 288 cycles a burst | 263 | testbench run workload |
 | Tag write to verdict | at most 320 cycles | 315 | testbench run latency |
 | Cells, both levels | about 31,000 | 32,168 synthesized at 92 lanes (17,385 and 14,783) | fe-07, chip-04 |
-| Utilization of the L-shaped core less SRAMs and halos | 52% | 50.48% (within the check's 2 points) | chip-04, `make check-utilization` |
+| Utilization of the L-shaped core less SRAMs and halos | 52% | 50.29% routed (within the check's 2 points) | chip-04, `make check-utilization` |
 | Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 1.02% top, 0.048% partition | chip-04, fe-07 (sign-off) |
 | Current density on straps and vias | the kit's DC limits | worst item at 50.3% of its limit | fe-07, chip-04, `make check-power` |
 | Scan | four balanced chains | 2,101 to 2,102 flops each, shifted intact at 20 MHz | chip-04, `make check-scan-shift` |
@@ -58,14 +58,14 @@ review finding or a failing test. The outline is fixed with it:
 | Notch, north-east, no cells, straps or wires | 1330.08 x 650.16 um (19.95% of the box) |
 | L-shaped core | 3.468 mm2 |
 | Partition `frame_engine` | 1941.6 x 1232.28 um at (568.32, 393.12) |
-| Utilization of the L less SRAMs and halos, routed | 50.48% against 52% |
+| Utilization of the L less SRAMs and halos, routed | 50.29% against 52% |
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level |
-| `make signoff` | every level from a clean checkout to GDS, the partition first, and the sign-off command on each |
+| `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each, then the project's own checks on the routed levels |
 | `make checks CHECK_STAGE=final` | the project's own checks on the routed levels and their sign-off runs |
 | `make bench` | the top-level testbench's eleven runs |
 | `make unit` | the unit testbenches |
