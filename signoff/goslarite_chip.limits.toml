@@ -91,3 +91,8 @@ max = 288
 [[goal]]
 figure = "bench_verdict_latency"
 max = 320
+
+# outline at RTL freeze: the die may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 7743000
