@@ -11,6 +11,7 @@ CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
 	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
+	check-setup-margin check-setup-margin-cases \
 	check-scan-shift check-scan-shift-partition check-scan-shift-top check-scan-shift-cut \
 	check-reset-xcheck check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-top \
 	check-reset-xcheck-dropped checks-cases
@@ -125,6 +126,26 @@ check-clock-report-cases:
 	$(call CLOCK_CASE,balanced)
 	! $(call CLOCK_CASE,skewed)
 
+# worst edge-triggered setup at the slow corner and hold at the fast corner of each level and mode, from the
+# sign-off runs' final netlists and SPEFs; the lockup latches' borrowing hides setup in the sign-off figure
+SETUP_MARGIN = sta -no_init -no_splash -exit scripts/setup_margin.tcl
+
+check-setup-margin:
+	SETUP_MARGIN_ARGS="--out $(CHECKS_BUILD)/setup_margin/final" $(SETUP_MARGIN)
+
+# a hand-made latch path passes at its period, and fails at a cut period and without its fast SPEF
+SETUP_CASES := $(CHECKS_CASES)/setup_margin
+SETUP_CASE = SETUP_MARGIN_ARGS="--levels {{tiny $(SETUP_CASES)/tiny.v $(SETUP_CASES)/$(2) $(SETUP_CASES)/$(1) {}}} \
+	--modes func --out $(CHECKS_BUILD)/setup_margin/case_$(3)" $(SETUP_MARGIN) > $(CHECKS_BUILD)/setup_margin/case_$(3).log
+
+check-setup-margin-cases:
+	mkdir -p $(CHECKS_BUILD)/setup_margin
+	$(call SETUP_CASE,tiny.sdc,parasitics,good)
+	! $(call SETUP_CASE,tiny_cut.sdc,parasitics,cut)
+	grep -q "^FAIL setup margin: worst edge-triggered setup -" $(CHECKS_BUILD)/setup_margin/case_cut.log
+	! $(call SETUP_CASE,tiny.sdc,no_fast,no_fast)
+	grep -q "^FAIL setup margin: tiny: no file .*fast_1p32V_m40C.spef" $(CHECKS_BUILD)/setup_margin/case_no_fast.log
+
 # scan shift through every chain of a level's netlist, in the order its stitch stage wrote
 CHECK_MODELS := $(CHECKS_BUILD)/models
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
@@ -205,8 +226,9 @@ check-reset-xcheck-dropped:
 	$(PYTHON) $(CHECKS_CASES)/reset_xcheck/drop_reset.py --rtl rtl --out $(XCHECK_DROPPED)/rtl
 	! $(call reset_xcheck,$(XCHECK_CHIP) $(addprefix --source $(XCHECK_DROPPED)/,$(CHIP_RTL_FILES)),$(XCHECK_DROPPED))
 
-checks: check-utilization check-power check-flat-timing check-clock-report check-scan-shift check-reset-xcheck
+checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
+	check-reset-xcheck
 
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
-checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-scan-shift-cut \
-	check-reset-xcheck-dropped
+checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
+	check-scan-shift-cut check-reset-xcheck-dropped
