@@ -4,6 +4,11 @@ from model.formats import SLOTS
 
 HALF_FRAME = SLOTS // 2
 
+# message types whose content repeats between transmissions; every other code of the 6-bit field
+# takes the position-report rule of the ECO chip
+REPEATING_TYPES = frozenset((5, 6, 7, 8, 10, 12, 13, 14, 15, 16, 20, 22, 23, 24, 25))
+POSITION_TYPES = frozenset(range(64)) - REPEATING_TYPES
+
 
 @dataclass(frozen=True)
 class Thresholds:
@@ -11,6 +16,7 @@ class Thresholds:
     slot_window: int = 375
     drift_rate: int = 16
     doppler_tolerance: int = 4
+    position_rule: bool = False
 
 
 def hamming(new_tag, old_tag):
@@ -39,6 +45,18 @@ def fields(tag):
     return slot, doppler, channel
 
 
+def message_type(tag):
+    return (tag >> 32) & 0x3F
+
+
+def beam(tag):
+    return (tag >> 58) & 0x1F
+
+
+def position_pair(new_tag, old_tag):
+    return message_type(new_tag) in POSITION_TYPES or message_type(old_tag) in POSITION_TYPES
+
+
 def compare(new_tag, old_tag, thresholds):
     new_slot, new_doppler, new_channel = fields(new_tag)
     old_slot, old_doppler, old_channel = fields(old_tag)
@@ -47,4 +65,7 @@ def compare(new_tag, old_tag, thresholds):
     ok_slot = slots <= thresholds.slot_window
     ok_doppler = doppler_ok(doppler_difference(new_doppler, old_doppler), slots, thresholds)
     same_transmission = new_slot == old_slot and new_channel == old_channel
-    return ok_hamming and ok_slot and ok_doppler, same_transmission
+    matched = ok_hamming and ok_slot and ok_doppler
+    if thresholds.position_rule and position_pair(new_tag, old_tag):
+        matched = matched and same_transmission and beam(new_tag) != beam(old_tag)
+    return matched, same_transmission

@@ -18,6 +18,7 @@ REGISTER_DRIFT_RATE = 0x06
 REGISTER_DOPPLER_TOLERANCE = 0x07
 REGISTER_MAX_FLIP_WEIGHT = 0x08
 REGISTER_AGE_PERIOD = 0x09
+REGISTER_POSITION_RULE = 0x0A
 COUNTER_NAMES = ("bursts", "cut_bursts", "duplicates", "jobs", "decoded", "failed", "latency_max")
 COUNTER_BASE = 0x10
 
@@ -77,11 +78,13 @@ class ChipModel:
     the chip to go idle; settled is accepted and changes nothing.
     """
 
-    def __init__(self):
+    def __init__(self, eco=False):
+        # eco models the ECO chip, whose POSITION_RULE register resets to 1
+        self.eco = eco
         self.reset()
 
     def reset(self):
-        self.thresholds = Thresholds()
+        self.thresholds = Thresholds(position_rule=self.eco)
         self.max_flip_weight = 4
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.messages = []
@@ -110,6 +113,8 @@ class ChipModel:
             self.max_flip_weight = value & 0xF
         elif address == REGISTER_AGE_PERIOD:
             self.ageing.restart(value & 0xFFFFFF, time)
+        elif address == REGISTER_POSITION_RULE and self.eco:
+            self.thresholds = replace(self.thresholds, position_rule=bool(value & 1))
         elif COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES):
             self.counters[COUNTER_NAMES[address - COUNTER_BASE]] = 0
 

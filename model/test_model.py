@@ -5,9 +5,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import ais, crc, engine, formats  # noqa: E402
-from model.match import Thresholds, compare, slot_distance  # noqa: E402
-from model.system import (DECODED, ENTRIES, PENDING, REGISTER_AGE_PERIOD, Ageing,  # noqa: E402
-                          ChipModel)
+from model.match import POSITION_TYPES, REPEATING_TYPES, Thresholds, compare, slot_distance  # noqa: E402
+from model.system import (DECODED, ENTRIES, PENDING, REGISTER_AGE_PERIOD, REGISTER_POSITION_RULE,  # noqa: E402
+                          Ageing, ChipModel)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -405,8 +405,8 @@ def read_hex(path):
     return words
 
 
-def replay(stimulus):
-    model = ChipModel()
+def replay(stimulus, eco=False):
+    model = ChipModel(eco=eco)
     count, width = stimulus[0], stimulus[1]
     blocks = []
     link_time = 0
@@ -461,6 +461,216 @@ def test_generated_vectors_current():
         scenario = build()
         for name, text in scenario.files().items():
             assert (CASES / name).read_text() == text, f"{name} is stale, run {generate_cases.COMMAND}"
+
+
+# position-report rule of the ECO chip
+
+def test_position_types():
+    assert POSITION_TYPES | REPEATING_TYPES == set(range(64)) and not POSITION_TYPES & REPEATING_TYPES
+    assert {1, 2, 3, 4, 9, 11, 17, 18, 19, 21, 26, 27} < POSITION_TYPES
+    assert {0} | set(range(28, 64)) < POSITION_TYPES
+    assert REPEATING_TYPES == {5, 6, 7, 8, 10, 12, 13, 14, 15, 16, 20, 22, 23, 24, 25}
+
+
+def typed_tag(kind, **fields):
+    return make_tag(identity=kind << 32 | 211000111, **fields)
+
+
+def test_position_rule_slot_beam_channel():
+    rule = Thresholds(position_rule=True)
+    assert compare(typed_tag(1, slot=9, beam=1), typed_tag(1, slot=9, beam=2), rule) == (True, True)
+    assert compare(typed_tag(18, slot=9, beam=31), typed_tag(18, slot=9, beam=0), rule) == (True, True)
+    assert compare(typed_tag(1, slot=9, beam=2), typed_tag(1, slot=9, beam=2), rule) == (False, True)
+    assert compare(typed_tag(1, slot=9, beam=1, channel=1), typed_tag(1, slot=9, beam=2), rule) == (False, False)
+    assert compare(typed_tag(1, slot=10, beam=1), typed_tag(1, slot=9, beam=2), rule) == (False, False)
+    assert compare(typed_tag(24, slot=10, beam=1), typed_tag(24, slot=9, beam=1), rule) == (True, False)
+    assert compare(typed_tag(5, slot=9, beam=1, channel=1), typed_tag(5, slot=9), rule) == (True, False)
+    frozen = Thresholds()
+    assert compare(typed_tag(1, slot=9, beam=2), typed_tag(1, slot=9, beam=2), frozen) == (True, True)
+    assert compare(typed_tag(1, slot=300, beam=2), typed_tag(1, slot=9, beam=2), frozen) == (True, False)
+
+
+def test_position_rule_either_type():
+    rule = Thresholds(position_rule=True)
+    for new_kind, old_kind, matched in ((1, 5, False), (5, 1, False), (1, 3, False), (5, 24, True),
+                                        (24, 0, False), (33, 24, False), (25, 8, True)):
+        assert compare(typed_tag(new_kind, slot=20, beam=1), typed_tag(old_kind, slot=9, beam=2),
+                       Thresholds(hamming_max=6, position_rule=True))[0] == matched
+    assert compare(typed_tag(5, slot=9, beam=1), typed_tag(1, slot=9, beam=2), rule) == (True, True)
+
+
+def test_position_rule_keeps_limits():
+    rule = Thresholds(position_rule=True)
+    assert compare(typed_tag(1, slot=9, beam=1, doppler=4), typed_tag(1, slot=9, beam=2), rule)[0]
+    assert not compare(typed_tag(1, slot=9, beam=1, doppler=5), typed_tag(1, slot=9, beam=2), rule)[0]
+    assert compare(typed_tag(1, slot=9, beam=1) ^ 0b111, typed_tag(1, slot=9, beam=2), rule)[0]
+    assert not compare(typed_tag(1, slot=9, beam=1) ^ 0b1111, typed_tag(1, slot=9, beam=2), rule)[0]
+    assert compare(typed_tag(1, slot=9, beam=1), typed_tag(1, slot=9, beam=2), Thresholds(slot_window=0,
+                                                                                          position_rule=True))[0]
+
+
+def test_position_rule_register():
+    assert not ChipModel().thresholds.position_rule
+    model = ChipModel()
+    model.write_register(REGISTER_POSITION_RULE, 1)
+    assert not model.thresholds.position_rule
+    model = ChipModel(eco=True)
+    assert model.thresholds.position_rule
+    for value, enabled in ((0, False), (1, True), (2, False), (0xFFFFFFFF, True)):
+        model.write_register(REGISTER_POSITION_RULE, value)
+        assert model.thresholds.position_rule == enabled
+    model.write_register(REGISTER_POSITION_RULE, 0)
+    model.write_register(0x01, 3)
+    assert not model.thresholds.position_rule
+    model.reset()
+    assert model.thresholds.position_rule
+
+
+def test_position_rule_in_system():
+    ship = 235000333
+    report = ais.frame(ais.position_report(ship, second=10))
+    later = ais.frame(ais.position_report(ship, latitude=54.01, second=18))
+    weak = list(range(40, 50))
+    model = ChipModel(eco=True)
+    assert model.burst(*burst_of(report, 100, beam=1, errors=weak, reliability=1)).kind == "failed"
+    outcome = model.burst(*burst_of(later, 150, beam=1))
+    assert outcome.kind == "decoded" and outcome.rows == [1]
+    assert model.states[0] == PENDING
+    outcome = model.burst(*burst_of(report, 100, beam=2))
+    assert outcome.kind == "decoded" and outcome.rows == [2, 0]
+    assert model.burst(*burst_of(report, 100, beam=3)).kind == "duplicate"
+    outcome = model.burst(*burst_of(ais.frame(ais.position_report(ship ^ 1)), 150, beam=1))
+    assert outcome.kind == "decoded" and outcome.rows == [4]
+    frozen = ChipModel()
+    frozen.burst(*burst_of(report, 100, beam=1, errors=weak, reliability=1))
+    assert frozen.burst(*burst_of(later, 150, beam=1)).rows == [1, 0]
+
+
+ECO_CASES = CASES / "eco"
+
+
+def eco_outcome(path, eco=True):
+    """Whether the model gives the expected file's messages and counters, stopping at the first difference."""
+    stimulus = read_hex(path)
+    expected = read_hex(path.with_name(path.name.replace(".stim.", ".expect.")))
+    block_count, message_count = expected[0], expected[1]
+    base = 2 + 8 * block_count
+    messages = [sum(word << (32 * k) for k, word in enumerate(expected[base + 8 * index:base + 8 * (index + 1)]))
+                for index in range(message_count)]
+    model = ChipModel(eco=eco)
+    blocks = 0
+    link_time = 0
+    count, width = stimulus[0], stimulus[1]
+    for index in range(count):
+        record = stimulus[2 + width * index:2 + width * (index + 1)]
+        operation = record[0] >> 24
+        if operation == 0x01:
+            vector = sum(word << (32 * k) for k, word in enumerate(record[4:24]))
+            link_time += record[1] + record[3] + (record[0] & 0xFFFF)
+            if record[0] & 0xFFFF == 154:
+                model.burst(vector & ((1 << 64) - 1), formats.unpack_soft_field(vector >> 64),
+                            time=int(link_time * 10 / 8.47), settled=True)
+            else:
+                model.cut_burst()
+            if model.messages != messages[:len(model.messages)]:
+                return False
+        elif operation == 0x02:
+            if (record[0] >> 16) & 0xFF == 0:
+                link_time += record[1] + 200
+            model.write_register(record[2], record[3], time=int(link_time * 10 / 8.47))
+        elif operation == 0x03:
+            link_time += record[1]
+            counters = [model.counters[name] for name in
+                        ("bursts", "cut_bursts", "duplicates", "jobs", "decoded", "failed")]
+            if blocks == block_count or expected[2 + 8 * blocks:10 + 8 * blocks] != counters + [320, len(model.messages)]:
+                return False
+            blocks += 1
+        else:
+            break
+    return blocks == block_count and model.messages == messages
+
+
+def test_eco_vectors_replay():
+    files = sorted(ECO_CASES.glob("*.stim.hex"))
+    assert len(files) == 13, "ECO vectors missing"
+    for path in files:
+        assert path.read_text().startswith("// generated by python3 model/generate_eco_cases.py"), path.name
+        assert eco_outcome(path), path.name
+        if path.name.startswith("frozen_"):
+            assert path.read_text().split("\n", 2)[2] == (CASES / path.name[7:]).read_text().split("\n", 2)[2]
+
+
+def test_eco_vectors_current():
+    from model import generate_eco_cases
+    for scenario in generate_eco_cases.all_scenarios():
+        for name, text in scenario.files().items():
+            assert (ECO_CASES / name).read_text() == text, f"{name} is stale, run {generate_eco_cases.COMMAND}"
+
+
+def rule_variant(blocked):
+    """A compare whose position rule is replaced by another blocking condition."""
+    import model.match as match
+
+    def variant(new_tag, old_tag, thresholds):
+        matched, same = match.compare(new_tag, old_tag, Thresholds(thresholds.hamming_max, thresholds.slot_window,
+                                                                   thresholds.drift_rate,
+                                                                   thresholds.doppler_tolerance))
+        if thresholds.position_rule and blocked(new_tag, old_tag, same):
+            matched = False
+        return matched, same
+    return variant
+
+
+def test_eco_vectors_catch_rule_variants():
+    import model.system as system
+    from model.match import beam, message_type
+
+    def slot(tag):
+        return (tag >> 38) & 0xFFF
+
+    def position(tag, types=POSITION_TYPES):
+        return message_type(tag) in types
+
+    def other_beam(new_tag, old_tag):
+        return beam(new_tag) != beam(old_tag)
+
+    variants = {
+        "off": lambda new, old, same: False,
+        "no beam condition": lambda new, old, same: (position(new) or position(old)) and not same,
+        "no channel condition": lambda new, old, same: ((position(new) or position(old))
+                                                        and not (slot(new) == slot(old) and other_beam(new, old))),
+        "no slot condition": lambda new, old, same: (position(new) or position(old)) and not other_beam(new, old),
+        "both types": lambda new, old, same: position(new) and position(old) and not (same and other_beam(new, old)),
+        "new type only": lambda new, old, same: position(new) and not (same and other_beam(new, old)),
+        "old type only": lambda new, old, same: position(old) and not (same and other_beam(new, old)),
+    }
+    for kind in range(64):
+        types = POSITION_TYPES ^ {kind}
+        variants[f"type {kind} swapped"] = (
+            lambda new, old, same, types=types: (position(new, types) or position(old, types))
+            and not (same and other_beam(new, old)))
+
+    rule_files = [ECO_CASES / f"{name}.stim.hex" for name in ("position", "corrupted", "hazards")]
+    type_files = [ECO_CASES / f"types_{first}_{first + 31}.stim.hex" for first in (0, 32)]
+    decode = engine.decode
+    cache = {}
+
+    def remembered(rows, max_flip_weight):
+        key = (tuple(tuple(row) for row in rows), max_flip_weight)
+        if key not in cache:
+            cache[key] = decode(rows, max_flip_weight)
+        return cache[key]
+
+    original = system.compare
+    engine.decode = remembered
+    try:
+        for name, blocked in variants.items():
+            system.compare = rule_variant(blocked)
+            files = [type_files[int(name.split()[1]) // 32]] if name.startswith("type ") else rule_files
+            assert not all(eco_outcome(path) for path in files), f"the ECO vectors pass with the rule's {name}"
+    finally:
+        system.compare = original
+        engine.decode = decode
 
 
 def main():
