@@ -842,3 +842,329 @@ slot. It needs the message type, slot, beam and channel of both tags, which the
 tag holds and the match stage registers. The match logic is placed as one group
 between the tag SRAMs, with tied-off spare gates placed in that group after
 global placement.
+
+Position-report rule (ECO)
+--------------------------
+
+The ECO chip combines bursts across slots only for message types whose content
+repeats between transmissions. A position report changes from one
+transmission to the next, so its copies are combined only when they come from
+different beams in one slot, where they are copies of one transmission. The
+rule is enabled by ``POSITION_RULE[0]`` (interface specification, section SPI
+register map), which is 1 after ``rst_n``. With the bit at 0 the ECO chip
+matches as the frozen chip, which has no such register.
+
+Message types
+~~~~~~~~~~~~~
+
+The message type is tag bits [37:32], the first six data bits of the burst.
+Its values are those of Recommendation ITU-R M.1371, Technical characteristics
+for an automatic identification system using time division multiple access in
+the VHF maritime mobile frequency band, Annex 8 (AIS messages), whose section
+3 describes each message. A type is treated as a position report when any of
+its content changes between one transmission and the next: a position, a time
+stamp or UTC time, correction data, or a communication state, whose slot
+time-out and sub-message change from frame to frame. Only the types whose
+whole content repeats are combined across slots.
+
+.. list-table:: Message types under the rule
+   :header-rows: 1
+   :widths: 12 34 16 38
+
+   * - Type
+     - Message (Annex 8)
+     - Treated as
+     - Reason
+   * - 1, 2, 3
+     - Position report
+     - position report
+     - position, speed, course, time stamp and communication state change
+       with every report
+   * - 4, 11
+     - Base station report, UTC and date response
+     - position report
+     - UTC date and time and communication state change with every report
+   * - 5
+     - Ship static and voyage related data
+     - repeating
+     - static and voyage data, sent unchanged until they are edited
+   * - 6, 8, 25
+     - Binary addressed message, binary broadcast message, single slot
+       binary message
+     - repeating
+     - application data, fixed when the message is handed to the station
+       and sent unchanged on each retry or repeat
+   * - 7, 13
+     - Binary acknowledge, safety related acknowledge
+     - repeating
+     - identities and sequence numbers of the acknowledged messages only
+   * - 9
+     - Standard SAR aircraft position report
+     - position report
+     - as types 1 to 3
+   * - 10
+     - UTC and date inquiry
+     - repeating
+     - destination identity only
+   * - 12, 14
+     - Addressed and broadcast safety related messages
+     - repeating
+     - fixed text
+   * - 15, 16, 20, 22, 23
+     - Interrogation, assigned mode command, data link management message,
+       channel management, group assignment command
+     - repeating
+     - addresses, slot and channel parameters only
+   * - 17
+     - GNSS broadcast binary message
+     - position report
+     - correction data with a time value, new in every message
+   * - 18, 19
+     - Standard and extended Class B equipment position reports
+     - position report
+     - position, speed, course and time stamp change with every report
+   * - 21
+     - Aids-to-navigation report
+     - position report
+     - the time stamp, and the position of a floating aid, change with every
+       report
+   * - 24
+     - Static data report
+     - repeating
+     - part A (name) and part B (ship type, call sign, dimensions), each
+       sent unchanged
+   * - 26
+     - Multiple slot binary message with communications state
+     - position report
+     - communication state changes with every message
+   * - 27
+     - Position report for long range applications
+     - position report
+     - position, speed, course and status change with every report
+   * - 0, 28 to 63
+     - not defined
+     - position report
+     - no content is defined, so none is known to repeat, and such a value
+       is most often a copy whose type bits were received wrong
+
+The chip's bursts are single-slot frames of 168 data bits and a 16-bit FCS,
+the one-slot packet of Annex 2 of the Recommendation. A message of another
+length never passes the CRC as such a frame, so the chip holds and combines
+its bursts but never sends it. This applies to the two-slot types 5, 19 and 21,
+to multi-slot binary messages and to the 96-bit type 27. The rule classifies
+these bursts by their type field all the same. A real type 5 message, 424
+bits over two slots, cannot arrive as one burst. The testbench uses a 168-bit
+frame with type 5 in its first bits as a static message that repeats, and the
+rule combines it across slots as every repeating type.
+
+The tag cannot tell two messages of one repeating type from one station
+apart. The part number of type 24 follows the MMSI and is not in the tag, so
+part A and part B of one ship within the slot window match, as do two
+different binary broadcasts of one station. The rule leaves these pairs as on
+the frozen chip. The combined frame of two different messages normally fails
+the CRC, and both entries then stay pending for their own later copies.
+
+Matching
+~~~~~~~~
+
+With ``POSITION_RULE[0]`` at 1 the match term of section Search and match
+becomes ``match = ok_h & ok_s & ok_d & ok_p``, with the terms below and
+``same_tx`` as defined there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Definition
+   * - ``pos``
+     - the type of ``N`` or the type of ``O`` is a position report in the
+       table above
+   * - ``other_beam``
+     - ``N.beam != O.beam``
+   * - ``ok_p``
+     - ``!pos | (same_tx & other_beam)``
+
+A pair in which either type is a position report thus matches only within one
+slot, that is with equal slot numbers, on the same channel and from different
+beams. It must still meet ``hamming_max`` and ``doppler_tolerance``, since the
+drift term adds nothing at a slot distance of 0. A pair of two repeating types
+matches as on the frozen chip. The three conditions follow from how the
+payload receives a transmission:
+
+Slot
+   The slot numbers must be equal. A transmission occupies one slot, and
+   every beam that receives it reports that slot's number in its header.
+
+Channel
+   The channels must be equal. A station sends each transmission on one
+   channel, so all its copies carry the same channel bit, and a burst on the
+   other channel in the same slot is another transmission, usually from
+   another station. This is also the channel condition of ``same_tx``, so a
+   matching position-report pair is always ``same_tx``.
+
+Beam
+   The beams must differ. One beam's demodulator delivers at most one copy
+   of a transmission for each slot and channel, so two bursts from one beam
+   in one slot are two transmissions. Review finding R5 gives such a pair,
+   two ships whose identities are one bit apart, in one beam and slot on
+   channels A and B. The channel and the beam conditions each keep them
+   apart.
+
+Corrupted type bits
+~~~~~~~~~~~~~~~~~~~
+
+The type of an uncorrected burst is a hard decision and may be wrong. A match
+lets up to ``hamming_max`` of the 38 identity bits differ (3 after reset, up
+to 63), type bits included, so two matching tags can carry different types.
+Either one copy's type bits were received wrong, or the bursts are different
+messages of one ship (types 1 and 5 are one bit apart, 1 and 3 one bit, 18 and
+24 two bits). The rule therefore applies when either type is a position
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Type of ``N``
+     - Type of ``O``
+     - Pair matched
+   * - position report
+     - any
+     - under the rule
+   * - repeating
+     - position report
+     - under the rule
+   * - repeating
+     - repeating
+     - as on the frozen chip
+
+A position-report copy whose type reads wrong is thus still kept apart from
+other slots whenever its partner's type reads right, and a position report is
+never combined with a static message of its own ship from another slot. A
+rule that needed both types to be position reports would combine a report with
+the ship's next report whenever either copy's type read as a repeating type.
+The cost falls on a copy of a repeating message whose type reads as a position
+report. It is combined only with other beams of its own slot, while the
+message's other copies still combine with each other across slots. A position
+report is combined across slots only when the types of both copies read as
+repeating types, which needs at least one wrong type bit in each copy within
+the ``hamming_max`` budget. That residual pair behaves as on the frozen chip,
+and the combined frame of two different reports normally fails the CRC.
+
+Entries, duplicates and ageing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule keeps no state. It decides every compare from the two tags and the
+shadowed enable, so entry states, collection, dispatch and its re-check are as
+specified above, and a write to ``POSITION_RULE`` changes no entry state. An
+entry that no longer matches under the rule stays pending, for example a
+position report whose copies from the other beams have all arrived, or one
+written while the enable was 0. It still matches later bursts of its own slot
+and channel from other beams, and stops matching once it expires or its entry
+is allocated again.
+
+The rule clears ``match`` before every use of it, so the duplicate flag, the
+combine candidates and the record of the outstanding job's rows all see the
+same match. A decoded position report therefore retires new bursts from other
+beams of its own slot and channel only. A burst from its own beam, slot and
+channel is another transmission and gets a job of its own, where the frozen
+chip retires it as a duplicate. The same holds when the decoded verdict lands
+during the search, because the record counts only a job row that matched
+under the rule. Two transmissions in one slot and channel whose identities lie
+within ``hamming_max`` of each other are kept apart only within each beam, and
+a copy of one from another beam matches the other, as on the frozen chip.
+
+Ageing is unchanged. A position-report pair needs equal slot numbers, so it
+can match across whole minutes (2250 slots) only while the older entry has not
+expired. With the default ``AGE_PERIOD`` every entry stops matching within
+49.96 s, so no such pair matches. With ``AGE_PERIOD`` at 0 it does, as slot
+distances alias on the frozen chip.
+
+Enable
+~~~~~~
+
+``POSITION_RULE[0]`` is copied into a shadow register with the thresholds
+when a search starts, so a write that lands during a search takes effect at
+the next search. A write that lands within a few core cycles of a search start
+may take effect at either, as for the thresholds. The bit is configuration,
+so only ``rst_n`` resets it.
+
+The rule has an enable rather than being always on for two reasons. With the
+bit at 0 the ECO chip matches as the frozen chip, so the frozen chip's
+testbench vectors apply to the ECO chip after one register write. The
+payload can also return to the frozen chip's matching in flight, for example
+if the demodulators' beam numbers prove unreliable. The bit costs two flops
+and a few gates.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The rule is added to each match lane at the capture stage, from the flops that
+already hold both tags there, so no stage is added and ``hit`` keeps its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Signal
+     - Source
+     - Use
+   * - ``new_tag[37:32]``, ``new_tag[62:58]``
+     - ``new_tag`` flops of ``search``, held for the search
+     - type decode and beam of the new tag, the type decode shared by both
+       lanes
+   * - ``old_tag[37:32]``, ``old_tag[62:58]``
+     - the lane's capture flop (``even_capture`` or ``odd_capture``)
+     - type decode and beam compare in each lane
+   * - slot and channel compare
+     - ``match``, the input of ``same_b``
+     - reused as ``same_tx``
+   * - ``position_rule``
+     - new shadow flop in ``search``, loaded with the thresholds
+     - enable, from ``POSITION_RULE[0]`` in ``spi_regs``
+   * - ``blocked_b``
+     - new flop in ``match`` beside ``same_b``
+     - ``position_rule & pos & !(same & other_beam)``
+   * - ``hamming_ok_c``
+     - ``match``
+     - cleared when ``blocked_b`` is 1, so ``hit`` is 0 and ``same_tx`` is
+       unchanged
+
+.. list-table:: Cells of the change (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cells
+   * - Type decode of the old tag, 6 inputs, each lane
+     - 10
+   * - Beam compare, 5 bits, each lane
+     - 7
+   * - ``blocked_b`` with its gating and the clear of ``hamming_ok_c``, each
+       lane
+     - 5
+   * - Type decode of the new tag with the enable, shared
+     - 11
+   * - ``POSITION_RULE[0]`` with its write enable and read-back, shadow flop
+     - 10
+   * - Total
+     - about 65
+
+The total is 0.3% of the 20,244 standard cells of the routed top level (run
+chip-04), against the limit of 3% (607 cells). The four new flops are scan
+flops and join a top-level chain segment. The lanes' logic goes into the match
+group between the tag SRAMs, where the spare gates are placed.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the rule behind its ECO switch, which is off by
+default, so the frozen chip's vectors are unchanged. The ECO chip's vectors in
+``tests/cases/eco`` (generated by ``model/generate_eco_cases.py``) cover each
+case of this section with the old copy in both match lanes, every value of the
+type field on the new and on the old tag, and the frozen chip's scenarios with
+the rule on. The model's self-tests check that these vectors fail with the
+rule replaced by a wrong one: no slot, channel or beam condition, both types
+or one tag's type only, or any one type value in the other class. The rule has
+no RTL yet, so no testbench has run these vectors.
