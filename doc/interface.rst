@@ -279,6 +279,14 @@ alone, so ``link_reset`` and ``core_reset`` leave them unchanged.
      - RW
      - 720000
      - [23:0] ageing period in units of 1024 core cycles, 0 turns ageing off
+   * - 0x0A
+     - ``POSITION_RULE``
+     - RW
+     - 1
+     - ECO chip only, an unused address on the frozen chip. [0] 1 combines
+       position reports only with copies from other beams in one slot and
+       channel, 0 matches as the frozen chip (section Position-report rule
+       (ECO))
    * - 0x10
      - ``BURSTS``
      - CNT
@@ -574,6 +582,12 @@ search.
        SCLK edge 39, a testbench that drives SPI without regard to the core
        clock must accept either outcome for a write that lands within a few
        core cycles of a search start.
+   * - ``POSITION_RULE`` write in mid-search (ECO chip)
+     - The enable is copied into its shadow register with the thresholds, so
+       a write that lands during a search takes effect at the next search,
+       with the same allowance for a write near a search start. The rule
+       keeps no state, so entries written under either setting are matched
+       under the setting of each later search, and no entry changes state.
    * - Ageing period end against a tag write
      - When the timer ends a period in the cycle of a tag write, the order
        is free, so the count of expired entries for that period may differ
@@ -592,3 +606,21 @@ search.
      - ``rst_n`` clears the handshake, so a write that has not landed when
        ``rst_n`` falls is lost. A transfer in progress when ``rst_n`` is
        released is ignored up to its end.
+
+Position-report rule (ECO)
+--------------------------
+
+The ECO chip differs from the frozen chip at its ports only in
+``POSITION_RULE`` and in the messages and counters that follow from its
+position-report rule, which the Goslarite-AISD specification gives in section
+Position-report rule (ECO). ``POSITION_RULE[0]`` is 1 after ``rst_n``. While it
+is 1, a new burst and an earlier one of which either tag's type is a position
+report are combined, or the new one retired as a duplicate of the earlier one,
+only when both have the same slot and channel and different beams. A burst in
+the same slot, beam and channel as a decoded position report is therefore sent
+as its own message, and the copies field of a position report's message
+(header bits [28:26]) counts only bursts of its own slot and channel. Other
+pairs are combined and retired as on the frozen chip. While
+``POSITION_RULE[0]`` is 0, the ECO chip gives the frozen chip's messages and
+counters for any stimulus. On the frozen chip, address 0x0A reads as 0 and
+ignores writes.
