@@ -405,8 +405,8 @@ def read_hex(path):
     return words
 
 
-def replay(stimulus, eco=False):
-    model = ChipModel(eco=eco)
+def replay(stimulus):
+    model = ChipModel()
     count, width = stimulus[0], stimulus[1]
     blocks = []
     link_time = 0
