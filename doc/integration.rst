@@ -3,8 +3,10 @@ Goslarite-AISD chip integration
 
 ``goslarite_chip`` is the chip's top level: a ring of 56 pads around an L-shaped core that holds
 the hardened partition ``frame_engine`` as a macro, the two tag SRAMs and the rest of the logic.
-This note gives what the package, the board and the partition's owner see of it: the die, the
-pads and their leads, the partition's place and pins, and the clocks and resets at the pins.
+This note gives what the package, the board, the tester and the partition's owner see of it: the
+die, the pads and their leads, the supplies, the corner reserved for the next revision, the
+partition's place and pins, the clocks, resets and scan procedure at the pins, and the hand-off
+files.
 Figures of the floorplan come from run chip-02 (``runs/chip-02-partition-abstract.rst``) and are set
 again whenever the partition's outline changes; those of the routed top come from run chip-04
 (``runs/chip-04-routed.rst``) and its sign-off run (``runs/signoff-goslarite_chip.rst``). The floorplan
@@ -135,11 +137,47 @@ Lead  Side   Pad instance            Port or supply     Pad at (um)
 56    north  ``u_pad_scan_in_0``     ``scan_in[0]``     338
 ====  =====  ======================  =================  ===========
 
+The positions are those of run chip-04. The floorplan is being refitted, and the refitted
+geometry (``build/goslarite_chip/floorplan/geometry.tcl`` at the time of writing) keeps every pad on
+its side and in its lead order and moves pads by up to 19 um on a die of 2880 x 2660 um. The ECO
+chip keeps the die, the pads, their leads and this bonding plan unchanged, because its change lies in
+the match logic and its layout starts from the frozen top's database.
+
 The frame link pads stand in the lower half of the west side, beside the frame link receiver,
 and the message link pads in the west half of the south side, beside the transmitter, with
 ``msg_clk`` among its data pads. The east signal pads lie below the notch. Six scan pads stand over
 the west leg and two beside the notch, whose wires run west in the gap between the pad ring and
 the core ring. Every pad beside the notch carries a supply, so no signal crosses it.
+
+Output pads
+-----------
+
+All 13 outputs (``msg_clk``, ``msg_data``, ``msg_valid``, ``msg_start``, ``frame_ready``,
+``spi_miso`` and ``scan_out``) use ``sg13g2_IOPadOut16mA``, whose drive current is 16 mA. The board
+loads each with 10 pF. The table gives the kit's I/O Liberty at the slow corner
+(``sg13g2_io_slow_1p08V_3p0V_125C.lib``), interpolated at 10 pF with a 0.1 ns edge at the core-side
+input ``c2p``, for the three output pads of the kit:
+
+========================  ==================  ====================  ===================
+Pad                       Delay, rise/fall    Edge (10 to 90 %),    Liberty load limit
+                          (ns)                rise/fall (ns)        (pF)
+========================  ==================  ====================  ===================
+``sg13g2_IOPadOut4mA``    8.63 / 8.60         14.2 / 13.3           0.66
+``sg13g2_IOPadOut16mA``   4.27 / 4.05         3.75 / 3.55           2.10
+``sg13g2_IOPadOut30mA``   4.11 / 3.91         2.44 / 2.54           2.63
+========================  ==================  ====================  ===================
+
+The 16 mA pad is the weakest whose edge into 10 pF fits in the 5 ns half period of the 100 MHz
+message link. The 4 mA pad's edge is longer than the whole period, so neither ``msg_clk`` nor the
+data would reach full swing. The 30 mA pad would gain 0.16 ns of delay and 1.0 to 1.3 ns of edge for
+a larger peak current on IOVDD. The message link already closes with the 16 mA pad, with 0.98 ns of
+output setup slack at the slow corner in the sign-off run of chip-04 (``msg_start``). ``msg_clk``
+leaves through the same pad type as its data, so the pad delay cancels at the receiver to first
+order.
+
+The pad's Liberty limits its load to 2.1 pF at the slow corner, while its delay tables reach 15 pF.
+The sign-off configuration lists the outputs' pad pins under ``[[timing.macro_pin]]``, so the 10 pF
+load is held to the tables' range and not to that limit.
 
 Core and partition
 ------------------
@@ -210,12 +248,30 @@ Pins                                      Window
 ``frame_ready``, ``msg_ready``            levels, synchronized at the far side and on the link clock
 ========================================  ==========================================================
 
-``rst_n`` (lead 32) is active low. It asserts asynchronously and must stay low for 20 ns; each
-clock domain releases it through its own two-flop synchronizer, and the partition through its
-own. ``test_mode`` (lead 30) is low in mission mode and high in scan shift, where it bypasses the
-reset synchronizers and clocks the link and SPI domains from ``core_clk``. ``scan_en`` (lead 31)
-is low in mission mode and high while the chains shift. ``scan_out`` is held low while
-``test_mode`` is low.
+Every clock is timed with a 50 % duty cycle. The falling edge of ``core_clk`` launches the tag
+SRAMs' inputs and opens the lockup latches, and that of ``frame_clk`` launches the message link, so
+a duty cycle away from 50 % takes time from these half-period paths. No duty-cycle tolerance was
+analysed. The constraints allow a setup uncertainty of 3 % of each period (0.254 ns on ``core_clk``,
+0.30 ns on ``frame_clk`` and ``msg_clk``, 1.5 ns on ``spi_sclk`` and on every clock in scan shift) and
+a hold uncertainty of 50 ps, for the source's jitter and the chip's own uncertainty together.
+
+``rst_n`` (lead 32) is active low and asserts asynchronously. Each clock domain releases it through
+its own two-flop synchronizer, and the partition through its own, so no clock has to run while it is
+low. The specification (``doc/plan.rst``, section Resets) gives each reset's minimum length:
+
+==================  =============================  ===============================  =======================
+Reset               Source                         Clears                           Minimum length
+==================  =============================  ===============================  =======================
+``rst_n``           pad, lead 32                   everything                       20 ns low
+``link_reset``      ``CONTROL[0]`` over SPI        link receiver and transmitter,   16 core cycles (135 ns),
+                                                   both FIFOs and their pointers    a fixed pulse
+``core_reset``      ``CONTROL[1]`` over SPI        ingress, search, entry states,   16 core cycles (135 ns),
+                                                   dispatcher, partition            a fixed pulse
+``spi_cs_n`` high   pad, lead 37                   SPI shifter and bit counter      50 ns
+==================  =============================  ===============================  =======================
+
+``frame_ready`` is low while the link or core logic is in reset, and ``msg_valid`` while the link
+logic is.
 
 Supplies
 --------
@@ -225,6 +281,48 @@ the core's bounding box. Inside it the grid has TopMetal1 straps in VDD and VSS 
 um, TopMetal2 straps every 75.6 um, Metal5 straps every 37.8 um along the rows, which also cross
 the tag SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair stands in the 30.3 um between
 the partition's halo and the east core edge. The eight I/O supply pads feed the pads' own ring.
+
+The currents below are averages over the testbench's sustained workload at the typical corner, from
+the power figure of the top's sign-off run (chip-04): 43.86 mW in all, which counts the partition
+with the 7.94 mW of its own run (fe-07) and gives 13.35 mW to the pads. The pads' share is taken as
+drawn from IOVDD at 3.3 V and the rest from VDD at 1.2 V, because the report does not split a pad's
+power between its two supplies. Each current is then shared equally among the pads of its supply:
+
+=============  =====  ==============================  =============  ===========
+Supply         Pads   Leads                           Current (mA)   A pad (mA)
+=============  =====  ==============================  =============  ===========
+VDD, 1.2 V     8      1, 5, 24, 28, 38, 42, 44, 48    25.4           3.2
+VSS            8      2, 14, 23, 27, 29, 41, 43, 47   25.4           3.2
+IOVDD, 3.3 V   4      3, 25, 39, 46                   4.0            1.0
+IOVSS          4      4, 26, 40, 45                   4.0            1.0
+=============  =====  ==============================  =============  ===========
+
+Of the pads' 13.35 mW, ``msg_clk`` takes 12.37 mW, since it toggles 10 pF at 100 MHz throughout.
+Peak currents, the slow and fast corners and the pads' current ratings were not analysed. The static
+IR drop of the core grid at these currents is 1.02 % of VDD in the same run.
+
+Reserved corner
+---------------
+
+The north-east corner of the core stays empty for the next revision's ADC and clock conditioning. It
+holds no rows, cells, grid straps or signal wires, and placement and routing blockages from Metal1 to
+TopMetal2 cover it. The outline below is that of the refitted floorplan, read from
+``build/goslarite_chip/floorplan/geometry.tcl`` (``fp_notch`` and ``fp_core``) at the time of writing,
+while the refit was under way, and it changes with the refit. Coordinates are from the die's origin
+at its lower-left corner. Run chip-04 had the notch of the die table above.
+
+===================  ======================
+Quantity             Refitted floorplan (um)
+===================  ======================
+Lower-left corner    (1260.000, 1651.860)
+Upper-right corner   (2530.080, 2302.020)
+Size                 1270.08 x 650.16
+Core bounding box    (350.400, 351.540) to (2530.080, 2302.020)
+===================  ======================
+
+The notch takes the core's north-east corner, so its north and east edges are the core's. The east
+pads beside it carry supplies, and the two scan pads beside it on the north side are wired west in
+the gap between the pad ring and the core ring, so no signal wire crosses it.
 
 Scan chains
 -----------
@@ -246,6 +344,25 @@ chain  top's flops  partition's flops  whole  lockup latches
 2      963          1,139              2,102  2
 3      963          1,139              2,102  2
 =====  ===========  =================  =====  ==============
+
+The tester shifts the chains as follows:
+
+1. Hold ``rst_n`` high and drive ``test_mode`` (lead 30) high. The reset synchronizers are then
+   bypassed, the link and SPI domains run on ``core_clk``, the domain reset pulses are masked and
+   ``scan_out`` follows the chains.
+2. Drive ``scan_en`` (lead 31) high. The clock gates open and every flop takes its scan input.
+3. Run ``core_clk`` at 20 MHz (50 ns, 50 % duty). Apply ``scan_in[k]`` no earlier than 5 ns and no
+   later than 20 ns after each rising edge, and sample ``scan_out[k]`` 20 ns before the next rising
+   edge, as the shift constraints (40 % of the period for input and output, 10 % held at the inputs)
+   give.
+4. A pattern bit applied before rising edge i leaves ``scan_out[k]`` before rising edge i + N + 1,
+   where N is the chain's flop count in the table. The lockup latches add no clock, so a full load
+   or unload takes 2,102 clocks.
+
+The simulation of run chip-04's netlists (``make check-scan-shift``) shifted a 64-bit pattern through
+each chain intact in this way. Only the shift is timed: sign-off times ``func`` (``test_mode`` and
+``scan_en`` low) and ``shift``, so a capture clock with ``test_mode`` high and ``scan_en`` low is not
+timed, and the SRAMs are outside the chains.
 
 Clock trees
 -----------
@@ -290,3 +407,72 @@ and tag SRAMs and of the partition, the kit's seal ring, and Activ, GatPoly and 
 top cell. ``make chip-signoff`` runs the sign-off command on it, and ``make signoff`` builds and signs
 off the partition first and then the top.
 
+Hand-off files
+--------------
+
+``make handoff`` writes the views of the partition, the top and the ECO chip into
+``build/handoff/LEVEL/``, one target for each level. The files are named after the design, so the ECO
+chip's are ``goslarite_chip.*`` in ``build/handoff/goslarite_chip_eco/``. The targets read each level's
+routed database and the files that the flow writes beside it, and never rebuild them. A level
+without them fails with the make target to run first (``make signoff-frame_engine``, ``make
+chip-final``, ``make eco-final``), and the partition's views must be newer than its database (``make
+fe-views``).
+
+===============================  =====================================================  ==============================
+File                             Contents                                               Made from
+===============================  =====================================================  ==============================
+``DESIGN.gds``                   layout; the top's and the ECO chip's with the seal     a copy of the flow's GDS
+                                 ring and fill, the partition's without
+``DESIGN.lef``                   abstract: outline, pins, every layer in use blocked    top: ``flow/handoff/views.tcl``;
+                                 over the die                                           partition: a copy of its view
+``DESIGN_slow.lib``,             timing view of one corner, written in a session of     top: ``flow/handoff/views.tcl``;
+``DESIGN_typical.lib``,          its own                                                partition: copies of its views
+``DESIGN_fast.lib``
+``DESIGN.v``                     routed netlist with the scan chains, without supply    a copy of the final stage's
+                                 pins
+``DESIGN_slow.spef``,            parasitics of the level's own nets at that corner      ``flow/handoff/extract.tcl``
+``DESIGN_typical.spef``,
+``DESIGN_fast.spef``
+``DESIGN_func.sdc``,             constraints of each mode as the final stage writes     a copy of the final stage's
+``DESIGN_shift.sdc``             them
+===============================  =====================================================  ==============================
+
+=====================================  =========================================================
+Target                                 Level, routed database
+=====================================  =========================================================
+``make handoff-frame_engine``          partition, ``build/frame_engine/final/``
+``make handoff-goslarite_chip``        top, ``build/goslarite_chip/final/``
+``make handoff-goslarite_chip_eco``    ECO chip, ``build/goslarite_chip_eco/final/``, with the
+                                       top's file names
+``make handoff``                       all three
+=====================================  =========================================================
+
+The first two targets were run on the routed databases at the time of writing, the partition's of run
+fe-07 and a top rerouted after run chip-04 during the refit, in 4 and 8 s. The ECO chip's target fails
+until its database is routed, and ``make handoff`` with it.
+
+The SPEF files are extracted with the kit's calibrated rules (``IHP_rcx_patterns.rules``), which are
+nominal only. The slow and fast files scale the capacitance by 1.12 and 0.88 in their capacitance unit,
+as the sign-off runs do, and keep the nominal resistance. The kit's minimum, nominal and maximum rules
+made with open tools were not used: on the partition the nominal set gives 927 pF of wire capacitance
+against 343 pF from the calibrated rules.
+
+What the views leave out
+------------------------
+
+- The top's timing views hold functional mode only, from its ``func`` constraints without the board's
+  driving cells, so an input's arcs start at an ideal edge at the pad. Scan shift is in the ``shift``
+  constraints alone. The model writer leaves out path exceptions with ``-through`` or ``-to``, so the
+  views can be tighter than the layout, and it gives the pads' IOVDD pin the core supply's voltage.
+- The partition's timing views are those that the top is built and signed off with. They are written
+  on the nominal extraction at all three corners, in the flow's mode (functional, with ``scan_en``
+  free), without driving cells.
+- The abstracts block every layer in use over the whole outline, so nothing may be routed across a
+  level, and carry pins, antenna areas and obstructions only.
+- Each SPEF covers its own level: the top's holds no net inside the partition, whose SPEF is read under
+  the instance ``u_frame_engine``. The bond pads' own metal is not extracted, each port net carries about
+  0.04 pF, and the 10 pF board load comes from the constraints.
+- The netlists have no supply pins, and the bond pads are cells without function or timing
+  (``flow/goslarite_chip/views``). The constraints name the slow corner's library in their driving cells.
+- The partition's GDS has no fill of its own. The top's fill and seal ring are checked by the kit's
+  main and density rules, not by its extra rules.
