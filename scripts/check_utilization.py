@@ -7,10 +7,10 @@ import re
 import sys
 from pathlib import Path
 
-# the target holds for the final layout, but repair and the clock tree add 15 to 20 % of cell area after
-# placement; that spread alone is about 2 points at 52 %, so a figure within 2 points passes
+# the target holds for the routed layouts of both levels; the band is the specification's, and covers the
+# growth from global route to sign-off and the spread between placements of one outline
 TARGET_PCT = 52.0
-TOLERANCE_PCT = 2.0
+TOLERANCE_PCT = 1.0
 HALO_UM = 10.0
 
 TURNED = ("W", "E", "FW", "FE")

@@ -23,12 +23,14 @@ check-utilization:
 		--lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 		--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(CHECK_PARTITION_LEF)
 
-# the hand-made cases: one at the target passes, one over it and one without a notch fail
+# the hand-made cases: one at the target passes; one just outside the band, one far over it and one
+# without a notch fail
 UTILIZATION_CASE = $(PYTHON) scripts/check_utilization.py --partition $(CHECKS_CASES)/check_utilization/partition.def \
 	--partition-instance u_part --lef $(CHECKS_CASES)/check_utilization/cells.lef --srams 2 --top
 
 check-utilization-cases:
 	$(UTILIZATION_CASE) $(CHECKS_CASES)/check_utilization/top.def
+	! $(UTILIZATION_CASE) $(CHECKS_CASES)/check_utilization/top_under.def
 	! $(UTILIZATION_CASE) $(CHECKS_CASES)/check_utilization/top_over.def
 	! $(UTILIZATION_CASE) $(CHECKS_CASES)/check_utilization/top_no_notch.def
 

@@ -113,6 +113,8 @@ def main():
     (HERE / "partition.def").write_text(partition(82))
     # 100 + 82 cells of 40 um2 each: 7,280 um2, exactly 52 %
     (HERE / "top.def").write_text(top(100))
+    # 4 cells fewer at the top: 7,120 um2, 50.9 %, outside the 1-point band
+    (HERE / "top_under.def").write_text(top(96))
     # 30 more cells at the top: 8,480 um2, 60.6 %
     (HERE / "top_over.def").write_text(top(130))
     # the notch unmarked, so the L-shaped core can't be found
