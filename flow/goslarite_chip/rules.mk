@@ -233,13 +233,14 @@ CHIP_SIGNOFF_OUT ?= $(BUILD)/signoff/$(CHIP)
 chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
 	signoff run signoff/$(CHIP).toml -j $(SIGNOFF_JOBS) --out $(CHIP_SIGNOFF_OUT)
 
-# every level from a clean checkout to GDS, the partition first, then the sign-off of each and the own checks; the top
-# runs even where the partition's run fails, and either failure fails the target
+# every level from a clean checkout to GDS, the partition first, then the sign-off of each, the ECO on the routed top
+# and the own checks; each runs even where an earlier one fails, and any failure fails the target
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-frame_engine || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
