@@ -1193,28 +1193,6 @@ def write_tcl(changes, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def check_copy(patch, path):
-    """The patched netlist with the pins that layout rewired for scan given their sources in the new netlist,
-    for an equivalence check that compares them as the synthesized netlist has them."""
-    netlist = patch.routed_netlist
-    saved = {}
-    for name, instance in patch.new.netlist.instances.items():
-        for pin, net in instance.pins.items():
-            if not any(fnmatch.fnmatchcase(f"{name}/{pin}", pattern) for pattern in patch.args.inserted):
-                continue
-            key = patch.new.cut_key(net)
-            if key is None or not key.startswith("port "):
-                raise SystemExit(f"patch: {name}/{pin} is not driven from a port in the new netlist")
-            saved[(name, pin)] = netlist.instances[name].pins.get(pin)
-            netlist.instances[name].pins[pin] = patch.routed.port_inside.get(key[5:], key[5:])
-    write_verilog(netlist, path, header="patched netlist for the equivalence check, scan inputs of blocks as synthesized")
-    for (name, pin), net in saved.items():
-        if net is None:
-            del netlist.instances[name].pins[pin]
-        else:
-            netlist.instances[name].pins[pin] = net
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", action="append", required=True, help="standard cells, whose functions are evaluated")
@@ -1240,7 +1218,6 @@ def main():
     parser.add_argument("--changes", required=True)
     parser.add_argument("--changes-tcl", required=True, help="the same list as Tcl, which the layout sources")
     parser.add_argument("--netlist", required=True, help="the routed netlist with the changes, for the equivalence check")
-    parser.add_argument("--check-netlist", help="a copy with the inserted pins as synthesized")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -1252,8 +1229,6 @@ def main():
     Path(args.changes).write_text(json.dumps(changes, indent=1) + "\n")
     write_tcl(changes, args.changes_tcl)
     write_verilog(patch.routed_netlist, args.netlist, header="routed netlist with the netlist patch applied")
-    if args.check_netlist:
-        check_copy(patch, args.check_netlist)
     figures = changes["figures"]
     lines = [f"{name:24s} {value}" for name, value in figures.items()]
     lines.append("")

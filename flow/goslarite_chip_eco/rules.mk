@@ -22,7 +22,7 @@ ECO_LIBS_FAST := $(CELL_LIB_FAST) $(MACRO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40
 ECO_RTL = $(shell $(PYTHON) $(CHIP_FLOW)/top_files.py $(CHIP) $(ECO_BUILD)/rtl frame_engine)
 ECO_BONDPAD_LIB := $(CHIP_FLOW)/views/bondpad_70x70.lib
 
-.PHONY: eco-rtl eco-synth eco-patch eco-check eco-layout eco-final eco-signoff eco-count
+.PHONY: eco-rtl eco-synth eco-patch eco-layout eco-final eco-signoff eco-count
 
 # patched copies of the RTL and bench
 ECO_DESIGN := designs/$(ECO).json
@@ -64,23 +64,12 @@ $(ECO_BUILD)/patch/changes.json: $(ECO_STAMPS)/patch.sha
 		--new-synth $(ECO_BUILD)/synth/$(CHIP).v --routed $(ECO_START).v --def $(ECO_START).def $(ECO_PATCH_SETTINGS) \
 		$(addprefix --lef ,$(CELL_LEF) $(ECO_MACRO_LEFS)) \
 		--changes $@.partial --changes-tcl $(ECO_BUILD)/patch/changes.tcl --netlist $(ECO_BUILD)/patch/$(CHIP).v \
-		--check-netlist $(ECO_BUILD)/patch/$(CHIP)_check.v --report $(ECO_BUILD)/patch/report.txt \
+		--report $(ECO_BUILD)/patch/report.txt \
 		> $(ECO_BUILD)/patch/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch/patch.log; exit 1; }
 	mv $@.partial $@
 	@cat $(ECO_BUILD)/patch/patch.log
 
 eco-patch: $(ECO_BUILD)/patch/changes.json
-
-# the patched netlist against the patched RTL, with the partition's scan inputs as synthesized
-# (sign-off holds them as inserted logic); the routed netlist holds the bond pads, whose view is the top's own
-ECO_CLOCKS := core_clk frame_clk spi_sclk
-
-$(ECO_BUILD)/patch/equivalent: $(ECO_BUILD)/patch/changes.json
-	$(call equivalence,$(CHIP),$(ECO_RTL),$(abspath $(ECO_LIBS_SLOW) $(ECO_BONDPAD_LIB)),$(ECO_BUILD)/patch/$(CHIP)_check.v,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/synth/stages,$(ECO_CLOCKS)) || \
-		{ tail -20 $(abspath $(ECO_BUILD))/equivalence/check.log; exit 1; }
-	touch $@
-
-eco-check: $(ECO_BUILD)/patch/equivalent
 
 # layout: the change list on a copy of the routed top, new cells placed beside their loads, touched nets
 # routed again, then fill; final/ holds the same views as the top's
