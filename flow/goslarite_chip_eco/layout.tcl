@@ -101,6 +101,7 @@ foreach item $eco_connect {
 set emptied {}
 foreach name $eco_remove {
     set inst [find_inst $name]
+    $inst setDoNotTouch 0
     foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
             lappend emptied [$term getNet]
