@@ -123,3 +123,137 @@ proc hold_in_hand_at_partition {} {
     set_mode [lindex $::timed_modes 0]
     return [llength $pins]
 }
+
+# latency of a register's active edge from its clock's source edge: a flop behind an inverter takes
+# the source's rising edge as a falling one at its pin
+proc pin_latency {pin} {
+    expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_latency $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# clock pins of the registers below a net, through the tree's buffers and inverters
+proc tree_register_pins {net} {
+    set pins {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach branch $frontier {
+            foreach term [$branch getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match *_buf_* $cell] || [string match *_inv_* $cell]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif {[string match sg13g2_sdf* $cell] && [[$term getMTerm] getName] eq "CLK"} {
+                    lappend pins [get_pins [$inst getName]/CLK]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# falling-edge branches: the tree builder hangs each inverter, and the tree that it gives the
+# inverter's output, on a leaf of the core tree, so that the falling-edge flops arrive later than the
+# rest by the inverter and a tree of their own (0.8 ns for the tag SRAMs' input flops). Each such
+# inverter moves up the core tree, one buffer level at a time, onto a net with room for one more
+# load, until its flops' mean latency is within the bar of the core registers' mean
+proc balance_inverted_branches {clock bar} {
+    set rising {}
+    set clocked [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+        if {[get_property $pin arrival_max_rise] <= [get_property $pin arrival_max_fall]} {
+            lappend rising $pin
+        }
+    }
+    set target [mean_latency $rising]
+    set moves 0
+    foreach inst [[block] getInsts] {
+        if {![string match *_inv_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            continue
+        }
+        set pins [tree_register_pins [$output getNet]]
+        if {![llength $pins] || ![dict exists $clocked [get_full_name [lindex $pins 0]]]} {
+            continue
+        }
+        for {set level 0} {$level < 8} {incr level} {
+            estimate_parasitics -placement
+            set excess [expr {[mean_latency $pins] - $target}]
+            if {$excess <= $bar} {
+                break
+            }
+            # the net up the tree with room for a load whose arrival lies nearest the excess ahead
+            set here [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+            set net [$input getNet]
+            set chosen NULL
+            set best ""
+            while {1} {
+                set driver [net_driver $net]
+                if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+                if {$net eq "NULL"} {
+                    break
+                }
+                set ahead [expr {$here - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
+                if {[net_loads $net] < $::clock_cluster_size && ($best eq "" || abs($ahead - $excess) < $best)} {
+                    set chosen $net
+                    set best [expr {abs($ahead - $excess)}]
+                }
+            }
+            if {$chosen eq "NULL" || $chosen eq [$input getNet]} {
+                break
+            }
+            $input disconnect
+            $input connect $chosen
+            incr moves
+        }
+        puts [format "inverted branch %s: %d flops, %.3f ns from the mean of %s" [$inst getName] [llength $pins] \
+            [expr {[mean_latency $pins] - $target}] $clock]
+    }
+    return $moves
+}

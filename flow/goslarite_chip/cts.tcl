@@ -15,6 +15,13 @@ set tree_options {}
 hook cts
 set tree_nets [build_clock_trees {*}$tree_options]
 
+# falling-edge branches tapped higher up the core tree, to within a quarter of a nanosecond of the
+# core registers' mean; the project's clock report holds every register to 0.5 ns
+set inverted_bar 0.25
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set inverted_moves [balance_inverted_branches core_clk $inverted_bar]
+
 # tag SRAM read path: the SRAM's clock to output takes 6.48 ns of the 8.47 ns period, so the macro is
 # clocked ahead of the capture flops at its outputs; where the tree left the capture flops less than
 # this lead behind the macro, their leaf nets get one buffer each
@@ -123,7 +130,7 @@ foreach scene [scenes] {
 }
 
 save_stage -netlist
-report_scenes [list tree_nets $tree_nets tree_options $tree_options capture_buffers $capture_buffers \
+report_scenes [list tree_nets $tree_nets tree_options $tree_options inverted_moves $inverted_moves capture_buffers $capture_buffers \
     partition_insertion $insertion boundary_registers [llength $boundary_pins] partition_delays $partition_delays \
     partition_gap $partition_gap \
     setup_margin $setup_margin hold_margin $hold_margin {*}$clocks {*}[group_slacks {}] {*}[core_cell_figures]]

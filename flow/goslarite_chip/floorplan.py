@@ -18,28 +18,32 @@ PAD_WIDTH = 80.0
 CORE_GAP = 55.0
 MARGIN = SEAL_RING + BOND_PAD + PAD_HEIGHT + CORE_GAP
 
-# core bounding box of about 2.2 x 1.97 mm in whole sites and rows; the core, not the 14 pads of a side,
-# sets the die, which rounds the core and both margins up to 10 um
-CORE_SITES = 4583
-CORE_ROWS = 521
+# core bounding box of about 2.18 x 1.95 mm in whole sites and rows, fitted so that the routed cells of
+# both levels fill 52 % of the free L; the core, not the 14 pads of a side, sets the die, which rounds
+# the core and both margins up to 10 um
+CORE_SITES = 4541
+CORE_ROWS = 516
 CORE_WIDTH = CORE_SITES * SITE_WIDTH
 CORE_HEIGHT = CORE_ROWS * ROW_HEIGHT
 DIE_WIDTH = math.ceil((CORE_WIDTH + 2 * MARGIN) / 10) * 10.0
 DIE_HEIGHT = math.ceil((CORE_HEIGHT + 2 * MARGIN) / 10) * 10.0
 
-# notch in the north-east corner, about 1.33 x 0.65 mm on site and row boundaries, a fifth of the core's
-# bounding box
-NOTCH_SITES = 2771
+# notch in the north-east corner, about 1.27 x 0.65 mm on site and row boundaries, a fifth of the core's
+# bounding box; its width leaves the west leg 910 um, for gaps of about 50 um beside each tag SRAM
+NOTCH_SITES = 2646
 NOTCH_ROWS = 172
 
-# partition, its size from its abstract, and tag SRAMs
-PARTITION_INSET = 40.0
+# partition, its size from its abstract, and tag SRAMs; the inset leaves two rows for the message link's
+# launch flops below the partition's halo
+PARTITION_INSET = 20.0
 TAG_WIDTH = 784.48
 TAG_HEIGHT = 118.78
 HALO = 10.0
 
-# channel under the lower tag SRAM for the partition's north pins and the job and result registers
-NORTH_PIN_CHANNEL = 80.0
+# channel under the lower tag SRAM for the partition's north pins and the job and result registers; the
+# 168-bit result bus runs west along it to the west band, beside the traffic between the west band and
+# the match logic
+NORTH_PIN_CHANNEL = 170.0
 
 # pads of each side in ring order: west north to south, south west to east,
 # east south to north, north east to west (lead 1 is the north end of the west side)
@@ -93,7 +97,9 @@ def geometry(partition_size):
     partition = (snap(partition_x), snap(partition_y))
     partition_top = partition[1] + partition_height
 
-    # tag SRAMs centred in the west leg: the upper one faces down (R0), the lower one up (MX)
+    # tag SRAMs centred in the west leg: the upper one faces down (R0), the lower one up (MX); the gaps
+    # on both sides carry the traffic between the match logic and the channel, the west band's on the
+    # west and the partition's job and result pins' on the east
     leg_width = notch[0] - core[0]
     tag_x = snap(round((core[0] + (leg_width - TAG_WIDTH) / 2) / SITE_WIDTH) * SITE_WIDTH)
     upper_row = int((core[3] - TAG_HEIGHT - core[1]) // ROW_HEIGHT)

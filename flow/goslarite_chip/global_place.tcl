@@ -206,6 +206,27 @@ puts "cells joined to a group by their neighbours: $attached, to the west leg: [
 set top_layer TopMetal1
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 
+# routing corridors: the gaps beside the lower tag SRAM carry the traffic between the match logic and the
+# channel, and the west band's corner at the partition takes the channel's traffic into the band, so the
+# placer leaves them free of cells
+set tag_box [[lindex [macros_matching u_search*u_tag_*] 0] getBBox]
+foreach inst [macros_matching u_search*u_tag_*] {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$tag_box yMin]} {
+        set tag_box $box
+    }
+}
+set corridor_low [expr {[microns [$tag_box yMin]] - 10.0}]
+set corridor_high [expr {[microns [$tag_box yMax]] + 10.0}]
+set corridors [list [list $core_x1 $corridor_low [expr {[microns [$tag_box xMin]] - 10.0}] $corridor_high] \
+    [list [expr {[microns [$tag_box xMax]] + 10.0}] $corridor_low $notch_x1 $corridor_high]]
+lappend corridors [list [expr {$west_x2 - 40.0}] [expr {$west_y2 - 40.0}] [expr {$west_x2 + 60.0}] [expr {$west_y2 + 60.0}]]
+foreach box $corridors {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create [block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    $blockage setSoft
+}
+
 # timing-driven global placement; the groups keep their cells in their boxes
 set density 0.60
 hook global_place

@@ -89,7 +89,7 @@ set partition_captures [hold_in_hand_at_partition]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
 check_placement -verbose -report_file_name [report_file placement.rpt]
 
 estimate_parasitics -global_routing
