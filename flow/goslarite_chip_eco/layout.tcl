@@ -6,7 +6,7 @@ load_stage_scenes start
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# eco_nets, eco_add, eco_spares, eco_connect and eco_remove
+# eco_nets, eco_add, eco_spares, eco_connect, eco_remove and eco_clock_nets
 source $::env(CHANGES)
 
 # the frozen layout as it stands: places of its cells and the pins of its signal nets
@@ -82,6 +82,16 @@ foreach item $eco_add {
     $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend new_cells $inst
+}
+# leaves that the change adds to a clock tree are clock nets with the rule of the leaf that they copy
+foreach item $eco_clock_nets {
+    lassign $item name like
+    set net [find_net $name]
+    set template [find_net $like]
+    $net setSigType CLOCK
+    if {[$template getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$template getNonDefaultRule]
+    }
 }
 set spare_cells {}
 foreach item $eco_spares {

@@ -804,7 +804,7 @@ class Patch:
         return best[1]
 
     def finish_registers(self, sink_anchor):
-        """Inputs of the added registers: their cones, the clock of a sibling, and a place in its scan chain."""
+        """Inputs of the added registers: their cones, a clock leaf beside a sibling, and a place in its scan chain."""
         deferred = []
         for name in self.new_registers:
             new_instance = self.new.netlist.instances[name]
@@ -822,14 +822,22 @@ class Patch:
         for name, pin, net in deferred:
             self.resolved.pop(net, None)
             self.added[name].pins[pin] = self.resolve(net, places.get(name) or sink_anchor)
+        loads = {}
+        for instance in self.routed_netlist.instances.values():
+            cell = self.cells.get(instance.master)
+            for pin, net in instance.pins.items():
+                if cell is not None and cell.direction(pin) == "input":
+                    loads[net] = loads.get(net, 0) + 1
+        siblings = {}
+        for name in self.new_registers:
+            anchor = places.get(name) or sink_anchor
+            self.anchors[name] = anchor
+            siblings[name] = self.sibling(name, anchor)
+        self.clock_leaves(siblings, loads)
         for name in self.new_registers:
             instance = self.added[name]
             cell = self.cells[instance.master]
-            anchor = places.get(name) or sink_anchor
-            self.anchors[name] = anchor
-            sibling = self.sibling(name, anchor)
-            sibling_instance = self.routed_netlist.instances[sibling]
-            instance.pins[self.args.clock_pin] = sibling_instance.pins[self.args.clock_pin]
+            sibling_instance = self.routed_netlist.instances[siblings[name]]
             if self.args.scan_in_pin in cell.pins:
                 # the new flop joins the sibling's scan chain just ahead of it
                 instance.pins[self.args.scan_in_pin] = sibling_instance.pins[self.args.scan_in_pin]
@@ -837,8 +845,62 @@ class Patch:
                 first_output = [pin for pin in cell.outputs() if truth_table(pin.function, ["IQ"]) == 0b10][0].name
                 if first_output not in instance.pins:
                     instance.pins[first_output] = self.new_net()
-                self.reconnect(sibling, self.args.scan_in_pin, instance.pins[first_output])
-                self.chained.append((name, sibling))
+                self.reconnect(siblings[name], self.args.scan_in_pin, instance.pins[first_output])
+                self.chained.append((name, siblings[name]))
+
+    def clock_leaves(self, siblings, loads):
+        """Clocks of the added registers. The frozen tree's leaves are full and balanced, so the added registers near
+        one another get a leaf of their own: a copy of their sibling's leaf driver on the same parent net, which keeps
+        the latency and leaves the other leaves as they are. Where the parent has no room, a register joins its
+        sibling's leaf if that has room."""
+        clock_pin = self.args.clock_pin
+        groups = {}
+        for name in self.new_registers:
+            leaf = self.routed_netlist.instances[siblings[name]].pins[clock_pin]
+            groups.setdefault(leaf, []).append(name)
+        self.clock_nets = []
+        for leaf, names in groups.items():
+            driver = self.driver_of(leaf)
+            driver_instance = self.routed_netlist.instances.get(driver[0]) if driver else None
+            driver_cell = self.cells.get(driver_instance.master) if driver_instance else None
+            parent = None
+            if driver_cell is not None and driver_cell.kind == "comb" and len(driver_cell.inputs()) == 1:
+                parent = driver_instance.pins.get(driver_cell.inputs()[0])
+            while names:
+                first = names[0]
+                origin = self.anchors[first] or (0.0, 0.0)
+                names.sort(key=lambda name: abs(self.anchors[name][0] - origin[0]) + abs(self.anchors[name][1] - origin[1])
+                           if self.anchors[name] else 0.0)
+                group, names = names[:self.args.clock_fanout], names[self.args.clock_fanout:]
+                if parent is not None and loads.get(parent, 0) < self.args.clock_fanout:
+                    net = self.new_net()
+                    places = [self.anchors[name] for name in group if self.anchors[name]]
+                    middle = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places)) \
+                        if places else None
+                    buffer = self.name("clock")
+                    pins = {driver_cell.inputs()[0]: parent, driver[1]: net}
+                    self.added[buffer] = Instance(buffer, driver_instance.master, pins)
+                    self.routed_netlist.instances[buffer] = self.added[buffer]
+                    self.anchors[buffer] = middle
+                    loads[parent] = loads.get(parent, 0) + 1
+                    self.clock_nets.append((net, leaf))
+                elif loads.get(leaf, 0) + len(group) <= self.args.clock_fanout:
+                    net = leaf
+                else:
+                    raise SystemExit(f"patch: no room in the clock tree for {', '.join(group)} beside {leaf}")
+                for name in group:
+                    self.added[name].pins[clock_pin] = net
+                    loads[net] = loads.get(net, 0) + 1
+
+    def driver_of(self, net):
+        for name, instance in self.routed_netlist.instances.items():
+            cell = self.cells.get(instance.master)
+            if cell is None:
+                continue
+            for pin, other in instance.pins.items():
+                if other == net and cell.direction(pin) == "output":
+                    return (name, pin)
+        return None
 
     def constant_net(self, net):
         if net in (CONSTANT_ZERO, CONSTANT_ONE):
@@ -1106,6 +1168,8 @@ class Patch:
             "scan_chain_insertions": [{"register": database_name(name, bits), "ahead_of": database_name(sibling, bits)}
                                       for name, sibling in self.chained],
             "rectified": self.rectified,
+            "clock_nets": [{"net": database_name(net, bits), "like": database_name(leaf, bits)}
+                           for net, leaf in getattr(self, "clock_nets", [])],
         }
         final = {}
         for name, pin, net in self.reconnected:
@@ -1189,6 +1253,8 @@ def write_tcl(changes, path):
         "set eco_connect [list " + " ".join(
             f"[list {tcl_word(item['inst'])} {tcl_word(item['pin'])} {tcl_word(item['net'])}]" for item in changes["connect"]) + "]",
         f"set eco_remove [list {words(changes['remove'])}]",
+        "set eco_clock_nets [list " + " ".join(
+            f"[list {tcl_word(item['net'])} {tcl_word(item['like'])}]" for item in changes["clock_nets"]) + "]",
     ]
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -1208,6 +1274,7 @@ def main():
     parser.add_argument("--antenna", action="append", default=["sg13g2_antenna"])
     parser.add_argument("--scan-flop", action="append", default=[], help="MASTER=SCAN_MASTER for added registers")
     parser.add_argument("--clock-pin", default="CLK")
+    parser.add_argument("--clock-fanout", type=int, default=8, help="most loads of a clock leaf, the library's fanout limit")
     parser.add_argument("--scan-in-pin", default="SCD")
     parser.add_argument("--scan-enable-pin", default="SCE")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
