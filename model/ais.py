@@ -102,6 +102,34 @@ def static_report_dimensions(mmsi, callsign, ship_type=37, repeat=0, bow=8, ster
     return writer.bits
 
 
+def addressed_binary(mmsi, destination, retransmit=0, sequence=1, repeat=0):
+    writer = BitWriter()
+    writer.unsigned(6, 6)
+    writer.unsigned(repeat, 2)
+    writer.unsigned(mmsi, 30)
+    writer.unsigned(sequence, 2)
+    writer.unsigned(destination, 30)
+    writer.unsigned(retransmit, 1)
+    writer.unsigned(0, 1)
+    writer.unsigned(235, 10)
+    writer.unsigned(10, 6)
+    writer.bits.extend([1, 0, 1, 1] * 20)
+    return writer.bits
+
+
+def addressed_safety(mmsi, destination, text, retransmit=0, sequence=1, repeat=0):
+    writer = BitWriter()
+    writer.unsigned(12, 6)
+    writer.unsigned(repeat, 2)
+    writer.unsigned(mmsi, 30)
+    writer.unsigned(sequence, 2)
+    writer.unsigned(destination, 30)
+    writer.unsigned(retransmit, 1)
+    writer.unsigned(0, 1)
+    writer.text(text, 16)
+    return writer.bits
+
+
 def static_voyage_head(mmsi, callsign, name, imo=9000000, repeat=0):
     # the 424-bit message is cut to the 168 data bits that a burst carries
     writer = BitWriter()
@@ -119,6 +147,21 @@ def frame(data_bits):
     if len(data_bits) != DATA_BITS:
         raise ValueError("an AIS burst carries 168 data bits")
     return crc.append_fcs(data_bits)
+
+
+def on_air(message_bits):
+    """Message bits in transmission order: octets from the start of the message, each least significant bit first."""
+    if len(message_bits) % 8:
+        raise ValueError("a message is sent in whole octets")
+    bits = []
+    for start in range(0, len(message_bits), 8):
+        bits.extend(reversed(message_bits[start:start + 8]))
+    return bits
+
+
+def on_air_frame(message_bits):
+    """The 184 frame bits of a 168-bit message as a demodulator delivers them, with the FCS over that order."""
+    return frame(on_air(message_bits))
 
 
 RELIABILITY_WEIGHTS = (0, 20, 30, 50)

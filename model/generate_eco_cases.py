@@ -3,7 +3,9 @@
 Run from the repository root as ``python3 model/generate_eco_cases.py``. It writes the files of each
 scenario into ``tests/cases/eco/`` in the formats of ``model/generate_cases.py`` (``.stim.hex``,
 ``.expect.hex`` and ``.summary.txt``), from the reference model with its ECO switch on. Every scenario
-starts from ``rst_n`` with ``POSITION_RULE`` at its reset value of 1.
+starts from ``rst_n`` with ``POSITION_RULE`` at its reset value of 1. The frames of these scenarios are
+built as a demodulator delivers them: the message's octets each least significant bit first, and the
+FCS over that order.
 
 The scenarios of the frozen chip are also written there again: the same stimulus, whose expected
 results are those of the ECO chip.
@@ -19,8 +21,8 @@ from model import ais  # noqa: E402
 from model import generate_cases as frozen  # noqa: E402
 from model.engine import decode  # noqa: E402
 from model.formats import BURST_NIBBLES, pack_header, unpack_soft_field  # noqa: E402
-from model.generate_cases import (BODY_POSITIONS, SETTLE_GAP, Fleet, Scenario, copies,  # noqa: E402
-                                  expect, expect_group, single)
+from model.generate_cases import (BODY_POSITIONS, SETTLE_GAP, Fleet, Scenario, checked_copies,  # noqa: E402
+                                  copies, expect, expect_group, single)
 from model.match import REPEATING_TYPES  # noqa: E402
 from model.system import (REGISTER_AGE_PERIOD, REGISTER_HAMMING_MAX, REGISTER_POSITION_RULE,  # noqa: E402
                           ChipModel)
@@ -28,9 +30,26 @@ from model.system import (REGISTER_AGE_PERIOD, REGISTER_HAMMING_MAX, REGISTER_PO
 COMMAND = "python3 model/generate_eco_cases.py"
 OUT = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco"
 
-# type field bits: d_0 is the MSB of the type
-TYPE_POSITIONS = range(6)
+# soft values of the type field, msb first, and of the repeat indicator's lsb
+TYPE_POSITIONS = (7, 6, 5, 4, 3, 2)
+REPEAT_LSB_POSITION = 0
 STATIC_TYPE = 24
+
+
+# MMSI bits in the tag: on air, message bits 33 and 34 (MMSI bits 5 and 4) fall outside the first 38
+TAG_MMSI_BITS = ((1 << 30) - 1) & ~0x30
+
+
+class OnAirFleet(Fleet):
+    """Distinct ship identities whose on-air tags lie at least 8 bits apart."""
+
+    def mmsi(self, country=None):
+        while True:
+            prefix = country or self.rng.choice((211, 219, 230, 235, 244, 257, 265, 273, 366, 412, 636))
+            value = prefix * 1000000 + self.rng.randrange(1000000)
+            if all(bin((value ^ other) & TAG_MMSI_BITS).count("1") >= 8 for other in self.identities):
+                self.identities.append(value)
+                return value
 
 
 class EcoScenario(Scenario):
@@ -49,20 +68,20 @@ class EcoScenario(Scenario):
                               note="moves the next burst to the other lane"), "decoded", 1)
 
 
-def typed_frame(kind, mmsi, rng):
-    """A 168-bit frame with the given type field, the MMSI and a fixed random body."""
+def typed_frame(kind, mmsi, rng, repeat=0):
+    """A 168-bit message with the given type field, repeat indicator, MMSI and a random body, sent on air."""
     writer = ais.BitWriter()
     writer.unsigned(kind, 6)
-    writer.unsigned(0, 2)
+    writer.unsigned(repeat, 2)
     writer.unsigned(mmsi, 30)
     writer.bits.extend(rng.getrandbits(1) for _ in range(130))
-    return ais.frame(writer.bits)
+    return ais.on_air_frame(writer.bits)
 
 
 def type_errors(true_type, read_type):
-    """Tag positions whose hard decisions turn the true type into the type read."""
+    """Soft values whose hard decisions turn the true type into the type read."""
     difference = true_type ^ read_type
-    return [j for j in TYPE_POSITIONS if difference >> (5 - j) & 1]
+    return [j for rank, j in enumerate(TYPE_POSITIONS) if difference >> (5 - rank) & 1]
 
 
 def with_errors(bits, rng, tag_errors=(), errors=0):
@@ -72,7 +91,7 @@ def with_errors(bits, rng, tag_errors=(), errors=0):
 
 
 def read_type(codes):
-    return sum(((codes[j] >> 2) & 1) << (5 - j) for j in TYPE_POSITIONS)
+    return sum(((codes[j] >> 2) & 1) << (5 - rank) for rank, j in enumerate(TYPE_POSITIONS))
 
 
 def fails_alone(codes, scenario):
@@ -93,8 +112,7 @@ def pair(scenario, bits, rng, old_header, new_header, matched, tag_errors=(), co
     tag_errors are wrong weak tag positions of one copy, the old one when corrupt_old is set.
     """
     while True:
-        first, second = copies(bits, 2, rng, tag_errors=tag_errors)
-        expect_group(bits, [first, second])
+        first, second = checked_copies(bits, 2, rng, tag_errors=tag_errors)
         if not any(decode([codes], scenario.model.max_flip_weight).decoded for codes in (first, second)):
             break
     old, new = (second, first) if corrupt_old else (first, second)
@@ -104,7 +122,7 @@ def pair(scenario, bits, rng, old_header, new_header, matched, tag_errors=(), co
 
 
 def position_report(ship, rng, second=None):
-    return ais.frame(ais.position_report(ship, latitude=50 + rng.random() * 10, longitude=rng.random() * 20,
+    return ais.on_air_frame(ais.position_report(ship, latitude=50 + rng.random() * 10, longitude=rng.random() * 20,
                                          speed=rng.random() * 20, course=rng.random() * 359,
                                          heading=rng.randrange(360),
                                          second=rng.randrange(60) if second is None else second))
@@ -114,7 +132,7 @@ def report_of(kind, ship, rng):
     if kind == 1:
         return position_report(ship, rng)
     if kind == 18:
-        return ais.frame(ais.class_b_position_report(ship, second=rng.randrange(60)))
+        return ais.on_air_frame(ais.class_b_position_report(ship, second=rng.randrange(60)))
     return typed_frame(kind, ship, rng)
 
 
@@ -122,7 +140,7 @@ def scenario_position():
     scenario = EcoScenario("position", "position reports: copies from other beams in one slot combined, "
                                        "other slots, the same beam and the other channel kept apart")
     rng = ais.make_rng(101)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
 
     def header(slot, beam, channel=0, doppler=0):
         return pack_header(slot=slot, doppler=doppler, beam=beam, channel=channel)
@@ -196,6 +214,26 @@ def scenario_position():
     expect(scenario.burst(header(1100, 12), single(second, rng, errors=2),
                           note="identity one bit apart, same slot, beam and channel"), "decoded", 1, 2)
     expect(scenario.burst(header(1100, 13), single(first, rng, errors=6), note="first from beam 13"), "duplicate")
+
+    # the same, once the decoded report's copy from another beam is decoded too: the second transmission
+    # matches that copy with same_tx and is retired
+    ship = fleet.mmsi(244)
+    first = position_report(ship, rng)
+    second = position_report(ship ^ 1, rng)
+    expect(scenario.burst(header(1150, 3), single(first, rng, errors=1), note="decodes alone, beam 3"), "decoded", 1)
+    expect(scenario.burst(header(1150, 7), single(first, rng, errors=6), note="same transmission from beam 7"),
+           "duplicate")
+    expect(scenario.burst(header(1150, 3), decodes_alone(single(second, rng, errors=1), scenario),
+                          note="identity one bit apart in beam 3, matches the decoded beam 7 copy: retired"),
+           "duplicate")
+
+    # a ship's report and its next report 300 slots later in one beam, as sent on air
+    ship = fleet.mmsi(244)
+    expect(scenario.burst(header(1500, 1), fails_alone(single(position_report(ship, rng, second=10), rng, errors=6),
+                                                         scenario), note="type 1 report fails alone"), "failed", 1)
+    expect(scenario.burst(header(1800, 1), decodes_alone(single(position_report(ship, rng, second=40), rng, errors=1),
+                                                           scenario),
+                          note="next report 300 slots later, not combined"), "decoded", 1, 1)
     scenario.check()
     return scenario
 
@@ -204,16 +242,16 @@ def scenario_repeating():
     scenario = EcoScenario("repeating", "types whose content repeats combined across slots, beams and "
                                         "channels as on the frozen chip")
     rng = ais.make_rng(103)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
 
     def header(slot, beam, channel=0, doppler=0):
         return pack_header(slot=slot, doppler=doppler, beam=beam, channel=channel)
 
     def static_messages():
         return (
-            (ais.frame(ais.static_voyage_head(fleet.mmsi(), "DGOS", "ELBE STAR")), "type 5, 168-bit stand-in"),
-            (ais.frame(ais.static_report_name(fleet.mmsi(), "WESER EXPRESS")), "type 24 part A"),
-            (ais.frame(ais.static_report_dimensions(fleet.mmsi(), "PC6543")), "type 24 part B"),
+            (ais.on_air_frame(ais.static_voyage_head(fleet.mmsi(), "DGOS", "ELBE STAR")), "type 5, 168-bit stand-in"),
+            (ais.on_air_frame(ais.static_report_name(fleet.mmsi(), "WESER EXPRESS")), "type 24 part A"),
+            (ais.on_air_frame(ais.static_report_dimensions(fleet.mmsi(), "PC6543")), "type 24 part B"),
         )
 
     for parity in (0, 1):
@@ -221,7 +259,7 @@ def scenario_repeating():
             scenario.align(parity, fleet, rng)
             pair(scenario, bits, rng, header(200 + 10 * parity, 1), header(260 + 10 * parity, 2, doppler=1), True,
                  note=f"{note}, 60 slots later, lane {parity}")
-    for kind in (6, 8, 12, 14, 25):
+    for kind in (8, 14, 25):
         pair(scenario, typed_frame(kind, fleet.mmsi(), rng), rng, header(400, 5), header(775, 6), True,
              note=f"type {kind}, 375 slots later")
 
@@ -241,6 +279,53 @@ def scenario_repeating():
     expect(scenario.burst(header(1250, 9), single(bits, rng, errors=2), note="next transmission, 50 slots later"),
            "decoded", 1, 2)
     scenario.check()
+
+    # retries of types 6 and 12 set the retransmit flag, so a retry is not combined with the original
+    messages = ((6, lambda ship, destination, flag: ais.addressed_binary(ship, destination, retransmit=flag)),
+                (12, lambda ship, destination, flag: ais.addressed_safety(ship, destination, "KEEP CLEAR",
+                                                                          retransmit=flag)))
+    for index, (kind, build) in enumerate(messages):
+        ship = fleet.mmsi()
+        destination = fleet.mmsi()
+        original = ais.on_air_frame(build(ship, destination, 0))
+        retry = checked_copies(ais.on_air_frame(build(ship, destination, 1)), 2, rng)
+        slot = 1300 + 400 * index
+        expect(scenario.burst(header(slot, 1), fails_alone(single(original, rng, errors=6), scenario),
+                              note=f"type {kind}, retransmit flag 0"), "failed", 1)
+        expect(scenario.burst(header(slot + 150, 1), retry[0], note="retry 150 slots later, flag 1, not combined"),
+               "failed", 1)
+        expect(scenario.burst(header(slot + 150, 2), retry[1], note="retry from beam 2, combined with the retry only"),
+               "decoded", 2)
+
+    # a repeater's copy carries the repeat indicator raised by one and is kept apart from other slots; a
+    # repeat indicator bit read wrong keeps a copy apart from other slots, not from its own slot
+    for parity in (0, 1):
+        scenario.align(parity, fleet, rng)
+        ship = fleet.mmsi()
+        original = ais.on_air_frame(ais.static_report_name(ship, "SKAGEN", repeat=0))
+        repeated = checked_copies(ais.on_air_frame(ais.static_report_name(ship, "SKAGEN", repeat=1)), 2, rng)
+        slot = 1900 + 10 * parity
+        expect(scenario.burst(header(slot, 1), fails_alone(single(original, rng, errors=6), scenario),
+                              note=f"type 24, repeat indicator 0, lane {parity}"), "failed", 1)
+        expect(scenario.burst(header(slot + 90, 4), repeated[0],
+                              note="repeater's copy 90 slots later, repeat indicator 1, not combined"), "failed", 1)
+        expect(scenario.burst(header(slot + 90, 5), repeated[1],
+                              note="repeater's copy from beam 5, combined with it only"), "decoded", 2)
+        scenario.align(parity, fleet, rng)
+        pair(scenario, ais.on_air_frame(ais.static_report_dimensions(fleet.mmsi(), "SV2000", repeat=1)), rng,
+             header(2050 + 10 * parity, 1), header(2110 + 10 * parity, 2), True,
+             note=f"type 24 part B, repeat indicator 1 on both, 60 slots later, lane {parity}")
+        for corrupt_old in (False, True):
+            which = "old" if corrupt_old else "new"
+            scenario.align(parity, fleet, rng)
+            pair(scenario, typed_frame(STATIC_TYPE, fleet.mmsi(), rng), rng, header(2150 + 10 * parity, 1),
+                 header(2150 + 10 * parity, 2), True, tag_errors=[REPEAT_LSB_POSITION], corrupt_old=corrupt_old,
+                 note=f"type 24, {which} copy's repeat indicator reads 1, other beam, same slot, lane {parity}")
+            scenario.align(parity, fleet, rng)
+            pair(scenario, typed_frame(STATIC_TYPE, fleet.mmsi(), rng), rng, header(2180 + 10 * parity, 1),
+                 header(2240 + parity, 2), False, tag_errors=[REPEAT_LSB_POSITION], corrupt_old=corrupt_old,
+                 note=f"type 24, {which} copy's repeat indicator reads 1, 60 slots later, lane {parity}")
+    scenario.check()
     return scenario
 
 
@@ -248,7 +333,7 @@ def scenario_corrupted():
     scenario = EcoScenario("corrupted", "copies whose type bits read as another type: the position rule "
                                         "applies when either tag's type is a position report")
     rng = ais.make_rng(107)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
 
     def header(slot, beam, channel=0, doppler=0):
         return pack_header(slot=slot, doppler=doppler, beam=beam, channel=channel)
@@ -269,7 +354,7 @@ def scenario_corrupted():
     # a type 5 copy that reads as type 1 is kept apart from its copies in other slots
     for parity in (0, 1):
         scenario.align(parity, fleet, rng)
-        bits = ais.frame(ais.static_voyage_head(fleet.mmsi(), "LA4711", "KAMA RIVER"))
+        bits = ais.on_air_frame(ais.static_voyage_head(fleet.mmsi(), "LA4711", "KAMA RIVER"))
         first, third = copies(bits, 2, rng)
         expect_group(bits, [first, third])
         corrupted = fails_alone(with_errors(bits, rng, type_errors(5, 1), errors=5), scenario)
@@ -301,6 +386,23 @@ def scenario_corrupted():
                           note="type 1 report reads 5, fails alone"), "failed", 1)
     expect(scenario.burst(header(760, 5), with_errors(later, rng, type_errors(1, 5), errors=1),
                           note="next report also reads 5: combined with the changed report"), "failed", 2)
+
+    # one wrong type bit in one copy of a report: it reads 5 and matches its ship's type 5 message in
+    # another slot, which is summed into the report's job
+    ship = fleet.mmsi()
+    static = ais.on_air_frame(ais.static_voyage_head(ship, "OH2345", "NORDIC"))
+    report = position_report(ship, rng, second=30)
+    while True:
+        static_copy = fails_alone(single(static, rng, errors=6), scenario)
+        first, corrupted = checked_copies(report, 2, rng, tag_errors=type_errors(1, 5))
+        if not decode([corrupted, first, static_copy], scenario.model.max_flip_weight).decoded:
+            break
+    if read_type(corrupted) != 5 or read_type(first) != 1:
+        raise ValueError("the report's copies do not read as types 1 and 5")
+    expect(scenario.burst(header(900, 1), static_copy, note="type 5 fails alone"), "failed", 1)
+    expect(scenario.burst(header(930, 2), first, note="ship's type 1 report 30 slots later fails alone"), "failed", 1)
+    expect(scenario.burst(header(930, 1), corrupted,
+                          note="same report from beam 1 reads 5: combined with both, fails"), "failed", 3)
     scenario.check()
     return scenario
 
@@ -311,7 +413,7 @@ def scenario_types(first_type, seed):
                            f"type field values {first_type} to {last_type}, in both lanes, on the old and on the "
                            "new copy, against a type 24 copy 20 slots away")
     rng = ais.make_rng(seed)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
     scenario.write(REGISTER_HAMMING_MAX, 6, idle=0)
     for kind in range(first_type, last_type + 1):
         for parity in (0, 1):
@@ -340,7 +442,7 @@ def scenario_hazards():
     scenario = EcoScenario("hazards", "POSITION_RULE written during a search, pending entries under the "
                                       "rule, duplicates and the verdict that lands during the next search")
     rng = ais.make_rng(113)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
 
     def header(slot, beam, channel=0, doppler=0):
         return pack_header(slot=slot, doppler=doppler, beam=beam, channel=channel)
@@ -424,7 +526,7 @@ def scenario_hazards():
 def scenario_ageing():
     scenario = EcoScenario("ageing", "AGE_PERIOD 1: copies from other beams of the same slot expire as before")
     rng = ais.make_rng(127)
-    fleet = Fleet(rng)
+    fleet = OnAirFleet(rng)
     scenario.write(REGISTER_AGE_PERIOD, 1, idle=0)
     expired = position_report(fleet.mmsi(), rng)
     kept = position_report(fleet.mmsi(), rng)
@@ -440,6 +542,23 @@ def scenario_ageing():
                           note="same slot, beam 2, 9.5 periods later: expired"), "failed", 1)
     expect(scenario.burst(pack_header(200, 0, 2, 0), kept_copies[1],
                           note="same slot, beam 2, 5.4 periods later: combined"), "decoded", 2)
+
+    # a ship's next report in its slot, 9.5 periods on: sent, or retired when AGE_PERIOD was written between
+    for written in (False, True):
+        ship = fleet.mmsi()
+        slot = 300 + 100 * written
+        expect(scenario.burst(pack_header(slot, 0, 1, 0), single(position_report(ship, rng, second=5), rng, errors=1),
+                              gap=SETTLE_GAP, note="report decodes alone, beam 1"), "decoded", 1)
+        gap = 8240
+        if written:
+            scenario.write(REGISTER_AGE_PERIOD, 1, idle=3300)
+            gap -= 3300 + frozen.SPI_WRITE_CYCLES
+        expected = "duplicate" if written else "decoded"
+        outcome = scenario.burst(pack_header(slot, 0, 2, 0),
+                                 decodes_alone(single(position_report(ship, rng, second=35), rng, errors=1), scenario),
+                                 gap=gap, note="next report, same slot, beam 2, 9.5 periods later: "
+                                 + ("AGE_PERIOD written 1 again after 3.8 periods, retired" if written else "expired, sent"))
+        expect(outcome, expected)
     scenario.check()
     return scenario
 
@@ -490,12 +609,14 @@ def frozen_under_rule(build):
 
 SCENARIOS = [scenario_position, scenario_repeating, scenario_corrupted, scenario_types_low, scenario_types_high,
              scenario_hazards, scenario_ageing]
+FROZEN_SCENARIOS = [frozen.scenario_workload, frozen.scenario_latency, frozen.scenario_rules, frozen.scenario_review,
+                    frozen.scenario_ageing, frozen.scenario_entries]
 
 
 def all_scenarios():
     for build in SCENARIOS:
         yield build()
-    for build in frozen.SCENARIOS:
+    for build in FROZEN_SCENARIOS:
         yield frozen_under_rule(build)
 
 

@@ -6,7 +6,7 @@ HALF_FRAME = SLOTS // 2
 
 # message types whose content repeats between transmissions; every other code of the 6-bit field
 # takes the position-report rule of the ECO chip
-REPEATING_TYPES = frozenset((5, 6, 7, 8, 10, 12, 13, 14, 15, 16, 20, 22, 23, 24, 25))
+REPEATING_TYPES = frozenset((5, 7, 8, 10, 13, 14, 15, 16, 20, 22, 23, 24, 25))
 POSITION_TYPES = frozenset(range(64)) - REPEATING_TYPES
 
 
@@ -46,7 +46,12 @@ def fields(tag):
 
 
 def message_type(tag):
-    return (tag >> 32) & 0x3F
+    # on-air order sends each octet lsb first, so the type's msb is d_7 (tag[30]) and its lsb d_2 (tag[35])
+    return sum(((tag >> (30 + k)) & 1) << (5 - k) for k in range(6))
+
+
+def repeat_indicator(tag):
+    return ((tag >> 36) & 1) << 1 | ((tag >> 37) & 1)
 
 
 def beam(tag):
@@ -68,4 +73,6 @@ def compare(new_tag, old_tag, thresholds):
     matched = ok_hamming and ok_slot and ok_doppler
     if thresholds.position_rule and position_pair(new_tag, old_tag):
         matched = matched and same_transmission and beam(new_tag) != beam(old_tag)
+    if thresholds.position_rule and new_slot != old_slot:
+        matched = matched and repeat_indicator(new_tag) == repeat_indicator(old_tag)
     return matched, same_transmission

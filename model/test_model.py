@@ -5,7 +5,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import ais, crc, engine, formats  # noqa: E402
-from model.match import POSITION_TYPES, REPEATING_TYPES, Thresholds, compare, slot_distance  # noqa: E402
+from model.match import (POSITION_TYPES, REPEATING_TYPES, Thresholds, compare, message_type,  # noqa: E402
+                         repeat_indicator, slot_distance)
 from model.system import (DECODED, ENTRIES, PENDING, REGISTER_AGE_PERIOD, REGISTER_POSITION_RULE,  # noqa: E402
                           Ageing, ChipModel)
 
@@ -467,13 +468,38 @@ def test_generated_vectors_current():
 
 def test_position_types():
     assert POSITION_TYPES | REPEATING_TYPES == set(range(64)) and not POSITION_TYPES & REPEATING_TYPES
-    assert {1, 2, 3, 4, 9, 11, 17, 18, 19, 21, 26, 27} < POSITION_TYPES
+    assert {1, 2, 3, 4, 6, 9, 11, 12, 17, 18, 19, 21, 26, 27} < POSITION_TYPES
     assert {0} | set(range(28, 64)) < POSITION_TYPES
-    assert REPEATING_TYPES == {5, 6, 7, 8, 10, 12, 13, 14, 15, 16, 20, 22, 23, 24, 25}
+    assert REPEATING_TYPES == {5, 7, 8, 10, 13, 14, 15, 16, 20, 22, 23, 24, 25}
 
 
-def typed_tag(kind, **fields):
-    return make_tag(identity=kind << 32 | 211000111, **fields)
+def typed_tag(kind, repeat=0, **fields):
+    """A tag whose on-air type field reads kind: msb in tag bit 30, lsb in bit 35, repeat indicator in 36 and 37."""
+    identity = 211000111
+    identity |= sum(((kind >> (5 - k)) & 1) << (30 + k) for k in range(6))
+    identity |= ((repeat >> 1) & 1) << 36 | (repeat & 1) << 37
+    return make_tag(identity=identity, **fields)
+
+
+def on_air_tag(message_bits, slot=0, beam=0, channel=0):
+    codes = clean_copy(ais.on_air_frame(message_bits))
+    return formats.build_tag(formats.pack_header(slot, 0, beam, channel), codes)
+
+
+def test_on_air_type_and_repeat_indicator():
+    data = ais.on_air(ais.position_report(244123456))
+    assert crc.syndrome(crc.append_fcs(data)) == 0
+    assert crc.syndrome(ais.on_air(crc.append_fcs(data))) != 0
+    for kind in range(64):
+        for repeat in range(4):
+            writer = ais.BitWriter()
+            writer.unsigned(kind, 6)
+            writer.unsigned(repeat, 2)
+            writer.unsigned(244123456, 30)
+            writer.bits.extend([0, 1] * 65)
+            tag = on_air_tag(writer.bits)
+            assert message_type(tag) == kind and repeat_indicator(tag) == repeat
+    assert message_type(typed_tag(33, repeat=2)) == 33 and repeat_indicator(typed_tag(33, repeat=2)) == 2
 
 
 def test_position_rule_slot_beam_channel():
@@ -493,7 +519,8 @@ def test_position_rule_slot_beam_channel():
 def test_position_rule_either_type():
     rule = Thresholds(position_rule=True)
     for new_kind, old_kind, matched in ((1, 5, False), (5, 1, False), (1, 3, False), (5, 24, True),
-                                        (24, 0, False), (33, 24, False), (25, 8, True)):
+                                        (24, 0, False), (33, 24, False), (25, 8, True), (6, 24, False),
+                                        (24, 12, False)):
         assert compare(typed_tag(new_kind, slot=20, beam=1), typed_tag(old_kind, slot=9, beam=2),
                        Thresholds(hamming_max=6, position_rule=True))[0] == matched
     assert compare(typed_tag(5, slot=9, beam=1), typed_tag(1, slot=9, beam=2), rule) == (True, True)
@@ -526,10 +553,88 @@ def test_position_rule_register():
     assert model.thresholds.position_rule
 
 
+def test_position_rule_on_air_reports():
+    rule = Thresholds(position_rule=True)
+    report = ais.position_report(244123456, second=10)
+    later = ais.position_report(244123456, latitude=54.01, second=40)
+    assert not compare(on_air_tag(later, slot=400, beam=1), on_air_tag(report, slot=100, beam=1), rule)[0]
+    assert compare(on_air_tag(report, slot=100, beam=2), on_air_tag(report, slot=100, beam=1), rule)[0]
+    static = ais.static_report_name(244123456, "GOSLAR")
+    assert compare(on_air_tag(static, slot=160, beam=2), on_air_tag(static, slot=100, beam=1), rule)[0]
+    assert compare(on_air_tag(ais.class_b_position_report(244123456), slot=100, beam=2),
+                   on_air_tag(ais.class_b_position_report(244123456, second=28), slot=100, beam=1), rule)[0]
+    assert not compare(on_air_tag(ais.class_b_position_report(244123456), slot=200, beam=2),
+                       on_air_tag(ais.class_b_position_report(244123456, second=28), slot=100, beam=1), rule)[0]
+
+
+def test_position_rule_retries():
+    rule = Thresholds(position_rule=True)
+    for build in (lambda flag: ais.addressed_binary(244123456, 211000111, retransmit=flag),
+                  lambda flag: ais.addressed_safety(244123456, 211000111, "KEEP CLEAR", retransmit=flag)):
+        original, retry = build(0), build(1)
+        assert not compare(on_air_tag(retry, slot=250, beam=1), on_air_tag(original, slot=100, beam=1), rule)[0]
+        assert compare(on_air_tag(retry, slot=250, beam=2), on_air_tag(retry, slot=250, beam=1), rule)[0]
+
+
+def test_position_rule_repeat_indicator():
+    rule = Thresholds(position_rule=True)
+    original = ais.static_report_name(244123456, "SKAGEN")
+    repeated = ais.static_report_name(244123456, "SKAGEN", repeat=1)
+    assert not compare(on_air_tag(repeated, slot=190, beam=1), on_air_tag(original, slot=100, beam=1), rule)[0]
+    assert compare(on_air_tag(repeated, slot=190, beam=1), on_air_tag(original, slot=100, beam=1), Thresholds())[0]
+    assert compare(on_air_tag(repeated, slot=100, beam=2), on_air_tag(original, slot=100, beam=1), rule)[0]
+    assert compare(on_air_tag(repeated, slot=100, beam=2, channel=1), on_air_tag(original, slot=100, beam=1),
+                   rule)[0]
+    assert compare(on_air_tag(repeated, slot=190, beam=2), on_air_tag(repeated, slot=100, beam=1), rule)[0]
+    assert compare(typed_tag(5, repeat=3, slot=300), typed_tag(5, repeat=3, slot=9), rule)[0]
+    assert not compare(typed_tag(5, repeat=2, slot=300), typed_tag(5, repeat=1, slot=9),
+                       Thresholds(hamming_max=6, position_rule=True))[0]
+
+
+def test_position_rule_second_transmission_retired():
+    ship = 244123456
+    report = ais.on_air_frame(ais.position_report(ship))
+    other = ais.on_air_frame(ais.position_report(ship ^ 1))
+    model = ChipModel(eco=True)
+    assert model.burst(*burst_of(report, 100, beam=3)).kind == "decoded"
+    assert model.burst(*burst_of(report, 100, beam=7)).kind == "duplicate"
+    assert model.burst(*burst_of(other, 100, beam=3)).kind == "duplicate"
+    assert [model.counters[name] for name in ("bursts", "duplicates", "jobs")] == [3, 2, 1]
+    model = ChipModel(eco=True)
+    model.burst(*burst_of(report, 100, beam=3))
+    outcome = model.burst(*burst_of(other, 100, beam=3))
+    assert outcome.kind == "decoded" and outcome.rows == [1]
+
+
+def test_position_rule_report_with_static_message():
+    ship = 244123456
+    static = ais.on_air_frame(ais.static_voyage_head(ship, "OH2345", "NORDIC"))
+    report = ais.on_air_frame(ais.position_report(ship))
+    weak = list(range(60, 70))
+    model = ChipModel(eco=True)
+    assert model.burst(*burst_of(static, 70, beam=1, errors=weak)).kind == "failed"
+    assert model.burst(*burst_of(report, 100, beam=2, errors=weak)).rows == [1]
+    outcome = model.burst(*burst_of(report, 100, beam=1, errors=weak + [4]))
+    assert outcome.rows == [2, 1, 0]
+
+
+def test_position_rule_after_age_period_write():
+    ship = 244123456
+    report = ais.on_air_frame(ais.position_report(ship, second=5))
+    later = ais.on_air_frame(ais.position_report(ship, latitude=54.02, second=5))
+    minute = 60 * 118000000
+    for written, kind in ((False, "decoded"), (True, "duplicate")):
+        model = ChipModel(eco=True)
+        assert model.burst(*burst_of(report, 100, beam=1), time=1000).kind == "decoded"
+        if written:
+            model.write_register(REGISTER_AGE_PERIOD, 720000, time=minute // 2)
+        assert model.burst(*burst_of(later, 100, beam=2), time=1000 + minute).kind == kind
+
+
 def test_position_rule_in_system():
     ship = 235000333
-    report = ais.frame(ais.position_report(ship, second=10))
-    later = ais.frame(ais.position_report(ship, latitude=54.01, second=18))
+    report = ais.on_air_frame(ais.position_report(ship, second=10))
+    later = ais.on_air_frame(ais.position_report(ship, latitude=54.01, second=18))
     weak = list(range(40, 50))
     model = ChipModel(eco=True)
     assert model.burst(*burst_of(report, 100, beam=1, errors=weak, reliability=1)).kind == "failed"
@@ -539,7 +644,7 @@ def test_position_rule_in_system():
     outcome = model.burst(*burst_of(report, 100, beam=2))
     assert outcome.kind == "decoded" and outcome.rows == [2, 0]
     assert model.burst(*burst_of(report, 100, beam=3)).kind == "duplicate"
-    outcome = model.burst(*burst_of(ais.frame(ais.position_report(ship ^ 1)), 150, beam=1))
+    outcome = model.burst(*burst_of(ais.on_air_frame(ais.position_report(ship ^ 1)), 150, beam=1))
     assert outcome.kind == "decoded" and outcome.rows == [4]
     frozen = ChipModel()
     frozen.burst(*burst_of(report, 100, beam=1, errors=weak, reliability=1))
@@ -623,34 +728,61 @@ def rule_variant(blocked):
 
 def test_eco_vectors_catch_rule_variants():
     import model.system as system
-    from model.match import beam, message_type
+    from model.match import beam
 
     def slot(tag):
         return (tag >> 38) & 0xFFF
 
-    def position(tag, types=POSITION_TYPES):
-        return message_type(tag) in types
+    def frozen_type_field(tag):
+        return (tag >> 32) & 0x3F
+
+    def unreversed_type_field(tag):
+        return (tag >> 30) & 0x3F
+
+    def position(tag, types=POSITION_TYPES, decode=message_type):
+        return decode(tag) in types
 
     def other_beam(new_tag, old_tag):
         return beam(new_tag) != beam(old_tag)
 
+    def repeat_differs(new_tag, old_tag):
+        return repeat_indicator(new_tag) != repeat_indicator(old_tag)
+
+    def cross_slot_repeat(new_tag, old_tag):
+        return slot(new_tag) != slot(old_tag) and repeat_differs(new_tag, old_tag)
+
+    def rule(new, old, same, types=POSITION_TYPES, decode=message_type):
+        either = position(new, types, decode) or position(old, types, decode)
+        return either and not (same and other_beam(new, old)) or cross_slot_repeat(new, old)
+
     variants = {
         "off": lambda new, old, same: False,
-        "no beam condition": lambda new, old, same: (position(new) or position(old)) and not same,
+        "no beam condition": lambda new, old, same: ((position(new) or position(old)) and not same
+                                                     or cross_slot_repeat(new, old)),
         "no channel condition": lambda new, old, same: ((position(new) or position(old))
-                                                        and not (slot(new) == slot(old) and other_beam(new, old))),
-        "no slot condition": lambda new, old, same: (position(new) or position(old)) and not other_beam(new, old),
-        "both types": lambda new, old, same: position(new) and position(old) and not (same and other_beam(new, old)),
-        "new type only": lambda new, old, same: position(new) and not (same and other_beam(new, old)),
-        "old type only": lambda new, old, same: position(old) and not (same and other_beam(new, old)),
+                                                        and not (slot(new) == slot(old) and other_beam(new, old))
+                                                        or cross_slot_repeat(new, old)),
+        "no slot condition": lambda new, old, same: ((position(new) or position(old)) and not other_beam(new, old)
+                                                     or cross_slot_repeat(new, old)),
+        "both types": lambda new, old, same: (position(new) and position(old) and not (same and other_beam(new, old))
+                                              or cross_slot_repeat(new, old)),
+        "new type only": lambda new, old, same: (position(new) and not (same and other_beam(new, old))
+                                                 or cross_slot_repeat(new, old)),
+        "old type only": lambda new, old, same: (position(old) and not (same and other_beam(new, old))
+                                                 or cross_slot_repeat(new, old)),
+        "type from tag[37:32]": lambda new, old, same: rule(new, old, same, decode=frozen_type_field),
+        "type from tag[35:30] unreversed": lambda new, old, same: rule(new, old, same, decode=unreversed_type_field),
+        "no repeat indicator condition": lambda new, old, same: ((position(new) or position(old))
+                                                                 and not (same and other_beam(new, old))),
+        "repeat indicator in one slot too": lambda new, old, same: (rule(new, old, same)
+                                                                    or repeat_differs(new, old)),
+        "types 6 and 12 repeating": lambda new, old, same: rule(new, old, same, types=POSITION_TYPES - {6, 12}),
     }
     for kind in range(64):
         types = POSITION_TYPES ^ {kind}
-        variants[f"type {kind} swapped"] = (
-            lambda new, old, same, types=types: (position(new, types) or position(old, types))
-            and not (same and other_beam(new, old)))
+        variants[f"type {kind} swapped"] = lambda new, old, same, types=types: rule(new, old, same, types=types)
 
-    rule_files = [ECO_CASES / f"{name}.stim.hex" for name in ("position", "corrupted", "hazards")]
+    rule_files = [ECO_CASES / f"{name}.stim.hex" for name in ("position", "repeating", "corrupted", "hazards")]
     type_files = [ECO_CASES / f"types_{first}_{first + 31}.stim.hex" for first in (0, 32)]
     decode = engine.decode
     cache = {}
@@ -664,9 +796,12 @@ def test_eco_vectors_catch_rule_variants():
     original = system.compare
     engine.decode = remembered
     try:
+        system.compare = rule_variant(rule)
+        assert all(eco_outcome(path) for path in rule_files + type_files), "the rule as written fails its vectors"
         for name, blocked in variants.items():
             system.compare = rule_variant(blocked)
-            files = [type_files[int(name.split()[1]) // 32]] if name.startswith("type ") else rule_files
+            files = [type_files[int(name.split()[1]) // 32]] if name.startswith("type ") and "swapped" in name \
+                else rule_files
             assert not all(eco_outcome(path) for path in files), f"the ECO vectors pass with the rule's {name}"
     finally:
         system.compare = original
