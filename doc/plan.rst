@@ -694,9 +694,55 @@ and their halos. The outline is fixed at RTL freeze.
    * - L-shaped core as fitted
      - 3.47 mm\ :sup:`2`
 
-The fitted L is 0.08 mm\ :sup:`2` larger than needed, so the estimate places
-at about 50% rather than 52%. The die with pad ring, bond pads and seal ring is
-about 2.8 x 2.6 mm.
+The fitted L was 0.08 mm\ :sup:`2` larger than needed, and the first routed
+layouts placed at 50.3% rather than 52%. The outline was refitted from the
+routed cell area of both levels (0.401 mm\ :sup:`2` at the top and 0.476
+mm\ :sup:`2` in the partition), with the partition's outline and layout kept.
+
+.. list-table:: Outline after the refit
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Size
+   * - Die
+     - 2880 x 2660 um
+   * - Core bounding box, at (350.40, 351.54)
+     - 2179.68 x 1950.48 um, 4.251 mm\ :sup:`2`
+   * - Notch, north-east, 19.4% of the box
+     - 1270.08 x 650.16 um, 0.826 mm\ :sup:`2`
+   * - L-shaped core
+     - 3.426 mm\ :sup:`2`
+   * - SRAMs and halos (2 top, 9 partition)
+     - 1.725 mm\ :sup:`2`
+   * - Free for standard cells
+     - 1.701 mm\ :sup:`2`
+   * - Partition ``frame_engine``, at (568.32, 370.44)
+     - 1941.6 x 1232.28 um
+   * - Tag SRAMs, lower (MX) and upper (R0)
+     - at (412.80, 1772.82) and (412.80, 2181.06)
+
+The insets of the partition from the east and south core edges shrink from
+40 to 20 um, which leaves two rows below its halo for the message link's
+launch flops and about 40 routing tracks a layer beside it. The notch narrows
+by 60 um, so the west leg is 910 um wide and each tag SRAM has a gap of about
+50 um on both sides, and the channel between the partition and the lower tag
+SRAM grows from 80 to 170 um. The first routed layout had 2,105 gcell edges
+over the router's adjusted capacity in that channel and its gaps (tightest
+131%), because the 168-bit result bus runs west along the channel from the
+partition's north pins to the west band beside all traffic between the west
+band and the match logic. Global route of the refitted outline leaves 33
+edges over adjusted capacity in the whole core, 15 of them in that region,
+each by one or two tracks, at the partition's north-west corner and the lower
+SRAM's pin row. The gaps beside the lower SRAM and the west band's corner at
+the partition are kept free of cells as routing corridors.
+
+The routed figure is 51.55% (run chip-05). The utilization check holds it to
+52% within 1 point. From global route to the routed layout the top's cells
+grew by 0.17% (400,522 to 401,191 um\ :sup:`2`, 0.04 points), and the
+global routes of seven trial outlines differed in cell area by 8,500
+um\ :sup:`2` at most (0.5 points), so a figure outside the 1-point band shows a change of the outline
+or the logic, not of the flow.
 
 The partition's size follows from its strip stack. The strips stand in two
 columns around a vertical spine, five on the east and four on the west, in
@@ -734,7 +780,7 @@ serve.
      - Place
      - Contents
    * - ``frame_engine``
-     - south leg, 1.95 x 1.22 mm, inset 40 um from the east and south core
+     - south leg, 1.95 x 1.22 mm, inset 20 um from the east and south core
        edges
      - strips, channels, spine
    * - West band
@@ -742,18 +788,18 @@ serve.
      - ``frame_rx`` beside the frame link pads, ``ingress``, ``out_queue``,
        ``msg_tx`` beside the message link pads
    * - West leg
-     - above the partition, 0.85 mm wide
+     - above the partition, 0.91 mm wide
      - tag SRAMs facing each other across ``match``, search control and
        entry states, SPI registers, reset synchronizers, core clock root
    * - North band
-     - between the partition and the notch, 60 um
+     - between the partition and the notch, 49 um
      - SPI shifter beside the east pads, routing from the east pads to the
        west leg
    * - East and south gaps
-     - the 40 um inset
+     - the 20 um inset
      - routing from the east pads around the partition
 
-The west leg is just wide enough for the tag SRAMs (804 um with halos), and the
+The west leg holds the tag SRAMs (804 um with halos) with the two gaps, and the
 west band has little slack at 52%. If the first placement cannot meet 52% in
 this arrangement, the arrangement is changed before RTL freeze, for example by
 moving the strips to the top level and hardening only the spine, and the

@@ -38,7 +38,10 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $top1_offset \
     -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $strap_pitch -offset 20.0 -extend_to_core_ring
+# the TopMetal2 straps alternate VDD and VSS every half pitch; the offset keeps the last one below the
+# core's top edge 5 um clear of the ring, the kit's spacing to wide TopMetal2
+set top2_offset 17.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $strap_pitch -offset $top2_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
