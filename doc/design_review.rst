@@ -5,7 +5,10 @@ The architecture plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Findings R1 to R12 come from that review
 and R13 to R18 from a later reading of the plan. R19 comes from a review of
 the design R20 from the search unit's own testbench and R21 from the sign-off crossing check of
-the first layout. Every fix is part of the
+the first layout. R22 to R29 come from a review of the ECO's position-report
+rule in the specification and the interface specification, before the rule's
+RTL was written, with each case worked on the reference model. Every fix is
+part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
 a run that does not exist yet.
@@ -212,3 +215,115 @@ a run that does not exist yet.
      - The bypass is a mux cell instantiated in the synchronizer, which
        synthesis keeps as written.
      - sign-off crossing check of both levels
+   * - R22
+     - The ECO rule read the message type from tag bits [37:32] as if the
+       data bits arrived in message order. The CRC, run over the bits in
+       reception order, requires on-air order, each octet least significant
+       bit first, so those bits held the repeat indicator and the four low
+       bits of the message ID. A ship's type 1 report read as type 8, a
+       repeating type. Its next report 300 slots later in the same beam read
+       8 too, matched with Hamming distance 0 and was summed with the first.
+       Type 24 read as 1 and was never combined across slots. 15 of the 27
+       types fell in the wrong class.
+     - serious
+     - The demodulators must deliver on-air order. The tag's fields are
+       given in that order, and the rule reads the type from
+       ``{tag[30], ..., tag[35]}`` and the repeat indicator from
+       ``{tag[36], tag[37]}``, which changes wires only. The model and the
+       ECO vectors build their frames in on-air order.
+     - ECO vectors position (bursts 80 and 81), repeating (type 24 pairs 60
+       slots apart), types_0_31 and types_32_63; model self-tests
+       test_on_air_type_and_repeat_indicator and
+       test_position_rule_on_air_reports; ECO testbench runs eco/position,
+       eco/repeating, eco/types_0_31 and eco/types_32_63 (planned)
+   * - R23
+     - The interface specification said that a burst in the slot, beam and
+       channel of a decoded position report is sent as its own message. A
+       report decoded in beam 3 and its copy from beam 7 was retired as a
+       duplicate, so that entry was decoded too. A second transmission in
+       beam 3, one identity bit from the report, matched the beam 7 entry
+       with the same slot and channel and was retired, never sent.
+     - serious
+     - The plan gives the outcome once: such a burst is retired when it
+       matches a decoded copy from another beam of that slot and channel,
+       and otherwise gets a job of its own. The interface specification
+       refers to it. No veto is added.
+     - ECO vector position (bursts 77 to 79); model self-test
+       test_position_rule_second_transmission_retired; ECO testbench run
+       eco/position (planned)
+   * - R24
+     - The plan said that a position report is never combined with a static
+       message of its own ship from another slot. The ship's type 5 message
+       failed alone, then its type 1 report 30 slots later failed alone from
+       beam 2. The report's copy from beam 1 had one wrong type bit and read
+       5, so it matched both, and the job of all three failed where the two
+       report copies alone decode.
+     - minor
+     - The text states the residual case, a report copy that reads as a
+       repeating type, and lists the position and repeating types one bit
+       apart. No rule removes it, because both tags read the same type.
+     - ECO vector corrupted (bursts 28 to 30); model self-test
+       test_position_rule_report_with_static_message; ECO testbench run
+       eco/corrupted (planned)
+   * - R25
+     - Types 6 and 12 were classed as repeating, sent unchanged on each
+       retry. A retry sets the retransmit flag. A type 6 message in slot 100
+       and its retry in slot 250 matched with Hamming distance 0, and their
+       job decoded to either version or failed, so the original's content
+       could be sent under the retry's header. A repeater's copy of any type
+       carries the repeat indicator raised by one, and a type 24 message and
+       its repeated copy 90 slots later matched and were summed.
+     - minor
+     - Types 6 and 12 are classed as position reports. A pair from
+       different slots matches only with equal repeat indicators, about
+       four cells a lane.
+     - ECO vectors repeating (bursts 29 to 64) and types_0_31; model
+       self-tests test_position_rule_retries and
+       test_position_rule_repeat_indicator; ECO testbench runs eco/repeating
+       and eco/types_0_31 (planned)
+   * - R26
+     - The plan's list of message lengths that never pass the CRC left out
+       the short single-slot types. A type 10 inquiry of 72 bits never
+       passes the 184-bit check, nor do types 15, 16, 20, 23 and 27 or part A
+       of type 24.
+     - minor
+     - The text states that only messages of exactly 168 data bits can
+       decode, lists the types that have or can have that length, and says
+       that the vectors use a 168-bit frame for every type.
+     - ECO vectors types_0_31 and types_32_63 (a 168-bit frame for every
+       type value)
+   * - R27
+     - The plan said that with the default ``AGE_PERIOD`` no report matches
+       the report of the same slot a minute earlier. A report decoded alone
+       at 0 s, ``AGE_PERIOD`` written with its own value at 30 s, which
+       restarts ageing, and the ship's next report in the same slot from
+       another beam at 60 s matched the decoded entry and was retired.
+     - minor
+     - The text says that entries written before a write to ``AGE_PERIOD``
+       keep matching until seven new periods have ended, so for up to 50 s
+       after it such a report can be retired.
+     - ECO vector ageing (bursts 4 to 7, at ``AGE_PERIOD`` 1); model
+       self-test test_position_rule_after_age_period_write; ECO testbench
+       run eco/ageing (planned)
+   * - R28
+     - A ``POSITION_RULE`` write "within a few core cycles of a search
+       start" could take effect at either search, with no bound. The
+       hazards vector places the write's SCLK edge 39 by frame clock cycles
+       after a burst, and a testbench could not tell whether the outcome was
+       fixed.
+     - minor
+     - The interface specification gives the landing edge, the third or
+       fourth ``core_clk`` edge after SCLK edge 39, and the shadow load at
+       the edge ending the tag-write cycle. The outcome is free only for an
+       edge 39 between 3 and 4 core cycles before that edge. The same holds
+       for the thresholds.
+     - ECO vector hazards, whose write lands about 140 core cycles after the
+       shadow load; ECO testbench run eco/hazards (planned)
+   * - R29
+     - The plan's Verification paragraph said that no testbench had run the
+       ECO vectors, while their description recorded a run on the frozen
+       RTL, with five scenarios passing and eight failing.
+     - minor
+     - The paragraph says what was run: that run on the frozen RTL, and no
+       run on an RTL with the rule.
+     - none needed (record)

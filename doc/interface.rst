@@ -199,13 +199,16 @@ sent MSB first.
      - 16 to 47
      - data bits 31 to 0 on ``spi_miso``, sampled by the master
 
-A write takes place after edge 39 and lands in the core a few core cycles
-later through a request and acknowledge handshake. It completes even if
-``spi_cs_n`` rises before it lands. For a read, the chip launches data bit 31
-on edge 15 and each further bit on the next rising edge, so the master samples
-on each rising edge the bit launched one edge earlier. ``spi_miso`` is 0
-outside the read data phase. Clocks after the last edge of a transfer are
-ignored. A read has no side effect.
+A write takes place after edge 39 and lands in the core through a request and
+acknowledge handshake. The request passes a two-flop synchronizer, and the
+register takes the new value at the third rising ``core_clk`` edge after edge
+39, or at the fourth when the first comes too soon after edge 39 to sample the
+request. The write thus lands more than 2 and at most 4 core cycles after edge
+39. It completes even if ``spi_cs_n`` rises before it lands. For a read, the
+chip launches data bit 31 on edge 15 and each further bit on the next rising
+edge, so the master samples on each rising edge the bit launched one edge
+earlier. ``spi_miso`` is 0 outside the read data phase. Clocks after the last
+edge of a transfer are ignored. A read has no side effect.
 
 A transfer cut short by ``spi_cs_n`` rising before its last edge (edge 39 for
 a write) changes nothing. ``spi_cs_n`` must stay high for at least 50 ns
@@ -285,7 +288,8 @@ alone, so ``link_reset`` and ``core_reset`` leave them unchanged.
      - 1
      - ECO chip only, an unused address on the frozen chip. [0] 1 combines
        position reports only with copies from other beams in one slot and
-       channel, 0 matches as the frozen chip (section Position-report rule
+       channel, and other messages across slots only with equal repeat
+       indicators, 0 matches as the frozen chip (section Position-report rule
        (ECO))
    * - 0x10
      - ``BURSTS``
@@ -578,14 +582,21 @@ search.
        ``DOPPLER_TOLERANCE`` and the ageing state are copied into shadow
        registers when a search starts, so a write that lands during a search
        takes effect at the next search. ``MAX_FLIP_WEIGHT`` is copied when
-       a job is accepted. Because a write lands a synchronizer delay after
-       SCLK edge 39, a testbench that drives SPI without regard to the core
-       clock must accept either outcome for a write that lands within a few
-       core cycles of a search start.
+       a job is accepted. The shadows load at the rising ``core_clk`` edge
+       that ends the tag-write cycle. A write whose SCLK edge 39 comes more
+       than 4 core cycles before that edge is used by that search, one whose
+       edge 39 comes less than 3 core cycles before it, or later, takes
+       effect at the next search, and between the two the outcome is free
+       (section SPI for the landing edge). When the search is idle, the tag
+       write's edge follows the burst's last nibble by 8.3 to 9.1 core
+       cycles (frozen RTL, testbench latency run with a probe on the tag
+       write), and later when the ingress waits for the search. Pad and
+       clock-tree delays move the window by a fraction of a core cycle.
    * - ``POSITION_RULE`` write in mid-search (ECO chip)
      - The enable is copied into its shadow register with the thresholds, so
        a write that lands during a search takes effect at the next search,
-       with the same allowance for a write near a search start. The rule
+       with the same window around the shadow load as for the thresholds.
+       The rule
        keeps no state, so entries written under either setting are matched
        under the setting of each later search, and no entry changes state.
    * - Ageing period end against a tag write
@@ -613,14 +624,18 @@ Position-report rule (ECO)
 The ECO chip differs from the frozen chip at its ports only in
 ``POSITION_RULE`` and in the messages and counters that follow from its
 position-report rule, which the Goslarite-AISD specification gives in section
-Position-report rule (ECO). ``POSITION_RULE[0]`` is 1 after ``rst_n``. While it
-is 1, a new burst and an earlier one of which either tag's type is a position
-report are combined, or the new one retired as a duplicate of the earlier one,
-only when both have the same slot and channel and different beams. A burst in
-the same slot, beam and channel as a decoded position report is therefore sent
-as its own message, and the copies field of a position report's message
-(header bits [28:26]) counts only bursts of its own slot and channel. Other
-pairs are combined and retired as on the frozen chip. While
-``POSITION_RULE[0]`` is 0, the ECO chip gives the frozen chip's messages and
-counters for any stimulus. On the frozen chip, address 0x0A reads as 0 and
-ignores writes.
+Position-report rule (ECO). ``POSITION_RULE[0]`` is 1 after ``rst_n``. While
+it is 1, a new burst and an earlier one of which either tag's type is a
+position report are combined, or the new one retired as a duplicate of the
+earlier one, only when both have the same slot and channel and different
+beams. Two bursts of other types from different slots also need equal repeat
+indicators. The type and the repeat indicator are read from the first eight
+data bits in on-air order, which the demodulators must deliver (Goslarite-AISD
+specification, section Burst format). The copies field of a position report's
+message (header bits [28:26]) counts only bursts of its own slot and channel.
+The specification's section Entries, duplicates and ageing of the rule gives
+when a second transmission in the slot, beam and channel of a decoded position
+report is sent and when it is retired. Other pairs are combined and retired as
+on the frozen chip. While ``POSITION_RULE[0]`` is 0, the ECO chip gives the
+frozen chip's messages and counters for any stimulus. On the frozen chip,
+address 0x0A reads as 0 and ignores writes.

@@ -151,8 +151,19 @@ Burst format
 A burst is 154 nibbles. Nibbles 0 to 15 carry the 64-bit header, nibble
 ``n`` being ``header[4n+3:4n]``. Nibbles 16 to 153 carry the 552-bit soft
 field, nibble ``16+n`` being ``soft[4n+3:4n]``. Soft value ``i`` (0 to 183)
-is ``soft[3i+2:3i]``. Soft values 0 to 167 are the 168 data bits in reception
-order and 168 to 183 the 16 FCS bits.
+is ``soft[3i+2:3i]``. Soft values 0 to 167 are the 168 data bits and 168 to 183
+the 16 FCS bits.
+
+The demodulators must deliver the bits in on-air order, the order in which
+the transmitter sent them after bit stuffing is removed. AIS sends a packet
+as HDLC does. The message is split into octets from its first bit
+(Recommendation ITU-R M.1371, Annex 2), and each octet is sent least
+significant bit first, so soft value ``8k+i`` carries bit ``8k+8-i`` of the
+message in the Recommendation's numbering, where bit 1 is the MSB of the
+message ID. The FCS bits follow in the order sent. The chip's CRC (section
+Frame engine, CRC and syndrome) checks this order, and a frame delivered with
+its octets in message order fails it. The chip sends the decoded data bits
+in the same on-air order (section Output message).
 
 ``frame_rx`` pairs the nibbles into 77 bytes (8 header bytes and 69 soft
 bytes). Byte ``k`` holds nibble ``2k`` in bits [3:0] and nibble ``2k+1`` in
@@ -198,8 +209,11 @@ tag SRAM 1 the odd entries, at address ``e >> 1``.
 
 The tag is built from the header and from the hard decisions ``d_j`` of the
 first 38 data bits, where ``d_j`` is soft-field bit ``3j+2``. Tag bit
-``37-j`` is ``d_j`` for ``j`` from 0 to 37, so each field has its first
-received bit as its MSB.
+``37-j`` is ``d_j`` for ``j`` from 0 to 37. With the bits in on-air order,
+each octet of the message is reversed in the tag, so the fields lie as below.
+The frozen chip's match uses bits [37:0] only as a whole, through their
+Hamming distance, which does not depend on this order. The ECO chip decodes
+the type and repeat indicator from them (section Position-report rule (ECO)).
 
 .. list-table:: Tag
    :header-rows: 1
@@ -208,15 +222,21 @@ received bit as its MSB.
    * - Bits
      - Field
      - Source
-   * - [37:32]
-     - message type
-     - ``d_0`` (bit 37) to ``d_5`` (bit 32)
-   * - [31:30]
+   * - [37:36]
      - repeat indicator
-     - ``d_6`` (bit 31) and ``d_7`` (bit 30)
-   * - [29:0]
-     - MMSI
-     - ``d_8`` (bit 29) to ``d_37`` (bit 0)
+     - LSB in bit 37 (``d_0``), MSB in bit 36 (``d_1``)
+   * - [35:30]
+     - message type
+     - LSB in bit 35 (``d_2``), MSB in bit 30 (``d_7``)
+   * - [29:6]
+     - MMSI bits 29 to 6
+     - message bits 9 to 32, each octet reversed (bit 29 is ``d_8``,
+       message bit 16)
+   * - [5:0]
+     - MMSI bits 3 to 0 and message bits 39 and 40
+     - message bits 35 to 40, reversed (bit 5 is ``d_32``, message bit 40).
+       MMSI bits 5 and 4 (message bits 33 and 34) arrive as ``d_39`` and
+       ``d_38`` and are not in the tag
    * - [49:38]
      - slot
      - header slot
@@ -297,7 +317,11 @@ Entry ``c`` is a candidate only if it is not ``n``, not ``wp`` (which is
 ``wp`` is excluded because the ingress frees it at the next start byte, and the
 outcome must not depend on when that byte arrives. The thresholds below are
 the copies of ``HAMMING_MAX``, ``SLOT_WINDOW``, ``DRIFT_RATE`` and
-``DOPPLER_TOLERANCE`` taken when the search starts. For the new tag ``N`` and
+``DOPPLER_TOLERANCE`` that shadow registers load at the rising ``core_clk``
+edge ending the tag-write cycle, the edge at which ``wp`` advances. A
+register write that lands at an earlier edge is used by this search, and one
+that lands at that edge or later by the next (interface specification,
+section SPI, for the landing edge). For the new tag ``N`` and
 the candidate's tag ``O`` the match terms are as follows, with slots taken as
 unsigned and Doppler values as signed numbers.
 
@@ -903,15 +927,19 @@ matches as the frozen chip, which has no such register.
 Message types
 ~~~~~~~~~~~~~
 
-The message type is tag bits [37:32], the first six data bits of the burst.
-Its values are those of Recommendation ITU-R M.1371, Technical characteristics
-for an automatic identification system using time division multiple access in
-the VHF maritime mobile frequency band, Annex 8 (AIS messages), whose section
-3 describes each message. A type is treated as a position report when any of
-its content changes between one transmission and the next: a position, a time
-stamp or UTC time, correction data, or a communication state, whose slot
-time-out and sub-message change from frame to frame. Only the types whose
-whole content repeats are combined across slots.
+The message type is read from the tag in on-air order (section Frame store
+and tags). Its MSB is tag bit 30 and its LSB tag bit 35, so the type is
+``{tag[30], tag[31], tag[32], tag[33], tag[34], tag[35]}``, the data bits
+``d_7`` down to ``d_2``. The repeat indicator is ``{tag[36], tag[37]}``, MSB
+first. The values are those of Recommendation ITU-R M.1371, Technical
+characteristics for an automatic identification system using time division
+multiple access in the VHF maritime mobile frequency band, Annex 8 (AIS
+messages), whose section 3 describes each message. A type is treated as a
+position report when any of its content changes between one transmission of
+it and the next: a position, a time stamp or UTC time, correction data, a
+communication state (whose slot time-out and sub-message change from frame to
+frame) or a retransmit flag. Only the types whose whole content repeats are
+combined across slots.
 
 .. list-table:: Message types under the rule
    :header-rows: 1
@@ -934,16 +962,21 @@ whole content repeats are combined across slots.
      - Ship static and voyage related data
      - repeating
      - static and voyage data, sent unchanged until they are edited
-   * - 6, 8, 25
-     - Binary addressed message, binary broadcast message, single slot
-       binary message
-     - repeating
-     - application data, fixed when the message is handed to the station
-       and sent unchanged on each retry or repeat
+   * - 6, 12
+     - Binary addressed message, addressed safety related message
+     - position report
+     - the retransmit flag after the destination ID is 0 in the first
+       transmission and 1 in every retry, which follows within seconds when
+       no acknowledgement arrives, so a retry differs from its original in
+       that bit and in the FCS
    * - 7, 13
      - Binary acknowledge, safety related acknowledge
      - repeating
      - identities and sequence numbers of the acknowledged messages only
+   * - 8, 25
+     - Binary broadcast message, single slot binary message
+     - repeating
+     - application data, fixed when the message is handed to the station
    * - 9
      - Standard SAR aircraft position report
      - position report
@@ -952,8 +985,8 @@ whole content repeats are combined across slots.
      - UTC and date inquiry
      - repeating
      - destination identity only
-   * - 12, 14
-     - Addressed and broadcast safety related messages
+   * - 14
+     - Broadcast safety related message
      - repeating
      - fixed text
    * - 15, 16, 20, 22, 23
@@ -993,28 +1026,37 @@ whole content repeats are combined across slots.
      - no content is defined, so none is known to repeat, and such a value
        is most often a copy whose type bits were received wrong
 
+A repeater station retransmits a message of any type in another slot with the
+repeat indicator raised by one, so its copy differs from the original in that
+field and in the FCS. The repeat-indicator condition of section Matching keeps
+the two apart.
+
 The chip's bursts are single-slot frames of 168 data bits and a 16-bit FCS,
-the one-slot packet of Annex 2 of the Recommendation. A message of another
-length never passes the CRC as such a frame, so the chip holds and combines
-its bursts but never sends it. This applies to the two-slot types 5, 19 and 21,
-to multi-slot binary messages and to the 96-bit type 27. The rule classifies
-these bursts by their type field all the same. A real type 5 message, 424
-bits over two slots, cannot arrive as one burst. The testbench uses a 168-bit
-frame with type 5 in its first bits as a static message that repeats, and the
-rule combines it across slots as every repeating type.
+the one-slot packet of Annex 2 of the Recommendation. Only a message of
+exactly 168 data bits can pass the CRC as such a frame. A burst of any other
+length is held and combined like any other, but never decoded or sent. Types
+1 to 4, 9, 11, 18 and 22 and part B of type 24 have 168 bits, and types 6, 7,
+8, 12, 13, 14, 17, 25 and 26 can have that length among others. Types 5, 19
+and 21 need more than one slot, and types 10, 15, 16, 20, 23 and 27 and part
+A of type 24 are always shorter. The rule classifies every burst by its type
+field all the same. The testbench vectors use a 168-bit frame for every type
+they send, with the type's first fields at the start, so that each can
+decode. For type 5 this is a static message that repeats, and the rule
+combines it across slots as every repeating type.
 
 The tag cannot tell two messages of one repeating type from one station
-apart. The part number of type 24 follows the MMSI and is not in the tag, so
-part A and part B of one ship within the slot window match, as do two
-different binary broadcasts of one station. The rule leaves these pairs as on
-the frozen chip. The combined frame of two different messages normally fails
-the CRC, and both entries then stay pending for their own later copies.
+apart. Part A and part B of type 24 differ only in the part number, message
+bits 39 and 40, which are tag bits 4 and 5, so the two parts of one ship are
+one bit apart and match within the slot window, as do two different binary
+broadcasts of one station. The rule leaves these pairs as on the frozen chip.
+The combined frame of two different messages normally fails the CRC, and both
+entries then stay pending for their own later copies.
 
 Matching
 ~~~~~~~~
 
 With ``POSITION_RULE[0]`` at 1 the match term of section Search and match
-becomes ``match = ok_h & ok_s & ok_d & ok_p``, with the terms below and
+becomes ``match = ok_h & ok_s & ok_d & ok_p & ok_r``, with the terms below and
 ``same_tx`` as defined there.
 
 .. list-table::
@@ -1026,17 +1068,22 @@ becomes ``match = ok_h & ok_s & ok_d & ok_p``, with the terms below and
    * - ``pos``
      - the type of ``N`` or the type of ``O`` is a position report in the
        table above
+   * - ``same_slot``
+     - ``N.slot == O.slot``
    * - ``other_beam``
      - ``N.beam != O.beam``
    * - ``ok_p``
      - ``!pos | (same_tx & other_beam)``
+   * - ``ok_r``
+     - ``same_slot | (N[37:36] == O[37:36])``
 
 A pair in which either type is a position report thus matches only within one
 slot, that is with equal slot numbers, on the same channel and from different
 beams. It must still meet ``hamming_max`` and ``doppler_tolerance``, since the
 drift term adds nothing at a slot distance of 0. A pair of two repeating types
-matches as on the frozen chip. The three conditions follow from how the
-payload receives a transmission:
+matches as on the frozen chip, except that a pair from different slots also
+needs equal repeat indicators. The conditions follow from how the payload
+receives a transmission:
 
 Slot
    The slot numbers must be equal. A transmission occupies one slot, and
@@ -1057,11 +1104,20 @@ Beam
    channels A and B. The channel and the beam conditions each keep them
    apart.
 
+Repeat indicator
+   Across slots the repeat indicators must be equal. A repeater's copy of a
+   message carries a higher repeat indicator than the original, so it is not
+   summed with it, while copies of the repeated transmission from several
+   beams of its own slot still combine. Within one slot every copy is of one
+   transmission, so the condition does not apply there. A copy whose repeat
+   indicator was received wrong is therefore still combined within its slot
+   but kept apart from the message's copies in other slots.
+
 Corrupted type bits
 ~~~~~~~~~~~~~~~~~~~
 
 The type of an uncorrected burst is a hard decision and may be wrong. A match
-lets up to ``hamming_max`` of the 38 identity bits differ (3 after reset, up
+lets up to ``hamming_max`` of the 38 tag bits [37:0] differ (3 after reset, up
 to 63), type bits included, so two matching tags can carry different types.
 Either one copy's type bits were received wrong, or the bursts are different
 messages of one ship (types 1 and 5 are one bit apart, 1 and 3 one bit, 18 and
@@ -1083,20 +1139,32 @@ report.
      - under the rule
    * - repeating
      - repeating
-     - as on the frozen chip
+     - as on the frozen chip, with equal repeat indicators across slots
 
 A position-report copy whose type reads wrong is thus still kept apart from
-other slots whenever its partner's type reads right, and a position report is
-never combined with a static message of its own ship from another slot. A
-rule that needed both types to be position reports would combine a report with
-the ship's next report whenever either copy's type read as a repeating type.
-The cost falls on a copy of a repeating message whose type reads as a position
-report. It is combined only with other beams of its own slot, while the
-message's other copies still combine with each other across slots. A position
-report is combined across slots only when the types of both copies read as
-repeating types, which needs at least one wrong type bit in each copy within
-the ``hamming_max`` budget. That residual pair behaves as on the frozen chip,
-and the combined frame of two different reports normally fails the CRC.
+other slots whenever its partner's type reads right. A rule that needed both
+types to be position reports would combine a report with the ship's next
+report whenever either copy's type read as a repeating type. The cost falls on
+a copy of a repeating message whose type reads as a position report. It is
+combined only with other beams of its own slot, while the message's other
+copies still combine with each other across slots.
+
+The residual case is a position-report copy whose type reads as a repeating
+type. It is combined across slots with any copy that reads as that type within
+``hamming_max``, and that includes its own ship's real message of that type,
+which takes one wrong type bit in the report only. For example, a type 1
+report that reads 5 in one beam is summed with the ship's type 5 message from
+an earlier slot and with the report's copy from another beam, and the job
+fails where the two report copies alone would decode. The pairs of a position
+type and a repeating type one bit apart are 1/5, 2/10, 3/7, 4/5, 4/20, 6/7,
+6/14, 6/22, 9/8, 9/13, 9/25, 11/10, 11/15, 12/8, 12/13, 12/14, 17/16, 17/25,
+18/16, 18/22, 19/23, 21/5, 21/20, 21/23, 26/10, 26/24 and 27/25. No cheap
+rule removes this case, because both tags read the same type. Two copies of
+one position report, or two reports of one ship, are combined across slots
+only when both read as repeating types, which needs at least one wrong type
+bit in each within the ``hamming_max`` budget. That pair behaves as on the
+frozen chip, and the combined frame of two different reports normally fails
+the CRC.
 
 Entries, duplicates and ageing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1112,29 +1180,43 @@ is allocated again.
 
 The rule clears ``match`` before every use of it, so the duplicate flag, the
 combine candidates and the record of the outstanding job's rows all see the
-same match. A decoded position report therefore retires new bursts from other
-beams of its own slot and channel only. A burst from its own beam, slot and
-channel is another transmission and gets a job of its own, where the frozen
-chip retires it as a duplicate. The same holds when the decoded verdict lands
-during the search, because the record counts only a job row that matched
-under the rule. Two transmissions in one slot and channel whose identities lie
-within ``hamming_max`` of each other are kept apart only within each beam, and
-a copy of one from another beam matches the other, as on the frozen chip.
+same match. A burst in the slot, beam and channel of a decoded position
+report never matches that entry, since their beams are equal. It is retired
+as a duplicate when it matches another decoded entry with ``same_tx``, which
+for a position report means a decoded copy from another beam of that slot and
+channel within ``hamming_max`` of its tag. The decoded report's own copies
+from other beams are such entries whenever they were decoded or retired, so
+a second transmission in the report's beam whose identity lies within
+``hamming_max`` of the report's is then retired and never sent. Otherwise it
+gets a job of its own, where the frozen chip retires it as a duplicate of the
+report. The same holds when the decoded verdict lands during the search,
+because the record counts only a job row that matched under the rule. Keeping
+every such transmission would need a veto by any match with a same-beam entry
+of the slot and channel, which is new collection state, and the ECO does not
+add it.
 
 Ageing is unchanged. A position-report pair needs equal slot numbers, so it
 can match across whole minutes (2250 slots) only while the older entry has not
-expired. With the default ``AGE_PERIOD`` every entry stops matching within
-49.96 s, so no such pair matches. With ``AGE_PERIOD`` at 0 it does, as slot
-distances alias on the frozen chip.
+expired. With the default ``AGE_PERIOD`` an entry stops matching at most
+49.96 s after its tag write, before its slot comes round again, as long as
+``AGE_PERIOD`` is not written. A write to ``AGE_PERIOD`` restarts the timer and
+clears the snapshots (section Ageing), so entries written before it keep
+matching until seven new periods have ended. For up to 50 s after such a
+write, a report one minute after an earlier one in the same slot, the usual
+pattern of a ship that keeps its slot, can match the earlier entry. If that
+entry is decoded, the report is retired as its duplicate and not sent. With
+``AGE_PERIOD`` at 0 such pairs always match, as slot distances alias on the
+frozen chip.
 
 Enable
 ~~~~~~
 
-``POSITION_RULE[0]`` is copied into a shadow register with the thresholds
-when a search starts, so a write that lands during a search takes effect at
-the next search. A write that lands within a few core cycles of a search start
-may take effect at either, as for the thresholds. The bit is configuration,
-so only ``rst_n`` resets it.
+``POSITION_RULE[0]`` is loaded into a shadow register with the thresholds, at
+the edge that ends the tag-write cycle (section Search and match), so a write
+lands in that search or the next as for the thresholds. The interface
+specification gives the landing edge after SCLK edge 39 and the window around
+the shadow load in which the outcome is free (section Contention). The bit is
+configuration, so only ``rst_n`` resets it.
 
 The rule has an enable rather than being always on for two reasons. With the
 bit at 0 the ECO chip matches as the frozen chip, so the frozen chip's
@@ -1146,36 +1228,74 @@ and a few gates.
 Implementation
 ~~~~~~~~~~~~~~
 
-The rule is added to each match lane at the capture stage, from the flops that
-already hold both tags there, so no stage is added and ``hit`` keeps its cycle.
+The rule is added to each match lane at the first stage, from the ``new_tag``
+flops and the lane's capture flops, beside ``same_b``. No stage is added and
+``hit`` keeps its cycle. In each lane, with ``N`` the new tag and ``O`` the
+captured old tag:
 
 .. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Signal
+     - Boolean expression
+   * - ``t5`` .. ``t0`` of a tag ``T``
+     - ``T[30]``, ``T[31]``, ``T[32]``, ``T[33]``, ``T[34]``, ``T[35]`` (type
+       MSB to LSB)
+   * - ``repeating(T)``
+     - ``!t5 & (t2 & t0 & !t4 | t4 & !t3 & t2 & t1 | !t4 & t3 & t1 & !t0 |
+       t4 & t3 & !t2 & !t1 | !t4 & t3 & !t2 & !t0 | t4 & !t3 & !t1 & !t0)``,
+       true exactly for types 5, 7, 8, 10, 13, 14, 15, 16, 20, 22, 23, 24 and
+       25
+   * - ``pos``
+     - ``!repeating(N) | !repeating(O)``
+   * - ``same_slot``
+     - ``N[49:38] == O[49:38]``, the slot compare that feeds ``same_b``
+   * - ``same_channel``
+     - ``N[63] == O[63]``
+   * - ``other_beam``
+     - ``N[62:58] != O[62:58]``
+   * - ``repeat_differs``
+     - ``(N[37] ^ O[37]) | (N[36] ^ O[36])``
+   * - ``blocked_b`` (flop)
+     - ``position_rule & (pos & !(same_slot & same_channel & other_beam) |
+       !same_slot & repeat_differs)``
+   * - ``hamming_ok_c`` (flop)
+     - ``(distance_b <= hamming_max) & !blocked_b``, so ``hit`` is 0 and
+       ``same_tx`` is unchanged
+
+The lane's ``hit`` for the pair is thus the frozen lane's ``hit``
+(``hit_frozen``) gated as follows::
+
+    hit = hit_frozen
+          & !(position_rule
+              & ((!repeating(N) | !repeating(O))
+                   & !(N[49:38] == O[49:38] & N[63] == O[63] & N[62:58] != O[62:58])
+                 | N[49:38] != O[49:38] & N[37:36] != O[37:36]))
+
+.. list-table:: Signals of the change
    :header-rows: 1
    :widths: 30 34 36
 
    * - Signal
      - Source
      - Use
-   * - ``new_tag[37:32]``, ``new_tag[62:58]``
+   * - ``new_tag[37:30]``, ``new_tag[62:58]``
      - ``new_tag`` flops of ``search``, held for the search
-     - type decode and beam of the new tag, the type decode shared by both
-       lanes
-   * - ``old_tag[37:32]``, ``old_tag[62:58]``
+     - type decode, repeat indicator and beam of the new tag, the type
+       decode shared by both lanes
+   * - ``old_tag[37:30]``, ``old_tag[62:58]``
      - the lane's capture flop (``even_capture`` or ``odd_capture``)
-     - type decode and beam compare in each lane
-   * - slot and channel compare
-     - ``match``, the input of ``same_b``
-     - reused as ``same_tx``
+     - type decode, repeat indicator and beam compare in each lane
+   * - slot compare and channel compare
+     - ``match``, the inputs of ``same_b``
+     - ``same_slot`` and ``same_channel``
    * - ``position_rule``
      - new shadow flop in ``search``, loaded with the thresholds
      - enable, from ``POSITION_RULE[0]`` in ``spi_regs``
    * - ``blocked_b``
      - new flop in ``match`` beside ``same_b``
-     - ``position_rule & pos & !(same & other_beam)``
-   * - ``hamming_ok_c``
-     - ``match``
-     - cleared when ``blocked_b`` is 1, so ``hit`` is 0 and ``same_tx`` is
-       unchanged
+     - clears ``hamming_ok_c``
 
 .. list-table:: Cells of the change (estimate)
    :header-rows: 1
@@ -1187,17 +1307,19 @@ already hold both tags there, so no stage is added and ``hit`` keeps its cycle.
      - 10
    * - Beam compare, 5 bits, each lane
      - 7
+   * - Repeat-indicator compare gated by the slot inequality, each lane
+     - 4
    * - ``blocked_b`` with its gating and the clear of ``hamming_ok_c``, each
        lane
-     - 5
+     - 6
    * - Type decode of the new tag with the enable, shared
      - 11
    * - ``POSITION_RULE[0]`` with its write enable and read-back, shadow flop
      - 10
    * - Total
-     - about 65
+     - about 75
 
-The total is 0.3% of the 20,244 standard cells of the routed top level (run
+The total is 0.4% of the 20,244 standard cells of the routed top level (run
 chip-04), against the limit of 3% (607 cells). The four new flops are scan
 flops and join a top-level chain segment. The lanes' logic goes into the match
 group between the tag SRAMs, where the spare gates are placed.
@@ -1207,10 +1329,20 @@ Verification
 
 The reference model takes the rule behind its ECO switch, which is off by
 default, so the frozen chip's vectors are unchanged. The ECO chip's vectors in
-``tests/cases/eco`` (generated by ``model/generate_eco_cases.py``) cover each
-case of this section with the old copy in both match lanes, every value of the
-type field on the new and on the old tag, and the frozen chip's scenarios with
-the rule on. The model's self-tests check that these vectors fail with the
-rule replaced by a wrong one: no slot, channel or beam condition, both types
-or one tag's type only, or any one type value in the other class. The rule has
-no RTL yet, so no testbench has run these vectors.
+``tests/cases/eco`` (generated by ``model/generate_eco_cases.py``) are built
+from frames in on-air order. They cover each case of this section with the old
+copy in both match lanes, every value of the type field on the new and on the
+old tag, repeaters' copies and repeat indicators read wrong, retries of types
+6 and 12, and the frozen chip's scenarios with the rule on. The model's
+self-tests check the on-air decode of every type and repeat indicator, and
+that these vectors fail with the rule replaced by a wrong one: no slot,
+channel, beam or repeat-indicator condition, the repeat indicator compared
+within a slot too, both types or one tag's type only, the type read from tag
+bits [37:32] or from [35:30] without reversal, types 6 and 12 as repeating, or
+any one type value in the other class. The model without the rule gives the
+expected results of only two of the thirteen scenarios (ageing and
+frozen_entries). The rule has no RTL yet, so no testbench has run these
+vectors on an RTL with the rule. An earlier set of them, built in message
+order for a decode from tag bits [37:32], was played on the frozen chip's RTL,
+where five scenarios passed and eight failed, as they must on a chip without
+the rule.
