@@ -11,3 +11,6 @@ fe-06-signoff,2026-12-23,frame_engine,sign-off (pass),0.703,0.000,0.045,0,0,4784
 fe-07-reset-bypass,2026-12-23,frame_engine,sign-off (PASS),0.000,0.000,0.043,0,0,475665
 chip-04-routed,2026-12-23,goslarite_chip,GDS (seal ring and fill),0.000,0.000,0.083,0,0,400866
 signoff-goslarite_chip,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.083,0,0,400866
+chip-05-refit,2026-12-23,goslarite_chip,GDS (seal ring and fill),0.000,0.000,0.125,45,0,401294
+fe-08-signoff,2026-12-23,frame_engine,sign-off (PASS),0.000,0.000,0.043,0,0,475665
+signoff-goslarite_chip-05,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.121,45,0,401294

@@ -1,30 +1,30 @@
 name,figure,value
 frame_engine,bench_cycles_per_burst,263
 frame_engine,bench_verdict_latency,315
-frame_engine,cell_area_um2,478459
+frame_engine,cell_area_um2,475665
 frame_engine,core_area_um2,2.37556e+06
 frame_engine,die_area_um2,2.39259e+06
 frame_engine,excepted_endpoints,0
 frame_engine,exceptions,5
-frame_engine,hold_slack_ns,0.055682
+frame_engine,hold_slack_ns,0.043059
 frame_engine,period_ns,8.47
-frame_engine,power_mw,8.05572
+frame_engine,power_mw,7.93589
 frame_engine,setup_slack_ns,0
-frame_engine,synth_cells,17442
+frame_engine,synth_cells,17385
 frame_engine,timed_endpoints,20132
-frame_engine,wire_length_um,2.08524e+06
+frame_engine,wire_length_um,2.08647e+06
 goslarite_chip,bench_cycles_per_burst,263
 goslarite_chip,bench_verdict_latency,315
-goslarite_chip,cell_area_um2,400866
-goslarite_chip,core_area_um2,4.33232e+06
-goslarite_chip,die_area_um2,7.743e+06
-goslarite_chip,excepted_endpoints,5053
+goslarite_chip,cell_area_um2,401294
+goslarite_chip,core_area_um2,4.25142e+06
+goslarite_chip,die_area_um2,7.6608e+06
+goslarite_chip,excepted_endpoints,5033
 goslarite_chip,exceptions,27
-goslarite_chip,hold_slack_ns,0.082832
+goslarite_chip,hold_slack_ns,0.120775
 goslarite_chip,max_delays_ns,67.44
 goslarite_chip,period_ns,8.47
-goslarite_chip,power_mw,43.86
+goslarite_chip,power_mw,43.5645
 goslarite_chip,setup_slack_ns,0
 goslarite_chip,synth_cells,14783
 goslarite_chip,timed_endpoints,19707
-goslarite_chip,wire_length_um,1.67464e+06
+goslarite_chip,wire_length_um,1.60829e+06
