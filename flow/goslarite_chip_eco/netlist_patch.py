@@ -27,6 +27,8 @@ DELAY_CELLS = ("sg13g2_dlygate",)
 # routed nets tried as the place of a rectification in a round, and the rounds
 RECTIFY_CANDIDATES = 40
 RECTIFY_ROUNDS = 8
+# added registers within this distance of one another, in um, share a new clock leaf
+CLOCK_GROUP_REACH = 80.0
 
 
 def read_def_places(path):
@@ -781,11 +783,11 @@ class Patch:
             dx, dy = oriented(width / 2, height / 2, width, height, orientation)
         return (x + dx, y + dy)
 
-    def sibling(self, name, anchor):
-        """A routed register on the same clock as a new register, nearest to its place."""
+    def siblings_of(self, name, anchor):
+        """Routed registers on the same clock as a new register, nearest to its place first."""
         clock_pin = self.args.clock_pin
         clock_net = self.new.netlist.instances[name].pins.get(clock_pin)
-        best = None
+        found = []
         for other, instance in self.new.netlist.instances.items():
             if other == name or instance.pins.get(clock_pin) != clock_net or other in self.new_registers \
                     or other not in self.routed_netlist.instances:
@@ -797,11 +799,10 @@ class Patch:
             if place is None:
                 continue
             distance = abs(place[0] - anchor[0]) + abs(place[1] - anchor[1]) if anchor else 0.0
-            if best is None or distance < best[0]:
-                best = (distance, other)
-        if best is None:
+            found.append((distance, other))
+        if not found:
             raise SystemExit(f"patch: no routed register shares the clock of {name}")
-        return best[1]
+        return [other for distance, other in sorted(found)]
 
     def finish_registers(self, sink_anchor):
         """Inputs of the added registers: their cones, a clock leaf beside a sibling, and a place in its scan chain."""
@@ -828,12 +829,12 @@ class Patch:
             for pin, net in instance.pins.items():
                 if cell is not None and cell.direction(pin) == "input":
                     loads[net] = loads.get(net, 0) + 1
-        siblings = {}
+        candidates = {}
         for name in self.new_registers:
             anchor = places.get(name) or sink_anchor
             self.anchors[name] = anchor
-            siblings[name] = self.sibling(name, anchor)
-        self.clock_leaves(siblings, loads)
+            candidates[name] = self.siblings_of(name, anchor)
+        siblings = self.clock_leaves(candidates, loads)
         for name in self.new_registers:
             instance = self.added[name]
             cell = self.cells[instance.master]
@@ -848,49 +849,56 @@ class Patch:
                 self.reconnect(siblings[name], self.args.scan_in_pin, instance.pins[first_output])
                 self.chained.append((name, siblings[name]))
 
-    def clock_leaves(self, siblings, loads):
-        """Clocks of the added registers. The frozen tree's leaves are full and balanced, so the added registers near
-        one another get a leaf of their own: a copy of their sibling's leaf driver on the same parent net, which keeps
-        the latency and leaves the other leaves as they are. Where the parent has no room, a register joins its
-        sibling's leaf if that has room."""
+    def clock_leaves(self, candidates, loads):
+        """Clocks of the added registers, and the sibling of each. The frozen tree's leaves are full and balanced,
+        so the added registers near one another get a leaf of their own: a copy of their sibling's leaf driver on
+        the same parent net, which keeps the latency and leaves the other leaves as they are. Where the parent has
+        no room, they join the sibling's leaf if that has room, or try the next sibling."""
         clock_pin = self.args.clock_pin
-        groups = {}
-        for name in self.new_registers:
-            leaf = self.routed_netlist.instances[siblings[name]].pins[clock_pin]
-            groups.setdefault(leaf, []).append(name)
         self.clock_nets = []
-        for leaf, names in groups.items():
-            driver = self.driver_of(leaf)
-            driver_instance = self.routed_netlist.instances.get(driver[0]) if driver else None
-            driver_cell = self.cells.get(driver_instance.master) if driver_instance else None
-            parent = None
-            if driver_cell is not None and driver_cell.kind == "comb" and len(driver_cell.inputs()) == 1:
-                parent = driver_instance.pins.get(driver_cell.inputs()[0])
-            while names:
-                first = names[0]
-                origin = self.anchors[first] or (0.0, 0.0)
-                names.sort(key=lambda name: abs(self.anchors[name][0] - origin[0]) + abs(self.anchors[name][1] - origin[1])
-                           if self.anchors[name] else 0.0)
-                group, names = names[:self.args.clock_fanout], names[self.args.clock_fanout:]
+        siblings = {}
+        pending = list(self.new_registers)
+        while pending:
+            first = pending[0]
+            origin = self.anchors[first] or (0.0, 0.0)
+            clock_net = self.new.netlist.instances[first].pins.get(clock_pin)
+            near = sorted((name for name in pending if self.new.netlist.instances[name].pins.get(clock_pin) == clock_net),
+                          key=lambda name: abs((self.anchors[name] or origin)[0] - origin[0]) +
+                          abs((self.anchors[name] or origin)[1] - origin[1]))
+            group = [name for name in near if self.anchors[name] is None or
+                     abs(self.anchors[name][0] - origin[0]) + abs(self.anchors[name][1] - origin[1]) <= CLOCK_GROUP_REACH]
+            group = (group or near[:1])[:self.args.clock_fanout]
+            for sibling in candidates[first][:RECTIFY_CANDIDATES]:
+                leaf = self.routed_netlist.instances[sibling].pins[clock_pin]
+                driver = self.driver_of(leaf)
+                driver_instance = self.routed_netlist.instances.get(driver[0]) if driver else None
+                driver_cell = self.cells.get(driver_instance.master) if driver_instance else None
+                parent = None
+                if driver_cell is not None and driver_cell.kind == "comb" and len(driver_cell.inputs()) == 1:
+                    parent = driver_instance.pins.get(driver_cell.inputs()[0])
                 if parent is not None and loads.get(parent, 0) < self.args.clock_fanout:
                     net = self.new_net()
                     places = [self.anchors[name] for name in group if self.anchors[name]]
                     middle = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places)) \
                         if places else None
                     buffer = self.name("clock")
-                    pins = {driver_cell.inputs()[0]: parent, driver[1]: net}
-                    self.added[buffer] = Instance(buffer, driver_instance.master, pins)
+                    self.added[buffer] = Instance(buffer, driver_instance.master, {driver_cell.inputs()[0]: parent, driver[1]: net})
                     self.routed_netlist.instances[buffer] = self.added[buffer]
                     self.anchors[buffer] = middle
                     loads[parent] = loads.get(parent, 0) + 1
                     self.clock_nets.append((net, leaf))
-                elif loads.get(leaf, 0) + len(group) <= self.args.clock_fanout:
+                    break
+                if loads.get(leaf, 0) + len(group) <= self.args.clock_fanout:
                     net = leaf
-                else:
-                    raise SystemExit(f"patch: no room in the clock tree for {', '.join(group)} beside {leaf}")
-                for name in group:
-                    self.added[name].pins[clock_pin] = net
-                    loads[net] = loads.get(net, 0) + 1
+                    break
+            else:
+                raise SystemExit(f"patch: no room in the clock tree for {', '.join(group)}")
+            for name in group:
+                self.added[name].pins[clock_pin] = net
+                loads[net] = loads.get(net, 0) + 1
+                siblings[name] = sibling
+                pending.remove(name)
+        return siblings
 
     def driver_of(self, net):
         for name, instance in self.routed_netlist.instances.items():
@@ -934,13 +942,19 @@ class Patch:
                     if place:
                         places[cell_name] = place
                         fixed.add(cell_name)
+        # clock leaves stand where their registers put them, and take no part in the registers' places
+        clock_cells = {name for name in self.added if name.startswith("eco_clock")}
+        for name in clock_cells:
+            if self.anchors.get(name):
+                places[name] = self.anchors[name]
+                fixed.add(name)
         for _ in range(20):
             for cell_name, instance in self.added.items():
                 if cell_name in fixed:
                     continue
                 found = []
                 for pin, net in instance.pins.items():
-                    if net in (CONSTANT_ZERO, CONSTANT_ONE) or len(members.get(net, [])) > 50:
+                    if net in (CONSTANT_ZERO, CONSTANT_ONE) or len(members.get(net, [])) > 50 or pin == self.args.clock_pin:
                         continue
                     for other, other_pin in members.get(net, []):
                         if other == cell_name:
