@@ -808,8 +808,61 @@ def scenario_entries():
     return scenario
 
 
+def scenario_excluded():
+    scenario = Scenario("excluded", "after the ring wraps, the entry at the write pointer holds an older copy "
+                                    "of the burst searched, and the next start byte comes late or at once")
+    rng = ais.make_rng(47)
+    fleet = Fleet(rng)
+    fillers = [fleet.mmsi() for _ in range(12)]
+
+    def header(slot, beam=0):
+        return pack_header(slot=slot, doppler=0, beam=beam, channel=0)
+
+    # three copies: the oldest fails alone and with the middle one, the middle and newest decode together
+    def group(name):
+        bits = ais.frame(ais.static_report_name(fleet.mmsi(), name))
+        middle, newest = checked_copies(bits, 2, rng)
+        wrong = [index for index in BODY_POSITIONS if (middle[index] >> 2) != bits[index]]
+        oldest = ais.soft_copy(bits, rng, errors=wrong)
+        if decode([middle, oldest], 4).decoded:
+            raise ValueError("the oldest copy decodes with the middle one")
+        return oldest, middle, newest
+
+    def filler(note="filler", gap=0):
+        bits = ais.frame(ais.class_b_position_report(fillers[scenario.burst_count % len(fillers)],
+                                                     second=rng.randrange(60)))
+        slot = (1500 + 7 * scenario.burst_count) % 2250
+        expect(scenario.burst(header(slot), single(bits, rng, errors=2), gap=gap, note=note), "decoded", 1, 2)
+
+    first = group("EXCLUDED LATE")
+    second = group("EXCLUDED AT ONCE")
+    expect(scenario.burst(header(1000, 1), first[0], note="oldest copy, at the write pointer when the newest "
+                                                           "is searched"), "failed", 1)
+    expect(scenario.burst(header(1100, 1), second[0], note="oldest copy of the second ship"), "failed", 1)
+    expect(scenario.burst(header(1000, 2), first[1], note="middle copy, fails with the oldest"), "failed", 2)
+    expect(scenario.burst(header(1100, 2), second[1], note="middle copy of the second ship"), "failed", 2)
+    while scenario.model.write_pointer != 511:
+        filler()
+
+    # the newest copy on entry 511 after an idle link, so that its search starts at once, and the next
+    # start byte 100 cycles after its last nibble, long after entry 0 is compared
+    outcome = scenario.burst(header(1000, 3), first[2], gap=SETTLE_GAP,
+                             note="newest copy, entry 0 at the write pointer is excluded, next start late")
+    expect(outcome, "decoded", 2)
+    if outcome.rows != [511, 2]:
+        raise ValueError(f"the newest copy combines rows {outcome.rows}")
+    outcome = scenario.burst(header(1100, 3), second[2], gap=100,
+                             note="newest copy of the second ship on entry 0, entry 1 excluded, next start at once")
+    expect(outcome, "decoded", 2)
+    if outcome.rows != [0, 3]:
+        raise ValueError(f"the second ship's newest copy combines rows {outcome.rows}")
+    filler("follows at once")
+    scenario.check()
+    return scenario
+
+
 SCENARIOS = [scenario_workload, scenario_latency, scenario_rules, scenario_review, scenario_ageing,
-             scenario_entries]
+             scenario_entries, scenario_excluded]
 
 
 def main():

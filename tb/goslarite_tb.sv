@@ -158,6 +158,7 @@ module goslarite_tb;
     logic [231:0] expect_queue [$];
     int           expect_index = 0;
     int           compared = 0;
+    int           case_base = 0;
     bit           skipping_allowed = 1'b0;
 
     // entries and times of the full bursts played, for port-side timing
@@ -620,8 +621,8 @@ module goslarite_tb;
             fail($sformatf("check %0d: LATENCY_MAX is %0d, limit %0d", block,
                            counter_values[COUNTER_LATENCY], case_counter(block, COUNTER_LATENCY)));
         end
-        if (compared != int'(case_counter(block, 7))) begin
-            fail($sformatf("check %0d: %0d messages received, expected %0d", block, compared,
+        if (compared - case_base != int'(case_counter(block, 7))) begin
+            fail($sformatf("check %0d: %0d messages received, expected %0d", block, compared - case_base,
                            case_counter(block, 7)));
         end
     endtask
@@ -631,6 +632,7 @@ module goslarite_tb;
         logic [31:0] w0;
         int previous_burst;
         load_case(name);
+        case_base = compared;
         expect_case_messages();
         previous_burst = -1;
         for (int r = 0; r < record_count; r++) begin
@@ -672,15 +674,16 @@ module goslarite_tb;
         end
         wait_link_idle();
         wait_messages(20000);
-        if (compared != message_count) begin
-            fail($sformatf("case %s: %0d messages received, expected %0d", name, compared, message_count));
+        if (compared - case_base != message_count) begin
+            fail($sformatf("case %s: %0d messages received, expected %0d", name, compared - case_base,
+                           message_count));
         end
     endtask
 
     task automatic wait_count(input int count, input int timeout_cycles);
         int waited;
         waited = 0;
-        while (compared < count && waited < timeout_cycles) begin
+        while (compared - case_base < count && waited < timeout_cycles) begin
             @(posedge frame_clk);
             waited++;
         end
@@ -840,7 +843,8 @@ module goslarite_tb;
         u_frame.random_state = next_random() | 1;
         u_message.random_state = next_random() | 1;
         case (test)
-            "registers", "entries": watchdog_us = 1500.0;
+            "registers": watchdog_us = 1500.0;
+            "entries": watchdog_us = 3000.0;
             "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
             default: watchdog_us = 500.0;
         endcase
@@ -855,7 +859,7 @@ module goslarite_tb;
             "review": run_review();
             "rules": run_case_alone("rules");
             "ageing": run_case_alone("ageing");
-            "entries": run_case_alone("entries");
+            "entries": run_entries();
             default: begin
                 fail($sformatf("no run named %s", test));
             end
@@ -882,6 +886,12 @@ module goslarite_tb;
     task automatic run_case_alone(input string name);
         start_chip(100.0);
         play_case(name);
+    endtask
+
+    // every entry written, then a ring that wraps with an older copy at the write pointer
+    task automatic run_entries();
+        run_case_alone("entries");
+        run_case_alone("excluded");
     endtask
 
     // the review case file, then the review cases that the bench composes itself
