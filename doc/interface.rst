@@ -339,7 +339,8 @@ alone, so ``link_reset`` and ``core_reset`` leave them unchanged.
      - Reads return the last value written to the defined bits.
    * - W1P
      - Writing 1 to a bit starts a reset pulse of 16 core cycles. Writing 0
-       has no effect. The bit reads as 1 while its pulse is active.
+       has no effect. The bit is 1 while its pulse is active, but a read at
+       the ports always returns 0 (section Contention).
    * - CNT
      - The counter increments by one for each event and wraps at 2\ :sup:`32`.
        Any write clears it, whatever the data.
@@ -606,7 +607,20 @@ search.
    * - Counter cleared in the cycle it increments
      - The clear acts first and the increment then applies, so the counter
        holds 1. ``LATENCY_MAX`` follows the same order and holds the latency
-       of the verdict in that cycle.
+       of the verdict in that cycle. The ports show less: as a clear is
+       moved later against an increment, the value read changes once, from
+       the increment's value to 0, and never takes another value. Neither
+       the cycle of an increment nor the cycle in which a write lands is
+       visible at the ports, so they cannot tell whether the last clear that
+       leaves the increment's value met it in its own cycle or in the cycle
+       before.
+   * - ``CONTROL`` read against its own pulse
+     - They never meet at the ports, so ``CONTROL`` reads 0. A write lands
+       two or three core cycles after its SCLK edge 39 and its pulse ends 16
+       core cycles later, at most 161 ns after that edge. A read is served
+       only after edge 7 of a later transfer, which comes at least 425 ns
+       after that edge at 20 MHz (25 ns to ``spi_cs_n`` rising, 50 ns high
+       and seven SCLK periods).
    * - SPI access during ``link_reset`` or ``core_reset``
      - Registers and counters are reset by ``rst_n`` alone, so reads and
        writes are served as usual. Counters do not increment while the logic

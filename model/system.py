@@ -118,6 +118,20 @@ class ChipModel:
         elif COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES):
             self.counters[COUNTER_NAMES[address - COUNTER_BASE]] = 0
 
+    def read_register(self, address):
+        """Value that an SPI read of CONTROL or of an event counter returns at the ports.
+
+        CONTROL reads 0: a read is served only after edge 7 of a later transfer, when the pulse of the
+        write before it has ended. Clears and events act in the order of the calls. In the chip a clear
+        in the cycle of an event acts first, as a clear called before the event does here, while the
+        ports only show one change from the event's value to 0 as the clear moves later.
+        """
+        if address == REGISTER_CONTROL:
+            return 0
+        if COUNTER_BASE <= address < COUNTER_BASE + len(COUNTER_NAMES) - 1:
+            return self.counters[COUNTER_NAMES[address - COUNTER_BASE]]
+        raise ValueError(f"register 0x{address:02x} is not read from the model")
+
     def cut_burst(self):
         self.states[self.write_pointer] = FREE
         self.counters["cut_bursts"] += 1

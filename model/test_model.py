@@ -395,6 +395,25 @@ def test_entry_count():
     assert order[:2] == [8, 9] and order[-2:] == [6, 7]
 
 
+def test_register_reads_at_the_ports():
+    from model.system import COUNTER_BASE, REGISTER_CONTROL
+    bits = ais.frame(ais.static_report_name(235000333, "CLEARED"))
+    model = ChipModel()
+    model.write_register(REGISTER_CONTROL, 3)
+    assert model.read_register(REGISTER_CONTROL) == 0
+    model.write_register(COUNTER_BASE, 0)
+    model.burst(*burst_of(bits, 100))
+    assert model.read_register(COUNTER_BASE) == 1
+    model.write_register(COUNTER_BASE, 0)
+    assert model.read_register(COUNTER_BASE) == 0
+    try:
+        model.read_register(COUNTER_BASE + 6)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("LATENCY_MAX is read from the model")
+
+
 # generated vectors
 
 def read_hex(path):
