@@ -124,18 +124,36 @@ proc hold_in_hand_at_partition {} {
     return [llength $pins]
 }
 
-# latency of a register's active edge from its clock's source edge: a flop behind an inverter takes
-# the source's rising edge as a falling one at its pin
-proc pin_latency {pin} {
-    expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+# latency of a register's active edge from its clock's edge, midway between early and late, at the
+# slow corner of the main mode, as the project's clock report takes it: a falling-edge flop behind an
+# inverter sees the rising edge of the inverter's output, which a small inverter delays more than the
+# falling one
+proc active_latency {pin clock} {
+    set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    with_output_to_variable text {report_arrival -scene [lindex [scenes] 0] -digits 4 $pin}
+    foreach {- name edge early late} [regexp -all -inline {\((\S+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        if {$name eq $clock} {
+            return [expr {($early + $late) / 2.0 - ($edge eq "v" ? $fall : 0.0)}]
+        }
+    }
+    return ""
 }
 
-proc mean_latency {pins} {
+# pins that the clock reaches only in another mode are left out
+proc mean_latency {pins clock} {
     set sum 0.0
+    set count 0
     foreach pin $pins {
-        set sum [expr {$sum + [pin_latency $pin]}]
+        set latency [active_latency $pin $clock]
+        if {$latency ne ""} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
     }
-    expr {$sum / [llength $pins]}
+    if {!$count} {
+        return ""
+    }
+    expr {$sum / $count}
 }
 
 # clock pins of the registers below a net, through the tree's buffers and inverters
@@ -191,6 +209,7 @@ proc net_loads {net} {
 # rest by the inverter and a tree of their own (0.8 ns for the tag SRAMs' input flops). Each such
 # inverter moves up the core tree, one buffer level at a time, onto a net with room for one more
 # load, until its flops' mean latency is within the bar of the core registers' mean
+set branch_inverter sg13g2_inv_8
 proc balance_inverted_branches {clock bar} {
     set rising {}
     set clocked [dict create]
@@ -200,7 +219,7 @@ proc balance_inverted_branches {clock bar} {
             lappend rising $pin
         }
     }
-    set target [mean_latency $rising]
+    set target [mean_latency $rising $clock]
     set moves 0
     foreach inst [[block] getInsts] {
         if {![string match *_inv_* [[$inst getMaster] getName]]} {
@@ -216,12 +235,15 @@ proc balance_inverted_branches {clock bar} {
             continue
         }
         set pins [tree_register_pins [$output getNet]]
-        if {![llength $pins] || ![dict exists $clocked [get_full_name [lindex $pins 0]]]} {
+        if {![llength $pins] || ![dict exists $clocked [get_full_name [lindex $pins 0]]] ||
+            [mean_latency $pins $clock] eq ""} {
             continue
         }
+        # a strong inverter, so that its output's rising edge does not trail the falling one
+        replace_cell [$inst getName] $::branch_inverter
         for {set level 0} {$level < 8} {incr level} {
             estimate_parasitics -placement
-            set excess [expr {[mean_latency $pins] - $target}]
+            set excess [expr {[mean_latency $pins $clock] - $target}]
             if {$excess <= $bar} {
                 break
             }
@@ -253,7 +275,7 @@ proc balance_inverted_branches {clock bar} {
             incr moves
         }
         puts [format "inverted branch %s: %d flops, %.3f ns from the mean of %s" [$inst getName] [llength $pins] \
-            [expr {[mean_latency $pins] - $target}] $clock]
+            [expr {[mean_latency $pins $clock] - $target}] $clock]
     }
     return $moves
 }
