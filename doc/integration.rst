@@ -7,32 +7,34 @@ This note gives what the package, the board, the tester and the partition's owne
 die, the pads and their leads, the supplies, the corner reserved for the next revision, the
 partition's place and pins, the clocks, resets and scan procedure at the pins, and the hand-off
 files.
-Figures of the floorplan come from run chip-02 (``runs/chip-02-partition-abstract.rst``) and are set
-again whenever the partition's outline changes; those of the routed top come from run chip-04
-(``runs/chip-04-routed.rst``) and its sign-off run (``runs/signoff-goslarite_chip.rst``). The floorplan
-script ``flow/goslarite_chip/floorplan.py`` holds every size named here.
+Figures of the floorplan and of the routed top come from run chip-05 (``runs/chip-05-refit.rst``),
+which refitted the outline, and from its sign-off run (``signoff-goslarite_chip-05`` in
+``runs/runs.csv``), which gave SIGNOFF PASS. The floorplan script ``flow/goslarite_chip/floorplan.py``
+holds every size named here, and the floorplan stage writes the places that it gives into
+``build/goslarite_chip/floorplan/geometry.tcl`` and the bonding plan into ``bonding.csv`` beside it.
 
 .. image:: goslarite_chip_routed.png
    :width: 600
-   :alt: routed top level of run chip-04
+   :alt: routed top level on the outline of run chip-05
 
-The picture shows the GDS of run chip-04, which passed sign-off, without fill and front-end layers:
-the pads and bond pads with the seal ring around them, the tag SRAMs and the partition's frame-store
-SRAMs in yellow, the routing of both levels, and the empty notch in the north-east corner.
+The picture shows the routed GDS on the refitted outline of run chip-05, without fill and front-end
+layers: the pads and bond pads with the seal ring around them, the tag SRAMs and the partition's
+frame-store SRAMs in yellow, the routing of both levels, and the empty notch in the north-east corner.
 
 .. image:: goslarite_chip_placed.png
    :width: 600
    :alt: placed top level of run chip-02
 
-The second picture shows run chip-02 after detailed placement: pads and bond pads in orange, the tag
-SRAMs and the partition in grey, standard cells in blue, the notch hatched in red, the
-TopMetal1 straps in orange and the TopMetal2 straps and core ring in green.
+The second picture shows run chip-02 after detailed placement, on the outline before the refit of
+run chip-05: pads and bond pads in orange, the tag SRAMs and the partition in grey, standard cells
+in blue, the notch hatched in red, the TopMetal1 straps in orange and the TopMetal2 straps and core
+ring in green.
 
 Die
 ---
 
 The core, not the pad count, sets the die. Fourteen pads of 80 um a side need 1.12 mm between the
-corner cells, and the core's bounding box of about 2.2 x 1.97 mm needs more. Each side of the die
+corner cells, and the core's bounding box of about 2.18 x 1.95 mm needs more. Each side of the die
 adds the same margin to the core:
 
 =====================================================================  ==========
@@ -48,18 +50,18 @@ Total                                                                  350
 ==============================  ====================  ===================================
 Quantity                        Size (um)             Derivation
 ==============================  ====================  ===================================
-Core bounding box               2199.84 x 1969.38     4,583 sites of 0.48 um, 521 rows of 3.78 um
+Core bounding box               2179.68 x 1950.48     4,541 sites of 0.48 um, 516 rows of 3.78 um
 Core origin                     (350.40, 351.54)      the 350 um margin rounded up to the site and row grid
-Die                             2900 x 2670           core and two margins, rounded up to 10 um
-Notch, north-east corner        1330.08 x 650.16      2,771 sites, 172 rows, 19.95 % of the bounding box
-L-shaped core                   3.468 mm2             bounding box less the notch
-Pad pitch, north and south      165                   2,310 um between the corners for 14 pads
-Pad pitch, east and west        148.6                 2,080 um between the corners for 14 pads
+Die                             2880 x 2660           core and two margins, rounded up to 10 um
+Notch, north-east corner        1270.08 x 650.16      2,646 sites, 172 rows, 19.42 % of the bounding box
+L-shaped core                   3.426 mm2             bounding box less the notch
+Pad pitch, north and south      163.6                 2,290 um between the corners for 14 pads
+Pad pitch, east and west        147.9                 2,070 um between the corners for 14 pads
 ==============================  ====================  ===================================
 
 The plan's estimate of about 2.8 x 2.6 mm left no room for the seal ring and the ring gap, so the
-die is 0.1 mm wider and 0.07 mm taller. The gap between two pads is 85 um on the north and south
-sides and about 69 um on the east and west sides, and I/O fillers fill it, so no pad abuts
+die is 0.08 mm wider and 0.06 mm taller. The gap between two pads is 83 to 84 um on the north and
+south sides and 67 to 68 um on the east and west sides, and I/O fillers fill it, so no pad abuts
 another. The I/O supply ring runs through the pads and fillers by abutment. Each pad's 70 um bond
 pad lies outside it, 5 um in from its side edge. A signal port is drawn on TopMetal1 over its bond
 pad, whose pin spans Metal2 to TopMetal2, since no signal may lie above TopMetal1; the supply ports
@@ -79,69 +81,69 @@ and east sides and in x for the south and north sides.
 ====  =====  ======================  =================  ===========
 Lead  Side   Pad instance            Port or supply     Pad at (um)
 ====  =====  ======================  =================  ===========
-1     west   ``u_pad_vdd_w0``        VDD                2261
-2     west   ``u_pad_vss_w0``        VSS                2112
-3     west   ``u_pad_iovdd_w0``      IOVDD              1964
-4     west   ``u_pad_iovss_w0``      IOVSS              1815
-5     west   ``u_pad_vdd_w1``        VDD                1666
-6     west   ``u_pad_frame_ready``   ``frame_ready``    1518
-7     west   ``u_pad_frame_start``   ``frame_start``    1369
-8     west   ``u_pad_frame_valid``   ``frame_valid``    1221
-9     west   ``u_pad_frame_data_3``  ``frame_data[3]``  1072
-10    west   ``u_pad_frame_data_2``  ``frame_data[2]``  924
-11    west   ``u_pad_frame_clk``     ``frame_clk``      775
-12    west   ``u_pad_frame_data_1``  ``frame_data[1]``  626
-13    west   ``u_pad_frame_data_0``  ``frame_data[0]``  478
+1     west   ``u_pad_vdd_w0``        VDD                2251
+2     west   ``u_pad_vss_w0``        VSS                2103
+3     west   ``u_pad_iovdd_w0``      IOVDD              1955
+4     west   ``u_pad_iovss_w0``      IOVSS              1808
+5     west   ``u_pad_vdd_w1``        VDD                1660
+6     west   ``u_pad_frame_ready``   ``frame_ready``    1512
+7     west   ``u_pad_frame_start``   ``frame_start``    1364
+8     west   ``u_pad_frame_valid``   ``frame_valid``    1216
+9     west   ``u_pad_frame_data_3``  ``frame_data[3]``  1068
+10    west   ``u_pad_frame_data_2``  ``frame_data[2]``  920
+11    west   ``u_pad_frame_clk``     ``frame_clk``      772
+12    west   ``u_pad_frame_data_1``  ``frame_data[1]``  625
+13    west   ``u_pad_frame_data_0``  ``frame_data[0]``  477
 14    west   ``u_pad_vss_w1``        VSS                329
-15    south  ``u_pad_msg_ready``     ``msg_ready``      338
-16    south  ``u_pad_msg_start``     ``msg_start``      502
-17    south  ``u_pad_msg_valid``     ``msg_valid``      668
-18    south  ``u_pad_msg_data_3``    ``msg_data[3]``    832
-19    south  ``u_pad_msg_data_2``    ``msg_data[2]``    998
-20    south  ``u_pad_msg_clk``       ``msg_clk``        1162
-21    south  ``u_pad_msg_data_1``    ``msg_data[1]``    1328
-22    south  ``u_pad_msg_data_0``    ``msg_data[0]``    1492
-23    south  ``u_pad_vss_s0``        VSS                1658
-24    south  ``u_pad_vdd_s0``        VDD                1822
-25    south  ``u_pad_iovdd_s0``      IOVDD              1988
-26    south  ``u_pad_iovss_s0``      IOVSS              2152
-27    south  ``u_pad_vss_s1``        VSS                2318
-28    south  ``u_pad_vdd_s1``        VDD                2482
+15    south  ``u_pad_msg_ready``     ``msg_ready``      337
+16    south  ``u_pad_msg_start``     ``msg_start``      500
+17    south  ``u_pad_msg_valid``     ``msg_valid``      664
+18    south  ``u_pad_msg_data_3``    ``msg_data[3]``    828
+19    south  ``u_pad_msg_data_2``    ``msg_data[2]``    991
+20    south  ``u_pad_msg_clk``       ``msg_clk``        1155
+21    south  ``u_pad_msg_data_1``    ``msg_data[1]``    1318
+22    south  ``u_pad_msg_data_0``    ``msg_data[0]``    1482
+23    south  ``u_pad_vss_s0``        VSS                1645
+24    south  ``u_pad_vdd_s0``        VDD                1809
+25    south  ``u_pad_iovdd_s0``      IOVDD              1972
+26    south  ``u_pad_iovss_s0``      IOVSS              2136
+27    south  ``u_pad_vss_s1``        VSS                2300
+28    south  ``u_pad_vdd_s1``        VDD                2463
 29    east   ``u_pad_vss_e0``        VSS                329
-30    east   ``u_pad_test_mode``     ``test_mode``      478
-31    east   ``u_pad_scan_en``       ``scan_en``        626
-32    east   ``u_pad_rst_n``         ``rst_n``          775
-33    east   ``u_pad_core_clk``      ``core_clk``       924
-34    east   ``u_pad_spi_miso``      ``spi_miso``       1072
-35    east   ``u_pad_spi_mosi``      ``spi_mosi``       1221
-36    east   ``u_pad_spi_sclk``      ``spi_sclk``       1369
-37    east   ``u_pad_spi_cs_n``      ``spi_cs_n``       1518
-38    east   ``u_pad_vdd_e0``        VDD                1666
-39    east   ``u_pad_iovdd_e0``      IOVDD              1815
-40    east   ``u_pad_iovss_e0``      IOVSS              1964
-41    east   ``u_pad_vss_e1``        VSS                2112
-42    east   ``u_pad_vdd_e1``        VDD                2261
-43    north  ``u_pad_vss_n1``        VSS                2482
-44    north  ``u_pad_vdd_n1``        VDD                2318
-45    north  ``u_pad_iovss_n0``      IOVSS              2152
-46    north  ``u_pad_iovdd_n0``      IOVDD              1988
-47    north  ``u_pad_vss_n0``        VSS                1822
-48    north  ``u_pad_vdd_n0``        VDD                1658
-49    north  ``u_pad_scan_out_3``    ``scan_out[3]``    1492
-50    north  ``u_pad_scan_out_2``    ``scan_out[2]``    1328
-51    north  ``u_pad_scan_out_1``    ``scan_out[1]``    1162
-52    north  ``u_pad_scan_out_0``    ``scan_out[0]``    998
-53    north  ``u_pad_scan_in_3``     ``scan_in[3]``     832
-54    north  ``u_pad_scan_in_2``     ``scan_in[2]``     668
-55    north  ``u_pad_scan_in_1``     ``scan_in[1]``     502
-56    north  ``u_pad_scan_in_0``     ``scan_in[0]``     338
+30    east   ``u_pad_test_mode``     ``test_mode``      477
+31    east   ``u_pad_scan_en``       ``scan_en``        625
+32    east   ``u_pad_rst_n``         ``rst_n``          772
+33    east   ``u_pad_core_clk``      ``core_clk``       920
+34    east   ``u_pad_spi_miso``      ``spi_miso``       1068
+35    east   ``u_pad_spi_mosi``      ``spi_mosi``       1216
+36    east   ``u_pad_spi_sclk``      ``spi_sclk``       1364
+37    east   ``u_pad_spi_cs_n``      ``spi_cs_n``       1512
+38    east   ``u_pad_vdd_e0``        VDD                1660
+39    east   ``u_pad_iovdd_e0``      IOVDD              1808
+40    east   ``u_pad_iovss_e0``      IOVSS              1955
+41    east   ``u_pad_vss_e1``        VSS                2103
+42    east   ``u_pad_vdd_e1``        VDD                2251
+43    north  ``u_pad_vss_n1``        VSS                2463
+44    north  ``u_pad_vdd_n1``        VDD                2300
+45    north  ``u_pad_iovss_n0``      IOVSS              2136
+46    north  ``u_pad_iovdd_n0``      IOVDD              1972
+47    north  ``u_pad_vss_n0``        VSS                1809
+48    north  ``u_pad_vdd_n0``        VDD                1645
+49    north  ``u_pad_scan_out_3``    ``scan_out[3]``    1482
+50    north  ``u_pad_scan_out_2``    ``scan_out[2]``    1318
+51    north  ``u_pad_scan_out_1``    ``scan_out[1]``    1155
+52    north  ``u_pad_scan_out_0``    ``scan_out[0]``    991
+53    north  ``u_pad_scan_in_3``     ``scan_in[3]``     828
+54    north  ``u_pad_scan_in_2``     ``scan_in[2]``     664
+55    north  ``u_pad_scan_in_1``     ``scan_in[1]``     500
+56    north  ``u_pad_scan_in_0``     ``scan_in[0]``     337
 ====  =====  ======================  =================  ===========
 
-The positions are those of run chip-04. The floorplan is being refitted, and the refitted
-geometry (``build/goslarite_chip/floorplan/geometry.tcl`` at the time of writing) keeps every pad on
-its side and in its lead order and moves pads by up to 19 um on a die of 2880 x 2660 um. The ECO
-chip keeps the die, the pads, their leads and this bonding plan unchanged, because its change lies in
-the match logic and its layout starts from the frozen top's database.
+The positions are those of run chip-05 (``bonding.csv`` of its floorplan). Its refit kept every pad
+on its side and in its lead order and moved the pads by up to 19 um from those of run chip-04, on a
+die 20 um narrower and 10 um shorter. The ECO chip keeps the die, the pads, their leads and this
+bonding plan unchanged, because its change lies in the match logic and its layout starts from the
+frozen top's database.
 
 The frame link pads stand in the lower half of the west side, beside the frame link receiver,
 and the message link pads in the west half of the south side, beside the transmitter, with
@@ -170,8 +172,8 @@ Pad                       Delay, rise/fall    Edge (10 to 90 %),    Liberty load
 The 16 mA pad is the weakest whose edge into 10 pF fits in the 5 ns half period of the 100 MHz
 message link. The 4 mA pad's edge is longer than the whole period, so neither ``msg_clk`` nor the
 data would reach full swing. The 30 mA pad would gain 0.16 ns of delay and 1.0 to 1.3 ns of edge for
-a larger peak current on IOVDD. The message link already closes with the 16 mA pad, with 0.98 ns of
-output setup slack at the slow corner in the sign-off run of chip-04 (``msg_start``). ``msg_clk``
+a larger peak current on IOVDD. The message link already closes with the 16 mA pad, with 1.52 ns of
+output setup slack at the slow corner in the sign-off run of chip-05 (``msg_start``). ``msg_clk``
 leaves through the same pad type as its data, so the pad delay cancels at the receiver to first
 order.
 
@@ -188,22 +190,24 @@ layer from Metal1 to TopMetal2 cover it, and the grid leaves it out.
 ========================  ====================================  ===============
 Macro                     Lower-left corner (um), orientation   Size (um)
 ========================  ====================================  ===============
-``u_frame_engine``        (568.32, 393.12), R0                  1941.6 x 1232.28
-``u_search.u_tag_even``   (393.12, 1708.56), MX                 784.48 x 118.78
-``u_search.u_tag_odd``    (393.12, 2199.96), R0                 784.48 x 118.78
+``u_frame_engine``        (568.32, 370.44), R0                  1941.6 x 1232.28
+``u_search.u_tag_even``   (412.80, 1772.82), MX                 784.48 x 118.78
+``u_search.u_tag_odd``    (412.80, 2181.06), R0                 784.48 x 118.78
 ========================  ====================================  ===============
 
-The partition lies in the south leg, 40.3 um in from the east core edge and 41.6 um from the south
+The partition lies in the south leg, 20.2 um in from the east core edge and 18.9 um from the south
 edge, on the site and row grid, so that its pins meet the routing tracks. Its place follows the
-size in its abstract, which leaves a north band of 45.4 um below the notch. Its write port faces
+size in its abstract, which leaves a north band of 49.1 um below the notch. Its write port faces
 the west band from the upper part of its west edge on Metal3; the job, configuration, result,
 clock, reset, test and scan pins face the west leg from the west end of its north edge on Metal4.
 The top joins its TopMetal1 supply pins from TopMetal2 straps that cross it. Every cell of the top
 keeps 10 um from the partition and the SRAMs.
 
-The tag SRAMs are centred in the west leg with their pins facing each other across the match
-logic: the lower one is mirrored so that its pins face up. The lower one stands 80 um above the
-partition, which leaves a channel for the partition's north pins and their registers.
+The tag SRAMs are centred in the west leg, which is 909.6 um wide, with gaps of 62.4 um on the west
+and 62.7 um on the east, and with their pins facing each other across the match logic: the lower one
+is mirrored so that its pins face up. The lower one stands 170.1 um above the partition, which leaves
+a channel for the partition's north pins, the job and result registers and the result bus that runs
+west along it to the west band.
 
 The placer keeps the top's logic in groups by region:
 
@@ -218,6 +222,11 @@ Group              Box                                                   Cells
 ``message_link``   the west band's lower half and the south gap          ``u_out_queue``, ``u_msg_tx``
 ``spi_shifter``    the north band's east 320 um, beside the east pads    ``u_spi_regs.u_spi_shifter``
 =================  ====================================================  ===============================
+
+Soft placement blockages keep three routing corridors free of cells at global placement: the gaps
+beside the lower tag SRAM, outside its halo, which carry the traffic between the match logic and the
+channel, and a 100 um square on the partition's north-west corner, where that traffic enters the west
+band.
 
 Clocks and resets at the pins
 -----------------------------
@@ -277,48 +286,51 @@ Supplies
 --------
 
 The 16 core supply pads (eight VDD, eight VSS) feed a core ring on TopMetal1 and TopMetal2 around
-the core's bounding box. Inside it the grid has TopMetal1 straps in VDD and VSS pairs every 75.6
-um, TopMetal2 straps every 75.6 um, Metal5 straps every 37.8 um along the rows, which also cross
-the tag SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair stands in the 30.3 um between
-the partition's halo and the east core edge. The eight I/O supply pads feed the pads' own ring.
+the core's bounding box. Inside it the grid has TopMetal1 straps in VDD and VSS pairs every 75.6 um,
+TopMetal2 straps every 75.6 um, Metal5 straps every 37.8 um along the rows, which also cross the tag
+SRAMs' Metal4 supply pins, and Metal1 rails. One TopMetal1 pair, 12 um wide, is centred on the
+10.2 um gap between the partition's halo and the east core edge, whose rails have no other strap.
+The eight I/O supply pads feed the pads' own ring.
 
 The currents below are averages over the testbench's sustained workload at the typical corner, from
-the power figure of the top's sign-off run (chip-04): 43.86 mW in all, which counts the partition
-with the 7.94 mW of its own run (fe-07) and gives 13.35 mW to the pads. The pads' share is taken as
-drawn from IOVDD at 3.3 V and the rest from VDD at 1.2 V, because the report does not split a pad's
-power between its two supplies. Each current is then shared equally among the pads of its supply:
+the power figure of the top's sign-off run (chip-05): 43.56 mW in all, which counts the partition
+with the 7.94 mW of its own run (fe-08, on the layout of fe-07) and gives 13.36 mW to the pads. The
+pads' share is taken as drawn from IOVDD at 3.3 V and the rest from VDD at 1.2 V, because the report
+does not split a pad's power between its two supplies. Each current is then shared equally among the
+pads of its supply:
 
 =============  =====  ==============================  =============  ===========
 Supply         Pads   Leads                           Current (mA)   A pad (mA)
 =============  =====  ==============================  =============  ===========
-VDD, 1.2 V     8      1, 5, 24, 28, 38, 42, 44, 48    25.4           3.2
-VSS            8      2, 14, 23, 27, 29, 41, 43, 47   25.4           3.2
+VDD, 1.2 V     8      1, 5, 24, 28, 38, 42, 44, 48    25.2           3.1
+VSS            8      2, 14, 23, 27, 29, 41, 43, 47   25.2           3.1
 IOVDD, 3.3 V   4      3, 25, 39, 46                   4.0            1.0
 IOVSS          4      4, 26, 40, 45                   4.0            1.0
 =============  =====  ==============================  =============  ===========
 
-Of the pads' 13.35 mW, ``msg_clk`` takes 12.37 mW, since it toggles 10 pF at 100 MHz throughout.
+Of the pads' 13.36 mW, ``msg_clk`` takes 12.37 mW, since it toggles 10 pF at 100 MHz throughout.
 Peak currents, the slow and fast corners and the pads' current ratings were not analysed. The static
-IR drop of the core grid at these currents is 1.02 % of VDD in the same run.
+IR drop of the core grid in the same run is 0.38 % on VDD (4.53 mV) and 0.59 % on VSS (7.13 mV), fed
+at the four points where the core ring meets the pad rails beside the west and east supply pads, with
+the pads' own current left out.
 
 Reserved corner
 ---------------
 
 The north-east corner of the core stays empty for the next revision's ADC and clock conditioning. It
 holds no rows, cells, grid straps or signal wires, and placement and routing blockages from Metal1 to
-TopMetal2 cover it. The outline below is that of the refitted floorplan, read from
-``build/goslarite_chip/floorplan/geometry.tcl`` (``fp_notch`` and ``fp_core``) at the time of writing,
-while the refit was under way, and it changes with the refit. Coordinates are from the die's origin
-at its lower-left corner. Run chip-04 had the notch of the die table above.
+TopMetal2 cover it. The outline below is that of run chip-05, read from its floorplan's
+``build/goslarite_chip/floorplan/geometry.tcl`` (``fp_notch`` and ``fp_core``). Coordinates are from
+the die's origin at its lower-left corner.
 
-===================  ======================
-Quantity             Refitted floorplan (um)
-===================  ======================
+===================  ==============================================
+Quantity             Run chip-05 (um)
+===================  ==============================================
 Lower-left corner    (1260.000, 1651.860)
 Upper-right corner   (2530.080, 2302.020)
-Size                 1270.08 x 650.16
+Size                 1270.08 x 650.16, 19.42 % of the core's bounding box
 Core bounding box    (350.400, 351.540) to (2530.080, 2302.020)
-===================  ======================
+===================  ==============================================
 
 The notch takes the core's north-east corner, so its north and east edges are the core's. The east
 pads beside it carry supplies, and the two scan pads beside it on the north side are wired west in
@@ -334,7 +346,8 @@ that the whole chains differ by one flop at most. A lockup latch (``sg13g2_dllrq
 high, open while ``core_clk`` is low) stands at each segment's start and where its flops pass from
 falling to rising edge, and no segment ends on a synchronizer's first stage. The chain order is written
 to ``build/goslarite_chip/stitch/chains.txt``, a line a flop: chain, edge and instance, the partition's
-flops under ``u_frame_engine/``.
+flops under ``u_frame_engine/``. The table gives the chains of run chip-05, whose lengths and lockup
+latches are those of run chip-04.
 
 =====  ===========  =================  =====  ==============
 chain  top's flops  partition's flops  whole  lockup latches
@@ -359,47 +372,56 @@ The tester shifts the chains as follows:
    where N is the chain's flop count in the table. The lockup latches add no clock, so a full load
    or unload takes 2,102 clocks.
 
-The simulation of run chip-04's netlists (``make check-scan-shift``) shifted a 64-bit pattern through
-each chain intact in this way. Only the shift is timed: sign-off times ``func`` (``test_mode`` and
-``scan_en`` low) and ``shift``, so a capture clock with ``test_mode`` high and ``scan_en`` low is not
-timed, and the SRAMs are outside the chains.
+The simulation (``make check-scan-shift``, ``runs/checks-scan-shift.rst``) shifted a 64-bit pattern
+through each chain intact in this way on the routed netlists of a partial sign-off run made before
+run chip-04. It has not been run on the netlists of run chip-05, whose chains have the same lengths
+in a new order, with chain 1's top segment ending on an SPI shifter flop. Only the shift is timed:
+sign-off times ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``, so a capture clock with
+``test_mode`` high and ``scan_en`` low is not timed, and the SRAMs are outside the chains.
 
 Clock trees
 -----------
 
 The trees start on the core side of the ``core_clk``, ``frame_clk`` and ``spi_sclk`` pads, pass the
-test clock muxes, and reach 44 nets with leaves of at most eight sinks. The tag SRAMs are clocked
-0.15 to 0.18 ns ahead of their capture flops, for the read path. The partition's clock pin has six
-buffers in front of it, so that its registers, behind the insertion delay that its slow view gives,
-meet the top's registers at its ports. ``msg_clk`` is the link clock leaving through its output
+test clock muxes, and reach their sinks through leaves of at most eight sinks (44 nets in run
+chip-04). The tag SRAMs are clocked ahead of their capture flops, for the read path (0.15 to 0.18 ns
+in run chip-04). The tree stage moves the inverter that clocks the tag SRAMs' falling-edge input flops
+up the core tree, so that in run chip-05 those flops arrive 0.050 ns before the mean of the core
+registers. The partition's clock pin has buffers in front of it (six in run chip-04), so that its
+registers, behind the insertion delay that its slow view gives, meet the top's registers at its
+ports. ``msg_clk`` is the link clock leaving through its output
 pad, a sink of the link tree, and the six falling-edge launch flops of the message link hang straight
 on their inverter, beside the link tree's leaves that clock the capture flops behind the west pads.
 
 =========================================  ====================  ===================
-figure, sign-off run                       slow corner           fast corner
+figure, sign-off run of chip-05            slow corner           fast corner
 =========================================  ====================  ===================
-mean clock arrival, core_clk registers     4.25 ns               1.82 ns
-mean clock arrival, frame_clk registers    1.76 ns               0.74 ns
-mean clock arrival, spi_sclk registers     1.66 ns               0.72 ns
-clock skew, all registers                  1.54 ns
-clock slew at registers, typical corner    64 ps
+mean clock arrival, core_clk registers     4.40 ns               1.86 ns
+mean clock arrival, frame_clk registers    1.96 ns               0.84 ns
+mean clock arrival, spi_sclk registers     1.73 ns               0.74 ns
+clock skew, all registers                  1.69 ns
+clock slew at registers, typical corner    71 ps
 =========================================  ====================  ===================
 
 Layout
 ------
 
 =========================================  =======================================
-figure, run chip-04                        value
+figure, run chip-05                        value
 =========================================  =======================================
-standard cells, area                       20,244, 400,866 um2
-utilization of the L less SRAMs and halos  51.2 %
-diodes at the partition's edge             313
-global route                               no gcell edge short of tracks
+standard cells, area                       20,235, 401,294 um2
+utilization of the free L, both levels     51.56 % (``make check-utilization``)
+antenna diodes (``sg13g2_antennanp``)      316, at the partition's edge and from
+                                           the antenna repair
+global route                               45 gcell edges over the adjusted
+                                           capacity, 28 of them in the channel
+                                           and over the lower tag SRAM by one or
+                                           two tracks each
 detailed route, markers                    0
-fill density over the die                  Activ 36.7 %, GatPoly 15.7 %, Metal1 to
-                                           Metal5 36.5 to 55.9 %, TopMetal1 47.6 %,
+fill density over the die, sign-off run    Activ 36.7 %, GatPoly 15.6 %, Metal1 to
+                                           Metal5 36.4 to 55.8 %, TopMetal1 47.7 %,
                                            TopMetal2 44.9 %
-static IR drop, sign-off run               1.02 % of VDD
+static IR drop, sign-off run               0.59 % on VSS, 0.38 % on VDD
 =========================================  =======================================
 
 The GDS (``make chip-final``) holds the routed DEF with the layouts of the kit's cells, pads, bond pads
@@ -447,9 +469,9 @@ Target                                 Level, routed database
 ``make handoff``                       all three
 =====================================  =========================================================
 
-The first two targets were run on the routed databases at the time of writing, the partition's of run
-fe-07 and a top rerouted after run chip-04 during the refit, in 4 and 8 s. The ECO chip's target fails
-until its database is routed, and ``make handoff`` with it.
+The first two targets were run on the partition's database of run fe-07 and on a top rerouted after
+run chip-04, before the refit, in 4 and 8 s. They have not been run on the database of run chip-05.
+The ECO chip's target fails until its database is routed, and ``make handoff`` with it.
 
 The SPEF files are extracted with the kit's calibrated rules (``IHP_rcx_patterns.rules``), which are
 nominal only. The slow and fast files scale the capacitance by 1.12 and 0.88 in their capacitance unit,
