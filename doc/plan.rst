@@ -761,7 +761,7 @@ each by one or two tracks, at the partition's north-west corner and the lower
 SRAM's pin row. The gaps beside the lower SRAM and the west band's corner at
 the partition are kept free of cells as routing corridors.
 
-The routed figure is 51.55% (run chip-05). The utilization check holds it to
+The routed figure is 51.56% (run chip-05). The utilization check holds it to
 52% within 1 point. From global route to the routed layout the top's cells
 grew by 0.17% (400,522 to 401,191 um\ :sup:`2`, 0.04 points), and the
 global routes of seven trial outlines differed in cell area by 8,500
