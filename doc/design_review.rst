@@ -176,8 +176,9 @@ a run that does not exist yet.
        outcomes.
      - minor
      - The entry at the write pointer is excluded from matching.
-     - model self-test of the excluded entries; no directed RTL case yet
-       (planned)
+     - model self-test of the excluded entries; entries run, excluded case
+       (the ring wraps with an older copy at the write pointer and the next
+       start byte late)
    * - R19
      - The verdict of the outstanding job landed while the next search ran,
        after the scan had compared some of that job's rows as pending. With
