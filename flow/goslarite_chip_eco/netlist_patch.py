@@ -263,6 +263,17 @@ class Patch:
         self.generation += 1
         self.routed = self.wrap(Circuit(self.routed_netlist, self.cells, f"routed{self.generation}"))
         self.resolved = {}
+        self.new_loads = {}
+
+    def connected(self, net):
+        self.new_loads[net] = self.new_loads.get(net, 0) + 1
+
+    def load_count(self, net):
+        return len(self.routed.loads.get(net, [])) + self.new_loads.get(net, 0)
+
+    def full(self, net):
+        """Whether a net has as many loads as the library's fanout limit allows."""
+        return self.load_count(net) >= self.args.max_fanout
 
     def simulate(self):
         self.new_values = simulate(self.new, self.stimulus)
@@ -455,7 +466,7 @@ class Patch:
         register_nets = {net for name in self.new_registers for net in self.added[name].pins.values()}
         candidates = sorted((net for net in reach if net not in refused and net not in register_nets and self.usable(net)),
                             key=lambda net: (-reach[net], level[net], net))[:RECTIFY_CANDIDATES]
-        pool = [(net, self.routed_values[net]) for net in self.routed_values if self.usable(net)]
+        pool = [(net, self.routed_values[net]) for net in self.routed_values if self.usable(net) and not self.full(net)]
         functions = [table for table in range(16) if table not in (0b0000, 0b1111, 0b1010, 0b0101, 0b1100, 0b0011)]
         best = None
         for net in candidates:
@@ -588,6 +599,8 @@ class Patch:
         value = self.new_values[net]
         found = []
         for routed_net in self.index.get(min(value, mask ^ value), []):
+            if self.full(routed_net):
+                continue
             inverted = self.routed_values[routed_net] != value
             source = self.routed.driver[routed_net]
             master = self.routed_netlist.instances[source[0]].master if source[0] != "port" else ""
@@ -608,9 +621,10 @@ class Patch:
         return net
 
     def add_cell(self, master, pins, anchor):
-        spare = self.take_spare(master, pins, anchor)
-        if spare:
-            return spare
+        cell = self.cells[master]
+        for pin, net in pins.items():
+            if cell.direction(pin) == "input":
+                self.connected(net)
         name = self.name("cell")
         self.added[name] = Instance(name, master, dict(pins))
         self.routed_netlist.instances[name] = self.added[name]
@@ -721,6 +735,12 @@ class Patch:
         if key is not None:
             name, pin = self.new.driver[net]
             result, inverted = self.register_output(name, pin)
+            if self.full(result) and hasattr(self, "index"):
+                for other_inverted, delayed, distance, other in self.candidates(net, anchor):
+                    literal = self.prover.literal(self.routed, other)
+                    if self.prover.equal(self.prover.literal(self.new, net), -literal if other_inverted else literal)[0]:
+                        result, inverted = other, other_inverted
+                        break
             if inverted:
                 result = self.inverter(result, anchor)
             self.resolved[net] = result
@@ -810,19 +830,23 @@ class Patch:
         for name in self.new_registers:
             new_instance = self.new.netlist.instances[name]
             instance = self.added[name]
+            anchor = self.neighbour_place(name) or sink_anchor
+            self.anchors[name] = anchor
             for pin, net in new_instance.pins.items():
                 if self.cells[new_instance.master].direction(pin) != "input" or pin == self.args.clock_pin:
                     continue
                 if self.constant_net(net):
                     deferred.append((name, pin, net))
                     continue
-                instance.pins[pin] = self.resolve(net, sink_anchor)
+                instance.pins[pin] = self.resolve(net, anchor)
+                self.connected(instance.pins[pin])
 
         # constants and the clock come from beside the place that the register's data nets give it
         places = self.estimate_places()
         for name, pin, net in deferred:
             self.resolved.pop(net, None)
             self.added[name].pins[pin] = self.resolve(net, places.get(name) or sink_anchor)
+            self.connected(self.added[name].pins[pin])
         loads = {}
         for instance in self.routed_netlist.instances.values():
             cell = self.cells.get(instance.master)
@@ -910,6 +934,55 @@ class Patch:
                     return (name, pin)
         return None
 
+    def neighbour_place(self, name):
+        """Where a new register belongs before its cones are built: the middle of the routed cells that its
+        output reaches and that its input cone starts from, through gates of the new netlist."""
+        places = []
+        seen = set()
+        instance = self.new.netlist.instances[name]
+        cell = self.cells[instance.master]
+        frontier = [(net, 0) for pin, net in instance.pins.items() if cell.direction(pin) == "output"]
+        while frontier:
+            net, depth = frontier.pop()
+            for load_name, load_pin in self.new.loads.get(net, []):
+                if load_name == "port" or (load_name, net) in seen:
+                    continue
+                seen.add((load_name, net))
+                load = self.new.netlist.instances[load_name]
+                if load_name in self.routed_netlist.instances and load_name not in self.added:
+                    place = self.pin_place(load_name, load_pin)
+                    if place:
+                        places.append(place)
+                elif self.cells[load.master].kind == "comb" and depth < 8:
+                    frontier.extend((out, depth + 1) for pin, out in load.pins.items()
+                                    if self.cells[load.master].direction(pin) == "output")
+        for pin, net in instance.pins.items():
+            if cell.direction(pin) != "input" or pin == self.args.clock_pin or self.constant_net(net):
+                continue
+            for cone_net in self.cone(self.new, [net]):
+                source = self.new.driver.get(cone_net)
+                if source and source[0] != "port" and self.new.cut_key(cone_net) is not None \
+                        and source[0] in self.routed_netlist.instances and source[0] not in self.added:
+                    place = self.pin_place(*source)
+                    if place:
+                        places.append(place)
+        if not places:
+            return None
+        return (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
+
+    def use_spares(self):
+        """Added gates that a free spare of the same function within reach of their place can stand for."""
+        places = self.estimate_places()
+        for name in list(self.added):
+            instance = self.added[name]
+            cell = self.cells[instance.master]
+            if cell.kind != "comb" or name.startswith("eco_clock") or not cell.inputs():
+                continue
+            spare = self.take_spare(instance.master, instance.pins, places.get(name))
+            if spare:
+                del self.added[name]
+                del self.routed_netlist.instances[name]
+
     def constant_net(self, net):
         if net in (CONSTANT_ZERO, CONSTANT_ONE):
             return True
@@ -971,6 +1044,9 @@ class Patch:
         instance = self.routed_netlist.instances[name]
         if instance.pins.get(pin) == net:
             return
+        cell = self.cells.get(instance.master)
+        if cell is not None and cell.direction(pin) == "input":
+            self.connected(net)
         instance.pins[pin] = net
         self.reconnected.append((name, pin, net))
 
@@ -1140,6 +1216,7 @@ class Patch:
                 raise SystemExit(f"patch: the clock of {name} changes, which a netlist patch does not carry")
             self.reconnect(name, pin, self.resolve(net, self.place_of(name) or sink_anchor))
         self.finish_registers(sink_anchor)
+        self.use_spares()
         dropped = self.removed_registers()
         removed = self.sweep(dropped)
         released = {net for spare in self.spares_used.values() for net in spare["released"]}
@@ -1289,6 +1366,7 @@ def main():
     parser.add_argument("--scan-flop", action="append", default=[], help="MASTER=SCAN_MASTER for added registers")
     parser.add_argument("--clock-pin", default="CLK")
     parser.add_argument("--clock-fanout", type=int, default=8, help="most loads of a clock leaf, the library's fanout limit")
+    parser.add_argument("--max-fanout", type=int, default=8, help="most loads of a net that the patch adds a load to")
     parser.add_argument("--scan-in-pin", default="SCD")
     parser.add_argument("--scan-enable-pin", default="SCE")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
