@@ -107,8 +107,8 @@ reason = "the SRAM's Liberty states its 64 fF output limit in farads where the l
 # the core ring is fed where its TopMetal2 straps meet the pad rails beside the core supply pads of the
 # west and east sides; the north and south supply pads feed the same pad rails
 [power]
-sources.VDD = [["TopMetal2", 2571.240, 1758.495], ["TopMetal2", 2571.240, 2204.495], ["TopMetal2", 329.400, 2204.495], ["TopMetal2", 329.400, 1758.495]]
-sources.VSS = [["TopMetal2", 2557.240, 375.655], ["TopMetal2", 2557.240, 2158.655], ["TopMetal2", 343.400, 2158.655], ["TopMetal2", 343.400, 375.655]]
+sources.VDD = [["TopMetal2", 2551.080, 1752.495], ["TopMetal2", 2551.080, 2195.495], ["TopMetal2", 329.400, 2195.495], ["TopMetal2", 329.400, 1752.495]]
+sources.VSS = [["TopMetal2", 2537.080, 375.655], ["TopMetal2", 2537.080, 2149.655], ["TopMetal2", 343.400, 2149.655], ["TopMetal2", 343.400, 375.655]]
 
 # over 10,000 cells a release leaves the extra rules out, and they run on one core for over an hour
 [decks]
@@ -172,6 +172,13 @@ reason = "held address, data and read data of the SPI handshake, taken only once
 scheme = "other"
 from = ["u_spi_regs.armed"]
 reason = "the armed flag changes only while spi_cs_n is high, when SCLK is stopped and the SPI shifter is held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_regs.u_spi_shifter.shift*"]
+to = ["u_frame_engine.scan_in"]
+modes = ["func"]
+reason = "the last flop of a top scan segment feeds the partition's scan input, which the partition's first scan flop takes only with scan_en high, in shift mode, where every flop runs on core_clk"
 
 [[crossing]]
 scheme = "other"

@@ -114,9 +114,18 @@ eco-final: $(ECO_BUILD)/final/$(CHIP).gds
 eco-count:
 	$(PYTHON) $(ECO_FLOW)/cell_count.py --def $(ECO_START).def --lef $(CELL_LEF) --share 0.03
 
+# the ECO's sign-off configuration repeats the top's below its own part: eco-config rewrites that copy,
+# and the sign-off refuses a copy that is out of step
+ECO_CONFIG = $(PYTHON) $(ECO_FLOW)/signoff_config.py --top signoff/$(CHIP).toml --eco signoff/$(ECO).toml
+
+.PHONY: eco-config
+eco-config:
+	$(ECO_CONFIG)
+
 # sign-off of the ECO, on the same frozen top and partition views as the flow
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(ECO)
 ECO_SIGNOFF_VARS ?= -D frozen=$(ECO_FROZEN) -D partition=$(ECO_PARTITION)
 
 eco-signoff: $(ECO_BUILD)/final/$(CHIP).gds
+	$(ECO_CONFIG) --check
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT)
