@@ -214,7 +214,7 @@ proc route_rounds {label} {
 lassign [route_rounds eco] markers antenna_nets
 
 # timing of the ends that the change reaches, on extracted wires: hold misses there get a delay cell
-# ahead of the register, and are routed again; setup and load misses are reported
+# ahead of the register, and are routed again; ends within the setup margin are counted
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $stage_dir eco.spef]
 read_spef [file join $stage_dir eco.spef]
@@ -231,8 +231,27 @@ foreach item $eco_connect {
     lappend touched_pins [get_pins $name/$pin]
 }
 set touched_ends [get_fanout -from $touched_pins -endpoints_only]
+
+# worst slack at a pin over every mode and corner
+proc pin_slack {pin delay} {
+    set worst ""
+    foreach scene [scenes] {
+        set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
+        if {[llength $paths]} {
+            set slack [get_property [lindex $paths 0] slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# the flow's extraction is nominal, and sign-off's fast corner reads less wire and its slow corner more,
+# so the touched ends are held to margins on both sides; sign-off read one touched hold end 0.11 ns below the flow
 set hold_cell sg13g2_dlygate4sd3_1
-set hold_margin 0.05
+set hold_margin 0.15
+set setup_margin 0.4
 set hold_fixed 0
 set start_pins [net_pins]
 global_route -start_incremental
@@ -244,7 +263,7 @@ foreach inst [[block] getInsts] {
     }
 }
 foreach pin $touched_ends {
-    set slack [get_property $pin slack_min]
+    set slack [pin_slack $pin min]
     if {$slack ne "" && $slack < $hold_margin && [get_property $pin direction] eq "input"} {
         set buffer [insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold \
             -net_name eco_hold_net]
@@ -271,10 +290,10 @@ set setup_misses 0
 set hold_misses 0
 set touched_report {}
 foreach pin $touched_ends {
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
+    set setup [pin_slack $pin max]
+    set hold [pin_slack $pin min]
     lappend touched_report [format "%-70s setup %8s  hold %8s" [get_full_name $pin] $setup $hold]
-    if {$setup ne "" && $setup < 0} {
+    if {$setup ne "" && $setup < $setup_margin} {
         incr setup_misses
     }
     if {$hold ne "" && $hold < 0} {
@@ -321,7 +340,7 @@ write_spef [file join $stage_dir $design.spef]
 read_spef [file join $stage_dir $design.spef]
 report_scenes [list cells_added $added_cells cells_removed [llength $eco_remove] cells_resized $resized \
     cells_moved $moved spares_used [llength $spare_cells] nets_rerouted [llength [lsort -unique [concat $rerouted $hold_rerouted]]] \
-    nets_removed $nets_removed hold_cells $hold_fixed touched_ends [llength $touched_ends] touched_setup_misses $setup_misses \
+    nets_removed $nets_removed hold_cells $hold_fixed touched_ends [llength $touched_ends] setup_margin $setup_margin touched_setup_misses $setup_misses \
     touched_hold_misses $hold_misses drc_markers [lindex $markers end] markers_by_round $markers \
     antenna_nets_by_round $antenna_nets antenna_nets $final_antennas wiring_faults $wiring_faults \
     {*}[group_slacks {}] {*}[core_cell_figures]]
