@@ -16,3 +16,4 @@ fe-08-signoff,2026-12-23,frame_engine,sign-off (PASS),0.000,0.000,0.043,0,0,4756
 signoff-goslarite_chip-05,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.121,45,0,401294
 eco-01-flow-trial (odd_lane_marked),2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.083,,,401170
 eco-01-flow-trial (match_type_beam),2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.079,,,402020
+eco-02-position-rule,2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.062,,,402070
