@@ -18,7 +18,7 @@ goslarite_chip,bench_verdict_latency,315
 goslarite_chip,cell_area_um2,401294
 goslarite_chip,core_area_um2,4.25142e+06
 goslarite_chip,die_area_um2,7.6608e+06
-goslarite_chip,excepted_endpoints,5033
+goslarite_chip,excepted_endpoints,5035
 goslarite_chip,exceptions,27
 goslarite_chip,hold_slack_ns,0.120775
 goslarite_chip,max_delays_ns,67.44
