@@ -241,7 +241,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-frame_engine || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # picture of the routed top; doc/goslarite_chip_routed.png is a copy of it
