@@ -8,15 +8,7 @@
      localparam logic [6:0] ADDRESS_BURSTS = 7'h10;
      localparam logic [6:0] ADDRESS_CUT_BURSTS = 7'h11;
      localparam logic [6:0] ADDRESS_DUPLICATES = 7'h12;
-@@ -158,7 +159,6 @@
-     logic [231:0] expect_queue [$];
-     int           expect_index = 0;
-     int           compared = 0;
--    int           case_base = 0;
-     bit           skipping_allowed = 1'b0;
- 
-     // entries and times of the full bursts played, for port-side timing
-@@ -381,6 +381,14 @@
+@@ -381,6 +382,14 @@
          end
      endtask
  
@@ -31,34 +23,7 @@
      // register access
  
      task automatic write_register(input logic [6:0] address, input logic [31:0] data);
-@@ -621,8 +629,8 @@
-             fail($sformatf("check %0d: LATENCY_MAX is %0d, limit %0d", block,
-                            counter_values[COUNTER_LATENCY], case_counter(block, COUNTER_LATENCY)));
-         end
--        if (compared - case_base != int'(case_counter(block, 7))) begin
--            fail($sformatf("check %0d: %0d messages received, expected %0d", block, compared - case_base,
-+        if (compared != int'(case_counter(block, 7))) begin
-+            fail($sformatf("check %0d: %0d messages received, expected %0d", block, compared,
-                            case_counter(block, 7)));
-         end
-     endtask
-@@ -632,7 +640,6 @@
-         logic [31:0] w0;
-         int previous_burst;
-         load_case(name);
--        case_base = compared;
-         expect_case_messages();
-         previous_burst = -1;
-         for (int r = 0; r < record_count; r++) begin
-@@ -674,16 +681,34 @@
-         end
-         wait_link_idle();
-         wait_messages(20000);
--        if (compared - case_base != message_count) begin
--            fail($sformatf("case %s: %0d messages received, expected %0d", name, compared - case_base,
--                           message_count));
-+        if (compared != message_count) begin
-+            fail($sformatf("case %s: %0d messages received, expected %0d", name, compared, message_count));
+@@ -680,6 +689,25 @@
          end
      endtask
  
@@ -84,41 +49,35 @@
      task automatic wait_count(input int count, input int timeout_cycles);
          int waited;
          waited = 0;
--        while (compared - case_base < count && waited < timeout_cycles) begin
-+        while (compared < count && waited < timeout_cycles) begin
-             @(posedge frame_clk);
-             waited++;
-         end
-@@ -843,9 +868,10 @@
+@@ -843,9 +871,10 @@
          u_frame.random_state = next_random() | 1;
          u_message.random_state = next_random() | 1;
          case (test)
 -            "registers": watchdog_us = 1500.0;
 -            "entries": watchdog_us = 3000.0;
 -            "resets", "reset_sweep", "rules", "backpressure": watchdog_us = 1000.0;
++            "entries": watchdog_us = 5000.0;
 +            "position", "case": watchdog_us = 4500.0;
-+            "entries": watchdog_us = 2500.0;
 +            "registers", "rules", "ageing": watchdog_us = 1500.0;
 +            "resets", "reset_sweep", "backpressure": watchdog_us = 1000.0;
              default: watchdog_us = 500.0;
          endcase
          case (test)
-@@ -857,9 +883,11 @@
+@@ -857,9 +886,11 @@
              "reset_sweep": run_reset_sweep();
              "reset_random": run_reset_random();
              "review": run_review();
 -            "rules": run_case_alone("rules");
 -            "ageing": run_case_alone("ageing");
--            "entries": run_entries();
 +            "rules": run_frozen_and_eco("rules");
 +            "ageing": run_ageing();
-+            "entries": run_frozen_and_eco("entries");
+             "entries": run_entries();
 +            "position": run_position();
 +            "case": run_case();
              default: begin
                  fail($sformatf("no run named %s", test));
              end
-@@ -874,30 +902,42 @@
+@@ -874,30 +905,48 @@
          int last;
          real cycles;
          start_chip(100.0);
@@ -141,10 +100,14 @@
 +        play_frozen_case(name);
      endtask
  
--    // every entry written, then a ring that wraps with an older copy at the write pointer
--    task automatic run_entries();
+     // every entry written, then a ring that wraps with an older copy at the write pointer
+     task automatic run_entries();
 -        run_case_alone("entries");
 -        run_case_alone("excluded");
++        run_frozen_and_eco("entries");
++        play_frozen_case("excluded");
++    endtask
++
 +    task automatic run_ageing();
 +        run_frozen_and_eco("ageing");
 +        play_eco_case("ageing");
@@ -171,7 +134,7 @@
  
          // burst with a 200 link-clock gap after nibble 48, then a start in mid-burst at an odd nibble
          start_chip(100.0);
-@@ -918,8 +958,10 @@
+@@ -918,8 +967,10 @@
          int cuts_before;
          realtime held_time;
  
@@ -183,7 +146,7 @@
          load_probe();
          send_traffic(6, 120);
          expect_message(case_message(0));
-@@ -939,9 +981,11 @@
+@@ -939,9 +990,11 @@
          check_counter_values(1, 0, 0, 1, 1, 0, "after rst_n in mid-traffic");
          check_register(ADDRESS_HAMMING_MAX, 32'd5, "written first after rst_n");
          check_register(ADDRESS_SLOT_WINDOW, 32'd375, "after rst_n");
@@ -195,7 +158,7 @@
          send_traffic(6, 120);
          expect_message(case_message(0));
          expect_message(case_message(1));
-@@ -955,10 +999,12 @@
+@@ -955,10 +1008,12 @@
          wait_messages(3000);
          check_counter_values(6, 1, 0, 6, 3, 3, "after link_reset in mid-traffic");
          check_register(ADDRESS_HAMMING_MAX, 32'd5, "written first after link_reset");
@@ -208,7 +171,7 @@
          cuts_before = u_message.cut_messages;
          send_traffic(6, 120);
          expect_message(case_message(0));
-@@ -988,9 +1034,11 @@
+@@ -988,9 +1043,11 @@
              fail("a message was cut by core_reset");
          end
          check_counter_values(6, 0, 0, 5, 3, 2, "after core_reset in mid-traffic");
@@ -220,7 +183,7 @@
          send_traffic(10, 120);
          for (int m = 0; m < 4; m++) begin
              expect_message(case_message(m));
-@@ -1150,7 +1198,7 @@
+@@ -1150,7 +1207,7 @@
          start_chip(100.0);
          u_frame.ready_lag = 7;
          u_message.ready_mode = 1;
@@ -229,7 +192,7 @@
          u_message.ready_mode = 0;
  
          // hold msg_ready low until the queue, the search and the input FIFO are full
-@@ -1186,13 +1234,20 @@
+@@ -1186,13 +1243,20 @@
          end
      endtask
  
@@ -253,7 +216,7 @@
          most_port = 0;
          for (int m = 0; m < u_message.messages.size(); m++) begin
              word = u_message.messages[m];
-@@ -1218,7 +1273,9 @@
+@@ -1218,7 +1282,9 @@
          if (latency_read > most_port) begin
              fail($sformatf("LATENCY_MAX %0d exceeds what the ports show (%0d)", latency_read, most_port));
          end
@@ -264,7 +227,7 @@
      endtask
  
      // every register: reset values, writable bits, read-only and unused addresses
-@@ -1232,6 +1289,7 @@
+@@ -1232,6 +1298,7 @@
              ADDRESS_DOPPLER_TOLERANCE: return 32'd4;
              ADDRESS_MAX_FLIP_WEIGHT: return 32'd4;
              ADDRESS_AGE_PERIOD: return 32'd720000;
@@ -272,7 +235,7 @@
              default: return 32'd0;
          endcase
      endfunction
-@@ -1244,23 +1302,24 @@
+@@ -1244,23 +1311,24 @@
              ADDRESS_DOPPLER_TOLERANCE: return 32'h0000_00FF;
              ADDRESS_MAX_FLIP_WEIGHT: return 32'h0000_000F;
              ADDRESS_AGE_PERIOD: return 32'h00FF_FFFF;
@@ -300,7 +263,7 @@
              check_register(7'(a), reset_value(7'(a)), what);
          end
      endtask
-@@ -1277,7 +1336,7 @@
+@@ -1277,7 +1345,7 @@
          end
  
          // writable bits of the configuration
@@ -309,7 +272,7 @@
              write_register(7'(a), 32'hFFFF_FFFF);
              check_register(7'(a), writable_bits(7'(a)), "after writing ones");
              write_register(7'(a), 32'h0);
-@@ -1292,7 +1351,7 @@
+@@ -1292,7 +1360,7 @@
          write_register(ADDRESS_ID, 32'h0);
          write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
          for (int a = 0; a < 128; a++) begin
@@ -318,7 +281,7 @@
                  write_register(7'(a), 32'hFFFF_FFFF);
              end
          end
-@@ -1301,7 +1360,7 @@
+@@ -1301,7 +1369,7 @@
          check_register(ADDRESS_STATUS, 32'h0, "after writes to read-only and unused addresses");
          check_configuration("after writes to read-only and unused addresses");
          for (int a = 0; a < 128; a++) begin
@@ -327,7 +290,7 @@
                  check_register(7'(a), 32'h0, "after a write to it");
              end
          end
-@@ -1434,4 +1493,331 @@
+@@ -1434,4 +1502,331 @@
                   counter_text(counter), early);
      endtask
  
