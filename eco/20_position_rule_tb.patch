@@ -290,7 +290,7 @@
                  check_register(7'(a), 32'h0, "after a write to it");
              end
          end
-@@ -1434,4 +1502,331 @@
+@@ -1434,4 +1502,342 @@
                   counter_text(counter), early);
      endtask
  
@@ -342,6 +342,7 @@
 +    localparam logic [29:0] SHIP_M = 30'h0C27_5ADE;
 +    localparam logic [29:0] SHIP_N = 30'h0BD1_799E;
 +    localparam logic [29:0] SHIP_P = 30'h3373_1A4A;
++    localparam logic [29:0] SHIP_Q = 30'h20C3_1C70;
 +
 +    int composed_counts [6];
 +
@@ -521,6 +522,16 @@
 +        composed(other, weak_errors(ERRORS_FIRST), 600, 5, 1, 0, OUTCOME_FAILS, 0, 0);
 +        composed(other, weak_errors(ERRORS_SECOND), 900, 5, 1, 0, OUTCOME_DECODES, 2, 0);
 +        check_composed("static messages in different slots");
++
++        // copies of one report from another beam 30 slots later and from another beam on the
++        // other channel are each kept apart; a copy from another beam of the slot and channel
++        // is combined with the first
++        report = ais_frame(TYPE_POSITION, 0, SHIP_Q, 19);
++        composed(report, weak_errors(ERRORS_FIRST), 2200, 3, 0, 0, OUTCOME_FAILS, 0, 0);
++        composed(report, weak_errors(ERRORS_SECOND), 2230, 9, 0, 0, OUTCOME_FAILS, 0, 0);
++        composed(report, weak_errors(ERRORS_THIRD), 2200, 12, 1, 0, OUTCOME_FAILS, 0, 0);
++        composed(report, weak_errors(ERRORS_SECOND), 2200, 15, 0, 0, OUTCOME_DECODES, 2, 0);
++        check_composed("slot and channel of a position report");
 +
 +        // a type 1 copy whose type reads 5 is combined with a copy from another beam of its slot;
 +        // the ship's next report reading 5 decodes alone
