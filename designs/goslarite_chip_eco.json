@@ -86,7 +86,8 @@
       "+test=review",
       "+test=rules",
       "+test=ageing",
-      "+test=entries"
+      "+test=entries",
+      "+test=position"
     ]
   },
   "spec": "doc/plan.rst",
