@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] flat_balance.tcl]
 
 load_stage_scenes place
 
@@ -15,12 +16,16 @@ set tree_options {}
 hook cts
 set tree_nets [build_clock_trees {*}$tree_options]
 
-# falling-edge branches tapped higher up the core tree, to within a quarter of a nanosecond of the
-# core registers' mean; the project's clock report holds every register to 0.5 ns
-set inverted_bar 0.25
+# clock-gated and falling-edge branches tapped elsewhere on the core tree, to within a tenth of a
+# nanosecond of the mean of the top's registers that hang on the tree itself; the project's clock
+# report holds every register of both levels to 0.5 ns of one mean
+set branch_bar 0.1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set inverted_moves [balance_inverted_branches core_clk $inverted_bar]
+set plain_pins [plain_register_pins core_clk]
+set plain_mean [mean_latency $plain_pins core_clk]
+puts [format "plain registers of core_clk: %d, mean latency %.3f ns" [llength $plain_pins] $plain_mean]
+set branch_moves [balance_branches core_clk $plain_pins $branch_bar 4]
 
 # tag SRAM read path: the SRAM's clock to output takes 6.48 ns of the 8.47 ns period, so the macro is
 # clocked ahead of the capture flops at its outputs; where the tree left the capture flops less than
@@ -91,16 +96,27 @@ set insertion [partition_insertion]
 set boundary_pins [boundary_clock_pins]
 set partition_delay_cell sg13g2_buf_4
 set partition_delays 0
+set partition_tap ""
+set flat_worst ""
 estimate_parasitics -placement
-while {$partition_delays < 12 && [llength $boundary_pins]} {
-    set gap [expr {[mean_arrival $boundary_pins] - [get_property [get_pins u_frame_engine/core_clk] arrival_max_rise] - $insertion}]
-    if {$gap < 0.08} {
-        break
+if {[info exists ::env(PARTITION_CLOCK_OFFSETS)]} {
+    # the partition's own registers known from its routed netlist: its pin is placed for the least
+    # spread of both levels flat, which puts the partition's registers ahead of the top's, since its
+    # falling-edge flops take the clock pad's slow falling edge
+    lassign [place_partition_clock core_clk [read_partition_offsets $::env(PARTITION_CLOCK_OFFSETS)] \
+        $partition_delay_cell 12] partition_tap partition_delays flat_worst
+} else {
+    # a stand-in partition: its pin meets the mean of the top's boundary registers
+    while {$partition_delays < 12 && [llength $boundary_pins]} {
+        set gap [expr {[mean_arrival $boundary_pins] - [get_property [get_pins u_frame_engine/core_clk] arrival_max_rise] - $insertion}]
+        if {$gap < 0.08} {
+            break
+        }
+        insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins u_frame_engine/core_clk] \
+            -buffer_name partition_clock_delay_$partition_delays -net_name partition_clock_delay_$partition_delays
+        incr partition_delays
+        estimate_parasitics -placement
     }
-    insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins u_frame_engine/core_clk] \
-        -buffer_name partition_clock_delay_$partition_delays -net_name partition_clock_delay_$partition_delays
-    incr partition_delays
-    estimate_parasitics -placement
 }
 set partition_gap [expr {[mean_arrival $boundary_pins] - [get_property [get_pins u_frame_engine/core_clk] arrival_max_rise] - $insertion}]
 
@@ -130,7 +146,7 @@ foreach scene [scenes] {
 }
 
 save_stage -netlist
-report_scenes [list tree_nets $tree_nets tree_options $tree_options inverted_moves $inverted_moves capture_buffers $capture_buffers \
+report_scenes [list tree_nets $tree_nets tree_options $tree_options plain_mean $plain_mean branch_moves $branch_moves capture_buffers $capture_buffers \
     partition_insertion $insertion boundary_registers [llength $boundary_pins] partition_delays $partition_delays \
-    partition_gap $partition_gap \
+    partition_tap $partition_tap flat_worst_estimate $flat_worst partition_gap $partition_gap \
     setup_margin $setup_margin hold_margin $hold_margin {*}$clocks {*}[group_slacks {}] {*}[core_cell_figures]]

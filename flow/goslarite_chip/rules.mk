@@ -142,12 +142,31 @@ chip-place: $(CHIP_BUILD)/place/$(CHIP).odb
 CHIP_SCENE_ENV = LIBS_FAST="$(CHIP_LIBS_FAST)" RCX_RULES=$(PLATFORM)/rcx_patterns.rules
 CHIP_HOOKS := $(wildcard tools/hooks/*.tcl)
 
-$(CHIP_STAMPS)/cts.sha: $(CHIP_BUILD)/place/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl $(CHIP_COMMON) \
-		$(CHIP_HOOKS) $(CHIP_PARTITION_LIB_FAST) --setting="$(CHIP_LIBS_FAST)"
+# the partition's registers by the edge at its clock pin that clocks them, from its routed netlist, for
+# the tree stage's flat balance; a stand-in partition has none
+CHIP_PARTITION_FINAL := $(BUILD)/frame_engine/final
+CHIP_PARTITION_OFFSETS := $(if $(filter own,$(CHIP_PARTITION_TIMING)),$(CHIP_BUILD)/partition/clock_offsets.tsv)
+CHIP_PARTITION_CLOCK_ENV = LIBS="$(FE_LIBS_SLOW)" PARTITION=frame_engine PARTITION_CLOCK=core_clk \
+	PARTITION_NETLIST=$(CHIP_PARTITION_FINAL)/frame_engine.v PARTITION_SPEF=$(CHIP_PARTITION_FINAL)/frame_engine.spef \
+	PARTITION_SDC=$(FE_SDC)
+
+$(CHIP_STAMPS)/partition_clock.sha: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(CHIP_PARTITION_FINAL)/frame_engine.v $(CHIP_PARTITION_FINAL)/frame_engine.spef \
+		$(FE_SDC) $(CHIP_FLOW)/partition_clock.tcl $(FE_LIBS_SLOW)
+
+$(CHIP_BUILD)/partition/clock_offsets.tsv: $(CHIP_STAMPS)/partition_clock.sha
+	mkdir -p $(dir $@)
+	$(CHIP_PARTITION_CLOCK_ENV) OFFSETS=$@ sta -no_init -no_splash -exit $(CHIP_FLOW)/partition_clock.tcl \
+		> $(CHIP_BUILD)/partition/clock_offsets.log 2>&1 || { tail -5 $(CHIP_BUILD)/partition/clock_offsets.log; exit 1; }
+
+$(CHIP_STAMPS)/cts.sha: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_PARTITION_OFFSETS) FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/flat_balance.tcl \
+		$(CHIP_FLOW)/figures.tcl $(CHIP_COMMON) $(CHIP_HOOKS) $(CHIP_PARTITION_LIB_FAST) $(CHIP_PARTITION_OFFSETS) \
+		--setting="$(CHIP_LIBS_FAST)"
 
 $(CHIP_BUILD)/cts/$(CHIP).odb: $(CHIP_STAMPS)/cts.sha
-	$(call chip_stage,cts,$(CHIP_FLOW)/cts.tcl,$(CHIP_SCENE_ENV))
+	$(call chip_stage,cts,$(CHIP_FLOW)/cts.tcl,$(CHIP_SCENE_ENV) \
+		$(if $(CHIP_PARTITION_OFFSETS),PARTITION_CLOCK_OFFSETS=$(CHIP_PARTITION_OFFSETS)))
 
 chip-cts: $(CHIP_BUILD)/cts/$(CHIP).odb
 
