@@ -91,3 +91,19 @@ at 2.88 ns on average and the top's registers at 3.32 ns (2.87 to 4.10), and the
 ``frame_clk`` is now within its bar (0.375 ns). The late pins are the falling-edge flops that feed
 the tag SRAMs (``u_search.odd_address``, ``odd_din``). Both top-level figures are to be taken again on
 the top's whole sign-off run.
+
+The clean ``make signoff`` run of commit e0b9f80 read 0.627 ns at the partition's falling-edge SRAM
+input flops (``runs/signoff-clean-01.rst``). Run chip-06 (commit d42e7bf, ``runs/chip-06-flat-balance.rst``)
+balances the top's tree for both levels flat, and the check passes on its sign-off netlists and SPEFs
+with the partition's of fe-08, in 2 minutes 47 seconds::
+
+    func   slow_1p08V_125C  core_clk     8123     4.191     3.867     4.571     0.380     0.500     11    +0.204
+    func   slow_1p08V_125C  frame_clk     213     1.940     1.565     2.243     0.375     0.500      0    +0.000
+    func   typ_1p20V_25C    core_clk     8123     2.641     2.418     2.899     0.259     0.500     11    +0.150
+    func   fast_1p32V_m40C  core_clk     8123     1.759     1.594     1.954     0.195     0.500     11    +0.122
+    shift  slow_1p08V_125C  core_clk     8418     4.182     3.352     4.571     0.830     1.500     11    +0.213
+    PASS clock report: 0 clocks over their bar; tightest: core_clk u_search.even_capture[44]$_DFF_P_/CLK 0.380 ns from the mean, func slow_1p08V_125C, margin 0.120 ns
+
+The partition alone still reads 0.151 ns. The SRAMs' clock pins now lie 0.20 ns after the mean at
+the slow corner, of the 1.2 ns that the specification leaves the SRAM read path for skew and wire;
+sign-off's setup on those paths passes.
