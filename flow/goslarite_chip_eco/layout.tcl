@@ -166,6 +166,58 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
+# the change's own paths: with every other cell and net of the frozen top held, repair may size the
+# new and reused spare cells and buffer the nets between them. On the tree of run chip-06 the patch's
+# gates drove 0.16 to 0.2 pF of wire with slews of 2 ns, and sign-off read the new configuration
+# register 0.68 ns short of setup where the flow read 0.14 ns to spare
+set eco_setup_margin 0.4
+set own [dict create]
+foreach inst [concat $new_cells $spare_cells] {
+    dict set own [$inst getName] 1
+}
+set held_cells {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $own [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set free [expr {[llength [$net getBTerms]] == 0}]
+    foreach term [$net getITerms] {
+        if {![dict exists $own [[$term getInst] getName]]} {
+            set free 0
+            break
+        }
+    }
+    if {!$free} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set cells_before_repair [llength [[block] getInsts]]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set repair_cells [expr {[llength [[block] getInsts]] - $cells_before_repair}]
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
 # routes of the nets whose pins changed or whose cells moved
 proc reroute_changed {before} {
     set changed {}
@@ -340,7 +392,7 @@ write_spef [file join $stage_dir $design.spef]
 read_spef [file join $stage_dir $design.spef]
 report_scenes [list cells_added $added_cells cells_removed [llength $eco_remove] cells_resized $resized \
     cells_moved $moved spares_used [llength $spare_cells] nets_rerouted [llength [lsort -unique [concat $rerouted $hold_rerouted]]] \
-    nets_removed $nets_removed hold_cells $hold_fixed touched_ends [llength $touched_ends] setup_margin $setup_margin touched_setup_misses $setup_misses \
+    nets_removed $nets_removed repair_cells $repair_cells hold_cells $hold_fixed touched_ends [llength $touched_ends] setup_margin $setup_margin touched_setup_misses $setup_misses \
     touched_hold_misses $hold_misses drc_markers [lindex $markers end] markers_by_round $markers \
     antenna_nets_by_round $antenna_nets antenna_nets $final_antennas wiring_faults $wiring_faults \
     {*}[group_slacks {}] {*}[core_cell_figures]]
