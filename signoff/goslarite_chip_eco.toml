@@ -25,13 +25,14 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a functional ECO on the frozen top: the die, the ports and their pin shapes and order stay, and the goals bound the cells that change"
 
 # the change: cells added, removed and resized, at most 3 % of the frozen top's standard cells; 3 % of
-# the frozen top's 20,184 standard cells (LEF class CORE, fill and decap aside) in the routed DEF
-# that the clean make signoff run of commit e0b9f80 built (make eco-count prints the count and its 3 %);
+# the frozen top's 20,129 standard cells (LEF class CORE, fill and decap aside) in the routed DEF of
+# run chip-06, commit d42e7bf, the tree that balances both levels flat (make eco-count prints the count
+# and its 3 %);
 # set the bound again when the frozen top changes
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized"
-max = 605
+max = 603
 
 # only new and resized cells move: the layout holds every other cell
 [[goal]]
