@@ -18,3 +18,4 @@ eco-01-flow-trial (odd_lane_marked),2026-12-23,goslarite_chip_eco,partial sign-o
 eco-01-flow-trial (match_type_beam),2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.079,,,402020
 eco-02-position-rule,2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.062,,,402070
 chip-06-flat-balance,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.098,40,0,401305
+eco-03-frozen-chip-06,2026-12-23,goslarite_chip_eco,sign-off (PASS with --record),0.000,0.000,0.097,,0,402900

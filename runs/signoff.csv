@@ -28,3 +28,19 @@ goslarite_chip,setup_slack_ns,0
 goslarite_chip,synth_cells,14783
 goslarite_chip,timed_endpoints,19707
 goslarite_chip,wire_length_um,1.60829e+06
+goslarite_chip_eco,bench_cycles_per_burst,263
+goslarite_chip_eco,bench_verdict_latency,315
+goslarite_chip_eco,cell_area_um2,402900
+goslarite_chip_eco,core_area_um2,4.25142e+06
+goslarite_chip_eco,die_area_um2,7.6608e+06
+goslarite_chip_eco,eco_changed_cells,139
+goslarite_chip_eco,excepted_endpoints,5037
+goslarite_chip_eco,exceptions,27
+goslarite_chip_eco,hold_slack_ns,0.097273
+goslarite_chip_eco,max_delays_ns,67.44
+goslarite_chip_eco,period_ns,8.47
+goslarite_chip_eco,power_mw,44.1699
+goslarite_chip_eco,setup_slack_ns,0
+goslarite_chip_eco,synth_cells,14879
+goslarite_chip_eco,timed_endpoints,19766
+goslarite_chip_eco,wire_length_um,1.64821e+06
