@@ -385,22 +385,27 @@ Clock trees
 The trees start on the core side of the ``core_clk``, ``frame_clk`` and ``spi_sclk`` pads, pass the
 test clock muxes, and reach their sinks through leaves of at most eight sinks (44 nets in run
 chip-04). The tag SRAMs are clocked ahead of their capture flops, for the read path (0.15 to 0.18 ns
-in run chip-04). The tree stage moves the inverter that clocks the tag SRAMs' falling-edge input flops
-up the core tree, so that in run chip-05 those flops arrive 0.050 ns before the mean of the core
-registers. The partition's clock pin has buffers in front of it (six in run chip-04), so that its
-registers, behind the insertion delay that its slow view gives, meet the top's registers at its
-ports. ``msg_clk`` is the link clock leaving through its output
+in run chip-04). The tree stage then balances the chip as the clock report sees it with both levels
+flat (run chip-06): each clock gate, each inverter of falling-edge flops, each test clock mux (in
+shift mode) and each scan lockup latch (on its falling edge) takes its clock through a buffer of its
+own from the net of the core tree that brings its registers to the mean of the top's plain
+registers, and the partition's clock pin is tapped from the root buffer's net with five delay
+buffers, placed for the least spread of both levels from the partition's register latencies by
+edge. The partition's registers therefore arrive ahead of the top's: the clock pad's falling edge
+is 0.6 ns slower than its rising edge, and the partition's falling-edge SRAM input flops take it.
+With both levels flat every ``core_clk`` register lies within 0.380 ns of the mean at the slow
+corner (``make check-clock-report``). ``msg_clk`` is the link clock leaving through its output
 pad, a sink of the link tree, and the six falling-edge launch flops of the message link hang straight
 on their inverter, beside the link tree's leaves that clock the capture flops behind the west pads.
 
 =========================================  ====================  ===================
-figure, sign-off run of chip-05            slow corner           fast corner
+figure, sign-off run of chip-06            slow corner           fast corner
 =========================================  ====================  ===================
-mean clock arrival, core_clk registers     4.40 ns               1.86 ns
-mean clock arrival, frame_clk registers    1.96 ns               0.84 ns
-mean clock arrival, spi_sclk registers     1.73 ns               0.74 ns
-clock skew, all registers                  1.69 ns
-clock slew at registers, typical corner    71 ps
+mean clock arrival, core_clk registers     4.38 ns               1.86 ns
+mean clock arrival, frame_clk registers    1.94 ns               0.82 ns
+mean clock arrival, spi_sclk registers     1.72 ns               0.73 ns
+clock skew, all registers                  1.22 ns
+clock slew at registers, typical corner    98 ps
 =========================================  ====================  ===================
 
 Layout

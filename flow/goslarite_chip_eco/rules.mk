@@ -110,6 +110,14 @@ $(ECO_BUILD)/final/$(CHIP).gds: $(ECO_STAMPS)/gds.sha
 
 eco-final: $(ECO_BUILD)/final/$(CHIP).gds
 
+# picture of the routed ECO chip, by the top's own script; doc/goslarite_chip_eco_routed.png is a copy
+$(ECO_BUILD)/final/$(CHIP).png: $(ECO_BUILD)/final/$(CHIP).gds $(CHIP_FLOW)/routed_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(CHIP_FLOW)/routed_image.py -rd gds=$< -rd layers=$(PLATFORM)/sg13g2.lyp \
+		-rd png=$@ -rd width=1000 > $(ECO_BUILD)/final/image.log 2>&1
+
+.PHONY: eco-routed-image
+eco-routed-image: $(ECO_BUILD)/final/$(CHIP).png
+
 # the count that the ECO's goal takes 3 % of: the frozen top's standard cells of class CORE, fill aside
 eco-count:
 	$(PYTHON) $(ECO_FLOW)/cell_count.py --def $(ECO_START).def --lef $(CELL_LEF) --share 0.03
