@@ -9,15 +9,17 @@ partition's place and pins, the clocks, resets and scan procedure at the pins, a
 files.
 Figures of the floorplan and of the routed top come from run chip-05 (``runs/chip-05-refit.rst``),
 which refitted the outline, and from its sign-off run (``signoff-goslarite_chip-05`` in
-``runs/runs.csv``), which gave SIGNOFF PASS. The floorplan script ``flow/goslarite_chip/floorplan.py``
+``runs/runs.csv``), which gave SIGNOFF PASS; the clock trees and the routed layout's figures come from
+run chip-06 (``runs/chip-06-flat-balance.rst``), which kept that floorplan and rebuilt the tree stage
+and all after it, and which also gave SIGNOFF PASS. The floorplan script ``flow/goslarite_chip/floorplan.py``
 holds every size named here, and the floorplan stage writes the places that it gives into
 ``build/goslarite_chip/floorplan/geometry.tcl`` and the bonding plan into ``bonding.csv`` beside it.
 
 .. image:: goslarite_chip_routed.png
    :width: 600
-   :alt: routed top level on the outline of run chip-05
+   :alt: routed top level of run chip-06
 
-The picture shows the routed GDS on the refitted outline of run chip-05, without fill and front-end
+The picture shows the routed GDS of run chip-06 on the refitted outline, without fill and front-end
 layers: the pads and bond pads with the seal ring around them, the tag SRAMs and the partition's
 frame-store SRAMs in yellow, the routing of both levels, and the empty notch in the north-east corner.
 
@@ -412,21 +414,23 @@ Layout
 ------
 
 =========================================  =======================================
-figure, run chip-05                        value
+figure, run chip-06                        value
 =========================================  =======================================
-standard cells, area                       20,235, 401,294 um2
+standard cells, area                       20,129 (class CORE), 401,305 um2
 utilization of the free L, both levels     51.56 % (``make check-utilization``)
-antenna diodes (``sg13g2_antennanp``)      316, at the partition's edge and from
+antenna diodes (``sg13g2_antennanp``)      318, at the partition's edge and from
                                            the antenna repair
-global route                               45 gcell edges over the adjusted
-                                           capacity, 28 of them in the channel
-                                           and over the lower tag SRAM by one or
-                                           two tracks each
+global route                               40 gcell edges over the adjusted
+                                           capacity, 18 of them in the channel
+                                           and over the lower tag SRAM (x below
+                                           1300 um, y 1590 to 1950 um) by one or
+                                           two tracks each; 66 and 34 after the
+                                           repair on the global routes
 detailed route, markers                    0
-fill density over the die, sign-off run    Activ 36.7 %, GatPoly 15.6 %, Metal1 to
-                                           Metal5 36.4 to 55.8 %, TopMetal1 47.7 %,
-                                           TopMetal2 44.9 %
-static IR drop, sign-off run               0.59 % on VSS, 0.38 % on VDD
+fill density over the die, run chip-05      Activ 36.7 %, GatPoly 15.6 %, Metal1
+(not taken again for chip-06)              to Metal5 36.4 to 55.8 %, TopMetal1
+                                           47.7 %, TopMetal2 44.9 %
+static IR drop, sign-off run               0.61 % on VSS, 0.41 % on VDD
 =========================================  =======================================
 
 The GDS (``make chip-final``) holds the routed DEF with the layouts of the kit's cells, pads, bond pads
