@@ -19,3 +19,6 @@ eco-01-flow-trial (match_type_beam),2026-12-23,goslarite_chip_eco,partial sign-o
 eco-02-position-rule,2026-12-23,goslarite_chip_eco,partial sign-off (12 checks pass),0.000,0.000,0.062,,,402070
 chip-06-flat-balance,2026-12-23,goslarite_chip,sign-off (PASS),0.000,0.000,0.098,40,0,401305
 eco-03-frozen-chip-06,2026-12-23,goslarite_chip_eco,sign-off (PASS with --record),0.000,0.000,0.097,,0,402900
+signoff-clean-02 (frame_engine),2026-12-23,frame_engine,sign-off (PASS; release PASS),0.000,0.000,0.043,,0,475665
+signoff-clean-02 (goslarite_chip),2026-12-23,goslarite_chip,sign-off (PASS; release PASS),0.000,0.000,0.098,40,0,401305
+signoff-clean-02 (goslarite_chip_eco),2026-12-23,goslarite_chip_eco,sign-off (PASS; release PASS),0.000,0.000,0.097,,0,402900

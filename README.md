@@ -8,50 +8,72 @@ messages leave on the message link. The chip is built in IHP SG13G2 with a 118 M
 clock, about 31,000 standard cells and eleven SRAMs, in a 56-lead ceramic flatpack. The
 hardened partition `frame_engine` holds the nine frame-store SRAMs and the decoder; the top
 level `goslarite_chip` holds the pad ring, the tag SRAMs, the search engine and the links.
+Release 1.0 adds one ECO to the frozen chip: position reports combine only across beams within
+one slot.
 
-<img src="doc/goslarite_chip_routed.png" width="400" alt="routed frozen chip, clean make signoff run of commit e0b9f80">
+<img src="doc/goslarite_chip_eco_routed.png" width="400" alt="routed ECO chip, run eco-03">
 
-The picture shows the routed frozen chip on the refitted outline, from the clean `make signoff` run of commit e0b9f80, with its pads, bond
+The picture shows the routed ECO chip (run eco-03, `make eco-routed-image`), with its pads, bond
 pads and seal ring: the empty notch in the north-east corner, the partition with its two columns
 of frame-store strips in the south leg, and the tag SRAMs in the west leg with the channel to
 the partition's pins below them.
 
 ## Status
 
-One `make signoff` from a clean checkout of commit e0b9f80 (49 minutes, `runs/signoff-clean-01.rst`)
-gave SIGNOFF PASS for the partition and, for the top, every check but the record of its figures,
-which was then renewed; the top's run chip-05 on the same outline passed whole. Both levels are
-judged in both modes at the slow, typical and fast corners.
-The design is **not signed off**: the project's clock report, which holds every register of both
-levels within 0.5 ns of its clock's mean arrival, reads the partition's falling-edge SRAM input
-flops 0.627 ns from the mean when both levels are timed flat. That miss, and what else is open,
-stands in `signoff/pending`, the one list of open items. The ECO has not yet passed its sign-off (see below), so release 1.0 is not made. The figures below
-come from the clean run of commit e0b9f80 unless another run is named.
+**Release 1.0 is signed off.** One `make signoff` from a clean checkout of commit 25f9e3f (67
+minutes, `runs/signoff-clean-02.rst`) rebuilt both levels and the ECO chip to GDS and gave SIGNOFF
+PASS for the partition, the frozen top and the ECO chip, and every own check passed on the routed
+levels. `signoff run --release` then gave SIGNOFF PASS on all three, with nothing pending
+(`signoff/pending` is empty). Both levels are judged in both modes at the slow, typical and fast
+corners.
+
+| Commit | What it fixes |
+|---|---|
+| 873f5fd | the frozen RTL |
+| d42e7bf | the frozen chip's routed database (run chip-06: the clock tree balanced for both levels flat) |
+| 2c9185b | the ECO: its patches and its flow as last changed (run eco-03) |
+| 25f9e3f | the clean `make signoff` run and the release runs, whose figures this README gives |
+
+The figures below come from the release runs and the clean run unless another run is named; the
+clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels | 8.47 ns | met; worst hold +0.043 ns (partition), +0.115 ns (top), fast corner | clean run (sign-off) |
-| Worst edge-triggered setup, slow corner, func and shift (the lockup latches borrow time and read 0 in sign-off) | 0 | partition +0.605 ns (func, `A_DOUT[10]` of strip 6 into its capture flop); top +0.221 ns (func); top shift +2.431 ns (`msg_start`, chip-05) | clean run, chip-05, `make check-setup-margin` |
-| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | clean run, `make check-flat-timing` |
-| Clock arrival of every register within 0.5 ns of the mean | 0.5 ns | 0.151 ns partition alone; 0.627 ns both levels flat (**open**) | clean run, `make check-clock-report` |
-| Frame link window, message link, SPI budgets | locked limits | met (sign-off slack and sdc checks) | chip-05 (sign-off) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels and the ECO | 8.47 ns | met; worst hold +0.043 ns (partition), +0.098 ns (top), +0.097 ns (ECO), fast corner | fe-08, chip-06, eco-03 (sign-off) |
+| Worst edge-triggered setup, slow corner (the lockup latches borrow time and read 0 in sign-off) | 0 | partition +0.605 ns (func, `A_DOUT[10]` of strip 6 into its capture flop); top +0.135 ns (func, `frame_data[2]` into its capture flop); top shift +1.716 ns | chip-06, `make check-setup-margin` |
+| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | chip-06, `make check-flat-timing` |
+| Clock arrival of every register within 0.5 ns of the mean | 0.5 ns | 0.151 ns partition alone; 0.380 ns both levels flat | chip-06, `make check-clock-report` |
+| Frame link window, message link, SPI budgets | locked limits | met (sign-off slack and sdc checks) | chip-06, eco-03 (sign-off) |
 | Sustained throughput | at most 288 cycles a burst | 263 | testbench run workload |
 | Tag write to verdict | at most 320 cycles | 315 | testbench run latency |
-| Cells, both levels | about 31,000 | 32,168 synthesized at 92 lanes (17,385 and 14,783) | fe-08, chip-05 |
-| Utilization of the L-shaped core less SRAMs and halos | 52% within 1 point | 51.51% routed | clean run, `make check-utilization` |
-| Die | at most 7,743,000 um2 | 7,660,800 um2 (2880 x 2660 um) | chip-05 (sign-off goals) |
-| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 0.588% top, 0.048% partition (VSS) | clean run, `make check-power` |
-| Current density on straps and vias | the kit's DC limits | worst item at 59.2% of its limit | clean run, `make check-power` |
-| Scan | four balanced chains | 2,101 to 2,102 flops each, shifted intact at 20 MHz | clean run, `make check-scan-shift` |
+| Cells, both levels | about 31,000 | 32,168 synthesized at 92 lanes (17,385 and 14,783); 32,264 with the ECO (14,879 at the top) | fe-08, chip-06, eco-03 |
+| ECO changed cells | at most 3% of the frozen top's 20,129 (603) | 139 (103 added, 22 removed, 14 resized), none moved | eco-03 (sign-off goals) |
+| Utilization of the L-shaped core less SRAMs and halos | 52% within 1 point | 51.56% routed | chip-06, `make check-utilization` |
+| Die | at most 7,743,000 um2 | 7,660,800 um2 (2880 x 2660 um) | chip-06, eco-03 (sign-off goals) |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 0.615% top, 0.048% partition (VSS) | chip-06, `make check-power` |
+| Current density on straps and vias | the kit's DC limits | worst item at 63.7% of its limit | chip-06, `make check-power` |
+| Scan | four balanced chains | 2,101 to 2,102 flops each, shifted intact at 20 MHz | chip-06, `make check-scan-shift` |
 | Control outputs after reset, four-state | no unknown | none unknown | `make check-reset-xcheck` |
-| DRC and LVS | no marker | none (kit's main rules and density, seal ring and fill) | clean run (sign-off) |
-| Coverage and mutants, top | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.1% branches; 29 of 30, 19 of 20 | chip-05 (sign-off) |
-| Pads | 56, 14 a side | 56 | chip-05 |
+| DRC and LVS | no marker | none (kit's main rules and density, seal ring and fill) | chip-06, eco-03 (sign-off) |
+| Coverage and mutants, top and ECO | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.1% branches; 29 of 30, 19 of 20 | chip-06, eco-03 (sign-off) |
+| Pads | 56, 14 a side | 56 | chip-06 |
 
 Run records are in [runs/](runs/), each figure with the run that made it; the run table is
 `runs/runs.csv` and the sign-off figures are `runs/signoff.csv`. The kit's extra DRC rules
 were not run, as a release leaves them out above 10,000 cells, and the SRAM macros and the
 partition are black boxes to the top's decks.
+
+Open items, none of them a sign-off check:
+
+- The channel under the lower tag SRAM: global route leaves 40 gcell edges over the adjusted
+  capacity in the whole core, 18 of them in the channel and over the lower tag SRAM, by one or
+  two tracks each (run chip-06); the aim of none there is not met. Detailed routing ends with no
+  marker. Eleven outlines were tried at global route (`runs/chip-05-refit.rst`).
+- Six mutants of the sign-off draws survive (one of 30 and one of 20 at the top, two and two in the
+  partition). Each was worked through the RTL and changes no port and no register once the reset
+  has ended (`tb/README.rst`); three are flops without reset that differ only with `test_mode` at
+  1, where the specification defines no function. No test catches them, so none was added.
+- The kit's extra DRC rules were not run (above).
 
 ## RTL freeze and outline
 
@@ -65,21 +87,20 @@ routed cells of both levels (run chip-05) and is fixed with it:
 | Notch, north-east, no cells, straps or wires | 1270.08 x 650.16 um (19.4% of the box) |
 | L-shaped core | 3.426 mm2 |
 | Partition `frame_engine` | 1941.6 x 1232.28 um at (568.32, 370.44) |
-| Utilization of the L less SRAMs and halos, routed | 51.51% against 52% (clean run) |
+| Utilization of the L less SRAMs and halos, routed | 51.56% against 52% (run chip-06) |
 
 ## ECO
 
 The position-report change is specified in `doc/plan.rst` and `doc/interface.rst` (marked as the
 ECO's), reviewed before its RTL (review findings R22 to R29 in `doc/design_review.rst`), modelled
-behind a switch, and generated into `tests/cases/eco`. Its RTL change is `eco/10_position_rule_rtl.patch`,
-which make applies to a copy; `make eco-signoff` synthesizes the copy, carries the changed logic into
-the frozen routed top with spare gates and new cells, routes the touched nets, builds the GDS with seal
-ring and fill, and runs the ECO's own sign-off configuration (`signoff/goslarite_chip_eco.toml`, with a
-`[frozen]` table and a bound of 605 changed cells, 3% of the frozen top's 20,184). The ECO's testbench
-patch has not landed, so the ECO's sign-off fails on its bench and the checks that need it; in the
-clean run it also failed on setup, fanout and crossings, which later commits of the ECO flow mend
-(`runs/eco-02-position-rule.rst`: 127 changed cells, 12 checks passing on a partial run). Hand-off
-views build with `make handoff` (`doc/integration.rst`).
+behind a switch, and generated into `tests/cases/eco`. Its RTL and testbench changes are
+`eco/10_position_rule_rtl.patch` and `eco/20_position_rule_tb.patch` (`eco/README.rst`), which make
+applies to copies. `make eco-signoff` synthesizes the patched copy, carries the changed logic into
+the frozen routed top with spare gates and new cells, repairs the change's own paths with every
+other cell and net held, routes the touched nets, builds the GDS with seal ring and fill, and runs
+the ECO's sign-off configuration (`signoff/goslarite_chip_eco.toml`, with a `[frozen]` table and a
+bound of 603 changed cells, 3% of the frozen top's 20,129). On the frozen top of run chip-06 it
+changes 139 cells and moves none, and gives SIGNOFF PASS (`runs/eco-03-frozen-chip-06.rst`).
 
 ## Using it
 
@@ -88,6 +109,7 @@ views build with `make handoff` (`doc/integration.rst`).
 | `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level |
 | `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each and on the ECO, then every own check on the routed levels |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
+| `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
 | `make handoff` | the hand-off views of each level and of the ECO chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
 | `make checks CHECK_STAGE=final` | the project's own checks on the routed levels and their sign-off runs |
@@ -99,6 +121,28 @@ only its SIGNOFF PASS counts as signed off, together with the project's own chec
 tools that run each step, with their versions, are listed in
 [tools/README.rst](tools/README.rst). build/ is a link to a folder outside the checkout, made
 by hand, so every build starts empty.
+
+## Release 1.0
+
+Release 1.0 is the ECO chip on the frozen routed top of commit d42e7bf, with the ECO of commit
+2c9185b, signed off by `signoff run --release` on the partition (29 checks), the frozen top (31) and
+the ECO chip (32), and by the clean `make signoff` run of commit 25f9e3f
+(`runs/signoff-clean-02.rst`).
+
+`make handoff` builds the hand-off views of each level from its routed database into
+`build/handoff/LEVEL/` (none is committed; the ECO chip's files in `build/handoff/goslarite_chip_eco/`
+keep the name `goslarite_chip`); `make handoff-frame_engine`, `make
+handoff-goslarite_chip` and `make handoff-goslarite_chip_eco` build one level each.
+`doc/integration.rst` describes each file and what the views leave out.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | the layout; the chip's with seal ring and fill |
+| `LEVEL.lef` | the abstract: outline, pins and obstructions |
+| `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | timing views, one session a corner |
+| `LEVEL.v` | the routed netlist, with the scan chains |
+| `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics per corner |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints per mode |
 
 ## Documents
 
