@@ -375,9 +375,9 @@ The tester shifts the chains as follows:
    or unload takes 2,102 clocks.
 
 The simulation (``make check-scan-shift``, ``runs/checks-scan-shift.rst``) shifted a 64-bit pattern
-through each chain intact in this way on the routed netlists of a partial sign-off run made before
-run chip-04. It has not been run on the netlists of run chip-05, whose chains have the same lengths
-in a new order, with chain 1's top segment ending on an SPI shifter flop. Only the shift is timed:
+through each chain intact in this way on the routed netlists of the frozen chip's sign-off runs, in
+run chip-06 and in the clean run of commit 25f9e3f (8,407 flops with both levels, 4,556 in the
+partition). It was not run on the ECO chip's netlist. Only the shift is timed:
 sign-off times ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``, so a capture clock with
 ``test_mode`` high and ``scan_en`` low is not timed, and the SRAMs are outside the chains.
 
@@ -478,9 +478,9 @@ Target                                 Level, routed database
 ``make handoff``                       all three
 =====================================  =========================================================
 
-The first two targets were run on the partition's database of run fe-07 and on a top rerouted after
-run chip-04, before the refit, in 4 and 8 s. They have not been run on the database of run chip-05.
-The ECO chip's target fails until its database is routed, and ``make handoff`` with it.
+``make handoff`` built all three on the databases of runs fe-08, chip-06 and eco-03 in 24 s; those
+databases equal the clean run's of commit 25f9e3f. The ECO chip's target fails until its database is
+routed, and ``make handoff`` with it.
 
 The SPEF files are extracted with the kit's calibrated rules (``IHP_rcx_patterns.rules``), which are
 nominal only. The slow and fast files scale the capacitance by 1.12 and 0.88 in their capacitance unit,

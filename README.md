@@ -32,7 +32,7 @@ corners.
 | 873f5fd | the frozen RTL |
 | d42e7bf | the frozen chip's routed database (run chip-06: the clock tree balanced for both levels flat) |
 | 2c9185b | the ECO: its patches and its flow as last changed (run eco-03) |
-| 25f9e3f | the clean `make signoff` run and the release runs, whose figures this README gives |
+| 25f9e3f | the release commit: the clean `make signoff` run and the release runs, whose figures this README gives |
 
 The figures below come from the release runs and the clean run unless another run is named; the
 clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
