@@ -56,12 +56,12 @@ Release runs
 
 ``signoff run --release`` ran in the working checkout (lock compared) on the same layouts:
 
-====================  ===========================================================  ==========
-configuration         verdict                                                      wall time
-====================  ===========================================================  ==========
-frame_engine          SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt,    13 min 5 s
-                      levels, goals, faults
-goslarite_chip        SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt,    21 min 55 s
-                      faults
-goslarite_chip_eco    SIGNOFF PASS: 32 passed; not applicable: rebuilt, faults    20 min 14 s
-====================  ===========================================================  ==========
+==================  ============================================================  ===========
+configuration       verdict                                                       wall time
+==================  ============================================================  ===========
+frame_engine        SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt,     13 min 5 s
+                    levels, goals, faults
+goslarite_chip      SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt,     21 min 55 s
+                    faults
+goslarite_chip_eco  SIGNOFF PASS: 32 passed; not applicable: rebuilt, faults      20 min 14 s
+==================  ============================================================  ===========
