@@ -87,6 +87,8 @@ utilization of the free L              51.51 %                 51.56 %
 global route, edges over capacity      32, 52 after repair     40, 66 after repair
 =====================================  ======================  ======================
 
-The setup margin's worst path is now ``frame_data[2]`` into ``u_frame_rx.capture_data[2]``, an input
+The repair on extracted routes, a step of the detailed-route stage, changed 45 nets (12 in the repair
+of limits, 3 and 30 in the two timing repairs), whose wires the router then laid again with no
+marker; in chip-05 it changed 109. The setup margin's worst path is now ``frame_data[2]`` into ``u_frame_rx.capture_data[2]``, an input
 of the frame clock; the flat timing's worst hold is inside the partition, as before. Current density
 (worst item 63.7 % of its limit at the top) and the IR-drop split (VSS 0.663 % against 3 %) pass.
