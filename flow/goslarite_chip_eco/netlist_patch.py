@@ -838,7 +838,12 @@ class Patch:
                 if self.constant_net(net):
                     deferred.append((name, pin, net))
                     continue
-                instance.pins[pin] = self.resolve(net, anchor)
+                if pin in self.args.reset_pin:
+                    # an asynchronous reset keeps its structure: a net that the held test ports make equal to
+                    # it, such as the synchronizer's stage ahead of its test bypass, would lose the bypass
+                    instance.pins[pin] = self.structural(net, name, pin)
+                else:
+                    instance.pins[pin] = self.resolve(net, anchor)
                 self.connected(instance.pins[pin])
 
         # constants and the clock come from beside the place that the register's data nets give it
@@ -872,6 +877,35 @@ class Patch:
                     instance.pins[first_output] = self.new_net()
                 self.reconnect(siblings[name], self.args.scan_in_pin, instance.pins[first_output])
                 self.chained.append((name, siblings[name]))
+
+    def structural(self, net, register, pin):
+        """The routed net that the same-named cell drives from the same pin as in the new netlist, or a net of
+        the buffers behind it that has room for one more load."""
+        driver = self.new.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"patch: {register}/{pin} takes {net}, which nothing drives in the new netlist")
+        name, output = driver
+        instance = self.routed_netlist.instances.get(name)
+        if instance is None or output not in instance.pins:
+            raise SystemExit(f"patch: {register}/{pin} takes {name}/{output}, which the routed netlist lacks")
+        loads = self.loads_of()
+        frontier = [instance.pins[output]]
+        seen = set()
+        while frontier:
+            routed_net = frontier.pop(0)
+            if routed_net in seen:
+                continue
+            seen.add(routed_net)
+            if not self.full(routed_net):
+                return routed_net
+            for load, load_pin in sorted(loads.get(routed_net, ())):
+                if load == "port":
+                    continue
+                load_instance = self.routed_netlist.instances[load]
+                if "_buf_" in load_instance.master:
+                    frontier.extend(net for out, net in load_instance.pins.items()
+                                    if self.cells[load_instance.master].direction(out) == "output")
+        raise SystemExit(f"patch: no net behind {name}/{output} has room for {register}/{pin}")
 
     def clock_leaves(self, candidates, loads):
         """Clocks of the added registers, and the sibling of each. The frozen tree's leaves are full and balanced,
@@ -1367,6 +1401,8 @@ def main():
     parser.add_argument("--clock-pin", default="CLK")
     parser.add_argument("--clock-fanout", type=int, default=8, help="most loads of a clock leaf, the library's fanout limit")
     parser.add_argument("--max-fanout", type=int, default=8, help="most loads of a net that the patch adds a load to")
+    parser.add_argument("--reset-pin", action="append", default=["RESET_B"],
+                        help="asynchronous reset pins of added registers, which keep their structure")
     parser.add_argument("--scan-in-pin", default="SCD")
     parser.add_argument("--scan-enable-pin", default="SCE")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
