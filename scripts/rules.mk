@@ -67,7 +67,9 @@ check-power-cases:
 FLAT_TIMING = sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 check-flat-timing:
-	FLAT_TIMING_ARGS="--out $(CHECKS_BUILD)/flat_timing/final" $(FLAT_TIMING)
+	FLAT_TIMING_ARGS="--top-netlist $(SIGNOFF_CHIP)/layout/final.v --partition-netlist $(SIGNOFF_FE)/layout/final.v \
+		--top-parasitics $(SIGNOFF_CHIP)/parasitics --partition-parasitics $(SIGNOFF_FE)/parasitics \
+		--out $(CHECKS_BUILD)/flat_timing/final" $(FLAT_TIMING)
 
 # before routing: the placed netlists, written from the top's DEF where its stage writes none, timed
 # without parasitics and with ideal clocks, and marked so
@@ -132,8 +134,13 @@ check-clock-report-cases:
 # sign-off runs' final netlists and SPEFs; the lockup latches' borrowing hides setup in the sign-off figure
 SETUP_MARGIN = sta -no_init -no_splash -exit scripts/setup_margin.tcl
 
+SETUP_MARGIN_LEVELS = {frame_engine $(SIGNOFF_FE)/layout/final.v $(SIGNOFF_FE)/parasitics constraints/frame_engine.sdc {}} \
+	{goslarite_chip $(SIGNOFF_CHIP)/layout/final.v $(SIGNOFF_CHIP)/parasitics constraints/goslarite_chip.sdc \
+	{slow_1p08V_125C {flow/goslarite_chip/views/bondpad_70x70.lib $(BUILD)/frame_engine/views/frame_engine_slow.lib} \
+	fast_1p32V_m40C {flow/goslarite_chip/views/bondpad_70x70.lib $(BUILD)/frame_engine/views/frame_engine_fast.lib}}}
+
 check-setup-margin:
-	SETUP_MARGIN_ARGS="--out $(CHECKS_BUILD)/setup_margin/final" $(SETUP_MARGIN)
+	SETUP_MARGIN_ARGS="--levels {$(SETUP_MARGIN_LEVELS)} --out $(CHECKS_BUILD)/setup_margin/final" $(SETUP_MARGIN)
 
 # a hand-made latch path passes at its period, and fails at a cut period and without its fast SPEF
 SETUP_CASES := $(CHECKS_CASES)/setup_margin
@@ -173,9 +180,11 @@ check-scan-shift-partition: $(CHECK_MODELS)/cells.v
 	$(call scan_shift,frame_engine,$(SCAN_PARTITION_NETLIST),$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_BUILD)/frame_engine)
 
 # the top's chains run through the partition's segments, whose flops its chain file names INSTANCE/NAME
+SCAN_TOP_CHAINS ?= $(BUILD)/goslarite_chip/stitch/chains.txt
+
 check-scan-shift-top: $(CHECK_MODELS)/cells.v $(SCAN_TOP_NETLIST)
 	$(call scan_shift,goslarite_chip,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),\
-		$(BUILD)/goslarite_chip/stitch/chains.txt,$(SCAN_BUILD)/goslarite_chip)
+		$(SCAN_TOP_CHAINS),$(SCAN_BUILD)/goslarite_chip)
 
 check-scan-shift: check-scan-shift-partition check-scan-shift-top
 

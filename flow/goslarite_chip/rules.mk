@@ -253,7 +253,7 @@ chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
 	signoff run signoff/$(CHIP).toml -j $(SIGNOFF_JOBS) --out $(CHIP_SIGNOFF_OUT)
 
 # every level from a clean checkout to GDS, the partition first, then the sign-off of each, the ECO on the routed top
-# and the own checks; each runs even where an earlier one fails, and any failure fails the target
+# and the own checks on the frozen chip and on the ECO chip; each runs even where an earlier one fails, and any failure fails the target
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -261,6 +261,7 @@ signoff:
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # picture of the routed top; doc/goslarite_chip_routed.png is a copy of it

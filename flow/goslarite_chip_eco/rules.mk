@@ -137,3 +137,20 @@ ECO_SIGNOFF_VARS ?= -D frozen=$(ECO_FROZEN) -D partition=$(ECO_PARTITION)
 eco-signoff: $(ECO_BUILD)/final/$(CHIP).gds
 	$(ECO_CONFIG) --check
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT)
+
+# the own checks on the ECO chip: its sign-off run stands for the top's and the partition's run is its
+# own; the RTL reset check reads the patched copy
+ECO_CHECKS_BUILD := $(BUILD)/checks_eco
+ECO_CHECK_SIGNOFF := $(ECO_CHECKS_BUILD)/signoff
+
+$(ECO_BUILD)/final/chains.txt: $(ECO_FROZEN)/stitch/chains.txt $(ECO_BUILD)/patch/changes.json $(ECO_FLOW)/eco_chains.py
+	$(PYTHON) $(ECO_FLOW)/eco_chains.py --chains $< --changes $(ECO_BUILD)/patch/changes.json --out $@
+
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/final/chains.txt
+	mkdir -p $(ECO_CHECK_SIGNOFF)
+	ln -sfn $(abspath $(CHECK_SIGNOFF)/frame_engine) $(ECO_CHECK_SIGNOFF)/frame_engine
+	ln -sfn $(abspath $(ECO_SIGNOFF_OUT)) $(ECO_CHECK_SIGNOFF)/goslarite_chip
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_SIGNOFF=$(ECO_CHECK_SIGNOFF) \
+		CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECK_TOP_DEF=$(ECO_BUILD)/final/$(CHIP).def SCAN_TOP_CHAINS=$(ECO_BUILD)/final/chains.txt \
+		CHIP_RTL_FILES="$(addprefix $(ECO_BUILD)/,$(CHIP_RTL_FILES))"
