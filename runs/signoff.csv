@@ -34,7 +34,7 @@ goslarite_chip_eco,cell_area_um2,402900
 goslarite_chip_eco,core_area_um2,4.25142e+06
 goslarite_chip_eco,die_area_um2,7.6608e+06
 goslarite_chip_eco,eco_changed_cells,139
-goslarite_chip_eco,excepted_endpoints,5037
+goslarite_chip_eco,excepted_endpoints,5039
 goslarite_chip_eco,exceptions,27
 goslarite_chip_eco,hold_slack_ns,0.097273
 goslarite_chip_eco,max_delays_ns,67.44
