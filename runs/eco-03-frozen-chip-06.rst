@@ -59,3 +59,27 @@ DRC markers after the route            0
 The ECO bench (twelve runs, the position run among them), gate simulation on the synthesized and
 final netlists, coverage, mutants, equivalence, the RTL match, DRC, LVS, the frozen check (ports,
 pins, pin order and outline kept) and the goals passed.
+
+Scan chains of the ECO chip
+---------------------------
+
+The own checks were then run on the ECO chip (``make eco-checks``, with the ECO's sign-off run in
+place of the top's). The scan shift failed on chains 2 and 3 with the frozen top's chain file, which
+lacks the 14 registers that the netlist patch stitches into the chains ahead of a sibling on the
+same clock leaf; ``eco_chains.py`` now writes the ECO chip's chain file from the frozen one and the
+patch's change list. With it chain 3 passed and chain 2 still failed: the new configuration register
+``u_spi_regs.cfg_position_rule`` took its asynchronous reset from ``u_clock_reset.u_sys_reset_sync.stage2``,
+the synchronizer's stage ahead of its test bypass, which the patch had proved equal to the bypass
+mux's output with ``test_mode`` held low, as the equivalence check holds it. In shift mode that
+stage carries scan data and reset the register in mid-chain. Neither sign-off (which compares with
+``test_mode`` low and judges no shift) nor the flow saw it. The patch now keeps an added register's
+asynchronous reset on the net that the same-named cell drives, or on a buffer behind it: the new
+register takes the bypass mux's output, and all four chains of the ECO chip shift 64 bits intact
+(2,101 to 2,110 flops).
+
+On the mended layout the ECO's release run (``signoff run --release``, commit bb4f651) gave SIGNOFF
+PASS with 32 checks (worst hold +0.092 ns, 139 changed cells), and ``make eco-checks`` on it passed
+every own check: utilization 51.65 %, current density (worst 63.7 % of its limit), IR-drop split
+(VSS 0.664 %), flat timing (hold +0.043 ns), the clock report with both levels flat (0.429 ns, at the
+new capture flop ``u_search.odd_capture[58]``, against 0.5 ns), the setup margin (+0.135 ns), the
+scan shift through all four chains (8,421 flops) and the four-state reset check.

@@ -20,26 +20,27 @@ the partition's pins below them.
 
 ## Status
 
-**Release 1.0 is signed off.** One `make signoff` from a clean checkout of commit 25f9e3f (67
-minutes, `runs/signoff-clean-02.rst`) rebuilt both levels and the ECO chip to GDS and gave SIGNOFF
-PASS for the partition, the frozen top and the ECO chip, and every own check passed on the routed
-levels. `signoff run --release` then gave SIGNOFF PASS on all three, with nothing pending
-(`signoff/pending` is empty). Both levels are judged in both modes at the slow, typical and fast
-corners.
+**Release 1.0 is signed off.** `signoff run --release` gave SIGNOFF PASS on the partition, the
+frozen top and the ECO chip, with nothing pending (`signoff/pending` is empty), and every own check
+passes on the frozen chip and on the ECO chip. One `make signoff` from a clean checkout of commit
+8ba2051 (`runs/signoff-clean-03.rst`) rebuilt both levels and the ECO chip to GDS on layouts equal to
+those of the release runs: SIGNOFF PASS on both levels, and on the ECO every check but the record of
+its excepted endpoints (5,039 against 5,037), which commit bb4f651 renewed. Both levels are judged in
+both modes at the slow, typical and fast corners.
 
 | Commit | What it fixes |
 |---|---|
 | 873f5fd | the frozen RTL |
 | d42e7bf | the frozen chip's routed database (run chip-06: the clock tree balanced for both levels flat) |
-| 2c9185b | the ECO: its patches and its flow as last changed (run eco-03) |
-| 25f9e3f | the release commit: the clean `make signoff` run and the release runs, whose figures this README gives |
+| 37c7d07 | the ECO: its patches and its flow as last changed (run eco-03, with the mended reset of the new register) |
+| bb4f651 | the release commit: the clean `make signoff` run (of 8ba2051, which differs only in that record) and the release runs, whose figures this README gives |
 
 The figures below come from the release runs and the clean run unless another run is named; the
 clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels and the ECO | 8.47 ns | met; worst hold +0.043 ns (partition), +0.098 ns (top), +0.097 ns (ECO), fast corner | fe-08, chip-06, eco-03 (sign-off) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels and the ECO | 8.47 ns | met; worst hold +0.043 ns (partition), +0.098 ns (top), +0.092 ns (ECO), fast corner | fe-08, chip-06, eco-03 (sign-off) |
 | Worst edge-triggered setup, slow corner (the lockup latches borrow time and read 0 in sign-off) | 0 | partition +0.605 ns (func, `A_DOUT[10]` of strip 6 into its capture flop); top +0.135 ns (func, `frame_data[2]` into its capture flop); top shift +1.716 ns | chip-06, `make check-setup-margin` |
 | Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | chip-06, `make check-flat-timing` |
 | Clock arrival of every register within 0.5 ns of the mean | 0.5 ns | 0.151 ns partition alone; 0.380 ns both levels flat | chip-06, `make check-clock-report` |
@@ -57,6 +58,7 @@ clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
 | DRC and LVS | no marker | none (kit's main rules and density, seal ring and fill) | chip-06, eco-03 (sign-off) |
 | Coverage and mutants, top and ECO | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.1% branches; 29 of 30, 19 of 20 | chip-06, eco-03 (sign-off) |
 | Pads | 56, 14 a side | 56 | chip-06 |
+| Own checks on the ECO chip | as for the frozen chip | all pass: flat clock report 0.429 ns, scan shift through 8,421 flops, flat timing, setup margin, utilization 51.65%, power, reset | eco-03, `make eco-checks` |
 
 Run records are in [runs/](runs/), each figure with the run that made it; the run table is
 `runs/runs.csv` and the sign-off figures are `runs/signoff.csv`. The kit's extra DRC rules
@@ -101,6 +103,9 @@ other cell and net held, routes the touched nets, builds the GDS with seal ring 
 the ECO's sign-off configuration (`signoff/goslarite_chip_eco.toml`, with a `[frozen]` table and a
 bound of 603 changed cells, 3% of the frozen top's 20,129). On the frozen top of run chip-06 it
 changes 139 cells and moves none, and gives SIGNOFF PASS (`runs/eco-03-frozen-chip-06.rst`).
+`make eco-checks` runs the own checks on the ECO chip; they found that the patch had tied the new
+configuration register's reset ahead of the reset synchronizer's test bypass, which broke a scan
+chain in shift mode while sign-off passed; the patch now keeps such resets on their own cell.
 
 ## Using it
 
@@ -109,6 +114,7 @@ changes 139 cells and moves none, and gives SIGNOFF PASS (`runs/eco-03-frozen-ch
 | `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level |
 | `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each and on the ECO, then every own check on the routed levels |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
+| `make eco-checks` | the own checks on the ECO chip, from its sign-off run |
 | `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
 | `make handoff` | the hand-off views of each level and of the ECO chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
@@ -125,9 +131,8 @@ by hand, so every build starts empty.
 ## Release 1.0
 
 Release 1.0 is the ECO chip on the frozen routed top of commit d42e7bf, with the ECO of commit
-2c9185b, signed off by `signoff run --release` on the partition (29 checks), the frozen top (31) and
-the ECO chip (32), and by the clean `make signoff` run of commit 25f9e3f
-(`runs/signoff-clean-02.rst`).
+37c7d07, signed off by `signoff run --release` on the partition (29 checks), the frozen top (31) and
+the ECO chip (32), with the clean `make signoff` run of commit 8ba2051 (`runs/signoff-clean-03.rst`).
 
 `make handoff` builds the hand-off views of each level from its routed database into
 `build/handoff/LEVEL/` (none is committed; the ECO chip's files in `build/handoff/goslarite_chip_eco/`
