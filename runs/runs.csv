@@ -22,3 +22,4 @@ eco-03-frozen-chip-06,2026-12-23,goslarite_chip_eco,sign-off (PASS with --record
 signoff-clean-02 (frame_engine),2026-12-23,frame_engine,sign-off (PASS; release PASS),0.000,0.000,0.043,,0,475665
 signoff-clean-02 (goslarite_chip),2026-12-23,goslarite_chip,sign-off (PASS; release PASS),0.000,0.000,0.098,40,0,401305
 signoff-clean-02 (goslarite_chip_eco),2026-12-23,goslarite_chip_eco,sign-off (PASS; release PASS),0.000,0.000,0.097,,0,402900
+signoff-clean-03,2026-12-23,all levels,sign-off (PASS both levels; ECO all but record),0.000,0.000,0.043,40,0,
