@@ -92,7 +92,8 @@ max = 288
 figure = "bench_verdict_latency"
 max = 320
 
-# outline at RTL freeze: the die may not grow
+# the outline fixed after its refit to the utilization target: 2880 x 2660 um
 [[goal]]
 figure = "die_area_um2"
-max = 7743000
+min = 7660800
+max = 7660800
