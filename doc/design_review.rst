@@ -7,7 +7,8 @@ and R13 to R18 from a later reading of the plan. R19 comes from a review of
 the design R20 from the search unit's own testbench and R21 from the sign-off crossing check of
 the first layout. R22 to R29 come from a review of the ECO's position-report
 rule in the specification and the interface specification, before the rule's
-RTL was written, with each case worked on the reference model. Every fix is
+RTL was written, with each case worked on the reference model, and R30 to R35
+from a review of release 1.1's type 24 parts rule before its netlist change. Every fix is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -327,4 +328,68 @@ a run that does not exist yet.
      - minor
      - The paragraph says what was run: that run on the frozen RTL, and no
        run on an RTL with the rule.
+     - none needed (record)
+   * - R30
+     - The rule's opening and the interface specification said that part A
+       and part B are never summed. A part A copy in slot 500 whose tag bit 5
+       reads 1 has the tag of part B in slot 600 (distance 0) and is summed
+       with it; a part A copy that reads part number 3 is one bit from part
+       B and is summed too.
+     - minor
+     - Both texts state the condition on the bits as received and name the
+       copy whose tag bit 5 reads wrong as a residual case; the settled case
+       on part numbers 2 and 3 says that such a copy pairs with its own part
+       unless its LSB reads wrong as well.
+     - release 1.1 vector parts (bursts 20 to 25, part number read as 1;
+       bursts 26 to 37, part numbers 2 and 3)
+   * - R31
+     - The condition was left out for every pair of one slot, with a reason
+       that holds only for copies of one transmission. Part A of one ship in
+       slot 100, beam 3, channel A and part B of a ship one identity bit away
+       in slot 100, beam 3, channel B (distance 2) matched and were summed,
+       though section Matching calls such a pair two transmissions.
+     - minor
+     - The condition is left out only for a pair with the same slot and
+       channel and different beams, the term with which ``ok_p`` admits the
+       copies of one transmission; the RTL and the spare-gate mapping take
+       the same term.
+     - release 1.1 vector parts (bursts 8 to 19: exempt, other channel and
+       same beam); release 1.1 testbench run position
+   * - R32
+     - The Ageing case said that part B follows part A within a minute, so
+       that both fall in one slot window; the window is 375 slots, so part B
+       1125 slots later does not match even on release 1.0. It also left out
+       that slot numbers alias across whole minutes: with ``AGE_PERIOD`` at 0,
+       part A in slot 100 and part B in slot 100 a minute later, same channel,
+       other beam, are exempt and summed.
+     - minor
+     - The case says that the parts match only within ``SLOT_WINDOW`` slots
+       and names the alias as on release 1.0.
+     - release 1.1 vector parts (bursts 42 and 43, ``AGE_PERIOD`` at 0)
+   * - R33
+     - The Verification paragraph did not ask for the old copy in both match
+       lanes or for the copy that reads 24 on each side, so a build with one
+       lane's decode of the old type wrong, or with the new tag's type alone,
+       could pass.
+     - minor
+     - The paragraph asks for both lanes, both sides, the cases of R31 and
+       R32, and self-tests with each wrong rule.
+     - model self-tests (wrong rules: both-24, one side only, tag bit 4, both
+       part bits, no exemption, exemption of the whole slot, enable
+       ignored); release 1.1 vectors parts and parts_enable
+   * - R34
+     - The text did not say what becomes of a used spare's tie cell. The
+       position ECO removed the ties of the spares that it used, which a
+       metal-only change may not do.
+     - minor
+     - A used spare's tie cell stays in place, its output net without
+       loads; no cell is added or removed.
+     - sign-off goals cells_added and cells_removed at 0, and the frozen
+       check of the base layers (release 1.1 sign-off)
+   * - R35
+     - The Verification paragraph of the position-report rule still said that
+       the rule had no RTL and that no testbench had run its vectors.
+     - minor
+     - The paragraph names the run on the frozen RTL and the ECO chip's
+       testbench on the RTL with the rule and on its netlists.
      - none needed (record)

@@ -289,8 +289,9 @@ alone, so ``link_reset`` and ``core_reset`` leave them unchanged.
      - ECO chip only, an unused address on the frozen chip. [0] 1 combines
        position reports only with copies from other beams in one slot and
        channel, and other messages across slots only with equal repeat
-       indicators, 0 matches as the frozen chip (section Position-report rule
-       (ECO))
+       indicators, and on the release 1.1 chip a type 24 report only with
+       the same part, 0 matches as the frozen chip (sections
+       Position-report rule (ECO) and Type 24 parts rule (release 1.1))
    * - 0x10
      - ``BURSTS``
      - CNT
@@ -653,3 +654,24 @@ report is sent and when it is retired. Other pairs are combined and retired as
 on the frozen chip. While ``POSITION_RULE[0]`` is 0, the ECO chip gives the
 frozen chip's messages and counters for any stimulus. On the frozen chip,
 address 0x0A reads as 0 and ignores writes.
+
+Type 24 parts rule (release 1.1)
+--------------------------------
+
+The release 1.1 chip differs from release 1.0's ECO chip at its ports only in
+the messages and counters that follow from one more condition of its match,
+which the Goslarite-AISD specification gives in section Type 24 parts rule
+(release 1.1). While ``POSITION_RULE[0]`` is 1, a new burst and an earlier one
+of which either tag's type reads 24 are combined, or the new one retired as a
+duplicate of the earlier one, only when both read the same part: the part
+number's LSB (message bit 40, tag bit 5) is equal in both. The condition does
+not apply to a pair with the same slot and channel and different beams, which
+are copies of one transmission. Part A and part B of one ship's static data
+report are thus combined only where the part bit of a copy was received
+wrong, or where the slot numbers alias as the specification's section Type 24
+parts rule (release 1.1) describes, and each part is decoded from its own
+copies. While ``POSITION_RULE[0]`` is 0, the release 1.1
+chip gives the frozen chip's messages and counters, as release 1.0's does. The
+register map, the SPI protocol, the links and the contention outcomes are
+those of release 1.0; ``POSITION_RULE`` gains no bit and keeps its reset
+value and its landing and shadow-load timing, which hold for both rules.

@@ -1048,9 +1048,13 @@ The tag cannot tell two messages of one repeating type from one station
 apart. Part A and part B of type 24 differ only in the part number, message
 bits 39 and 40, which are tag bits 4 and 5, so the two parts of one ship are
 one bit apart and match within the slot window, as do two different binary
-broadcasts of one station. The rule leaves these pairs as on the frozen chip.
-The combined frame of two different messages normally fails the CRC, and both
-entries then stay pending for their own later copies.
+broadcasts of one station. The rule of release 1.0 leaves these pairs as on
+the frozen chip. The combined frame of two different messages normally fails
+the CRC, and both entries then stay pending for their own later copies. The
+Chase search tries up to 256 flip patterns against a 16-bit syndrome, though,
+so a small share of such sums clears the CRC and leaves the chip as a message
+made of both parts. Release 1.1 keeps the two parts apart (section Type 24
+parts rule (release 1.1)).
 
 Matching
 ~~~~~~~~
@@ -1341,8 +1345,200 @@ within a slot too, both types or one tag's type only, the type read from tag
 bits [37:32] or from [35:30] without reversal, types 6 and 12 as repeating, or
 any one type value in the other class. The model without the rule gives the
 expected results of only two of the thirteen scenarios (ageing and
-frozen_entries). The rule has no RTL yet, so no testbench has run these
-vectors on an RTL with the rule. An earlier set of them, built in message
-order for a decode from tag bits [37:32], was played on the frozen chip's RTL,
-where five scenarios passed and eight failed, as they must on a chip without
-the rule.
+frozen_entries). An earlier set of them, built in message order for a decode
+from tag bits [37:32], was played on the frozen chip's RTL, where five
+scenarios passed and eight failed, as they must on a chip without the rule.
+The ECO chip's testbench plays the vectors on the RTL with the rule and on its
+netlists in sign-off (release 1.0).
+
+Type 24 parts rule (release 1.1)
+--------------------------------
+
+Release 1.1 is the ECO chip of release 1.0 with one more condition in its
+match, made by a metal-only change (section Implementation below). It keeps
+part A and part B of a type 24 static data report apart: two bursts that are
+not copies of one transmission, of which either tag's type reads 24, are
+combined only when they read the same part. All that this section does not
+change is as in section Position-report rule (ECO).
+
+Rule
+~~~~
+
+With ``POSITION_RULE[0]`` at 1, a pair in which either tag's type reads 24
+matches only when tag bit 5 is equal in both tags, unless the pair has the
+same slot and channel and different beams. With the terms of section
+Matching::
+
+    is24(T)  = type of T is 24, that is !T[30] & T[31] & T[32] & !T[33] & !T[34] & !T[35]
+    ok_a     = (same_tx & other_beam) | !(is24(N) | is24(O)) | (N[5] == O[5])
+    match    = ok_h & ok_s & ok_d & ok_p & ok_r & ok_a
+
+The part number is message bits 39 and 40, MSB first, with 0 for part A and 1
+for part B (Recommendation ITU-R M.1371, Annex 8, message 24). Message bit 40,
+the part number's LSB, arrives as ``d_32`` and is tag bit 5; message bit 39,
+its MSB, is tag bit 4 (section Frame store and tags). Part A and part B of one
+ship thus differ in tag bit 5 alone. With the bit at 0 the condition is off
+and the chip matches as the frozen chip, as release 1.0's does.
+
+Part B has 168 data bits and can decode. Part A has 160 and never passes the
+CRC as the chip's 168-bit frame (section Message types), so on the air the rule
+keeps part A's copies out of part B's jobs, where they would spoil the sum or,
+rarely, make a message of both parts. The testbench vectors use a 168-bit
+frame for part A too, as they do for every type, so that both parts decode.
+
+The rule reads the tags as received. A copy whose tag bit 5 was received wrong
+reads as the other part, and is combined with that part's copies like any
+copy of it (section Residual cases below).
+
+Settled cases
+~~~~~~~~~~~~~
+
+Only the part number's LSB is compared
+   Part A and part B differ in message bit 40 alone; their MSB is 0 in both,
+   and the values 2 and 3 are not used. A copy that reads 2 or 3 therefore has
+   its MSB received wrong, or both bits, which is less likely. Compared on the
+   LSB, a copy that reads 2 pairs with the part A copies (part number 0) and
+   one that reads 3 with the part B copies (1), so the sum corrects the wrong
+   bit, and such a copy is kept apart from the other part unless its LSB was
+   received wrong as well. A compare of both bits would keep such a copy
+   apart from every copy of its own part, and would let 2 and 3 pair only
+   with themselves.
+
+Either type reads 24, not both
+   A copy of part B whose type reads 25 (one wrong type bit, tag bit 35) is a
+   repeating type, so under a both-24 condition it would still be summed with
+   the ship's part A from another slot, the pair that the rule is for, at a
+   Hamming distance of 2 (type bit and part bit). With either type reading
+   24 the part bits are compared, and such a copy stays with its own part.
+   The condition never separates two copies of one message unless tag bit 5
+   itself was received wrong in one of them: in a copy of part A or part B
+   whose type reads wrong, tag bit 5 is still its part bit, and a message of
+   another repeating type that reads 24 carries the same data bit at tag bit
+   5 in all its copies. A pair of a true type 24 and a true message of another
+   repeating type (for example 25 or 8, one type bit away) is two different
+   messages, which the condition keeps apart whenever their bit 5 differs.
+
+Type 26
+   Type 26 is a position report, so a pair of a type 24 copy and a copy that
+   reads 26 (one wrong type bit, tag bit 34) already matches only within one
+   slot on one channel from another beam (section Matching), where the new
+   condition does not apply. Such a copy of part A or part B is summed with
+   its own transmission's copies of that slot only.
+
+Copies of one transmission
+   The condition does not apply to a pair with the same slot and channel and
+   different beams, the term with which ``ok_p`` admits the copies of one
+   transmission. A station sends one transmission in a slot, so part A and
+   part B of one ship never share a slot, and such a pair is most often two
+   copies of one transmission; a copy whose part bit was received wrong is
+   still summed with them. Every other pair, across slots, on the other
+   channel of the slot, or from the same beam, is two transmissions, and the
+   condition applies. Two stations' type 24 reports in one slot and channel
+   from different beams, with identities so close that the tags lie within
+   ``hamming_max``, stay as on release 1.0.
+
+``POSITION_RULE[0]``
+   The condition follows the enable, because the change may add no
+   flip-flop, and so no enable of its own. With the bit at 0 the chip keeps
+   matching as the frozen chip, as the testbench and the payload's fallback
+   require (section Enable). A payload that sets the bit to 0 gives up both
+   rules together.
+
+Duplicates
+   The rule clears ``match`` before every use, as the position-report rule
+   does. A burst is retired as a duplicate only by a decoded entry with
+   ``same_tx``. A pair with ``same_tx`` and different beams is exempt, and one
+   with ``same_tx`` from the same beam is two transmissions, which the
+   condition keeps apart when either reads 24 and the parts differ. So a type
+   24 burst is not retired as a duplicate of a decoded entry that reads the
+   other part from its own slot, channel and beam, which is another station's
+   transmission, where release 1.0 can retire it. A type 24 burst is still
+   retired when it matches, with ``same_tx`` and from another beam, a decoded
+   entry that reads the other part, since such a pair is exempt as one
+   transmission; so a part B in the beam of a decoded part A is retired when
+   a copy of that part A from another beam of the slot and channel was
+   decoded or retired, as for position reports (section Entries, duplicates
+   and ageing of the position-report rule). The record of the outstanding
+   job's rows counts only rows that matched under both rules.
+
+Ageing
+   Unchanged. The two parts match on release 1.0 only when they fall within
+   ``SLOT_WINDOW`` slots of each other while neither entry has expired. The
+   condition decides the pair from the tags alone and keeps no state. As for
+   position reports, slot numbers alias across whole minutes: with
+   ``AGE_PERIOD`` at 0, or until seven periods have ended after a write to
+   ``AGE_PERIOD`` (section Ageing), part A and the ship's part B sent in the
+   same slot a minute later, on the same channel and in different beams, are
+   exempt as one transmission and are summed.
+
+``HAMMING_MAX`` write while a search runs
+   The threshold is loaded into its shadow register with the others at the
+   shadow load (section Search and match), so a search that is running keeps
+   its threshold, and a write lands in that search or the next as in release
+   1.0. The new condition does not read ``hamming_max``: a pair that the
+   threshold lets through is still kept apart when either type reads 24 and
+   tag bit 5 differs, whatever the threshold.
+
+Residual cases
+   A pair of copies of two different messages in which neither type reads 24
+   is matched as on release 1.0. A copy of part A whose tag bit 5 reads wrong
+   (part number 1 or 3) is summed with part B's copies, and one of part B
+   whose bit 5 reads wrong with part A's, within ``hamming_max``; the sum then
+   fails the CRC in most cases. The alias of the section Ageing above is the
+   other residual case.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.1 is a metal-only change of release 1.0's ECO chip: no standard
+cell, pad or macro is added, removed, moved or resized, and no flip-flop can
+be added. The condition is built from the spare gates that the position ECO
+left in the match group (inverters, two-input NAND, NOR and XOR gates and
+two-input multiplexers) and from nets that the chip already has. Each spare
+that is used leaves its tie cell in place, with the tie's output net left
+without loads. The condition joins each lane's ``blocked_b`` flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Boolean expression
+   * - ``is24(N)``
+     - from the ``new_tag`` flops of ``search``, shared by both lanes
+   * - ``is24(O)``
+     - from the lane's capture flops, in each lane
+   * - ``parts_differ``
+     - ``(is24(N) | is24(O)) & (N[5] ^ O[5])``
+   * - ``blocked_b`` (flop)
+     - ``position_rule & (pos & !(same_slot & same_channel & other_beam) |
+       !same_slot & repeat_differs | !(same_slot & same_channel &
+       other_beam) & parts_differ)``
+
+so the lane's ``hit`` is release 1.0's ``hit`` gated by
+``!(position_rule & !(same_tx & other_beam) & parts_differ)``. The change adds
+no stage, and ``hit`` keeps its cycle. The RTL change is a patch of
+``match.sv`` and ``search.sv`` applied after the position ECO's patches; the
+mapping onto the spares, with the spares used and their places, is recorded
+in the run that made it.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model takes the rule behind its own switch, on top of the ECO
+switch, and generates the release 1.1 chip's vectors into
+``tests/cases/eco_parts``. They hold the old copy in both match lanes, and
+the copy that reads 24 on the new and on the old side. They cover part A and
+part B of one ship in different slots, each decoded from its own copies and
+never summed with the other part; two copies of part A across slots, summed;
+part A and part B in one slot from different beams on one channel (exempt),
+and in one slot on the other channel or from the same beam (kept apart);
+copies whose type reads 25 or 26 and copies whose part number reads 2 or 3;
+the alias of section Ageing; and position reports and other types with
+``POSITION_RULE[0]`` at 1 and at 0. The model's self-tests show that the
+vectors fail with the rule replaced by a wrong one: a both-24 condition, one
+side's type only, tag bit 4 or both part bits compared, the condition applied
+to the copies of one transmission too, and the condition not following
+``POSITION_RULE[0]``. Release 1.0's vectors keep their expected results on
+the release 1.1 chip where the model gives the same outcome, and are
+generated again for it where it does not.
