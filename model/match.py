@@ -8,6 +8,7 @@ HALF_FRAME = SLOTS // 2
 # takes the position-report rule of the ECO chip
 REPEATING_TYPES = frozenset((5, 7, 8, 10, 13, 14, 15, 16, 20, 22, 23, 24, 25))
 POSITION_TYPES = frozenset(range(64)) - REPEATING_TYPES
+STATIC_DATA_TYPE = 24
 
 
 @dataclass(frozen=True)
@@ -17,6 +18,7 @@ class Thresholds:
     drift_rate: int = 16
     doppler_tolerance: int = 4
     position_rule: bool = False
+    parts_rule: bool = False
 
 
 def hamming(new_tag, old_tag):
@@ -54,12 +56,26 @@ def repeat_indicator(tag):
     return ((tag >> 36) & 1) << 1 | ((tag >> 37) & 1)
 
 
+def part_bit(tag):
+    # the part number of type 24 is message bits 39 (msb) and 40, which arrive as d_33 and d_32, tag bits 4 and 5
+    return (tag >> 5) & 1
+
+
+def part_number(tag):
+    return ((tag >> 4) & 1) << 1 | part_bit(tag)
+
+
 def beam(tag):
     return (tag >> 58) & 0x1F
 
 
 def position_pair(new_tag, old_tag):
     return message_type(new_tag) in POSITION_TYPES or message_type(old_tag) in POSITION_TYPES
+
+
+def parts_differ(new_tag, old_tag):
+    static = message_type(new_tag) == STATIC_DATA_TYPE or message_type(old_tag) == STATIC_DATA_TYPE
+    return static and part_bit(new_tag) != part_bit(old_tag)
 
 
 def compare(new_tag, old_tag, thresholds):
@@ -70,9 +86,12 @@ def compare(new_tag, old_tag, thresholds):
     ok_slot = slots <= thresholds.slot_window
     ok_doppler = doppler_ok(doppler_difference(new_doppler, old_doppler), slots, thresholds)
     same_transmission = new_slot == old_slot and new_channel == old_channel
+    one_transmission = same_transmission and beam(new_tag) != beam(old_tag)
     matched = ok_hamming and ok_slot and ok_doppler
     if thresholds.position_rule and position_pair(new_tag, old_tag):
-        matched = matched and same_transmission and beam(new_tag) != beam(old_tag)
+        matched = matched and one_transmission
     if thresholds.position_rule and new_slot != old_slot:
         matched = matched and repeat_indicator(new_tag) == repeat_indicator(old_tag)
+    if thresholds.position_rule and thresholds.parts_rule and not one_transmission:
+        matched = matched and not parts_differ(new_tag, old_tag)
     return matched, same_transmission

@@ -78,13 +78,17 @@ class ChipModel:
     the chip to go idle; settled is accepted and changes nothing.
     """
 
-    def __init__(self, eco=False):
-        # eco models the ECO chip, whose POSITION_RULE register resets to 1
+    def __init__(self, eco=False, parts=False):
+        # eco models the ECO chip, whose POSITION_RULE register resets to 1; parts the release 1.1 chip, on
+        # which that register's bit 0 also enables the type 24 parts rule
+        if parts and not eco:
+            raise ValueError("the type 24 parts rule is a change of the ECO chip")
         self.eco = eco
+        self.parts = parts
         self.reset()
 
     def reset(self):
-        self.thresholds = Thresholds(position_rule=self.eco)
+        self.thresholds = Thresholds(position_rule=self.eco, parts_rule=self.parts)
         self.max_flip_weight = 4
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.messages = []

@@ -1,12 +1,13 @@
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import ais, crc, engine, formats  # noqa: E402
 from model.match import (POSITION_TYPES, REPEATING_TYPES, Thresholds, compare, message_type,  # noqa: E402
-                         repeat_indicator, slot_distance)
+                         part_bit, part_number, repeat_indicator, slot_distance)
 from model.system import (DECODED, ENTRIES, PENDING, REGISTER_AGE_PERIOD, REGISTER_POSITION_RULE,  # noqa: E402
                           Ageing, ChipModel)
 
@@ -673,7 +674,7 @@ def test_position_rule_in_system():
 ECO_CASES = CASES / "eco"
 
 
-def eco_outcome(path, eco=True):
+def eco_outcome(path, eco=True, parts=False):
     """Whether the model gives the expected file's messages and counters, stopping at the first difference."""
     stimulus = read_hex(path)
     expected = read_hex(path.with_name(path.name.replace(".stim.", ".expect.")))
@@ -681,7 +682,7 @@ def eco_outcome(path, eco=True):
     base = 2 + 8 * block_count
     messages = [sum(word << (32 * k) for k, word in enumerate(expected[base + 8 * index:base + 8 * (index + 1)]))
                 for index in range(message_count)]
-    model = ChipModel(eco=eco)
+    model = ChipModel(eco=eco, parts=parts)
     blocks = 0
     link_time = 0
     count, width = stimulus[0], stimulus[1]
@@ -825,6 +826,263 @@ def test_eco_vectors_catch_rule_variants():
     finally:
         system.compare = original
         engine.decode = decode
+
+
+# type 24 parts rule of release 1.1
+
+def static_report(ship, part, repeat=0, kind=24):
+    """A 168-bit type 24 message with any value in its part number field."""
+    bits = ais.static_report_name(ship, "GOSLAR", repeat=repeat) if part % 2 == 0 else \
+        ais.static_report_dimensions(ship, "DK2345", repeat=repeat)
+    bits[0:6] = [(kind >> (5 - k)) & 1 for k in range(6)]
+    bits[38:40] = [part >> 1, part & 1]
+    return bits
+
+
+def test_part_number_on_air():
+    ship = 244123456
+    for part in range(4):
+        tag = on_air_tag(static_report(ship, part))
+        assert message_type(tag) == 24 and part_number(tag) == part and part_bit(tag) == part & 1
+    part_a = on_air_tag(ais.static_report_name(ship, "GOSLAR"))
+    part_b = on_air_tag(ais.static_report_dimensions(ship, "DK2345"))
+    assert (part_number(part_a), part_number(part_b)) == (0, 1)
+    assert part_a ^ part_b == 1 << 5
+    codes = clean_copy(ais.on_air_frame(ais.static_report_name(ship, "GOSLAR")))
+    assert formats.hard_decision(codes[32]) == 0 and formats.hard_decision(codes[33]) == 0
+    codes[32] ^= 4
+    assert part_number(formats.build_tag(formats.pack_header(0, 0, 0, 0), codes)) == 1
+    codes[33] ^= 4
+    assert part_number(formats.build_tag(formats.pack_header(0, 0, 0, 0), codes)) == 3
+
+
+def test_parts_rule_cases():
+    ship = 244123456
+    rule = Thresholds(position_rule=True, parts_rule=True)
+    release = Thresholds(position_rule=True)
+
+    def tag(part, slot, beam=0, channel=0, kind=24, repeat=0):
+        return on_air_tag(static_report(ship, part, repeat=repeat, kind=kind), slot=slot, beam=beam, channel=channel)
+
+    cases = (
+        (tag(1, 130), tag(0, 100), False, True, "part B and part A across slots"),
+        (tag(0, 130), tag(1, 100), False, True, "part A and part B across slots"),
+        (tag(0, 130, 2), tag(0, 100, 1), True, True, "part A across slots"),
+        (tag(1, 475, 2, 1), tag(1, 100, 1), True, True, "part B 375 slots later on the other channel"),
+        (tag(1, 100, 2), tag(0, 100, 1), True, True, "one slot and channel, other beam"),
+        (tag(1, 100, 1), tag(0, 100, 1), False, True, "one slot, same beam and channel"),
+        (tag(1, 100, 2, 1), tag(0, 100, 1), False, True, "one slot, other beam and channel"),
+        (tag(1, 100, 1, 1), tag(0, 100, 1), False, True, "one slot and beam, other channel"),
+        (tag(0, 100, 2, 1), tag(0, 100, 1), True, True, "part A, one slot, other beam and channel"),
+        (tag(1, 100, 2, kind=25), tag(0, 100, 1), True, True, "one slot and channel, other beam, new reads 25"),
+        (tag(1, 100, 1), tag(0, 100, 1, kind=25), False, True, "one slot, same beam, old reads 25"),
+        (tag(1, 100, 2, 1), tag(0, 100, 1, kind=25), False, True, "one slot, other channel, old reads 25"),
+        (tag(1, 130, kind=25), tag(0, 100), False, True, "new type reads 25"),
+        (tag(0, 130), tag(1, 100, kind=25), False, True, "old type reads 25"),
+        (tag(1, 130, kind=25), tag(1, 100), True, True, "type reads 25, same part"),
+        (tag(1, 130, kind=25), tag(0, 100, kind=25), True, True, "both read 25"),
+        (tag(1, 130, kind=8), tag(0, 100, kind=8), True, True, "both read 8"),
+        (tag(2, 130), tag(0, 100), True, True, "part number 2 with part A"),
+        (tag(2, 130), tag(1, 100), False, True, "part number 2 with part B"),
+        (tag(3, 130), tag(1, 100), True, True, "part number 3 with part B"),
+        (tag(0, 130), tag(3, 100), False, True, "part A with part number 3"),
+        (tag(3, 130), tag(2, 100), False, True, "part numbers 3 and 2"),
+        (tag(0, 100, 2, kind=26), tag(0, 100, 1), True, True, "type reads 26, one slot, other beam"),
+        (tag(1, 100, 2, kind=26), tag(0, 100, 1), True, True, "type 26 and part bit read wrong, one slot"),
+        (tag(0, 130, 2, kind=26), tag(0, 100, 1), False, False, "type reads 26, across slots"),
+        (tag(0, 130, repeat=1), tag(0, 100), False, False, "repeater's copy across slots"),
+    )
+    limits = Thresholds(hamming_max=6, position_rule=True, parts_rule=True)
+    limits_release = Thresholds(hamming_max=6, position_rule=True)
+    for new, old, matched, matched_release, name in cases:
+        assert compare(new, old, limits)[0] == matched, name
+        assert compare(new, old, limits_release)[0] == matched_release, name
+    assert compare(tag(1, 130), tag(0, 100), rule) == (False, False)
+    assert compare(tag(1, 130), tag(0, 100), release) == (True, False)
+    assert compare(tag(1, 100, 2), tag(0, 100, 1), rule) == (True, True)
+    assert compare(tag(1, 130), tag(0, 100), Thresholds(parts_rule=True)) == (True, False)
+    exact = Thresholds(hamming_max=0, position_rule=True, parts_rule=True)
+    assert not compare(tag(1, 130), tag(0, 100), exact)[0] and not compare(tag(1, 100), tag(0, 100), exact)[0]
+
+
+def test_parts_rule_register():
+    try:
+        ChipModel(parts=True)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a parts rule without the ECO")
+    assert not ChipModel(eco=True).thresholds.parts_rule
+    model = ChipModel(eco=True, parts=True)
+    assert model.thresholds.position_rule and model.thresholds.parts_rule
+    model.write_register(REGISTER_POSITION_RULE, 0)
+    assert not model.thresholds.position_rule and model.thresholds.parts_rule
+    model.write_register(REGISTER_POSITION_RULE, 3)
+    assert model.thresholds.position_rule and model.thresholds.parts_rule
+    model.write_register(REGISTER_POSITION_RULE, 0)
+    model.reset()
+    assert model.thresholds.position_rule
+
+
+def test_parts_rule_in_system():
+    ship = 235000333
+    part_a = ais.on_air_frame(ais.static_report_name(ship, "GOSLAR"))
+    part_b = ais.on_air_frame(ais.static_report_dimensions(ship, "DK2345"))
+    weak = list(range(60, 70))
+    bursts = ((part_a, 100, 1, weak, 1), (part_b, 130, 1, weak, 1), (part_a, 160, 2, (), 3), (part_b, 190, 2, (), 3))
+    for enabled, planned in ((True, ([0], [1], [2, 0], [3, 1])), (False, ([0], [1, 0], [2, 1, 0], [3]))):
+        model = ChipModel(eco=True, parts=True)
+        if not enabled:
+            model.write_register(REGISTER_POSITION_RULE, 0)
+        outcomes = [model.burst(*burst_of(bits, slot, beam=beam, errors=errors, reliability=reliability))
+                    for bits, slot, beam, errors, reliability in bursts]
+        assert [outcome.rows for outcome in outcomes] == list(planned)
+        assert [outcome.result.data for outcome in outcomes[2:]] == [part_a[:168], part_b[:168]]
+    for beam, channel, rows in ((2, 0, [1, 0]), (1, 0, [1]), (2, 1, [1])):
+        model = ChipModel(eco=True, parts=True)
+        model.burst(*burst_of(part_a, 100, beam=1, errors=weak, reliability=1))
+        assert model.burst(*burst_of(part_b, 100, beam=beam, channel=channel)).rows == rows
+
+    # a decoded part A retires the other part from its slot, channel and beam on release 1.0 only
+    other_b = ais.on_air_frame(ais.static_report_dimensions(ship ^ 1, "DK2345"))
+    for parts, kind in ((True, "decoded"), (False, "duplicate")):
+        model = ChipModel(eco=True, parts=parts)
+        assert model.burst(*burst_of(part_a, 100, beam=1)).kind == "decoded"
+        assert model.burst(*burst_of(other_b, 100, beam=1)).kind == kind
+
+
+PARTS_CASES = CASES / "eco_parts"
+PARTS_SCENARIOS = ("parts", "parts_enable")
+
+
+def test_parts_vectors_replay():
+    files = sorted(PARTS_CASES.glob("*.stim.hex"))
+    assert [path.name for path in files] == [f"{name}.stim.hex" for name in sorted(PARTS_SCENARIOS)], \
+        "release 1.1 vectors missing or unexpected"
+    for path in files:
+        assert path.read_text().startswith("// generated by python3 model/generate_parts_cases.py"), path.name
+        assert eco_outcome(path, parts=True), path.name
+        assert not eco_outcome(path, eco=False), f"{path.name} passes on the frozen chip"
+    assert not eco_outcome(PARTS_CASES / "parts.stim.hex"), "parts passes on release 1.0"
+    assert eco_outcome(PARTS_CASES / "parts_enable.stim.hex"), "parts_enable differs from release 1.0"
+
+
+def test_release_vectors_on_parts_chip():
+    files = sorted(ECO_CASES.glob("*.stim.hex"))
+    assert len(files) == 13, "ECO vectors missing"
+    for path in files:
+        assert eco_outcome(path, parts=True), f"{path.name} changes on release 1.1"
+
+
+def test_parts_vectors_current():
+    from model import generate_parts_cases
+    names = set()
+    for scenario in generate_parts_cases.all_scenarios():
+        for name, text in scenario.files().items():
+            names.add(name)
+            assert (PARTS_CASES / name).read_text() == text, f"{name} is stale, run {generate_parts_cases.COMMAND}"
+    present = {path.name for path in PARTS_CASES.iterdir()} - {"README.rst"}
+    assert present == names, f"unexpected files in eco_parts: {sorted(present - names)}"
+
+
+def parts_variant(blocked):
+    """A compare whose type 24 parts condition is replaced by another blocking condition."""
+    import model.match as match
+
+    def variant(new_tag, old_tag, thresholds):
+        matched, same = match.compare(new_tag, old_tag, replace(thresholds, parts_rule=False))
+        if thresholds.parts_rule and blocked(new_tag, old_tag, thresholds.position_rule):
+            matched = False
+        return matched, same
+    return variant
+
+
+def parts_rule_variants():
+    from model.match import beam, fields
+
+    def slot(tag):
+        return fields(tag)[0]
+
+    def channel(tag):
+        return fields(tag)[2]
+
+    def static(tag):
+        return message_type(tag) == 24
+
+    def same_slot(new, old):
+        return slot(new) == slot(old)
+
+    def other_beam(new, old):
+        return beam(new) != beam(old)
+
+    def one_transmission(new, old):
+        return same_slot(new, old) and channel(new) == channel(old) and other_beam(new, old)
+
+    def either(new, old):
+        return static(new) or static(old)
+
+    def bit_differs(new, old, bit=5):
+        return (new >> bit & 1) != (old >> bit & 1)
+
+    def unreversed(tag):
+        return (tag >> 30) & 0x3F
+
+    def rule(new, old, enabled):
+        return enabled and not one_transmission(new, old) and either(new, old) and bit_differs(new, old)
+
+    def outside(exempt, condition):
+        return lambda new, old, enabled: enabled and not exempt(new, old) and condition(new, old)
+
+    def kept_apart(new, old):
+        return either(new, old) and bit_differs(new, old)
+
+    return rule, {
+        "no rule": lambda new, old, enabled: False,
+        "exempt all same-slot pairs": outside(same_slot, kept_apart),
+        "applied to the copies of one transmission too": lambda new, old, enabled: enabled and kept_apart(new, old),
+        "exempt any beam of the slot and channel": outside(
+            lambda new, old: same_slot(new, old) and channel(new) == channel(old), kept_apart),
+        "exempt other beams of the slot on either channel": outside(
+            lambda new, old: same_slot(new, old) and other_beam(new, old), kept_apart),
+        "both types 24": outside(one_transmission, lambda new, old: static(new) and static(old)
+                                 and bit_differs(new, old)),
+        "new type only": outside(one_transmission, lambda new, old: static(new) and bit_differs(new, old)),
+        "old type only": outside(one_transmission, lambda new, old: static(old) and bit_differs(new, old)),
+        "both part number bits": outside(one_transmission, lambda new, old: either(new, old)
+                                         and part_number(new) != part_number(old)),
+        "tag bit 4": outside(one_transmission, lambda new, old: either(new, old) and bit_differs(new, old, 4)),
+        "not following POSITION_RULE": lambda new, old, enabled: rule(new, old, True),
+        "types 24 and 25": outside(one_transmission, lambda new, old: 12 in (message_type(new) >> 1,
+                                                                           message_type(old) >> 1)
+                                   and bit_differs(new, old)),
+        "every type": outside(one_transmission, bit_differs),
+        "type from tag[35:30] unreversed": outside(one_transmission, lambda new, old: 24 in (unreversed(new),
+                                                                                           unreversed(old))
+                                                   and bit_differs(new, old)),
+    }
+
+
+def parts_variant_outcomes():
+    """For each wrong parts condition, the release 1.1 scenarios whose expected results it still gives."""
+    import model.system as system
+    rule, variants = parts_rule_variants()
+    files = [PARTS_CASES / f"{name}.stim.hex" for name in PARTS_SCENARIOS]
+    original = system.compare
+    results = {}
+    try:
+        for name, blocked in [("as specified", rule)] + list(variants.items()):
+            system.compare = parts_variant(blocked)
+            results[name] = [path.stem.split(".")[0] for path in files if eco_outcome(path, parts=True)]
+    finally:
+        system.compare = original
+    return results
+
+
+def test_parts_vectors_catch_rule_variants():
+    results = parts_variant_outcomes()
+    assert results.pop("as specified") == list(PARTS_SCENARIOS), "the rule as written fails its vectors"
+    for name, passing in results.items():
+        assert len(passing) < len(PARTS_SCENARIOS), f"the release 1.1 vectors pass with the parts rule's {name}"
 
 
 def main():
