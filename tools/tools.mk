@@ -35,6 +35,21 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
 
 
+# equivalence of a chip's netlist against the RTL, test_mode held low too and the chip reset by rst_n; the
+# netlist is a copy that the caller prepared for the check, and the models are Verilog for cells that the
+# check must read as logic rather than as boxes, given to both designs and to the synthesis stages
+# $(call chip_equivalence,TOP,RTL FILES,REFERENCE LIBERTY,CHECK LIBERTY,NETLIST COPY,WORK FOLDER,STAGES FOLDER,CLOCKS,MODELS,WALL SECONDS)
+chip_equivalence = rm -rf $(6) && mkdir -p $(6)/in && \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out \
+		-o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 && \
+	cp $(5) $(6)/in/netlist.v && cp $(9) $(6)/in/models.v && cp -r $(7) $(6)/in/stages && \
+	for stage in $(6)/in/stages/*.v; do cat $(9) >> $$stage; done && \
+	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(4)))'|" \
+		-e "s|@CLOCKS@|'$(subst $(space),'$(comma) ',$(strip $(8)))'|" \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(10)|' \
+		tools/equivalence_chip.yaml.in > $(6)/job.yaml && \
+	cd $$(realpath $(6)) && eqcheck --config job.yaml > check.log 2>&1
+
 # the design tools must be on the path
 .PHONY: tools-check
 tools-check:
