@@ -30,6 +30,7 @@ include tools/tools.mk
 include flow/frame_engine/rules.mk
 include flow/goslarite_chip/rules.mk
 include flow/goslarite_chip_eco/rules.mk
+include flow/goslarite_chip_eco2/rules.mk
 include scripts/rules.mk
 include flow/handoff/rules.mk
 

@@ -1,6 +1,6 @@
 include = "signoff/goslarite_chip.limits.toml"
 design = "design.json"
-# the kit's decks on a 2.9 x 2.67 mm die with its fill take well over an hour
+# the kit's decks on a 2880 x 2660 um die with its fill take well over an hour
 patience = 5
 
 [files]

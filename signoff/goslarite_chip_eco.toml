@@ -1,6 +1,6 @@
 include = "signoff/goslarite_chip.limits.toml"
 design = "designs/goslarite_chip_eco.json"
-# the kit's decks on a 2.9 x 2.67 mm die with its fill take well over an hour
+# the kit's decks on a 2880 x 2660 um die with its fill take well over an hour
 patience = 5
 
 # the frozen top that the ECO starts from, and the partition views that both were built with; a trial

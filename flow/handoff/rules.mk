@@ -30,7 +30,7 @@ handoff_layout = mkdir -p $(HANDOFF)/$(1)/logs && $(4) $(call layout,$(2),$(HAND
 handoff_inputs = for file in $(2); do test -f $$file || { echo "$(1): no $$file; $(3) first"; exit 1; }; done && \
 	$(PYTHON) flow/common/stamp.py $(HANDOFF)/$(1)/inputs.sha $(2)
 
-.PHONY: handoff handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco
+.PHONY: handoff handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2
 
 # partition: its abstract and timing views are those that the top is built and signed off with, and
 # must be newer than its routed database
@@ -103,4 +103,8 @@ $(eval $(call handoff_chip,goslarite_chip,$(BUILD)/goslarite_chip,make chip-fina
 HANDOFF_ECO_BUILD ?= $(BUILD)/goslarite_chip_eco
 $(eval $(call handoff_chip,goslarite_chip_eco,$(HANDOFF_ECO_BUILD),make eco-final))
 
-handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco
+# the release 1.1 chip, from its own routed database
+HANDOFF_ECO2_BUILD ?= $(BUILD)/goslarite_chip_eco2
+$(eval $(call handoff_chip,goslarite_chip_eco2,$(HANDOFF_ECO2_BUILD),make eco2-final))
+
+handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2
