@@ -32,6 +32,8 @@ step function-frame_engine signoff run signoff/frame_engine.toml --only lock,des
     --out "$out/signoff-function-frame_engine"
 step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out "$out/signoff-function-goslarite_chip"
+step function-goslarite_chip_eco2 bash -c "make eco2-rtl && signoff run signoff/goslarite_chip_eco2.toml \
+    --only lock,design,bench,coverage,mutants -j 6 --out $out/signoff-function-goslarite_chip_eco2"
 step flow-frame_engine make ci-flow
 step checks-cases make checks-cases
 step early-frame_engine signoff run signoff/frame_engine.toml --early build/frame_engine/place/frame_engine.def \
