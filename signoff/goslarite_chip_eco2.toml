@@ -16,11 +16,12 @@ gds = "build/goslarite_chip_eco2/final/goslarite_chip.gds"
 
 # release 1.1 is a metal-only change: the base layers, the clock tree, the die and the pins stay as
 # release 1.0 left them, and only wires, vias and fill from Metal1 to TopMetal1 may change. Logic and
-# netlist change by intent, as spare gates are wired into the match lanes
+# netlist change by intent, as spare gates are wired into the match lanes. The check compares the wiring
+# of the layers that it is given, so these are the ones held: the grid's TopVia2 and TopMetal2
 [frozen]
 start = "$start/final/goslarite_chip.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia2", "TopMetal2"]
 reason = "release 1.1 reuses release 1.0's base-layer masks: spare gates already placed take the new logic, and only the metal and via layers below TopMetal2 change"
 
 [[goal]]

@@ -85,6 +85,11 @@ dict for {name pins} [net_pins] {
     }
 }
 global_route -end_incremental
+set channel [open [report_file rerouted.rpt] w]
+foreach name [lsort $rerouted] {
+    puts $channel $name
+}
+close $channel
 
 proc count_markers {file} {
     if {![file exists $file]} {
