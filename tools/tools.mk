@@ -50,6 +50,17 @@ chip_equivalence = rm -rf $(6) && mkdir -p $(6)/in && \
 		tools/equivalence_chip.yaml.in > $(6)/job.yaml && \
 	cd $$(realpath $(6)) && eqcheck --config job.yaml > check.log 2>&1
 
+# equivalence of a chip's netlist against another netlist of it, such as the one synthesized from its RTL,
+# under the same job as chip_equivalence; both are copies that the caller prepared for the check
+# $(call netlist_equivalence,TOP,GOLDEN NETLIST COPY,LIBERTY,NETLIST COPY,WORK FOLDER,CLOCKS,MODELS,WALL SECONDS)
+netlist_equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
+	cp $(2) $(5)/in/golden.v && cp $(4) $(5)/in/netlist.v && cp $(7) $(5)/in/models.v && \
+	sed -e 's|@TOP@|$(1)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(3)))'|" \
+		-e "s|@CLOCKS@|'$(subst $(space),'$(comma) ',$(strip $(6)))'|" \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(8)|' \
+		tools/equivalence_netlists.yaml.in > $(5)/job.yaml && \
+	cd $$(realpath $(5)) && eqcheck --config job.yaml > check.log 2>&1
+
 # the design tools must be on the path
 .PHONY: tools-check
 tools-check:
