@@ -76,13 +76,13 @@ least 10 bits apart.
 Each step is played twice, first with the old copy of every pair on an even
 entry (the even match lane) and then on an odd entry. A type 5 burst that
 decodes alone is sent in between where the write pointer has the wrong
-parity. Every copy that reads wrong is played both as the new and as the old
-copy of a pair. The counters are checked six times, once the last message of
+parity. A copy whose type or part bit reads wrong is played as the new and as
+the old copy of a pair, except that part number 2 is read on the new copy and
+3 on the old. The counters are checked six times, once the last message of
 the steps before has arrived, or 10 us after the link is idle where the last
-burst fails and shows nothing at the ports. Each message gives copies, weight
-and entry. A sum of two different
-messages is expected to fail, which the reference model confirms for each
-such job.
+burst fails and shows nothing at the ports. Each message gives copies,
+weight and entry. A sum of two different messages is expected to fail, which
+the reference model confirms for each such job.
 
 .. list-table::
    :header-rows: 1
