@@ -44,3 +44,18 @@ goslarite_chip_eco,setup_slack_ns,0
 goslarite_chip_eco,synth_cells,14879
 goslarite_chip_eco,timed_endpoints,19766
 goslarite_chip_eco,wire_length_um,1.64821e+06
+goslarite_chip_eco2,bench_cycles_per_burst,263
+goslarite_chip_eco2,bench_verdict_latency,315
+goslarite_chip_eco2,cell_area_um2,402898
+goslarite_chip_eco2,core_area_um2,4.25142e+06
+goslarite_chip_eco2,die_area_um2,7.6608e+06
+goslarite_chip_eco2,excepted_endpoints,5039
+goslarite_chip_eco2,exceptions,27
+goslarite_chip_eco2,hold_slack_ns,0.097311
+goslarite_chip_eco2,max_delays_ns,67.44
+goslarite_chip_eco2,period_ns,8.47
+goslarite_chip_eco2,power_mw,44.16
+goslarite_chip_eco2,setup_slack_ns,0
+goslarite_chip_eco2,synth_cells,14890
+goslarite_chip_eco2,timed_endpoints,19766
+goslarite_chip_eco2,wire_length_um,1.65719e+06
