@@ -145,7 +145,10 @@ The positions are those of run chip-05 (``bonding.csv`` of its floorplan). Its r
 on its side and in its lead order and moved the pads by up to 19 um from those of run chip-04, on a
 die 20 um narrower and 10 um shorter. The ECO chip keeps the die, the pads, their leads and this
 bonding plan unchanged, because its change lies in the match logic and its layout starts from the
-frozen top's database.
+frozen top's database. The release 1.1 chip keeps every layer of the ECO chip below Metal1's wiring
+and above TopMetal1, so its pads, bond pads and seal ring are those of release 1.0 too. The kit's
+extra rules find each bond pad's opening 10.7 um from the seal ring, where the kit recommends 25 um
+for wedge bonding (run eco2-01); the bonding process must allow for it.
 
 The frame link pads stand in the lower half of the west side, beside the frame link receiver,
 and the message link pads in the west half of the south side, beside the transmitter, with
@@ -475,7 +478,9 @@ Target                                 Level, routed database
 ``make handoff-goslarite_chip``        top, ``build/goslarite_chip/final/``
 ``make handoff-goslarite_chip_eco``    ECO chip, ``build/goslarite_chip_eco/final/``, with the
                                        top's file names
-``make handoff``                       all three
+``make handoff-goslarite_chip_eco2``   release 1.1 chip, ``build/goslarite_chip_eco2/final/``,
+                                       with the top's file names
+``make handoff``                       all four
 =====================================  =========================================================
 
 ``make handoff`` built all three on the databases of runs fe-08, chip-06 and eco-03 in 24 s; those

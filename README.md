@@ -9,16 +9,25 @@ clock, about 31,000 standard cells and eleven SRAMs, in a 56-lead ceramic flatpa
 hardened partition `frame_engine` holds the nine frame-store SRAMs and the decoder; the top
 level `goslarite_chip` holds the pad ring, the tag SRAMs, the search engine and the links.
 Release 1.0 adds one ECO to the frozen chip: position reports combine only across beams within
-one slot.
+one slot. Release 1.1 adds, as a metal-only change of release 1.0, that part A and part B of a type 24
+static data report are never combined across transmissions.
 
-<img src="doc/goslarite_chip_eco_routed.png" width="400" alt="routed ECO chip, run eco-03">
+<img src="doc/goslarite_chip_eco2_routed.png" width="400" alt="routed release 1.1 chip, run eco2-01">
 
-The picture shows the routed ECO chip (run eco-03, `make eco-routed-image`), with its pads, bond
-pads and seal ring: the empty notch in the north-east corner, the partition with its two columns
+The picture shows the routed release 1.1 chip (run eco2-01, `make eco2-routed-image`), with its pads,
+bond pads and seal ring: the empty notch in the north-east corner, the partition with its two columns
 of frame-store strips in the south leg, and the tag SRAMs in the west leg with the channel to
-the partition's pins below them.
+the partition's pins below them. Its base layers are release 1.0's (`doc/goslarite_chip_eco_routed.png`,
+run eco-03).
 
 ## Status
+
+**Release 1.1 is not signed off.** On the release 1.1 chip `signoff run` gives SIGNOFF OPEN: 30
+checks pass and one row is open, a `tool:` row on the equivalence check (below); every own check
+that was run on it passes (below). Release 1.0 still rebuilds and signs off from this checkout:
+SIGNOFF PASS on the partition (29 checks), the frozen top (31) and the ECO chip (32), with the
+locked limits that pin the die to 7,660,800 um2 (run eco2-01's rebuild, 8 threads). One `make
+signoff` of release 1.1 from a clean checkout has not been run (section Release 1.1).
 
 **Release 1.0 is signed off.** `signoff run --release` gave SIGNOFF PASS on the partition, the
 frozen top and the ECO chip, with nothing pending (`signoff/pending` is empty), and every own check
@@ -50,7 +59,7 @@ clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
 | Cells, both levels | about 31,000 | 32,168 synthesized at 92 lanes (17,385 and 14,783); 32,264 with the ECO (14,879 at the top) | fe-08, chip-06, eco-03 |
 | ECO changed cells | at most 3% of the frozen top's 20,129 (603) | 139 (103 added, 22 removed, 14 resized), none moved | eco-03 (sign-off goals) |
 | Utilization of the L-shaped core less SRAMs and halos | 52% within 1 point | 51.56% routed | chip-06, `make check-utilization` |
-| Die | at most 7,743,000 um2 | 7,660,800 um2 (2880 x 2660 um) | chip-06, eco-03 (sign-off goals) |
+| Die | 7,660,800 um2 | 7,660,800 um2 (2880 x 2660 um) | chip-06, eco-03 (sign-off goals) |
 | Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 0.615% top, 0.048% partition (VSS) | chip-06, `make check-power` |
 | Current density on straps and vias | the kit's DC limits | worst item at 63.7% of its limit | chip-06, `make check-power` |
 | Scan | four balanced chains | 2,101 to 2,102 flops each, shifted intact at 20 MHz | chip-06, `make check-scan-shift` |
@@ -61,11 +70,11 @@ clean run's routed DEFs equal those of runs fe-08, chip-06 and eco-03.
 | Own checks on the ECO chip | as for the frozen chip | all pass: flat clock report 0.429 ns, scan shift through 8,421 flops, flat timing, setup margin, utilization 51.65%, power, reset | eco-03, `make eco-checks` |
 
 Run records are in [runs/](runs/), each figure with the run that made it; the run table is
-`runs/runs.csv` and the sign-off figures are `runs/signoff.csv`. The kit's extra DRC rules
-were not run, as a release leaves them out above 10,000 cells, and the SRAM macros and the
-partition are black boxes to the top's decks.
+`runs/runs.csv` and the sign-off figures are `runs/signoff.csv`. A release leaves the kit's extra
+DRC rules out above 10,000 cells; `make decks-extra` ran them once for release 1.1 (run eco2-01). The
+SRAM macros and the partition are black boxes to the top's decks.
 
-Open items, none of them a sign-off check:
+Open items of release 1.0, none of them a sign-off check of release 1.0:
 
 - The channel under the lower tag SRAM: global route leaves 40 gcell edges over the adjusted
   capacity in the whole core, 18 of them in the channel and over the lower tag SRAM, by one or
@@ -75,7 +84,10 @@ Open items, none of them a sign-off check:
   partition). Each was worked through the RTL and changes no port and no register once the reset
   has ended (`tb/README.rst`); three are flops without reset that differ only with `test_mode` at
   1, where the specification defines no function. No test catches them, so none was added.
-- The kit's extra DRC rules were not run (above).
+- The kit's extra DRC rules, run once on release 1.1's GDS (run eco2-01), find release 1.0's 56 bond
+  pad openings 10.7 um from the seal ring against the kit's recommended 25 um for wire bonding
+  (Pad.dR). The pads and the seal ring are base layers, which release 1.1 may not change; the row
+  stands in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -115,6 +127,9 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 | `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each and on the ECO, then every own check on the routed levels |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
 | `make eco-checks` | the own checks on the ECO chip, from its sign-off run |
+| `make eco2-signoff` | release 1.1: the metal-only change on the ECO chip, its equivalence and its sign-off |
+| `make eco2-checks` | the own checks on the release 1.1 chip, from its sign-off run |
+| `make decks-extra` | the decks with the kit's extra rules on the partition and the release 1.1 chip |
 | `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
 | `make handoff` | the hand-off views of each level and of the ECO chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
@@ -148,6 +163,62 @@ handoff-goslarite_chip` and `make handoff-goslarite_chip_eco` build one level ea
 | `LEVEL.v` | the routed netlist, with the scan chains |
 | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | parasitics per corner |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints per mode |
+
+## Release 1.1
+
+Release 1.1 adds the type 24 parts rule (`doc/plan.rst` and `doc/interface.rst`, section Type 24
+parts rule (release 1.1)): with `POSITION_RULE[0]` at 1, a pair in which either tag's type reads 24
+matches only when tag bit 5, the part number's LSB, is equal, unless the pair is two copies of one
+transmission (same slot and channel, other beams). The rule was reviewed before the netlist change
+(findings R30 to R35 in `doc/design_review.rst`), is modelled behind a switch and generated into
+`tests/cases/eco_parts`, and is made as a metal-only change of release 1.0's ECO chip: no cell,
+pad or macro is added, removed, moved or resized, and release 1.0's front-end fill stays.
+
+| Commit | What it fixes |
+|---|---|
+| 6489eca | the rule in the specification, with the review's findings |
+| c026ad0 | the model and the release 1.1 vectors |
+| e883d14, 736cc9c | the RTL and testbench patches (`eco/release-1.1`) |
+| 9f2a244, 4285c59 | the metal-only flow and its sign-off configuration, as run eco2-01 ran them |
+
+`make eco2-final` maps the condition onto 27 free spare gates of the match group (8 NOR2, 10 NAND2
+and 9 MUX2 of 39 free of those kinds; places in `runs/eco2-01-metal-only.rst`), routes the 81 touched
+nets again on release 1.0's routed database, works out the metal fill again over release 1.0's
+front-end fill and compares the base layers with release 1.0's GDS. `make eco2-equivalence` proves the
+routed netlist equal to the netlist synthesized from the patched RTL, and `make eco2-signoff` runs
+`signoff/goslarite_chip_eco2.toml`, whose `[frozen]` table holds the base layers, the clock tree,
+ports, pins, pin order, outline and the TopVia2 and TopMetal2 wiring, with goals of no added,
+removed, resized or moved cell. `make signoff` now runs all four configurations and the own checks
+on the three chips, and `make handoff` writes the release 1.1 chip's views too.
+
+| Target | Limit | Measured (run eco2-01) |
+|---|---|---|
+| Cells added, removed, resized, moved | 0 each | 0 each (sign-off goals); base layers, clock tree, pins and outline unchanged (frozen check) |
+| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.097 ns (sign-off) |
+| New paths through the spares | met | setup +2.543 ns (func, slow), hold +0.355 ns (func, fast); shift +42.827 / +0.355 ns (layout stage) |
+| DRC and LVS, main rules and density | no marker | none (sign-off) |
+| Kit's extra DRC rules | no marker | partition: none; chip: 56 Pad.dR markers in release 1.0's pad ring (open) |
+| Equivalence | proved | routed netlist equal to the synthesized patched RTL (flow's check, certificate accepted); sign-off's equiv leaves 8 distance registers undecided (open, `tool:`) |
+| Testbench, coverage, mutants | bars | 12 runs pass (35.3 s at best, 36.5 to 45.0 s on a shared machine, against 40 s); mutants 29 of 30 and 19 of 20 (sign-off) |
+
+Open items of release 1.1:
+
+- Sign-off's equivalence check leaves the next state of the match lanes' Hamming distance registers
+  undecided: synthesis of the patched RTL builds their 38-bit population count as another adder tree
+  than the frozen cells hold, which a metal-only change keeps. The flow's own proof against that same
+  synthesized netlist stands in (`signoff/pending`, run eco2-01). A proof of the routed netlist
+  against the RTL itself (`make eco2-equivalence-rtl`) ends undecided, as it does on release 1.0.
+- The release run (`signoff run --release`) and the own checks on the release 1.1 chip are recorded in
+  run eco2-01; one clean `make signoff` of release 1.1 has not been run.
+- The testbench's twelve runs need 35.3 s at best and up to 45 s on a loaded machine, against the
+  sign-off's 40 s aim; release 1.0's took up to 42.2 s the same way.
+- Each lane's decode of the old tag's type is caught by one composed burst only
+  (`eco/release-1.1/README.rst`).
+
+Sign-off runs in this release were made with 8 threads for synthesis and layout and 4 to 8 sign-off
+jobs. The clean `make signoff` runs of release 1.0 took 67 to 72 minutes with 8 threads
+(`runs/signoff-clean-02.rst`, `runs/signoff-clean-03.rst`) and 169 minutes with the make file's
+defaults (4 threads, 6 sign-off jobs).
 
 ## Documents
 
