@@ -139,3 +139,29 @@ openings stands 10.7 um from the seal ring (for example x 47.135 um against the 
 west side). The pads, their openings and the seal ring are release 1.0's base layers, so a metal-only
 change cannot mend it; it is a fault of release 1.0 and stands in ``signoff/pending``. No marker lies in
 the metal layers.
+
+Own checks
+----------
+
+``make eco2-checks`` on the release 1.1 chip, from the sign-off run with ``--record`` (10 min 23 s):
+every check passes.
+
+==========================  ==============================================================
+check                       result
+==========================  ==============================================================
+scan shift                  4 chains intact through 8,421 flops of the chip and 4,556 of the
+                            partition, 64 bits each
+four-state reset            8 control outputs of the chip and 3 of the partition, no unknown
+flat timing                 setup met, hold +0.0431 ns (func, fast)
+flat clock report           0.429 ns from the mean at ``u_search.odd_capture[58]`` (bar 0.5)
+setup margin                +0.1346 ns edge-triggered (top func, slow)
+utilization                 51.65 % against 52 % within 1 point
+current density, IR drop    worst item 63.7 % of its limit; worst rail VSS 0.664 % of 3 %
+==========================  ==============================================================
+
+Release run
+-----------
+
+``signoff run signoff/goslarite_chip_eco2.toml --release`` (6 jobs, 18 min 28 s): SIGNOFF FAIL, 31
+checks pass and equiv fails, since a release allows no open row. Release 1.1 is therefore not signed
+off. One clean ``make signoff`` of the four configurations was not run.

@@ -23,8 +23,8 @@ run eco-03).
 ## Status
 
 **Release 1.1 is not signed off.** On the release 1.1 chip `signoff run` gives SIGNOFF OPEN: 30
-checks pass and one row is open, a `tool:` row on the equivalence check (below); every own check
-that was run on it passes (below). Release 1.0 still rebuilds and signs off from this checkout:
+checks pass and one row is open, a `tool:` row on the equivalence check (below), and `--release`
+gives SIGNOFF FAIL for that row; every own check passes on it (run eco2-01). Release 1.0 still rebuilds and signs off from this checkout:
 SIGNOFF PASS on the partition (29 checks), the frozen top (31) and the ECO chip (32), with the
 locked limits that pin the die to 7,660,800 um2 (run eco2-01's rebuild, 8 threads). One `make
 signoff` of release 1.1 from a clean checkout has not been run (section Release 1.1).
@@ -208,8 +208,9 @@ Open items of release 1.1:
   than the frozen cells hold, which a metal-only change keeps. The flow's own proof against that same
   synthesized netlist stands in (`signoff/pending`, run eco2-01). A proof of the routed netlist
   against the RTL itself (`make eco2-equivalence-rtl`) ends undecided, as it does on release 1.0.
-- The release run (`signoff run --release`) and the own checks on the release 1.1 chip are recorded in
-  run eco2-01; one clean `make signoff` of release 1.1 has not been run.
+- `signoff run --release` on the release 1.1 chip gives SIGNOFF FAIL (31 passed, equiv failed), as a
+  release allows no open row. Every own check passes on the chip (`make eco2-checks`, run eco2-01). One
+  clean `make signoff` of release 1.1 has not been run.
 - The testbench's twelve runs need 35.3 s at best and up to 45 s on a loaded machine, against the
   sign-off's 40 s aim; release 1.0's took up to 42.2 s the same way.
 - Each lane's decode of the old tag's type is caught by one composed burst only
