@@ -5,14 +5,16 @@ PNR_THREADS ?= 4
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
 
-# synthesis of one level
+# synthesis of one level; a target may set SYNTH_SCRIPT to tools/synth_like.tcl, which also writes the run's
+# choices, and SYNTH_LIKE to an earlier run's choices, whose operators it then builds alike
 # $(call synthesize,TOP,RTL FILES,SDC,LIBERTY FILES,MACRO LEFS,OUTPUT FOLDER)
+SYNTH_SCRIPT ?= tools/synth.tcl
 synthesize = mkdir -p $(6) && \
 	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(5)" SYNTH_OUT=$(6) \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_KEEP_GATES="$(CLOCK_GATE_CELLS)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) \
-	gatesyn --run-record $(6)/run.json tools/synth.tcl > $(6)/synth.log 2>&1
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIKE="$(SYNTH_LIKE)" \
+	gatesyn --run-record $(6)/run.json $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1
 
 # one stage of the layout flow, a Tcl script of OpenROAD commands
 # $(call layout,SCRIPT,LOG)
