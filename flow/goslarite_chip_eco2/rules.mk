@@ -12,7 +12,7 @@ ECO2_RTL = $(shell $(PYTHON) $(CHIP_FLOW)/top_files.py $(CHIP) $(ECO2_BUILD)/rtl
 ECO2_FROM ?= $(ECO_BUILD)
 ECO2_START := $(ECO2_FROM)/final/$(CHIP)
 
-.PHONY: eco2-rtl eco2-synth eco2-map eco2-layout eco2-final eco2-equivalence eco2-equivalence-rtl eco2-signoff eco2-checks \
+.PHONY: eco2-rtl eco2-synth eco2-cones eco2-map eco2-layout eco2-final eco2-equivalence eco2-equivalence-rtl eco2-signoff eco2-checks \
 	eco2-routed-image eco2-config
 
 $(ECO2_STAMPS)/rtl.sha: FORCE
@@ -24,16 +24,46 @@ $(ECO2_BUILD)/applied.json: $(ECO2_STAMPS)/rtl.sha
 
 eco2-rtl: $(ECO2_BUILD)/applied.json
 
-# the patched RTL synthesized as the frozen top was: the reference of the sign-off's equivalence
-$(ECO2_STAMPS)/synth.sha: $(ECO2_BUILD)/applied.json FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $(ECO2_RTL) $(CHIP_SDC) tools/synth.tcl $(ECO_LIBS_SLOW) $(ECO_PARTITION_LEF) \
-		--setting="$(ECO_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)"
+# release 1.0's synthesis run again to write the choices that built its netlist, which must come out the same
+# byte for byte
+ECO2_LIKE := $(ECO2_BUILD)/like/choices.txt
 
+$(ECO2_STAMPS)/like.sha: $(ECO_BUILD)/synth/$(CHIP).v FORCE
+	@mkdir -p $(ECO2_STAMPS)
+	@$(PYTHON) flow/common/stamp.py $@ $(ECO_RTL) $(CHIP_SDC) tools/synth.tcl tools/synth_like.tcl $(ECO_LIBS_SLOW) \
+		$(ECO_PARTITION_LEF) $< --setting="$(ECO_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)"
+
+$(ECO2_LIKE): SYNTH_SCRIPT := tools/synth_like.tcl
+$(ECO2_LIKE): SYNTH_LIKE :=
+$(ECO2_LIKE): $(ECO2_STAMPS)/like.sha
+	$(call synthesize,$(CHIP),$(ECO_RTL),$(CHIP_SDC),$(ECO_LIBS_SLOW),$(ECO_MACRO_LEFS),$(ECO2_BUILD)/like) || \
+		{ tail -20 $(ECO2_BUILD)/like/synth.log; exit 1; }
+	cmp $(ECO2_BUILD)/like/$(CHIP).v $(ECO_BUILD)/synth/$(CHIP).v || \
+		{ echo "eco2: release 1.0's synthesis did not come out as before, so its choices can't be used"; rm -f $@; exit 1; }
+
+# the patched RTL synthesized as the frozen top was, with the operators built as release 1.0's were: the reference
+# of the sign-off's equivalence, whose registers the routed chip's frozen adder trees then match
+$(ECO2_STAMPS)/synth.sha: $(ECO2_BUILD)/applied.json $(ECO2_LIKE) FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(ECO2_RTL) $(CHIP_SDC) tools/synth.tcl tools/synth_like.tcl $(ECO2_LIKE) \
+		$(ECO_LIBS_SLOW) $(ECO_PARTITION_LEF) --setting="$(ECO_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)"
+
+$(ECO2_BUILD)/synth/$(CHIP).v: SYNTH_SCRIPT := tools/synth_like.tcl
+$(ECO2_BUILD)/synth/$(CHIP).v: SYNTH_LIKE := $(ECO2_LIKE)
 $(ECO2_BUILD)/synth/$(CHIP).v: $(ECO2_STAMPS)/synth.sha
 	$(call synthesize,$(CHIP),$(ECO2_RTL),$(CHIP_SDC),$(ECO_LIBS_SLOW),$(ECO_MACRO_LEFS),$(ECO2_BUILD)/synth) || \
 		{ tail -20 $(ECO2_BUILD)/synth/synth.log; exit 1; }
 
 eco2-synth: $(ECO2_BUILD)/synth/$(CHIP).v
+
+# the match lanes' distance registers against release 1.0's synthesis: gate by gate, and by the share of release
+# 1.0's inner points that the new cones compute too, on which the equivalence proof pairs the two; a report
+ECO2_CONES := u_search\.u_match_(even|odd)\.distance_b\[[0-9]+\]
+
+$(ECO2_BUILD)/synth/cones.txt: $(ECO2_BUILD)/synth/$(CHIP).v $(ECO2_FLOW)/cone_compare.py
+	$(PYTHON) $(ECO2_FLOW)/cone_compare.py $(addprefix --liberty ,$(ECO_LIBS_SLOW)) --reference $(ECO_BUILD)/synth/$(CHIP).v \
+		--netlist $< --registers '$(ECO2_CONES)' --report $@ > /dev/null
+
+eco2-cones: $(ECO2_BUILD)/synth/cones.txt
 
 # the condition on the spare gates, as a change list
 ECO2_MAP_SETTINGS := --hold scan_en=0 --hold test_mode=0
