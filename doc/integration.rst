@@ -148,7 +148,8 @@ bonding plan unchanged, because its change lies in the match logic and its layou
 frozen top's database. The release 1.1 chip keeps every layer of the ECO chip below Metal1's wiring
 and above TopMetal1, so its pads, bond pads and seal ring are those of release 1.0 too. The kit's
 extra rules find each bond pad's opening 10.7 um from the seal ring, where the kit recommends 25 um
-for wedge bonding (run eco2-01); the bonding process must allow for it.
+for wedge bonding (run eco2-01), and the bonding process must allow for it. Section Pad ring room for
+the next base-layer revision gives what the next base-layer revision changes.
 
 The frame link pads stand in the lower half of the west side, beside the frame link receiver,
 and the message link pads in the west half of the south side, beside the transmitter, with
@@ -340,6 +341,122 @@ Core bounding box    (350.400, 351.540) to (2530.080, 2302.020)
 The notch takes the core's north-east corner, so its north and east edges are the core's. The east
 pads beside it carry supplies, and the two scan pads beside it on the north side are wired west in
 the gap between the pad ring and the core ring, so no signal wire crosses it.
+
+Pad ring room for the next base-layer revision
+----------------------------------------------
+
+The kit's rule deck recommends, as rule Pad.dR, at least 25 um from a bond pad's opening (Passiv
+within dfpad) to the seal ring's Activ within EdgeSeal, for wedge bonding. The extra-rules run of
+release 1.1 (run eco2-01) found each of the 56 openings 10.7 um from it. Release 1.1 changes no base
+layer, so the openings stay where release 1.0 put them, and the next base-layer revision must move
+them inward on the same 2880 x 2660 um die.
+
+The figures below were measured on the final GDS and DEF of release 1.0's ECO chip (run eco-03) with
+``make pad-ring-room``, which runs ``scripts/pad_ring_room.py``. The final layouts of the frozen top
+(run chip-06) and of release 1.1 (run eco2-01) give the same figures. Each distance is taken between
+the nearest edges, as the rule deck takes it. The script stops with an error where its input lacks a
+layer or cell that it measures, and ``make pad-ring-room-no-seal`` shows this on a copy of the GDS
+without its seal ring.
+
+===========================================  =======  =======  =======  =======
+Edge, um from the die edge of the side       North    East     South    West
+===========================================  =======  =======  =======  =======
+seal ring, outer edge (its Passiv ring)      25.000   25.000   25.000   25.000
+seal ring, outer edge of EdgeSeal            32.200   32.200   32.200   32.200
+seal ring, inner edge (Activ, metals)        36.400   36.400   36.400   36.400
+bond pad, outer edge                         45.000   45.000   45.000   45.000
+opening, outer edge                          47.135   47.135   47.135   47.135
+opening, inner edge                          112.860  112.860  112.860  112.860
+bond pad inner edge, I/O cell outer edge     115.000  115.000  115.000  115.000
+I/O cell, inner edge                         295.000  295.000  295.000  295.000
+core ring, outer edge                        329.980  321.920  323.540  322.400
+core box edge                                357.980  349.920  351.540  350.400
+===========================================  =======  =======  =======  =======
+
+===========================================  =======  =======  =======  =======
+Figure (um), release 1.0, run eco-03         North    East     South    West
+===========================================  =======  =======  =======  =======
+seal ring width                              11.400   11.400   11.400   11.400
+seal ring to I/O cell                        78.600   78.600   78.600   78.600
+bond pad to I/O cell (gap, abutting)         0.000    0.000    0.000    0.000
+opening to seal ring (Pad.dR), least         10.735   10.735   10.735   10.735
+opening to Activ of its I/O cell (Pad.d1R)   8.140    8.140    8.140    8.140
+room, I/O cell to core ring, least           34.980   26.920   28.540   27.400
+core ring outer edge to core box             28.000   28.000   28.000   28.000
+signal nets routed along the room            2        2        4        34
+most wires side by side in the room          1        2        3        28
+===========================================  =======  =======  =======  =======
+
+Every side is drawn alike from the die edge to the I/O cells, so the distance of 10.735 um holds at
+every opening. Each bond pad lies wholly outside its I/O cell, abutting it, 5 um in from the cell's
+side edge, and its opening is inset 2.135 um in the 70 x 70 um pad. The floorplan's 45 um for the
+seal ring (section Die) thus holds the kit's 25 um edge box, the 11.4 um ring and 8.6 um up to the
+bond pad. The room is the same along each side, because the pad ring's inner edge and the core ring
+are both straight. It differs between the sides because the core box is rounded to the site and row
+grid and the die to 10 um. The west side's room carries the most wiring, 34 nets on Metal2, Metal4
+and TopMetal1, at most 28 of them side by side beside the frame link pads (y = 1510.7 um).
+
+Every opening must move inward by at least 25 - 10.735 = 14.265 um. The revision moves the whole pad
+ring (I/O cells, corner cells, I/O fillers and bond pads) 15 um inward on every side, which puts each
+opening 25.735 um from the seal ring. Neither the seal ring nor the die can give the distance
+instead. The seal ring is the kit's, drawn for the die's size within its 25 um edge box, and the die
+stays 2880 x 2660 um, so the whole move is taken from the room between the pad ring and the core
+ring.
+
+==========================================  ========================  ========================
+Quantity                                    Release 1.0               Revision
+==========================================  ========================  ========================
+die                                         2880 x 2660 um            unchanged
+seal ring                                   kit's, 25.0 to 36.4 um    unchanged
+                                            from the die edge
+bond pad, outer edge                        45 um from the die edge   60 um
+opening to seal ring                        10.735 um                 25.735 um
+I/O cells                                   115 to 295 um             130 to 310 um
+room, north, east, south, west              34.98, 26.92, 28.54,      19.98, 11.92, 13.54,
+                                            27.40 um                  12.40 um
+floorplan margin (seal ring, bond pad,      45, 70, 180, 55 um        60, 70, 180, 40 um
+pad cell, gap to the core, 350 um in all)
+pad pitch, north and south                  163.6 um                  161.4 um
+pad pitch, east and west                    147.9 um                  145.7 um
+pad positions along each side               as in section Pads and    up to 14 um toward the
+                                            leads                     side's middle
+core ring                                   two 10 um rings 4 um      unchanged
+                                            apart, 4 um off the core
+core box                                    2179.68 x 1950.48 um at   unchanged
+                                            (350.40, 351.54)
+notch                                       1270.08 x 650.16 um       unchanged
+utilization of the free L (run eco-03)      51.65 %                   unchanged
+==========================================  ========================  ========================
+
+Every pad keeps its side and lead, and the same pads stand beside the notch, so the bonding plan
+keeps its lead order, and each bond wire ends 15 um further in. The gap between two pads shrinks to
+81.4 um on the north and south sides and 65.7 um on the east and west sides.
+
+The core ring, the core box, the notch and the utilization need not change. The least room left,
+11.92 um on the east side, is several times the kit's spacing between the ring and the I/O cells'
+own rails on TopMetal1 (1.64 um, the rails end 2 um inside the cells) and TopMetal2 (2.0 um). On the
+west side 12.4 um holds 25 tracks at the 0.48 um pitch on each of Metal2 and Metal4, so the 28 wires
+that ran side by side there fit on two layers, and the router may also take them into the core.
+Keeping the room instead by shrinking the core box 30 um in each direction would raise the
+utilization to about 55.7 %, outside the specification's 52 % within one point.
+
+The bond pads cannot move onto the kit's I/O cells instead. The cell is 80 x 180 um, and its pad pin
+is a strip 3 um deep along its outer edge. Activ and other nets' Metal2 begin 6.0 um in, the IOVSS
+rail 7.0 um in on Metal3 to TopMetal1 and 8.5 um in on TopMetal2, gate poly 8.38 um in and TopVia2
+9.3 um in. The bond pad is drawn on Metal2 to TopMetal2 over its whole area, so an overlap past the
+strip shorts the pad to IOVSS, and an opening over the cell would have devices and TopVia2 under
+it, which rules Pad.jR and Pad.kR exclude. A bond pad wholly over its cell would need 70 um of the
+cell's height free of other nets, while the cell's rails fill Metal3 to TopMetal1 from 7 to 178 um
+and TopMetal2 from 8.5 to 132.5 um. An overlap of the 3 um strip alone would save 3 um of room but
+bring each opening 3 um closer to the cell's Activ, so the bond pads keep abutting their cells.
+
+Rule Pad.d1R recommends at least 11.2 um from an opening to Activ inside the chip, and each opening
+stands 8.14 um from the Activ that its I/O cell draws 6.0 um inside its outer edge. The extra-rules
+run did not report it, because it takes the kit's I/O cells as black boxes. Meeting Pad.d1R as well
+would need the bond pads 3.06 um off their cells, joined to the pad pin by metal of the pad net, and
+the I/O cells 18.06 um inward, which leaves 8.86, 10.48, 9.34 and 16.92 um of room on the east,
+south, west and north sides. This arrangement was not worked out further. The revision's layout is
+to be checked again with the kit's extra rules (``make decks-extra``).
 
 Scan chains
 -----------

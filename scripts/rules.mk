@@ -237,6 +237,25 @@ check-reset-xcheck-dropped:
 	$(PYTHON) $(CHECKS_CASES)/reset_xcheck/drop_reset.py --rtl rtl --out $(XCHECK_DROPPED)/rtl
 	! $(call reset_xcheck,$(XCHECK_CHIP) $(addprefix --source $(XCHECK_DROPPED)/,$(CHIP_RTL_FILES)),$(XCHECK_DROPPED))
 
+# room across each side of the pad ring of release 1.0's ECO chip: seal ring, bond pads and their openings,
+# I/O cells and the gap to the core ring; it reads the layout and never rebuilds it
+PAD_RING_LAYOUT ?= $(BUILD)/goslarite_chip_eco/final/goslarite_chip
+PAD_RING_ROOM = $(PYTHON) scripts/pad_ring_room.py --def $(PAD_RING_LAYOUT).def --gds
+
+.PHONY: pad-ring-room pad-ring-room-no-seal
+
+pad-ring-room:
+	$(PAD_RING_ROOM) $(PAD_RING_LAYOUT).gds
+
+# the bad input: a copy of that GDS without its seal ring
+PAD_RING_NO_SEAL := $(CHECKS_BUILD)/pad_ring_room
+
+pad-ring-room-no-seal:
+	mkdir -p $(PAD_RING_NO_SEAL)
+	$(PYTHON) $(CHECKS_CASES)/pad_ring_room/drop_seal_ring.py --gds $(PAD_RING_LAYOUT).gds --out $(PAD_RING_NO_SEAL)/no_seal.gds
+	! $(PAD_RING_ROOM) $(PAD_RING_NO_SEAL)/no_seal.gds 2> $(PAD_RING_NO_SEAL)/no_seal.log
+	grep "no seal ring" $(PAD_RING_NO_SEAL)/no_seal.log
+
 checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
 	check-reset-xcheck
 
