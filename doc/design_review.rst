@@ -8,7 +8,9 @@ the design R20 from the search unit's own testbench and R21 from the sign-off cr
 the first layout. R22 to R29 come from a review of the ECO's position-report
 rule in the specification and the interface specification, before the rule's
 RTL was written, with each case worked on the reference model, and R30 to R35
-from a review of release 1.1's type 24 parts rule before its netlist change. Every fix is
+from a review of release 1.1's type 24 parts rule before its netlist change. R36 to R38
+come from the work that finished release 1.1: its equivalence proof, the measurement of the
+pad ring and its testbench. Every fix of R1 to R35 is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -393,3 +395,27 @@ a run that does not exist yet.
      - The paragraph names the run on the frozen RTL and the ECO chip's
        testbench on the RTL with the rule and on its netlists.
      - none needed (record)
+   * - R36
+     - Any change of the RTL text makes synthesis draw the cells anew over
+       the whole chip. Release 1.1's netlist built its match lanes' 38-bit
+       population count as another adder tree than release 1.0's, which the
+       metal-only chip keeps, and the sign-off's equivalence check left
+       bits 1 to 4 of ``distance_b`` in both lanes undecided on its conflict
+       limit. Putting the parts condition in a module of its own did not
+       change that.
+     - major
+     - Release 1.1 is synthesized with the operator choices of release
+       1.0's synthesis (``make eco2-synth``), whose netlist is rebuilt and
+       compared byte for byte first; all 55 operators come out as in
+       release 1.0.
+     - run eco2-02 (sign-off ``equiv`` passes, 13 s); the clean
+       ``make signoff`` of release 1.1
+   * - R37
+     - Each bond pad opening stands 8.14 um from the Activ of its I/O cell,
+       where the kit's rule Pad.d1R recommends 11.2 um. The extra-rules run
+       takes the I/O cells as black boxes and does not report it.
+     - minor
+     - Not fixed: a base-layer revision. The section Pad ring room for the
+       next base-layer revision of the integration notes gives the
+       arrangement that would meet it.
+     - ``make pad-ring-room`` (release 1.0's ECO chip, run eco-03)
