@@ -1539,6 +1539,9 @@ the alias of section Ageing; and position reports and other types with
 vectors fail with the rule replaced by a wrong one: a both-24 condition, one
 side's type only, tag bit 4 or both part bits compared, the condition applied
 to the copies of one transmission too, and the condition not following
-``POSITION_RULE[0]``. Release 1.0's vectors keep their expected results on
+``POSITION_RULE[0]``. In each match lane, a decode of the old or the new
+type that reads 24 as 25, 26 or another type, or takes part number 2 or 3
+for 1, changes the outcome of at least two bursts of the vectors, which a
+self-test counts. Release 1.0's vectors keep their expected results on
 the release 1.1 chip where the model gives the same outcome, and are
 generated again for it where it does not.

@@ -21,7 +21,7 @@ from model import generate_cases as frozen  # noqa: E402
 from model import generate_eco_cases as release  # noqa: E402
 from model.engine import decode  # noqa: E402
 from model.formats import BURST_NIBBLES, pack_header, unpack_soft_field  # noqa: E402
-from model.generate_cases import Scenario, checked_copies, expect  # noqa: E402
+from model.generate_cases import Scenario, checked_copies, expect, single  # noqa: E402
 from model.generate_eco_cases import (STATIC_TYPE, EcoScenario, OnAirFleet, pair, position_report,  # noqa: E402
                                       type_errors, typed_frame, with_errors)
 from model.system import REGISTER_AGE_PERIOD, REGISTER_POSITION_RULE, ChipModel  # noqa: E402
@@ -32,6 +32,7 @@ OUT = Path(__file__).resolve().parent.parent / "tests" / "cases" / "eco_parts"
 # soft values of the type 24 part number: message bit 40 (its lsb) is sent first in its octet
 PART_LSB_POSITION = 32
 PART_MSB_POSITION = 33
+STATIC_VOYAGE_TYPE = 5
 
 NAMES = ("WESER EXPRESS", "NORDIC STAR", "ELBE PILOT", "KIEL TRADER", "HANSA BAY", "BALTIC WIND", "FEHMARN")
 SHIP_TYPES = (30, 37, 52, 60, 70, 80)
@@ -270,6 +271,102 @@ def scenario_parts():
     return scenario
 
 
+def move_lane(scenario, parity, fleet, rng):
+    """A type 5 burst that decodes alone when the next burst must land on an entry of the other parity.
+
+    Its type is not 24, so a lane that took is24(O) from the entry beside its own would read it differently.
+    """
+    if scenario.model.write_pointer % 2 != parity:
+        bits = typed_frame(STATIC_VOYAGE_TYPE, fleet.mmsi(), rng)
+        expect(scenario.burst(header(2000, 0), single(bits, rng, errors=1),
+                              note="type 5, moves the next burst to the other lane"), "decoded", 1)
+
+
+def misread_copy(bits, rng, scenario, wrong, alone):
+    """One copy, wrong and weak at the tag positions in wrong, that decodes alone (alone set) or fails alone."""
+    while True:
+        codes = with_errors(bits, rng, wrong, errors=1 if alone else 6)
+        if decodes([codes], scenario) == alone:
+            return codes
+
+
+def other_part_misread(scenario, rng, fleet, lane, slot, old_part, reads):
+    """A copy of one part that fails in the given lane, then copies of the other part whose types read as in
+    reads, 20 slots apart. Each is kept apart from the first part and decodes alone; with the first part it would
+    fail.
+    """
+    part_a, part_b = static_parts(fleet.mmsi(), rng)
+    old_bits, new_bits = (part_a, part_b) if old_part == "A" else (part_b, part_a)
+    new_part = "B" if old_part == "A" else "A"
+    while True:
+        old = failing_copy(old_bits, rng, scenario)
+        news = [misread_copy(new_bits, rng, scenario, type_errors(STATIC_TYPE, kind), True) for kind in reads]
+        if not any(decodes(news[:count][::-1] + [old], scenario) for count in range(1, len(news) + 1)):
+            break
+    move_lane(scenario, lane, fleet, rng)
+    expect(scenario.burst(header(slot, 1), old, note=f"part {old_part}, lane {lane}"), "failed", 1)
+    for index, (kind, codes) in enumerate(zip(reads, news)):
+        joined(scenario.burst(header(slot + 20 * (index + 1), 1 + index % 2), codes,
+                              note=f"part {new_part} reading type {kind}, {20 * (index + 1)} slots later: kept "
+                                   f"apart from part {old_part} in lane {lane}, decoded alone"), "decoded")
+
+
+def reads_24_after_misread(scenario, rng, fleet, lane, slot, old_part, old_reads):
+    """A copy of one part whose type reads old_reads, failing in the given lane, then a copy of the other part that
+    reads 24, 20 slots later. The new tag's type keeps them apart, and the new copy decodes alone.
+    """
+    part_a, part_b = static_parts(fleet.mmsi(), rng)
+    old_bits, new_bits = (part_a, part_b) if old_part == "A" else (part_b, part_a)
+    new_part = "B" if old_part == "A" else "A"
+    while True:
+        old = misread_copy(old_bits, rng, scenario, type_errors(STATIC_TYPE, old_reads), False)
+        new = misread_copy(new_bits, rng, scenario, (), True)
+        if not decodes([new, old], scenario):
+            break
+    move_lane(scenario, lane, fleet, rng)
+    expect(scenario.burst(header(slot, 1), old, note=f"part {old_part} reading type {old_reads}, lane {lane}"),
+           "failed", 1)
+    joined(scenario.burst(header(slot + 20, 2), new, note=f"part {new_part}, 20 slots later: kept apart by its own "
+                                                          "type, decoded alone"), "decoded")
+
+
+def scenario_parts_lanes():
+    scenario = PartsScenario("parts_lanes", "type and part number read wrong, with the old copy in each match lane")
+    rng = ais.make_rng(227)
+    fleet = OnAirFleet(rng)
+    for lane in (0, 1):
+        base = 100 + 1000 * lane
+
+        # the old copy reads 24 and the new one another repeating type: only the lane's decode of the old tag
+        # keeps the parts apart
+        other_part_misread(scenario, rng, fleet, lane, base, "A", (25, 16))
+        other_part_misread(scenario, rng, fleet, lane, base + 100, "B", (25, 8))
+
+        # the old copy reads 25 or 8 and the new one 24: the new tag's decode keeps them apart
+        reads_24_after_misread(scenario, rng, fleet, lane, base + 200, "B", 25)
+        reads_24_after_misread(scenario, rng, fleet, lane, base + 300, "A", 8)
+
+        # type 25 copies of one message, one with tag bit 5 read wrong: neither reads 24, so they are combined
+        for corrupt_old in (True, False):
+            move_lane(scenario, lane, fleet, rng)
+            which = "old" if corrupt_old else "new"
+            slot = base + 400 if corrupt_old else base + 500
+            pair(scenario, typed_frame(25, fleet.mmsi(), rng), rng, header(slot, 1), header(slot + 40, 2), True,
+                 tag_errors=[PART_LSB_POSITION], corrupt_old=corrupt_old,
+                 note=f"type 25, {which} copy's tag bit 5 reads wrong, lane {lane}")
+
+        # part number 2 and 3: the lsb alone is compared, so each copy is combined with its own part
+        for part, corrupt_old in (("A", False), ("B", True)):
+            move_lane(scenario, lane, fleet, rng)
+            part_a, part_b = static_parts(fleet.mmsi(), rng)
+            which = "new copy reads part number 2" if part == "A" else "old copy reads part number 3"
+            slot = base + 700 if part == "B" else base + 600
+            pair(scenario, part_a if part == "A" else part_b, rng, header(slot, 1), header(slot + 40, 2), True,
+                 tag_errors=[PART_MSB_POSITION], corrupt_old=corrupt_old, note=f"part {part}, {which}, lane {lane}")
+        scenario.check()
+    return scenario
+
+
 def scenario_parts_enable():
     scenario = PartsScenario("parts_enable", "position reports and other types as on release 1.0 with "
                                              "POSITION_RULE 1, type 24 parts combined as on the frozen chip with 0")
@@ -363,7 +460,7 @@ def release_comparison():
         yield scenario, changed
 
 
-SCENARIOS = [scenario_parts, scenario_parts_enable]
+SCENARIOS = [scenario_parts, scenario_parts_enable, scenario_parts_lanes]
 
 
 def all_scenarios():

@@ -952,7 +952,7 @@ def test_parts_rule_in_system():
 
 
 PARTS_CASES = CASES / "eco_parts"
-PARTS_SCENARIOS = ("parts", "parts_enable")
+PARTS_SCENARIOS = ("parts", "parts_enable", "parts_lanes")
 
 
 def test_parts_vectors_replay():
@@ -964,6 +964,7 @@ def test_parts_vectors_replay():
         assert eco_outcome(path, parts=True), path.name
         assert not eco_outcome(path, eco=False), f"{path.name} passes on the frozen chip"
     assert not eco_outcome(PARTS_CASES / "parts.stim.hex"), "parts passes on release 1.0"
+    assert not eco_outcome(PARTS_CASES / "parts_lanes.stim.hex"), "parts_lanes passes on release 1.0"
     assert eco_outcome(PARTS_CASES / "parts_enable.stim.hex"), "parts_enable differs from release 1.0"
 
 
@@ -1083,6 +1084,120 @@ def test_parts_vectors_catch_rule_variants():
     assert results.pop("as specified") == list(PARTS_SCENARIOS), "the rule as written fails its vectors"
     for name, passing in results.items():
         assert len(passing) < len(PARTS_SCENARIOS), f"the release 1.1 vectors pass with the parts rule's {name}"
+
+
+def burst_outcomes(path):
+    """What each full burst of a release 1.1 scenario shows at the ports on the model: its outcome and message."""
+    stimulus = read_hex(path)
+    model = ChipModel(eco=True, parts=True)
+    outcomes = []
+    link_time = 0
+    count, width = stimulus[0], stimulus[1]
+    for index in range(count):
+        record = stimulus[2 + width * index:2 + width * (index + 1)]
+        operation = record[0] >> 24
+        if operation == 0x01:
+            vector = sum(word << (32 * k) for k, word in enumerate(record[4:24]))
+            link_time += record[1] + record[3] + (record[0] & 0xFFFF)
+            if record[0] & 0xFFFF == 154:
+                outcome = model.burst(vector & ((1 << 64) - 1), formats.unpack_soft_field(vector >> 64),
+                                      time=int(link_time * 10 / 8.47), settled=True)
+                outcomes.append((outcome.kind, outcome.message))
+            else:
+                model.cut_burst()
+        elif operation == 0x02:
+            if (record[0] >> 16) & 0xFF == 0:
+                link_time += record[1] + 200
+            model.write_register(record[2], record[3], time=int(link_time * 10 / 8.47))
+        elif operation == 0x03:
+            link_time += record[1]
+        else:
+            break
+    return outcomes
+
+
+def lane_faults():
+    """Wrong type 24 decodes and part compares of one match lane (even or odd old entry) or of the new tag.
+
+    Each is side, decode, compare: the decode that replaces is24 on that side, or "beside" for a lane that takes
+    is24(O) from the other lane's capture, the entry beside its own; the compare that replaces the part bits'
+    difference in that lane.
+    """
+    def reads(kind):
+        return lambda tag: message_type(tag) == kind
+
+    def either(kind):
+        return lambda tag: message_type(tag) in (24, kind)
+
+    faults = {}
+    for side in ("even", "odd", "new"):
+        for kind in (25, 26, 28, 16, 8, 56):
+            faults[f"{side}: reads {kind} in place of 24"] = (side, reads(kind), None)
+        faults[f"{side}: reads 24 and 25"] = (side, either(25), None)
+    for side in ("even", "odd"):
+        faults[f"{side}: is24(O) of the entry beside"] = (side, "beside", None)
+        faults[f"{side}: both part number bits"] = (side, None, lambda new, old: part_number(new) != part_number(old))
+        faults[f"{side}: tag bit 4"] = (side, None, lambda new, old: (new >> 4 & 1) != (old >> 4 & 1))
+    return faults
+
+
+def lane_fault_counts(names=PARTS_SCENARIOS):
+    """For each lane fault, the number of bursts of each release 1.1 scenario whose outcome it changes."""
+    import model.match as match
+    import model.system as system
+    from model.match import beam
+    files = {name: PARTS_CASES / f"{name}.stim.hex" for name in names}
+    specified = {name: burst_outcomes(path) for name, path in files.items()}
+    seen = {}
+    original_scan = system.ChipModel.scan_order
+    original_compare = system.compare
+
+    def scan(model, entry):
+        for candidate in original_scan(model, entry):
+            seen["model"], seen["candidate"] = model, candidate
+            yield candidate
+
+    def faulty(side, decode, differs):
+        def variant(new_tag, old_tag, thresholds):
+            matched, same = match.compare(new_tag, old_tag, replace(thresholds, parts_rule=False))
+            if not (thresholds.position_rule and thresholds.parts_rule):
+                return matched, same
+            lane = ("even", "odd")[seen["candidate"] % 2]
+            new_static = message_type(new_tag) == 24
+            old_static = message_type(old_tag) == 24
+            differ = part_bit(new_tag) != part_bit(old_tag)
+            if side == "new" and decode:
+                new_static = decode(new_tag)
+            if side == lane and decode == "beside":
+                old_static = message_type(seen["model"].tags[seen["candidate"] ^ 1]) == 24
+            elif side == lane and decode:
+                old_static = decode(old_tag)
+            if side == lane and differs:
+                differ = differs(new_tag, old_tag)
+            if not (same and beam(new_tag) != beam(old_tag)) and (new_static or old_static) and differ:
+                matched = False
+            return matched, same
+        return variant
+
+    counts = {}
+    system.ChipModel.scan_order = scan
+    try:
+        system.compare = faulty("new", None, None)
+        assert {name: burst_outcomes(path) for name, path in files.items()} == specified, "the rule as a lane fails"
+        for fault, (side, decode, differs) in lane_faults().items():
+            system.compare = faulty(side, decode, differs)
+            counts[fault] = {name: sum(planned != found for planned, found in zip(specified[name],
+                                                                                  burst_outcomes(path)))
+                             for name, path in files.items()}
+    finally:
+        system.ChipModel.scan_order = original_scan
+        system.compare = original_compare
+    return counts
+
+
+def test_parts_vectors_catch_lane_faults():
+    for fault, counts in lane_fault_counts().items():
+        assert counts["parts_lanes"] >= 2, f"parts_lanes changes {counts['parts_lanes']} bursts with {fault}"
 
 
 def main():
