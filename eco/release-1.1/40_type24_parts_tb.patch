@@ -1,6 +1,75 @@
 --- a/tb/goslarite_tb.sv
 +++ b/tb/goslarite_tb.sv
-@@ -693,7 +693,26 @@
+@@ -192,9 +192,12 @@
+         return random_state;
+     endfunction
+ 
++    // the case or the bursts being played, named in each error
++    string part_name = "";
++
+     function automatic void fail(input string text);
+         errors++;
+-        $display("ERROR %0t %s", $realtime, text);
++        $display("ERROR %0t %s%s", $realtime, part_name == "" ? "" : {part_name, ": "}, text);
+     endfunction
+ 
+     // clocks
+@@ -257,7 +260,7 @@
+             return;
+         end
+         now = $realtime;
+-        next = repeat_ns * real'(longint'((now - frame_phase) / repeat_ns) + 1) + frame_phase;
++        next = repeat_ns * ($floor((now - frame_phase) / repeat_ns) + 1.0) + frame_phase;
+         #(next - now + offset_ns);
+     endtask
+ 
+@@ -303,14 +306,27 @@
+         end
+     end
+ 
+-    // msg_clk is frame_clk forwarded
+-    always @(frame_clk) begin
+-        #0.1;
++    // msg_clk is frame_clk forwarded: every msg_clk change takes frame_clk's value, and msg_clk has
++    // followed every earlier frame_clk edge. Both checks act in the time step of an edge, because a
++    // delayed check at every edge costs the simulator about a tenth of its speed.
++    longint msg_clk_changes = 0;
++    longint frame_changes = 0;
++
++    always @(msg_clk) begin
++        msg_clk_changes++;
+         if (checking && msg_clk !== frame_clk) begin
+             fail($sformatf("msg_clk %b does not follow frame_clk %b", msg_clk, frame_clk));
+         end
+     end
+ 
++    always @(frame_clk) begin
++        if (checking && msg_clk_changes < frame_changes) begin
++            fail($sformatf("msg_clk changed %0d times for %0d frame_clk edges", msg_clk_changes, frame_changes));
++            msg_clk_changes = frame_changes;
++        end
++        frame_changes++;
++    end
++
+     // scan_out held low outside test mode
+     always @(posedge core_clk) begin
+         if (checking && scan_out !== 4'h0) begin
+@@ -640,6 +656,7 @@
+     task automatic play_case(input string name);
+         logic [31:0] w0;
+         int previous_burst;
++        part_name = name;
+         load_case(name);
+         case_base = compared;
+         expect_case_messages();
+@@ -687,13 +704,33 @@
+             fail($sformatf("case %s: %0d messages received, expected %0d", name, compared - case_base,
+                            message_count));
+         end
++        part_name = "";
+     endtask
+ 
+     // an ECO case from rst_n, with POSITION_RULE at its reset value of 1
      task automatic play_eco_case(input string name);
          new_part();
          start_chip(100.0);
@@ -28,7 +97,7 @@
      endtask
  
      // a frozen chip's case from rst_n, with POSITION_RULE written 0 first
-@@ -905,7 +924,7 @@
+@@ -905,19 +942,52 @@
          int last;
          real cycles;
          start_chip(100.0);
@@ -37,16 +106,68 @@
          first = full_bursts / 4;
          last = full_bursts - 1;
          cycles = (u_frame.last_time[last] - u_frame.last_time[first]) / core_period / real'(last - first);
-@@ -1207,7 +1226,7 @@
+         $display("workload: %0d bursts, steady part %0d to %0d, %0.1f core cycles a burst", full_bursts,
+                  first, last, cycles);
+         $display("FIGURE cycles_per_burst %0d", int'($ceil(cycles)));
+-        play_frozen_case("workload");
+     endtask
+ 
++    // a frozen chip's case with the rule on, then with POSITION_RULE at 0; the second is left out where
++    // the frozen chip's files hold the same records and expected results as the copy just played
+     task automatic run_frozen_and_eco(input string name);
++        bit same;
+         play_eco_case({"frozen_", name});
+-        play_frozen_case(name);
++        same_case(eco_case({"frozen_", name}), name, same);
++        if (same) begin
++            $display("%s: records and expected results as eco/frozen_%s, played once", name, name);
++        end else begin
++            play_frozen_case(name);
++        end
++    endtask
++
++    logic [31:0] stimulus_kept [STIMULUS_WORDS];
++    logic [31:0] expected_kept [EXPECT_WORDS];
++
++    task automatic same_case(input string first, input string second, output bit same);
++        int stimulus_words;
++        int expect_words;
++        load_case(second);
++        stimulus_words = 2 + RECORD_WORDS * record_count;
++        expect_words = 2 + 8 * (block_count + message_count);
++        for (int i = 0; i < stimulus_words; i++) begin
++            stimulus_kept[i] = stimulus[i];
++        end
++        for (int i = 0; i < expect_words; i++) begin
++            expected_kept[i] = expected[i];
++        end
++        load_case(first);
++        same = stimulus_words == 2 + RECORD_WORDS * record_count
++               && expect_words == 2 + 8 * (block_count + message_count);
++        for (int i = 0; same && i < stimulus_words; i++) begin
++            same = stimulus_kept[i] === stimulus[i];
++        end
++        for (int i = 0; same && i < expect_words; i++) begin
++            same = expected_kept[i] === expected[i];
++        end
+     endtask
+ 
+     // every entry written, then a ring that wraps with an older copy at the write pointer
+@@ -1204,10 +1274,12 @@
+     task automatic run_backpressure();
+         logic [31:0] status;
+         int slot;
++        // the frozen chip's workload with POSITION_RULE at 0, which the workload run leaves to this one
          start_chip(100.0);
++        frozen_matching();
          u_frame.ready_lag = 7;
          u_message.ready_mode = 1;
 -        play_case("eco/frozen_workload");
-+        play_case(eco_case("frozen_workload"));
++        play_case("workload");
          u_message.ready_mode = 0;
  
          // hold msg_ready low until the queue, the search and the input FIFO are full
-@@ -1247,7 +1266,7 @@
+@@ -1247,7 +1319,7 @@
      task automatic run_latency();
          new_part();
          start_chip(100.0);
@@ -55,7 +176,7 @@
          check_latency(1'b1);
          play_frozen_case("latency");
          check_latency(1'b0);
-@@ -1502,7 +1521,8 @@
+@@ -1502,7 +1574,8 @@
                   counter_text(counter), early);
      endtask
  
@@ -65,18 +186,27 @@
      task automatic run_position();
          play_eco_case("position");
          play_eco_case("repeating");
-@@ -1510,7 +1530,10 @@
+@@ -1510,7 +1583,11 @@
          play_eco_case("hazards");
          play_eco_case("types_0_31");
          play_eco_case("types_32_63");
 +        play_parts_case("parts");
 +        play_parts_case("parts_enable");
++        play_parts_case("parts_lanes");
          composed_position();
 +        composed_parts();
      endtask
  
      // composed bursts
-@@ -1840,4 +1863,242 @@
+@@ -1680,6 +1757,7 @@
+         logic [183:0] repeat_error;
+         logic [183:0] extra_error;
+         int burst;
++        part_name = "composed bursts of the position rule";
+         new_part();
+         start_chip(100.0);
+         for (int i = 0; i < 6; i++) begin
+@@ -1840,4 +1918,243 @@
          end
      endtask
  
@@ -152,6 +282,7 @@
 +        logic [183:0] frame;
 +        int slot;
 +        int burst;
++        part_name = "composed bursts of the parts rule";
 +        new_part();
 +        start_chip(100.0);
 +        for (int i = 0; i < 6; i++) begin
