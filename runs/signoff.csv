@@ -56,6 +56,6 @@ goslarite_chip_eco2,max_delays_ns,67.44
 goslarite_chip_eco2,period_ns,8.47
 goslarite_chip_eco2,power_mw,44.16
 goslarite_chip_eco2,setup_slack_ns,0
-goslarite_chip_eco2,synth_cells,14890
+goslarite_chip_eco2,synth_cells,14867
 goslarite_chip_eco2,timed_endpoints,19766
 goslarite_chip_eco2,wire_length_um,1.65719e+06
