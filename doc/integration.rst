@@ -561,13 +561,13 @@ off the partition first and then the top.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the partition, the top and the ECO chip into
-``build/handoff/LEVEL/``, one target for each level. The files are named after the design, so the ECO
-chip's are ``goslarite_chip.*`` in ``build/handoff/goslarite_chip_eco/``. The targets read each level's
-routed database and the files that the flow writes beside it, and never rebuild them. A level
-without them fails with the make target to run first (``make signoff-frame_engine``, ``make
-chip-final``, ``make eco-final``), and the partition's views must be newer than its database (``make
-fe-views``).
+``make handoff`` writes the views of the partition, the top, release 1.0's ECO chip and the release
+1.1 chip into ``build/handoff/LEVEL/``, one target for each. The files are named after the design, so
+the two chips' are ``goslarite_chip.*`` in ``build/handoff/goslarite_chip_eco/`` and
+``build/handoff/goslarite_chip_eco2/``. The targets read each level's routed database and the files
+that the flow writes beside it, and never rebuild them. A level without them fails with the make
+target to run first (``make signoff-frame_engine``, ``make chip-final``, ``make eco-final``, ``make
+eco2-final``), and the partition's views must be newer than its database (``make fe-views``).
 
 ===============================  =====================================================  ==============================
 File                             Contents                                               Made from
@@ -600,9 +600,16 @@ Target                                 Level, routed database
 ``make handoff``                       all four
 =====================================  =========================================================
 
-``make handoff`` built all three on the databases of runs fe-08, chip-06 and eco-03 in 24 s; those
-databases equal the clean run's of commit 25f9e3f. The ECO chip's target fails until its database is
+``make handoff`` built all four on the databases of the clean ``make signoff`` runs of release 1.1
+in 36 s with 4 threads (``runs/signoff-clean-04.rst``). A chip's target fails until its database is
 routed, and ``make handoff`` with it.
+
+The release 1.1 chip's files are release 1.0's ECO chip's with the change in its metal. Its abstract,
+both constraint files are the same as the ECO chip's byte for byte, and its netlist holds the same
+cells, kind for kind. The netlist differs in the new nets of the change and the connections of the 27
+spare gates that it wires (184 lines), and the timing views and parasitics in the values that the
+rerouted nets move. The views leave
+out what the ECO chip's leave out (section What the views leave out).
 
 The SPEF files are extracted with the kit's calibrated rules (``IHP_rcx_patterns.rules``), which are
 nominal only. The slow and fast files scale the capacitance by 1.12 and 0.88 in their capacitance unit,
