@@ -22,12 +22,15 @@ run eco-03).
 
 ## Status
 
-**Release 1.1 is not signed off.** On the release 1.1 chip `signoff run` gives SIGNOFF OPEN: 30
-checks pass and one row is open, a `tool:` row on the equivalence check (below), and `--release`
-gives SIGNOFF FAIL for that row; every own check passes on it (run eco2-01). Release 1.0 still rebuilds and signs off from this checkout:
-SIGNOFF PASS on the partition (29 checks), the frozen top (31) and the ECO chip (32), with the
-locked limits that pin the die to 7,660,800 um2 (run eco2-01's rebuild, 8 threads). One `make
-signoff` of release 1.1 from a clean checkout has not been run (section Release 1.1).
+**Release 1.1 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 1.1 chip
+(32 checks pass, rebuilt and faults not applicable; run in the working checkout of ed48f47 on layouts equal to the clean run's), and every own check passes on it. One `make signoff` from a clean clone of commit 3b5f396, which
+lacks only the testbench changes and vectors of the release commit ed48f47 (`runs/signoff-clean-04.rst`,
+8 threads, 8 sign-off jobs, 119 minutes 17 seconds), built the partition, the frozen top, release 1.0's
+ECO chip and the release 1.1 chip from the RTL to GDS and gave SIGNOFF PASS on each of the four (29,
+31, 32 and 32 checks), with every own check passing on the three chips. The clean run of ed48f47 itself
+has not ended yet. The one row in `signoff/pending` belongs to the separate run of the kit's extra DRC rules, which
+a release leaves out above 10,000 cells: release 1.0's bond pad openings stand 10.7 um from the seal
+ring, against the kit's recommended 25 um (Pad.dR), in base layers that release 1.1 may not change.
 
 **Release 1.0 is signed off.** `signoff run --release` gave SIGNOFF PASS on the partition, the
 frozen top and the ECO chip, with nothing pending (`signoff/pending` is empty), and every own check
@@ -124,14 +127,16 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 | Command | What it does |
 |---|---|
 | `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level |
-| `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each and on the ECO, then every own check on the routed levels |
+| `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each, on the ECO chip and on the release 1.1 chip, then every own check on the three chips |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
 | `make eco-checks` | the own checks on the ECO chip, from its sign-off run |
 | `make eco2-signoff` | release 1.1: the metal-only change on the ECO chip, its equivalence and its sign-off |
 | `make eco2-checks` | the own checks on the release 1.1 chip, from its sign-off run |
+| `make eco2-cones` | the match lanes' distance registers of release 1.1's synthesis against release 1.0's |
+| `make pad-ring-room` | the room across each side of release 1.0's pad ring, from its GDS and DEF |
 | `make decks-extra` | the decks with the kit's extra rules on the partition and the release 1.1 chip |
 | `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
-| `make handoff` | the hand-off views of each level and of the ECO chip into build/handoff |
+| `make handoff` | the hand-off views of each level, of the ECO chip and of the release 1.1 chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
 | `make checks CHECK_STAGE=final` | the project's own checks on the routed levels and their sign-off runs |
 | `make bench` | the top-level testbench's eleven runs |
@@ -177,49 +182,61 @@ pad or macro is added, removed, moved or resized, and release 1.0's front-end fi
 | Commit | What it fixes |
 |---|---|
 | 6489eca | the rule in the specification, with the review's findings |
-| c026ad0 | the model and the release 1.1 vectors |
-| e883d14, 736cc9c | the RTL and testbench patches (`eco/release-1.1`) |
-| 9f2a244, 4285c59 | the metal-only flow and its sign-off configuration, as run eco2-01 ran them |
+| c026ad0, 2810284 | the model and the release 1.1 vectors, with `parts_lanes` |
+| e883d14, ed48f47 | the RTL patch and the testbench patch as released (`eco/release-1.1`) |
+| 9f2a244, 4285c59 | the metal-only flow and its sign-off configuration (run eco2-01) |
+| 075839e, 9868136 | release 1.1's synthesis with release 1.0's operator choices (run eco2-02) |
+| ed48f47 | the release commit, whose release run and clean runs (`runs/signoff-clean-04.rst`) give this section's figures |
 
 `make eco2-final` maps the condition onto 27 free spare gates of the match group (8 NOR2, 10 NAND2
 and 9 MUX2 of 39 free of those kinds; places in `runs/eco2-01-metal-only.rst`), routes the 81 touched
 nets again on release 1.0's routed database, works out the metal fill again over release 1.0's
-front-end fill and compares the base layers with release 1.0's GDS. `make eco2-equivalence` proves the
-routed netlist equal to the netlist synthesized from the patched RTL, and `make eco2-signoff` runs
-`signoff/goslarite_chip_eco2.toml`, whose `[frozen]` table holds the base layers, the clock tree,
-ports, pins, pin order, outline and the TopVia2 and TopMetal2 wiring, with goals of no added,
-removed, resized or moved cell. `make signoff` now runs all four configurations and the own checks
-on the three chips, and `make handoff` writes the release 1.1 chip's views too.
+front-end fill and compares the base layers with release 1.0's GDS. The patched RTL is synthesized
+with the operator choices of release 1.0's synthesis (`make eco2-synth`, `runs/eco2-02-equivalence.rst`),
+so that the sign-off's equivalence check pairs the routed chip's frozen population counts with the
+synthesized ones. `make eco2-equivalence` proves the routed netlist equal to that synthesized netlist,
+and `make eco2-signoff` runs `signoff/goslarite_chip_eco2.toml`, whose `[frozen]` table holds the base
+layers, the clock tree, ports, pins, pin order, outline and the TopVia2 and TopMetal2 wiring, with
+goals of no added, removed, resized or moved cell. `make signoff` runs all four configurations and
+the own checks on the three chips, and `make handoff` writes the release 1.1 chip's views too.
 
-| Target | Limit | Measured (run eco2-01) |
-|---|---|---|
-| Cells added, removed, resized, moved | 0 each | 0 each (sign-off goals); base layers, clock tree, pins and outline unchanged (frozen check) |
-| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.097 ns (sign-off) |
-| New paths through the spares | met | setup +2.543 ns (func, slow), hold +0.355 ns (func, fast); shift +42.827 / +0.355 ns (layout stage) |
-| DRC and LVS, main rules and density | no marker | none (sign-off) |
-| Kit's extra DRC rules | no marker | partition: none; chip: 56 Pad.dR markers in release 1.0's pad ring (open) |
-| Equivalence | proved | routed netlist equal to the synthesized patched RTL (flow's check, certificate accepted); sign-off's equiv leaves 8 distance registers undecided (open, `tool:`) |
-| Testbench, coverage, mutants | bars | 12 runs pass (35.3 s at best, 36.5 to 45.0 s on a shared machine, against 40 s); mutants 29 of 30 and 19 of 20 (sign-off) |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 each | 0 each (sign-off goals); base layers, clock tree, pins and outline unchanged (frozen check) | signoff-clean-04 |
+| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.097 ns (sign-off) | signoff-clean-04 |
+| New paths through the spares | met | setup +2.543 ns (func, slow), hold +0.355 ns (func, fast); shift +42.827 / +0.355 ns (layout stage) | eco2-01 |
+| DRC and LVS, main rules and density | no marker | none (sign-off) | signoff-clean-04 |
+| Kit's extra DRC rules | no marker | partition: none; chip: 56 Pad.dR markers in release 1.0's pad ring (open) | eco2-01 |
+| Equivalence | proved | every register of the routed netlist proved equal to the synthesized patched RTL by the sign-off's check, and by the flow's own proof | eco2-02, signoff-clean-04 |
+| Testbench | 40 s for the twelve runs | all pass; 21.1 s best, 28.6 s median, 35.6 s worst of ten passes on a shared machine | `eco/release-1.1/README.rst` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% | 100% lines, 99.2% branches; 29 of 30, 19 of 20 | signoff-clean-04 |
+| Own checks | as for release 1.0's chip | all pass: flat clock report 0.429 ns, scan shift through 8,421 flops, flat timing hold +0.043 ns, setup margin +0.135 ns, utilization 51.65%, IR drop 0.664%, reset | signoff-clean-04 |
 
 Open items of release 1.1:
 
-- Sign-off's equivalence check leaves the next state of the match lanes' Hamming distance registers
-  undecided: synthesis of the patched RTL builds their 38-bit population count as another adder tree
-  than the frozen cells hold, which a metal-only change keeps. The flow's own proof against that same
-  synthesized netlist stands in (`signoff/pending`, run eco2-01). A proof of the routed netlist
-  against the RTL itself (`make eco2-equivalence-rtl`) ends undecided, as it does on release 1.0.
-- `signoff run --release` on the release 1.1 chip gives SIGNOFF FAIL (31 passed, equiv failed), as a
-  release allows no open row. Every own check passes on the chip (`make eco2-checks`, run eco2-01). One
-  clean `make signoff` of release 1.1 has not been run.
-- The testbench's twelve runs need 35.3 s at best and up to 45 s on a loaded machine, against the
-  sign-off's 40 s aim; release 1.0's took up to 42.2 s the same way.
-- Each lane's decode of the old tag's type is caught by one composed burst only
-  (`eco/release-1.1/README.rst`).
+- The kit's extra DRC rules, run once on the release 1.1 chip (run eco2-01), find release 1.0's 56 bond
+  pad openings 10.7 um from the seal ring against the recommended 25 um (Pad.dR, `signoff/pending`).
+  Each opening also stands 8.14 um from its I/O cell's Activ, against the 11.2 um of rule Pad.d1R,
+  which that run does not check inside the I/O cells (`make pad-ring-room`, review finding R37).
+  Both lie in base layers. `doc/integration.rst` (section Pad ring room for the next base-layer
+  revision) gives the revision that meets Pad.dR: the pad ring 15 um further in on every side, on the
+  same die, with the core ring, core box, notch and utilization unchanged.
+- In the even match lane, a decode that reads 24 and 25 alike and one that compares both part
+  number bits each change two bursts of the vectors only, besides the composed bursts that catch
+  every hand-broken copy (`eco/release-1.1/README.rst`).
+- The twelve testbench runs took up to 35.6 s on a loaded machine against the 40 s aim (ten passes).
+- The 25 hand-broken copies added in this release were played in the `position` run only.
+- Against the RTL itself, the sign-off's `rtl` check proves every register but the 12 bits of the
+  two lanes' `distance_b`, which it compares over 64 random runs of 20,000 cycles with no difference,
+  as on the frozen top and release 1.0. The flow's own proof against the RTL (`make
+  eco2-equivalence-rtl`) ends undecided on the same registers, as it does on release 1.0. Against
+  the synthesized netlist every register is proved (`equiv`).
 
-Sign-off runs in this release were made with 8 threads for synthesis and layout and 4 to 8 sign-off
-jobs. The clean `make signoff` runs of release 1.0 took 67 to 72 minutes with 8 threads
-(`runs/signoff-clean-02.rst`, `runs/signoff-clean-03.rst`) and 169 minutes with the make file's
-defaults (4 threads, 6 sign-off jobs).
+Sign-off runs in this release were made with 8 threads for synthesis and layout (`PNR_THREADS`,
+`SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`). Clean `make signoff`
+runs of all four configurations took 111 and 119 minutes (`runs/signoff-clean-04.rst`); those of release 1.0
+alone took 67 to 72 minutes with 8 threads (`runs/signoff-clean-02.rst`, `runs/signoff-clean-03.rst`)
+and 169 minutes with the make file's defaults (4 threads, 6 sign-off jobs).
 
 ## Documents
 
