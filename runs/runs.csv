@@ -25,3 +25,4 @@ signoff-clean-02 (goslarite_chip_eco),2026-12-23,goslarite_chip_eco,sign-off (PA
 signoff-clean-03,2026-12-23,all levels,sign-off (PASS both levels; ECO all but record),0.000,0.000,0.043,40,0,
 eco2-01-metal-only,2026-12-24,goslarite_chip_eco2,sign-off (OPEN: equiv row; 30 passed),0.000,0.000,0.097,,0,402898
 eco2-02-equivalence,2026-12-24,goslarite_chip_eco2,synthesis with release 1.0's choices; sign-off equiv PASS,,,,,,
+signoff-clean-04,2026-12-24,all levels and release 1.1,sign-off (PASS all four; own checks pass),0.000,0.000,0.043,,0,

@@ -23,12 +23,11 @@ run eco-03).
 ## Status
 
 **Release 1.1 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 1.1 chip
-(32 checks pass, rebuilt and faults not applicable; run in the working checkout of ed48f47 on layouts equal to the clean run's), and every own check passes on it. One `make signoff` from a clean clone of commit 3b5f396, which
-lacks only the testbench changes and vectors of the release commit ed48f47 (`runs/signoff-clean-04.rst`,
-8 threads, 8 sign-off jobs, 119 minutes 17 seconds), built the partition, the frozen top, release 1.0's
-ECO chip and the release 1.1 chip from the RTL to GDS and gave SIGNOFF PASS on each of the four (29,
-31, 32 and 32 checks), with every own check passing on the three chips. The clean run of ed48f47 itself
-has not ended yet. The one row in `signoff/pending` belongs to the separate run of the kit's extra DRC rules, which
+(32 checks pass, rebuilt and faults not applicable; run in the working checkout of ed48f47 on layouts equal to the clean run's), and every own check passes on it. One `make signoff` from a clean clone of the release
+commit ed48f47 (`runs/signoff-clean-04.rst`, 8 threads, 8 sign-off jobs, 116 min 32 s) built the
+partition, the frozen top, release 1.0's ECO chip and the release 1.1 chip from the RTL to GDS and gave
+SIGNOFF PASS on each of the four (29, 31, 32 and 32 checks), with every own check passing on the three
+chips. The one row in `signoff/pending` belongs to the separate run of the kit's extra DRC rules, which
 a release leaves out above 10,000 cells: release 1.0's bond pad openings stand 10.7 um from the seal
 ring, against the kit's recommended 25 um (Pad.dR), in base layers that release 1.1 may not change.
 
@@ -186,7 +185,7 @@ pad or macro is added, removed, moved or resized, and release 1.0's front-end fi
 | e883d14, ed48f47 | the RTL patch and the testbench patch as released (`eco/release-1.1`) |
 | 9f2a244, 4285c59 | the metal-only flow and its sign-off configuration (run eco2-01) |
 | 075839e, 9868136 | release 1.1's synthesis with release 1.0's operator choices (run eco2-02) |
-| ed48f47 | the release commit, whose release run and clean runs (`runs/signoff-clean-04.rst`) give this section's figures |
+| ed48f47 | the release commit: its clean `make signoff` run and its release run (`runs/signoff-clean-04.rst`), whose figures this section gives |
 
 `make eco2-final` maps the condition onto 27 free spare gates of the match group (8 NOR2, 10 NAND2
 and 9 MUX2 of 39 free of those kinds; places in `runs/eco2-01-metal-only.rst`), routes the 81 touched
@@ -234,7 +233,7 @@ Open items of release 1.1:
 
 Sign-off runs in this release were made with 8 threads for synthesis and layout (`PNR_THREADS`,
 `SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`). Clean `make signoff`
-runs of all four configurations took 111 and 119 minutes (`runs/signoff-clean-04.rst`); those of release 1.0
+runs of all four configurations took 111, 119 and 117 minutes, the last that of the release commit (`runs/signoff-clean-04.rst`); those of release 1.0
 alone took 67 to 72 minutes with 8 threads (`runs/signoff-clean-02.rst`, `runs/signoff-clean-03.rst`)
 and 169 minutes with the make file's defaults (4 threads, 6 sign-off jobs).
 
