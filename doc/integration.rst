@@ -458,6 +458,18 @@ the I/O cells 18.06 um inward, which leaves 8.86, 10.48, 9.34 and 16.92 um of ro
 south, west and north sides. This arrangement was not worked out further. The revision's layout is
 to be checked again with the kit's extra rules (``make decks-extra``).
 
+Given ``--min-seal-um`` and ``--min-activ-um``, the script also holds the layout to limits, and
+``make rev2-pad-ring-room`` runs it on the revision's final layout with 25 um (Pad.dR) and 11.2 um
+(Pad.d1R). It then fails when an opening is closer than the first limit to the seal ring or closer
+than the second to any Activ outside EdgeSeal, or when a bond pad is not joined to its I/O cell's pad
+pin by metal on one of Metal2 to TopMetal2, and it names the worst opening. On release 1.0's layout
+(run eco-03) it fails at all 56 openings, which are 10.735 um from the seal ring and 8.140 um from
+their I/O cells' Activ, and ``make pad-ring-room-short`` expects this failure.
+``make pad-ring-room-cases`` also runs it on copies of that layout with the bond pads 15 um inward.
+With the I/O cells 19 um inward and the 4 um gap bridged, it passes at 25.735 and 12.140 um. It fails
+on the same copy with two gaps left open, and on one whose I/O cells moved only 17 um (10.140 um to
+Activ).
+
 Scan chains
 -----------
 

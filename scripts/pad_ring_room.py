@@ -17,6 +17,10 @@ RECOG = (99, 0)
 CELL_BOUNDARY = (189, 4)
 BOUNDARY_LAYER = 189
 
+# layers on which a bond pad can be joined to its I/O cell's pad pin; the pins are drawn on datatype 2
+JOIN_LAYERS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+PIN_DATATYPE = 2
+
 IO_PREFIX = "sg13g2_IOPad"
 FILLER_PREFIX = "sg13g2_Filler"
 BOND_PREFIX = "bondpad"
@@ -26,6 +30,7 @@ SIDES = ("north", "east", "south", "west")
 # the farthest that an opening's neighbours are looked for, and the least length of a wire counted as
 # running along the room, in um
 SEARCH_UM = 150.0
+ACTIV_SEARCH_UM = SEARCH_UM / 4
 WIRE_UM = 20.0
 
 
@@ -50,6 +55,17 @@ def along(box, side):
 
 def nearest_side(box, die):
     return min(SIDES, key=lambda side: depth(box, die, side)[0])
+
+
+def band(die, side, outer, inner, low, high):
+    """The box between two distances from the die edge of one side and two positions along it."""
+    if side == "west":
+        return db.Box(die.left + outer, low, die.left + inner, high)
+    if side == "east":
+        return db.Box(die.right - inner, low, die.right - outer, high)
+    if side == "south":
+        return db.Box(low, die.bottom + outer, high, die.bottom + inner)
+    return db.Box(low, die.top - inner, high, die.top - outer)
 
 
 class Design:
@@ -171,6 +187,53 @@ def minimum_distance(first, second, limit):
     return min((pair.distance() for pair in pairs.each()), default=None)
 
 
+def nearest_pair(first, second, limit):
+    pairs = first.separation_check(second, limit)
+    return min(pairs.each(), key=lambda pair: pair.distance(), default=None)
+
+
+def pad_pins(layout, cell, trans, box, die, side):
+    """The I/O cell's pin shapes on each join layer that touch its outer edge, in the top's coordinates."""
+    pins = {}
+    outer = depth(box, die, side)[0]
+    for name, number in JOIN_LAYERS.items():
+        index = layout.find_layer(number, PIN_DATATYPE)
+        if index is None:
+            continue
+        region = db.Region(cell.begin_shapes_rec(index)).transformed(trans)
+        region = db.Region([polygon for polygon in region.each() if depth(polygon.bbox(), die, side)[0] == outer])
+        if not region.is_empty():
+            pins[name] = region
+    return pins
+
+
+def join(layout, top, bond_metal, pins, bond_box, cell_box, die, side):
+    """Layers on which one piece of metal touches both the bond pad and the pad pin, each with the width of
+    that metal across the gap (None where there is no gap)."""
+    bond_outer, bond_inner = depth(bond_box, die, side)
+    cell_outer = depth(cell_box, die, side)[0]
+    gap = cell_outer - bond_inner
+    low, high = along(bond_box, side)
+    joined = {}
+    for name, pin in pins.items():
+        metal_of_bond = bond_metal.get(name)
+        if metal_of_bond is None or metal_of_bond.is_empty():
+            continue
+        reach = max([bond_inner] + [depth(polygon.bbox(), die, side)[1] for polygon in pin.each()])
+        window = band(die, side, bond_outer, reach, low, high)
+        index = layout.find_layer(JOIN_LAYERS[name], 0)
+        metal = (db.Region(top.begin_shapes_rec_touching(index, window)) & db.Region(window)).merged()
+        bridge = metal.interacting(metal_of_bond & db.Region(window)).interacting(pin & db.Region(window))
+        if bridge.is_empty():
+            continue
+        width = None
+        if gap > 0:
+            across = bridge & db.Region(band(die, side, bond_inner, cell_outer, low, high))
+            width = across.area() / gap
+        joined[name] = width
+    return joined
+
+
 def measure(gds, design, top_name):
     layout = db.Layout()
     layout.read(gds)
@@ -181,6 +244,7 @@ def measure(gds, design, top_name):
         raise Failure(f"{gds}: database unit {layout.dbu} um, the DEF's is {1 / design.scale} um")
     die = design.die
     limit = int(SEARCH_UM * design.scale)
+    activ_limit = int(ACTIV_SEARCH_UM * design.scale)
 
     # seal ring: EdgeSeal must form a ring, whose hole is the die's inside; the ring's shapes are taken
     # from the strips between the die edge and the hole, on every drawn layer
@@ -232,14 +296,21 @@ def measure(gds, design, top_name):
             box = boundary.bbox().transformed(instance.cplx_trans)
             label = design.components.get((name, box.left, box.bottom))
             matched += label is not None
-            cells[nearest_side(box, die)].append((label or name, name, box))
+            cells[nearest_side(box, die)].append((label or name, name, box, instance))
         elif name.startswith(BOND_PREFIX):
             opening = layer_region(layout, cell, PASSIV) & layer_region(layout, cell, DFPAD)
             if opening.is_empty():
                 raise Failure(f"{gds}: bond pad {name} has no opening (Passiv within dfpad)")
             box = instance.bbox()
             label = design.components.get((name, box.left, box.bottom), name)
-            bonds[nearest_side(box, die)].append((label, box, opening.transformed(instance.cplx_trans)))
+            metal = {}
+            for layer_name, number in JOIN_LAYERS.items():
+                index = layout.find_layer(number, 0)
+                if index is not None:
+                    metal[layer_name] = db.Region(cell.begin_shapes_rec(index)).transformed(instance.cplx_trans)
+            if not any(not region.is_empty() for region in metal.values()):
+                raise Failure(f"{gds}: bond pad {name} has no metal on {', '.join(JOIN_LAYERS)}")
+            bonds[nearest_side(box, die)].append((label, box, opening.transformed(instance.cplx_trans), metal))
     if not any(cells.values()):
         raise Failure(f"{gds}: no I/O cells ({IO_PREFIX}*) in {top_name}")
     placed = sum(len(found) for found in cells.values())
@@ -278,29 +349,42 @@ def measure(gds, design, top_name):
             raise Failure(f"{design.path}: no core ring wire along the {side} side")
 
         # room between the pad ring's inner edge and the core ring
-        rooms = sorted((ring_outer - depth(box, die, side)[1], label) for label, _, box in cells[side])
-        io_outer = sorted(depth(box, die, side)[0] for _, _, box in pads)
-        io_inner = max(depth(box, die, side)[1] for _, _, box in cells[side])
+        rooms = sorted((ring_outer - depth(box, die, side)[1], label) for label, _, box, _ in cells[side])
+        io_outer = sorted(depth(box, die, side)[0] for _, _, box, _ in pads)
+        io_inner = max(depth(box, die, side)[1] for _, _, box, _ in cells[side])
 
         # each bond pad against the I/O cell that it faces, and its opening's distances
         figures = []
-        for label, box, opening in bonds[side]:
+        for label, box, opening, metal in bonds[side]:
             stretch = along(box, side)
-            pad = max(pads, key=lambda cell: min(stretch[1], along(cell[2], side)[1]) - max(stretch[0], along(cell[2], side)[0]))
+            facing = lambda cell: min(stretch[1], along(cell[2], side)[1]) - max(stretch[0], along(cell[2], side)[0])
+            pad = max(pads, key=facing)
             pad_outer = depth(pad[2], die, side)[0]
+            joined = {}
+            if facing(pad) > 0:
+                pins = pad_pins(layout, layout.cell(pad[3].cell_index), pad[3].cplx_trans, pad[2], die, side)
+                if not pins:
+                    raise Failure(f"{gds}: I/O cell {pad[0]} has no pad pin at its outer edge on "
+                                  f"{', '.join(JOIN_LAYERS)} (datatype {PIN_DATATYPE})")
+                joined = join(layout, top, metal, pins, box, pad[2], die, side)
             bond_outer, bond_inner = depth(box, die, side)
             opening_outer, opening_inner = depth(opening.bbox(), die, side)
             to_seal = minimum_distance(opening, seal_activ, limit)
             if to_seal is None:
                 raise Failure(f"{gds}: no seal ring within {SEARCH_UM} um of {label}'s opening")
-            window = opening.bbox().enlarged(limit // 4, limit // 4)
+            window = opening.bbox().enlarged(activ_limit, activ_limit)
             activ = (db.Region(top.begin_shapes_rec_touching(activ_index, window)) & db.Region(window)) - edge_seal
+            to_activ = nearest_pair(opening, activ, activ_limit)
             figures.append({
-                "label": label, "to_seal": to_seal, "to_activ": minimum_distance(opening, activ, limit // 4),
+                "label": label, "side": side, "cell": pad[0] if facing(pad) > 0 else None, "to_seal": to_seal,
+                "to_activ": to_activ.distance() if to_activ else None,
+                "activ_at": to_activ.second.bbox().center() if to_activ else None,
                 "gap": pad_outer - bond_inner, "shift": along(box, side)[0] - along(pad[2], side)[0],
-                "bond": (bond_outer, bond_inner), "opening": (opening_outer, opening_inner),
+                "bond": (bond_outer, bond_inner), "opening": (opening_outer, opening_inner), "joined": joined,
             })
-        least = min(figures, key=lambda item: item["to_seal"])
+        least = min(figures, key=lambda item: (item["to_seal"], item["label"]))
+        nearest_activ = min(figures, key=lambda item: (activ_limit if item["to_activ"] is None else item["to_activ"],
+                                                       item["label"]))
 
         # signal wires that run along the side inside the room, and the most of them side by side
         low, high = sorted((io_inner, ring_outer))
@@ -321,7 +405,8 @@ def measure(gds, design, top_name):
         rows[side] = {
             "seal": seal[side], "io_outer": io_outer, "io_inner": io_inner,
             "ring": (ring_outer, ring_inner), "core": depth(design.core, die, side)[0],
-            "rooms": rooms, "figures": figures, "least": least, "wires": inside_room, "side_by_side": side_by_side,
+            "rooms": rooms, "figures": figures, "least": least, "nearest_activ": nearest_activ,
+            "wires": inside_room, "side_by_side": side_by_side,
             "pads": len(pads), "bonds": len(bonds[side]),
         }
     return rows
@@ -332,6 +417,19 @@ def span(values, unit):
         return "-"
     low, high = min(values) / unit, max(values) / unit
     return f"{low:.3f}" if abs(high - low) < 0.0005 else f"{low:.3f} to {high:.3f}"
+
+
+def activ_figure(figure, unit):
+    if figure["to_activ"] is None:
+        return f"> {ACTIV_SEARCH_UM:.3f}"
+    return f"{figure['to_activ'] / unit:.3f}"
+
+
+def join_width(figures, unit):
+    """The least, over the bond pads across a gap, of the widest joining metal; - where no pad has a gap."""
+    widths = [max((width or 0) for width in f["joined"].values()) if f["joined"] else 0
+              for f in figures if f["gap"] > 0]
+    return f"{min(widths) / unit:.3f}" if widths else "-"
 
 
 def report(rows, design):
@@ -358,7 +456,10 @@ def report(rows, design):
         ("bond pad to I/O cell, gap", lambda r: span([f["gap"] for f in r["figures"]], unit)),
         ("bond pad along I/O cell", lambda r: span([f["shift"] for f in r["figures"]], unit)),
         ("opening to seal ring, least", lambda r: um(r["least"]["to_seal"])),
-        ("opening to Activ inside", lambda r: span([f["to_activ"] for f in r["figures"] if f["to_activ"] is not None], unit)),
+        ("opening to Activ inside, least", lambda r: activ_figure(r["nearest_activ"], unit)),
+        ("bond pads joined to pad pin", lambda r: f"{sum(bool(f['joined']) for f in r['figures'])} of {len(r['figures'])}"),
+        ("join layers, least", lambda r: str(min(len(f["joined"]) for f in r["figures"]))),
+        ("join width across gap, least", lambda r: join_width(r["figures"], unit)),
         ("room to core ring, least", lambda r: um(r["rooms"][0][0])),
         ("core ring to core box", lambda r: um(r["core"] - r["ring"][0])),
         ("nets along the room", lambda r: str(len({w[0] for w in r["wires"]}))),
@@ -383,11 +484,48 @@ def report(rows, design):
         at_room = "every cell" if row["rooms"][-1][0] == row["rooms"][0][0] else row["rooms"][0][1]
         layers = " ".join(sorted({w[1] for w in row["wires"]})) or "none"
         crowd = f" at {um(row['side_by_side'][1])}" if row["side_by_side"][1] is not None else ""
-        lines.append(f"  {side}: opening to seal ring least at {at_seal}; room least at {at_room}; "
+        activs = [f["to_activ"] for f in row["figures"]]
+        at_activ = "every opening" if len(set(activs)) == 1 else row["nearest_activ"]["label"]
+        unjoined = [f["label"] for f in row["figures"] if not f["joined"]]
+        lines.append(f"  {side}: opening to seal ring least at {at_seal}; to Activ least at {at_activ}; "
+                     f"not joined: {', '.join(unjoined) or 'none'}; room least at {at_room}; "
                      f"wires along the room on {layers}, most side by side{crowd}")
     lines.append("gap: + between the bond pad and its I/O cell, - where they overlap; along: from the I/O cell's "
                  "start to the bond pad's; distances between the nearest edges, as the kit's rule deck takes them")
+    lines.append(f"Activ inside: Activ outside EdgeSeal, looked for within {ACTIV_SEARCH_UM:.1f} um of each opening; "
+                 f"joined: one piece of metal touches both the bond pad and its I/O cell's pad pin on one of "
+                 f"{', '.join(JOIN_LAYERS)}; join width: that metal's width across the gap on the pad's widest layer")
     return "\n".join(lines)
+
+
+def misses(rows, design, min_seal, min_activ):
+    """One line for each limit that an opening or bond pad misses, naming the worst."""
+    unit = design.scale
+    figures = [figure for side in SIDES for figure in rows[side]["figures"]]
+    lines = []
+    if min_seal is not None:
+        short = [f for f in figures if f["to_seal"] < min_seal * unit]
+        if short:
+            worst = min(short, key=lambda f: (f["to_seal"], f["label"]))
+            lines.append(f"opening to seal ring below the limit of {min_seal:.3f} um (Pad.dR) at {len(short)} of "
+                         f"{len(figures)} openings, the least {worst['to_seal'] / unit:.3f} um at {worst['label']} "
+                         f"({worst['side']})")
+    if min_activ is not None:
+        short = [f for f in figures if f["to_activ"] is not None and f["to_activ"] < min_activ * unit]
+        if short:
+            worst = min(short, key=lambda f: (f["to_activ"], f["label"]))
+            point = worst["activ_at"]
+            lines.append(f"opening to Activ inside the chip below the limit of {min_activ:.3f} um (Pad.d1R) at "
+                         f"{len(short)} of {len(figures)} openings, the least {worst['to_activ'] / unit:.3f} um at "
+                         f"{worst['label']} ({worst['side']}), to Activ at ({point.x / unit:.3f}, {point.y / unit:.3f})")
+    unjoined = sorted((f for f in figures if not f["joined"]), key=lambda f: (-f["gap"], f["label"]))
+    if unjoined:
+        named = [f"{f['label']} ({f['side']}, a gap of {f['gap'] / unit:.3f} um to {f['cell']})" if f["cell"]
+                 else f"{f['label']} ({f['side']}, facing no I/O cell)" for f in unjoined[:4]]
+        more = f" and {len(unjoined) - 4} more" if len(unjoined) > 4 else ""
+        lines.append(f"bond pad not joined to its I/O cell's pad pin at {len(unjoined)} of {len(figures)} bond pads: "
+                     f"{', '.join(named)}{more}")
+    return lines
 
 
 def main():
@@ -395,7 +533,18 @@ def main():
     parser.add_argument("--gds", required=True, help="the chip's final GDS, with the seal ring")
     parser.add_argument("--def", dest="def_file", required=True, help="the chip's final DEF")
     parser.add_argument("--top", default="goslarite_chip")
+    parser.add_argument("--min-seal-um", type=float, help="least distance from an opening to the seal ring")
+    parser.add_argument("--min-activ-um", type=float, help="least distance from an opening to Activ inside the chip")
     args = parser.parse_args()
+    limits = []
+    if args.min_seal_um is not None:
+        if not 0 < args.min_seal_um < SEARCH_UM:
+            parser.error(f"--min-seal-um must lie between 0 and {SEARCH_UM} um, the distance searched")
+        limits.append(f"opening to seal ring at least {args.min_seal_um:.3f} um")
+    if args.min_activ_um is not None:
+        if not 0 < args.min_activ_um < ACTIV_SEARCH_UM:
+            parser.error(f"--min-activ-um must lie between 0 and {ACTIV_SEARCH_UM} um, the distance searched")
+        limits.append(f"opening to Activ inside at least {args.min_activ_um:.3f} um")
     try:
         for path in (args.gds, args.def_file):
             if not Path(path).is_file():
@@ -405,6 +554,13 @@ def main():
     except Failure as failure:
         sys.exit(f"pad ring room: {failure}")
     print(report(rows, design))
+    if not limits:
+        return
+    print(f"\nlimits: {', '.join(limits)}, every bond pad joined to its I/O cell's pad pin")
+    lines = misses(rows, design, args.min_seal_um, args.min_activ_um)
+    if lines:
+        sys.exit("\n".join(f"pad ring room: {line}" for line in lines) + "\npad ring room: limits not met")
+    print("limits met")
 
 
 if __name__ == "__main__":

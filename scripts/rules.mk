@@ -242,7 +242,8 @@ check-reset-xcheck-dropped:
 PAD_RING_LAYOUT ?= $(BUILD)/goslarite_chip_eco/final/goslarite_chip
 PAD_RING_ROOM = $(PYTHON) scripts/pad_ring_room.py --def $(PAD_RING_LAYOUT).def --gds
 
-.PHONY: pad-ring-room pad-ring-room-no-seal
+.PHONY: pad-ring-room pad-ring-room-no-seal pad-ring-room-short rev2-pad-ring-room pad-ring-room-moved \
+	pad-ring-room-unjoined pad-ring-room-gap-short pad-ring-room-cases
 
 pad-ring-room:
 	$(PAD_RING_ROOM) $(PAD_RING_LAYOUT).gds
@@ -255,6 +256,56 @@ pad-ring-room-no-seal:
 	$(PYTHON) $(CHECKS_CASES)/pad_ring_room/drop_seal_ring.py --gds $(PAD_RING_LAYOUT).gds --out $(PAD_RING_NO_SEAL)/no_seal.gds
 	! $(PAD_RING_ROOM) $(PAD_RING_NO_SEAL)/no_seal.gds 2> $(PAD_RING_NO_SEAL)/no_seal.log
 	grep "no seal ring" $(PAD_RING_NO_SEAL)/no_seal.log
+
+# limits from the kit's recommended rules Pad.dR and Pad.d1R; every bond pad must also be joined to its
+# I/O cell's pad pin
+PAD_RING_LIMITS := --min-seal-um 25 --min-activ-um 11.2
+PAD_RING_BUILD := $(CHECKS_BUILD)/pad_ring_room
+
+# release 1.0's layout misses both limits
+pad-ring-room-short:
+	mkdir -p $(PAD_RING_BUILD)
+	! $(PAD_RING_ROOM) $(PAD_RING_LAYOUT).gds $(PAD_RING_LIMITS) > $(PAD_RING_BUILD)/short.txt 2> $(PAD_RING_BUILD)/short.log
+	grep "opening to seal ring below the limit of 25.000 um" $(PAD_RING_BUILD)/short.log
+	grep "opening to Activ inside the chip below the limit of 11.200 um" $(PAD_RING_BUILD)/short.log
+
+REV2_PAD_RING_LAYOUT ?= $(BUILD)/goslarite_chip_rev2/final/goslarite_chip
+
+rev2-pad-ring-room:
+	$(PYTHON) scripts/pad_ring_room.py --def $(REV2_PAD_RING_LAYOUT).def --gds $(REV2_PAD_RING_LAYOUT).gds $(PAD_RING_LIMITS)
+
+# copies of release 1.0's layout with the bond pads 15 um inward and the I/O cells further in, the gap
+# bridged on Metal2 to TopMetal2
+PAD_RING_MOVED = $(PYTHON) $(CHECKS_CASES)/pad_ring_room/moved_pad_ring.py --gds $(PAD_RING_LAYOUT).gds \
+	--def $(PAD_RING_LAYOUT).def --bond-in 15
+pad_ring_case = $(PYTHON) scripts/pad_ring_room.py $(PAD_RING_LIMITS) --def $(PAD_RING_BUILD)/$(1).def \
+	--gds $(PAD_RING_BUILD)/$(1).gds
+
+# the revision's pad ring: I/O cells 19 um inward, a 4 um gap
+pad-ring-room-moved:
+	mkdir -p $(PAD_RING_BUILD)
+	$(PAD_RING_MOVED) --cell-in 19 --out $(PAD_RING_BUILD)/moved
+	$(call pad_ring_case,moved)
+
+# one bond pad without join metal and one whose metal stops 0.5 um short of its I/O cell
+pad-ring-room-unjoined:
+	mkdir -p $(PAD_RING_BUILD)
+	$(PAD_RING_MOVED) --cell-in 19 --unjoined IO_BOND_u_pad_spi_miso.u_cell \
+		--short-join IO_BOND_u_pad_scan_out_0.u_cell --out $(PAD_RING_BUILD)/unjoined
+	! $(call pad_ring_case,unjoined) > $(PAD_RING_BUILD)/unjoined.txt 2> $(PAD_RING_BUILD)/unjoined.log
+	grep "not joined to its I/O cell's pad pin at 2 of 56 bond pads" $(PAD_RING_BUILD)/unjoined.log
+	! grep "below the limit" $(PAD_RING_BUILD)/unjoined.log
+
+# a 2 um gap: the openings keep 25.735 um to the seal ring but come 10.14 um from the I/O cells' Activ
+pad-ring-room-gap-short:
+	mkdir -p $(PAD_RING_BUILD)
+	$(PAD_RING_MOVED) --cell-in 17 --out $(PAD_RING_BUILD)/gap_short
+	! $(call pad_ring_case,gap_short) > $(PAD_RING_BUILD)/gap_short.txt 2> $(PAD_RING_BUILD)/gap_short.log
+	grep "opening to Activ inside the chip below the limit of 11.200 um" $(PAD_RING_BUILD)/gap_short.log
+	! grep "seal ring below\|not joined" $(PAD_RING_BUILD)/gap_short.log
+
+pad-ring-room-cases: pad-ring-room-no-seal pad-ring-room-short pad-ring-room-moved pad-ring-room-unjoined \
+	pad-ring-room-gap-short
 
 checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
 	check-reset-xcheck
