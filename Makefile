@@ -31,6 +31,7 @@ include flow/frame_engine/rules.mk
 include flow/goslarite_chip/rules.mk
 include flow/goslarite_chip_eco/rules.mk
 include flow/goslarite_chip_eco2/rules.mk
+include flow/goslarite_chip_rev2/rules.mk
 include scripts/rules.mk
 include flow/handoff/rules.mk
 

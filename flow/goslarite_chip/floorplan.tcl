@@ -52,8 +52,17 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row {*}$io_fillers
 }
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
+# the bond pads abut their I/O cells unless the outline sets them off, joined to the pad pin by metal
+set bond_offset {5.0 -70.0}
+if {[info exists fp_bond_offset]} {
+    set bond_offset $fp_bond_offset
+}
+place_bondpad -bond bondpad_70x70 -offset $bond_offset u_pad_*
 remove_io_rows
+if {[info exists fp_bond_join_layers]} {
+    source [file join [file dirname [info script]] bond_join.tcl]
+    join_bond_pads $fp_bond_join_layers
+}
 
 # the bond pads take their ports on TopMetal2; a signal port moves down to TopMetal1 over the same
 # bond pad, whose pin spans every layer from Metal2 up, since no signal may lie above TopMetal1

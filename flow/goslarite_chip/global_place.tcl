@@ -111,10 +111,14 @@ set match_high [expr {$match_middle + $match_height / 2}]
 make_group match [list $match_x1 $match_low $match_x2 $match_high] $match_cells
 
 # the rest of the search, its entry states, the spi register file and the reset synchronizers in the
-# west leg around the tag SRAMs, below and above the match group
+# west leg around the tag SRAMs, below and above the match group; where an outline leaves the west band's
+# top free of the west leg, the link domain's clock mux and reset synchronizers join the frame link
+# instead, beside the link logic whose resets they release
+set band_top_free [expr {[info exists fp_band_top_free] && $fp_band_top_free}]
+set clock_reset_except [expr {$band_top_free ? "u_clock_reset.u_link_*" : ""}]
 set west_leg [make_group west_leg [list $core_x1 $west_y2 $notch_x1 $match_low] \
     [concat [cells_matching u_search.* u_search.u_match_*] [cells_matching u_spi_regs.* u_spi_regs.u_spi_shifter.*] \
-    [cells_matching u_clock_reset.*]]]
+    [cells_matching u_clock_reset.* $clock_reset_except]]]
 odb::dbBox_create $west_leg [dbu $core_x1] [dbu $match_high] [dbu $notch_x1] [dbu $core_y2]
 
 # spi shifter in the north band beside the east pads, for a short sclk tree
@@ -127,10 +131,15 @@ make_group spi_shifter [list [expr {$band_x2 - $shifter_length}] $band_y1 $band_
 # the partition's write pins; the rest of the band up to the west leg takes the west leg's overflow
 set frame_density 0.5
 set band_middle [expr {($west_y1 + $west_y2) / 2}]
-set frame_cells [grow_cone [concat [cells_matching u_frame_rx.*] [cells_matching u_ingress.*]]]
+set frame_cells [grow_cone [concat [cells_matching u_frame_rx.*] [cells_matching u_ingress.*] \
+    [expr {$band_top_free ? [cells_matching u_clock_reset.u_link_*] : {}}]]]
 set frame_top [expr {$band_middle + [cell_area $frame_cells] / $frame_density / ($west_x2 - $west_x1)}]
 make_group frame_link [list $west_x1 $band_middle $west_x2 $frame_top] $frame_cells
-odb::dbBox_create $west_leg [dbu $west_x1] [dbu $frame_top] [dbu $west_x2] [dbu $west_y2]
+# (an outline may leave the band's top above the frame link free of the west leg's cells, for the traffic
+# that passes it between the channel and the lower band)
+if {!$band_top_free} {
+    odb::dbBox_create $west_leg [dbu $west_x1] [dbu $frame_top] [dbu $west_x2] [dbu $west_y2]
+}
 
 # message link: output queue and transmitter in the lower west band and the south gap, beside the
 # message pads, so that the link side's read of the queue stays short
@@ -261,44 +270,53 @@ foreach inst [loose_cells] {
 }
 puts "new cells joined to the nearest region: $joined"
 
-# spare gates spread over the match group, inputs tied low, kept from optimization
+# spare gates spread over the match group, inputs tied low, kept from optimization; an outline may give
+# further groups their own spares, named after the group
 set spare_masters {sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_mux2_2}
-set spares_per_master 16
+set spare_plan {match 16}
+if {[info exists fp_spare_plan]} {
+    set spare_plan $fp_spare_plan
+}
 set tie_master [[ord::get_db] findMaster sg13g2_tielo]
-set group [[block] findGroup match]
-set box [lindex [[$group getRegion] getBoundaries] 0]
-set columns 16
-set count [expr {[llength $spare_masters] * $spares_per_master}]
-set rows [expr {($count + $columns - 1) / $columns}]
-set step_x [expr {[$box dx] / ($columns + 1)}]
-set step_y [expr {[$box dy] / ($rows + 1)}]
-set index 0
-foreach name $spare_masters {
-    set master [[ord::get_db] findMaster $name]
-    for {set copy 0} {$copy < $spares_per_master} {incr copy} {
-        set spare [odb::dbInst_create [block] $master spare_${name}_$copy]
-        set tie [odb::dbInst_create [block] $tie_master spare_tie_${name}_$copy]
-        set low [odb::dbNet_create [block] spare_low_${name}_$copy]
-        [$tie findITerm L_LO] connect $low
-        foreach term [$spare getITerms] {
-            set mterm [$term getMTerm]
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                $term connect $low
+set spare_count 0
+foreach {group_name spares_per_master} $spare_plan {
+    set prefix [expr {$group_name eq "match" ? "" : "${group_name}_"}]
+    set group [[block] findGroup $group_name]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set columns 16
+    set count [expr {[llength $spare_masters] * $spares_per_master}]
+    set rows [expr {($count + $columns - 1) / $columns}]
+    set step_x [expr {[$box dx] / ($columns + 1)}]
+    set step_y [expr {[$box dy] / ($rows + 1)}]
+    set index 0
+    foreach name $spare_masters {
+        set master [[ord::get_db] findMaster $name]
+        for {set copy 0} {$copy < $spares_per_master} {incr copy} {
+            set spare [odb::dbInst_create [block] $master spare_${prefix}${name}_$copy]
+            set tie [odb::dbInst_create [block] $tie_master spare_tie_${prefix}${name}_$copy]
+            set low [odb::dbNet_create [block] spare_low_${prefix}${name}_$copy]
+            [$tie findITerm L_LO] connect $low
+            foreach term [$spare getITerms] {
+                set mterm [$term getMTerm]
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    $term connect $low
+                }
             }
+            set x [expr {[$box xMin] + round($step_x * (1 + $index % $columns))}]
+            set y [expr {[$box yMin] + round($step_y * (1 + $index / $columns))}]
+            foreach inst [list $spare $tie] {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                $group addInst $inst
+            }
+            incr index
         }
-        set x [expr {[$box xMin] + round($step_x * (1 + $index % $columns))}]
-        set y [expr {[$box yMin] + round($step_y * (1 + $index / $columns))}]
-        foreach inst [list $spare $tie] {
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            $group addInst $inst
-        }
-        incr index
     }
+    puts "spare gates: $index in the $group_name group"
+    incr spare_count $index
 }
 global_connect
 set_dont_touch [get_cells spare_*]
-puts "spare gates: $index in the match group"
 
 estimate_parasitics -placement
 save_stage

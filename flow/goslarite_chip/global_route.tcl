@@ -92,6 +92,12 @@ global_connect
 global_route -end_incremental -congestion_report_file [report_file congestion_repaired.rpt]
 check_placement -verbose -report_file_name [report_file placement.rpt]
 
+# the incremental route after the repairs leaves more edges over capacity than a whole route of the
+# repaired netlist; a flow may ask for the whole route, whose guides the detailed router then takes
+if {[info exists ::env(GLOBAL_ROUTE_AGAIN)] && $::env(GLOBAL_ROUTE_AGAIN)} {
+    global_route -congestion_report_file [report_file congestion_final.rpt] -verbose
+}
+
 estimate_parasitics -global_routing
 save_stage
 report_scenes [list signal_layers $signal_layers clock_layers $clock_layers adjustments $adjustments \

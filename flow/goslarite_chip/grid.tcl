@@ -42,7 +42,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap
 # core's top edge 5 um clear of the ring, the kit's spacing to wide TopMetal2
 set top2_offset 17.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch $strap_pitch -offset $top2_offset -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# an outline may narrow the rails' via stacks to the straps, which otherwise block the tracks of Metal2 to
+# Metal5 under each strap's whole width at every rail
+set rail_via_limit {}
+if {[info exists fp_rail_via_columns]} {
+    set rail_via_limit [list -max_columns $fp_rail_via_columns]
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_limit
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps along the rows, in a grid of their own on the same TopMetal1 straps: in the core grid

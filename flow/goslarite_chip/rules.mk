@@ -75,13 +75,18 @@ $(CHIP_BUILD)/synth/$(CHIP).v: $(CHIP_STAMPS)/synth.sha
 
 chip-synth: $(CHIP_BUILD)/synth/$(CHIP).v
 
-# floorplan: pad ring, L-shaped core, macros and groups
+# floorplan: pad ring, L-shaped core, macros and groups; another outline of the same top (release 2.0's)
+# gives its own outline script and the files that it reads
+CHIP_FLOORPLAN_PY ?= $(CHIP_FLOW)/floorplan.py
+CHIP_FLOORPLAN_INPUTS ?=
+CHIP_FLOORPLAN_ENV ?=
+
 $(CHIP_STAMPS)/floorplan.sha: $(CHIP_BUILD)/synth/$(CHIP).v FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/floorplan.py $(CHIP_FLOW)/floorplan.tcl \
-		$(CHIP_PARTITION_LEF) $(CHIP_COMMON)
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOORPLAN_PY) $(CHIP_FLOW)/floorplan.tcl \
+		$(CHIP_PARTITION_LEF) $(CHIP_COMMON) $(CHIP_FLOORPLAN_INPUTS) $(if $(CHIP_FLOORPLAN_ENV),--setting="$(CHIP_FLOORPLAN_ENV)")
 
 $(CHIP_BUILD)/floorplan/$(CHIP).odb: $(CHIP_STAMPS)/floorplan.sha
-	$(PYTHON) $(CHIP_FLOW)/floorplan.py $(CHIP_BUILD)/floorplan $(CHIP_PARTITION_LEF)
+	$(CHIP_FLOORPLAN_ENV) $(PYTHON) $(CHIP_FLOORPLAN_PY) $(CHIP_BUILD)/floorplan $(CHIP_PARTITION_LEF)
 	$(call chip_stage,floorplan,$(CHIP_FLOW)/floorplan.tcl,NETLIST=$(CHIP_BUILD)/synth/$(CHIP).v)
 
 chip-floorplan: $(CHIP_BUILD)/floorplan/$(CHIP).odb
@@ -171,12 +176,15 @@ $(CHIP_BUILD)/cts/$(CHIP).odb: $(CHIP_STAMPS)/cts.sha
 chip-cts: $(CHIP_BUILD)/cts/$(CHIP).odb
 
 # global route, with diodes at the partition's edge
+# another outline of the same top may ask for a whole global route after the repairs
+CHIP_GLOBAL_ROUTE_ENV ?=
+
 $(CHIP_STAMPS)/global_route.sha: $(CHIP_BUILD)/cts/$(CHIP).odb FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/figures.tcl \
-		$(CHIP_COMMON) $(CHIP_HOOKS)
+		$(CHIP_COMMON) $(CHIP_HOOKS) $(if $(CHIP_GLOBAL_ROUTE_ENV),--setting="$(CHIP_GLOBAL_ROUTE_ENV)")
 
 $(CHIP_BUILD)/global_route/$(CHIP).odb: $(CHIP_STAMPS)/global_route.sha
-	$(call chip_stage,global_route,$(CHIP_FLOW)/global_route.tcl,$(CHIP_SCENE_ENV))
+	$(call chip_stage,global_route,$(CHIP_FLOW)/global_route.tcl,$(CHIP_SCENE_ENV) $(CHIP_GLOBAL_ROUTE_ENV))
 
 chip-global-route: $(CHIP_BUILD)/global_route/$(CHIP).odb
 
@@ -286,7 +294,9 @@ chip-early: $(CHIP_BUILD)/place/$(CHIP).odb
 	signoff run signoff/$(CHIP).toml --early $(CHIP_BUILD)/place/$(CHIP).def
 
 # the placed top against its floorplan targets
+CHIP_FLOORPLAN_CHECKS ?= $(CHIP_FLOW)/floorplan_checks.toml
+
 chip-check-floorplan: $(CHIP_BUILD)/place/$(CHIP).odb
-	$(PYTHON) scripts/check_floorplan.py $(CHIP_FLOW)/floorplan_checks.toml
+	$(PYTHON) scripts/check_floorplan.py $(CHIP_FLOORPLAN_CHECKS)
 
 ci-goslarite_chip: chip-global-place

@@ -1,0 +1,53 @@
+REV2 := goslarite_chip_rev2
+REV2_BUILD := $(BUILD)/$(REV2)
+REV2_FLOW := flow/$(REV2)
+
+# release 2.0: release 1.1's RTL as make builds it (the frozen rtl/ with both changes' patches, in
+# release 1.1's build), synthesized anew and laid out by the top's own stages on the revision's outline.
+# Each rev2-STAGE target runs the top's chip-STAGE target with the build folder, the RTL and the outline
+# script set to the revision's; the partition and its views are the same as the frozen top's
+REV2_STAGES := stub synth floorplan scan grid global-place stitch place cts global-route antenna route fill final \
+	routed-image image check-floorplan
+REV2_OUTLINE ?= 2
+REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$(ECO2_BUILD)/rtl \
+	CHIP_FLOORPLAN_PY=$(REV2_FLOW)/floorplan.py CHIP_FLOORPLAN_ENV=REV2_OUTLINE=$(REV2_OUTLINE) \
+	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py $(CHIP_FLOW)/bond_join.tcl" \
+	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOW)/floorplan_checks.toml CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=1
+
+.PHONY: $(addprefix rev2-,$(REV2_STAGES))
+$(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(ECO2_BUILD)/applied.json ; $$(REV2_MAKE) chip-$(stage)))
+
+# the three outlines judged at global route (run rev2-01), each in a folder of its own: 1 moves the pad ring
+# alone, 2 is the release's, 3 puts the partition on the router's grid as well
+.PHONY: rev2-outlines
+rev2-outlines: $(ECO2_BUILD)/applied.json
+	for outline in 1 2 3; do \
+		$(MAKE) --no-print-directory rev2-global-route REV2_OUTLINE=$$outline REV2_BUILD=$(REV2_BUILD)_outline$$outline || exit 1; \
+	done
+
+# the sign-off configuration: its own part, then the frozen top's with the feed points of the revision's
+# layout, found in its power grid
+REV2_SOURCES := $(REV2_BUILD)/grid/power_sources.txt
+REV2_CONFIG = $(PYTHON) $(REV2_FLOW)/power_sources.py --def $(REV2_BUILD)/grid/$(CHIP).def > $(REV2_SOURCES) && \
+	$(PYTHON) $(REV2_FLOW)/signoff_config.py --top signoff/$(CHIP).toml --rev2 signoff/$(REV2).toml --sources $(REV2_SOURCES)
+
+.PHONY: rev2-config rev2-signoff rev2-early
+rev2-config: rev2-grid
+	$(REV2_CONFIG)
+
+REV2_SIGNOFF_OUT ?= $(BUILD)/signoff/$(REV2)
+
+rev2-signoff: rev2-final
+	$(REV2_CONFIG) --check
+	signoff run signoff/$(REV2).toml -j $(SIGNOFF_JOBS) --out $(REV2_SIGNOFF_OUT)
+
+# constraints before routing, on the placed DEF
+rev2-early: rev2-place
+	signoff run signoff/$(REV2).toml --early $(REV2_BUILD)/place/$(CHIP).def --out $(BUILD)/signoff/$(REV2)_early
+
+# the kit's extra DRC rules on the release 2.0 chip, from a copy of its configuration with the rules on
+.PHONY: decks-extra-$(REV2)
+decks-extra-$(REV2): $(DECKS_EXTRA_BUILD)/$(REV2).toml rev2-final
+	signoff run $< --only decks -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(REV2)_extra_rules
+
+decks-extra: decks-extra-$(REV2)
