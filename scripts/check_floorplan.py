@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import csv
 import fnmatch
 import json
 import os
@@ -15,9 +16,20 @@ def expand(path):
     return Path(os.path.expandvars(path))
 
 
+def first_existing(path):
+    # a list of paths stands for the first that exists, as where a flow reads a stand-in before the real view
+    if isinstance(path, str):
+        return path
+    for choice in path:
+        if expand(choice).exists():
+            return choice
+    raise OSError(f"none of {path} exists")
+
+
 def read_lef(paths):
     sizes, blocks, pins, classes = {}, set(), {}, {}
     for path in paths:
+        path = first_existing(path)
         macro = None
         site = None
         for line in expand(path).read_text().splitlines():
@@ -51,6 +63,10 @@ def read_lef(paths):
 class Def:
     def __init__(self, path):
         text = expand(path).read_text()
+        self.text = text
+        self.wiring = {}
+        self.shapes = None
+        self.terminals = None
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = tuple(int(value) / self.units for value in die.groups())
@@ -82,6 +98,132 @@ class Def:
             for match in re.finditer(r"- (\S+)((?:\s+\( [^)]*\))*)", self.section(text, section)):
                 name, body = match.groups()
                 self.nets[name] = re.findall(r"\( (\S+) (\S+)", body)
+
+    # every port of every pin as (pin, net, layer, box)
+    def pin_shapes(self):
+        if self.shapes is not None:
+            return self.shapes
+        self.shapes = []
+        for match in re.finditer(r"- (\S+) \+ NET (\S+)([^;]*);", self.section(self.text, "PINS")):
+            name, net, rest = match.groups()
+            if "POLYGON" in rest:
+                raise ValueError(f"pin {name} has a polygon, which the check does not read")
+            for port in rest.split("+ PORT"):
+                rects = re.findall(r"\+ LAYER (\S+)[^(+]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+                if not rects:
+                    continue
+                place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+                if not place:
+                    raise ValueError(f"pin {name} has a port without a place")
+                if place.group(3) != "N":
+                    raise ValueError(f"pin {name} is placed turned ({place.group(3)}), which the check does not read")
+                x, y = int(place.group(1)), int(place.group(2))
+                for layer, *corners in rects:
+                    ax, ay, bx, by = (int(value) for value in corners)
+                    box = (min(ax, bx) + x, min(ay, by) + y, max(ax, bx) + x, max(ay, by) + y)
+                    self.shapes.append((name, net, layer, tuple(value / self.units for value in box)))
+        return self.shapes
+
+    # net of each instance pin, from the special and the regular nets
+    def terminal_nets(self):
+        if self.terminals is None:
+            self.terminals = {}
+            for section in ("\nSPECIALNETS", "\nNETS"):
+                for match in re.finditer(r"- (\S+)((?:\s+\( [^)]*\))*)", self.section(self.text, section)):
+                    name, body = match.groups()
+                    for inst, pin in re.findall(r"\( (\S+) (\S+)", body):
+                        if inst not in ("PIN", "*"):
+                            self.terminals[(inst, pin)] = name
+        return self.terminals
+
+    # rectangles of a special net's wiring as (layer, box), without its vias
+    def special_wiring(self, net):
+        if net not in self.wiring:
+            try:
+                self.wiring[net] = self.read_wiring(net)
+            except IndexError:
+                raise ValueError(f"special net {net}: unread wiring") from None
+        return self.wiring[net]
+
+    def read_wiring(self, net):
+        section = self.section(self.text, "\nSPECIALNETS")
+        entry = re.search(r"^\s*- " + re.escape(net) + r"\s([^;]*);", section, re.M)
+        if not entry:
+            raise ValueError(f"no special net {net}")
+        tokens = entry.group(1).split()
+        shapes = []
+        index = 0
+
+        def number(token, previous):
+            return previous if token == "*" else int(token)
+
+        while index < len(tokens):
+            token = tokens[index]
+            keyword = tokens[index + 1] if token == "+" and index + 1 < len(tokens) else None
+            if keyword in ("POLYGON", "VIA"):
+                raise ValueError(f"special net {net} has a {keyword}, which the check does not read")
+            if keyword == "RECT":
+                layer, corners = tokens[index + 2], tokens[index + 3:index + 11]
+                if corners[0::4] != ["(", "("] or corners[3::4] != [")", ")"]:
+                    raise ValueError(f"special net {net}: unread rectangle on {layer}")
+                ax, ay, bx, by = (int(value) for value in (corners[1], corners[2], corners[5], corners[6]))
+                shapes.append((layer, (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))))
+                index += 11
+                continue
+            if token != "NEW" and keyword not in ("ROUTED", "FIXED", "COVER", "SHIELD"):
+                index += 1
+                continue
+            index += 1 if token == "NEW" else 3 if keyword == "SHIELD" else 2
+            layer, width = tokens[index], int(tokens[index + 1])
+            index += 2
+            while index + 1 < len(tokens) and tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            points, x, y, past_via = [], None, None, False
+            while index < len(tokens) and tokens[index] not in ("NEW", "+"):
+                if tokens[index] == "(":
+                    # a path that goes on past a via changes layer, which the check does not read
+                    if past_via:
+                        raise ValueError(f"special net {net}: a path on {layer} goes on past a via")
+                    x, y = number(tokens[index + 1], x), number(tokens[index + 2], y)
+                    extension = None
+                    if tokens[index + 3] != ")":
+                        extension = int(tokens[index + 3])
+                        index += 1
+                    if tokens[index + 3] != ")":
+                        raise ValueError(f"special net {net}: unread point")
+                    points.append((x, y, extension))
+                    index += 4
+                elif tokens[index] == "MASK":
+                    index += 2
+                elif tokens[index] == "DO":
+                    index += 7
+                else:
+                    past_via = True
+                    index += 1
+            for start, end in zip(points, points[1:]):
+                half = width / 2
+                (ax, ay, _), (bx, by, _) = start, end
+                if (ax, ay) == (bx, by):
+                    continue
+                if ax != bx and ay != by:
+                    raise ValueError(f"special net {net}: a diagonal path on {layer}")
+                low, high = (start, end) if (ax, ay) < (bx, by) else (end, start)
+                low_ext, high_ext = low[2] or 0, high[2] or 0
+                if ax == bx:
+                    box = (ax - half, low[1] - low_ext, ax + half, high[1] + high_ext)
+                else:
+                    box = (low[0] - low_ext, ay - half, high[0] + high_ext, ay + half)
+                shapes.append((layer, box))
+        return [(layer, tuple(value / self.units for value in box)) for layer, box in shapes]
+
+    # rows and columns of cuts of each via that the DEF defines
+    def via_arrays(self):
+        arrays = {}
+        for match in re.finditer(r"^\s*- (\S+)([^;]*);", self.section(self.text, "\nVIAS"), re.M):
+            name, body = match.groups()
+            rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
+            arrays[name] = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else None
+        return arrays
 
     @staticmethod
     def section(text, name):
@@ -240,6 +382,280 @@ def check_chains(level, row):
     return not faults and len(lengths) == row["count"], f"lengths {lengths}" + (f"; {faults[0]}" if faults else "")
 
 
+def read_bonding(path):
+    with open(expand(path), newline="") as table:
+        rows = list(csv.DictReader(table))
+    if not rows or any(key not in rows[0] for key in ("lead", "side", "pad", "cell", "location_um")):
+        raise ValueError(f"{path} has no bonding plan")
+    for row in rows:
+        row["lead"], row["location_um"] = int(row["lead"]), float(row["location_um"])
+    return rows
+
+
+def read_geometry(path):
+    places = {}
+    for match in re.finditer(r"^set (\S+) \{([^{}]*)\}", expand(path).read_text(), re.M):
+        places[match.group(1)] = match.group(2).split()
+    return places
+
+
+# a box's outer and inner edge, counted inward from the side's die edge, and its span along the side
+def outward(side, box):
+    x0, y0, x1, y1 = box
+    return {"west": (x0, x1, y0, y1), "east": (-x1, -x0, y0, y1),
+            "south": (y0, y1, x0, x1), "north": (-y1, -y0, x0, x1)}[side]
+
+
+def nearest_side(die, box):
+    distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    return min(distances, key=distances.get)
+
+
+def inside(box, outer, tolerance):
+    return box[0] >= outer[0] - tolerance and box[1] >= outer[1] - tolerance and \
+        box[2] <= outer[2] + tolerance and box[3] <= outer[3] + tolerance
+
+
+def check_pads(level, row):
+    layout = level.layout
+    plan = read_bonding(row["bonding"])
+    tolerance = row["tolerance"]
+    terminals = layout.terminal_nets()
+    shapes = layout.pin_shapes()
+    faults = {"plan": [], "side": [], "order": [], "port": [], "bond": []}
+
+    # the plan: leads counted round the ring, a side at a time
+    sides, per_side = row["sides"], row["per_side"]
+    if [entry["lead"] for entry in plan] != list(range(1, len(sides) * per_side + 1)):
+        faults["plan"].append(f"leads {plan[0]['lead']} to {plan[-1]['lead']}, not 1 to {len(sides) * per_side}")
+    for entry in plan:
+        if entry["side"] != sides[(entry["lead"] - 1) // per_side % len(sides)]:
+            faults["plan"].append(f"lead {entry['lead']} on the {entry['side']} side")
+        if entry["cell"] == "signal" and not any(fnmatch.fnmatchcase(entry["pad"], pattern)
+                                                 for pattern in row["signals"][entry["side"]]):
+            faults["plan"].append(f"{entry['pad']} on the {entry['side']} side")
+    for side in sides:
+        supplies = sum(1 for entry in plan if entry["side"] == side and entry["cell"] == "supply")
+        if supplies != row["supplies_per_side"]:
+            faults["plan"].append(f"{supplies} supply pads on the {side} side")
+
+    # pad cells: the wrapper instance's cell of class PAD
+    pad_cells = {}
+    for name, (master, *_) in layout.components.items():
+        if name.startswith("u_pad_") and level.classes.get(master) == "PAD":
+            pad_cells.setdefault(name.split(".")[0], []).append(name)
+    for extra in sorted(set(pad_cells) - {entry["pad"] for entry in plan}):
+        faults["plan"].append(f"{extra} is not in the bonding plan")
+
+    # counter-clockwise, the leads run south on the west side, east on the south side, and so on
+    rising = {"west": False, "south": True, "east": True, "north": False}
+    if row["leads"] == "clockwise":
+        rising = {side: not value for side, value in rising.items()}
+    previous = {}
+    for entry in plan:
+        pad, side = entry["pad"], entry["side"]
+        cells = pad_cells.get(pad, [])
+        if len(cells) != 1:
+            faults["side"].append(f"{pad}: {len(cells)} pad cells")
+            continue
+        cell = cells[0]
+        master, status, *_, orient = layout.components[cell]
+        box = level.box(cell)
+        found = nearest_side(layout.die, box)
+        if found != side or ORIENTATIONS.get(orient, orient) != row["orientations"][side]:
+            faults["side"].append(f"{cell} on the {found} side turned {ORIENTATIONS.get(orient, orient)}, "
+                                  f"the plan gives the {side} side")
+            continue
+        if status not in ("FIXED", "COVER"):
+            faults["side"].append(f"{cell} not fixed")
+        supply = any(fnmatch.fnmatchcase(master, pattern) for pattern in row["supply_cells"])
+        if supply != (entry["cell"] == "supply"):
+            faults["plan"].append(f"{cell} is a {master}, the plan gives a {entry['cell']} pad")
+        along = box[1] if side in ("west", "east") else box[0]
+        if abs(along - entry["location_um"]) > tolerance:
+            faults["order"].append(f"{cell} at {along:.3f} um along the {side} side, "
+                                   f"the plan gives {entry['location_um']:g}")
+        if side in previous and (along > previous[side]) != rising[side]:
+            faults["order"].append(f"{cell} (lead {entry['lead']}) out of lead order on the {side} side")
+        previous[side] = along
+
+        # bond pad: outside its cell, the given gap off its outer edge and the given distance in from the die edge
+        bond = f"IO_BOND_{cell}"
+        if bond not in layout.components or layout.components[bond][0] != row["bond_pad"]:
+            faults["bond"].append(f"{cell} has no bond pad {row['bond_pad']}")
+            continue
+        bond_box = level.box(bond)
+        die_outer = outward(side, layout.die)[0]
+        cell_outer, _, cell_low, cell_high = outward(side, box)
+        bond_outer, bond_inner, bond_low, bond_high = outward(side, bond_box)
+        gap, edge = cell_outer - bond_inner, bond_outer - die_outer
+        if abs(gap - row["gap"]) > tolerance or abs(edge - row["die_edge"]) > tolerance or \
+                bond_low < cell_low - tolerance or bond_high > cell_high + tolerance:
+            faults["bond"].append(f"{bond} {gap:.3f} um off its cell and {edge:.3f} um from the die edge")
+
+        # port over the bond pad, on the bond pad's net
+        net = terminals.get((bond, "pad"))
+        if net is None:
+            faults["port"].append(f"{bond} is on no net")
+            continue
+        if terminals.get((cell, "pad"), net) != net:
+            faults["port"].append(f"{bond} and {cell} are on different nets")
+        layers = row["pin_layers"][entry["cell"]]
+        if not any(pin_net == net and layer in layers and inside(pin_box, bond_box, tolerance)
+                   for _, pin_net, layer, pin_box in shapes):
+            faults["port"].append(f"no port of {net} on {'/'.join(layers)} over {bond}")
+
+    first = next((found for found in faults.values() if found), [])
+    ok = not first and len(plan) == len(sides) * per_side
+    figure = (f"{len(plan)} pads, {len(faults['side'])} off their side, {len(faults['order'])} out of place or lead order, "
+              f"{len(faults['port'])} ports off their bond pads, {len(faults['bond'])} bond pads not {row['gap']} um off "
+              f"their cells and {row['die_edge']} um from the die edge")
+    if faults["plan"]:
+        figure += f", {len(faults['plan'])} faults in the plan"
+    return ok, figure + (f" ({first[0]})" if first else "")
+
+
+def check_bond_joins(level, row):
+    layout = level.layout
+    terminals = layout.terminal_nets()
+    overlap, tolerance = row["overlap"], row["tolerance"]
+    bonds = [name for name, (master, *_) in layout.components.items() if master == row["bond_pad"]]
+    missing = []
+    if "geometry" in row:
+        outline = read_geometry(row["geometry"])[row["key"]]
+        if outline != row["layers"]:
+            missing.append(f"the outline joins on {' '.join(outline)}")
+    for bond in bonds:
+        cell = bond[len("IO_BOND_"):]
+        net = terminals.get((bond, "pad"))
+        if cell not in layout.components or net is None:
+            missing.append(f"{bond} has no I/O cell or net")
+            continue
+        bond_box, cell_box = level.box(bond), level.box(cell)
+        side = nearest_side(layout.die, bond_box)
+        cell_outer = outward(side, cell_box)[0]
+        _, bond_inner, low, high = outward(side, bond_box)
+
+        # a join reaches the given overlap into the bond pad and into the cell's pad pin, across the bond
+        # pad's width, or as LAYER:WIDTH a finger of that width in its middle and no wider
+        sign = 1 if side in ("west", "south") else -1
+        across = sorted(sign * value
+                        for value in (min(cell_outer, bond_inner) - overlap, max(cell_outer, bond_inner) + overlap))
+        gap = sorted(sign * value for value in (bond_inner, cell_outer))
+        wiring = layout.special_wiring(net)
+
+        def box(along_low, along_high, low_across, high_across):
+            if side in ("west", "east"):
+                return (low_across, along_low, high_across, along_high)
+            return (along_low, low_across, along_high, high_across)
+
+        def in_gap(shape):
+            gap_box = box(low, high, *gap)
+            return shape[0] < gap_box[2] and shape[2] > gap_box[0] and shape[1] < gap_box[3] and shape[3] > gap_box[1]
+
+        for entry in row["layers"]:
+            layer, _, finger = entry.partition(":")
+            need = box(low, high, *across)
+            if finger:
+                middle = (low + high) / 2
+                need = box(middle - float(finger) / 2, middle + float(finger) / 2, *across)
+            if not any(shape_layer == layer and inside(need, shape, tolerance) for shape_layer, shape in wiring):
+                missing.append(f"{bond}: no {entry} join of {net}")
+            if finger:
+                along = 1 if side in ("west", "east") else 0
+                wide = [shape for shape_layer, shape in wiring if shape_layer == layer and in_gap(shape)
+                        and shape[along + 2] - shape[along] > float(finger) + tolerance]
+                if wide:
+                    missing.append(f"{bond}: {net} on {layer} wider than {finger} um in the gap")
+        for layer in row.get("free_layers", []):
+            if any(shape_layer == layer and in_gap(shape) for shape_layer, shape in wiring):
+                missing.append(f"{bond}: {net} on {layer} in the gap")
+    ok = len(bonds) == row["count"] and not missing
+    return ok, f"{len(bonds)} bond pads, {len(missing)} joins missing, too wide or on a free layer" + \
+        (f" ({missing[0]})" if missing else "")
+
+
+def check_macro_place(level, row):
+    wanted = read_geometry(row["geometry"])[row["key"]]
+    x, y, orientation = float(wanted[0]), float(wanted[1]), wanted[2]
+    faults = []
+    if "place" in row:
+        px, py, porientation = row["place"]
+        if abs(px - x) > row["tolerance"] or abs(py - y) > row["tolerance"] or porientation != orientation:
+            faults.append(f"the outline gives ({x:.3f}, {y:.3f}) {orientation}, "
+                          f"the plan ({px:.3f}, {py:.3f}) {porientation}")
+    names = level.macros(row["pattern"])
+    there = [name for name in names
+             if abs(level.layout.components[name][2] - x) <= row["tolerance"]
+             and abs(level.layout.components[name][3] - y) <= row["tolerance"]
+             and ORIENTATIONS.get(level.layout.components[name][4]) == orientation
+             and level.layout.components[name][1] in ("FIXED", "COVER")]
+    if len(there) != 1:
+        faults.append(f"{len(there)} of {len(names)} macros fixed there")
+    return not faults, f"({x:.3f}, {y:.3f}) {orientation}: " + (faults[0] if faults else f"{there[0]}")
+
+
+def check_channel(level, row):
+    below = level.macros(row["below"])
+    if len(below) != 1:
+        raise ValueError(f"{len(below)} macros match {row['below']}")
+    bx0, _, bx1, top = level.box(below[0])
+    above = [level.box(name) for name in level.macros(row["above"])]
+    above = [box for box in above if box[1] >= top and box[0] < bx1 and box[2] > bx0]
+    if not above:
+        raise ValueError(f"no macro matching {row['above']} above {below[0]}")
+    lowest = min(above, key=lambda box: box[1])
+    height = lowest[1] - top
+    low, high = row["edge_above_grid"]
+    edge = lowest[3] % row["grid"]
+    ok = height >= row["min"] and low <= edge <= high
+    return ok, f"{height:.3f} um tall (at least {row['min']}), pin edge {edge:.3f} um above a line of the " \
+        f"{row['grid']} um grid (wanted {low} to {high})"
+
+
+def check_spares(level, row):
+    layout = level.layout
+    wanted = {}
+    for group, count in row["groups"].items():
+        prefix = "" if group == row["unprefixed"] else f"{group}_"
+        for cell in row["cells"]:
+            for copy in range(count):
+                wanted[f"spare_{prefix}{cell}_{copy}"] = cell
+    found = {name for name in layout.components if name.startswith("spare_") and not name.startswith("spare_tie_")}
+    ties = {name for name in layout.components if name.startswith("spare_tie_")}
+    faults = [f"{name} missing" for name in sorted(set(wanted) - found)]
+    faults += [f"{name} not in the plan" for name in sorted(found - set(wanted))]
+    faults += [f"{name} is a {layout.components[name][0]}" for name in sorted(found & set(wanted))
+               if layout.components[name][0] != wanted[name]]
+    faults += [f"{name} not placed" for name in sorted(found) if layout.components[name][1] == "UNPLACED"]
+
+    # every input of a spare on a net that a tie cell drives
+    faults += [f"{name} is a {layout.components[name][0]}" for name in sorted(ties)
+               if layout.components[name][0] != row["tie"]]
+    tied_pins = set()
+    for net, terms in layout.nets.items():
+        if any(inst in ties and layout.components[inst][0] == row["tie"] for inst, _ in terms):
+            tied_pins.update(terms)
+    tied = 0
+    for name in sorted(found & set(wanted)):
+        inputs = [pin for pin, direction in level.directions.get(wanted[name], {}).items() if direction == "INPUT"]
+        loose = [pin for pin in inputs if (name, pin) not in tied_pins]
+        faults += [f"{name}/{pin} not tied" for pin in loose]
+        tied += bool(inputs) and not loose
+    ok = not faults and len(ties) == len(wanted)
+    return ok, f"{len(found)} spares of {len(wanted)} planned, {tied} tied by {len(ties)} tie cells" + \
+        (f" ({faults[0]})" if faults else "")
+
+
+def check_via_columns(level, row):
+    arrays = level.layout.via_arrays()
+    names = [name for name in arrays if fnmatch.fnmatchcase(name, row["pattern"])]
+    wrong = [name for name in names if arrays[name] is None or arrays[name][0] != 1 or arrays[name][1] != row["columns"]]
+    ok = bool(names) and not wrong
+    return ok, f"{len(names)} rail vias, {len(wrong)} not one row of {row['columns']} cuts" + \
+        (f" ({wrong[0]})" if wrong else "")
+
+
 CHECKS = {
     "utilization": check_utilization,
     "macros": check_macros,
@@ -248,6 +664,12 @@ CHECKS = {
     "supply_pins": check_supply_pins,
     "setting": check_setting,
     "chains": check_chains,
+    "pads": check_pads,
+    "bond_joins": check_bond_joins,
+    "macro_place": check_macro_place,
+    "channel": check_channel,
+    "spares": check_spares,
+    "via_columns": check_via_columns,
 }
 
 

@@ -313,3 +313,35 @@ checks: check-utilization check-power check-flat-timing check-clock-report check
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
 	check-scan-shift-cut check-reset-xcheck-dropped
+
+# release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
+# fails on the targets that it breaks and no others; it reads the placed DEF and never builds it
+FLOORPLAN_REV2_DEF ?= $(BUILD)/goslarite_chip_rev2/place/goslarite_chip.def
+FLOORPLAN_REV2_BONDING ?= $(BUILD)/goslarite_chip_rev2/floorplan/bonding.csv
+FLOORPLAN_REV2_CASES := $(CHECKS_BUILD)/check_floorplan_rev2
+
+# $(call floorplan_rev2_fails,CASE,FAILING LINE AS A REGULAR EXPRESSION,FAILING TARGETS)
+floorplan_rev2_fails = ! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_REV2_CASES)/$(1).toml \
+		> $(FLOORPLAN_REV2_CASES)/$(1).log && \
+	grep -qE "^FAIL $(2)" $(FLOORPLAN_REV2_CASES)/$(1).log && \
+	test "$$(grep -c '^FAIL' $(FLOORPLAN_REV2_CASES)/$(1).log)" -eq $(3)
+
+.PHONY: check-floorplan-rev2-cases
+
+check-floorplan-rev2-cases:
+	$(PYTHON) $(CHECKS_CASES)/check_floorplan_rev2/broken_copies.py --def $(FLOORPLAN_REV2_DEF) \
+		--checks flow/goslarite_chip_rev2/floorplan_checks.toml \
+		--bonding $(FLOORPLAN_REV2_BONDING) --out $(FLOORPLAN_REV2_CASES)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_REV2_CASES)/good.toml > $(FLOORPLAN_REV2_CASES)/good.log
+	$(call floorplan_rev2_fails,wrong_side,pads on the sides.*u_pad_frame_data_0.u_cell on the east side,1)
+	$(call floorplan_rev2_fails,plan_swapped,pads on the sides.*0 off their side.*u_pad_test_mode on the west side,1)
+	$(call floorplan_rev2_fails,swapped_order,pads on the sides.*u_pad_frame_clk.u_cell at [0-9.]+ um along the west side,1)
+	$(call floorplan_rev2_fails,abutting,pads on the sides.*IO_BOND_u_pad_spi_miso.u_cell 0.000 um off its cell,1)
+	$(call floorplan_rev2_fails,port_off,pads on the sides.*no port of msg_clk on TopMetal1 over IO_BOND_u_pad_msg_clk,1)
+	$(call floorplan_rev2_fails,unjoined,bond pads joined.*IO_BOND_u_pad_scan_out_0.u_cell: no Metal4 join,1)
+	$(call floorplan_rev2_fails,wide_finger,bond pads joined.*rst_n on Metal2 wider than 4 um in the gap,1)
+	$(call floorplan_rev2_fails,tag_moved,lower tag SRAM: .*0 of 2 macros fixed there,3)
+	grep -qE "^FAIL channel under the lower tag SRAM: .*pin edge 3.940 um" $(FLOORPLAN_REV2_CASES)/tag_moved.log
+	grep -qE "^FAIL tag SRAM halos" $(FLOORPLAN_REV2_CASES)/tag_moved.log
+	$(call floorplan_rev2_fails,spare_dropped,spare gates in four groups: 159 spares.*spare_west_leg_sg13g2_xor2_1_3 missing,1)
+	$(call floorplan_rev2_fails,wide_rail_via,rail via stacks two cuts wide: .*1 not one row of 2 cuts,1)

@@ -41,6 +41,9 @@ step early-frame_engine signoff run signoff/frame_engine.toml --early build/fram
 step flow-goslarite_chip make ci-goslarite_chip
 step early-goslarite_chip signoff run signoff/goslarite_chip.toml --early build/goslarite_chip/global_place/goslarite_chip.def \
     --out "$out/signoff-early-goslarite_chip"
+step flow-goslarite_chip_rev2 make rev2-place
+step check-floorplan-goslarite_chip_rev2 make rev2-check-floorplan
+step check-floorplan-rev2-cases make check-floorplan-rev2-cases
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
