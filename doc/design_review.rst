@@ -8,9 +8,11 @@ the design R20 from the search unit's own testbench and R21 from the sign-off cr
 the first layout. R22 to R29 come from a review of the ECO's position-report
 rule in the specification and the interface specification, before the rule's
 RTL was written, with each case worked on the reference model, and R30 to R35
-from a review of release 1.1's type 24 parts rule before its netlist change. R36 to R38
-come from the work that finished release 1.1: its equivalence proof, the measurement of the
-pad ring and its testbench. Every fix of R1 to R35 is
+from a review of release 1.1's type 24 parts rule before its netlist change. R36 and R37
+come from the work that finished release 1.1: its equivalence proof and the measurement of the
+pad ring. R39 onward come from a review of release 2.0's changed plan
+before its layout, which worked the pad ring's room and joins, the bond wires, the supply and
+IR-drop paths and the channel under the lower tag SRAM through the kit's data. Every fix of R1 to R35 is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -419,3 +421,263 @@ a run that does not exist yet.
        next base-layer revision of the integration notes gives the
        arrangement that would meet it.
      - ``make pad-ring-room`` (release 1.0's ECO chip, run eco-03)
+   * - R39
+     - Room between the moved pad ring and the core ring. With the I/O
+       cells' inner edge 314 um from the die edge the room is 15.98, 7.92,
+       9.54 and 8.40 um (north, east, south, west). In the kit's I/O cells
+       and fillers Metal3 to TopMetal1 end 2 um inside that edge and
+       TopMetal2 at least 23.5 um inside (the VDD pad's plate ends at
+       156.5 of 180 um), so the ring stands at least 9.92 um from their
+       TopMetal1 (TM1.b 1.64 um) and 31 um from their TopMetal2 (TM2.b
+       2.0 um, TM2.bR 5.0 um). On the west side the cells' Metal2 reaches
+       their edge, which puts the first Metal2 track 0.31 um in, so 8.40 um
+       holds 17 Metal2 tracks and, since the cells stop Metal4 2 um inside,
+       about 21 Metal4 tracks for the 28 wires that ran side by side there
+       in release 1.0. Under the ring only the rails' via stacks (one a
+       rail, every 3.78 um) and the Metal5 straps' TopVia1 block Metal2 to
+       Metal5. Even with stacks as wide as the ring, the 4 um gaps between
+       the rings and to the core box add about 8 tracks a layer each. The
+       Pad ring section calls the stacks under the ring two cuts wide, while
+       section Power narrows only those to the TopMetal1 straps.
+     - none
+     - None needed. Section Power says whether the rails' stacks to the
+       ring are narrowed as well.
+     - planned: ``make rev2-pad-ring-room`` (room and wires side by side on
+       release 2.0's final layout), detailed route of release 2.0 without
+       violations
+   * - R40
+     - The kit's main rule deck, with its recommended rules on (its
+       default), keeps TopMetal2 lines 5.0 um apart where one is wider than
+       5 um and they run side by side for more than 50 um (TM2.bR). The
+       core ring's two 10 um rings stand 4 um apart, so every side on which
+       both run on TopMetal2 misses the rule along its whole length, about
+       1,950 to 2,180 um. Release 1.0 has the same ring. The plan holds
+       release 2.0 to two recommended rules of the same deck (Pad.dR and
+       Pad.d1R) and does not say which of the others it holds.
+     - minor
+     - The rings stand 5 um apart. This costs 1 um of room on every side
+       (east 6.92 um, west 7.40 um, which still holds 15 Metal2 and about
+       19 Metal4 tracks beside the frame link pads). Otherwise the plan
+       lists the recommended rules that release 2.0 does not meet.
+     - planned: the kit's main deck with its recommended rules on release
+       2.0's GDS
+   * - R41
+     - Pad pitch, lead order and bond wires of release 2.0. The corner
+       cells' inner edges move to 314 um from the die edges, which leaves
+       2,252 um (north, south) and 2,032 um (east, west) for 14 pads, a
+       pitch of 160.86 and 145.14 um and gaps of 80.9 and 65.1 um. Pad
+       ``k`` of a side (0 to 13) moves 19 - (k + 0.5) x 2.714 um along it,
+       from 17.64 um toward the middle at the ends to 1.36 um in the
+       middle, and 15 um inward, so each wire's end on the chip moves at
+       most 23.2 um and each side's pads span 35.3 um less (1.7 to 1.8 %).
+       For a 1 mm wire this turns the end wires by about 1 degree. Every pad
+       keeps its side, its order and its lead. The same two north pads
+       stand beside the notch (``scan_out[2]`` and ``scan_out[3]`` at x =
+       1,319.6 and 1,480.4 um, notch from 1,260 um), and ``spi_cs_n`` ends
+       at y = 1,587.7 um, below the notch at 1,651.86 um. The requirements
+       fix only the 56-lead ceramic flatpack, 14 pads a side, and each
+       side's signals and six supplies, which all hold. The plan gives no
+       cavity or lead-finger positions, so wire lengths cannot be checked
+       further.
+     - none
+     - None needed.
+     - planned: ``make rev2-bonding-check`` (the bonding table against
+       release 2.0's layout), ``make rev2-pad-ring-room``
+   * - R42
+     - Rule Pad.fR of the kit's main deck (recommended) asks every metal
+       that leaves a bond pad to run at least 7.0 um beyond the pad's
+       dfpad at the full width of the exit. The kit's I/O cells hold the
+       pad net on Metal3 to TopMetal1, and on TopMetal2 in all but the VDD
+       and IOVDD pads, only in the 3 um pin strip. The exit is thus the
+       4 um gap plus the strip, exactly 7.0 um. The gap has no margin
+       against Pad.fR, where the plan gives 0.94 um against Pad.d1R, and a
+       gap of 3.06 um would miss Pad.fR at every pad. Release 1.0's
+       abutting bond pads leave 3 um and miss it at all 56 pads. The kit's bond pad also holds 144 TopVia2 cuts under its
+       opening (cuts from 5.19 um in, opening from 2.135 um in), so Pad.kR
+       flags every bond pad wherever it stands, and the integration notes'
+       reason against bond pads over the cells cannot rest on Pad.kR (the
+       devices under the opening and the short to IOVSS remain).
+     - minor
+     - The plan names Pad.fR as the bound of the 4 um gap, which must not
+       shrink. ``make rev2-pad-ring-room`` also fails an exit shorter than
+       7.0 um on any of Metal3 to TopMetal2, or the kit's main deck runs its
+       pad rules with recommended rules on the final GDS. The Pad.kR
+       argument leaves the integration notes.
+     - planned: ``make rev2-pad-ring-room`` with an exit limit, the kit's
+       main deck (pad rules, recommended) on release 2.0's GDS
+   * - R43
+     - Opening distances of release 2.0. The kit's bond pad opening runs
+       from 2.135 to 67.860 um, so it is inset 2.135 um on one side and
+       2.140 um on the other, and the figures take 2.140 um on the cell
+       side: 60 + 2.135 - 36.4 = 25.735 um to the seal ring (Pad.dR 25 um,
+       margin 0.735 um) and 4 + 2.140 + 6.0 = 12.14 um to the cell's Activ
+       (Pad.d1R 11.2 um, margin 0.94 um). With the bond pad turned they are
+       25.740 and 12.135 um. Nothing else comes nearer. The I/O fillers'
+       Activ also starts 6.0 um in across their whole width, but 7.135 um
+       aside, which is 14.08 um away. The corner cells stand at least
+       32.6 um beyond the end pads' cells (39.7 um from their openings),
+       the next opening is 79 um away (Pad.bR 8.4 um), and each join with
+       the strip is 70 x 7 um outside the bond pad, below the 30 um of
+       the slit rule Slt.c. The joins add 23,520 um\ :sup:`2` a layer,
+       0.31 points of the die's density. The 30 um limit that keeps Metal2
+       out of the join is the technology LEF's width limit on Metal1 and
+       Metal2 for the router. Slt.c applies to all seven metals and exempts
+       bond pads.
+     - none
+     - None needed.
+     - planned: ``make rev2-pad-ring-room`` (25.735 and 12.14 um at all 56
+       openings), ``make decks-extra`` on release 2.0
+   * - R44
+     - Pad ring rails and the supply pads' join. All I/O cells, fillers and
+       corner cells move 19 um inward, the corner cells to 134 to 314 um,
+       and the 2,252 and 2,032 um between them are whole microns, which the
+       kit's fillers (1 to 50 um) fill exactly with pads on whole microns,
+       so every rail stays continuous by abutment. The VDD pad carries its
+       net on a TopMetal2 plate straight from the strip, but the VSS pad
+       only on a Metal2 plate, so with Metal2 out of the join a VSS pad's
+       current passes the strip's 858 Via2 cuts (its Via3 and Via4 have 70
+       cuts, TopVia1 and TopVia2 35 each). Across the 4 um gap each join
+       layer is 4/70 = 0.057 squares, 5.9 mOhm on Metal3 to Metal5,
+       1.2 mOhm on TopMetal1, 0.83 mOhm on TopMetal2 and 0.39 mOhm in parallel. The
+       VSS path adds about 29 mOhm (Metal3 join and 858 cuts at the LEF's
+       20 Ohm), 0.09 mV at 3.1 mA. At 3.1 mA the join carries 0.044 mA/um
+       (limits 2 mA/um on Metal3, 16 on TopMetal2) and a Via2 cut 3.6 uA.
+       As a worst case the four west and east pads of a net, where the IR
+       analysis feeds the grid, carry the whole 25.2 mA, doubled for
+       unanalysed activity peaks and raised by 1.1 for 1.32 V, which gives
+       14 mA a pad, 0.2 mA/um and 16 uA a Via2 cut. That is 4 % of the
+       kit's 0.4 mA read per cut, but 113 % if read in the LEF's cut-layer
+       unit of mA/um\ :sup:`2` (14.4 uA a cut). The pad-ring-room check
+       passes a bond pad joined on one layer only. On TopMetal2 alone a VSS
+       pad's 3.1 mA would pass 35 TopVia2 and 70 Via3 cuts.
+     - minor
+     - None for the join. ``make rev2-pad-ring-room`` requires the join on
+       each of Metal3 to TopMetal2. Section Power states which reading of
+       the kit's cut-layer current limits release 2.0 holds.
+     - planned: ``make rev2-pad-ring-room`` (every layer of every join),
+       sign-off power grid and current density of release 2.0
+   * - R45
+     - The IR-drop argument for two-cut stacks counts some 30,000 crossings
+       at about 1 uA. Each rail gets one stack at each TopMetal1 pair, so
+       the top's rails have 1.701 mm\ :sup:`2` / (75.6 x 3.78 um\ :sup:`2`)
+       = 5,950 stacks. The 30,000 match the whole bounding box with both
+       straps of every pair. The 44 mW hold 13.36 mW of pads and 7.94 mW of the
+       partition, which its own grid feeds. The remaining 22.26 mW are
+       18.6 mA, or 3.1 uA a stack. A two-cut stack is 42 Ohm at the LEF's 20 Ohm a
+       Via1 to Via4 cut and 4 Ohm a TopVia1 cut (19 Ohm at the kit's
+       typical figures), 33 Ohm more than ten cuts. The drop is 0.13 mV at
+       3.1 uA and 0.66 mV (0.055 % of 1.2 V) at five times that in dense
+       logic, against the 2.0 % (24 mV) budget and the 0.59 % of run
+       chip-05. The conclusion holds. The analysis, fed at the ring, leaves
+       out the VSS pad's Metal2 plate (0.23 Ohm, 0.7 mV at 3.1 mA and
+       3.2 mV at the 14 mA of R44), which fits the budget's unused 1.4
+       points.
+     - minor
+     - The argument uses about 6,000 stacks, 18.6 mA and 3.1 uA a stack,
+       and says that the pad path lies outside the analysis.
+     - planned: sign-off IR drop of release 2.0 against 2.0 %
+   * - R46
+     - Tracks in the channel under the lower tag SRAM. The SRAM at y =
+       1,825.74 um and the partition's top at 1,602.72 um leave 223.0 um.
+       Metal3 and Metal5 give about 530 horizontal tracks each. At every
+       TopMetal1 pair the rails' stacks take about one Metal3 and two
+       Metal5 tracks of the nine a row, which leaves about 880 for wires
+       along the channel, less the Metal5 straps every 37.8 um. Even the
+       168-bit result, the 232-bit message word and all 234 north-pin nets
+       counted as separate wires along the whole channel (634) fill 72 %
+       of them. The overflow lies at the mouths and the pin edge, not in
+       the channel's cross-section.
+     - none
+     - None needed.
+     - planned: global route of release 2.0 (run rev2-01 holds outline 2's
+       figures)
+   * - R47
+     - The four causes of overflow and their fixes in outline 2. Cause 3
+       is removed: the lower SRAM's pins are 0.26 um deep on its edge at
+       1,944.52 um, so they lie wholly above the router's line at 1,944.0
+       um (270 x 7.2 um). Cause 1 is eased, as two-cut stacks give back
+       about 10 of the 14 tracks a layer lost under each strap pair and the
+       west leg's cells leave the band's top, but nothing takes the 232-bit
+       message word or the ingress's 79 pins out of the band. Cause 2 is
+       eased by the channel, 52.9 um taller, and two edges stay at the
+       partition's north-west corner. Cause 4 has no adopted fix, since
+       the moves of the SPI shifter and the corridor made it worse and
+       outline 3 moved the overflow onto the lower SRAM, and two edges stay
+       at the north band's mouth. The fifth edge, above the partition's
+       result pins, belongs to none of the four causes. The plan's target
+       is no edge over capacity. It keeps 5 and names no run that decides
+       the open item.
+     - minor
+     - The five edges stand as a listed miss in the run table, and the
+       detailed route of release 2.0 decides them: no routing violation
+       and no unrouted net there. Its run record names the cause of any
+       edge that remains and what was tried.
+     - planned: global and detailed route of release 2.0 (overflow column
+       of the run table), sign-off routing check
+   * - R48
+     - The flow routes the repaired netlist globally once more and gives
+       the whole route's guides to the detailed router, but the repairs
+       were sized on the incremental route's parasitics. The plan has no
+       timing check between that route and the detailed route, so a path
+       that the new routes lengthen is found only after detailed routing
+       or in sign-off.
+     - minor
+     - The flow reports setup and hold on the whole route's parasitics
+       before detailed routing and repairs again where they fail. The run
+       record gives both figures.
+     - planned: release 2.0's flow (timing after the whole global route),
+       sign-off timing
+   * - R49
+     - The link domain's reset synchronizers move into the frame link group,
+       the band from its middle up (y from about 977 um). The paths that
+       missed their half-cycle recovery by 1.25 ns end at the message
+       link's falling-edge launch flops beside the message link pads (x
+       about 350 to 1,560 um on the south side). From the group they are
+       at least 600 um away and up to about 1.7 mm (Manhattan, at
+       ``msg_data[0]``). The frame receiver's flops, which the move brings
+       nearer, are rising-edge flops with a whole period. The plan gives no
+       recovery figure after the move.
+     - minor
+     - The synchronizers go into the message link group at its end nearest
+       the band, beside the half-cycle endpoints, so the whole-period paths
+       to the frame receiver take the longer wire. The run record gives the
+       recovery slack of both groups.
+     - planned: sign-off recovery timing of release 2.0 (func, slow corner)
+   * - R50
+     - The integration notes and the plan disagree on release 2.0. The
+       notes' section Pad ring room for the next base-layer revision still
+       moves the whole ring 15 um (I/O cells at 130 to 310 um, room 19.98,
+       11.92, 13.54 and 12.40 um, pitch 161.4 and 145.7 um, pads up to 14
+       um along a side, gaps 81.4 and 65.7 um, 25 tracks a layer on the
+       west). The last paragraph of that section, the notes' section Release
+       2.0 pads and bonding and the plan move the cells 19 um (134 to 314 um, room 15.98, 7.92,
+       9.54 and 8.40 um, pitch 160.9 and 145.1 um, up to 18 um, gaps 81 and
+       65 um, 17 tracks). The section Release 2.0 pads and bonding also
+       joins each bond pad by a 4 um wide Metal2 finger, which the plan
+       leaves out, and section Die gives release 1.0's margins only. The
+       bonding table's bond pad middles agree with the pitch arithmetic of
+       R41 (lead 1 at y = 2,273 um, 18 um below release 1.0's 2,291 um, and
+       lead 15 at x = 394 um, 17 um beyond 377 um).
+     - minor
+     - The notes' revision table and derivation follow the plan (19 um,
+       4 um gap), and both documents describe one join. R42 and R44 take
+       the plan's join without Metal2. A 4 um Metal2 finger meets Pad.fR
+       as well (4 um of gap and the 3 um strip) and gives a VSS pad a
+       Metal2 path of about 0.1 Ohm beside the strip's 858 Via2 cuts.
+     - planned: ``make rev2-bonding-check`` on release 2.0's layout and its
+       hand-off
+   * - R51
+     - Utilization and spare gates of release 2.0. The lower SRAM moves
+       within the west leg, so the free L stays 1.701 mm\ :sup:`2`. The
+       spares come to 16 x 5 + 8 x 5 + 2 x 4 x 5 = 160 gates with 160
+       ties, 80 gates and 80 ties more than release 1.0. At 63.5 um\ :sup:`2`
+       a set of five gates and 7.26 um\ :sup:`2` a tie this adds 1,597
+       um\ :sup:`2` (0.09 points) to the 51.65 % of run eco-03, which stays
+       within 52 % and one point unless the new synthesis adds more than
+       1.26 points (21,400 um\ :sup:`2`). Cell area differed by up to 0.5
+       points between the global routes of release 1.0's trial outlines.
+       No spare flop is placed, so a metal-only change of release 2.0
+       cannot add state, as the plan says.
+     - none
+     - None needed.
+     - planned: the utilization check of release 2.0's placed design

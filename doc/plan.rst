@@ -1545,3 +1545,251 @@ for 1, changes the outcome of at least two bursts of the vectors, which a
 self-test counts. Release 1.0's vectors keep their expected results on
 the release 1.1 chip where the model gives the same outcome, and are
 generated again for it where it does not.
+
+Release 2.0 base-layer revision
+-------------------------------
+
+Release 2.0 is a new tape-out with every mask new. Its function is that of
+release 1.1: the frozen RTL with the position ECO's and the type 24 parts
+rule's patches, as release 1.1's build applies them, synthesized anew with the
+flow's ordinary settings. The die, the pads and their sides and leads, the
+locked limits and the partition ``frame_engine`` (its own build, views and
+sign-off) stay as they are. What changes is what no metal-only change could
+reach: the pad ring, the channel under the lower tag SRAM and the grid's via
+stacks. Releases 1.0 and 1.1 keep building from the same checkout; the
+revision's settings are kept apart from theirs, so that their layouts come out
+byte for byte as before. ``flow/goslarite_chip_rev2/floorplan.py`` derives the
+outline from the frozen top's and writes these settings.
+
+Pad ring
+~~~~~~~~
+
+The kit's rule deck recommends at least 25 um from a bond pad's opening to the
+seal ring (Pad.dR) and at least 11.2 um from an opening to Activ inside the
+chip (Pad.d1R). In release 1.0 each opening stands 10.735 um from the seal
+ring's inner edge (Activ, 36.4 um from the die edge) and 8.14 um from the
+Activ that its I/O cell draws 6.0 um inside its outer edge, since the opening
+is inset 2.135 um in the 70 um bond pad and the bond pad abuts the cell
+(section Pad ring room for the next base-layer revision in the integration
+notes).
+
+.. list-table:: Pad ring, from the die edge inward (um)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Edge
+     - Release 1.0
+     - Release 2.0
+     - Rule
+   * - Bond pad, outer edge
+     - 45
+     - 60
+     -
+   * - Opening to seal ring
+     - 10.735
+     - 25.735
+     - 25 (Pad.dR)
+   * - Bond pad to I/O cell (gap)
+     - 0
+     - 4
+     -
+   * - Opening to its I/O cell's Activ
+     - 8.14
+     - 12.14
+     - 11.2 (Pad.d1R)
+   * - I/O cell, outer and inner edge
+     - 115, 295
+     - 134, 314
+     -
+   * - Gap from the I/O cells to the core box
+     - 55
+     - 36
+     -
+
+The bond pad moves 15 um inward, which is 14.265 um needed and 0.735 um of
+margin, and stands 4 um off its I/O cell, which is 3.06 um needed and 0.94 um
+of margin. The I/O cells, corner cells and I/O fillers move 19 um inward. A
+bond pad cannot overlap its cell instead: the cell's rails fill Metal3 to
+TopMetal2 from 7 um inward, and an opening over the cell would have devices
+and TopVia2 under it. Each bond pad is joined to its cell's pad pin, a strip
+3 um deep along the cell's outer edge on Metal2 to TopMetal2, by a 70 x 6 um
+rectangle of the pad net on each of Metal3 to TopMetal2, 1 um into the pin
+strip and 1 um into the bond pad, and by a 4 x 6 um finger on Metal2
+(``flow/goslarite_chip/bond_join.tcl``). Metal2 gets a finger only, because
+the technology allows no Metal1 or Metal2 wider than 30 um and a full join
+there merges with the bond pad's 70 um (the first layout with full Metal2
+joins left 56 such markers in detailed routing); without any Metal2 the
+extraction finds the pad net's metal reaching no pin and stops. The kit's
+rule Pad.fR asks metal that leaves a bond pad to run at least 7.0 um before
+it widens or meets a cell: the 4 um gap and the cell's 3 um pin strip give
+exactly 7.0 um, so this rule, and not Pad.d1R, sets the gap, with no margin
+(review finding R42). The
+rectangles are special wiring, so the router keeps clear of them, and each
+pad net becomes a special net; the chip's port stays drawn over the bond pad,
+on TopMetal1 for a signal and TopMetal2 for a supply. The join is a solid
+stack like the bond pad's own, for the supply pads' currents (section Power).
+
+The die stays 2880 x 2660 um and the seal ring is the kit's, so the 19 um come
+from the gap between the I/O cells and the core box, which shrinks from 55 to
+36 um. The core ring (two 10 um rings 4 um apart, 4 um off the core, 28 um
+in all) stays, and the room between the I/O cells and the core ring shrinks
+by 19 um on every side:
+
+.. list-table:: Room between the I/O cells and the core ring (um)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Release
+     - North
+     - East
+     - South
+     - West
+   * - 1.0 (run eco-03)
+     - 34.98
+     - 26.92
+     - 28.54
+     - 27.40
+   * - 2.0
+     - 15.98
+     - 7.92
+     - 9.54
+     - 8.40
+
+The room differs between the sides because the core box is on the site and
+row grid and the die on 10 um. The least, 7.92 um on the east side, is several
+times the kit's spacing between the ring and the I/O cells' own rails on
+TopMetal1 (1.64 um; the rails end 2 um inside the cells) and TopMetal2
+(2.0 um), and the ring's joins to the pad rails cross it on TopMetal2. The
+west side's room carried up to 28 wires side by side beside the frame link
+pads in release 1.0. Its 8.40 um holds 17 tracks at the 0.48 um pitch on
+Metal2 and about 21 on Metal4, and the 4 um gaps around the two rings add
+about 8 tracks a layer each; the ring itself, on TopMetal1 and TopMetal2,
+leaves Metal2 to Metal5 under it free but for the rails' via stacks to it.
+The router may also take these wires into the core (review finding R39).
+
+The pads keep their sides, their order and the leads, and stand evenly between
+the corner cells as before, so the pitch falls from 163.6 to 160.9 um on the
+north and south sides and from 147.9 to 145.1 um on the east and west sides,
+and the gap between two pads from about 84 to 81 um and from 68 to 65 um,
+filled by I/O fillers as before. Each bond pad moves up to 18 um along its
+side toward the side's middle and 15 um inward, so each bond wire ends about
+15 um further in. The bonding plan with the new coordinates is in the
+integration notes, section Release 2.0 pads and bonding.
+
+Core, partition and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core box (2179.68 x 1950.48 um at (350.40, 351.54)), the notch
+(1270.08 x 650.16 um) and the partition's place ((568.32, 370.44), R0) stay
+as in release 1.0, because the pad ring's 19 um come from the gap to the core
+and nothing in the derivation below needs them changed. A third outline that
+moved the partition onto the router's grid was tried and did worse (section
+Channel and tag SRAMs). The free L is therefore the same 1.701 mm2, and the
+utilization of the L less the SRAMs, their halos and the notch stays at the
+specification's 52 % within one point; the routed figure is in the release's
+run record.
+
+Channel and tag SRAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The congestion map of run chip-06 (the frozen top, 40 gcell edges over the
+router's adjusted capacity after its whole route, 66 after the repairs'
+incremental route) and a first global route of the moved pad ring on
+release 1.1's netlist with release 1.0's core arrangement (outline 1: 57 and
+48 edges) show four causes, all on the traffic between the west leg and the
+west band:
+
+1. The west band's top beside the partition's write port (x 440 to 568 um,
+   y 1,260 to 1,600 um) overflows vertically by one to three tracks. The 232
+   bits of the message word run down the band from the channel to the output
+   queue in the band's lower half, the ingress writes 79 pins on the
+   partition's west edge there, and the band's top also holds the west leg's
+   overflow: in outline 1, 23,000 um2 of the search's entry table. In the
+   columns under each pair of TopMetal1 straps the capacity falls from about
+   19 tracks to 5, since the rails' via stacks to the straps are drawn the
+   strap's full 4 um wide (ten cuts) at every rail, 3.78 um apart, and block
+   Metal2 to Metal5 under the whole strap.
+2. The channel's mouth at the partition's north-west corner (x 554 to
+   568 um, y 1,598 to 1,634 um), where the 168 bits of the result and the
+   message word turn from the channel into the band.
+3. The lower tag SRAM's pin edge lies 5.2 um inside a row of the router's
+   7.2 um grid (y 1,886.4 um), so that grid cell is mostly SRAM and carries
+   three tracks where its pins need more.
+4. The north band's mouth at the notch's inner corner (x 1,253 to 1,260 um),
+   where the SPI register file's read and handshake buses to the SPI shifter
+   beside the east pads, the east pads' nets and the partition's north pins
+   that lie under the notch all pass through the 49 um band into the leg.
+
+Release 2.0 (outline 2) changes:
+
+* The rails' via stacks to the TopMetal1 straps are two cuts wide, which frees
+  all but about two tracks a layer under each strap. The top's rails carry
+  about 18.6 mA (the workload's power less the pads' and the partition's)
+  through about 5,950 stacks, 3.1 uA a stack; a two-cut stack is about
+  42 Ohm by the technology's via resistances, which adds 0.13 mV on average
+  and 0.66 mV (0.055 %) at five times the average, against the top's 2.0 %
+  budget (review finding R45). The sign-off's IR drop holds it.
+* The channel is at least 200 um tall, and the lower tag SRAM's pin edge lies
+  0.3 to 1.5 um above a line of the router's grid: the SRAM stands at
+  (412.80, 1825.74), MX, which makes the channel 223.0 um (170.1 um in
+  release 1.0) and its pin edge 0.52 um above the line at y = 1,944.0 um. The
+  space between the SRAMs' halos, which holds the match group at 45 %
+  density, falls from 269.5 to 216.5 um.
+* The west band's top, above the frame link group, is no longer part of the
+  west leg's region, so the west leg's cells stay in the leg and the channel,
+  and the band's top carries the traffic that passes it. The link domain's
+  clock mux and reset synchronizers (``u_clock_reset.u_link_*``) then join
+  the frame link group in the band, beside the link logic that they release:
+  confined to the leg, the link reset reached the message link's
+  falling-edge flops 1.25 ns after their half-cycle recovery limit in the
+  first layout.
+* The flow routes the whole repaired netlist globally once more after the
+  repairs, whose incremental route left 34 edges where a whole route of the
+  same netlist leaves 5; the detailed router takes the whole route's guides.
+
+Two further changes were tried at global route and left out, since each made
+the north band's mouth worse: the SPI shifter at the band's west end or in
+the channel beside the register file (the buses then crowd the mouth from the
+other side, or cross the lower SRAM), and a cell-free corridor at the mouth
+(setup at global route fell by 0.48 ns, and the mouth overflowed on eight
+edges). Outline 3 adds to outline 2 the partition's west edge on a line of
+the router's grid and its north edge 0.54 um above one, a row lower
+(568.80, 366.66): the north band's mouth then clears, but nets between the
+match group and the channel cross the lower SRAM on TopMetal1, one or two to
+a column where its capacity is one track, on 45 edges. The figures of all
+three outlines are in run rev2-01.
+
+The target is no gcell edge over capacity anywhere in the core. Outline 2
+leaves 5 edges, each over by one track: two at the partition's north-west
+corner, two at the north band's mouth and one in the channel above the
+partition's result pins. It is the release's outline, and the figure stands
+as an open item with its cause.
+
+Power
+~~~~~
+
+The grid is the frozen top's (section Power), with the rails' via stacks to
+the TopMetal1 straps two cuts wide. The core ring joins the pad ring's rails
+on TopMetal2 beside every pad, as before; these joins are 19 um shorter. The
+sign-off's IR-drop analysis is fed, as for the frozen top, at one point for
+each core supply pad of the west and east sides, where the TopMetal2 join
+nearest the pad meets the ring; ``flow/goslarite_chip_rev2/power_sources.py``
+finds these points in the revision's grid, and the sign-off target refuses a
+configuration whose points differ from the layout's. The budget stays 2.0 %
+at the top and 1.0 % in the partition, of the specification's 3 %.
+
+Spare gates
+~~~~~~~~~~~
+
+Release 1.1 used 27 of the frozen top's 80 spare gates, all in the match
+group. Release 2.0 synthesizes that logic, so its spares are all free, and it
+places spares in four groups, each gate's inputs tied low and kept from
+optimization: 16 each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_2`` in the match group
+(the match lanes, as release 1.0), 8 of each in the west leg (search control,
+entry states, dispatcher and SPI registers), and 4 of each in the frame link
+group (frame receiver and ingress) and in the message link group (output
+queue and transmitter): 160 gates with 160 tie cells. A spare is named
+``spare_GROUP_CELL_N`` (``spare_CELL_N`` in the match group, as before). No
+spare flop is placed, since a flop kept from optimization stops the clock
+tree builder.

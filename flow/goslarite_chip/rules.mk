@@ -261,8 +261,9 @@ chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
 	signoff run signoff/$(CHIP).toml -j $(SIGNOFF_JOBS) --out $(CHIP_SIGNOFF_OUT)
 
 # every level from a clean checkout to GDS, the partition first, then the sign-off of each, the ECO on the routed top,
-# release 1.1's metal-only change on the ECO chip, and the own checks on the frozen chip, the ECO chip and the release
-# 1.1 chip; each runs even where an earlier one fails, and any failure fails the target
+# release 1.1's metal-only change on the ECO chip, release 2.0's base-layer revision, and the own checks on the frozen
+# chip, the ECO chip, the release 1.1 chip and the release 2.0 chip; each runs even where an earlier one fails, and any
+# failure fails the target
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -270,9 +271,11 @@ signoff:
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory rev2-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory rev2-checks || status=1; \
 	exit $$status
 
 # picture of the routed top; doc/goslarite_chip_routed.png is a copy of it

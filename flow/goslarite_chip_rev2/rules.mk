@@ -51,3 +51,30 @@ decks-extra-$(REV2): $(DECKS_EXTRA_BUILD)/$(REV2).toml rev2-final
 	signoff run $< --only decks -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(REV2)_extra_rules
 
 decks-extra: decks-extra-$(REV2)
+
+# the own checks on the release 2.0 chip, from its sign-off run and the partition's; its scan chains are its
+# own, and the RTL reset check reads release 1.1's patched copy
+REV2_CHECKS_BUILD := $(BUILD)/checks_rev2
+REV2_CHECK_SIGNOFF := $(REV2_CHECKS_BUILD)/signoff
+
+.PHONY: rev2-checks
+rev2-checks: $(ECO2_BUILD)/applied.json
+	mkdir -p $(REV2_CHECK_SIGNOFF)
+	ln -sfn $(abspath $(CHECK_SIGNOFF)/frame_engine) $(REV2_CHECK_SIGNOFF)/frame_engine
+	ln -sfn $(abspath $(REV2_SIGNOFF_OUT)) $(REV2_CHECK_SIGNOFF)/goslarite_chip
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_SIGNOFF=$(REV2_CHECK_SIGNOFF) \
+		CHECKS_BUILD=$(REV2_CHECKS_BUILD) CHECK_TOP_DEF=$(REV2_BUILD)/final/$(CHIP).def \
+		CHECK_PARTITION_LEF=$(REV2_BUILD)/partition/frame_engine.lef SCAN_TOP_CHAINS=$(REV2_BUILD)/stitch/chains.txt \
+		CHIP_RTL_FILES="$(addprefix $(ECO2_BUILD)/,$(CHIP_RTL_FILES))"
+
+# the bonding plan's table in the integration notes, generated from release 2.0's and release 1.0's routed
+# DEFs; rev2-bonding-check fails where the notes no longer hold it
+REV2_BONDING = $(PYTHON) $(REV2_FLOW)/bonding_table.py --def $(REV2_BUILD)/final/$(CHIP).def \
+	--before $(CHIP_BUILD)/final/$(CHIP).def --plan $(REV2_BUILD)/floorplan/bonding.csv
+
+.PHONY: rev2-bonding rev2-bonding-check
+rev2-bonding:
+	$(REV2_BONDING)
+
+rev2-bonding-check:
+	$(REV2_BONDING) --check doc/integration.rst

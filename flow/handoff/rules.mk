@@ -30,7 +30,8 @@ handoff_layout = mkdir -p $(HANDOFF)/$(1)/logs && $(4) $(call layout,$(2),$(HAND
 handoff_inputs = for file in $(2); do test -f $$file || { echo "$(1): no $$file; $(3) first"; exit 1; }; done && \
 	$(PYTHON) flow/common/stamp.py $(HANDOFF)/$(1)/inputs.sha $(2)
 
-.PHONY: handoff handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2
+.PHONY: handoff handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2 \
+	handoff-goslarite_chip_rev2
 
 # partition: its abstract and timing views are those that the top is built and signed off with, and
 # must be newer than its routed database
@@ -107,4 +108,9 @@ $(eval $(call handoff_chip,goslarite_chip_eco,$(HANDOFF_ECO_BUILD),make eco-fina
 HANDOFF_ECO2_BUILD ?= $(BUILD)/goslarite_chip_eco2
 $(eval $(call handoff_chip,goslarite_chip_eco2,$(HANDOFF_ECO2_BUILD),make eco2-final))
 
-handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2
+# the release 2.0 chip, from its own routed database
+HANDOFF_REV2_BUILD ?= $(BUILD)/goslarite_chip_rev2
+$(eval $(call handoff_chip,goslarite_chip_rev2,$(HANDOFF_REV2_BUILD),make rev2-final))
+
+handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2 \
+	handoff-goslarite_chip_rev2
