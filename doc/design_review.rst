@@ -10,9 +10,10 @@ rule in the specification and the interface specification, before the rule's
 RTL was written, with each case worked on the reference model, and R30 to R35
 from a review of release 1.1's type 24 parts rule before its netlist change. R36 and R37
 come from the work that finished release 1.1: its equivalence proof and the measurement of the
-pad ring. R39 onward come from a review of release 2.0's changed plan
+pad ring. R39 to R51 come from a review of release 2.0's changed plan
 before its layout, which worked the pad ring's room and joins, the bond wires, the supply and
-IR-drop paths and the channel under the lower tag SRAM through the kit's data. Every fix of R1 to R35 is
+IR-drop paths and the channel under the lower tag SRAM through the kit's data, and R52 and R53
+from release 2.0's first layouts. Every fix of R1 to R35 is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -681,3 +682,35 @@ a run that does not exist yet.
      - none
      - None needed.
      - planned: the utilization check of release 2.0's placed design
+   * - R52
+     - The first layouts of release 2.0 joined each bond pad to its I/O
+       cell across the 4 um gap by wiring of the pad net. Detailed routing
+       left 56 Max Width markers on Metal2, whose wires may not exceed
+       30 um, where a full join merged with the 70 um bond pad; with a
+       4 um finger on Metal2 instead, the extraction stopped on every
+       signal pad whose join did not reach the bond pad on TopMetal2; and
+       with TopMetal2 the sign-off's routing check found 32 signal nets
+       above TopMetal1, which the specification's layers exclude. Leaving
+       the bond pad off the net instead shorted it to the port and the
+       join.
+     - major
+     - The bond pad is a cell of the revision's own, ``bondpad_70x74``:
+       the kit's bond pad with 4 um of exit metal on Metal2 to TopMetal2,
+       made at build time from the kit's and abutting the I/O cell's pad
+       pin as release 1.0's bond pad did. It has its own LEF, GDS, Liberty,
+       model and an empty netlist, and the sign-off configuration names it.
+     - release 2.0's sign-off (drc, lvs, routing, parasitics);
+       ``make rev2-pad-ring-room``; the floorplan check of release 2.0
+   * - R53
+     - The first layouts of release 2.0 left the chains' lockup latches,
+       port registers to sign-off, up to 0.59 ns from the clock's mean
+       (0.5 ns allowed) and one latch's clock at 171.56 ps of slew (150 ps
+       allowed): the tree stage's balance could only tap a net of the
+       latch's own path, whose driver stood up to 1.4 mm away.
+     - major
+     - For release 2.0 the tree stage may tap a nearer net of the same tree,
+       moves a latch still off the mean beside its tap and delays one still
+       early with small buffers (the specification, section Release 2.0
+       base-layer revision, Clock tree).
+     - release 2.0's sign-off (clocks); ``make rev2-checks`` (flat clock
+       report)

@@ -477,9 +477,9 @@ Release 2.0, the base-layer revision, keeps every pad on its side, in its order 
 the same cells as in section Pads and leads, on the same 2880 x 2660 um die and seal ring. Its pad
 ring stands 19 um further in: each bond pad's outer edge is 60 um from the die edge (45 um before), 4 um
 of gap separate it from its I/O cell (it abutted before), and the I/O cells, corner cells and I/O fillers
-reach from 134 to 314 um from the die edge (115 to 295 um before). A rectangle of the pad net on each of
-Metal3 to TopMetal2, 70 x 6 um, and a 4 um wide finger on Metal2 join each bond pad to its cell's pad
-pin across the gap (the specification, section Release 2.0 base-layer revision). Each opening then
+reach from 134 to 314 um from the die edge (115 to 295 um before). The bond pad is a cell of the
+revision's own, ``bondpad_70x74``: the kit's bond pad with 4 um of exit metal on Metal2 to TopMetal2 that
+fills the gap and abuts the cell's pad pin (the specification, section Release 2.0 base-layer revision). Each opening then
 stands 25.735 um from the seal ring (the kit's Pad.dR: 25 um) and 12.14 um from the nearest Activ
 (Pad.d1R: 11.2 um), as ``make rev2-pad-ring-room`` measures on the release 2.0 chip's GDS. The pads
 stand evenly between the corner cells, 160.9 um apart on the north and south sides (163.6 um before) and

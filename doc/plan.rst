@@ -1611,23 +1611,27 @@ margin, and stands 4 um off its I/O cell, which is 3.06 um needed and 0.94 um
 of margin. The I/O cells, corner cells and I/O fillers move 19 um inward. A
 bond pad cannot overlap its cell instead: the cell's rails fill Metal3 to
 TopMetal2 from 7 um inward, and an opening over the cell would have devices
-and TopVia2 under it. Each bond pad is joined to its cell's pad pin, a strip
-3 um deep along the cell's outer edge on Metal2 to TopMetal2, by a 70 x 6 um
-rectangle of the pad net on each of Metal3 to TopMetal2, 1 um into the pin
-strip and 1 um into the bond pad, and by a 4 x 6 um finger on Metal2
-(``flow/goslarite_chip/bond_join.tcl``). Metal2 gets a finger only, because
-the technology allows no Metal1 or Metal2 wider than 30 um and a full join
-there merges with the bond pad's 70 um (the first layout with full Metal2
-joins left 56 such markers in detailed routing); without any Metal2 the
-extraction finds the pad net's metal reaching no pin and stops. The kit's
-rule Pad.fR asks metal that leaves a bond pad to run at least 7.0 um before
-it widens or meets a cell: the 4 um gap and the cell's 3 um pin strip give
-exactly 7.0 um, so this rule, and not Pad.d1R, sets the gap, with no margin
-(review finding R42). The
-rectangles are special wiring, so the router keeps clear of them, and each
-pad net becomes a special net; the chip's port stays drawn over the bond pad,
-on TopMetal1 for a signal and TopMetal2 for a supply. The join is a solid
-stack like the bond pad's own, for the supply pads' currents (section Power).
+and TopVia2 under it. Each bond pad is therefore a cell of the revision's
+own, ``bondpad_70x74``, which ``flow/goslarite_chip_rev2/bond_pad_cell.py``
+makes at build time from the kit's: the kit's 70 um bond pad with 4 um of
+exit metal across its whole width on each of Metal2 to TopMetal2, 1 um into
+the bond pad. The cell abuts its I/O cell, whose pad pin is a strip 3 um deep
+along its outer edge on the same layers, so the pad net joins as the kit's
+bond pad joined it in release 1.0, and the chip's port stays drawn over the
+bond pad, on TopMetal1 for a signal and TopMetal2 for a supply. The exit metal
+is a solid stack like the bond pad's own, for the supply pads' currents
+(section Power). The kit's rule Pad.fR asks metal that leaves a bond pad to
+run at least 7.0 um before it widens or meets a cell: the 4 um of exit metal
+and the cell's 3 um pin strip give exactly 7.0 um, so this rule, and not
+Pad.d1R, sets the 4 um, with no margin (review finding R42).
+
+The first layouts drew the join instead as wiring of the pad net across a
+4 um gap, which three checks refused (review finding R52): Metal2 allows no
+wire wider than 30 um, and a full join merges with the bond pad's 70 um; the
+extraction found a signal pad's join reaching no pin unless it reached the
+bond pad on TopMetal2; and on TopMetal2 it is signal wiring above
+TopMetal1, which the specification's layers exclude. Inside a pad cell the
+exit metal is the pad's own, as the kit's bond pad's TopMetal2 is.
 
 The die stays 2880 x 2660 um and the seal ring is the kit's, so the 19 um come
 from the gap between the I/O cells and the core box, which shrinks from 55 to
@@ -1764,6 +1768,29 @@ leaves 5 edges, each over by one track: two at the partition's north-west
 corner, two at the north band's mouth and one in the channel above the
 partition's result pins. It is the release's outline, and the figure stands
 as an open item with its cause.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage is the frozen top's, which balances each clock gate, each
+inverter of falling-edge flops, each test clock mux and each scan lockup latch
+to the mean of the top's plain registers by tapping its clock from a net of
+the tree's path above it. On the first layouts of release 2.0 that left the
+chains' lockup latches, which sign-off holds as port registers to 0.5 ns of
+the mean, up to 0.59 ns early and one latch's clock edge at 171.56 ps against
+the 150 ps slew limit: a latch stands where its chain's stitching put it,
+often far from any net of its path, and the tap buffer at that net's driver
+drove a wire of up to 1.4 mm. For release 2.0 the stage also lets a branch
+that its own path cannot bring within 0.1 ns of the mean take any net of the
+same tree whose driver stands within 300 um of it and has room for one more
+load, then moves each latch that is still off the mean beside the buffer that
+taps its clock, and brings a latch that is then early to the mean with
+``sg13g2_buf_1`` cells in front of it, one at a time, each kept only if the
+latch stays within the bar. A latch that is still late stays as it is; the
+tree stage's log gives each latch's distance from the mean. The latches' scan
+data wires grow instead, which shift at the test clock's pace. The frozen
+top's tree stage is unchanged, since these steps run only where the flow
+asks for them.
 
 Power
 ~~~~~

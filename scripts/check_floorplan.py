@@ -64,7 +64,6 @@ class Def:
     def __init__(self, path):
         text = expand(path).read_text()
         self.text = text
-        self.wiring = {}
         self.shapes = None
         self.terminals = None
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -136,87 +135,6 @@ class Def:
                             self.terminals[(inst, pin)] = name
         return self.terminals
 
-    # rectangles of a special net's wiring as (layer, box), without its vias
-    def special_wiring(self, net):
-        if net not in self.wiring:
-            try:
-                self.wiring[net] = self.read_wiring(net)
-            except IndexError:
-                raise ValueError(f"special net {net}: unread wiring") from None
-        return self.wiring[net]
-
-    def read_wiring(self, net):
-        section = self.section(self.text, "\nSPECIALNETS")
-        entry = re.search(r"^\s*- " + re.escape(net) + r"\s([^;]*);", section, re.M)
-        if not entry:
-            raise ValueError(f"no special net {net}")
-        tokens = entry.group(1).split()
-        shapes = []
-        index = 0
-
-        def number(token, previous):
-            return previous if token == "*" else int(token)
-
-        while index < len(tokens):
-            token = tokens[index]
-            keyword = tokens[index + 1] if token == "+" and index + 1 < len(tokens) else None
-            if keyword in ("POLYGON", "VIA"):
-                raise ValueError(f"special net {net} has a {keyword}, which the check does not read")
-            if keyword == "RECT":
-                layer, corners = tokens[index + 2], tokens[index + 3:index + 11]
-                if corners[0::4] != ["(", "("] or corners[3::4] != [")", ")"]:
-                    raise ValueError(f"special net {net}: unread rectangle on {layer}")
-                ax, ay, bx, by = (int(value) for value in (corners[1], corners[2], corners[5], corners[6]))
-                shapes.append((layer, (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))))
-                index += 11
-                continue
-            if token != "NEW" and keyword not in ("ROUTED", "FIXED", "COVER", "SHIELD"):
-                index += 1
-                continue
-            index += 1 if token == "NEW" else 3 if keyword == "SHIELD" else 2
-            layer, width = tokens[index], int(tokens[index + 1])
-            index += 2
-            while index + 1 < len(tokens) and tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
-                index += 3
-            points, x, y, past_via = [], None, None, False
-            while index < len(tokens) and tokens[index] not in ("NEW", "+"):
-                if tokens[index] == "(":
-                    # a path that goes on past a via changes layer, which the check does not read
-                    if past_via:
-                        raise ValueError(f"special net {net}: a path on {layer} goes on past a via")
-                    x, y = number(tokens[index + 1], x), number(tokens[index + 2], y)
-                    extension = None
-                    if tokens[index + 3] != ")":
-                        extension = int(tokens[index + 3])
-                        index += 1
-                    if tokens[index + 3] != ")":
-                        raise ValueError(f"special net {net}: unread point")
-                    points.append((x, y, extension))
-                    index += 4
-                elif tokens[index] == "MASK":
-                    index += 2
-                elif tokens[index] == "DO":
-                    index += 7
-                else:
-                    past_via = True
-                    index += 1
-            for start, end in zip(points, points[1:]):
-                half = width / 2
-                (ax, ay, _), (bx, by, _) = start, end
-                if (ax, ay) == (bx, by):
-                    continue
-                if ax != bx and ay != by:
-                    raise ValueError(f"special net {net}: a diagonal path on {layer}")
-                low, high = (start, end) if (ax, ay) < (bx, by) else (end, start)
-                low_ext, high_ext = low[2] or 0, high[2] or 0
-                if ax == bx:
-                    box = (ax - half, low[1] - low_ext, ax + half, high[1] + high_ext)
-                else:
-                    box = (low[0] - low_ext, ay - half, high[0] + high_ext, ay + half)
-                shapes.append((layer, box))
-        return [(layer, tuple(value / self.units for value in box)) for layer, box in shapes]
-
-    # rows and columns of cuts of each via that the DEF defines
     def via_arrays(self):
         arrays = {}
         for match in re.finditer(r"^\s*- (\S+)([^;]*);", self.section(self.text, "\nVIAS"), re.M):
@@ -515,66 +433,6 @@ def check_pads(level, row):
     return ok, figure + (f" ({first[0]})" if first else "")
 
 
-def check_bond_joins(level, row):
-    layout = level.layout
-    terminals = layout.terminal_nets()
-    overlap, tolerance = row["overlap"], row["tolerance"]
-    bonds = [name for name, (master, *_) in layout.components.items() if master == row["bond_pad"]]
-    missing = []
-    if "geometry" in row:
-        outline = read_geometry(row["geometry"])[row["key"]]
-        if outline != row["layers"]:
-            missing.append(f"the outline joins on {' '.join(outline)}")
-    for bond in bonds:
-        cell = bond[len("IO_BOND_"):]
-        net = terminals.get((bond, "pad"))
-        if cell not in layout.components or net is None:
-            missing.append(f"{bond} has no I/O cell or net")
-            continue
-        bond_box, cell_box = level.box(bond), level.box(cell)
-        side = nearest_side(layout.die, bond_box)
-        cell_outer = outward(side, cell_box)[0]
-        _, bond_inner, low, high = outward(side, bond_box)
-
-        # a join reaches the given overlap into the bond pad and into the cell's pad pin, across the bond
-        # pad's width, or as LAYER:WIDTH a finger of that width in its middle and no wider
-        sign = 1 if side in ("west", "south") else -1
-        across = sorted(sign * value
-                        for value in (min(cell_outer, bond_inner) - overlap, max(cell_outer, bond_inner) + overlap))
-        gap = sorted(sign * value for value in (bond_inner, cell_outer))
-        wiring = layout.special_wiring(net)
-
-        def box(along_low, along_high, low_across, high_across):
-            if side in ("west", "east"):
-                return (low_across, along_low, high_across, along_high)
-            return (along_low, low_across, along_high, high_across)
-
-        def in_gap(shape):
-            gap_box = box(low, high, *gap)
-            return shape[0] < gap_box[2] and shape[2] > gap_box[0] and shape[1] < gap_box[3] and shape[3] > gap_box[1]
-
-        for entry in row["layers"]:
-            layer, _, finger = entry.partition(":")
-            need = box(low, high, *across)
-            if finger:
-                middle = (low + high) / 2
-                need = box(middle - float(finger) / 2, middle + float(finger) / 2, *across)
-            if not any(shape_layer == layer and inside(need, shape, tolerance) for shape_layer, shape in wiring):
-                missing.append(f"{bond}: no {entry} join of {net}")
-            if finger:
-                along = 1 if side in ("west", "east") else 0
-                wide = [shape for shape_layer, shape in wiring if shape_layer == layer and in_gap(shape)
-                        and shape[along + 2] - shape[along] > float(finger) + tolerance]
-                if wide:
-                    missing.append(f"{bond}: {net} on {layer} wider than {finger} um in the gap")
-        for layer in row.get("free_layers", []):
-            if any(shape_layer == layer and in_gap(shape) for shape_layer, shape in wiring):
-                missing.append(f"{bond}: {net} on {layer} in the gap")
-    ok = len(bonds) == row["count"] and not missing
-    return ok, f"{len(bonds)} bond pads, {len(missing)} joins missing, too wide or on a free layer" + \
-        (f" ({missing[0]})" if missing else "")
-
-
 def check_macro_place(level, row):
     wanted = read_geometry(row["geometry"])[row["key"]]
     x, y, orientation = float(wanted[0]), float(wanted[1]), wanted[2]
@@ -665,7 +523,6 @@ CHECKS = {
     "setting": check_setting,
     "chains": check_chains,
     "pads": check_pads,
-    "bond_joins": check_bond_joins,
     "macro_place": check_macro_place,
     "channel": check_channel,
     "spares": check_spares,

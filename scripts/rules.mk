@@ -336,10 +336,8 @@ check-floorplan-rev2-cases:
 	$(call floorplan_rev2_fails,wrong_side,pads on the sides.*u_pad_frame_data_0.u_cell on the east side,1)
 	$(call floorplan_rev2_fails,plan_swapped,pads on the sides.*0 off their side.*u_pad_test_mode on the west side,1)
 	$(call floorplan_rev2_fails,swapped_order,pads on the sides.*u_pad_frame_clk.u_cell at [0-9.]+ um along the west side,1)
-	$(call floorplan_rev2_fails,abutting,pads on the sides.*IO_BOND_u_pad_spi_miso.u_cell 0.000 um off its cell,1)
+	$(call floorplan_rev2_fails,gapped,pads on the sides.*IO_BOND_u_pad_spi_miso.u_cell 4.000 um off its cell,1)
 	$(call floorplan_rev2_fails,port_off,pads on the sides.*no port of msg_clk on TopMetal1 over IO_BOND_u_pad_msg_clk,1)
-	$(call floorplan_rev2_fails,unjoined,bond pads joined.*IO_BOND_u_pad_scan_out_0.u_cell: no Metal4 join,1)
-	$(call floorplan_rev2_fails,wide_finger,bond pads joined.*rst_n on Metal2 wider than 4 um in the gap,1)
 	$(call floorplan_rev2_fails,tag_moved,lower tag SRAM: .*0 of 2 macros fixed there,3)
 	grep -qE "^FAIL channel under the lower tag SRAM: .*pin edge 3.940 um" $(FLOORPLAN_REV2_CASES)/tag_moved.log
 	grep -qE "^FAIL tag SRAM halos" $(FLOORPLAN_REV2_CASES)/tag_moved.log

@@ -13,6 +13,26 @@ synth = "build/goslarite_chip_rev2/synth/goslarite_chip.v"
 def = "build/goslarite_chip_rev2/final/goslarite_chip.def"
 gds = "build/goslarite_chip_rev2/final/goslarite_chip.gds"
 
+# the revision's bond pad: the kit's with 4 um of exit metal, a cell of the revision's own that the flow
+# makes from the kit's at build time; metal alone, so its netlist holds no device
+[[macro]]
+name = "bondpad_70x74"
+lef = "build/goslarite_chip_rev2/bondpad/bondpad_70x74.lef"
+gds = "build/goslarite_chip_rev2/bondpad/bondpad_70x74.gds"
+netlist = "flow/goslarite_chip_rev2/views/bondpad_70x74.cdl"
+lib = { slow = "flow/goslarite_chip_rev2/views/bondpad_70x74.lib", typical = "flow/goslarite_chip_rev2/views/bondpad_70x74.lib", fast = "flow/goslarite_chip_rev2/views/bondpad_70x74.lib" }
+model = ["flow/goslarite_chip_rev2/views/bondpad_70x74.v"]
+
+# each chain's top segment ends on whichever flop its stitching by location puts last, which feeds the
+# partition's scan input; this entry stands ahead of the frozen top's crossings, in place of its entry for
+# the SPI shifter's last flop, which ended the frozen top's segment
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_frame_engine.scan_in"]
+modes = ["func"]
+reason = "the last flop of each top scan segment feeds the partition's scan input, which the partition's first scan flop takes only with scan_en high, in shift mode, where every flop runs on core_clk"
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -148,13 +168,6 @@ reason = "held address, data and read data of the SPI handshake, taken only once
 scheme = "other"
 from = ["u_spi_regs.armed"]
 reason = "the armed flag changes only while spi_cs_n is high, when SCLK is stopped and the SPI shifter is held in reset"
-
-[[crossing]]
-scheme = "other"
-from = ["u_spi_regs.u_spi_shifter.shift*"]
-to = ["u_frame_engine.scan_in"]
-modes = ["func"]
-reason = "the last flop of a top scan segment feeds the partition's scan input, which the partition's first scan flop takes only with scan_en high, in shift mode, where every flop runs on core_clk"
 
 [[crossing]]
 scheme = "other"

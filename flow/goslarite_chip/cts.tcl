@@ -26,6 +26,14 @@ set plain_pins [plain_register_pins core_clk]
 set plain_mean [mean_latency $plain_pins core_clk]
 puts [format "plain registers of core_clk: %d, mean latency %.3f ns" [llength $plain_pins] $plain_mean]
 set branch_moves [balance_branches core_clk $plain_pins $branch_bar 4]
+if {[info exists ::env(BALANCE_PULL_LATCHES)]} {
+    set pulled [pull_latches core_clk $plain_pins $branch_bar]
+    puts "lockup latches moved beside their clock taps: $pulled"
+}
+if {[info exists ::env(BALANCE_DELAY_CELL)]} {
+    set latch_delays [delay_early_latches core_clk $plain_pins $branch_bar $::env(BALANCE_DELAY_CELL) 8]
+    puts "delay buffers before early lockup latches: $latch_delays"
+}
 
 # tag SRAM read path: the SRAM's clock to output takes 6.48 ns of the 8.47 ns period, so the macro is
 # clocked ahead of the capture flops at its outputs; where the tree left the capture flops less than

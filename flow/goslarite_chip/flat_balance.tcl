@@ -164,6 +164,21 @@ proc clock_fanout_pins {net} {
     return $pins
 }
 
+# the nets of the clock tree, each driven by one of its buffers
+proc tree_nets {} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 proc balance_branches {clock plain bar passes} {
     set master [[ord::get_db] findMaster $::tap_buffer_cell]
     set branches [clock_branches $clock]
@@ -195,6 +210,33 @@ proc balance_branches {clock plain bar passes} {
                 if {$best eq "" || $miss < $best} {
                     set chosen $net
                     set best $miss
+                }
+            }
+            # a flow may let a branch that its own path cannot bring to the mean take any net of the tree
+            # whose driver stands near it and has room for one more load
+            # (the nets of the same tree, named after its root net as the branch's own path is)
+            if {($chosen eq "NULL" || $best >= abs($excess) - 0.02) && [info exists ::env(BALANCE_NEAR_NETS)] && [llength $path] &&
+                [regexp {__[0-9]+_$} [[lindex $path end] getName] tree]} {
+                lassign [$inst getLocation] branch_x branch_y
+                set reach [dbu $::env(BALANCE_NEAR_NETS)]
+                foreach net [tree_nets] {
+                    if {$net eq $current || [net_loads $net] >= $::clock_cluster_size ||
+                        ![string match *$tree [$net getName]]} {
+                        continue
+                    }
+                    set arrival [net_arrival $net]
+                    if {$arrival eq ""} {
+                        continue
+                    }
+                    lassign [[[net_driver $net] getInst] getLocation] x y
+                    if {abs($x - $branch_x) + abs($y - $branch_y) > $reach} {
+                        continue
+                    }
+                    set miss [expr {abs($here - $arrival - $aim)}]
+                    if {$best eq "" || $miss < $best} {
+                        set chosen $net
+                        set best $miss
+                    }
                 }
             }
             if {$chosen eq "NULL" || $best >= abs($excess) - 0.02} {
@@ -413,4 +455,82 @@ proc remove_unloaded_tree_buffers {net} {
         set net $input
     }
     return $removed
+}
+
+# a flow may bring scan lockup latches that stay early after the balance (no net of their path, or near
+# them, lies late enough) to the mean with a chain of small buffers in front of the latch, one at a time,
+# each kept only if it leaves the latch no later than the bar past the mean
+proc delay_early_latches {clock plain bar cell most} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL" || $master eq ""} {
+        error "flat balance: no cell $cell"
+    }
+    estimate_parasitics -placement
+    set target [mean_latency $plain $clock]
+    set inserted 0
+    foreach inst [[block] getInsts] {
+        if {![string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/GATE_N]
+        set term [$inst findITerm GATE_N]
+        for {set step 0} {$step < $most} {incr step} {
+            set latency [scene_latency $pin $clock func_slow fall]
+            if {$latency eq "" || $latency - $target >= -$bar} {
+                break
+            }
+            set net [$term getNet]
+            set name [$inst getId]_$step
+            set buffer [odb::dbInst_create [block] $master clkbuf_delay_$name]
+            set wire [odb::dbNet_create [block] clknet_delay_$name]
+            $wire setSigType CLOCK
+            $term disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $wire
+            $term connect $wire
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            estimate_parasitics -placement
+            if {[scene_latency $pin $clock func_slow fall] - $target > $bar} {
+                $term disconnect
+                $term connect $net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $wire
+                break
+            }
+            incr inserted
+        }
+        puts [format "latch %s (func_slow, fall edge): %.3f ns from the plain mean %.3f ns with its delay buffers" \
+            [$inst getName] [expr {[scene_latency $pin $clock func_slow fall] - $target}] $target]
+    }
+    return $inserted
+}
+
+# a flow may move a scan lockup latch that the balance left off the mean beside the buffer that taps its
+# clock, so that the tap's own net, not a long wire behind it, sets its latency; one left early is then
+# delayed. The latch's scan data wires grow instead, which shift at the test clock's pace
+proc pull_latches {clock plain bar} {
+    estimate_parasitics -placement
+    set target [mean_latency $plain $clock]
+    set pulled 0
+    foreach inst [[block] getInsts] {
+        if {![string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set latency [scene_latency [get_pins [$inst getName]/GATE_N] $clock func_slow fall]
+        if {$latency eq "" || abs($latency - $target) <= $bar} {
+            continue
+        }
+        set driver [net_driver [[$inst findITerm GATE_N] getNet]]
+        if {$driver eq "NULL" || ![string match clkbuf_tap_* [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        $inst setLocation $x [expr {$y + [[[$driver getInst] getMaster] getHeight]}]
+        incr pulled
+        estimate_parasitics -placement
+        puts [format "latch %s (func_slow, fall edge): %.3f ns from the plain mean %.3f ns beside its tap" [$inst getName] \
+            [expr {[scene_latency [get_pins [$inst getName]/GATE_N] $clock func_slow fall] - $target}] $target]
+    }
+    return $pulled
 }

@@ -52,17 +52,15 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
     place_io_fill -row $row {*}$io_fillers
 }
 connect_by_abutment
-# the bond pads abut their I/O cells unless the outline sets them off, joined to the pad pin by metal
+# the bond pads abut their I/O cells; an outline may give a bond pad cell of its own and its offset
+set bond_master bondpad_70x70
 set bond_offset {5.0 -70.0}
-if {[info exists fp_bond_offset]} {
+if {[info exists fp_bond_master]} {
+    set bond_master $fp_bond_master
     set bond_offset $fp_bond_offset
 }
-place_bondpad -bond bondpad_70x70 -offset $bond_offset u_pad_*
+place_bondpad -bond $bond_master -offset $bond_offset u_pad_*
 remove_io_rows
-if {[info exists fp_bond_join_layers]} {
-    source [file join [file dirname [info script]] bond_join.tcl]
-    join_bond_pads $fp_bond_join_layers
-}
 
 # the bond pads take their ports on TopMetal2; a signal port moves down to TopMetal1 over the same
 # bond pad, whose pin spans every layer from Metal2 up, since no signal may lie above TopMetal1

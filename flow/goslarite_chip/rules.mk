@@ -26,8 +26,11 @@ CHIP_PARTITION_LIB_FAST := $(if $(filter own,$(CHIP_PARTITION_TIMING)),$(CHIP_PA
 CHIP_PARTITION_DEP := $(filter $(CHIP_BUILD)/%,$(CHIP_PARTITION_LEF) $(CHIP_PARTITION_LIB))
 
 CHIP_TAG_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-CHIP_MACRO_LEFS := $(MACRO_LEF_DIR)/sg13g2_io.lef $(MACRO_LEF_DIR)/bondpad_70x70.lef \
-	$(MACRO_LEF_DIR)/$(CHIP_TAG_SRAM).lef $(CHIP_PARTITION_LEF)
+# another outline may bring cells of its own, such as release 2.0's bond pad, with their LEF and GDS
+CHIP_EXTRA_MACRO_LEFS ?=
+CHIP_EXTRA_GDS ?=
+CHIP_MACRO_LEFS := $(strip $(MACRO_LEF_DIR)/sg13g2_io.lef $(MACRO_LEF_DIR)/bondpad_70x70.lef \
+	$(MACRO_LEF_DIR)/$(CHIP_TAG_SRAM).lef $(CHIP_PARTITION_LEF) $(CHIP_EXTRA_MACRO_LEFS))
 CHIP_LIBS_SLOW := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(MACRO_LIB_DIR)/$(CHIP_TAG_SRAM)_slow_1p08V_125C.lib $(CHIP_PARTITION_LIB)
 CHIP_LIBS_FAST := $(CELL_LIB_FAST) $(MACRO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -164,13 +167,16 @@ $(CHIP_BUILD)/partition/clock_offsets.tsv: $(CHIP_STAMPS)/partition_clock.sha
 	$(CHIP_PARTITION_CLOCK_ENV) OFFSETS=$@ sta -no_init -no_splash -exit $(CHIP_FLOW)/partition_clock.tcl \
 		> $(CHIP_BUILD)/partition/clock_offsets.log 2>&1 || { tail -5 $(CHIP_BUILD)/partition/clock_offsets.log; exit 1; }
 
+# another outline of the same top may give the tree stage settings of its own
+CHIP_CTS_ENV ?=
+
 $(CHIP_STAMPS)/cts.sha: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_PARTITION_OFFSETS) FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/flat_balance.tcl \
 		$(CHIP_FLOW)/figures.tcl $(CHIP_COMMON) $(CHIP_HOOKS) $(CHIP_PARTITION_LIB_FAST) $(CHIP_PARTITION_OFFSETS) \
-		--setting="$(CHIP_LIBS_FAST)"
+		--setting="$(CHIP_LIBS_FAST)" $(if $(CHIP_CTS_ENV),--setting="$(CHIP_CTS_ENV)")
 
 $(CHIP_BUILD)/cts/$(CHIP).odb: $(CHIP_STAMPS)/cts.sha
-	$(call chip_stage,cts,$(CHIP_FLOW)/cts.tcl,$(CHIP_SCENE_ENV) \
+	$(call chip_stage,cts,$(CHIP_FLOW)/cts.tcl,$(CHIP_SCENE_ENV) $(CHIP_CTS_ENV) \
 		$(if $(CHIP_PARTITION_OFFSETS),PARTITION_CLOCK_OFFSETS=$(CHIP_PARTITION_OFFSETS)))
 
 chip-cts: $(CHIP_BUILD)/cts/$(CHIP).odb
@@ -241,8 +247,8 @@ $(CHIP_BUILD)/final/sealring.gds: $(CHIP_BUILD)/floorplan/$(CHIP).odb
 # GDS: the routed DEF with the layouts of the kit's cells, pads, bond pads and SRAMs and of the
 # partition, then the seal ring and density fill
 CHIP_PARTITION_GDS := $(BUILD)/frame_engine/final/frame_engine.gds
-CHIP_GDS_FILES := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
-	$(PLATFORM)/gds/$(CHIP_TAG_SRAM).gds $(CHIP_PARTITION_GDS)
+CHIP_GDS_FILES := $(strip $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+	$(PLATFORM)/gds/$(CHIP_TAG_SRAM).gds $(CHIP_PARTITION_GDS) $(CHIP_EXTRA_GDS))
 
 $(CHIP_BUILD)/final/$(CHIP).gds: $(CHIP_BUILD)/final/$(CHIP).odb $(CHIP_BUILD)/final/sealring.gds $(CHIP_FLOW)/gds.py \
 		$(CHIP_PARTITION_GDS)

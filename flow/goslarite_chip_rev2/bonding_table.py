@@ -21,9 +21,20 @@ def bond_pads(path):
     scale = float(units.group(1))
     size = (int(die.group(3)) / scale, int(die.group(4)) / scale)
     pads = {}
-    for match in re.finditer(r"^\s+- IO_BOND_(u_pad_\w+?)\.\S+ bondpad_70x70 \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M):
-        name, x, y = match.group(1), int(match.group(2)) / scale, int(match.group(3)) / scale
-        pads[name] = (x + BOND / 2, y + BOND / 2)
+    for match in re.finditer(r"^\s+- IO_BOND_(u_pad_\w+?)\.\S+ bondpad_70x(\d+) \+ \w+ \( (-?\d+) (-?\d+) \) (\S+)",
+                             text, re.M):
+        name, depth = match.group(1), float(match.group(2))
+        x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
+        # the bond pad proper is the cell's 70 um square on the die edge's side; a deeper cell adds exit
+        # metal toward its I/O cell, which stands inward
+        width, height = (depth, BOND) if match.group(5) in ("W", "FW", "E", "FE") else (BOND, depth)
+        middle = [x + width / 2, y + height / 2]
+        extra = (depth - BOND) / 2
+        if width > BOND:
+            middle[0] += -extra if x + width / 2 < size[0] / 2 else extra
+        if height > BOND:
+            middle[1] += -extra if y + height / 2 < size[1] / 2 else extra
+        pads[name] = tuple(middle)
     if len(pads) != 56:
         sys.exit(f"bonding_table: {len(pads)} bond pads in {path}, expected 56")
     return size, pads

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Outline of release 2.0, the base-layer revision: release 1.0's die, core, notch and pads in the same order,
 with the pad ring moved inward so that each bond pad opening keeps the kit's distances to the seal ring
-(Pad.dR) and to Activ (Pad.d1R), the bond pads set off their I/O cells and joined to them by metal, and the
+(Pad.dR) and to Activ (Pad.d1R), the bond pads' openings 4 um off their I/O cells across exit metal, and the
 channel under the lower tag SRAM designed again. Writes the same geometry.tcl and bonding.csv as the frozen
 top's outline, with the revision's settings added. The derivation is in the specification, section Release
 2.0 base-layer revision.
@@ -25,15 +25,14 @@ OUTLINE = int(os.environ.get("REV2_OUTLINE", "2"))
 
 # die edge to bond pad: the seal ring's 45 um and the 15 um that bring each opening 25.735 um from the
 # seal ring's inner edge (Pad.dR: 25 um); the bond pad then stands 4 um off its I/O cell, which puts the
-# opening 12.14 um from the cell's Activ (Pad.d1R: 11.2 um). The gap to the core ring gives up the 19 um,
-# so the core keeps its place on the die
+# opening 12.14 um from the cell's Activ (Pad.d1R: 11.2 um), bridged by the bond pad cell's exit metal. The
+# gap to the core ring gives up the 19 um, so the core keeps its place on the die
 BOND_EDGE = 60.0
 BOND_GAP = 4.0
 CORE_GAP = chip.MARGIN - BOND_EDGE - chip.BOND_PAD - BOND_GAP - chip.PAD_HEIGHT
-# the joins between bond pads and I/O cells span the bond pad's 70 um on Metal3 to TopMetal2; Metal1 and
-# Metal2 allow no wire wider than 30 um, and a full join there merges with the bond pad, so Metal2 gets a
-# 4 um finger, which the extraction needs to see the pad net's metal reach its pins
-BOND_JOIN_LAYERS = ["Metal2:4", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# the bond pad is a cell of the revision's own (bond_pad_cell.py): the kit's 70 um bond pad with 4 um of
+# exit metal on Metal2 to TopMetal2 toward its I/O cell, whose pad pin it abuts
+BOND_MASTER = "bondpad_70x74"
 
 # the channel between the partition and the lower tag SRAM: at least CHANNEL_MIN tall (170 um in release
 # 1.0, where the partition's north pins and the result bus overflowed it by a track), and the SRAM's pin
@@ -132,8 +131,8 @@ def main():
     with open(out / "geometry.tcl", "a") as tcl:
         tcl.write(f"set fp_outline {OUTLINE}\n")
         # place_bondpad's offset is from the I/O cell's origin, outward
+        tcl.write(f"set fp_bond_master {BOND_MASTER}\n")
         tcl.write(f"set fp_bond_offset {{5.0 {-(chip.BOND_PAD + BOND_GAP):.3f}}}\n")
-        tcl.write(f"set fp_bond_join_layers {{{' '.join(BOND_JOIN_LAYERS)}}}\n")
         if OUTLINE >= 2:
             tcl.write(f"set fp_rail_via_columns {RAIL_VIA_COLUMNS}\n")
             tcl.write("set fp_band_top_free 1\n")

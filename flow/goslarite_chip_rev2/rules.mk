@@ -9,18 +9,33 @@ REV2_FLOW := flow/$(REV2)
 REV2_STAGES := stub synth floorplan scan grid global-place stitch place cts global-route antenna route fill final \
 	routed-image image check-floorplan
 REV2_OUTLINE ?= 2
+# the tree stage lets a clock branch that its own path cannot bring to the mean take any tree net whose
+# driver stands within this many um of it, moves a scan lockup latch left off the mean beside its clock tap
+# and balances again, and delays a latch that stays early with small buffers
+REV2_BALANCE_REACH ?= 300
+# the revision's bond pad cell, made at build time from the kit's
+REV2_BONDPAD := $(REV2_BUILD)/bondpad/bondpad_70x74
+
+$(REV2_BONDPAD).lef: $(REV2_FLOW)/bond_pad_cell.py $(MACRO_LEF_DIR)/bondpad_70x70.lef $(PLATFORM)/gds/bondpad_70x70.gds
+	$(PYTHON) $(REV2_FLOW)/bond_pad_cell.py --lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --gds $(PLATFORM)/gds/bondpad_70x70.gds \
+		--out $(dir $@)
+
+$(REV2_BONDPAD).gds: $(REV2_BONDPAD).lef
+
 REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$(ECO2_BUILD)/rtl \
 	CHIP_FLOORPLAN_PY=$(REV2_FLOW)/floorplan.py CHIP_FLOORPLAN_ENV=REV2_OUTLINE=$(REV2_OUTLINE) \
-	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py $(CHIP_FLOW)/bond_join.tcl" \
-	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOW)/floorplan_checks.toml CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=1
+	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py" \
+	CHIP_EXTRA_MACRO_LEFS=$(REV2_BONDPAD).lef CHIP_EXTRA_GDS=$(REV2_BONDPAD).gds \
+	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOW)/floorplan_checks.toml CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=1 \
+	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=1 BALANCE_DELAY_CELL=sg13g2_buf_1"
 
 .PHONY: $(addprefix rev2-,$(REV2_STAGES))
-$(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(ECO2_BUILD)/applied.json ; $$(REV2_MAKE) chip-$(stage)))
+$(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(ECO2_BUILD)/applied.json $(REV2_BONDPAD).lef ; $$(REV2_MAKE) chip-$(stage)))
 
 # the three outlines judged at global route (run rev2-01), each in a folder of its own: 1 moves the pad ring
 # alone, 2 is the release's, 3 puts the partition on the router's grid as well
 .PHONY: rev2-outlines
-rev2-outlines: $(ECO2_BUILD)/applied.json
+rev2-outlines: $(ECO2_BUILD)/applied.json $(REV2_BONDPAD).lef
 	for outline in 1 2 3; do \
 		$(MAKE) --no-print-directory rev2-global-route REV2_OUTLINE=$$outline REV2_BUILD=$(REV2_BUILD)_outline$$outline || exit 1; \
 	done
@@ -29,7 +44,8 @@ rev2-outlines: $(ECO2_BUILD)/applied.json
 # layout, found in its power grid
 REV2_SOURCES := $(REV2_BUILD)/grid/power_sources.txt
 REV2_CONFIG = $(PYTHON) $(REV2_FLOW)/power_sources.py --def $(REV2_BUILD)/grid/$(CHIP).def > $(REV2_SOURCES) && \
-	$(PYTHON) $(REV2_FLOW)/signoff_config.py --top signoff/$(CHIP).toml --rev2 signoff/$(REV2).toml --sources $(REV2_SOURCES)
+	$(PYTHON) $(REV2_FLOW)/signoff_config.py --top signoff/$(CHIP).toml --rev2 signoff/$(REV2).toml --sources $(REV2_SOURCES) \
+		--drop-crossing '["u_spi_regs.u_spi_shifter.shift*"]'
 
 .PHONY: rev2-config rev2-signoff rev2-early
 rev2-config: rev2-grid

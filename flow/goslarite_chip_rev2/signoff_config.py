@@ -16,6 +16,9 @@ def main():
     parser.add_argument("--top", required=True, help="the frozen top's configuration")
     parser.add_argument("--rev2", required=True, help="release 2.0's configuration, rewritten in place")
     parser.add_argument("--sources", required=True, help="the [power] sources lines of release 2.0's layout")
+    parser.add_argument("--drop-crossing", action="append", default=[],
+                        help="leave out the frozen top's [[crossing]] whose from list is this, which release 2.0's own "
+                             "part replaces")
     parser.add_argument("--check", action="store_true", help="only tell whether the file is in step")
     args = parser.parse_args()
 
@@ -36,6 +39,12 @@ def main():
         if len(new) != 1:
             sys.exit(f"signoff_config: no {net} in {args.sources}")
         shared = shared.replace(line, new[0])
+    for dropped in args.drop_crossing:
+        blocks = re.findall(r"\[\[crossing\]\]\n(?:(?!\n\n).)*?\nfrom = " + re.escape(dropped) + r"\n(?:(?!\n\n).)*\n\n?",
+                            shared, re.S)
+        if len(blocks) != 1:
+            sys.exit(f"signoff_config: {len(blocks)} crossings of {args.top} come from {dropped}, expected 1")
+        shared = shared.replace(blocks[0], "")
     wanted = rev2[:rev2.index(MARK)] + shared
     if args.check:
         if wanted != rev2:

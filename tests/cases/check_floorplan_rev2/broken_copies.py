@@ -86,36 +86,16 @@ def swap_order(text, _):
     return move_pad(text, "u_pad_frame_data_1", "frame_data[1]", shift(step), place(step))
 
 
-def abutting(text, _):
-    """The bond pad of u_pad_spi_miso (east) and its port moved 4 um in, onto its cell."""
-    text = edit_component(text, "IO_BOND_u_pad_spi_miso.u_cell", lambda x, y, orient: (x - 4000, y, orient))
-    return move_pin(text, "spi_miso", lambda x, y: (x - 4000, y))
+def gapped(text, _):
+    """The bond pad of u_pad_spi_miso (east) and its port moved 4 um out, so that its exit metal no longer
+    meets its cell."""
+    text = edit_component(text, "IO_BOND_u_pad_spi_miso.u_cell", lambda x, y, orient: (x + 4000, y, orient))
+    return move_pin(text, "spi_miso", lambda x, y: (x + 4000, y))
 
 
 def port_off(text, _):
     """The port of msg_clk 100 um along the south side, off its bond pad."""
     return move_pin(text, "msg_clk", lambda x, y: (x + 100000, y))
-
-
-def unjoined(text, _):
-    """The Metal4 join of scan_out[0] removed."""
-    def change(entry):
-        lines = entry.split("\n")
-        kept = [line for line in lines if not line.strip().startswith("NEW Metal4 ")]
-        if len(kept) != len(lines) - 1:
-            raise SystemExit("scan_out[0] has no single Metal4 join")
-        return "\n".join(kept)
-    return edit_entry(text, "SPECIALNETS", "scan_out[0]", change)
-
-
-def wide_finger(text, _):
-    """The Metal2 finger of rst_n 30 um wide instead of 4 um."""
-    def change(entry):
-        changed = re.sub(r"Metal2 4000 ", "Metal2 30000 ", entry, count=1)
-        if changed == entry:
-            raise SystemExit("rst_n has no 4 um Metal2 finger")
-        return changed
-    return edit_entry(text, "SPECIALNETS", "rst_n", change)
 
 
 def tag_moved(text, _):
@@ -164,10 +144,8 @@ CASES = {
     "good": lambda text, _: text,
     "wrong_side": swap_sides,
     "swapped_order": swap_order,
-    "abutting": abutting,
+    "gapped": gapped,
     "port_off": port_off,
-    "unjoined": unjoined,
-    "wide_finger": wide_finger,
     "tag_moved": tag_moved,
     "spare_dropped": spare_dropped,
     "wide_rail_via": wide_rail_via,
