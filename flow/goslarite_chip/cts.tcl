@@ -27,7 +27,7 @@ set plain_mean [mean_latency $plain_pins core_clk]
 puts [format "plain registers of core_clk: %d, mean latency %.3f ns" [llength $plain_pins] $plain_mean]
 set branch_moves [balance_branches core_clk $plain_pins $branch_bar 4]
 if {[info exists ::env(BALANCE_PULL_LATCHES)]} {
-    set pulled [pull_latches core_clk $plain_pins $branch_bar]
+    set pulled [pull_latches core_clk $plain_pins $branch_bar $::env(BALANCE_PULL_LATCHES)]
     puts "lockup latches moved beside their clock taps: $pulled"
 }
 if {[info exists ::env(BALANCE_DELAY_CELL)]} {

@@ -506,10 +506,11 @@ proc delay_early_latches {clock plain bar cell most} {
     return $inserted
 }
 
-# a flow may move a scan lockup latch that the balance left off the mean beside the buffer that taps its
-# clock, so that the tap's own net, not a long wire behind it, sets its latency; one left early is then
-# delayed. The latch's scan data wires grow instead, which shift at the test clock's pace
-proc pull_latches {clock plain bar} {
+# a flow may move a scan lockup latch that the balance left off the mean, or far from the buffer that taps
+# its clock, beside that buffer, so that the tap's own net, not a long wire behind it, sets its latency and
+# its clock's edge; one left early is then delayed. The latch's scan data wires grow instead, which shift
+# at the test clock's pace
+proc pull_latches {clock plain bar reach} {
     estimate_parasitics -placement
     set target [mean_latency $plain $clock]
     set pulled 0
@@ -518,14 +519,15 @@ proc pull_latches {clock plain bar} {
             continue
         }
         set latency [scene_latency [get_pins [$inst getName]/GATE_N] $clock func_slow fall]
-        if {$latency eq "" || abs($latency - $target) <= $bar} {
-            continue
-        }
         set driver [net_driver [[$inst findITerm GATE_N] getNet]]
-        if {$driver eq "NULL" || ![string match clkbuf_tap_* [[$driver getInst] getName]]} {
+        if {$latency eq "" || $driver eq "NULL" || ![string match clkbuf_tap_* [[$driver getInst] getName]]} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
+        lassign [$inst getLocation] latch_x latch_y
+        if {abs($latency - $target) <= $bar && abs($x - $latch_x) + abs($y - $latch_y) <= [dbu $reach]} {
+            continue
+        }
         $inst setLocation $x [expr {$y + [[[$driver getInst] getMaster] getHeight]}]
         incr pulled
         estimate_parasitics -placement

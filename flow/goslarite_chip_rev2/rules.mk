@@ -13,6 +13,8 @@ REV2_OUTLINE ?= 2
 # driver stands within this many um of it, moves a scan lockup latch left off the mean beside its clock tap
 # and balances again, and delays a latch that stays early with small buffers
 REV2_BALANCE_REACH ?= 300
+# and moves a lockup latch beside its tap where it stands farther than this many um from it
+REV2_LATCH_REACH ?= 200
 # the revision's bond pad cell, made at build time from the kit's
 REV2_BONDPAD := $(REV2_BUILD)/bondpad/bondpad_70x74
 
@@ -27,7 +29,7 @@ REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$
 	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py" \
 	CHIP_EXTRA_MACRO_LEFS=$(REV2_BONDPAD).lef CHIP_EXTRA_GDS=$(REV2_BONDPAD).gds \
 	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOW)/floorplan_checks.toml CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=1 \
-	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=1 BALANCE_DELAY_CELL=sg13g2_buf_1"
+	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=$(REV2_LATCH_REACH) BALANCE_DELAY_CELL=sg13g2_buf_1"
 
 .PHONY: $(addprefix rev2-,$(REV2_STAGES))
 $(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(ECO2_BUILD)/applied.json $(REV2_BONDPAD).lef ; $$(REV2_MAKE) chip-$(stage)))
