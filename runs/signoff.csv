@@ -59,3 +59,18 @@ goslarite_chip_eco2,setup_slack_ns,0
 goslarite_chip_eco2,synth_cells,14867
 goslarite_chip_eco2,timed_endpoints,19766
 goslarite_chip_eco2,wire_length_um,1.65719e+06
+goslarite_chip_rev2,bench_cycles_per_burst,263
+goslarite_chip_rev2,bench_verdict_latency,315
+goslarite_chip_rev2,cell_area_um2,404341
+goslarite_chip_rev2,core_area_um2,4.25142e+06
+goslarite_chip_rev2,die_area_um2,7.6608e+06
+goslarite_chip_rev2,excepted_endpoints,5049
+goslarite_chip_rev2,exceptions,27
+goslarite_chip_rev2,hold_slack_ns,0.104428
+goslarite_chip_rev2,max_delays_ns,67.44
+goslarite_chip_rev2,period_ns,8.47
+goslarite_chip_rev2,power_mw,44.3341
+goslarite_chip_rev2,setup_slack_ns,0
+goslarite_chip_rev2,synth_cells,14890
+goslarite_chip_rev2,timed_endpoints,19765
+goslarite_chip_rev2,wire_length_um,1.63883e+06
