@@ -8,6 +8,11 @@ CHECK_STAGE ?= place
 CHECK_TOP_DEF ?= $(BUILD)/goslarite_chip/$(CHECK_STAGE)/goslarite_chip.def
 CHECK_PARTITION_DEF ?= $(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.def
 CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
+# cells of an outline's own, such as release 2.0's bond pad, whose LEF, Liberty and Verilog model the
+# checks read too
+CHECK_EXTRA_LEFS ?=
+CHECK_EXTRA_LIBS ?=
+CHECK_EXTRA_MODELS ?=
 
 .PHONY: checks check-utilization check-utilization-cases check-power check-power-cases check-flat-timing \
 	check-flat-timing-placed check-flat-timing-estimated check-clock-report check-clock-report-cases \
@@ -21,7 +26,7 @@ check-utilization:
 	$(PYTHON) scripts/check_utilization.py --top $(CHECK_TOP_DEF) --partition $(CHECK_PARTITION_DEF) \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
 		--lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-		--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(CHECK_PARTITION_LEF)
+		--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(CHECK_PARTITION_LEF) $(addprefix --lef ,$(CHECK_EXTRA_LEFS))
 
 # the hand-made cases: one at the target passes; one just outside the band, one far over it and one
 # without a notch fail
@@ -36,9 +41,9 @@ check-utilization-cases:
 
 # current density of every strap and via, and the IR-drop split, from the sign-off runs of both levels
 CHECK_SIGNOFF ?= $(BUILD)/signoff
-POWER_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
+POWER_LEFS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
 	--lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(addprefix --lef ,$(CHECK_EXTRA_LEFS))
 
 check-power:
 	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/frame_engine/layout/final.def $(POWER_LEFS) \
@@ -136,8 +141,8 @@ SETUP_MARGIN = sta -no_init -no_splash -exit scripts/setup_margin.tcl
 
 SETUP_MARGIN_LEVELS = {frame_engine $(SIGNOFF_FE)/layout/final.v $(SIGNOFF_FE)/parasitics constraints/frame_engine.sdc {}} \
 	{goslarite_chip $(SIGNOFF_CHIP)/layout/final.v $(SIGNOFF_CHIP)/parasitics constraints/goslarite_chip.sdc \
-	{slow_1p08V_125C {flow/goslarite_chip/views/bondpad_70x70.lib $(BUILD)/frame_engine/views/frame_engine_slow.lib} \
-	fast_1p32V_m40C {flow/goslarite_chip/views/bondpad_70x70.lib $(BUILD)/frame_engine/views/frame_engine_fast.lib}}}
+	{slow_1p08V_125C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(BUILD)/frame_engine/views/frame_engine_slow.lib} \
+	fast_1p32V_m40C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(BUILD)/frame_engine/views/frame_engine_fast.lib}}}
 
 check-setup-margin:
 	SETUP_MARGIN_ARGS="--levels {$(SETUP_MARGIN_LEVELS)} --out $(CHECKS_BUILD)/setup_margin/final" $(SETUP_MARGIN)
@@ -171,7 +176,7 @@ $(CHECK_MODELS)/cells.v: tools/checks.mk
 scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
 		--chains $(3) --out $(4) \
 		--cells $(CHECK_MODELS)/cells.v --macros $(CHECK_MODELS)/macros.v --model scripts/cell_models/sg13g2_slgcp_1.v \
-		--model scripts/cell_models/bondpad_70x70.v && \
+		--model scripts/cell_models/bondpad_70x70.v $(addprefix --model ,$(CHECK_EXTRA_MODELS)) && \
 	{ $(call two_state_sim,scan_shift_tb,$(4)/files.f,$(4),1,$(4)/shift.log) || \
 		{ tail -n 5 $(4)/build.log $(4)/shift.log; echo "FAIL scan shift: the simulation did not build or run"; exit 1; }; } && \
 	$(PYTHON) scripts/scan_shift_sim.py judge --out $(4) --log $(4)/shift.log )
@@ -226,7 +231,7 @@ check-reset-xcheck-partition:
 
 check-reset-xcheck-top: $(SCAN_TOP_NETLIST)
 	$(call reset_xcheck,$(XCHECK_CHIP) --source $(SCAN_TOP_NETLIST) --source $(SCAN_PARTITION_NETLIST) \
-		--model scripts/cell_models/bondpad_70x70.v,$(XCHECK_BUILD)/goslarite_chip)
+		--model scripts/cell_models/bondpad_70x70.v $(addprefix --model ,$(CHECK_EXTRA_MODELS)),$(XCHECK_BUILD)/goslarite_chip)
 
 check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-partition check-reset-xcheck-top
 

@@ -83,6 +83,8 @@ rev2-checks: $(ECO2_BUILD)/applied.json
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_SIGNOFF=$(REV2_CHECK_SIGNOFF) \
 		CHECKS_BUILD=$(REV2_CHECKS_BUILD) CHECK_TOP_DEF=$(REV2_BUILD)/final/$(CHIP).def \
 		CHECK_PARTITION_LEF=$(REV2_BUILD)/partition/frame_engine.lef SCAN_TOP_CHAINS=$(REV2_BUILD)/stitch/chains.txt \
+		CHECK_EXTRA_LEFS=$(REV2_BONDPAD).lef CHECK_EXTRA_LIBS=$(REV2_FLOW)/views/bondpad_70x74.lib \
+		CHECK_EXTRA_MODELS=$(REV2_FLOW)/views/bondpad_70x74.v \
 		CHIP_RTL_FILES="$(addprefix $(ECO2_BUILD)/,$(CHIP_RTL_FILES))"
 
 # the bonding plan's table in the integration notes, generated from release 2.0's and release 1.0's routed
