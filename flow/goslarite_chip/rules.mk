@@ -251,7 +251,7 @@ CHIP_GDS_FILES := $(strip $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg1
 	$(PLATFORM)/gds/$(CHIP_TAG_SRAM).gds $(CHIP_PARTITION_GDS) $(CHIP_EXTRA_GDS))
 
 $(CHIP_BUILD)/final/$(CHIP).gds: $(CHIP_BUILD)/final/$(CHIP).odb $(CHIP_BUILD)/final/sealring.gds $(CHIP_FLOW)/gds.py \
-		$(CHIP_PARTITION_GDS)
+		$(CHIP_PARTITION_GDS) $(CHIP_EXTRA_GDS)
 	$(PYTHON) $(CHIP_FLOW)/gds.py --def $(CHIP_BUILD)/final/$(CHIP).def --top $(CHIP) --technology $(PLATFORM)/sg13g2.lyt \
 		--map $(PLATFORM)/sg13g2.map $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(CHIP_MACRO_LEFS)) \
 		$(addprefix --gds ,$(CHIP_GDS_FILES)) --seal $(CHIP_BUILD)/final/sealring.gds \

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Release 2.0's bond pad: the kit's 70 x 70 um bond pad with 4 um of exit metal on Metal2 to TopMetal2 along
 one edge, as one cell of 70 x 74 um whose pin abuts its I/O cell's pad pin as the kit's bond pad did in
-release 1.0. The pad's opening then stands 4 um further from the I/O cell (the kit's Pad.d1R), and the exit
-metal and the cell's 3 um pin strip give the 7 um that Pad.fR asks of metal leaving a bond pad. Writes the
+release 1.0, and without the kit's TopVia2 under the opening (Pad.kR). The pad's opening then stands 4 um
+further from the I/O cell (the kit's Pad.d1R), and the exit metal and the cell's 3 um pin strip give the
+7 um that Pad.fR asks of metal leaving a bond pad. Writes the
 cell's LEF and GDS at build time, from the kit's bond pad, into a folder of the build."""
 
 import argparse
@@ -19,6 +20,7 @@ EXIT = 4.0
 # drawing layers of the exit metal, with the kit's GDS numbers, and the pin's label on TopMetal2
 METALS = {"Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 PIN_DATATYPE = 2
+TOP_VIA2 = 133
 TEXT_DATATYPE = 25
 OVERLAP = 1.0
 
@@ -50,8 +52,16 @@ def write_gds(kit_gds, out):
         sys.exit(f"bond_pad_cell: no {KIT_CELL} in {kit_gds}")
     if kit.bbox() != db.Box(0, 0, round(SIZE / layout.dbu), round(SIZE / layout.dbu)):
         sys.exit(f"bond_pad_cell: {KIT_CELL} is not {SIZE} um square at the origin: {kit.bbox()}")
+    # the kit's bond pad, flattened, without the TopVia2 cuts under its opening, which the kit's
+    # recommended rule Pad.kR forbids there: its TopMetal2 plate joins the rest of the pad's stack through
+    # the exit metal and the I/O cell's pad pin instead
     cell = layout.create_cell(CELL)
     cell.insert(db.CellInstArray(kit.cell_index(), db.Trans()))
+    cell.flatten(True)
+    removed = cell.shapes(layout.layer(TOP_VIA2, 0)).size()
+    cell.shapes(layout.layer(TOP_VIA2, 0)).clear()
+    if not removed:
+        sys.exit(f"bond_pad_cell: no TopVia2 in {KIT_CELL}, whose layers may have changed")
     unit = 1.0 / layout.dbu
     exit_box = db.Box(0, round((SIZE - OVERLAP) * unit), round(SIZE * unit), round((SIZE + EXIT) * unit))
     for number in METALS.values():
@@ -59,9 +69,6 @@ def write_gds(kit_gds, out):
     pin_box = db.Box(0, round(SIZE * unit), round(SIZE * unit), round((SIZE + EXIT) * unit))
     cell.shapes(layout.layer(METALS["TopMetal2"], PIN_DATATYPE)).insert(pin_box)
     cell.shapes(layout.layer(METALS["TopMetal2"], TEXT_DATATYPE)).insert(db.Text("pad", db.Trans(pin_box.center())))
-    for other in [c for c in layout.each_cell() if c.is_top() and c.cell_index() != cell.cell_index()]:
-        if other.name != KIT_CELL:
-            other.prune_cell()
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.write_context_info = False
