@@ -659,13 +659,13 @@ off the partition first and then the top.
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the partition, the top, release 1.0's ECO chip and the release
-1.1 chip into ``build/handoff/LEVEL/``, one target for each. The files are named after the design, so
+``make handoff`` writes the views of the partition, the top, release 1.0's ECO chip, the release
+1.1 chip and the release 2.0 chip into ``build/handoff/LEVEL/``, one target for each. The files are named after the design, so
 the two chips' are ``goslarite_chip.*`` in ``build/handoff/goslarite_chip_eco/`` and
 ``build/handoff/goslarite_chip_eco2/``. The targets read each level's routed database and the files
 that the flow writes beside it, and never rebuild them. A level without them fails with the make
 target to run first (``make signoff-frame_engine``, ``make chip-final``, ``make eco-final``, ``make
-eco2-final``), and the partition's views must be newer than its database (``make fe-views``).
+eco2-final``, ``make rev2-final``), and the partition's views must be newer than its database (``make fe-views``).
 
 ===============================  =====================================================  ==============================
 File                             Contents                                               Made from
@@ -695,7 +695,9 @@ Target                                 Level, routed database
                                        top's file names
 ``make handoff-goslarite_chip_eco2``   release 1.1 chip, ``build/goslarite_chip_eco2/final/``,
                                        with the top's file names
-``make handoff``                       all four
+``make handoff-goslarite_chip_rev2``   release 2.0 chip, ``build/goslarite_chip_rev2/final/``,
+                                       with the top's file names
+``make handoff``                       all five
 =====================================  =========================================================
 
 ``make handoff`` built all four on the databases of the clean ``make signoff`` runs of release 1.1
@@ -708,6 +710,18 @@ cells, kind for kind. The netlist differs in the new nets of the change and the 
 spare gates that it wires (184 lines), and the timing views and parasitics in the values that the
 rerouted nets move. The views leave
 out what the ECO chip's leave out (section What the views leave out).
+
+The release 2.0 chip's files come from its own routed database, a new layout of release 1.1's function
+on the revision's outline (section Release 2.0 pads and bonding). ``make handoff-goslarite_chip_rev2``
+built them in 10 s with 4 threads on the layout of the sign-off run in ``runs/rev2-02-signoff.rst``.
+Its abstract keeps the die, the pins and their names; its netlist is a new synthesis and layout, so
+its cells and nets differ from release 1.1's throughout, and its scan chains are its own
+(``build/goslarite_chip_rev2/stitch/chains.txt``). Its bond pads are ``bondpad_70x74``, the
+revision's own cell, whose LEF and GDS the flow makes at build time into
+``build/goslarite_chip_rev2/bondpad/``; its Liberty, model and empty netlist are in
+``flow/goslarite_chip_rev2/views``. A user of the views needs that LEF beside the kit's to read the
+chip's DEF or netlist, and the GDS holds the cell. The views leave out what the other chips' leave
+out.
 
 The SPEF files are extracted with the kit's calibrated rules (``IHP_rcx_patterns.rules``), which are
 nominal only. The slow and fast files scale the capacitance by 1.12 and 0.88 in their capacitance unit,

@@ -26,3 +26,5 @@ signoff-clean-03,2026-12-23,all levels,sign-off (PASS both levels; ECO all but r
 eco2-01-metal-only,2026-12-24,goslarite_chip_eco2,sign-off (OPEN: equiv row; 30 passed),0.000,0.000,0.097,,0,402898
 eco2-02-equivalence,2026-12-24,goslarite_chip_eco2,synthesis with release 1.0's choices; sign-off equiv PASS,,,,,,
 signoff-clean-04,2026-12-24,all levels and release 1.1,sign-off (PASS all four; own checks pass),0.000,0.000,0.043,,0,
+rev2-01-outlines,2026-12-25,goslarite_chip_rev2,global route (three outlines),0.000,0.000,0.100,13,,
+rev2-02-signoff,2026-12-25,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.104,13,0,404341
