@@ -1589,7 +1589,7 @@ notes).
      - 10.735
      - 25.735
      - 25 (Pad.dR)
-   * - Bond pad to I/O cell (gap)
+   * - Bond pad's 70 um pad to I/O cell (gap, filled by exit metal)
      - 0
      - 4
      -
@@ -1748,8 +1748,11 @@ Release 2.0 (outline 2) changes:
   falling-edge flops 1.25 ns after their half-cycle recovery limit in the
   first layout.
 * The flow routes the whole repaired netlist globally once more after the
-  repairs, whose incremental route left 34 edges where a whole route of the
-  same netlist leaves 5; the detailed router takes the whole route's guides.
+  repairs, whose incremental route left 34 edges on an early layout of this
+  outline where a whole route of the same netlist left 5; the detailed router
+  takes the whole route's guides. On the release's layout the two leave 15
+  and 13 edges, and on outline 3 27 and 88, so the whole route is not a gain
+  in every layout.
 
 Two further changes were tried at global route and left out, since each made
 the north band's mouth worse: the SPI shifter at the band's west end or in
@@ -1758,16 +1761,17 @@ other side, or cross the lower SRAM), and a cell-free corridor at the mouth
 (setup at global route fell by 0.48 ns, and the mouth overflowed on eight
 edges). Outline 3 adds to outline 2 the partition's west edge on a line of
 the router's grid and its north edge 0.54 um above one, a row lower
-(568.80, 366.66): the north band's mouth then clears, but nets between the
-match group and the channel cross the lower SRAM on TopMetal1, one or two to
-a column where its capacity is one track, on 45 edges. The figures of all
-three outlines are in run rev2-01.
+(568.80, 366.66): the north band's mouth narrows to 2 edges, but nets
+between the match group and the channel cross the lower SRAM on TopMetal1,
+two to a column where its capacity is one track, on 78 edges of its whole
+route. The figures of all three outlines are in run rev2-01.
 
 The target is no gcell edge over capacity anywhere in the core. Outline 2
-leaves 5 edges, each over by one track: two at the partition's north-west
-corner, two at the north band's mouth and one in the channel above the
-partition's result pins. It is the release's outline, and the figure stands
-as an open item with its cause.
+leaves 13 edges in the release's layout (run rev2-01), each over by one
+track: 6 in the channel's grid rows just above the partition's north pins,
+4 at the north band's mouth, 2 over the lower tag SRAM and 1 in the west
+band, against 40 in release 1.0 (run chip-06). It is the release's outline,
+and the figure stands as an open item with its cause.
 
 Clock tree
 ~~~~~~~~~~
