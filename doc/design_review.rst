@@ -13,7 +13,7 @@ come from the work that finished release 1.1: its equivalence proof and the meas
 pad ring. R39 to R51 come from a review of release 2.0's changed plan
 before its layout, which worked the pad ring's room and joins, the bond wires, the supply and
 IR-drop paths and the channel under the lower tag SRAM through the kit's data, and R52 and R53
-from release 2.0's first layouts. Every fix of R1 to R35 is
+from release 2.0's first layouts, and R54 from its first run of the kit's extra rules. Every fix of R1 to R35 is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -714,3 +714,14 @@ a run that does not exist yet.
        base-layer revision, Clock tree).
      - release 2.0's sign-off (clocks); ``make rev2-checks`` (flat clock
        report)
+   * - R54
+     - The kit's extra rules on release 2.0's first GDS with its own bond pad
+       cell found 8,064 Pad.kR markers: the kit's bond pad draws 144 TopVia2
+       cuts under its opening, which the rule forbids, and release 1.0's runs
+       had not seen them since they take the kit's bond pad as a black box.
+       Inside the revision's own cell the kit's pad is checked.
+     - minor
+     - The revision's bond pad cell leaves the TopVia2 cuts out; its
+       TopMetal2 plate joins the rest of the pad's stack through the exit
+       metal and the I/O cell's pad pin.
+     - ``make decks-extra-goslarite_chip_rev2`` (run rev2-02: no marker)
