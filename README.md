@@ -10,17 +10,29 @@ hardened partition `frame_engine` holds the nine frame-store SRAMs and the decod
 level `goslarite_chip` holds the pad ring, the tag SRAMs, the search engine and the links.
 Release 1.0 adds one ECO to the frozen chip: position reports combine only across beams within
 one slot. Release 1.1 adds, as a metal-only change of release 1.0, that part A and part B of a type 24
-static data report are never combined across transmissions.
+static data report are never combined across transmissions. Release 2.0 is a base-layer revision with
+release 1.1's function: every mask new, the pad ring moved inward for the kit's bond pad rules, and the
+channel under the lower tag SRAM designed again.
 
-<img src="doc/goslarite_chip_eco2_routed.png" width="400" alt="routed release 1.1 chip, run eco2-01">
+<img src="doc/goslarite_chip_rev2_routed.png" width="400" alt="routed release 2.0 chip, run rev2-02">
 
-The picture shows the routed release 1.1 chip (run eco2-01, `make eco2-routed-image`), with its pads,
+The picture shows the routed release 2.0 chip (run rev2-02, `make rev2-routed-image`), with its pads,
 bond pads and seal ring: the empty notch in the north-east corner, the partition with its two columns
-of frame-store strips in the south leg, and the tag SRAMs in the west leg with the channel to
-the partition's pins below them. Its base layers are release 1.0's (`doc/goslarite_chip_eco_routed.png`,
-run eco-03).
+of frame-store strips in the south leg, and the tag SRAMs in the west leg with the channel to the
+partition's pins below them. Release 1.1's is `doc/goslarite_chip_eco2_routed.png` (run eco2-01),
+whose base layers are release 1.0's (`doc/goslarite_chip_eco_routed.png`, run eco-03).
 
 ## Status
+
+**Release 2.0 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 2.0 chip
+(31 checks, `signoff/goslarite_chip_rev2.toml`, run rev2-02), every own check passes on it, and the
+kit's extra DRC rules find no marker on it, so its bond pad openings meet the kit's Pad.dR and Pad.d1R.
+One `make signoff` from a clean clone of commit 1c43c16 (`runs/signoff-clean-05.rst`, 8 threads, 8
+sign-off jobs, 138 min 33 s) built the partition, the frozen top, release 1.0's ECO chip, the release 1.1
+chip and the release 2.0 chip from the RTL to GDS and gave SIGNOFF PASS on each of the five (29, 31, 32,
+32 and 31 checks), with every own check passing on the four chips; the routed DEFs of the partition and
+of releases 1.0 and 1.1 equal those of their own clean run byte for byte. Its global route leaves 13 gcell edges over capacity against the aim of none, an open
+item after three outlines (own row in `signoff/pending`).
 
 **Release 1.1 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 1.1 chip
 (32 checks pass, rebuilt and faults not applicable; run in the working checkout of ed48f47 on layouts equal to the clean run's), and every own check passes on it. One `make signoff` from a clean clone of the release
@@ -236,6 +248,88 @@ Sign-off runs in this release were made with 8 threads for synthesis and layout 
 runs of all four configurations took 111, 119 and 117 minutes, the last that of the release commit (`runs/signoff-clean-04.rst`); those of release 1.0
 alone took 67 to 72 minutes with 8 threads (`runs/signoff-clean-02.rst`, `runs/signoff-clean-03.rst`)
 and 169 minutes with the make file's defaults (4 threads, 6 sign-off jobs).
+
+## Release 2.0
+
+Release 2.0 is a new tape-out with every mask new and the function of release 1.1: the frozen RTL
+with the position ECO's and the type 24 parts rule's patches, as release 1.1's build applies them,
+synthesized anew. Die, pads, sides, leads, limits and the hardened partition stay. The revision and
+its derivation are in `doc/plan.rst` (section Release 2.0 base-layer revision), its pads and bonding
+plan in `doc/integration.rst` (section Release 2.0 pads and bonding), the review of its plan before
+layout in `doc/design_review.rst` (R39 to R51) and what its first layouts found there (R52, R53).
+
+- **Pad ring.** The bond pads stand 60 um from the die edge (45 before), so each opening is 25.735 um
+  from the seal ring (the kit's Pad.dR: 25 um). Each bond pad is the revision's own cell
+  `bondpad_70x74`, made at build time from the kit's: its 70 um pad with 4 um of exit metal on Metal2
+  to TopMetal2 and without the kit's TopVia2 under the opening (Pad.kR). The cell abuts its I/O cell,
+  whose Activ then stands 12.14 um from the opening (Pad.d1R: 11.2 um). The I/O cells, corners and
+  fillers stand 19 um further in; the core ring, core box, notch and partition keep their places.
+- **Channel and tag SRAMs.** The lower tag SRAM stands 53 um higher, with its pin edge just above a
+  line of the router's grid; the rails' via stacks to the TopMetal1 straps are two cuts wide; the west
+  band's top holds no west-leg cells; the flow routes the repaired netlist globally once more. Three
+  outlines were judged at global route (`runs/rev2-01-outlines.rst`).
+- **Clock tree.** The tree stage may tap a nearer net for a branch, moves each scan lockup latch off
+  the mean or far from its tap beside the tap, and delays an early one with small buffers.
+- **Spares.** 160 spare gates in four groups (match lanes, west leg, frame link, message link).
+
+`make rev2-final` builds the chip from the RTL to GDS in `build/goslarite_chip_rev2`, `make
+rev2-signoff` runs `signoff/goslarite_chip_rev2.toml` (the top's locked limits; `make rev2-config`
+writes its part below the first corner from the top's, with the feed points found in the layout),
+`make rev2-checks` runs the own checks on it, `make decks-extra-goslarite_chip_rev2` the kit's extra
+rules, `make rev2-pad-ring-room` the pad distances, and `make signoff` and `make handoff` take it with
+the other four configurations.
+
+| Commit | What it fixes |
+|---|---|
+| 437c9d9 | the revision's flow and outline |
+| 5180e75 | its specification, review (R39 to R51) and bonding plan |
+| 03e87c8, 4d5e2f3 | the bond pad cell, the tree stage's latch steps (R52, R53) |
+| 6f94488 | its sign-off record and the own pending row of its global route |
+| 1c43c16 | the release commit: the bond pad cell without TopVia2 under the opening, and its clean `make signoff` run (`runs/signoff-clean-05.rst`); later commits change documents and records only |
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 31 checks in the clean run (30 in the run that recorded its figures), equivalence deciding every register | signoff-clean-05, rev2-02 |
+| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks, on the final GDS | rev2-02 |
+| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.104 ns (func, fast) | rev2-02 |
+| Edge-triggered setup margin | 0 | top +0.539 ns (func), +1.747 ns (shift); partition +0.605 ns | rev2-02, `make rev2-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.043 ns; 0.459 ns from the mean | rev2-02, `make rev2-checks` |
+| Opening to seal ring (Pad.dR) | 25 um | 25.735 um at all 56 | rev2-02, `make rev2-pad-ring-room` |
+| Opening to Activ (Pad.d1R) | 11.2 um | 12.140 um at all 56 | rev2-02, `make rev2-pad-ring-room` |
+| Kit's extra DRC rules | no marker | none (Pad.dR, Pad.kR and the rest met) | rev2-02 |
+| DRC and LVS, main rules and density | no marker | none | rev2-02 |
+| Global route | no gcell edge over capacity | 13 edges, each over by one track (40 in release 1.0); open | rev2-01 |
+| Utilization of the free L | 52% within 1 point | 51.74% | rev2-02, `make rev2-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | VSS 0.64% | rev2-02, `make rev2-checks` |
+| Current density | the kit's DC limits | worst item at 30.7% of its limit | rev2-02, `make rev2-checks` |
+| Scan | four balanced chains, shifted at 20 MHz | 8,421 flops of both levels shift intact | rev2-02, `make rev2-checks` |
+| Cells | about 31,000 | 30,882 synthesized (14,890 at the top) | rev2-02 |
+| Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed design | `make rev2-check-floorplan` |
+
+Sign-off runs of release 2.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
+`SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`), as for release 1.1.
+The clean `make signoff` of all five configurations took 138 min 33 s on a machine shared with other
+runs (`runs/signoff-clean-05.rst`); release 2.0's own layout takes about 4 minutes of it, its sign-off
+about 21 and its own checks about 11. The kit's extra rules on it took 47 minutes with 2 jobs.
+
+Open items of release 2.0:
+
+- Global route leaves 13 gcell edges over the router's adjusted capacity, each by one track: 6 in the
+  channel above the partition's north pins, 4 at the north band's mouth under the notch's corner,
+  2 over the lower tag SRAM and 1 in the west band, against 40 in release 1.0, after three outlines
+  (`runs/rev2-01-outlines.rst`, own row in `signoff/pending`). Detailed routing ends with no marker.
+  The whole global route after the repairs was better than the incremental one on one layout and
+  worse on another.
+- The flat clock report holds both levels 0.459 ns from the mean, 0.041 ns inside its 0.5 ns bar.
+- The kit's rule Pad.fR is met with no margin: the 4 um of exit metal and the I/O cell's 3 um pin
+  strip give exactly its 7 um (R42).
+- The tree stage's latch steps leave a latch that is late at its tap as it is; in this layout the
+  latest, `scan_lockup_3_in`, stood 0.343 ns after the mean in the flow's estimate and passed the
+  sign-off's port skew.
+- The bonding diagram and bond wire lengths against the package's lead frame were not analysed,
+  as for release 1.0.
+- The open items of releases 1.0 and 1.1 that lie outside their base layers (surviving mutants,
+  weakly covered decodes) are not changed by release 2.0.
 
 ## Documents
 
