@@ -28,3 +28,4 @@ eco2-02-equivalence,2026-12-24,goslarite_chip_eco2,synthesis with release 1.0's 
 signoff-clean-04,2026-12-24,all levels and release 1.1,sign-off (PASS all four; own checks pass),0.000,0.000,0.043,,0,
 rev2-01-outlines,2026-12-25,goslarite_chip_rev2,global route (three outlines),0.000,0.000,0.100,13,,
 rev2-02-signoff,2026-12-25,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.104,13,0,404341
+signoff-clean-05,2026-12-25,all levels and release 2.0,sign-off (PASS all five; own checks pass),0.000,0.000,0.043,,0,
