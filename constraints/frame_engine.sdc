@@ -11,13 +11,19 @@ if {$mode ni {func shift flow}} {
     error "frame_engine.sdc: unknown mode $mode"
 }
 
-# core clock
+# core clock: the specification's period, or a grade's from CORE_PERIOD; setup uncertainty 3% of it
+set func_period 8.47
+if {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} elseif {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+}
 if {$mode eq "shift"} {
     set period 50.0
     set setup_uncertainty 1.5
 } else {
-    set period 8.47
-    set setup_uncertainty 0.2541
+    set period $func_period
+    set setup_uncertainty [format %.4f [expr {0.03 * $func_period}]]
 }
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]

@@ -18,11 +18,17 @@ if {$mode ni {func shift flow}} {
 set frame_inputs [get_ports {frame_data[*] frame_valid frame_start}]
 set msg_outputs [get_ports {msg_data[*] msg_valid msg_start}]
 
-# clocks
+# clocks: the specification's core period, or a grade's from CORE_PERIOD
+set func_period 8.47
+if {[info exists ::env(CORE_PERIOD)]} {
+    set func_period $::env(CORE_PERIOD)
+} elseif {[info exists ::CORE_PERIOD]} {
+    set func_period $::CORE_PERIOD
+}
 if {$mode eq "shift"} {
     set core_period 50.0
 } else {
-    set core_period 8.47
+    set core_period $func_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -45,7 +51,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # uncertainty, 3% of each period for setup
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {$mode ne "shift"} {
-    set_clock_uncertainty -setup 0.2541 [get_clocks core_clk]
+    set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks core_clk]
     set_clock_uncertainty -setup 0.30 [get_clocks {frame_clk msg_clk}]
     set_clock_uncertainty -setup 1.5 [get_clocks spi_sclk]
 } else {
