@@ -8,6 +8,11 @@ FE_MACRO_LEFS := $(foreach macro,$(FE_MACROS),$(MACRO_LEF_DIR)/$(macro).lef)
 FE_LIBS_SLOW := $(CELL_LIB_SLOW) $(foreach macro,$(FE_MACROS),$(MACRO_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
 FE_STAMPS := $(FE_BUILD)/stamps
 FE_COMMON := flow/common/stage.tcl flow/common/tracks.tcl
+# a grade's core period reaches the constraints of every stage and of synthesis
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+FE_PERIOD_SETTING = $(if $(CORE_PERIOD),--setting=CORE_PERIOD=$(CORE_PERIOD))
 
 # environment of every layout stage
 FE_ENV = DESIGN=$(FE) DESIGN_BUILD=$(FE_BUILD) SDC=$(FE_SDC) RC_FILE=$(RC_FILE) \
@@ -26,7 +31,7 @@ FORCE:
 $(FE_STAMPS)/synth.sha: FORCE
 	@test -n "$(FE_RTL)" || { echo "no $(FE) in $(FE_RTL_DIR)"; exit 1; }
 	@$(PYTHON) flow/common/stamp.py $@ $(FE_RTL) $(FE_SDC) tools/synth.tcl \
-		--setting="$(FE_LIBS_SLOW) $(FE_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)"
+		--setting="$(FE_LIBS_SLOW) $(FE_MACRO_LEFS) $(DONT_USE) $(CLOCK_GATE_CELLS)" $(FE_PERIOD_SETTING)
 
 $(FE_BUILD)/synth/$(FE).v: $(FE_STAMPS)/synth.sha
 	$(call synthesize,$(FE),$(FE_RTL),$(FE_SDC),$(FE_LIBS_SLOW),$(FE_MACRO_LEFS),$(FE_BUILD)/synth) || \
@@ -63,10 +68,11 @@ fe-grid: $(FE_BUILD)/grid/$(FE).odb
 
 # global placement
 $(FE_STAMPS)/global_place.sha: $(FE_BUILD)/grid/$(FE).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/global_place.tcl $(FE_COMMON)
+	@$(PYTHON) flow/common/stamp.py $@ $< $(FE_SDC) flow/frame_engine/global_place.tcl flow/frame_engine/capture_place.tcl \
+		$(FE_COMMON) $(if $(FE_GLOBAL_PLACE_ENV),--setting="$(FE_GLOBAL_PLACE_ENV)")
 
 $(FE_BUILD)/global_place/$(FE).odb: $(FE_STAMPS)/global_place.sha
-	$(call fe_stage,global_place,flow/frame_engine/global_place.tcl)
+	$(call fe_stage,global_place,flow/frame_engine/global_place.tcl,$(FE_GLOBAL_PLACE_ENV))
 
 fe-global-place: $(FE_BUILD)/global_place/$(FE).odb
 
@@ -215,10 +221,11 @@ $(FE_BUILD)/final/$(FE).gds: $(FE_BUILD)/final/$(FE).odb flow/common/gds_merge.p
 
 # sign-off of the partition; each run empties its folder first
 FE_SIGNOFF_OUT ?= $(BUILD)/signoff/$(FE)
+FE_SIGNOFF_CONFIG ?= signoff/$(FE).toml
 SIGNOFF_JOBS ?= 6
 
 fe-signoff: $(FE_BUILD)/final/$(FE).gds
-	signoff run signoff/$(FE).toml -j $(SIGNOFF_JOBS) --out $(FE_SIGNOFF_OUT)
+	signoff run $(FE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FE_SIGNOFF_OUT)
 
 # from a clean checkout: synthesis to GDS, the views for the top, then sign-off
 signoff-frame_engine: $(FE_BUILD)/final/$(FE).gds fe-views

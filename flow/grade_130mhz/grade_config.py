@@ -1,21 +1,44 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
+
+
+# a design file: the core clock's period and target, and the flow's configuration
+def design(args):
+    data = json.loads(Path(args.base).read_text())
+    clocks = [clock for clock in data["clocks"] if clock["port"] == "core_clk"]
+    if len(clocks) != 1:
+        sys.exit(f"grade_config: {args.base} names core_clk {len(clocks)} times, expected once")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(args.period)
+    if args.flow_config:
+        data["flow"]["config"] = args.flow_config
+    wanted = json.dumps(data, indent=2) + "\n"
+    if args.check:
+        if Path(args.out).read_text() != wanted:
+            sys.exit(f"grade_config: {args.out} is out of step with {args.base}; run make grade-config and commit it")
+        print(f"grade_config: {args.out} is in step")
+        return
+    Path(args.out).write_text(wanted)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--limits", required=True)
+    parser.add_argument("--limits")
+    parser.add_argument("--flow-config")
     parser.add_argument("--period", required=True)
     parser.add_argument("--header", help="lines that stand in place of the base's comment at its top")
     parser.add_argument("--move", action="append", default=[], metavar="OLD=NEW", help="a build path to replace")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
+    if args.base.endswith(".json"):
+        design(args)
+        return
     text = Path(args.base).read_text()
     lines = text.splitlines(keepends=True)
     if not lines or not lines[0].startswith("include = "):
