@@ -3,6 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 export PDK_ROOT FLOW_HOME
 BUILD := build
+# the partition that a top level is built on; the 130 MHz grade sets its own
+PARTITION_BUILD ?= $(BUILD)/frame_engine
 
 comma := ,
 space := $(subst ,, )

@@ -1824,3 +1824,137 @@ queue and transmitter): 160 gates with 160 tie cells. A spare is named
 ``spare_GROUP_CELL_N`` (``spare_CELL_N`` in the match group, as before). No
 spare flop is placed, since a flop kept from optimization stops the clock
 tree builder.
+
+130 MHz grade (release 3.0)
+---------------------------
+
+Release 3.0 is a faster grade of release 2.0: the core clock at 130 MHz
+(7.69 ns, setup uncertainty 0.2307 ns, 3 %, hold 50 ps) with every other
+target of this specification unchanged, the links, SPI, shift at 50 ns, port
+budgets, die, IR split, layers, cell ceilings and the bench goals among them.
+Its function is release 1.1's as release 2.0 builds it, and its floorplan is
+release 2.0's: die, pad ring and bond pad cell, core box, notch, partition
+outline and place, lower tag SRAM and channel, two-cut rail vias and spares.
+Both constraint files take the functional core period from ``CORE_PERIOD``
+(8.47 ns when it is unset, and the constraints they then give are those of
+releases 1.0 to 2.0, mode for mode); the grade's configurations set it to
+7.69. The partition and the top build in folders of their own
+(``build/frame_engine_130mhz``, ``build/goslarite_chip_130mhz``) by the
+``grade-fe-*`` and ``grade-*`` targets, which run the partition's and release
+2.0's stages there, so that releases 1.0, 1.1 and 2.0 build as before from
+the same checkout.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 2.0's routed layouts timed at 7.69 ns (run grade-01) miss in one
+class only: the frame-store row path, from a strip's SRAM data output to its
+capture flop, by 0.152 ns at the slow corner in ``func`` (12 endpoints in
+strips 1 and 6, 0.878 ns in all). Every other class meets in both modes at
+the slow and the fast corner; the top's own worst edge-triggered core path,
+in search and match, has +0.144 ns, and its timing view of the partition
+misses the period by the partition's row path (0.136 ns). Hold meets
+(+0.043 ns flat, fast corner).
+
+Frame-store row path
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's Liberty gives 6.42 to 6.56 ns from clock to data output at the
+slow corner over its slew and load range, and sign-off's 5 % late derate
+makes that 6.74 to 6.88 ns: 88 % of the period, before the wire, the capture
+flop's setup and the uncertainty. The budget of the worst row path, in ns at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Release 2.0 layout (grade-01)
+     - Grade layout (grade-02)
+   * - SRAM clock to output, derated
+     - 6.788
+     - 6.775
+   * - output pin to capture flop: repair buffer and wire
+     - 0.368 (``sg13g2_buf_1`` into 58.6 fF)
+     - 0.116 (``sg13g2_buf_1`` into 5.1 fF)
+   * - capture flop setup (``sg13g2_sdfrbpq_1``), slew at D
+     - 0.430 (0.375 ns slew)
+     - 0.316 (0.047 ns slew)
+   * - setup uncertainty
+     - 0.231
+     - 0.231
+   * - launch clock (late) less capture clock (early) less common-path credit
+     - 0.024
+     - 0.029
+   * - slack
+     - -0.152
+     - +0.224
+
+The wire was the cause. In release 2.0 the placer left some capture flops
+well away from their pins (strip 6's bit 10 150 um west and 60 um south of
+its pin; the rows along the pin edge also hold the tie cells of the macro's
+unused inputs and the strip's write path), so the SRAM drove a repair buffer
+and the buffer a long wire, whose slow edge also raised the flop's setup by
+0.11 ns. The grade places each
+strip's capture flops before global placement (``capture_place.tcl`` in the
+partition's flow, asked for by the grade alone): the flop of bit ``i``
+stands under its data pin in the first (even ``i``) or second (odd ``i``)
+row beyond the macro's 10 um halo, since the pins are 11.2 um apart and the
+flop is 16.8 um wide; the placer treats them as fixed and the later stages
+as placed cells. The longer wire moves to the capture flops' outputs, whose
+paths into the combiner have over 1 ns to spare.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of the partition's tree at the slow corner is 1.99 to
+2.26 ns in the grade (2.32 to 2.58 ns in release 2.0), and the top's tree,
+which delays the partition's clock pin to its boundary registers, reaches
+about 6.1 ns at its latest register (6.7 ns in release 2.0). The derates act
+only where launch and capture clocks part: the row path's clocks share the
+partition's tree down to a leaf-level buffer (0.126 ns of common-path credit
+at the slow corner), so the depth above that point costs it nothing, and a
+path that crosses the partition's boundary is held by the port budgets,
+counted from the mean arrival. The clock plan is therefore release 2.0's: the
+tree stages, the top's balancing to the partition's insertion and its lockup
+latch steps are unchanged, and the flat clock report keeps the 0.5 ns spread
+aim. No useful skew is added: the row path meets with 0.224 ns without it.
+The existing rule that a strip's capture gate is clocked at least 0.05 ns
+after its macro stays; it gives the row path time and costs the SRAM's
+inputs nothing, and hold on the row path is no concern, since the SRAM's
+clock to output is 2.35 ns at the fast corner.
+
+Other path classes
+~~~~~~~~~~~~~~~~~~
+
+The least-reliable search, the pattern test's XOR trees, the combiner's sums,
+the search and match logic, the synchronizers and port registers, and scan
+(``shift`` at 50 ns) meet at 7.69 ns on release 2.0's layouts already, with
+their worst slacks in run grade-01; none is changed at its cause. The
+``scripts/path_classes.tcl`` report gives each class's worst setup and hold
+slack, flat across both levels, in both modes at the slow and the fast
+corner.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The grade changes no RTL, so the pipeline is that of section Pipeline and
+budgets in cycles: the latency is 315 of 320 cycles at 92 lanes and a burst
+takes 263 search and dispatch cycles of the 288 allowed. In time the faster
+core shortens both (latency 2.42 us). The frame link is unchanged at
+100 MHz, so a burst of 154 nibbles now takes 200 core cycles to arrive
+(182 at 118 MHz), still below the 263 that the search takes, and the input
+FIFO drains faster than it fills. The message link sends a message in
+0.58 us, 75 core cycles. The bench runs at 7.69 ns with the link clock at
+10 ns, the ratio of the grade.
+
+Power, IR drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, by 10.4 % from 118 to 130 MHz; release
+2.0's 44.33 mW on the workload becomes about 49 mW, and the static IR drop at
+the top (0.592 % on VSS in release 2.0) about 0.65 %, within the top's 2.0 %
+and the partition's 1.0 % of the specification's 3 %. The worst current
+density (30.7 % of the limit at the top) becomes about 34 %. The grid is
+release 2.0's; the grade's runs measure these figures.

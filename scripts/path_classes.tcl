@@ -52,8 +52,14 @@ source [file join [file dirname [info script]] timing_session.tcl]
 
 if {[info exists ::env(PATH_CLASSES_JOB)]} {
     lassign $::env(PATH_CLASSES_JOB) mode corner
-    timing_session ${--top} [list ${--partition-netlist} ${--top-netlist}] [list ${--partition-instance}] \
-        [list ${--partition-instance} ${--partition-parasitics} "" ${--top-parasitics}] ${--sdc} $mode $corner
+    # a partition alone: no netlist below it
+    if {${--partition-netlist} eq ""} {
+        timing_session ${--top} [list ${--top-netlist}] {} [list "" ${--top-parasitics}] ${--sdc} $mode $corner
+    } else {
+        timing_session ${--top} [list ${--partition-netlist} ${--top-netlist}] [list ${--partition-instance}] \
+            [list ${--partition-instance} ${--partition-parasitics} "" ${--top-parasitics}] ${--sdc} $mode $corner
+    }
+    set detail [open [file join ${--out} paths_${mode}_$corner.rpt] w]
     foreach {check way} {setup max hold min} {
         set worst [dict create]
         foreach end [find_timing_paths -path_delay $way -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
@@ -71,13 +77,22 @@ if {[info exists ::env(PATH_CLASSES_JOB)]} {
         dict for {class row} $worst {
             lassign $row slack start endpoint
             puts [list result $mode $corner $check $class [format %.4f $slack] $start $endpoint]
+            puts $detail "$check, $class"
+            set target [get_pins -quiet $endpoint]
+            if {![llength $target]} {
+                set target [get_ports $endpoint]
+            }
+            with_output_to_variable text [list report_checks -path_delay $way -to $target -format full_clock_expanded \
+                -fields {slew cap} -digits 4]
+            puts $detail $text
         }
     }
+    close $detail
     exit 0
 }
 
 foreach file [list ${--top-netlist} ${--partition-netlist} ${--sdc}] {
-    if {![file readable $file]} {
+    if {$file ne "" && ![file readable $file]} {
         puts "FAIL path classes: no file $file"
         exit 1
     }

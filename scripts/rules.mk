@@ -6,7 +6,7 @@ CHECKS_CASES := tests/cases
 # the stage whose layouts the checks read: place now, final once both levels are routed
 CHECK_STAGE ?= place
 CHECK_TOP_DEF ?= $(BUILD)/goslarite_chip/$(CHECK_STAGE)/goslarite_chip.def
-CHECK_PARTITION_DEF ?= $(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.def
+CHECK_PARTITION_DEF ?= $(PARTITION_BUILD)/$(CHECK_STAGE)/frame_engine.def
 CHECK_PARTITION_LEF ?= $(BUILD)/goslarite_chip/partition/frame_engine.lef
 # cells of an outline's own, such as release 2.0's bond pad, whose LEF, Liberty and Verilog model the
 # checks read too
@@ -41,6 +41,8 @@ check-utilization-cases:
 
 # current density of every strap and via, and the IR-drop split, from the sign-off runs of both levels
 CHECK_SIGNOFF ?= $(BUILD)/signoff
+CHECK_TOP_LIMITS ?= signoff/goslarite_chip.limits.toml
+CHECK_PARTITION_LIMITS ?= signoff/frame_engine.limits.toml
 POWER_LEFS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(MACRO_LEF_DIR)/sg13g2_io.lef \
 	--lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	--lef $(MACRO_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(addprefix --lef ,$(CHECK_EXTRA_LEFS))
@@ -49,11 +51,11 @@ check-power:
 	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/frame_engine/layout/final.def $(POWER_LEFS) \
 		$(or $(wildcard $(CHECK_SIGNOFF)/frame_engine/ir/*.current.csv),$(CHECK_SIGNOFF)/frame_engine/ir/VDD.current.csv)
 	$(PYTHON) scripts/check_power.py density --def $(CHECK_SIGNOFF)/goslarite_chip/layout/final.def $(POWER_LEFS) \
-		--lef $(BUILD)/frame_engine/views/frame_engine.lef \
+		--lef $(PARTITION_BUILD)/views/frame_engine.lef \
 		$(or $(wildcard $(CHECK_SIGNOFF)/goslarite_chip/ir/*.current.csv),$(CHECK_SIGNOFF)/goslarite_chip/ir/VDD.current.csv)
 	$(PYTHON) scripts/check_power.py split \
 		--top-report $(CHECK_SIGNOFF)/goslarite_chip/report.json --partition-report $(CHECK_SIGNOFF)/frame_engine/report.json \
-		--top-limits signoff/goslarite_chip.limits.toml --partition-limits signoff/frame_engine.limits.toml
+		--top-limits $(CHECK_TOP_LIMITS) --partition-limits $(CHECK_PARTITION_LIMITS)
 
 # the hand-made grid: within every limit, one strap over its limit, one segment on no wire, and drops that add to 3.2 %
 POWER_CASES := $(CHECKS_CASES)/check_power
@@ -89,7 +91,7 @@ $(FLAT_PLACED)/goslarite_chip.v: $(BUILD)/goslarite_chip/place/goslarite_chip.de
 		openroad -no_init -no_splash -threads 4 -exit scripts/def_netlist.tcl > $(FLAT_PLACED)/netlist.log 2>&1
 
 check-flat-timing-placed: $(FLAT_TOP_PLACED)
-	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(BUILD)/frame_engine/place/frame_engine.v \
+	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(PARTITION_BUILD)/place/frame_engine.v \
 		--out $(FLAT_PLACED) --no-parasitics" $(FLAT_TIMING)
 
 # the reading of both SPEFs tried on parasitics estimated from the placed levels; without a clock tree
@@ -108,9 +110,9 @@ FLAT_TOP_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125
 
 check-flat-timing-estimated: $(FLAT_TOP_PLACED)
 	mkdir -p $(FLAT_ESTIMATED)
-	$(call estimate_spef,$(FLAT_PARTITION_LEFS),$(FLAT_PARTITION_LIBS),$(BUILD)/frame_engine/place/frame_engine.def,frame_engine)
+	$(call estimate_spef,$(FLAT_PARTITION_LEFS),$(FLAT_PARTITION_LIBS),$(PARTITION_BUILD)/place/frame_engine.def,frame_engine)
 	$(call estimate_spef,$(FLAT_TOP_LEFS),$(FLAT_TOP_LIBS),$(BUILD)/goslarite_chip/place/goslarite_chip.def,goslarite_chip)
-	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(BUILD)/frame_engine/place/frame_engine.v \
+	FLAT_TIMING_ARGS="--top-netlist $(FLAT_TOP_PLACED) --partition-netlist $(PARTITION_BUILD)/place/frame_engine.v \
 		--top-parasitics $(FLAT_ESTIMATED)/goslarite_chip --partition-parasitics $(FLAT_ESTIMATED)/frame_engine \
 		--out $(FLAT_ESTIMATED)/run" $(FLAT_TIMING)
 
@@ -121,7 +123,8 @@ SIGNOFF_FE := $(CHECK_SIGNOFF)/frame_engine
 SIGNOFF_CHIP := $(CHECK_SIGNOFF)/goslarite_chip
 
 check-clock-report:
-	CLOCK_REPORT_ARGS="--out $(CHECKS_BUILD)/clock_report/frame_engine" $(CLOCK_REPORT)
+	CLOCK_REPORT_ARGS="--netlists $(SIGNOFF_FE)/layout/final.v --parasitics {{} $(SIGNOFF_FE)/parasitics} \
+		--out $(CHECKS_BUILD)/clock_report/frame_engine" $(CLOCK_REPORT)
 	CLOCK_REPORT_ARGS="--top goslarite_chip --netlists {$(SIGNOFF_FE)/layout/final.v $(SIGNOFF_CHIP)/layout/final.v} \
 		--blocks u_frame_engine --parasitics {u_frame_engine $(SIGNOFF_FE)/parasitics {} $(SIGNOFF_CHIP)/parasitics} \
 		--sdc constraints/goslarite_chip.sdc --out $(CHECKS_BUILD)/clock_report/goslarite_chip" $(CLOCK_REPORT)
@@ -141,8 +144,8 @@ SETUP_MARGIN = sta -no_init -no_splash -exit scripts/setup_margin.tcl
 
 SETUP_MARGIN_LEVELS = {frame_engine $(SIGNOFF_FE)/layout/final.v $(SIGNOFF_FE)/parasitics constraints/frame_engine.sdc {}} \
 	{goslarite_chip $(SIGNOFF_CHIP)/layout/final.v $(SIGNOFF_CHIP)/parasitics constraints/goslarite_chip.sdc \
-	{slow_1p08V_125C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(BUILD)/frame_engine/views/frame_engine_slow.lib} \
-	fast_1p32V_m40C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(BUILD)/frame_engine/views/frame_engine_fast.lib}}}
+	{slow_1p08V_125C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(PARTITION_BUILD)/views/frame_engine_slow.lib} \
+	fast_1p32V_m40C {flow/goslarite_chip/views/bondpad_70x70.lib $(CHECK_EXTRA_LIBS) $(PARTITION_BUILD)/views/frame_engine_fast.lib}}}
 
 check-setup-margin:
 	SETUP_MARGIN_ARGS="--levels {$(SETUP_MARGIN_LEVELS)} --out $(CHECKS_BUILD)/setup_margin/final" $(SETUP_MARGIN)
@@ -163,7 +166,7 @@ check-setup-margin-cases:
 # scan shift through every chain of a level's netlist, in the order its stitch stage wrote
 CHECK_MODELS := $(CHECKS_BUILD)/models
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
-SCAN_PARTITION_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_FE)/layout/final.v,$(BUILD)/frame_engine/$(CHECK_STAGE)/frame_engine.v)
+SCAN_PARTITION_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_FE)/layout/final.v,$(PARTITION_BUILD)/$(CHECK_STAGE)/frame_engine.v)
 SCAN_TOP_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(SIGNOFF_CHIP)/layout/final.v,$(FLAT_TOP_PLACED))
 
 $(CHECK_MODELS)/cells.v: tools/checks.mk
@@ -182,7 +185,7 @@ scan_shift = ( $(PYTHON) scripts/scan_shift_sim.py prepare --top $(1) $(addprefi
 	$(PYTHON) scripts/scan_shift_sim.py judge --out $(4) --log $(4)/shift.log )
 
 check-scan-shift-partition: $(CHECK_MODELS)/cells.v
-	$(call scan_shift,frame_engine,$(SCAN_PARTITION_NETLIST),$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_BUILD)/frame_engine)
+	$(call scan_shift,frame_engine,$(SCAN_PARTITION_NETLIST),$(PARTITION_BUILD)/stitch/chains.txt,$(SCAN_BUILD)/frame_engine)
 
 # the top's chains run through the partition's segments, whose flops its chain file names INSTANCE/NAME
 SCAN_TOP_CHAINS ?= $(BUILD)/goslarite_chip/stitch/chains.txt
@@ -199,8 +202,8 @@ SCAN_CUT := $(SCAN_BUILD)/frame_engine_cut
 check-scan-shift-cut: $(CHECK_MODELS)/cells.v
 	mkdir -p $(SCAN_CUT)
 	$(PYTHON) $(CHECKS_CASES)/scan_shift_sim/break_chain.py --netlist $(SCAN_PARTITION_NETLIST) \
-		--chains $(BUILD)/frame_engine/stitch/chains.txt --chain 1 --out $(SCAN_CUT)/frame_engine.v
-	! $(call scan_shift,frame_engine,$(SCAN_CUT)/frame_engine.v,$(BUILD)/frame_engine/stitch/chains.txt,$(SCAN_CUT))
+		--chains $(PARTITION_BUILD)/stitch/chains.txt --chain 1 --out $(SCAN_CUT)/frame_engine.v
+	! $(call scan_shift,frame_engine,$(SCAN_CUT)/frame_engine.v,$(PARTITION_BUILD)/stitch/chains.txt,$(SCAN_CUT))
 
 # four-state reset from all-X: rst_n low for its minimum length with the clocks running, and no
 # control output unknown in the reset or after it
@@ -212,10 +215,10 @@ XCHECK_MODELS := $(addprefix --model ,$(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) --define FUNCTIONAL --nospecify
 CHIP_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-XCHECK_CHIP = --top goslarite_chip --clock core_clk=8.47 --clock frame_clk=10.0 --reset rst_n --reset-ns 20 \
+XCHECK_CHIP = --top goslarite_chip --clock core_clk=$(or $(CORE_PERIOD),8.47) --clock frame_clk=10.0 --reset rst_n --reset-ns 20 \
 	--hold msg_ready=1 --hold spi_cs_n=1 --watch frame_ready --watch msg_valid --watch msg_start --watch spi_miso \
 	--watch scan_out --watch u_frame_engine.wr_ready --watch u_frame_engine.job_ready --watch u_frame_engine.res_valid
-XCHECK_PARTITION = --top frame_engine --clock core_clk=8.47 --reset core_rst_n --reset-ns 20 \
+XCHECK_PARTITION = --top frame_engine --clock core_clk=$(or $(CORE_PERIOD),8.47) --reset core_rst_n --reset-ns 20 \
 	--watch wr_ready --watch job_ready --watch res_valid
 
 # $(call reset_xcheck,OPTIONS,WORK FOLDER), one shell command

@@ -12,7 +12,7 @@ CHIP_COMMON := flow/common/stage.tcl flow/common/tracks.tcl
 # outline. The timing views are the partition's own once it has written them from its routed layout,
 # with the insertion delay of its tree on the clock pin, and the stand-in's (registered pins, estimated
 # delays) before that
-CHIP_PARTITION_VIEWS := $(BUILD)/frame_engine/views
+CHIP_PARTITION_VIEWS := $(PARTITION_BUILD)/views
 CHIP_PARTITION_COPY := $(CHIP_BUILD)/partition/frame_engine.lef
 CHIP_PARTITION_LEF := $(if $(wildcard $(CHIP_PARTITION_VIEWS)/frame_engine.lef $(CHIP_PARTITION_COPY)),$(CHIP_PARTITION_COPY),$(CHIP_BUILD)/stub/frame_engine.lef)
 CHIP_PARTITION_TIMING ?= $(if $(wildcard $(CHIP_PARTITION_VIEWS)/frame_engine_slow.lib),own,stub)
@@ -123,7 +123,7 @@ chip-global-place: $(CHIP_BUILD)/global_place/$(CHIP).odb
 
 # scan chains by location: each from its scan pad through a segment of the top's flops into the
 # partition's chain of the same number, balanced on the partition's own chain lengths where it has them
-CHIP_PARTITION_CHAINS := $(wildcard $(BUILD)/frame_engine/stitch/figures.json $(BUILD)/frame_engine/stitch/chains.txt)
+CHIP_PARTITION_CHAINS := $(wildcard $(PARTITION_BUILD)/stitch/figures.json $(PARTITION_BUILD)/stitch/chains.txt)
 CHIP_SCAN_ENV = SCAN_IN_PIN=u_pad_scan_in_%d.u_cell/p2c SCAN_END_PIN=u_frame_engine/scan_in[%d] \
 	SCAN_CLOCK_PIN=u_pad_core_clk.u_cell/p2c \
 	SCAN_PARTITION="$(if $(word 2,$(CHIP_PARTITION_CHAINS)),u_frame_engine $(CHIP_PARTITION_CHAINS))"
@@ -152,7 +152,7 @@ CHIP_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 # the partition's registers by the edge at its clock pin that clocks them, from its routed netlist, for
 # the tree stage's flat balance; a stand-in partition has none
-CHIP_PARTITION_FINAL := $(BUILD)/frame_engine/final
+CHIP_PARTITION_FINAL := $(PARTITION_BUILD)/final
 CHIP_PARTITION_OFFSETS := $(if $(filter own,$(CHIP_PARTITION_TIMING)),$(CHIP_BUILD)/partition/clock_offsets.tsv)
 CHIP_PARTITION_CLOCK_ENV = LIBS="$(FE_LIBS_SLOW)" PARTITION=frame_engine PARTITION_CLOCK=core_clk \
 	PARTITION_NETLIST=$(CHIP_PARTITION_FINAL)/frame_engine.v PARTITION_SPEF=$(CHIP_PARTITION_FINAL)/frame_engine.spef \
@@ -246,7 +246,7 @@ $(CHIP_BUILD)/final/sealring.gds: $(CHIP_BUILD)/floorplan/$(CHIP).odb
 
 # GDS: the routed DEF with the layouts of the kit's cells, pads, bond pads and SRAMs and of the
 # partition, then the seal ring and density fill
-CHIP_PARTITION_GDS := $(BUILD)/frame_engine/final/frame_engine.gds
+CHIP_PARTITION_GDS := $(PARTITION_BUILD)/final/frame_engine.gds
 CHIP_GDS_FILES := $(strip $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
 	$(PLATFORM)/gds/$(CHIP_TAG_SRAM).gds $(CHIP_PARTITION_GDS) $(CHIP_EXTRA_GDS))
 
@@ -267,9 +267,9 @@ chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
 	signoff run signoff/$(CHIP).toml -j $(SIGNOFF_JOBS) --out $(CHIP_SIGNOFF_OUT)
 
 # every level from a clean checkout to GDS, the partition first, then the sign-off of each, the ECO on the routed top,
-# release 1.1's metal-only change on the ECO chip, release 2.0's base-layer revision, and the own checks on the frozen
-# chip, the ECO chip, the release 1.1 chip and the release 2.0 chip; each runs even where an earlier one fails, and any
-# failure fails the target
+# release 1.1's metal-only change on the ECO chip, release 2.0's base-layer revision, the 130 MHz grade's partition
+# and chip, and the own checks on the frozen chip, the ECO chip, the release 1.1 chip, the release 2.0 chip and the
+# grade chip; each runs even where an earlier one fails, and any failure fails the target
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -278,10 +278,13 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory rev2-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-fe-all || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory rev2-checks || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # picture of the routed top; doc/goslarite_chip_routed.png is a copy of it

@@ -10,7 +10,7 @@ HANDOFF_CAP_SCALE_typical := 1
 HANDOFF_CAP_SCALE_fast := 0.88
 
 # libraries of each corner for the timing views of the top, the partition by its own views
-HANDOFF_PARTITION_VIEWS := $(BUILD)/frame_engine/views
+HANDOFF_PARTITION_VIEWS := $(PARTITION_BUILD)/views
 HANDOFF_CHIP_LIBS_slow := $(CELL_LIB_SLOW) $(MACRO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(MACRO_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 HANDOFF_CHIP_LIBS_typical := $(CELL_LIB_TYPICAL) $(MACRO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -36,7 +36,7 @@ handoff_inputs = for file in $(2); do test -f $$file || { echo "$(1): no $$file;
 # partition: its abstract and timing views are those that the top is built and signed off with, and
 # must be newer than its routed database
 HANDOFF_FE := $(HANDOFF)/frame_engine
-HANDOFF_FE_FINAL := $(BUILD)/frame_engine/final
+HANDOFF_FE_FINAL := $(PARTITION_BUILD)/final
 HANDOFF_FE_VIEWS := $(HANDOFF_PARTITION_VIEWS)/frame_engine.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_VIEWS)/frame_engine_$(corner).lib)
 HANDOFF_FE_INPUTS := $(addprefix $(HANDOFF_FE_FINAL)/frame_engine,.odb .gds .v _func.sdc _shift.sdc) $(HANDOFF_FE_VIEWS)
