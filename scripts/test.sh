@@ -44,6 +44,18 @@ step early-goslarite_chip signoff run signoff/goslarite_chip.toml --early build/
 step flow-goslarite_chip_rev2 make rev2-place
 step check-floorplan-goslarite_chip_rev2 make rev2-check-floorplan
 step check-floorplan-rev2-cases make check-floorplan-rev2-cases
+step grade-config-check make grade-config-check
+step function-frame_engine_130mhz signoff run signoff/frame_engine_130mhz.toml --only lock,design,bench -j 6 \
+    --out "$out/signoff-function-frame_engine_130mhz"
+step function-goslarite_chip_130mhz bash -c "make eco2-rtl && signoff run signoff/goslarite_chip_130mhz.toml \
+    --only lock,design,bench -j 6 --out $out/signoff-function-goslarite_chip_130mhz"
+step flow-frame_engine_130mhz make grade-fe-place
+step early-frame_engine_130mhz signoff run signoff/frame_engine_130mhz.toml \
+    --early build/frame_engine_130mhz/place/frame_engine.def --out "$out/signoff-early-frame_engine_130mhz"
+step flow-goslarite_chip_130mhz make grade-place
+step early-goslarite_chip_130mhz signoff run signoff/goslarite_chip_130mhz.toml \
+    --early build/goslarite_chip_130mhz/global_place/goslarite_chip.def --out "$out/signoff-early-goslarite_chip_130mhz"
+step check-floorplan-goslarite_chip_130mhz make grade-check-floorplan
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -18,6 +18,8 @@ REV2_LATCH_REACH ?= 200
 # the revision's bond pad cell, made at build time from the kit's
 REV2_BONDPAD := $(REV2_BUILD)/bondpad/bondpad_70x74
 REV2_FLOORPLAN_CHECKS ?= $(REV2_FLOW)/floorplan_checks.toml
+# the global route stage routes the repaired netlist whole again (run rev2-01)
+REV2_GLOBAL_ROUTE_AGAIN ?= 1
 
 $(REV2_BONDPAD).lef: $(REV2_FLOW)/bond_pad_cell.py $(MACRO_LEF_DIR)/bondpad_70x70.lef $(PLATFORM)/gds/bondpad_70x70.gds
 	$(PYTHON) $(REV2_FLOW)/bond_pad_cell.py --lef $(MACRO_LEF_DIR)/bondpad_70x70.lef --gds $(PLATFORM)/gds/bondpad_70x70.gds \
@@ -29,7 +31,7 @@ REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$
 	CHIP_FLOORPLAN_PY=$(REV2_FLOW)/floorplan.py CHIP_FLOORPLAN_ENV=REV2_OUTLINE=$(REV2_OUTLINE) \
 	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py" \
 	CHIP_EXTRA_MACRO_LEFS=$(REV2_BONDPAD).lef CHIP_EXTRA_GDS=$(REV2_BONDPAD).gds \
-	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOORPLAN_CHECKS) CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=1 \
+	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOORPLAN_CHECKS) CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=$(REV2_GLOBAL_ROUTE_AGAIN) \
 	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=$(REV2_LATCH_REACH) BALANCE_DELAY_CELL=sg13g2_buf_1"
 
 .PHONY: $(addprefix rev2-,$(REV2_STAGES))

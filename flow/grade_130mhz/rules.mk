@@ -48,10 +48,13 @@ grade-config:
 grade-config-check:
 	$(call GRADE_GENERATE,--check)
 
-# top: release 2.0's stages in the grade's folder, on the grade's partition
+# top: release 2.0's stages in the grade's folder, on the grade's partition; the global route stage keeps the
+# incremental route of the repaired netlist, which left 10 edges over capacity where a whole route left 78,
+# 71 of them pairs of nets in single TopMetal1 tracks between straps (doc/plan.rst, 130 MHz grade)
 GRADE_FLOORPLAN_CHECKS := $(GRADE_BUILD)/floorplan_checks.toml
 GRADE_MAKE = $(MAKE) --no-print-directory REV2_BUILD=$(GRADE_BUILD) PARTITION_BUILD=$(GRADE_FE_BUILD) \
-	CORE_PERIOD=$(GRADE_PERIOD) REV2_SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) REV2_FLOORPLAN_CHECKS=$(GRADE_FLOORPLAN_CHECKS)
+	CORE_PERIOD=$(GRADE_PERIOD) REV2_SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) REV2_FLOORPLAN_CHECKS=$(GRADE_FLOORPLAN_CHECKS) \
+	REV2_GLOBAL_ROUTE_AGAIN=0
 .PHONY: $(addprefix grade-,$(REV2_STAGES))
 $(foreach stage,$(REV2_STAGES),$(eval grade-$(stage): $(GRADE_FLOORPLAN_CHECKS) ; $$(GRADE_MAKE) rev2-$(stage)))
 
