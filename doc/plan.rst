@@ -1925,6 +1925,20 @@ after its macro stays; it gives the row path time and costs the SRAM's
 inputs nothing, and hold on the row path is no concern, since the SRAM's
 clock to output is 2.35 ns at the fast corner.
 
+Top layout and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is built by release 2.0's stages, synthesized at 7.69 ns, on the
+grade's partition and its views, with one difference at global route.
+Release 2.0 routes the repaired netlist whole a second time, which there left
+13 gcell edges over the router's adjusted capacity against 15 from the
+incremental route. On the grade's netlist the whole route left 78, 71 of them
+on TopMetal1: four columns where two nets share the single TopMetal1 track
+between two straps for about 120 um, north of the partition. The incremental
+route of the repairs, which keeps the first route's spread of TopMetal1,
+left 10, each over by one track: 8 in the channel above the partition's north
+pins and 2 in the west band beside it. The grade keeps the incremental route.
+
 Other path classes
 ~~~~~~~~~~~~~~~~~~
 
@@ -1940,9 +1954,11 @@ Cycle budgets
 ~~~~~~~~~~~~~
 
 The grade changes no RTL, so the pipeline is that of section Pipeline and
-budgets in cycles: the latency is 315 of 320 cycles at 92 lanes and a burst
-takes 263 search and dispatch cycles of the 288 allowed. In time the faster
-core shortens both (latency 2.42 us). The frame link is unchanged at
+budgets in cycles: the bench measures a latency of 315 of 320 cycles and 263
+cycles a burst of the 288 allowed at 8.47 ns, and 315 and 264 at 7.69 ns
+(run grade-02), where bursts reach the core in another phase of the
+unchanged link clock. In time the faster core shortens both (latency
+2.42 us). The frame link is unchanged at
 100 MHz, so a burst of 154 nibbles now takes 200 core cycles to arrive
 (182 at 118 MHz), still below the 263 that the search takes, and the input
 FIFO drains faster than it fills. The message link sends a message in

@@ -13,6 +13,20 @@ frame_engine,setup_slack_ns,0
 frame_engine,synth_cells,17385
 frame_engine,timed_endpoints,20132
 frame_engine,wire_length_um,2.08647e+06
+frame_engine_130mhz,bench_cycles_per_burst,264
+frame_engine_130mhz,bench_verdict_latency,315
+frame_engine_130mhz,cell_area_um2,478510
+frame_engine_130mhz,core_area_um2,2.37556e+06
+frame_engine_130mhz,die_area_um2,2.39259e+06
+frame_engine_130mhz,excepted_endpoints,0
+frame_engine_130mhz,exceptions,5
+frame_engine_130mhz,hold_slack_ns,0.017674
+frame_engine_130mhz,period_ns,7.69
+frame_engine_130mhz,power_mw,8.80186
+frame_engine_130mhz,setup_slack_ns,0
+frame_engine_130mhz,synth_cells,17666
+frame_engine_130mhz,timed_endpoints,20132
+frame_engine_130mhz,wire_length_um,2.04486e+06
 goslarite_chip,bench_cycles_per_burst,263
 goslarite_chip,bench_verdict_latency,315
 goslarite_chip,cell_area_um2,401294

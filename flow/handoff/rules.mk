@@ -18,7 +18,7 @@ HANDOFF_CHIP_LIBS_typical := $(CELL_LIB_TYPICAL) $(MACRO_LIB_DIR)/sg13g2_io_typ_
 HANDOFF_CHIP_LIBS_fast := $(CELL_LIB_FAST) $(MACRO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(MACRO_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 handoff_chip_libs = $(HANDOFF_CHIP_LIBS_$(1)) flow/goslarite_chip/views/bondpad_70x70.lib \
-	$(HANDOFF_PARTITION_VIEWS)/frame_engine_$(1).lib
+	$(or $(2),$(HANDOFF_PARTITION_VIEWS))/frame_engine_$(1).lib
 
 # $(call handoff_layout,LEVEL,SCRIPT,LOG NAME,ENVIRONMENT)
 handoff_layout = mkdir -p $(HANDOFF)/$(1)/logs && $(4) $(call layout,$(2),$(HANDOFF)/$(1)/logs/$(3).log) || \
@@ -68,11 +68,12 @@ handoff-frame_engine: $(HANDOFF_FE_FILES)
 
 # the top and the ECO chip: the GDS with seal ring and fill, the routed netlist with scan and the
 # constraints of each mode as the flow writes them, and the abstract, parasitics and timing views from
-# the routed database; $(call handoff_chip,LEVEL,BUILD FOLDER,WHAT TO RUN FIRST)
+# the routed database; $(call handoff_chip,LEVEL,BUILD FOLDER,WHAT TO RUN FIRST[,PARTITION VIEWS])
 define handoff_chip
 HANDOFF_$(1)_FINAL := $(2)/final
+HANDOFF_$(1)_VIEWS := $(or $(4),$(HANDOFF_PARTITION_VIEWS))
 HANDOFF_$(1)_INPUTS := $$(addprefix $(2)/final/goslarite_chip,.odb .gds .v _func.sdc _shift.sdc) \
-	$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_PARTITION_VIEWS)/frame_engine_$$(corner).lib)
+	$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(1)_VIEWS)/frame_engine_$$(corner).lib)
 
 $$(HANDOFF)/$(1)/inputs.sha: FORCE
 	@mkdir -p $$(dir $$@)
@@ -87,12 +88,13 @@ $$(HANDOFF)/$(1)/goslarite_chip_%.spef: $$(HANDOFF)/$(1)/inputs.sha flow/handoff
 
 $$(HANDOFF)/$(1)/goslarite_chip.lef: $$(HANDOFF)/$(1)/inputs.sha flow/handoff/views.tcl
 	$$(call handoff_layout,$(1),flow/handoff/views.tcl,lef,HANDOFF_DB=$(2)/final/goslarite_chip.odb \
-		HANDOFF_LIBS="$$(call handoff_chip_libs,slow)" HANDOFF_VIEW=lef HANDOFF_OUT=$$@)
+		HANDOFF_LIBS="$$(call handoff_chip_libs,slow,$$(HANDOFF_$(1)_VIEWS))" HANDOFF_VIEW=lef HANDOFF_OUT=$$@)
 
 # a timing view of each corner on that corner's parasitics, in functional mode
 $$(HANDOFF)/$(1)/goslarite_chip_%.lib: $$(HANDOFF)/$(1)/goslarite_chip_%.spef $$(HANDOFF)/$(1)/inputs.sha flow/handoff/views.tcl
 	$$(call handoff_layout,$(1),flow/handoff/views.tcl,lib_$$*,HANDOFF_DB=$(2)/final/goslarite_chip.odb \
-		HANDOFF_LIBS="$$(call handoff_chip_libs,$$*)" HANDOFF_VIEW=$$* HANDOFF_SDC=$(2)/final/goslarite_chip_func.sdc \
+		HANDOFF_LIBS="$$(call handoff_chip_libs,$$*,$$(HANDOFF_$(1)_VIEWS))" HANDOFF_VIEW=$$* \
+		HANDOFF_SDC=$(2)/final/goslarite_chip_func.sdc \
 		HANDOFF_SPEF=$$< HANDOFF_WORK=$$(HANDOFF)/$(1)/logs HANDOFF_OUT=$$@)
 
 handoff-$(1): $$(addprefix $$(HANDOFF)/$(1)/goslarite_chip,.gds .lef .v \
@@ -112,5 +114,13 @@ $(eval $(call handoff_chip,goslarite_chip_eco2,$(HANDOFF_ECO2_BUILD),make eco2-f
 HANDOFF_REV2_BUILD ?= $(BUILD)/goslarite_chip_rev2
 $(eval $(call handoff_chip,goslarite_chip_rev2,$(HANDOFF_REV2_BUILD),make rev2-final))
 
+# the 130 MHz grade: its partition's views by the partition's rules from the grade's folder, and its chip on
+# them; each timing view reads the constraints that the grade's flow wrote, at 7.69 ns
+.PHONY: handoff-frame_engine_130mhz handoff-goslarite_chip_130mhz
+handoff-frame_engine_130mhz:
+	$(MAKE) --no-print-directory handoff-frame_engine PARTITION_BUILD=$(GRADE_FE_BUILD) HANDOFF_FE=$(HANDOFF)/frame_engine_130mhz
+
+$(eval $(call handoff_chip,goslarite_chip_130mhz,$(GRADE_BUILD),make grade-final,$(GRADE_FE_BUILD)/views))
+
 handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2 \
-	handoff-goslarite_chip_rev2
+	handoff-goslarite_chip_rev2 handoff-frame_engine_130mhz handoff-goslarite_chip_130mhz
