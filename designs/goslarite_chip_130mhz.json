@@ -1,43 +1,43 @@
 {
   "top": "goslarite_chip",
   "files": [
-    "build/goslarite_chip_eco2/rtl/ageing.sv",
-    "build/goslarite_chip_eco2/rtl/clock_gate.sv",
-    "build/goslarite_chip_eco2/rtl/clock_mux.sv",
-    "build/goslarite_chip_eco2/rtl/clock_reset.sv",
-    "build/goslarite_chip_eco2/rtl/collection.sv",
-    "build/goslarite_chip_eco2/rtl/combiner.sv",
-    "build/goslarite_chip_eco2/rtl/config_register.sv",
-    "build/goslarite_chip_eco2/rtl/crc_check.sv",
-    "build/goslarite_chip_eco2/rtl/dispatcher.sv",
-    "build/goslarite_chip_eco2/rtl/entry_table.sv",
-    "build/goslarite_chip_eco2/rtl/event_counter.sv",
-    "build/goslarite_chip_eco2/rtl/frame_engine.sv",
-    "build/goslarite_chip_eco2/rtl/frame_rx.sv",
-    "build/goslarite_chip_eco2/rtl/frame_store.sv",
-    "build/goslarite_chip_eco2/rtl/frame_strip.sv",
-    "build/goslarite_chip_eco2/rtl/goslarite_chip.sv",
-    "build/goslarite_chip_eco2/rtl/ingress.sv",
-    "build/goslarite_chip_eco2/rtl/job_control.sv",
-    "build/goslarite_chip_eco2/rtl/leaf_sort.sv",
-    "build/goslarite_chip_eco2/rtl/list_merge.sv",
-    "build/goslarite_chip_eco2/rtl/match.sv",
-    "build/goslarite_chip_eco2/rtl/msg_tx.sv",
-    "build/goslarite_chip_eco2/rtl/out_queue.sv",
-    "build/goslarite_chip_eco2/rtl/pad_in.sv",
-    "build/goslarite_chip_eco2/rtl/pad_out.sv",
-    "build/goslarite_chip_eco2/rtl/pad_supply.sv",
-    "build/goslarite_chip_eco2/rtl/pattern_test.sv",
-    "build/goslarite_chip_eco2/rtl/reliability_search.sv",
-    "build/goslarite_chip_eco2/rtl/reset_sync.sv",
-    "build/goslarite_chip_eco2/rtl/result_stage.sv",
-    "build/goslarite_chip_eco2/rtl/search.sv",
-    "build/goslarite_chip_eco2/rtl/spi_regs.sv",
-    "build/goslarite_chip_eco2/rtl/spi_shifter.sv",
-    "build/goslarite_chip_eco2/rtl/sram_frame.sv",
-    "build/goslarite_chip_eco2/rtl/sram_tag.sv",
-    "build/goslarite_chip_eco2/rtl/sync_cell.sv",
-    "build/goslarite_chip_eco2/rtl/write_queue.sv"
+    "build/goslarite_chip_130mhz/rtl/ageing.sv",
+    "build/goslarite_chip_130mhz/rtl/clock_gate.sv",
+    "build/goslarite_chip_130mhz/rtl/clock_mux.sv",
+    "build/goslarite_chip_130mhz/rtl/clock_reset.sv",
+    "build/goslarite_chip_130mhz/rtl/collection.sv",
+    "build/goslarite_chip_130mhz/rtl/combiner.sv",
+    "build/goslarite_chip_130mhz/rtl/config_register.sv",
+    "build/goslarite_chip_130mhz/rtl/crc_check.sv",
+    "build/goslarite_chip_130mhz/rtl/dispatcher.sv",
+    "build/goslarite_chip_130mhz/rtl/entry_table.sv",
+    "build/goslarite_chip_130mhz/rtl/event_counter.sv",
+    "build/goslarite_chip_130mhz/rtl/frame_engine.sv",
+    "build/goslarite_chip_130mhz/rtl/frame_rx.sv",
+    "build/goslarite_chip_130mhz/rtl/frame_store.sv",
+    "build/goslarite_chip_130mhz/rtl/frame_strip.sv",
+    "build/goslarite_chip_130mhz/rtl/goslarite_chip.sv",
+    "build/goslarite_chip_130mhz/rtl/ingress.sv",
+    "build/goslarite_chip_130mhz/rtl/job_control.sv",
+    "build/goslarite_chip_130mhz/rtl/leaf_sort.sv",
+    "build/goslarite_chip_130mhz/rtl/list_merge.sv",
+    "build/goslarite_chip_130mhz/rtl/match.sv",
+    "build/goslarite_chip_130mhz/rtl/msg_tx.sv",
+    "build/goslarite_chip_130mhz/rtl/out_queue.sv",
+    "build/goslarite_chip_130mhz/rtl/pad_in.sv",
+    "build/goslarite_chip_130mhz/rtl/pad_out.sv",
+    "build/goslarite_chip_130mhz/rtl/pad_supply.sv",
+    "build/goslarite_chip_130mhz/rtl/pattern_test.sv",
+    "build/goslarite_chip_130mhz/rtl/reliability_search.sv",
+    "build/goslarite_chip_130mhz/rtl/reset_sync.sv",
+    "build/goslarite_chip_130mhz/rtl/result_stage.sv",
+    "build/goslarite_chip_130mhz/rtl/search.sv",
+    "build/goslarite_chip_130mhz/rtl/spi_regs.sv",
+    "build/goslarite_chip_130mhz/rtl/spi_shifter.sv",
+    "build/goslarite_chip_130mhz/rtl/sram_frame.sv",
+    "build/goslarite_chip_130mhz/rtl/sram_tag.sv",
+    "build/goslarite_chip_130mhz/rtl/sync_cell.sv",
+    "build/goslarite_chip_130mhz/rtl/write_queue.sv"
   ],
   "inc": [],
   "clocks": [
@@ -65,10 +65,10 @@
   "bench": {
     "top": "goslarite_tb",
     "files": [
-      "build/goslarite_chip_eco2/tb/frame_link_driver.sv",
-      "build/goslarite_chip_eco2/tb/msg_link_monitor.sv",
-      "build/goslarite_chip_eco2/tb/spi_master.sv",
-      "build/goslarite_chip_eco2/tb/goslarite_tb.sv"
+      "build/goslarite_chip_130mhz/tb/frame_link_driver.sv",
+      "build/goslarite_chip_130mhz/tb/msg_link_monitor.sv",
+      "build/goslarite_chip_130mhz/tb/spi_master.sv",
+      "build/goslarite_chip_130mhz/tb/goslarite_tb.sv"
     ],
     "inc": [],
     "data": [

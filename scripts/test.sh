@@ -47,7 +47,7 @@ step check-floorplan-rev2-cases make check-floorplan-rev2-cases
 step grade-config-check make grade-config-check
 step function-frame_engine_130mhz signoff run signoff/frame_engine_130mhz.toml --only lock,design,bench -j 6 \
     --out "$out/signoff-function-frame_engine_130mhz"
-step function-goslarite_chip_130mhz bash -c "make eco2-rtl && signoff run signoff/goslarite_chip_130mhz.toml \
+step function-goslarite_chip_130mhz bash -c "make grade-rtl && signoff run signoff/goslarite_chip_130mhz.toml \
     --only lock,design,bench -j 6 --out $out/signoff-function-goslarite_chip_130mhz"
 step flow-frame_engine_130mhz make grade-fe-place
 step early-frame_engine_130mhz signoff run signoff/frame_engine_130mhz.toml \

@@ -18,6 +18,8 @@ REV2_LATCH_REACH ?= 200
 # the revision's bond pad cell, made at build time from the kit's
 REV2_BONDPAD := $(REV2_BUILD)/bondpad/bondpad_70x74
 REV2_FLOORPLAN_CHECKS ?= $(REV2_FLOW)/floorplan_checks.toml
+# the patched copy of the RTL that the top is built from: release 1.1's
+REV2_SOURCE ?= $(ECO2_BUILD)
 # the global route stage routes the repaired netlist whole again (run rev2-01)
 REV2_GLOBAL_ROUTE_AGAIN ?= 1
 
@@ -27,7 +29,7 @@ $(REV2_BONDPAD).lef: $(REV2_FLOW)/bond_pad_cell.py $(MACRO_LEF_DIR)/bondpad_70x7
 
 $(REV2_BONDPAD).gds: $(REV2_BONDPAD).lef
 
-REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$(ECO2_BUILD)/rtl \
+REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$(REV2_SOURCE)/rtl \
 	CHIP_FLOORPLAN_PY=$(REV2_FLOW)/floorplan.py CHIP_FLOORPLAN_ENV=REV2_OUTLINE=$(REV2_OUTLINE) \
 	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py" \
 	CHIP_EXTRA_MACRO_LEFS=$(REV2_BONDPAD).lef CHIP_EXTRA_GDS=$(REV2_BONDPAD).gds \
@@ -35,7 +37,7 @@ REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$
 	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=$(REV2_LATCH_REACH) BALANCE_DELAY_CELL=sg13g2_buf_1"
 
 .PHONY: $(addprefix rev2-,$(REV2_STAGES))
-$(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(ECO2_BUILD)/applied.json $(REV2_BONDPAD).lef ; $$(REV2_MAKE) chip-$(stage)))
+$(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(REV2_SOURCE)/applied.json $(REV2_BONDPAD).lef ; $$(REV2_MAKE) chip-$(stage)))
 
 # the three outlines judged at global route (run rev2-01), each in a folder of its own: 1 moves the pad ring
 # alone, 2 is the release's, 3 puts the partition on the router's grid as well

@@ -31,7 +31,7 @@ GRADE_GENERATE = \
 	$(GRADE_CONFIG_RUN) --base designs/frame_engine.json --out designs/frame_engine_130mhz.json \
 		--flow-config $(GRADE_FLOW)/rules.mk $(1) && \
 	$(GRADE_CONFIG_RUN) --base designs/goslarite_chip_eco2.json --out designs/goslarite_chip_130mhz.json \
-		--flow-config $(GRADE_FLOW)/rules.mk $(1) && \
+		--flow-config $(GRADE_FLOW)/rules.mk --move build/$(ECO2)/=build/goslarite_chip_130mhz/ $(1) && \
 	$(GRADE_CONFIG_RUN) --base signoff/frame_engine.toml --out $(GRADE_FE_CONFIG) \
 		--limits signoff/frame_engine_130mhz.limits.toml --header $(GRADE_FLOW)/header_frame_engine.txt \
 		--move designs/frame_engine.json=designs/frame_engine_130mhz.json \
@@ -39,7 +39,8 @@ GRADE_GENERATE = \
 	$(GRADE_CONFIG_RUN) --base signoff/$(REV2).toml --out $(GRADE_CONFIG) \
 		--limits signoff/goslarite_chip_130mhz.limits.toml --header $(GRADE_FLOW)/header_chip.txt \
 		--move designs/goslarite_chip_eco2.json=designs/goslarite_chip_130mhz.json \
-		--move build/$(REV2)/=build/goslarite_chip_130mhz/ --move build/frame_engine/=build/frame_engine_130mhz/ $(1)
+		--move build/$(REV2)/=build/goslarite_chip_130mhz/ --move build/frame_engine/=build/frame_engine_130mhz/ \
+		--append $(GRADE_FLOW)/crossings.toml $(1)
 
 .PHONY: grade-config grade-config-check
 grade-config:
@@ -48,13 +49,28 @@ grade-config:
 grade-config-check:
 	$(call GRADE_GENERATE,--check)
 
-# top: release 2.0's stages in the grade's folder, on the grade's partition; the global route stage keeps the
+# the top's RTL: release 1.1's patches, then the grade's own (eco/grade-130mhz), on copies of rtl/ and tb/
+GRADE_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/grade-130mhz/*.patch))
+GRADE_DESIGN := designs/goslarite_chip_130mhz.json
+GRADE_STAMPS := $(GRADE_BUILD)/stamps
+
+$(GRADE_STAMPS)/rtl.sha: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(wildcard rtl/*.sv tb/*.sv) $(GRADE_PATCHES) $(ECO_FLOW)/apply_patches.py \
+		$(GRADE_DESIGN) --setting="$(GRADE_PATCHES)"
+
+$(GRADE_BUILD)/applied.json: $(GRADE_STAMPS)/rtl.sha
+	$(PYTHON) $(ECO_FLOW)/apply_patches.py --out $(GRADE_BUILD) --design $(GRADE_DESIGN) $(GRADE_PATCHES)
+
+.PHONY: grade-rtl
+grade-rtl: $(GRADE_BUILD)/applied.json
+
+# top: release 2.0's stages in the grade's folder, on the grade's partition and RTL; the global route stage keeps the
 # incremental route of the repaired netlist, which left 10 edges over capacity where a whole route left 78,
 # 71 of them pairs of nets in single TopMetal1 tracks between straps (doc/plan.rst, 130 MHz grade)
 GRADE_FLOORPLAN_CHECKS := $(GRADE_BUILD)/floorplan_checks.toml
 GRADE_MAKE = $(MAKE) --no-print-directory REV2_BUILD=$(GRADE_BUILD) PARTITION_BUILD=$(GRADE_FE_BUILD) \
 	CORE_PERIOD=$(GRADE_PERIOD) REV2_SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) REV2_FLOORPLAN_CHECKS=$(GRADE_FLOORPLAN_CHECKS) \
-	REV2_GLOBAL_ROUTE_AGAIN=0
+	REV2_GLOBAL_ROUTE_AGAIN=0 REV2_SOURCE=$(GRADE_BUILD)
 .PHONY: $(addprefix grade-,$(REV2_STAGES))
 $(foreach stage,$(REV2_STAGES),$(eval grade-$(stage): $(GRADE_FLOORPLAN_CHECKS) ; $$(GRADE_MAKE) rev2-$(stage)))
 
@@ -91,7 +107,7 @@ GRADE_CHECKS_BUILD := $(BUILD)/checks_130mhz
 GRADE_CHECK_SIGNOFF := $(GRADE_CHECKS_BUILD)/signoff
 
 .PHONY: grade-checks grade-pad-ring-room grade-bonding-check
-grade-checks: $(ECO2_BUILD)/applied.json
+grade-checks: $(GRADE_BUILD)/applied.json
 	mkdir -p $(GRADE_CHECK_SIGNOFF)
 	ln -sfn $(abspath $(GRADE_FE_SIGNOFF_OUT)) $(GRADE_CHECK_SIGNOFF)/frame_engine
 	ln -sfn $(abspath $(GRADE_SIGNOFF_OUT)) $(GRADE_CHECK_SIGNOFF)/goslarite_chip
@@ -102,7 +118,7 @@ grade-checks: $(ECO2_BUILD)/applied.json
 		CHECK_EXTRA_MODELS=$(REV2_FLOW)/views/bondpad_70x74.v PARTITION_BUILD=$(GRADE_FE_BUILD) CORE_PERIOD=$(GRADE_PERIOD) \
 		CHECK_TOP_LIMITS=signoff/goslarite_chip_130mhz.limits.toml \
 		CHECK_PARTITION_LIMITS=signoff/frame_engine_130mhz.limits.toml \
-		CHIP_RTL_FILES="$(addprefix $(ECO2_BUILD)/,$(CHIP_RTL_FILES))"
+		CHIP_RTL_FILES="$(addprefix $(GRADE_BUILD)/,$(CHIP_RTL_FILES))"
 
 grade-pad-ring-room:
 	$(MAKE) --no-print-directory rev2-pad-ring-room REV2_PAD_RING_LAYOUT=$(GRADE_BUILD)/final/$(CHIP)
