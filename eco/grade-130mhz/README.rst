@@ -27,7 +27,7 @@ it. A third stage adds one core period of resolution time to each of these cross
 What it costs: 13 flops; one core cycle more before the core sees a frame-link byte, a freed output
 queue entry, a chip-select edge or an SPI request. None of these lies on the tag-write-to-verdict
 latency or on the search that sets the burst rate: the locked testbench at 7.69 ns measures 315
-cycles of latency and 263 cycles a burst with the patch, as without it. An SPI write lands more
+cycles of latency and 263 cycles a burst with the patch (315 and 264 without it). An SPI write lands more
 than 3 and at most 5 core cycles after its SCLK edge 39 (2 to 4 with two stages), which moves the
 windows of section Contention outcomes of the interface specification by one core cycle
 (``doc/integration.rst``, section 130 MHz grade).

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--header", help="lines that stand in place of the base's comment at its top")
     parser.add_argument("--move", action="append", default=[], metavar="OLD=NEW", help="a build path to replace")
     parser.add_argument("--append", help="lines that follow the base's")
+    parser.add_argument("--drop", action="append", default=[], metavar="LINE", help="leave out the crossing that holds it")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
@@ -59,6 +60,11 @@ def main():
         if old not in body:
             sys.exit(f"grade_config: {old} not in {args.base}")
         body = body.replace(old, new)
+    for line in args.drop:
+        blocks = [block for block in re.findall(r"(?:#[^\n]*\n)*\[\[crossing\]\]\n(?:[^\n]+\n)*\n?", body) if line + "\n" in block]
+        if len(blocks) != 1:
+            sys.exit(f"grade_config: {len(blocks)} crossings of {args.base} hold {line}, expected 1")
+        body = body.replace(blocks[0], "")
     modes = re.findall(r'^vars = \{ MODE = "(\w+)" \}$', body, re.M)
     if sorted(modes) != ["func", "shift"]:
         sys.exit(f"grade_config: modes {modes} in {args.base}, expected func and shift")

@@ -25,7 +25,8 @@ GRADE_FE_STAGES := synth floorplan scan grid global-place stitch place equivalen
 $(foreach stage,$(GRADE_FE_STAGES),$(eval grade-fe-$(stage): ; $$(GRADE_FE_MAKE) fe-$(stage)))
 
 # configurations and design files, generated from the partition's and release 2.0's; grade-config-check fails
-# where a committed copy is out of step
+# where a committed copy is out of step. Release 2.0's chains end on link-domain flops before the partition's
+# scan inputs and its configuration lists that crossing; the grade's end on core_clk flops, so it is left out
 GRADE_CONFIG_RUN = $(PYTHON) $(GRADE_FLOW)/grade_config.py --period $(GRADE_PERIOD)
 GRADE_GENERATE = \
 	$(GRADE_CONFIG_RUN) --base designs/frame_engine.json --out designs/frame_engine_130mhz.json \
@@ -40,7 +41,7 @@ GRADE_GENERATE = \
 		--limits signoff/goslarite_chip_130mhz.limits.toml --header $(GRADE_FLOW)/header_chip.txt \
 		--move designs/goslarite_chip_eco2.json=designs/goslarite_chip_130mhz.json \
 		--move build/$(REV2)/=build/goslarite_chip_130mhz/ --move build/frame_engine/=build/frame_engine_130mhz/ \
-		--append $(GRADE_FLOW)/crossings.toml $(1)
+		--append $(GRADE_FLOW)/crossings.toml --drop 'to = ["u_frame_engine.scan_in"]' $(1)
 
 .PHONY: grade-config grade-config-check
 grade-config:
