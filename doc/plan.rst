@@ -1832,8 +1832,9 @@ Release 3.0 is a faster grade of release 2.0: the core clock at 130 MHz
 (7.69 ns, setup uncertainty 0.2307 ns, 3 %, hold 50 ps) with every other
 target of this specification unchanged, the links, SPI, shift at 50 ns, port
 budgets, die, IR split, layers, cell ceilings and the bench goals among them.
-Its function is release 1.1's as release 2.0 builds it, and its floorplan is
-release 2.0's: die, pad ring and bond pad cell, core box, notch, partition
+Its function is release 1.1's as release 2.0 builds it, with a third
+synchronizer stage on the four crossings into ``core_clk`` (section
+Synchronizer MTBF at 130 MHz), and its floorplan is release 2.0's: die, pad ring and bond pad cell, core box, notch, partition
 outline and place, lower tag SRAM and channel, two-cut rail vias and spares.
 Both constraint files take the functional core period from ``CORE_PERIOD``
 (8.47 ns when it is unset, and the constraints they then give are those of
@@ -1950,15 +1951,236 @@ their worst slacks in run grade-01; none is changed at its cause. The
 slack, flat across both levels, in both modes at the slow and the fast
 corner.
 
+Synchronizer MTBF at 130 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between clocks ends in a flop synchronizer (``sync_cell`` for
+data, ``reset_sync`` for reset release) whose stages are ``sg13g2_sdfrbpq_1``
+(the second stage of ``u_clock_reset.u_link_reset_sync`` is
+``sg13g2_sdfrbpq_2``). Only the first stage can go metastable, so one pair of
+regeneration constants, that of ``sg13g2_sdfrbpq_1``, serves every crossing.
+The partition's ``u_reset_sync`` takes ``core_rst_n``, which already changes
+on ``core_clk``, and is not a crossing. ``core_reset`` and ``link_reset``
+come from ``core_clk`` flops, so their release into the ``core_clk`` reset
+synchronizers is timed as recovery and cannot go metastable.
+
+Each crossing's MTBF is::
+
+   MTBF = exp(t_m / tau_m + (t_r - t_m) / tau_s) / (T_w * f_clk * f_data)
+   t_m  = min(t_r, T / 2 - t_cq)
+
+with ``f_clk`` and ``T`` the capturing clock, ``f_data`` the changes a second
+of all the crossing's bits, ``t_r`` the resolution time and ``t_cq`` the first
+stage's clock to output. A metastable master latch regenerates with ``tau_m``
+while the clock is high; from the falling edge the slave holds the unresolved
+level and regenerates with its own, longer ``tau_s``. Giving the master only
+the time up to the falling edge errs on the safe side.
+
+* ``t_r`` is the setup slack of the path from the first to the second stage
+  (the period less the first stage's clock to output, the wire, the second
+  stage's setup and the setup uncertainty, with the 5 % derates and the clock
+  skew), worst bit, from the sign-off timing at the slow corner; with a third
+  stage it is the sum of the worst slacks into the second and the third.
+* ``T_w`` is the setup plus the hold time of the first stage's D pin
+  (recovery plus removal of RESET_B for a reset release) in the slow Liberty,
+  at the data and clock slews seen there, for the wider edge: 0.107 to
+  0.109 ns (0.036 to 0.037 ns for resets). Liberty holds no metastability
+  figures; the window that setup and hold span is wider than the window
+  constant of the model, so it errs on the safe side.
+* ``tau_m`` and ``tau_s`` are measured with ngspice on the kit's transistor
+  netlist of ``sg13g2_sdfrbpq_1`` (``mos_ss``, 1.08 V, 125 C): each latch loop
+  is held closed by a constant clock, released from a voltage near its
+  metastable point found by bisection, and its time to resolve is fitted
+  against the logarithm of the offset. The netlist alone gives 0.1093 and
+  0.1305 ns; with 1 fF on each loop node as an allowance for the cell's own
+  wiring, which the netlist leaves out, 0.1256 and 0.1542 ns, which are used.
+  The FO1 delay of ``sg13g2_inv_1`` in the same Liberty is 0.040 ns, a third
+  of these: both loops are minimum devices in stacks, near threshold at the
+  metastable point at 1.08 V and 125 C, so a constant estimated from gate
+  delays would overstate the MTBF by many orders of magnitude.
+* Data rates are upper bounds from this specification and the RTL: the input
+  FIFO takes a byte every second ``frame_clk`` cycle at most (5.0e7 pointer
+  changes a second); the output queue moves one entry a message (1.7e6); the
+  SPI request toggles once a transfer and ``spi_cs_n`` changes twice
+  (2.2e6 and 4.4e6 at 20 MHz SCLK); ``msg_ready`` has no specified rate and is
+  taken to change once a ``frame_clk`` cycle; ``rst_n`` is taken to be
+  released once a second.
+
+The requirements give no mission life. The aim is an MTBF of 1e6 years for
+the whole chip, far beyond the life of any payload, so that a fleet of
+payloads has a negligible chance of one failure. With two stages everywhere,
+as in release 2.0, the chip has 1.4e10 years at 118 MHz but 3.1e7 years at
+130 MHz on the grade's layout, set by the input FIFO's write pointer; both
+constants may grow by only 8 % before the aim is reached, and the constants
+grow as the supply at the flops falls. Measured at lower supplies, they give
+the chip 2.2e6 years with both rails at release 2.0's worst IR drop (0.64 %,
+1.066 V) and 7.1e4 years with one rail at the specification's 3 % (1.048 V),
+below the aim. The grade therefore gives the four crossings into
+``core_clk``, the input FIFO's write pointer, the output queue's read
+pointer, ``spi_cs_n`` and the SPI request, a third stage (RTL patch
+``eco/grade-130mhz/50_sync_stages_rtl.patch``), which adds one core period of
+resolution time to each. It costs 13 flops and one core cycle before the core
+sees each of these signals, none of which lies on the verdict latency or on
+the search that sets the burst rate (section Interface timing of the grade).
+The crossings into ``frame_clk`` keep two stages: their 10 ns period leaves
+about 9 ns of resolution time.
+
+MTBF in years at the slow corner, 1.08 V, from ``python3 scripts/mtbf.py
+--check-timing`` on the grade's sign-off timing (run grade-03) and release
+2.0's (run rev2-02); a crossing's figure counts all its bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 16 10 9 9 16
+
+   * - Crossing
+     - Bits
+     - Clocks
+     - Data rate (1/s)
+     - t_r at 130 MHz (ns)
+     - 130 MHz
+     - 118 MHz (two stages)
+   * - Input FIFO write pointer (three stages)
+     - 5
+     - ``frame_clk`` into ``core_clk``
+     - 5.0e7
+     - 13.40
+     - 4.2e26
+     - 1.6e10
+   * - Input FIFO read pointer
+     - 5
+     - ``core_clk`` into ``frame_clk``
+     - 5.0e7
+     - 8.94
+     - 8.3e14
+     - 9.1e14
+   * - Output queue write pointer
+     - 3
+     - ``core_clk`` into ``frame_clk``
+     - 1.7e6
+     - 8.97
+     - 2.9e16
+     - 3.2e16
+   * - Output queue read pointer (three stages)
+     - 3
+     - ``frame_clk`` into ``core_clk``
+     - 1.7e6
+     - 13.40
+     - 1.2e28
+     - 6.1e11
+   * - ``msg_ready``
+     - 1
+     - pad into ``frame_clk``
+     - 1.0e8
+     - 8.99
+     - 5.6e14
+     - 5.9e14
+   * - Core reset state for ``frame_ready``
+     - 1
+     - ``core_clk`` into ``frame_clk``
+     - 9.8e5
+     - 8.77
+     - 1.2e16
+     - 2.1e16
+   * - SPI request toggle (three stages)
+     - 1
+     - ``spi_sclk`` into ``core_clk``
+     - 2.2e6
+     - 13.43
+     - 1.1e28
+     - 4.2e11
+   * - ``spi_cs_n`` (three stages)
+     - 1
+     - pad into ``core_clk``
+     - 4.4e6
+     - 13.47
+     - 7.8e27
+     - 2.4e11
+   * - SPI acknowledge toggle
+     - 1
+     - ``core_clk`` into ``spi_sclk``
+     - 2.2e6
+     - 47.78
+     - 1.6e139
+     - 1.8e139
+   * - Release of ``link_reset``
+     - 1
+     - ``core_clk`` into ``frame_clk``
+     - 4.9e5
+     - 9.00
+     - 3.6e17
+     - 2.9e17
+   * - Release of ``rst_n`` (four reset synchronizers)
+     - 4
+     - pad into ``core_clk`` and ``frame_clk``
+     - 4
+     - 6.67
+     - 1.0e15
+     - 1.5e16
+   * - Chip
+     -
+     -
+     -
+     -
+     - 2.4e14
+     - 1.4e10
+
+With the third stages the chip's figure at 130 MHz is 2.4e14 years, set by
+the crossings into ``frame_clk``; both constants may grow by 43 % before the
+aim is reached. With the constants measured at lower supplies it is 7.9e12
+years at 1.066 V, 8.4e10 years at 1.048 V and 3.2e7 years with both rails at
+3 % (1.015 V), against 2.0e4 years for release 2.0's two stages at 118 MHz
+there.
+
+Measured: resolution times, clock to output and slews (static timing of the
+routed layouts with extracted parasitics), the windows (Liberty tables at
+those slews) and the regeneration constants (ngspice on the kit's netlist,
+``python3 scripts/mtbf.py --measure-tau --supply V``, about 2 minutes on 4
+threads at each supply). Estimated: the 1 fF allowance for the cell's own
+wiring, the split of ``t_r`` between master and slave with unit gain at the
+falling edge, the 50 % duty cycle of the clocks and the data rates. Local
+variation and ageing of the loop devices are not included, and the first
+stages' clock to output and slews are taken from release 2.0's layout, whose
+synchronizers have the same cells. ``scripts/mtbf.py`` fails on a missing
+cell, table, figure or timing file, on a resolution time that the sign-off
+timing does not give, and on a chip below the aim.
+
+Interface timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third stages change four timings at the ports by one core cycle, each
+within its protocol:
+
+* An SPI write lands at the fourth rising ``core_clk`` edge after SCLK edge
+  39, or at the fifth when the first comes too soon to sample the request:
+  more than 3 and at most 5 core cycles after edge 39 (23.1 to 38.5 ns at
+  7.69 ns, against 16.9 to 33.9 ns for 2 to 4 cycles at 8.47 ns). The
+  windows of the interface specification's Contention outcomes that count
+  from the landing move with it: a configuration write whose edge 39 comes
+  more than 5 core cycles before the tag write's shadow load is used by that
+  search, and one less than 4 before it, or later, takes effect at the next;
+  a ``CONTROL`` write lands three or four core cycles after its edge 39 and
+  its pulse ends 16 core cycles later, at most 154 ns after that edge.
+* The armed flag is set within four core cycles of the reset's release
+  (31 ns), within the 50 ns that ``spi_cs_n`` must stay high.
+* The core sees a frame-link byte one core cycle later; ``frame_ready``,
+  which the link side computes from the read pointer, is unchanged.
+* The core sees a freed output queue entry one core cycle later.
+
+A read's data, launched from SCLK edge 15, is served from the request's
+landing well within the read turnaround of 8 SCLK periods. The locked
+testbench passes at 7.69 ns with the grade's RTL (run grade-03).
+
 Cycle budgets
 ~~~~~~~~~~~~~
 
-The grade changes no RTL, so the pipeline is that of section Pipeline and
-budgets in cycles: the bench measures a latency of 315 of 320 cycles and 263
-cycles a burst of the 288 allowed at 8.47 ns, and 315 and 264 at 7.69 ns
-(run grade-02), where bursts reach the core in another phase of the
-unchanged link clock. In time the faster core shortens both (latency
-2.42 us). The frame link is unchanged at
+The grade's only RTL change, the third synchronizer stages, lies off the
+pipeline of section Pipeline and budgets, which stands in cycles: the bench
+measures a latency of 315 of 320 cycles and 263 cycles a burst of the 288
+allowed at 8.47 ns; at 7.69 ns it measures 315 and 264 with release 2.0's
+RTL (run grade-02), where bursts reach the core in another phase of the
+unchanged link clock, and 315 and 263 with the grade's (run grade-03). In
+time the faster core shortens both (latency 2.42 us). The frame link is unchanged at
 100 MHz, so a burst of 154 nibbles now takes 200 core cycles to arrive
 (182 at 118 MHz), still below the 263 that the search takes, and the input
 FIFO drains faster than it fills. The message link sends a message in

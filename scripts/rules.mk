@@ -318,9 +318,25 @@ pad-ring-room-cases: pad-ring-room-no-seal pad-ring-room-short pad-ring-room-mov
 checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
 	check-reset-xcheck
 
+# synchronizer MTBF of release 2.0 and the 130 MHz grade, against both sign-off runs' timing
+MTBF = $(PYTHON) scripts/mtbf.py
+MTBF_CASES := $(CHECKS_BUILD)/mtbf
+
+.PHONY: check-mtbf check-mtbf-cases
+check-mtbf:
+	$(MTBF) --check-timing
+
+# the table alone passes, and a copy that names a cell the Liberty lacks fails
+check-mtbf-cases:
+	mkdir -p $(MTBF_CASES)
+	$(MTBF) > $(MTBF_CASES)/good.log
+	sed 's/sg13g2_sdfrbpq_1/sg13g2_sdfrbpq_9/g' scripts/mtbf_crossings.toml > $(MTBF_CASES)/bad_cell.toml
+	! $(MTBF) --crossings $(MTBF_CASES)/bad_cell.toml > $(MTBF_CASES)/bad_cell.log 2>&1
+	grep -q "^FAIL mtbf: .*no cell (sg13g2_sdfrbpq_9)" $(MTBF_CASES)/bad_cell.log
+
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
-	check-scan-shift-cut check-reset-xcheck-dropped
+	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases
 
 # release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
 # fails on the targets that it breaks and no others; it reads the placed DEF and never builds it

@@ -120,6 +120,7 @@ grade-checks: $(GRADE_BUILD)/applied.json
 		CHECK_TOP_LIMITS=signoff/goslarite_chip_130mhz.limits.toml \
 		CHECK_PARTITION_LIMITS=signoff/frame_engine_130mhz.limits.toml \
 		CHIP_RTL_FILES="$(addprefix $(GRADE_BUILD)/,$(CHIP_RTL_FILES))"
+	$(MAKE) --no-print-directory check-mtbf
 
 grade-pad-ring-room:
 	$(MAKE) --no-print-directory rev2-pad-ring-room REV2_PAD_RING_LAYOUT=$(GRADE_BUILD)/final/$(CHIP)
