@@ -2019,7 +2019,7 @@ below the aim. The grade therefore gives the four crossings into
 ``core_clk``, the input FIFO's write pointer, the output queue's read
 pointer, ``spi_cs_n`` and the SPI request, a third stage (RTL patch
 ``eco/grade-130mhz/50_sync_stages_rtl.patch``), which adds one core period of
-resolution time to each. It costs 13 flops and one core cycle before the core
+resolution time to each. It costs 10 flops and one core cycle before the core
 sees each of these signals, none of which lies on the verdict latency or on
 the search that sets the burst rate (section Interface timing of the grade).
 The crossings into ``frame_clk`` keep two stages: their 10 ns period leaves

@@ -24,12 +24,12 @@ Synchronizer MTBF at 130 MHz): with two stages the chip's figure at the slow cor
 drops by 3 % on one rail; the input FIFO's write pointer, at up to 50 million changes a second, sets
 it. A third stage adds one core period of resolution time to each of these crossings.
 
-What it costs: 13 flops; one core cycle more before the core sees a frame-link byte, a freed output
+What it costs: 10 flops; one core cycle more before the core sees a frame-link byte, a freed output
 queue entry, a chip-select edge or an SPI request. None of these lies on the tag-write-to-verdict
 latency or on the search that sets the burst rate: the locked testbench at 7.69 ns measures 315
-cycles of latency and 263 cycles a burst with the patch (315 and 264 without it). An SPI write lands more
-than 3 and at most 5 core cycles after its SCLK edge 39 (2 to 4 with two stages), which moves the
-windows of section Contention outcomes of the interface specification by one core cycle
+cycles of latency and 263 cycles a burst with the patch (315 and 264 without it). An SPI write lands
+more than 3 and at most 5 core cycles after its SCLK edge 39 (2 to 4 with two stages), which moves
+the windows of section Contention outcomes of the interface specification by one core cycle
 (``doc/integration.rst``, section 130 MHz grade).
 
 The testbench is the locked release 1.1 testbench, unchanged; no testbench patch belongs to the
