@@ -42,6 +42,21 @@ goslarite_chip,setup_slack_ns,0
 goslarite_chip,synth_cells,14783
 goslarite_chip,timed_endpoints,19707
 goslarite_chip,wire_length_um,1.60829e+06
+goslarite_chip_130mhz,bench_cycles_per_burst,263
+goslarite_chip_130mhz,bench_verdict_latency,315
+goslarite_chip_130mhz,cell_area_um2,401451
+goslarite_chip_130mhz,core_area_um2,4.25142e+06
+goslarite_chip_130mhz,die_area_um2,7.6608e+06
+goslarite_chip_130mhz,excepted_endpoints,5077
+goslarite_chip_130mhz,exceptions,27
+goslarite_chip_130mhz,hold_slack_ns,0.088332
+goslarite_chip_130mhz,max_delays_ns,65.88
+goslarite_chip_130mhz,period_ns,7.69
+goslarite_chip_130mhz,power_mw,47.0123
+goslarite_chip_130mhz,setup_slack_ns,0
+goslarite_chip_130mhz,synth_cells,14882
+goslarite_chip_130mhz,timed_endpoints,19824
+goslarite_chip_130mhz,wire_length_um,1.6513e+06
 goslarite_chip_eco,bench_cycles_per_burst,263
 goslarite_chip_eco,bench_verdict_latency,315
 goslarite_chip_eco,cell_area_um2,402900
