@@ -334,9 +334,27 @@ check-mtbf-cases:
 	! $(MTBF) --crossings $(MTBF_CASES)/bad_cell.toml > $(MTBF_CASES)/bad_cell.log 2>&1
 	grep -q "^FAIL mtbf: .*no cell (sg13g2_sdfrbpq_9)" $(MTBF_CASES)/bad_cell.log
 
+# the reset release bench on a copy of the reset synchronizer whose first stage is stuck at 1, a mutant that the
+# top's bench leaves alive at 7.69 ns: the bench must fail
+RESET_MUTANT := $(CHECKS_BUILD)/reset_release_mutant
+
+.PHONY: check-reset-release-mutant
+check-reset-release-mutant:
+	rm -rf $(RESET_MUTANT) && mkdir -p $(RESET_MUTANT)
+	sed "s/stage1 <= 1'b0;/stage1 <= 1'b1;/" rtl/reset_sync.sv > $(RESET_MUTANT)/reset_sync.sv
+	! cmp -s rtl/reset_sync.sv $(RESET_MUTANT)/reset_sync.sv
+	sed 's|^rtl/reset_sync.sv$$|$(RESET_MUTANT)/reset_sync.sv|' tb/unit/clock_reset.f > $(RESET_MUTANT)/files.f
+	grep -q '^$(RESET_MUTANT)/reset_sync.sv$$' $(RESET_MUTANT)/files.f
+	verilator --binary --timing --timescale-override 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--top-module clock_reset_tb -f $(RESET_MUTANT)/files.f -j 4 -Mdir $(RESET_MUTANT)/obj -o clock_reset_tb \
+		> $(RESET_MUTANT)/build.log 2>&1
+	-$(RESET_MUTANT)/obj/clock_reset_tb +period_ns=7.69 > $(RESET_MUTANT)/run.log 2>&1
+	grep -q '^FAIL ' $(RESET_MUTANT)/run.log
+	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT)/run.log
+
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
-	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases
+	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases check-reset-release-mutant
 
 # release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
 # fails on the targets that it breaks and no others; it reads the placed DEF and never builds it

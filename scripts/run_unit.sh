@@ -107,6 +107,15 @@ for bench in frame_rx msg_link spi_regs; do
     fi
 done
 
+# reset release of every domain, at the 118 MHz and the 130 MHz core clock
+if build clock_reset clock_reset_tb tb/unit/clock_reset.f; then
+    for period in 8.47 7.69; do
+        run "clock_reset_$period" "$out/clock_reset/clock_reset_tb" "$count_pattern" "+period_ns=$period"
+    done
+else
+    build_failed clock_reset
+fi
+
 echo "all builds and runs took $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
