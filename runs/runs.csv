@@ -29,3 +29,6 @@ signoff-clean-04,2026-12-24,all levels and release 1.1,sign-off (PASS all four; 
 rev2-01-outlines,2026-12-25,goslarite_chip_rev2,global route (three outlines),0.000,0.000,0.100,13,,
 rev2-02-signoff,2026-12-25,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.104,13,0,404341
 signoff-clean-05,2026-12-25,all levels and release 2.0,sign-off (PASS all five; own checks pass),0.000,0.000,0.043,,0,
+grade-01-starting-point,2026-12-25,goslarite_chip_rev2 at 7.69 ns,timing of release 2.0's routed layouts,-0.152,-0.878,0.043,13,,
+grade-02-partition,2026-12-25,frame_engine_130mhz,sign-off (PASS with --record; release PASS),0.000,0.000,0.018,24,0,478510
+grade-03-chip,2026-12-25,goslarite_chip_130mhz,sign-off (PASS with --record),0.000,0.000,0.088,11,0,401451
