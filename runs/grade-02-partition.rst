@@ -21,7 +21,7 @@ cells, as for every partition run; they run on their own). Figures::
     wire_length_um=2.0449e+06 power_mw=8.8019 period_ns=7.69 setup_slack_ns=0 hold_slack_ns=0.017674
 
 ``signoff run signoff/frame_engine_130mhz.toml --release -j 4`` on the same GDS: SIGNOFF PASS, 29
-checks passed (``record`` 16 of 16 against the figures above), 26 minutes beside other runs.
+checks passed (``record`` 16 of 16 against the figures above), 10 minutes beside other runs.
 
 ``make decks-extra-frame_engine_130mhz`` (2 jobs): the kit's decks with the extra rules, drc 3 of 3
 items passed (1,875 s) and lvs 10 of 10 (382 s), no marker; the verdict reads PARTIAL since the run
