@@ -729,6 +729,45 @@ as the sign-off runs do, and keep the nominal resistance. The kit's minimum, nom
 made with open tools were not used: on the partition the nominal set gives 927 pF of wire capacitance
 against 343 pF from the calibrated rules.
 
+130 MHz grade (release 3.0)
+---------------------------
+
+Release 3.0 is the chip of release 2.0 at a 7.69 ns core clock (130 MHz). At the package it is release
+2.0: the same die, pads, leads, bond pad cells and bonding table (section Release 2.0 pads and
+bonding; ``make grade-bonding-check`` finds the grade's bond pads where that table puts them), and the
+top's abstract equals release 2.0's. What differs at its boundary:
+
+- ``core_clk`` may run at 7.69 ns. The frame link (``frame_clk``, 10 ns), the message link and SPI keep
+  their timing, and scan shifts at 50 ns as before.
+- An SPI write lands one core cycle later than in release 2.0: more than 3 and at most 5 core cycles
+  after its SCLK edge 39, 23.1 to 38.5 ns at 7.69 ns (release 2.0: 2 to 4 cycles, 16.9 to 33.9 ns at
+  8.47 ns). The windows of the interface specification's contention outcomes that count from the
+  landing move by one cycle: a configuration write whose edge 39 comes more than 5 core cycles before
+  a search's shadow load is used by that search, and one less than 4 before it, or later, by the
+  next; a ``CONTROL`` pulse ends at most 154 ns after its edge 39. The armed flag is set within four
+  core cycles (31 ns) of the reset's release, within the 50 ns that ``spi_cs_n`` must stay high.
+- The core sees a frame-link byte and a freed output queue entry one core cycle later; ``frame_ready``
+  and the message link's timing are unchanged.
+- The scan chains are the grade's own (``build/goslarite_chip_130mhz/stitch/chains.txt``): 2,107,
+  2,108, 2,108 and 2,108 flops, of which 1,139 each in the partition, so a full load or unload takes
+  2,108 clocks. The tester's procedure (section Scan chains) is unchanged.
+- The partition keeps its outline, place, pin names and pin sides and regions; the pins' order along
+  its sides is the grade's own (270 of its 315 pins stand elsewhere than in release 2.0's abstract),
+  since the pin placer reads the grade's synthesis. Its capture flops stand under their SRAMs' data
+  pins.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff-frame_engine_130mhz handoff-goslarite_chip_130mhz`` builds the grade's views of both
+levels into ``build/handoff/frame_engine_130mhz/`` and ``build/handoff/goslarite_chip_130mhz/``, with
+the files and names of the other levels (section Hand-off files): the GDS with seal ring and fill, the
+abstract, a timing view and a SPEF per corner, the routed netlist with its scan chains and the
+constraints of each mode. They built in 15 s with 4 threads on the layouts of runs grade-02 and
+grade-03. The timing views and the ``func`` constraints are at 7.69 ns, the ``shift`` constraints at
+50 ns; the chip's views read the grade partition's. The views leave out what the other levels' leave
+out (below).
+
 What the views leave out
 ------------------------
 

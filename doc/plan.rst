@@ -1939,6 +1939,9 @@ between two straps for about 120 um, north of the partition. The incremental
 route of the repairs, which keeps the first route's spread of TopMetal1,
 left 10, each over by one track: 8 in the channel above the partition's north
 pins and 2 in the west band beside it. The grade keeps the incremental route.
+On the final netlist, with the third synchronizer stages, it leaves 11, each
+over by one track: 8 in the channel, 2 on TopMetal1 along the lower tag
+SRAM's south edge and 1 beside its north-west corner (run grade-03).
 
 Other path classes
 ~~~~~~~~~~~~~~~~~~

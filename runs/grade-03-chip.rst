@@ -98,8 +98,9 @@ mutants, top                                   29 of 30, 19 of 20     28 of 30, 
 bench, cycles a burst / latency                263 / 315              263 / 315
 =============================================  =====================  =====================
 
-The 11 edges over capacity: 8 in the channel above the partition's north pins, 2 on TopMetal1 at the
-lower tag SRAM's pin edge and 1 just above that SRAM; detailed routing ends with no marker. The
+The 11 edges over capacity: 8 in the channel above the partition's north pins, 2 on TopMetal1 along
+the lower tag SRAM's south edge and 1 beside its north-west corner; detailed routing ends with no
+marker. The
 worst current density item is a Metal1 rail segment in the west leg at (771.8, 1811.1) um. The mutant
 that the grade's draw leaves alive, the core reset synchronizer's first stage stuck at 1, is caught by
 the unit bench ``tb/unit/clock_reset_tb.sv`` (``tb/README.rst``, section Mutants).
