@@ -45,6 +45,17 @@ own run of the same GDS. Figures::
     bench_cycles_per_burst=263 bench_verdict_latency=315 synth_cells=14882 cell_area_um2=4.0145e+05
     wire_length_um=1.6513e+06 power_mw=47.012 period_ns=7.69 setup_slack_ns=0 hold_slack_ns=0.088332
 
+Release run
+-----------
+
+``signoff run signoff/goslarite_chip_130mhz.toml --release -j 6`` on the same GDS: SIGNOFF PASS, 31
+checks passed (``record`` 17 of 17 against the figures above; frozen, rebuilt and faults not
+applicable), 22 minutes beside other runs; its drc (main rules and density) took 1,366 s.
+
+``make decks-extra-goslarite_chip_130mhz`` (2 jobs): the kit's decks with the extra rules, drc 3 of 3
+items passed (2,435 s) and lvs 26 of 26 (1,186 s), no marker, in 40 minutes; the verdict reads PARTIAL
+since the run holds the decks alone.
+
 Against release 2.0
 -------------------
 
