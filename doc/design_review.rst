@@ -13,7 +13,10 @@ come from the work that finished release 1.1: its equivalence proof and the meas
 pad ring. R39 to R51 come from a review of release 2.0's changed plan
 before its layout, which worked the pad ring's room and joins, the bond wires, the supply and
 IR-drop paths and the channel under the lower tag SRAM through the kit's data, and R52 and R53
-from release 2.0's first layouts, and R54 from its first run of the kit's extra rules. Every fix of R1 to R35 is
+from release 2.0's first layouts, and R54 from its first run of the kit's extra rules. G1 to G20 come
+from a review of the 130 MHz grade's section of the specification, given only the requirements and
+that section, after the grade's first layouts; each case was recomputed from the kit's Liberty files
+and, for the synchronizers, with ngspice on the kit's transistor netlist. Every fix of R1 to R35 is
 part of the
 Goslarite-AISD specification or its interface specification. The last column
 names the testbench or flow run that must cover the finding, and "planned" marks
@@ -725,3 +728,182 @@ a run that does not exist yet.
        TopMetal2 plate joins the rest of the pad's stack through the exit
        metal and the I/O cell's pad pin.
      - ``make decks-extra-goslarite_chip_rev2`` (run rev2-02: no marker)
+   * - G1
+     - The synchronizers' regeneration constants were measured at the slow
+       process corner at 125 C only. At the slow corner, 1.08 V and -40 C
+       the kit's netlist of ``sg13g2_sdfrbpq_1`` gives 0.2757 and 0.3779 ns
+       (0.3159 and 0.4512 ns with the 1 fF allowance), 2.5 to 2.9 times the
+       125 C figures: the loops' devices sit near threshold at the
+       metastable point when cold. By the specification's model the chip's
+       MTBF there is 6.7e-4 years at 130 MHz with the grade's third stages,
+       and 2.5e-5 years for release 2.0's two stages at 118 MHz, against the
+       1e6-year aim; the crossings into ``frame_clk`` (input FIFO read
+       pointer, ``msg_ready``, output queue write pointer) and ``msg_ready``'s
+       rate set it. About 17 to 18 ns of resolution time would be needed: a
+       fourth stage on the crossings into ``core_clk`` and a third on those
+       into ``frame_clk``. A third stage on ``msg_ready`` breaks the
+       interface's promise that the FPGA need accept at most 4 nibbles after
+       lowering it.
+     - critical
+     - Open for release 3.0 and, by the same model, for releases 1.0 to 2.0
+       (own row in ``signoff/pending``). The specification states the cold
+       figures (section Synchronizer MTBF at 130 MHz). To be decided with a
+       study of the first stage's cell (regeneration constants of the kit's
+       other flops over temperature and supply), the stage counts that the
+       interface allows, and the data rates of ``msg_ready`` and the resets;
+       ``scripts/mtbf.py --measure-tau --temperature`` measures at any
+       temperature.
+     - planned
+   * - G2
+     - The row path's +0.224 ns is timed at 1.08 V flat. The standard cells'
+       delay grows about 1.5 % for each 1 % of supply lost, so static IR drop
+       at the strips costs the path about 0.1 ns for each 1 % of combined
+       drop.
+     - major
+     - The grade's combined drop is 0.595 % on its worst rail (top and
+       partition, run grade-03), which costs the row path about 0.06 ns and
+       leaves about +0.16 ns. No voltage-aware timing was run; the estimate
+       stands in the specification.
+     - ``make grade-checks`` (IR-drop split); estimate only
+   * - G3
+     - The 0.5 ns clock spread had 0.041 ns of margin in release 2.0, and
+       the grade changes both trees' insertion (the partition's by
+       -0.33 ns) and moves 552 capture flops, so the chains and lockup
+       latches change. The plan quoted no figure for the grade.
+     - major
+     - Measured on the grade: 0.480 ns from the mean, margin 0.020 ns, at
+       ``u_spi_regs.read_data[19]``; the partition alone 0.151 ns. The
+       partition's insertion is what the tree builder gives on the grade's
+       placement, with the capture flops beside their macros; why it falls
+       by 0.3 ns was not analysed. The top balances to the grade partition's
+       own views. Listed as an open item; the fallback is the tree stage's
+       latch and branch steps with a tighter bar.
+     - ``make grade-checks`` (flat clock report, run grade-03)
+   * - G4
+     - The locked testbench passes with both the two-stage and the
+       three-stage RTL at 7.69 ns, so it does not test the grade's moved
+       SPI windows: in RTL the synchronizers resolve the same way every
+       time, and the fifth-edge landing occurs only where edges coincide.
+     - major
+     - The testbench is locked for the grade and stays as it is; the moved
+       windows are derived in the specification and not tested at their
+       edges. Listed as a weakness in the README.
+     - none (testbench locked)
+   * - G5
+     - The SRAM's slow clock to output spans 6.42 to 6.73 ns over its whole
+       table (6.74 to 7.06 ns derated), not 6.42 to 6.56 ns; the row path
+       table used a clock slew near 0.1 ns.
+     - minor
+     - The range is corrected in the specification. The macros' clock
+       slew at sign-off stays within the 150 ps clock slew limit that the
+       ``clocks`` check holds.
+     - sign-off ``clocks`` (run grade-03)
+   * - G6
+     - The grade's row path still passes one ``sg13g2_buf_1`` (0.116 ns with
+       its 5.1 fF wire), though the flop stands under its pin.
+     - minor
+     - The timing repair before the tree inserts it; without it the path
+       would gain about 0.1 ns. Kept: the path meets with 0.224 ns.
+     - ``scripts/path_classes.tcl`` (run grade-02)
+   * - G7
+     - The capture flops take 75 % of the two rows at each pin edge, which
+       moves the tie cells and the write path outward; no figure was given
+       for the SRAM inputs or the capture flops' outputs on the grade's
+       layout.
+     - minor
+     - Measured on the grade's layout (run grade-03): the frame-store class,
+       which holds the SRAM inputs, meets with +2.574 ns of setup at the
+       fast corner and +0.023 ns of hold; the combiner, which the capture
+       flops feed, with +0.602 ns of setup.
+     - ``make grade-path-classes`` (run grade-03)
+   * - G8
+     - Flat setup and hold came from release 2.0's layout; the capture
+       gate's lead can worsen scan hold into the capture rows.
+     - minor
+     - Measured on the grade's layout in both modes at both corners (run
+       grade-03): worst hold +0.0177 ns, a scan link in the partition; every
+       class meets.
+     - ``make grade-path-classes``, flat timing (run grade-03)
+   * - G9
+     - The stage decision uses a rule that changes with supply, leaves out
+       local variation and ageing, and keeps ``t_r`` at its 1.08 V value when
+       the constants are taken at lower supplies.
+     - minor
+     - Part of G1's study; the specification states what is estimated and
+       left out.
+     - planned
+   * - G10
+     - The plan counted 13 added flops; the four crossings have 10 bits.
+     - minor
+     - Corrected to 10.
+     - equivalence and scan shift (run grade-03)
+   * - G11
+     - A ``CONTROL`` write can land at the fifth core edge after SCLK edge 39
+       where the first edge comes too soon, so its pulse ends up to
+       161.5 ns after that edge, not 154 ns.
+     - minor
+     - Corrected in the specification and the integration notes. A read is
+       served at least 425 ns after that edge, so no function changes.
+     - testbench ``registers`` run (exists)
+   * - G12
+     - The interface's 8.3 to 9.1 core cycles from a burst's last nibble to
+       the tag write were measured at 8.47 ns on the frozen RTL; the grade
+       adds a synchronizer cycle and counts the link's part in more cycles.
+     - minor
+     - Not measured for the grade; the integration notes say so.
+     - planned
+   * - G13
+     - The bench's burst rate at 7.69 ns may be set by its own spacing of
+       bursts in link time rather than by the search.
+     - minor
+     - Noted; the bench is locked. The specification's rate argument (a
+       burst arrives in 200 core cycles, the search takes 263) stands.
+     - testbench ``workload`` run (exists)
+   * - G14
+     - The armed flag's bound after reset holds only where the first edge
+       samples the release: at most five core cycles (38.5 ns), within the
+       50 ns of ``spi_cs_n`` high.
+     - note
+     - Corrected in the specification and the integration notes.
+     - testbench ``resets`` runs (exist)
+   * - G15
+     - Row path hold at the fast corner: about +2.1 ns (the SRAM's fast view
+       is at -55 C).
+     - note
+     - None.
+     - ``scripts/path_classes.tcl`` (run grade-03)
+   * - G16
+     - The row path table adds up to 7.691 ns, and its 0.224 ns covers what
+       can move between layout and sign-off at 1.08 V.
+     - note
+     - None beyond G2, G5 and G6.
+     - sign-off timing (run grade-03)
+   * - G17
+     - The third stages lie off the 315-cycle latency and the 263-cycle burst
+       rate; the FIFO cannot overflow, since full and ``frame_ready`` come
+       from the link side.
+     - note
+     - None.
+     - testbench ``latency`` and ``workload`` runs (run grade-03)
+   * - G18
+     - Dynamic power grows by 10.1 % from 118 to 130 MHz, not 10.4 %, and the
+       plan gave no partition IR figure.
+     - note
+     - Corrected; the measured figures are in runs grade-02 and grade-03
+       (partition 0.031 %, top 0.570 %, combined worst rail 0.595 %).
+     - sign-off ``ir``, ``make grade-checks``
+   * - G19
+     - The Liberty window is said to err on the safe side without showing
+       it; Liberty's setup and hold are characterized at a push-out of clock
+       to output, so the zero-push-out window may be about 1.3 times wider.
+     - note
+     - Reworded in the specification; the factor is within G1's study.
+     - planned
+   * - G20
+     - ``AGE_PERIOD``'s reset value 720,000 is 6.245 s at 8.47 ns but 5.670 s
+       at 7.69 ns, so entries stop matching 9 % sooner in the grade (39.69 to
+       45.36 s of age).
+     - note
+     - The integration notes give the grade's value for release 2.0's
+       ageing: 793,000 (43.71 to 49.96 s). The 50 s bound holds with either.
+     - planned

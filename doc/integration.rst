@@ -744,10 +744,17 @@ top's abstract equals release 2.0's. What differs at its boundary:
   8.47 ns). The windows of the interface specification's contention outcomes that count from the
   landing move by one cycle: a configuration write whose edge 39 comes more than 5 core cycles before
   a search's shadow load is used by that search, and one less than 4 before it, or later, by the
-  next; a ``CONTROL`` pulse ends at most 154 ns after its edge 39. The armed flag is set within four
-  core cycles (31 ns) of the reset's release, within the 50 ns that ``spi_cs_n`` must stay high.
+  next; a ``CONTROL`` pulse ends at most 161.5 ns after its edge 39. The armed flag is set within
+  five core cycles (38.5 ns) of the reset's release, within the 50 ns that ``spi_cs_n`` must stay
+  high. The interface specification's 8.3 to 9.1 core cycles from a burst's last nibble to its tag
+  write, with the search idle, were measured at 8.47 ns and not again for the grade, whose added
+  stage and shorter cycle make them larger, by about one cycle by estimate.
 - The core sees a frame-link byte and a freed output queue entry one core cycle later; ``frame_ready``
   and the message link's timing are unchanged.
+- ``AGE_PERIOD`` counts units of 1,024 core cycles, so its reset value of 720,000 makes a period of
+  5.670 s at 7.69 ns (6.245 s at 8.47 ns), and entries stop matching between 39.69 and 45.36 s of
+  age. Writing 793,000 gives release 2.0's 43.71 to 49.96 s. Both keep the specification's bound of
+  50 s with the default slot window.
 - The scan chains are the grade's own (``build/goslarite_chip_130mhz/stitch/chains.txt``): 2,107,
   2,108, 2,108 and 2,108 flops, of which 1,139 each in the partition, so a full load or unload takes
   2,108 clocks. The tester's procedure (section Scan chains) is unchanged.

@@ -1860,10 +1860,11 @@ misses the period by the partition's row path (0.136 ns). Hold meets
 Frame-store row path
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAM's Liberty gives 6.42 to 6.56 ns from clock to data output at the
-slow corner over its slew and load range, and sign-off's 5 % late derate
-makes that 6.74 to 6.88 ns: 88 % of the period, before the wire, the capture
-flop's setup and the uncertainty. The budget of the worst row path, in ns at
+The SRAM's Liberty gives 6.42 to 6.73 ns from clock to data output at the
+slow corner over its whole table of clock slew and load, and sign-off's 5 %
+late derate makes that 6.74 to 7.06 ns. At the row paths' clock slews, about
+0.1 ns, and loads of a few fF it is about 6.45 ns, 6.78 ns derated: 88 % of
+the period, before the wire, the capture flop's setup and the uncertainty. The budget of the worst row path, in ns at
 the slow corner:
 
 .. list-table::
@@ -1904,7 +1905,14 @@ stands under its data pin in the first (even ``i``) or second (odd ``i``)
 row beyond the macro's 10 um halo, since the pins are 11.2 um apart and the
 flop is 16.8 um wide; the placer treats them as fixed and the later stages
 as placed cells. The longer wire moves to the capture flops' outputs, whose
-paths into the combiner have over 1 ns to spare.
+paths into the combiner meet with 0.60 ns on the grade's layout (run
+grade-03).
+
+The path is timed at the corner's 1.08 V. The standard cells' delay grows
+about 1.5 % for each 1 % of supply lost, so static IR drop at the strips
+costs the path about 0.1 ns for each 1 % of drop. The grade's worst rail
+drops 0.595 % across both levels (run grade-03), which leaves the path about
++0.16 ns by that estimate; no timing at the dropped supply was run.
 
 Clock tree and skew
 ~~~~~~~~~~~~~~~~~~~
@@ -1920,7 +1928,11 @@ path that crosses the partition's boundary is held by the port budgets,
 counted from the mean arrival. The clock plan is therefore release 2.0's: the
 tree stages, the top's balancing to the partition's insertion and its lockup
 latch steps are unchanged, and the flat clock report keeps the 0.5 ns spread
-aim. No useful skew is added: the row path meets with 0.224 ns without it.
+aim: on the grade's layout every ``core_clk`` register of both levels lies
+within 0.480 ns of the mean (0.020 ns inside the aim; release 2.0: 0.459 ns),
+and the partition's alone within 0.151 ns (run grade-03). The partition's
+insertion is what the tree builder gives on the grade's placement, and why
+it is 0.3 ns lower than in release 2.0 was not analysed. No useful skew is added: the row path meets with 0.224 ns without it.
 The existing rule that a strip's capture gate is clocked at least 0.05 ns
 after its macro stays; it gives the row path time and costs the SRAM's
 inputs nothing, and hold on the row path is no concern, since the SRAM's
@@ -1988,8 +2000,9 @@ the time up to the falling edge errs on the safe side.
   (recovery plus removal of RESET_B for a reset release) in the slow Liberty,
   at the data and clock slews seen there, for the wider edge: 0.107 to
   0.109 ns (0.036 to 0.037 ns for resets). Liberty holds no metastability
-  figures; the window that setup and hold span is wider than the window
-  constant of the model, so it errs on the safe side.
+  figures. Its setup and hold are characterized at some push-out of the
+  clock to output, so the window at none may be wider, by about 1.3 times
+  for a push-out of 0.035 ns; this is not included.
 * ``tau_m`` and ``tau_s`` are measured with ngspice on the kit's transistor
   netlist of ``sg13g2_sdfrbpq_1`` (``mos_ss``, 1.08 V, 125 C): each latch loop
   is held closed by a constant clock, released from a voltage near its
@@ -2135,11 +2148,30 @@ years at 1.066 V, 8.4e10 years at 1.048 V and 3.2e7 years with both rails at
 3 % (1.015 V), against 2.0e4 years for release 2.0's two stages at 118 MHz
 there.
 
+The figures above hold at 125 C, where the constants were measured first.
+At the slow corner, 1.08 V and -40 C the loops' devices sit nearer threshold
+at the metastable point, and the constants are 0.2757 and 0.3779 ns from the
+netlist alone and 0.3159 and 0.4512 ns with the allowance, 2.5 to 2.9 times
+those at 125 C (``python3 scripts/mtbf.py --measure-tau --supply 1.08
+--temperature -40``). With them, and the resolution times and windows of
+125 C, the chip's MTBF is 6.7e-4 years at 130 MHz and 2.5e-5 years for
+release 2.0 at 118 MHz (``python3 scripts/mtbf.py --tau 0.3159 0.4512``),
+far below the aim. The crossings into ``frame_clk``, with their two stages
+and about 9 ns of resolution time, and ``msg_ready`` at its assumed rate
+set it; about 17 to 18 ns of resolution time would meet the aim there. That
+is a fourth stage on the crossings into ``core_clk`` and a third on those
+into ``frame_clk``, but a third stage on ``msg_ready`` would break the
+interface's promise that the FPGA accepts at most 4 nibbles after lowering
+it. The aim is therefore not met at the cold slow corner, for the grade and
+by the same model for releases 1.0 to 2.0. This is open (review finding
+G1): the first stage's cell, the stage counts that the interface allows
+and the data rates of ``msg_ready`` and the resets are to be studied.
+
 Measured: resolution times, clock to output and slews (static timing of the
 routed layouts with extracted parasitics), the windows (Liberty tables at
 those slews) and the regeneration constants (ngspice on the kit's netlist,
-``python3 scripts/mtbf.py --measure-tau --supply V``, about 2 minutes on 4
-threads at each supply). Estimated: the 1 fF allowance for the cell's own
+``python3 scripts/mtbf.py --measure-tau --supply V --temperature T``, about
+2 minutes on 4 threads at each point). Estimated: the 1 fF allowance for the cell's own
 wiring, the split of ``t_r`` between master and slave with unit gain at the
 falling edge, the 50 % duty cycle of the clocks and the data rates. Local
 variation and ageing of the loop devices are not included, and the first
@@ -2162,10 +2194,10 @@ within its protocol:
   from the landing move with it: a configuration write whose edge 39 comes
   more than 5 core cycles before the tag write's shadow load is used by that
   search, and one less than 4 before it, or later, takes effect at the next;
-  a ``CONTROL`` write lands three or four core cycles after its edge 39 and
-  its pulse ends 16 core cycles later, at most 154 ns after that edge.
-* The armed flag is set within four core cycles of the reset's release
-  (31 ns), within the 50 ns that ``spi_cs_n`` must stay high.
+  a ``CONTROL`` write lands at most five core cycles after its edge 39 and
+  its pulse ends 16 core cycles later, at most 161.5 ns after that edge.
+* The armed flag is set within five core cycles of the reset's release
+  (38.5 ns), within the 50 ns that ``spi_cs_n`` must stay high.
 * The core sees a frame-link byte one core cycle later; ``frame_ready``,
   which the link side computes from the read pointer, is unchanged.
 * The core sees a freed output queue entry one core cycle later.
@@ -2193,9 +2225,13 @@ FIFO drains faster than it fills. The message link sends a message in
 Power, IR drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Dynamic power grows with the clock, by 10.4 % from 118 to 130 MHz; release
-2.0's 44.33 mW on the workload becomes about 49 mW, and the static IR drop at
-the top (0.592 % on VSS in release 2.0) about 0.65 %, within the top's 2.0 %
-and the partition's 1.0 % of the specification's 3 %. The worst current
-density (30.7 % of the limit at the top) becomes about 34 %. The grid is
-release 2.0's; the grade's runs measure these figures.
+Dynamic power grows with the clock, by 10.1 % from 118 to 130 MHz; release
+2.0's 44.33 mW on the workload would become about 48.8 mW, the static IR drop
+at the top (0.592 % on VSS in release 2.0) about 0.65 %, within the top's
+2.0 % and the partition's 1.0 % of the specification's 3 %, and the worst
+current density (30.7 % of the limit at the top) about 34 %. The grid is
+release 2.0's. The grade measures 47.01 mW at the top and 8.80 mW in the
+partition, a static drop of 0.570 % at the top and 0.031 % in the
+partition, 0.595 % on the worst rail across both levels, and a worst current
+density of 38.7 % of the limit, on a Metal1 rail in the west leg (runs
+grade-02 and grade-03).

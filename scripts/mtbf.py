@@ -14,6 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SECONDS_PER_YEAR = 365.25 * 86400.0
+TEMPERATURE = 125.0
 
 
 class Failure(Exception):
@@ -310,7 +311,7 @@ def report(settings, liberty, crossings, grades):
 NGSPICE_DECK = """* {cell} {loop} loop regeneration
 .lib cornerMOSlv.lib mos_ss
 .include sg13g2_stdcell.spice
-.temp 125
+.temp {temperature}
 .option reltol=1e-6 abstol=1e-15 vntol=1e-9
 vdd vdd 0 {supply}
 vclk clk 0 {clock}
@@ -336,7 +337,8 @@ LOOP_NODES = ("net6", "net4", "net5", "net2")
 def simulate(folder, cell, loop, start, allowance, supply):
     node, clock = LOOPS[loop]
     extra = "\n".join(f"cw{i} x0.{name} 0 {allowance}f" for i, name in enumerate(LOOP_NODES)) if allowance else ""
-    deck = NGSPICE_DECK.format(cell=cell, loop=loop, supply=supply, clock=clock * supply, extra=extra, node=node,
+    deck = NGSPICE_DECK.format(cell=cell, loop=loop, supply=supply, temperature=TEMPERATURE, clock=clock * supply,
+                               extra=extra, node=node,
                                start=start, high=0.9 * supply, low=0.1 * supply)
     with tempfile.NamedTemporaryFile("w", suffix=".cir", dir=folder, delete=False) as handle:
         handle.write(deck)
@@ -419,7 +421,8 @@ def measure_tau(settings, threads, supply):
         for added in (0.0, allowance):
             for loop in ("master", "slave"):
                 metastable, tau = measure_loop(pool, folder, cell, loop, added, supply)
-                print(f"{cell} {loop} loop, {supply} V, {added} fF a node: metastable at {metastable:.4f} V, tau {tau:.4f} ns",
+                print(f"{cell} {loop} loop, {supply} V, {TEMPERATURE} C, {added} fF a node: metastable at {metastable:.4f} V, "
+                      f"tau {tau:.4f} ns",
                       flush=True)
     return 0
 
@@ -430,6 +433,7 @@ def main():
     parser.add_argument("--check-timing", action="store_true", help="compare each resolution time with the sign-off timing facts")
     parser.add_argument("--measure-tau", action="store_true", help="measure the regeneration constants with ngspice")
     parser.add_argument("--supply", type=float, default=1.08, help="supply of the measurement, volts")
+    parser.add_argument("--temperature", type=float, default=125.0, help="temperature of the measurement, C")
     parser.add_argument("--tau", type=float, nargs=2, metavar=("MASTER", "SLAVE"), help="constants in ns instead of the table's")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -437,6 +441,8 @@ def main():
     try:
         settings = load_table(arguments.crossings)
         if arguments.measure_tau:
+            global TEMPERATURE
+            TEMPERATURE = arguments.temperature
             return measure_tau(settings, arguments.threads, arguments.supply)
         if arguments.tau:
             settings["tau"]["master_ns"], settings["tau"]["slave_ns"] = arguments.tau

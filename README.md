@@ -12,17 +12,28 @@ Release 1.0 adds one ECO to the frozen chip: position reports combine only acros
 one slot. Release 1.1 adds, as a metal-only change of release 1.0, that part A and part B of a type 24
 static data report are never combined across transmissions. Release 2.0 is a base-layer revision with
 release 1.1's function: every mask new, the pad ring moved inward for the kit's bond pad rules, and the
-channel under the lower tag SRAM designed again.
+channel under the lower tag SRAM designed again. Release 3.0 is a faster grade of release 2.0: the core
+clock at 130 MHz (7.69 ns) on release 2.0's floorplan, with a third synchronizer stage on the crossings
+into the core clock.
 
-<img src="doc/goslarite_chip_rev2_routed.png" width="400" alt="routed release 2.0 chip, run rev2-02">
+<img src="doc/goslarite_chip_130mhz_routed.png" width="400" alt="routed release 3.0 chip, run grade-03">
 
-The picture shows the routed release 2.0 chip (run rev2-02, `make rev2-routed-image`), with its pads,
-bond pads and seal ring: the empty notch in the north-east corner, the partition with its two columns
-of frame-store strips in the south leg, and the tag SRAMs in the west leg with the channel to the
-partition's pins below them. Release 1.1's is `doc/goslarite_chip_eco2_routed.png` (run eco2-01),
-whose base layers are release 1.0's (`doc/goslarite_chip_eco_routed.png`, run eco-03).
+The picture shows the routed release 3.0 chip, the 130 MHz grade (run grade-03, `make
+grade-routed-image`; `doc/goslarite_chip_130mhz_routed.png` is a copy), with its pads, bond pads and
+seal ring: the empty notch in the north-east corner, the partition with its two columns of frame-store
+strips in the south leg, and the tag SRAMs in the west leg with the channel to the partition's pins
+below them. Release 2.0's is `doc/goslarite_chip_rev2_routed.png` (run rev2-02), release 1.1's
+`doc/goslarite_chip_eco2_routed.png` (run eco2-01), whose base layers are release 1.0's
+(`doc/goslarite_chip_eco_routed.png`, run eco-03).
 
 ## Status
+
+**Release 3.0, the 130 MHz grade, is signed off at 130 MHz.** `signoff run` gives SIGNOFF PASS at
+7.69 ns on the grade's partition (28 checks, `signoff/frame_engine_130mhz.toml`, run grade-02) and chip
+(30 checks, `signoff/goslarite_chip_130mhz.toml`, run grade-03), with the locked testbench passing at
+7.69 ns and equivalence deciding every register; `signoff run --release` gives SIGNOFF PASS on the
+partition (29 checks) and on the chip (31 checks); every own check passes on the grade chip; and the
+kit's extra DRC rules find no marker on either level. CLEAN_RUN
 
 **Release 2.0 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 2.0 chip
 (31 checks, `signoff/goslarite_chip_rev2.toml`, run rev2-02), every own check passes on it, and the
@@ -318,6 +329,10 @@ Open items of release 2.0:
   channel above the partition's north pins, 4 at the north band's mouth under the notch's corner,
   2 over the lower tag SRAM and 1 in the west band, against 40 in release 1.0, after three outlines
   (`runs/rev2-01-outlines.rst`, own row in `signoff/pending`). Detailed routing ends with no marker.
+  Those are the figures of run rev2-01; the released layout, whose tree stage gained its latch steps
+  after that run, also leaves 13 edges, by 14 tracks: 10 in the channel (one of them over by two
+  tracks), 2 over the lower tag SRAM and 1 in the west band (its global route log and congestion
+  report, read again for release 3.0).
   The whole global route after the repairs was better than the incremental one on one layout and
   worse on another.
 - The flat clock report holds both levels 0.459 ns from the mean, 0.041 ns inside its 0.5 ns bar.
@@ -330,6 +345,96 @@ Open items of release 2.0:
   as for release 1.0.
 - The open items of releases 1.0 and 1.1 that lie outside their base layers (surviving mutants,
   weakly covered decodes) are not changed by release 2.0.
+
+## Release 3.0
+
+Release 3.0 is the 130 MHz grade of release 2.0: the core clock at 7.69 ns (setup uncertainty 3 %, hold
+50 ps) with every other target of the specification unchanged, judged by the locked testbench at
+`+period_ns=7.69`. Its floorplan is release 2.0's (die, pad ring, bond pad cell, core box, notch,
+partition, tag SRAMs, channel, rail vias, spares). The specification derives it in `doc/plan.rst`
+(section 130 MHz grade (release 3.0)), the review of that plan is in `doc/design_review.rst` (G1 to
+GN_LAST), and `doc/integration.rst` (section 130 MHz grade (release 3.0)) says how it differs at its
+boundary.
+
+- **Starting point.** Release 2.0's layouts at 7.69 ns miss only on the frame-store row path, from a
+  strip's SRAM data output to its capture flop, by 0.152 ns (`runs/grade-01-starting-point.rst`).
+  The cause was the wire: some capture flops stood up to 150 um from their pins behind a repair buffer,
+  and the slow edge also raised their setup.
+- **Partition.** Each strip's capture flops stand under their macro's data pins, fixed during global
+  placement (`flow/frame_engine/capture_place.tcl`, asked for by the grade alone). The row path meets
+  with +0.224 ns (`runs/grade-02-partition.rst`).
+- **Synchronizers.** At 7.69 ns two stages give the chip a synchronizer MTBF of 3.1e7 years at the
+  slow corner, which falls below the 1e6-year aim once the supply at the flops is 3 % low on one rail.
+  The grade's RTL patch (`eco/grade-130mhz`) gives the four crossings into `core_clk` a third stage:
+  2.4e14 years (`python3 scripts/mtbf.py --check-timing`). An SPI write then lands one core cycle
+  later; the verdict latency (315 cycles) and the burst rate (263 cycles) do not change.
+- **Top.** Release 2.0's stages on the grade's RTL and partition; the global route stage keeps the
+  incremental route of the repairs, which left 11 edges over capacity where a whole route left 78
+  (`runs/grade-03-chip.rst`).
+
+`make grade-fe-all` builds and signs off the partition in `build/frame_engine_130mhz`, `make
+grade-signoff` the chip in `build/goslarite_chip_130mhz`, `make grade-checks` runs every own check on
+the grade chip (with `make check-mtbf`), `make grade-pad-ring-room`, `make grade-bonding-check` and
+`make grade-check-floorplan` its pad ring, bonding and floorplan targets, `make
+decks-extra-frame_engine_130mhz` and `make decks-extra-goslarite_chip_130mhz` the kit's extra rules,
+`make grade-path-classes` the flat slack by path class, and `make handoff-frame_engine_130mhz
+handoff-goslarite_chip_130mhz` the hand-off views. `make grade-config` writes the grade's configurations
+and design files from the partition's and release 2.0's, and `make grade-config-check` fails where a
+committed copy is out of step. Both constraint files take the core period from `CORE_PERIOD`, so
+releases 1.0 to 2.0 build as before from the same checkout, and `make signoff` builds and signs off all
+seven configurations.
+
+| Commit | What it fixes |
+|---|---|
+| 59914c1 | the grade's locked limits |
+| 1ecaa2d, bf84f16, 09665fd | the core period from `CORE_PERIOD`, the grade's partition with its capture placement, the grade's targets |
+| f5d04eb | the top's incremental global route |
+| 872681c, 0719532 | the third synchronizer stages and the grade chip's configuration |
+| 2fd5e24, 96dbd80 | the MTBF statement and script; the reset release unit bench |
+| RELEASE_COMMIT | the release commit: its clean `make signoff` run (CLEAN_RECORD) |
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off at 7.69 ns | SIGNOFF PASS | partition PASS, 28 checks; chip PASS, 30 checks; equivalence deciding every register | grade-02, grade-03 |
+| Release runs | SIGNOFF PASS with `--release` | partition PASS, 29 checks; chip PASS, 31 checks | grade-02, grade-03 |
+| Core clock, slow corner, both modes, all corners, both levels | 7.69 ns | met; worst hold +0.0177 ns (partition, fast), +0.088 ns (top, fast) | grade-02, grade-03 |
+| Edge-triggered setup margin | 0 | partition +0.224 ns (row path); top +0.492 ns (func), +1.687 ns (shift) | grade-03, `make grade-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.0177 ns; 0.480 ns from the mean (margin 0.020 ns) | grade-03, `make grade-checks` |
+| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | grade-03 |
+| Synchronizer MTBF, slow corner | stated (aim 1e6 years) | 2.4e14 years (1.4e10 for release 2.0 at 118 MHz) | grade-03, `make check-mtbf` |
+| Global route | no more than release 2.0's 13 edges over capacity | 11, each by one track (partition 24) | grade-03, grade-02 |
+| Utilization of the free L | 52% within 1 point | 51.73% | grade-03, `make grade-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.595% | grade-03, `make grade-checks` |
+| Current density | the kit's DC limits | worst item at 38.7% of its limit | grade-03, `make grade-checks` |
+| Power on the workload | | top 47.01 mW, partition 8.80 mW (44.33 and 7.94 at 118 MHz) | grade-02, grade-03 |
+| Scan | four balanced chains, shifted at 20 MHz | 2,107 to 2,108 flops, 8,431 of both levels shift intact | grade-03, `make grade-checks` |
+| Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | `make grade-pad-ring-room`, `make grade-bonding-check` |
+| Kit's extra DRC rules | no marker | none on either level | grade-02, grade-03 |
+| Cells | about 31,000 | 32,548 synthesized (17,666 partition, 14,882 top) | grade-02, grade-03 |
+| Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed design | `make grade-check-floorplan` |
+
+THREADS_AND_TIME
+
+Open items of release 3.0:
+
+- The flat clock report holds both levels 0.480 ns from the mean, 0.020 ns inside its 0.5 ns bar
+  (release 2.0: 0.459 ns).
+- The worst hold of both levels is +0.0177 ns at the fast corner, on a scan link inside the partition
+  (release 2.0's partition: +0.043 ns). It passes every check, flat timing across the hierarchy
+  included; no ECO was made for it.
+- The locked testbench leaves one more mutant alive on the grade chip than on release 2.0: the core
+  reset synchronizer's first stage stuck at 1, which its `reset_sweep` run catches at 8.47 ns. The unit
+  bench `tb/unit/clock_reset_tb.sv` catches it (`tb/README.rst`); why the bench no longer does at
+  7.69 ns was not analysed.
+- The MTBF rests on regeneration constants measured on the kit's transistor netlist with a 1 fF
+  allowance a node for the cell's own wiring, at the slow corner only; local variation and ageing are
+  not included.
+- Global route leaves 11 gcell edges over the router's adjusted capacity, each by one track: 8 in the
+  channel above the partition's north pins and 3 at the lower tag SRAM, and 24 in the partition.
+  Detailed routing ends with no marker at either level.
+- The open items of release 2.0 that lie outside its routed layout (Pad.fR met with no margin, the
+  bonding diagram against the lead frame, the surviving mutants of earlier releases) stand for release
+  3.0 as well.
 
 ## Documents
 
