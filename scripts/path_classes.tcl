@@ -1,4 +1,3 @@
-# worst setup and hold slack by path class, flat across both levels, one session a mode and corner
 # options come in PATH_CLASSES_ARGS, since the timer passes a script no arguments
 set settings [dict create \
     --top goslarite_chip \

@@ -1,6 +1,3 @@
-# each strip's read-data capture flops in the two rows nearest its macro's pin edge, each under its own
-# data pin, fixed while the placer spreads the rest; returns the flops placed
-
 # rows beyond the halo on the pin side of a macro, nearest first
 proc capture_rows {macro pins_low} {
     set box [$macro getBBox]

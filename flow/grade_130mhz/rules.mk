@@ -1,6 +1,3 @@
-# the 130 MHz grade: release 2.0's function and floorplan with the core clock at 7.69 ns, the partition and
-# the top each in a build folder of its own; grade-fe-STAGE runs the partition's fe-STAGE there, and
-# grade-STAGE release 2.0's rev2-STAGE
 GRADE_PERIOD := 7.69
 GRADE_FE_BUILD := $(BUILD)/frame_engine_130mhz
 GRADE_BUILD := $(BUILD)/goslarite_chip_130mhz

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// the reset synchronizers release each domain's reset at the second rising edge of its clock after the
-// request ends, never at the first, over a sweep of release times against both clocks
 module clock_reset_tb;
 
     real core_period = 7.69;
