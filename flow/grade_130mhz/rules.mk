@@ -141,3 +141,5 @@ decks-extra-frame_engine_130mhz: $(DECKS_EXTRA_BUILD)/frame_engine_130mhz.toml
 
 decks-extra-goslarite_chip_130mhz: $(DECKS_EXTRA_BUILD)/goslarite_chip_130mhz.toml
 	signoff run $< --only decks -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/goslarite_chip_130mhz_extra_rules
+
+decks-extra: decks-extra-frame_engine_130mhz decks-extra-goslarite_chip_130mhz
