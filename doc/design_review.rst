@@ -752,8 +752,12 @@ a run that does not exist yet.
        other flops over temperature and supply), the stage counts that the
        interface allows, and the data rates of ``msg_ready`` and the resets;
        ``scripts/mtbf.py --measure-tau --temperature`` measures at any
-       temperature.
-     - planned
+       temperature. Run grade-04 measured the kit's other flops and
+       latches (none has faster loops) and worked the stage counts: every
+       set that meets the aim at -40 C raises ``msg_ready``'s promise to 5
+       nibbles or adds a board limit, which is for the payload's systems to
+       decide.
+     - run grade-04; decision open
    * - G2
      - The row path's +0.224 ns is timed at 1.08 V flat. The standard cells'
        delay grows about 1.5 % for each 1 % of supply lost, so static IR drop

@@ -2164,8 +2164,15 @@ into ``frame_clk``, but a third stage on ``msg_ready`` would break the
 interface's promise that the FPGA accepts at most 4 nibbles after lowering
 it. The aim is therefore not met at the cold slow corner, for the grade and
 by the same model for releases 1.0 to 2.0. This is open (review finding
-G1): the first stage's cell, the stage counts that the interface allows
-and the data rates of ``msg_ready`` and the resets are to be studied.
+G1). Run grade-04 found no flop or latch of the kit with faster loops, and
+every set of stage counts that meets the aim at -40 C changes the
+interface: ``msg_ready``'s promise becomes 5 nibbles, or stays 4 only with a
+limit of 4.3 ns on the board's round trip, and SPI writes land later. Four
+stages on the crossings into ``frame_clk`` and on ``msg_ready``, five on those
+into ``core_clk`` (four on ``spi_cs_n``, whose armed flag must be set within
+the 50 ns that ``spi_cs_n`` stays high) and four in the ``rst_n`` reset
+synchronizers give 3.8e8 years at -40 C; the choice belongs to the payload's
+systems.
 
 Measured: resolution times, clock to output and slews (static timing of the
 routed layouts with extracted parasitics), the windows (Liberty tables at
