@@ -28,12 +28,20 @@ below them. Release 2.0's is `doc/goslarite_chip_rev2_routed.png` (run rev2-02),
 
 ## Status
 
-**Release 3.0, the 130 MHz grade, is signed off at 130 MHz.** `signoff run` gives SIGNOFF PASS at
+**Release 3.0, the 130 MHz grade, is signed off at 130 MHz, with one critical finding open.** `signoff run` gives SIGNOFF PASS at
 7.69 ns on the grade's partition (28 checks, `signoff/frame_engine_130mhz.toml`, run grade-02) and chip
 (30 checks, `signoff/goslarite_chip_130mhz.toml`, run grade-03), with the locked testbench passing at
 7.69 ns and equivalence deciding every register; `signoff run --release` gives SIGNOFF PASS on the
 partition (29 checks) and on the chip (31 checks); every own check passes on the grade chip; and the
-kit's extra DRC rules find no marker on either level. CLEAN_RUN
+kit's extra DRC rules find no marker on either level. One `make signoff` from a clean clone of commit
+96dbd80 (`runs/signoff-clean-06.rst`, 8 threads, 8 sign-off jobs, 170 min 1 s) built all seven
+configurations from the RTL to GDS and gave SIGNOFF PASS on each (29, 31, 32, 32, 31, 29 and 31 checks),
+with every own check passing on the five chips; the routed DEFs of the partition and of releases 1.0,
+1.1 and 2.0 equal those of their own clean run byte for byte. Open and critical (review finding G1): the
+synchronizers' MTBF meets its 1e6-year aim at the slow corner at 125 C but not at -40 C, by the
+specification's model with constants measured on the kit's netlist, for this release and every earlier
+one; every fix found changes the message link's interface (`runs/grade-04-mtbf-cold.rst`). Its global
+route leaves 11 gcell edges over capacity, fewer than release 2.0's 13 (own row in `signoff/pending`).
 
 **Release 2.0 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 2.0 chip
 (31 checks, `signoff/goslarite_chip_rev2.toml`, run rev2-02), every own check passes on it, and the
@@ -148,15 +156,16 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level |
-| `make signoff` | every level from a clean checkout to GDS, the partition first, the sign-off command on each, on the ECO chip and on the release 1.1 chip, then every own check on the three chips |
+| `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level; for release 2.0 its placement and floorplan targets; for the 130 MHz grade its configurations, the lock, design and bench checks of both grade levels at 7.69 ns, their placements, early sign-off runs and floorplan targets |
+| `make signoff` | all seven configurations from a clean checkout to GDS: the partition, the frozen top, the ECO chip, the release 1.1 and release 2.0 chips, and the grade's partition and chip, the sign-off command on each, then every own check on the five chips |
+| `make grade-fe-all`, `make grade-signoff`, `make grade-checks` | the 130 MHz grade: its partition built and signed off, its chip built and signed off, and the own checks on the grade chip |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
 | `make eco-checks` | the own checks on the ECO chip, from its sign-off run |
 | `make eco2-signoff` | release 1.1: the metal-only change on the ECO chip, its equivalence and its sign-off |
 | `make eco2-checks` | the own checks on the release 1.1 chip, from its sign-off run |
 | `make eco2-cones` | the match lanes' distance registers of release 1.1's synthesis against release 1.0's |
 | `make pad-ring-room` | the room across each side of release 1.0's pad ring, from its GDS and DEF |
-| `make decks-extra` | the decks with the kit's extra rules on the partition and the release 1.1 chip |
+| `make decks-extra` | the decks with the kit's extra rules on the partition, the release 1.1 and release 2.0 chips, and the grade's partition and chip |
 | `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
 | `make handoff` | the hand-off views of each level, of the ECO chip and of the release 1.1 chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
@@ -353,7 +362,7 @@ Release 3.0 is the 130 MHz grade of release 2.0: the core clock at 7.69 ns (setu
 `+period_ns=7.69`. Its floorplan is release 2.0's (die, pad ring, bond pad cell, core box, notch,
 partition, tag SRAMs, channel, rail vias, spares). The specification derives it in `doc/plan.rst`
 (section 130 MHz grade (release 3.0)), the review of that plan is in `doc/design_review.rst` (G1 to
-GN_LAST), and `doc/integration.rst` (section 130 MHz grade (release 3.0)) says how it differs at its
+G20), and `doc/integration.rst` (section 130 MHz grade (release 3.0)) says how it differs at its
 boundary.
 
 - **Starting point.** Release 2.0's layouts at 7.69 ns miss only on the frame-store row path, from a
@@ -391,7 +400,8 @@ seven configurations.
 | f5d04eb | the top's incremental global route |
 | 872681c, 0719532 | the third synchronizer stages and the grade chip's configuration |
 | 2fd5e24, 96dbd80 | the MTBF statement and script; the reset release unit bench |
-| RELEASE_COMMIT | the release commit: its clean `make signoff` run (CLEAN_RECORD) |
+| f69afe4, 5da38d2 | the review's findings G1 to G20 and the cold-corner study (run grade-04); documents only |
+| 96dbd80 | the release commit: its clean `make signoff` run (`runs/signoff-clean-06.rst`); later commits change documents, records, comments, `signoff/pending`, a measuring option of `scripts/mtbf.py` and the `decks-extra` target |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -401,7 +411,7 @@ seven configurations.
 | Edge-triggered setup margin | 0 | partition +0.224 ns (row path); top +0.492 ns (func), +1.687 ns (shift) | grade-03, `make grade-checks` |
 | Flat timing and clock report, both levels | met; 0.5 ns | hold +0.0177 ns; 0.480 ns from the mean (margin 0.020 ns) | grade-03, `make grade-checks` |
 | Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | grade-03 |
-| Synchronizer MTBF, slow corner | stated (aim 1e6 years) | 2.4e14 years (1.4e10 for release 2.0 at 118 MHz) | grade-03, `make check-mtbf` |
+| Synchronizer MTBF, slow corner | stated (aim 1e6 years) | 2.4e14 years at 125 C (1.4e10 for release 2.0 at 118 MHz); 6.7e-4 years at -40 C, open (G1) | grade-03, grade-04, `make check-mtbf` |
 | Global route | no more than release 2.0's 13 edges over capacity | 11, each by one track (partition 24) | grade-03, grade-02 |
 | Utilization of the free L | 52% within 1 point | 51.73% | grade-03, `make grade-checks` |
 | Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.595% | grade-03, `make grade-checks` |
@@ -413,10 +423,33 @@ seven configurations.
 | Cells | about 31,000 | 32,548 synthesized (17,666 partition, 14,882 top) | grade-02, grade-03 |
 | Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed design | `make grade-check-floorplan` |
 
-THREADS_AND_TIME
+Sign-off runs of release 3.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
+`SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`), as for release 2.0.
+The clean `make signoff` of all seven configurations took 170 min 1 s on a machine shared with other
+runs (`runs/signoff-clean-06.rst`); the grade's two layouts take about 5 minutes of it, its two sign-off
+runs about 35 and its own checks about 13. The kit's extra rules took 40 minutes on the grade chip with
+2 jobs. Continuous integration, with the grade's steps, passed 21 of 21 steps in 21 min 48 s at commit
+2182f21 on a loaded machine (the clean run beside it), against the 20-minute aim; the grade's own
+steps take about 4 minutes of it. What `make test` leaves out of the grade (its layout past placement,
+sign-off, own checks, extra rules) runs in `make signoff` and the targets above.
 
 Open items of release 3.0:
 
+- Critical (review finding G1): the synchronizer MTBF meets its 1e6-year aim at the slow corner at
+  125 C (2.4e14 years) but not at the slow corner, 1.08 V and -40 C, where the first stage's
+  regeneration constants, measured on the kit's netlist, are 2.5 to 2.9 times larger: 6.7e-4 years at
+  130 MHz by the specification's model, set by the two-stage crossings into `frame_clk` and
+  `msg_ready`. By the same model release 2.0 has 2.5e-5 years at 118 MHz, so the finding holds for
+  every release. No flop of the kit has faster loops, and every set of stage counts that meets the aim
+  at -40 C changes the interface, `msg_ready`'s 4-nibble promise first (`runs/grade-04-mtbf-cold.rst`);
+  the choice belongs to the payload's systems (own row in `signoff/pending`).
+- The row path is timed at the corner's 1.08 V; by the standard cells' supply sensitivity the grade's
+  worst combined IR drop of 0.595 % costs it about 0.06 ns of its 0.224 ns (estimate, G2).
+- The locked testbench does not exercise the grade's moved SPI windows at their edges (G4), and the
+  interface's figure of 8.3 to 9.1 core cycles from a burst's last nibble to its tag write was not
+  measured again for the grade (G12).
+- `AGE_PERIOD`'s reset value gives 5.670 s periods at 7.69 ns, 9 % shorter than at 8.47 ns; writing
+  793,000 restores release 2.0's ageing (`doc/integration.rst`).
 - The flat clock report holds both levels 0.480 ns from the mean, 0.020 ns inside its 0.5 ns bar
   (release 2.0: 0.459 ns).
 - The worst hold of both levels is +0.0177 ns at the fast corner, on a scan link inside the partition
