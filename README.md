@@ -428,9 +428,9 @@ Sign-off runs of release 3.0 were made with 8 threads for synthesis and layout (
 The clean `make signoff` of all seven configurations took 170 min 1 s on a machine shared with other
 runs (`runs/signoff-clean-06.rst`); the grade's two layouts take about 5 minutes of it, its two sign-off
 runs about 35 and its own checks about 13. The kit's extra rules took 40 minutes on the grade chip with
-2 jobs. Continuous integration, with the grade's steps, passed 21 of 21 steps in 21 min 48 s at commit
-2182f21 on a loaded machine (the clean run beside it), against the 20-minute aim; the grade's own
-steps take about 4 minutes of it. What `make test` leaves out of the grade (its layout past placement,
+2 jobs. Continuous integration, with the grade's steps, passed 21 of 21 steps in 13 min 36 s at commit
+3d04411 on an otherwise idle machine (21 min 48 s at commit 2182f21 beside the clean run), within the
+20-minute aim; the grade's own steps take under 2 minutes of it. What `make test` leaves out of the grade (its layout past placement,
 sign-off, own checks, extra rules) runs in `make signoff` and the targets above.
 
 Open items of release 3.0:
