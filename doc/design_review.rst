@@ -911,3 +911,274 @@ a run that does not exist yet.
      - The integration notes give the grade's value for release 2.0's
        ageing: 793,000 (43.71 to 49.96 s). The 50 s bound holds with either.
      - planned
+
+Release 4.0 review
+------------------
+
+H1 to H13 come from a review of the specification's section Release 4.0 and
+the interface specification's section Release 4.0, given only the
+requirements, those sections and the sections they build on, before the
+release's layout figures were filled in; release 3.0's RTL and runs grade-03
+and grade-04 were read for figures. The MTBF cases were worked with the
+specification's model: release 3.0's resolution times plus one period for each
+added stage (and, as a second estimate, less the loss of the crossing's
+existing stage-to-stage path, about 1 ns a stage), the kit's slow Liberty
+windows times 1.3, and regeneration constants and cold-to-hot delay ratios
+measured with ngspice on the kit's netlists (``mos_ss``). The cycle cases were
+simulated on a copy of release 3.0's RTL given release 4.0's stage counts from
+the specification's table: the locked testbench's ``workload``, ``latency``,
+``registers``, ``backpressure``, ``resets``, ``reset_sweep``,
+``reset_random`` and ``review`` runs at 7.69 ns (all pass), a run of the
+workload case with bursts started every 263, 262 and 261 core cycles, and a
+small bench of the reset synchronizers, ``frame_ready`` and the armed flag over
+200 phases of ``rst_n`` and 100 of each domain reset pulse. The RTL patch of
+the release, its layout and its sign-off timing were not read, so every
+figure that rests on them (``D``, the resolution times) is an estimate. Not
+checked: the windows and clock to output at -40 C (the kit has no slow
+Liberty there), the setup-time ratio (only the clock to output and an
+inverter chain were measured), the slave loop at 1.048 V (its fit was not
+clean, about 0.66 ns), local variation and ageing, the skewed corners, a
+late resolution in simulation (the RTL resolves every crossing the same
+way), and gate-level or timed simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - At 1.08 V the stage counts meet the aim, but not at the layout's own
+       supply. With release 3.0's resolution times plus one period a stage,
+       the cold-to-hot ratio 1.013 (first stage's clock to output; 1.008 for
+       an inverter chain) and the 1.3 window, the chip has 5.5e7 years at
+       -40 C and 130 MHz (9.0e7 at 118 MHz) and 4.7e36 years at 125 C
+       (2.3e41), set at -40 C by the input FIFO's write pointer (1.7e8), the
+       output queue's write pointer (1.9e8) and the core reset state into
+       ``frame_clk`` (1.9e8), at 125 C by the ``rst_n`` release into
+       ``core_clk``. If each added stage loses what the existing one does,
+       the chip has 4.8e6 years at -40 C (7.1e6 at 118 MHz), set by the core
+       reset state (1.2e7), the output queue's write pointer (1.9e7) and the
+       input FIFO's write pointer (1.9e7), and both constants may grow by
+       only 3.7 % (9.2 % on the first estimate). At -40 C and 1.0736 V, the
+       grade's worst rail (0.595 % drop, run grade-03), ngspice gives 0.3372
+       and 0.4843 ns (6.7 and 7.3 % above 1.08 V): the chip falls to 2.3e6
+       years on the first estimate and 2.4e5 on the second, below the aim.
+       At 1.048 V (3 %) the master's constant is 0.4476 ns. The specification
+       works -40 C at 1.08 V only, though its section Synchronizer MTBF at
+       130 MHz shows the constants' dependence on supply.
+     - major
+     - The specification gives the -40 C figures at the layout's worst rail
+       too, as it does at 125 C, and says whether the aim holds there. If it
+       must, a fourth stage on the output queue's write pointer and on the
+       core reset state into ``frame_clk`` and a fifth on the input FIFO's
+       write pointer (9 more flops) give 3.2e6 years at 1.0736 V on the
+       second estimate; each moves one more window by a cycle (a queued
+       message seen by the link, ``frame_ready``'s rise after a reset, a
+       frame-link byte seen by the core). Otherwise the aim is stated at
+       1.08 V at the flops and the rail drop is listed as left out.
+     - the release's MTBF check on its sign-off timing, at 1.08 V and at the
+       worst rail's supply (planned)
+   * - H2
+     - Rates and crossings of the MTBF table. ``spi_cs_n``'s 4.4e6 changes a
+       second assume a select of at least 8 SCLK periods, but a transfer may
+       be cut before edge 0 and no shortest low time is specified, so with
+       50 ns high and a few ns low it can change about 3e7 times a second
+       (MTBF about 3.7e7 years at -40 C on the second estimate, not
+       limiting). The ``rst_n`` release into ``u_spi_regs.u_cs_sync``, which
+       the pad reset clears while ``spi_cs_n`` is high, is a reset-release
+       crossing missing from the table (four stages, one release a second,
+       negligible). The output queue's pointers change at most once a
+       search (4.9e5 a second at 130 MHz), not 1.7e6. The acknowledge into
+       ``spi_sclk`` (6.8e44 years at -40 C; SCLK stopping after a
+       transfer only lengthens its resolution), the partition's reset
+       synchronizer (fed through the bypass mux from a ``core_clk`` flop, a
+       recovery path) and the reset rows' windows (recovery plus removal,
+       0.047 to 0.049 ns with the 1.3 factor) need nothing.
+     - note
+     - The table takes ``spi_cs_n`` at the rate that the shortest select
+       allows, or the interface gives a shortest ``spi_cs_n`` low time, and
+       adds the ``rst_n`` release into the chip-select synchronizer. The
+       output queue's rate may stay as a bound.
+     - the release's MTBF check (planned)
+   * - H3
+     - ``msg_ready``: the derivation is right, at most ``N`` +
+       floor(``D``/``T`` + 1/2) nibbles leave the pins after the fall, and
+       a late resolution happens only at the latest phase for its edge,
+       which has one nibble fewer, so 5 for ``D`` from 5 to 15 ns, with no
+       off-by-one either way. But the FPGA lowers ``msg_ready`` at
+       its own pins and counts what reaches them, so its count is the same
+       formula with ``D`` plus the board's round trip (``msg_ready``'s
+       trace, ``msg_data``'s and ``msg_clk``'s traces, the FPGA's own pad
+       delays). With ``D`` about 6 to 7 ns at the slow corner (estimate: the
+       output pad alone takes 4.27 ns into 10 pF, and run grade-04 gives the
+       chip's share of the round trip as 5.68 ns), the FPGA sees a sixth
+       nibble once its round trip passes about 8 ns. Release 3.0's count of
+       3 against a promise of 4 left it about 18 ns (25 ns less ``D``). The
+       interface's row counts at the chip's pins and gives the FPGA no
+       figure.
+     - major
+     - The interface's row states the FPGA's allowance: at most 5 nibbles
+       reach the FPGA after it lowers ``msg_ready`` while the delay of
+       ``msg_ready`` from the FPGA's pin to the chip's pin plus that of
+       ``msg_clk`` and ``msg_data`` back stay below 15 ns less ``D`` at the
+       slow corner (the margin that the plan gives before a sixth nibble),
+       and 6 beyond that.
+     - static timing of ``D`` at both corners (run rev4-02, planned); the
+       testbench cannot see it (zero delay gives at most 4)
+   * - H4
+     - At the fast corner the output pad takes about 1.8 ns into 10 pF
+       (kit's fast I/O Liberty) against 4.3 ns at slow, so ``D`` there is
+       likely 2 to 3 ns, below ``T``/2, and at most 4 nibbles follow the
+       fall. The plan's sentence that both ``D`` lie between 5 and 15 ns may
+       then be false, though the promise holds.
+     - note
+     - The plan writes that both ``D`` lie below 15 ns and gives the count
+       at each corner (5 at slow, 4 where ``D`` is below 5 ns), with the
+       margin taken from the slow corner.
+     - static timing of ``D`` (run rev4-02, planned)
+   * - H5
+     - Armed flag: the sixth edge is needed only when the first edge after
+       ``rst_n`` falls within the recovery window, so the flag is set within
+       five core cycles plus the recovery time and the difference between
+       ``rst_n``'s path and the clock's insertion (38.5 ns and a fraction),
+       not 46.1 ns; the sweep of 200 phases sets it at most 38.42 ns after
+       ``rst_n`` rises. A fifth stage would need about 46.1 ns, not 53.8 ns.
+       Nor is the fall of ``spi_cs_n`` the limit: the high level, once taken
+       by the first stage, passes on after ``spi_cs_n`` falls, and the
+       shifter's reset ends when the flag rises, so the flag must be set
+       before SCLK edge 0 less the shifter's recovery, at least 27.5 ns
+       after ``spi_cs_n`` falls at 20 MHz (its 45 % input delay). The stated
+       reason for stopping ``spi_cs_n`` at four stages is wrong, though four
+       meet the aim.
+     - minor
+     - The plan's armed-flag item says "within five core cycles (38.5 ns)
+       plus the recovery time and the difference between ``rst_n``'s
+       pad-to-flop delay and the core clock's insertion" and replaces the
+       sentence on a fifth stage with "four stages meet the aim"; the
+       interface's row reads "within 5 core cycles (38.5 ns)".
+     - testbench ``resets`` run (first write after ``rst_n`` with 50 ns
+       high; passes on these stage counts)
+   * - H6
+     - The third rising edge after a release comes more than two and at
+       most three periods later, so the core logic leaves reset 15.4 to
+       23.1 ns after ``rst_n`` rises (plus the recovery time where the
+       fourth edge is needed) and the link logic 20 to 30 ns, not 23.1 to
+       30.8 and 30 to 40 ns (simulation over 200 phases: 15.40 to 23.04 and
+       20.10 to 29.98 ns). ``frame_ready`` rises at the fourth
+       ``frame_clk`` edge after the edge that releases the link logic
+       (after ``rst_n`` or ``link_reset``) or after ``core_rst_n`` rises
+       (after ``core_reset``): three stages and the ready register, four in
+       every simulated phase (three for release 3.0), not "at the earliest
+       five".
+     - minor
+     - In the plan's Resets item, "(15.4 to 23.1 ns)", "(20 to 30 ns)" and
+       "four ``frame_clk`` cycles after the link logic or the core logic
+       leaves reset, or five where the core reset state resolves late"; the
+       interface's ``frame_ready`` row reads "rises 4 ``frame_clk`` cycles
+       after the link and core logic have left reset (5 where its
+       synchronizer resolves late)".
+     - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs
+       (pass on these stage counts)
+   * - H7
+     - SPI windows. The landing (more than 4, at most 6 core cycles) and the
+       contention bounds (used above 6, next below 5) agree with each other
+       and with the landing edges, with no off-by-one; the band of two
+       cycles is one wider than the synchronizer needs and absorbs the pad
+       and tree delays. The ``CONTROL`` pulse ends at most 22 cycles
+       (169.2 ns) after edge 39, well before a read (425 ns is a safe
+       bound). For a read, the data and the acknowledge are taken at the
+       landing edge itself (``acknowledge`` follows ``request_core`` at the
+       edge that the write enable would use), within 6 cycles, not at the
+       next edge (53.8 ns); and the acknowledge must reach its first SCLK
+       stage by edge 13, 300 ns after edge 7 at 20 MHz, since the second
+       stage feeds the load at edge 15.
+     - note
+     - The plan's Reads item reads "its data and acknowledge are taken at
+       the landing edge (46.1 ns) ... well before edge 13, the last that
+       can take the acknowledge for the load at edge 15".
+     - testbench ``registers`` run (passes on these stage counts)
+   * - H8
+     - The plan's and the interface's sentence on cycle effects says the
+       link logic sees "a sent message one cycle later"; the crossing that
+       gains a stage into ``frame_clk`` is the output queue's write pointer,
+       which carries a queued message. A sent message frees an entry, which
+       the core sees through the read pointer, already listed.
+     - note
+     - "a newly queued message one cycle later" in both.
+     - none needed
+   * - H9
+     - ``frame_ready`` and the input FIFO: the claim holds. With bursts
+       started every 263 core cycles (40 bursts of the workload case)
+       ``frame_ready`` never fell, the largest write-side count was 4 and
+       the ingress waited at most 5 core cycles for the search. The plan's
+       reason is not what happens: the search does not end before the next
+       burst is complete, but in the same few cycles, and the load is
+       critical. At 262 cycles a burst the ingress's wait grew to 42 cycles
+       over 40 bursts, and at 261 ``frame_ready`` fell twice (count 9), as
+       flow control should; release 3.0's stage counts reach 8 there and it
+       does not fall, so the longer read pointer costs about one entry once
+       the FIFO backs up. The 96.1 ns bound is loose: the byte leaves the
+       count at most 5 core and 4 link cycles after its write (78.5 ns,
+       at most 4 bytes, as simulated); release 3.0's 60.8 ns does not follow
+       the plan's own count (68.5 ns).
+     - note
+     - The plan says that at exactly 263 cycles a burst the ingress's wait
+       does not grow, and the next burst's first byte comes 63 core cycles
+       after the previous one's last, so the FIFO holds at most 4 entries;
+       a faster average rate than the search's fills it, and
+       ``frame_ready`` then falls as specified.
+     - review simulation at 263, 262 and 261 cycles a burst; testbench
+       ``workload`` run
+   * - H10
+     - The unit testbench of the reset synchronizers requires every domain's
+       reset to end at the second rising edge; on three-stage reset
+       synchronizers it fails all 168 checks. The plan does not say how it
+       and the mutant check built on it change for release 4.0, though the
+       draw's survivor of the grade (first reset stage stuck at 1) now ends
+       reset at the second edge instead of the third. The testbench's
+       message monitor allows 4 nibbles and passes in RTL, where ``D`` is
+       0, so no simulation covers the fifth nibble.
+     - minor
+     - The plan's release section lists the unit bench with the third edge
+       expected on release 4.0's RTL copy, the mutant check on the
+       three-stage ``reset_sync``, and states that the 5-nibble promise is
+       covered by static timing of ``D`` alone.
+     - unit bench of the reset synchronizers on the release's RTL
+       (planned)
+   * - H11
+     - The partition's ``u_reset_sync`` instance sets no stage count, so the
+       partition stays release 3.0's as built only if ``reset_sync`` keeps a
+       default of two stages in the release's RTL copy.
+     - note
+     - The plan states that the default stays two and the top's four
+       instances set three.
+     - equivalence of the partition's netlist against the release's RTL
+       copy (planned)
+   * - H12
+     - Latency and burst rate: no added stage lies on the tag-write to
+       verdict path or on the search. The copy with release 4.0's stage
+       counts measures 315 cycles of latency and 263 cycles a burst at
+       7.69 ns.
+     - note
+     - None.
+     - testbench ``latency`` and ``workload`` runs
+   * - H13
+     - Resets at their minimum length: ``rst_n`` (20 ns) clears every stage
+       of every synchronizer at once, the 16-cycle pulses (123 ns at
+       7.69 ns) hold both sides of each FIFO in reset together for 12
+       ``frame_clk`` cycles, every pointer synchronizer is cleared by its
+       own domain's reset, and the partition's ready outputs stay 0 until
+       its own synchronizer releases, two core cycles after the top's core
+       logic. At the start of a ``core_reset`` pulse ``frame_ready`` falls
+       only at the fourth ``frame_clk`` edge (third in release 3.0); bytes
+       taken until then enter the input FIFO, which the pulse does not
+       clear, and the ingress discards them up to the next start, so no
+       port takes a transfer into logic in reset.
+     - note
+     - The interface's reset table may add that ``frame_ready`` falls up to
+       4 ``frame_clk`` cycles after a ``core_reset`` pulse begins.
+     - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs

@@ -675,3 +675,80 @@ chip gives the frozen chip's messages and counters, as release 1.0's does. The
 register map, the SPI protocol, the links and the contention outcomes are
 those of release 1.0; ``POSITION_RULE`` gains no bit and keeps its reset
 value and its landing and shadow-load timing, which hold for both rules.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 130 MHz grade's chip (release 3.0) with more
+synchronizer stages, so that the synchronizer MTBF meets its aim at the slow
+corner at -40 C as well as at 125 C (plan, section Release 4.0). Its register
+map, links, resets and function are those of release 3.0, and ``core_clk``
+may run at 7.69 ns. What differs at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 4.0
+     - Release 3.0
+   * - Nibbles after ``msg_ready`` falls
+     - the FPGA must accept up to 5 further nibbles: over every phase of the
+       fall at the pin against ``frame_clk``, at most 5 nibbles with
+       ``msg_valid`` at 1 leave the pins after it. Nibbles on the board when
+       the FPGA lowers ``msg_ready`` come on top: an FPGA that lowers it on
+       a rising ``msg_clk`` edge receives at most 5 after that edge while
+       ``msg_clk``'s trace, its own ``msg_clk``-to-``msg_ready`` delay and
+       ``msg_ready``'s trace together stay below 13.86 ns (slow corner), and
+       6 up to 23.86 ns
+     - up to 4; at most 4 after the FPGA's edge up to 23.91 ns
+   * - SPI write landing
+     - at the fifth rising ``core_clk`` edge after SCLK edge 39, or the
+       sixth when the first comes too soon to sample the request: more than
+       4 and at most 6 core cycles after edge 39 (30.8 to 46.1 ns at
+       7.69 ns)
+     - more than 3 and at most 5 (23.1 to 38.5 ns)
+   * - Configuration write in mid-search
+     - used by that search when its edge 39 comes more than 6 core cycles
+       before the shadow load, by the next when less than 5 before it, or
+       later; free between
+     - more than 5; less than 4
+   * - ``CONTROL`` pulse end
+     - at most 22 core cycles (169.2 ns) after its edge 39, so a ``CONTROL``
+       read, served after edge 7 of a later transfer at least 425 ns after
+       that edge, still reads 0
+     - at most 21 (161.5 ns)
+   * - SPI armed after ``rst_n`` rises
+     - within 5 core cycles (38.5 ns), the recovery time and the pads'
+       delay, inside the 50 ns that ``spi_cs_n`` must stay high after
+       ``rst_n`` rises
+     - within 4 (30.8 ns)
+   * - Domain resets after their request ends
+     - each reset synchronizer has three stages: the core logic leaves reset
+       at the third rising ``core_clk`` edge after ``rst_n`` rises or a
+       ``core_reset`` or ``link_reset`` pulse ends (the fourth where the first
+       comes within the recovery time), 15.4 to 23.1 ns after ``rst_n``
+       rises, and the link logic at the third rising ``frame_clk`` edge, 20
+       to 30 ns after it
+     - second edge
+   * - ``frame_ready`` after a reset
+     - rises 4 ``frame_clk`` cycles after the link logic, or after
+       ``core_reset`` the core logic, has left reset (5 where its synchronizer
+       resolves late); falls up to 4 ``frame_clk`` cycles after a
+       ``core_reset`` pulse begins
+     - 3 cycles
+   * - ``frame_ready`` free count
+     - 8 free entries by the write side's count, whose copy of the read
+       pointer passes four ``frame_clk`` stages; the sender rule (stop within
+       8 ``frame_clk`` cycles of the fall) is unchanged
+     - two stages
+
+The minimum lengths at the pins are unchanged: ``rst_n`` low for at least
+20 ns, which clears every stage of every synchronizer at once, and
+``spi_cs_n`` high for at least 50 ns between transfers and after ``rst_n``
+rises. A transfer may still begin in the first cycle after a reset ends, and
+the reset table (section Resets at the ports) holds as written. The core sees
+a frame-link byte, a freed output queue entry, a ``spi_cs_n`` edge and an SPI
+request one core cycle later than release 3.0, and the link logic sees a
+change of ``msg_ready`` and a freed input FIFO entry two ``frame_clk`` cycles
+later, and a newly queued message one cycle later.

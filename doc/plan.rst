@@ -2242,3 +2242,267 @@ partition, a static drop of 0.570 % at the top and 0.031 % in the
 partition, 0.595 % on the worst rail across both levels, and a worst current
 density of 38.7 % of the limit, on a Metal1 rail in the west leg (runs
 grade-02 and grade-03).
+
+Release 4.0
+-----------
+
+Release 4.0 is the 130 MHz grade's chip with more synchronizer stages, so
+that the chip's synchronizer MTBF meets the 1e6-year aim at the slow corner,
+1.08 V, at -40 C as well as at 125 C (review finding G1). Its function,
+register map, floorplan, pad ring, bond pads and partition are release 3.0's;
+its one RTL change is the patch ``eco/release-4.0/60_sync_stages_rtl.patch``,
+applied after the grade's to the same copy of the RTL. The interface keeps
+every promise of release 3.0 but one: the FPGA must accept up to 5 further
+nibbles after it lowers ``msg_ready``, where release 3.0 promised 4. The
+windows that the added stages move are listed below and in the interface
+specification, section Release 4.0.
+
+Every crossing lies at the top. The partition's only synchronizer,
+``u_reset_sync``, takes ``core_rst_n`` from the top's core reset
+synchronizer, whose last stage changes on ``core_clk`` (through the test
+bypass mux), so its release is timed as recovery on ``core_clk`` and cannot
+go metastable; the partition's other inputs come from ``core_clk`` flops of
+the top or from static configuration. The partition is therefore release
+3.0's ``frame_engine_130mhz`` as built and signed off, views and all.
+
+Synchronizer stages
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 13 13 14
+
+   * - Crossing
+     - Clocks
+     - Release 3.0
+     - Release 4.0
+     - Added flops
+   * - Input FIFO write pointer (``u_frame_rx.g_write_pointer_sync``, 5 bits)
+     - ``frame_clk`` into ``core_clk``
+     - 3
+     - 4
+     - 5
+   * - Output queue read pointer (``u_out_queue.g_read_pointer_sync``, 3 bits)
+     - ``frame_clk`` into ``core_clk``
+     - 3
+     - 4
+     - 3
+   * - SPI request toggle (``u_spi_regs.u_request_sync``)
+     - ``spi_sclk`` into ``core_clk``
+     - 3
+     - 4
+     - 1
+   * - ``spi_cs_n`` (``u_spi_regs.u_cs_sync``)
+     - pad into ``core_clk``
+     - 3
+     - 4
+     - 1
+   * - Input FIFO read pointer (``u_frame_rx.g_read_pointer_sync``, 5 bits)
+     - ``core_clk`` into ``frame_clk``
+     - 2
+     - 4
+     - 10
+   * - ``msg_ready`` (``u_msg_tx.u_ready_sync``)
+     - pad into ``frame_clk``
+     - 2
+     - 4
+     - 2
+   * - Output queue write pointer (``u_out_queue.g_write_pointer_sync``,
+       3 bits)
+     - ``core_clk`` into ``frame_clk``
+     - 2
+     - 3
+     - 3
+   * - Core reset state for ``frame_ready`` (``u_frame_rx.u_core_running_sync``)
+     - ``core_clk`` into ``frame_clk``
+     - 2
+     - 3
+     - 1
+   * - Reset synchronizers of ``rst_n``, ``core_reset`` and ``link_reset``
+       (``u_clock_reset``, four)
+     - pad and ``core_clk`` into ``core_clk`` and ``frame_clk``
+     - 2
+     - 3
+     - 4
+   * - SPI acknowledge toggle (``u_spi_regs.u_spi_shifter.u_acknowledge_sync``)
+     - ``core_clk`` into ``spi_sclk``
+     - 2
+     - 2
+     - 0
+
+``sync_cell`` takes 2, 3 or 4 stages (parameter ``STAGES``) and
+``reset_sync`` 2 or 3; the added stages are ``g_third.stage3`` (three
+stages) or ``g_fourth.stage3`` and ``g_fourth.stage4`` (four). The release
+adds 30 flops. The SPI acknowledge keeps two stages: SCLK's 50 ns period
+gives it 47.8 ns of resolution time.
+
+Synchronizer MTBF at 125 C and -40 C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model is that of section Synchronizer MTBF at 130 MHz, with three
+changes:
+
+* At -40 C the regeneration constants are those measured there, 0.3159 and
+  0.4512 ns with the 1 fF allowance (``mos_ss``, 1.08 V), against 0.1256 and
+  0.1542 ns at 125 C.
+* The kit has no slow Liberty at -40 C, so each resolution time there is
+  derived from the 125 C one: the part of the stages' time that the paths
+  use, ``n T - t_r`` for ``n`` periods between the first and the last stage,
+  grows by the cold-to-hot ratio ``r`` of cell delay, and
+  ``t_r(-40 C) = n T - r (n T - t_r(125 C))``. ``r`` is the largest of three
+  ratios measured with ngspice at ``mos_ss`` and 1.08 V: the first stage's
+  clock to output, its setup time and the delay of a chain of the kit's
+  inverters; a ratio below 1 earns no credit.
+* The window ``T_w`` is 1.3 times Liberty's setup plus hold at both
+  temperatures (review finding G19), since Liberty characterizes them at a
+  push-out of the clock to output.
+
+As before, only the time between the first and the last stage counts: the
+slack after the last stage, and the later stages' own master half cycles,
+earn nothing. The resolution times at 125 C are the setup slacks of the
+stage-to-stage paths in the sign-off timing of release 4.0's layout.
+
+Cycle effects of the added stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronizer of N stages shows a change at its output N or N + 1 rising
+edges of its clock after the change reaches its first stage: N when the
+first edge samples it, N + 1 when the change comes too close to the first
+edge and the first stage resolves to the old value. Each added stage thus
+moves a window by one cycle of the capturing clock, and the timings below
+follow.
+
+* SPI write landing. The request passes four ``core_clk`` stages and the
+  register takes the new value at the next edge: at the fifth rising
+  ``core_clk`` edge after SCLK edge 39, or at the sixth, more than 4 and at
+  most 6 core cycles after edge 39 (30.8 to 46.1 ns at 7.69 ns; release 3.0:
+  more than 3 and at most 5). A write completes even if ``spi_cs_n`` rises
+  first, as before.
+* Contention table. A configuration write whose edge 39 comes more than 6
+  core cycles before a search's shadow load is used by that search, one
+  whose edge 39 comes less than 5 core cycles before it, or later, takes
+  effect at the next search, and between the two the outcome is free
+  (release 3.0: more than 5, less than 4). A ``CONTROL`` write lands at most
+  6 core cycles after its edge 39 and its 16-cycle pulse ends at most 22
+  core cycles (169.2 ns) after that edge, so a ``CONTROL`` read, served only
+  after edge 7 of a later transfer at least 425 ns after it, still reads 0.
+  The other rows of the table (interface specification, section Contention)
+  count in core cycles from the landing or from core events and hold as
+  written.
+* Reads. A read's request, raised at edge 7, lands within 6 core cycles
+  (46.1 ns), and its data and acknowledge are taken at the landing edge
+  itself; the acknowledge must reach its first SCLK stage by edge 13, 300 ns
+  after edge 7 at 20 MHz, since the second stage feeds the load of data bit
+  31 at edge 15 (review finding H7).
+* Armed flag. The chip-select synchronizer is cleared by ``rst_n`` at the
+  pad and its four stages take the high ``spi_cs_n`` at the first four
+  ``core_clk`` edges after ``rst_n`` rises, or at the second to fifth when
+  the first comes within the recovery time. The flag takes it at the next
+  edge, and its own reset, released by the three-stage system reset
+  synchronizer at the third or fourth edge, is off by then. The sixth edge
+  is needed only where the first edge after ``rst_n`` rises falls within
+  the recovery time, so the SPI is armed within 5 core cycles (38.5 ns)
+  of ``rst_n`` rising, plus the recovery time and the difference between
+  ``rst_n``'s pad-to-flop delay and the core clock's insertion, inside the
+  50 ns that ``spi_cs_n`` must stay high after ``rst_n`` rises before the
+  first transfer (review finding H5). Four stages meet the MTBF aim, and
+  a fifth is not needed.
+* Resets. ``rst_n`` clears every stage of every synchronizer at once, so its
+  minimum length at the pins stays 20 ns whatever the stage count. Its
+  release reaches each domain through a three-stage reset synchronizer: the
+  core logic leaves reset at the third rising ``core_clk`` edge after
+  ``rst_n`` rises, 15.4 to 23.1 ns after it (the fourth, plus the recovery
+  time, where the first edge falls within the recovery time), and the link
+  logic at the third rising ``frame_clk`` edge, 20 to 30 ns after it, one
+  edge later than in release 3.0 (review finding H6). A ``core_reset`` or
+  ``link_reset`` pulse (16 core cycles from its landing) holds its domain
+  until the third edge after the pulse ends. The ports show the end of a
+  reset as before (interface specification, section Resets at the ports):
+  ``frame_ready`` rises four ``frame_clk`` cycles after the link logic, or
+  after ``core_reset`` the core logic, has left reset (three stages and the
+  ready register; five where the core reset state resolves late), and falls
+  up to four ``frame_clk`` cycles after a ``core_reset`` pulse begins; bytes
+  taken until then enter the input FIFO, which that pulse does not clear,
+  and the ingress discards them up to the next start (review finding H13).
+  A transfer may begin in the first cycle after a reset ends. ``reset_sync``
+  keeps a default of two stages, which the partition's ``u_reset_sync``
+  takes, and the top's four instances set three (review finding H11).
+* ``frame_ready`` and the input FIFO. ``frame_ready`` is 1 while the input
+  FIFO holds at most 8 entries by its write side's count, against a depth
+  of 16, so that the sender's 8 cycles after the fall (4 bytes) always find
+  room. A byte stays in that count from its write until the core's read
+  pointer, moved when the core takes it, has passed back through the read
+  pointer's synchronizer. While the ingress takes bytes freely, that is at
+  most 5 core cycles for the write pointer's four stages and the pop, and
+  4 ``frame_clk`` cycles for the read pointer's four stages: 78.5 ns,
+  against 68.5 ns in release 3.0 (review finding H9). Bytes arrive at most
+  every 20 ns, so the count stays at 4 or less while the ingress takes
+  bytes, 4 entries below the threshold. The count grows only while the
+  ingress holds a complete burst for a busy search, as in every release. At
+  exactly 263 core cycles a burst the search ends in the same few cycles as
+  the next burst completes, the ingress waits at most 5 core cycles and the
+  count stays at 4, so ``frame_ready`` does not fall; a faster average rate
+  than the search's fills the FIFO, and ``frame_ready`` then falls as
+  specified, at 261 cycles a burst one entry sooner than with release 3.0's
+  stages (review simulation of the workload case with bursts every 263, 262
+  and 261 core cycles, review finding H9).
+* Latency and burst rate. No added stage lies on the tag-write-to-verdict
+  latency or on the search that sets the burst rate. The core sees a
+  frame-link byte, a freed output queue entry, a chip-select edge and an SPI
+  request one core cycle later; the link logic sees ``msg_ready`` and a freed
+  input FIFO entry two ``frame_clk`` cycles later and a newly queued message
+  one cycle later. The testbench measures 315 cycles of latency (of 320) and 263
+  cycles a burst (of 288) at 7.69 ns with release 4.0's RTL, as with release
+  3.0's.
+
+``msg_ready`` and the 5-nibble promise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``msg_ready`` fall at its pin at time ``t``. It reaches the first stage's
+D pin ``d_in`` later, and the first stage takes it at the first rising
+``frame_clk`` edge ``k`` whose clock arrives there (latency ``L_1``) at least a
+setup time ``t_s`` after it, or at edge ``k + 1`` when it resolves late. The
+fourth stage shows the fall from edge ``k + 3`` (``k + 4``), so ``send`` is
+0 and the falling-edge flops beside the south pads launch ``msg_valid`` at 0
+from the falling edge ``k + 3.5`` (``k + 4.5``) on. The last nibble with
+``msg_valid`` at 1 is launched at the falling edge ``k + 2.5`` (``k + 3.5``)
+and leaves the pin ``L_f + d_q`` after that edge, with ``L_f`` the falling
+flops' clock latency and ``d_q`` their clock to output and the output pad.
+The nibbles that leave the pins after ``t`` are those launched from the
+first falling edge ``j + 0.5`` with ``(j + 0.5) T + L_f + d_q > t``. Over every
+phase of ``t`` against ``frame_clk`` (``T`` = 10 ns) their number is at most::
+
+   N + 1   when  D = L_f + d_q + d_in + t_s - L_1  lies between T/2 and 3T/2
+   N       when  D < T/2
+
+with ``N`` = 4 stages, the late resolution included: a fall that resolves
+late is one that came at the latest phase for edge ``k``, from which one
+nibble fewer leaves after it. At the slow corner the routed layout gives
+``L_f + d_q`` = 7.326 ns (``msg_valid`` and ``msg_data`` into the 10 pF of
+the board), ``d_in`` = 1.064 ns, ``t_s`` = 0.376 ns and ``L_1`` = 1.221 ns,
+so ``D`` = 7.545 ns; at the fast corner ``D`` = 3.173 ns (run rev4-02,
+``make rev4-msg-stop``, which reads the sign-off runs' netlists and
+parasitics). So at most 5 nibbles leave the pins after ``msg_ready`` falls at
+the slow corner and at most 4 at the fast corner, over every phase of the
+fall, and ``D`` may grow by 7.455 ns before a sixth can leave. With
+release 3.0's two stages the same count is 3 against the promise of 4.
+
+The promise counts at the chip's pins. Nibbles already on the board when
+the FPGA lowers ``msg_ready`` come on top at the FPGA (review finding H3).
+An FPGA that lowers ``msg_ready`` on a rising ``msg_clk`` edge ``m`` samples
+nibble ``j`` at ``msg_clk`` edge ``j + 1`` (the message link's output timing,
+which sign-off holds), and the first stage takes the fall at edge ``k`` with
+``(k - m) T >= L_mc + R + d_in + t_s - L_1``, where ``L_mc`` is ``msg_clk``'s
+delay from ``frame_clk`` to its pin (5.917 ns at the slow corner, latest)
+and ``R`` the FPGA's loop: ``msg_clk``'s trace, its own ``msg_clk``-to-
+``msg_ready`` delay and ``msg_ready``'s trace. It receives ``N + k - m - 1``
+nibbles after edge ``m``, so at most 5 while ``R`` stays below
+``2 T - (L_mc + d_in + t_s - L_1)`` = 13.86 ns at the slow corner (17.40 ns
+at the fast), and 6 up to 23.86 ns; release 3.0 gave 4 up to 23.91 ns. An
+FPGA that lowers ``msg_ready`` at any phase receives at most 5 while the
+traces of ``msg_ready`` and of the data stay below ``1.5 T - D`` = 7.46 ns
+(release 3.0: 17.48 ns). The release keeps the promise at the pins and sets
+no limit on the board; these figures are what an FPGA designer needs to size
+the receive buffer (``make rev4-msg-stop`` prints them at both corners). Nothing on the stop
+path can give a cycle back: the launch flops are the falling-edge flops that
+the requirements fix, and ``send`` already reaches them in the half period.
