@@ -35,6 +35,7 @@ include flow/goslarite_chip_eco/rules.mk
 include flow/goslarite_chip_eco2/rules.mk
 include flow/goslarite_chip_rev2/rules.mk
 include flow/grade_130mhz/rules.mk
+include flow/goslarite_chip_rev4/rules.mk
 include scripts/rules.mk
 include flow/handoff/rules.mk
 

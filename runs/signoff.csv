@@ -103,3 +103,18 @@ goslarite_chip_rev2,setup_slack_ns,0
 goslarite_chip_rev2,synth_cells,14890
 goslarite_chip_rev2,timed_endpoints,19765
 goslarite_chip_rev2,wire_length_um,1.63883e+06
+goslarite_chip_rev4,bench_cycles_per_burst,263
+goslarite_chip_rev4,bench_verdict_latency,315
+goslarite_chip_rev4,cell_area_um2,405244
+goslarite_chip_rev4,core_area_um2,4.25142e+06
+goslarite_chip_rev4,die_area_um2,7.6608e+06
+goslarite_chip_rev4,excepted_endpoints,5185
+goslarite_chip_rev4,exceptions,27
+goslarite_chip_rev4,hold_slack_ns,0.122784
+goslarite_chip_rev4,max_delays_ns,65.88
+goslarite_chip_rev4,period_ns,7.69
+goslarite_chip_rev4,power_mw,47.1781
+goslarite_chip_rev4,setup_slack_ns,0
+goslarite_chip_rev4,synth_cells,14910
+goslarite_chip_rev4,timed_endpoints,20006
+goslarite_chip_rev4,wire_length_um,1.64806e+06

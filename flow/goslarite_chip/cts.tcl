@@ -111,8 +111,9 @@ if {[info exists ::env(PARTITION_CLOCK_OFFSETS)]} {
     # the partition's own registers known from its routed netlist: its pin is placed for the least
     # spread of both levels flat, which puts the partition's registers ahead of the top's, since its
     # falling-edge flops take the clock pad's slow falling edge
+    set extra_delays [expr {[info exists ::env(PARTITION_CLOCK_EXTRA_DELAYS)] ? $::env(PARTITION_CLOCK_EXTRA_DELAYS) : 0}]
     lassign [place_partition_clock core_clk [read_partition_offsets $::env(PARTITION_CLOCK_OFFSETS)] \
-        $partition_delay_cell 12] partition_tap partition_delays flat_worst
+        $partition_delay_cell 12 $extra_delays] partition_tap partition_delays flat_worst
 } else {
     # a stand-in partition: its pin meets the mean of the top's boundary registers
     while {$partition_delays < 12 && [llength $boundary_pins]} {

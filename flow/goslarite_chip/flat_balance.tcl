@@ -363,8 +363,9 @@ proc top_latencies {clock} {
 # the partition's clock pin: a chain of delay buffers from a net of the core tree's path above it (the
 # top's registers timed again for each, since a tap loads the tree),
 # the pair of tap and length that gives the least flat spread. The chain grows one buffer at a time,
-# each length tried on every tap, until two lengths running give no better spread
-proc place_partition_clock {clock offsets cell most_delays} {
+# each length tried on every tap, until two lengths running give no better spread. A flow may keep extra buffers
+# past the best length, where the placement estimate is known to read the top's registers early
+proc place_partition_clock {clock offsets cell most_delays {extra 0}} {
     set partition [[block] findInst u_frame_engine]
     set pin_term [$partition findITerm $clock]
     set taps {}
@@ -411,8 +412,17 @@ proc place_partition_clock {clock offsets cell most_delays} {
             break
         }
     }
-    # the chain cut back to the best length, its head on the best tap
+    # the chain cut back to the best length and the extra buffers, its head on the best tap
     lassign $best worst tap length
+    if {$extra} {
+        set length [expr {min($length + $extra, $most_delays)}]
+        while {[llength $chain] < $length} {
+            set name partition_clock_delay_[expr {[llength $chain] + 1}]
+            insert_buffer -buffer_cell $cell -load_pins [get_pins u_frame_engine/$clock] -buffer_name $name -net_name $name
+            lappend chain [[net_driver [$pin_term getNet]] getInst]
+        }
+        puts "partition clock: $extra delay buffers kept past the best length, $length in all"
+    }
     if {[llength $chain] > $length} {
         set keep [expr {$length ? [[[lindex $chain [expr {$length - 1}]] findITerm X] getNet] : $tap}]
         $pin_term disconnect

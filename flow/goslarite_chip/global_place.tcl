@@ -318,6 +318,12 @@ foreach {group_name spares_per_master} $spare_plan {
 global_connect
 set_dont_touch [get_cells spare_*]
 
+# release 4.0 keeps each synchronizer's stages together
+if {[info exists ::env(SYNC_STAGES_TOGETHER)] && $::env(SYNC_STAGES_TOGETHER)} {
+    source [file join [file dirname [info script]] sync_place.tcl]
+    place_sync_chains
+}
+
 estimate_parasitics -placement
 save_stage
 report_stage

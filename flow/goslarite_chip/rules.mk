@@ -114,10 +114,11 @@ chip-grid: $(CHIP_BUILD)/grid/$(CHIP).odb
 
 # global placement, then spare gates in the match group
 $(CHIP_STAMPS)/global_place.sha: $(CHIP_BUILD)/grid/$(CHIP).odb FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON)
+	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/global_place.tcl $(CHIP_COMMON) \
+		$(if $(CHIP_GLOBAL_PLACE_ENV),$(CHIP_FLOW)/sync_place.tcl --setting="$(CHIP_GLOBAL_PLACE_ENV)")
 
 $(CHIP_BUILD)/global_place/$(CHIP).odb: $(CHIP_STAMPS)/global_place.sha
-	$(call chip_stage,global_place,$(CHIP_FLOW)/global_place.tcl)
+	$(call chip_stage,global_place,$(CHIP_FLOW)/global_place.tcl,$(CHIP_GLOBAL_PLACE_ENV))
 
 chip-global-place: $(CHIP_BUILD)/global_place/$(CHIP).odb
 
@@ -268,8 +269,9 @@ chip-signoff: $(CHIP_BUILD)/final/$(CHIP).gds
 
 # every level from a clean checkout to GDS, the partition first, then the sign-off of each, the ECO on the routed top,
 # release 1.1's metal-only change on the ECO chip, release 2.0's base-layer revision, the 130 MHz grade's partition
-# and chip, and the own checks on the frozen chip, the ECO chip, the release 1.1 chip, the release 2.0 chip and the
-# grade chip; each runs even where an earlier one fails, and any failure fails the target
+# and chip, release 4.0's chip, and the own checks on the frozen chip, the ECO chip, the release 1.1 chip, the
+# release 2.0 chip, the grade chip and the release 4.0 chip; each runs even where an earlier one fails, and any
+# failure fails the target
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -280,11 +282,13 @@ signoff:
 	$(MAKE) --no-print-directory rev2-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-fe-all || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory rev4-signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory rev2-checks || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory rev4-checks || status=1; \
 	exit $$status
 
 # picture of the routed top; doc/goslarite_chip_routed.png is a copy of it

@@ -20,6 +20,8 @@ REV2_BONDPAD := $(REV2_BUILD)/bondpad/bondpad_70x74
 REV2_FLOORPLAN_CHECKS ?= $(REV2_FLOW)/floorplan_checks.toml
 # the patched copy of the RTL that the top is built from: release 1.1's
 REV2_SOURCE ?= $(ECO2_BUILD)
+# settings that a later release adds to the tree stage's
+REV2_CTS_EXTRA ?=
 # the global route stage routes the repaired netlist whole again (run rev2-01)
 REV2_GLOBAL_ROUTE_AGAIN ?= 1
 
@@ -34,7 +36,7 @@ REV2_MAKE = $(MAKE) --no-print-directory CHIP_BUILD=$(REV2_BUILD) CHIP_RTL_DIR=$
 	CHIP_FLOORPLAN_INPUTS="$(CHIP_FLOW)/floorplan.py" \
 	CHIP_EXTRA_MACRO_LEFS=$(REV2_BONDPAD).lef CHIP_EXTRA_GDS=$(REV2_BONDPAD).gds \
 	CHIP_FLOORPLAN_CHECKS=$(REV2_FLOORPLAN_CHECKS) CHIP_GLOBAL_ROUTE_ENV=GLOBAL_ROUTE_AGAIN=$(REV2_GLOBAL_ROUTE_AGAIN) \
-	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=$(REV2_LATCH_REACH) BALANCE_DELAY_CELL=sg13g2_buf_1"
+	CHIP_CTS_ENV="BALANCE_NEAR_NETS=$(REV2_BALANCE_REACH) BALANCE_PULL_LATCHES=$(REV2_LATCH_REACH) BALANCE_DELAY_CELL=sg13g2_buf_1$(if $(REV2_CTS_EXTRA), $(REV2_CTS_EXTRA))"
 
 .PHONY: $(addprefix rev2-,$(REV2_STAGES))
 $(foreach stage,$(REV2_STAGES),$(eval rev2-$(stage): $(REV2_SOURCE)/applied.json $(REV2_BONDPAD).lef ; $$(REV2_MAKE) chip-$(stage)))

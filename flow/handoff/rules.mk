@@ -122,5 +122,8 @@ handoff-frame_engine_130mhz:
 
 $(eval $(call handoff_chip,goslarite_chip_130mhz,$(GRADE_BUILD),make grade-final,$(GRADE_FE_BUILD)/views))
 
+# release 4.0: its chip on the grade partition's views, at 7.69 ns like the grade's
+$(eval $(call handoff_chip,goslarite_chip_rev4,$(REV4_BUILD),make rev4-final,$(GRADE_FE_BUILD)/views))
+
 handoff: handoff-frame_engine handoff-goslarite_chip handoff-goslarite_chip_eco handoff-goslarite_chip_eco2 \
-	handoff-goslarite_chip_rev2 handoff-frame_engine_130mhz handoff-goslarite_chip_130mhz
+	handoff-goslarite_chip_rev2 handoff-frame_engine_130mhz handoff-goslarite_chip_130mhz handoff-goslarite_chip_rev4
