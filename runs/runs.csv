@@ -34,3 +34,4 @@ grade-02-partition,2026-12-25,frame_engine_130mhz,sign-off (PASS with --record; 
 grade-03-chip,2026-12-25,goslarite_chip_130mhz,sign-off (PASS with --record),0.000,0.000,0.088,11,0,401451
 grade-04-mtbf-cold,2026-12-25,goslarite_chip_130mhz,synchronizer MTBF study at -40 C (no design change),,,,,,
 signoff-clean-06,2026-12-25,all levels and release 3.0,sign-off (PASS all seven; own checks pass),0.000,0.000,0.018,,0,
+rev4-01-mtbf,2026-12-25,goslarite_chip_rev4,synchronizer MTBF at 125 C and -40 C (no design change),,,,,,

@@ -318,7 +318,8 @@ pad-ring-room-cases: pad-ring-room-no-seal pad-ring-room-short pad-ring-room-mov
 checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
 	check-reset-xcheck
 
-# synchronizer MTBF of release 2.0 and the 130 MHz grade, against both sign-off runs' timing
+# synchronizer MTBF of releases 2.0, 3.0 and 4.0 at 125 C and -40 C, against the sign-off runs' timing; only
+# the table's aim_grades (release 4.0) must meet the aim
 MTBF = $(PYTHON) scripts/mtbf.py
 MTBF_CASES := $(CHECKS_BUILD)/mtbf
 
@@ -326,13 +327,21 @@ MTBF_CASES := $(CHECKS_BUILD)/mtbf
 check-mtbf:
 	$(MTBF) --check-timing
 
-# the table alone passes, and a copy that names a cell the Liberty lacks fails
+# the table alone passes, a copy that names a cell the Liberty lacks fails, and a copy that gives release 4.0
+# (at both clocks) release 3.0's stage counts and resolution times fails at -40 C alone
 check-mtbf-cases:
 	mkdir -p $(MTBF_CASES)
 	$(MTBF) > $(MTBF_CASES)/good.log
 	sed 's/sg13g2_sdfrbpq_1/sg13g2_sdfrbpq_9/g' scripts/mtbf_crossings.toml > $(MTBF_CASES)/bad_cell.toml
 	! $(MTBF) --crossings $(MTBF_CASES)/bad_cell.toml > $(MTBF_CASES)/bad_cell.log 2>&1
 	grep -q "^FAIL mtbf: .*no cell (sg13g2_sdfrbpq_9)" $(MTBF_CASES)/bad_cell.log
+	sed -e '/^at\."release 4\.0/d' \
+		-e 's/^at\."release 3\.0" = \(.*\)$$/&\nat."release 4.0" = \1\nat."release 4.0 at 118 MHz" = \1/' \
+		scripts/mtbf_crossings.toml > $(MTBF_CASES)/release_3_stages.toml
+	test "$$(grep -c '^at\."release 4\.0" = { stages = 3,' $(MTBF_CASES)/release_3_stages.toml)" -eq 4
+	! $(MTBF) --crossings $(MTBF_CASES)/release_3_stages.toml > $(MTBF_CASES)/release_3_stages.log 2>&1
+	grep -q "^FAIL mtbf: release 4.0, -40 C: chip MTBF .* below the aim" $(MTBF_CASES)/release_3_stages.log
+	! grep -q "^FAIL mtbf: release 4.0, 125 C" $(MTBF_CASES)/release_3_stages.log
 
 # the reset release bench on a copy of the reset synchronizer whose first stage is stuck at 1, a mutant that the
 # top's bench leaves alive at 7.69 ns: the bench must fail
