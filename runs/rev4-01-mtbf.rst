@@ -149,3 +149,25 @@ characterized. The 118 MHz figures rest on no layout. The first stages' clock to
 still taken from release 2.0's layout. The data rates are the same upper bounds as before. Release 4.0's
 figures are from the sign-off timing of the layout built during this run, and ``make check-mtbf`` fails
 if a later layout changes a resolution time by more than 0.0005 ns.
+
+After the review
+----------------
+
+Review finding H2 found two rows of the table too low. ``spi_cs_n``'s rate assumed a select of at least 8
+SCLK periods, but a select may be cut before its first edge and no shortest low time is specified, so
+the table now takes two changes in each 50 ns of high time (4.0e7 a second); and the release of
+``rst_n`` into the chip-select synchronizer, which ``rst_n`` clears while ``spi_cs_n`` is high, joined
+the table as a reset-release row with the chip select's stages. ``python3 scripts/mtbf.py
+--check-timing`` then gives release 4.0 3.3e6 years at -40 C and 130 MHz (both constants may grow by
+3 %), 7.1e6 at 118 MHz, and 1.0e34 and 3.6e38 years at 125 C; release 3.0 keeps 2.0e14 and 3.9e-4
+years, and release 2.0 has 7.3e9 and 9.4e-6.
+
+Review finding H1 asked for the figure at the layout's own supply. ``python3 scripts/mtbf.py
+--measure-tau --supply 1.0736 --temperature -40`` (1.0736 V, release 3.0's worst rail, 0.595 % below
+1.08 V; release 4.0's own split is 0.699 %) gives 0.2940 / 0.4069 ns from the netlist alone and
+0.3374 / 0.4843 ns with the allowance, 6.8 and 7.3 % above the figures at 1.08 V. With them
+(``--tau-cold 0.3374 0.4843``) release 4.0 has 1.5e5 years at -40 C and 130 MHz and 3.8e5 years at
+118 MHz, below the aim; at 125 C it keeps 1.0e34 years. The aim as stated, at 1.08 V at the flops, is
+met; at the supply that the grid leaves the flops it is not, and the cold supply drop stays outside the
+model.
+
