@@ -2362,6 +2362,238 @@ slack after the last stage, and the later stages' own master half cycles,
 earn nothing. The resolution times at 125 C are the setup slacks of the
 stage-to-stage paths in the sign-off timing of release 4.0's layout.
 
+MTBF in years at the slow corner, 1.08 V, from ``python3 scripts/mtbf.py
+--check-timing`` (``make check-mtbf``) on release 4.0's sign-off timing (run
+rev4-02); a crossing's figure counts all its bits. ``spi_cs_n`` is taken at
+two changes in each 50 ns of high time, since a select may be cut before its
+first edge and no shortest low time is specified, and the release of
+``rst_n`` into the chip-select synchronizer, which ``rst_n`` clears, is a
+crossing of its own (review finding H2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 5 6 15 9 8 8 7 7 7 7
+
+   * - Crossing
+     - Bits
+     - Stages
+     - Clocks
+     - Data rate (1/s)
+     - t_r at 125 C (ns)
+     - t_r at -40 C (ns)
+     - 130 MHz, 125 C
+     - 130 MHz, -40 C
+     - 118 MHz, 125 C
+     - 118 MHz, -40 C
+   * - Input FIFO write pointer
+     - 5
+     - 4
+     - ``frame_clk`` into ``core_clk``
+     - 5.0e7
+     - 20.03
+     - 19.79
+     - 1.5e45
+     - 9.3e6
+     - 7.2e51
+     - 2.2e9
+   * - Input FIFO read pointer
+     - 5
+     - 4
+     - ``core_clk`` into ``frame_clk``
+     - 5.0e7
+     - 26.84
+     - 26.59
+     - 1.7e65
+     - 1.3e14
+     - 1.7e65
+     - 1.3e14
+   * - Output queue write pointer
+     - 3
+     - 3
+     - ``core_clk`` into ``frame_clk``
+     - 1.7e6
+     - 17.95
+     - 17.78
+     - 4.3e41
+     - 1.3e7
+     - 4.3e41
+     - 1.3e7
+   * - Output queue read pointer
+     - 3
+     - 4
+     - ``frame_clk`` into ``core_clk``
+     - 1.7e6
+     - 20.14
+     - 19.91
+     - 9.1e46
+     - 3.6e8
+     - 4.4e53
+     - 8.7e10
+   * - ``msg_ready``
+     - 1
+     - 4
+     - pad into ``frame_clk``
+     - 1.0e8
+     - 26.91
+     - 26.67
+     - 1.3e65
+     - 7.7e13
+     - 1.3e65
+     - 7.7e13
+   * - Core reset state for ``frame_ready``
+     - 1
+     - 3
+     - ``core_clk`` into ``frame_clk``
+     - 9.8e5
+     - 17.91
+     - 17.75
+     - 5.3e41
+     - 1.9e7
+     - 5.3e41
+     - 1.9e7
+   * - SPI request toggle
+     - 1
+     - 4
+     - ``spi_sclk`` into ``core_clk``
+     - 2.2e6
+     - 20.21
+     - 19.98
+     - 1.1e47
+     - 3.3e8
+     - 5.3e53
+     - 7.9e10
+   * - ``spi_cs_n``
+     - 1
+     - 4
+     - pad into ``core_clk``
+     - 4.0e7
+     - 20.27
+     - 20.04
+     - 8.9e45
+     - 2.1e7
+     - 4.3e52
+     - 5.0e9
+   * - Release of ``rst_n`` into the chip-select synchronizer
+     - 1
+     - 4
+     - pad into ``core_clk``
+     - 1
+     - 20.27
+     - 20.04
+     - 1.0e54
+     - 2.4e15
+     - 5.0e60
+     - 5.9e17
+   * - SPI acknowledge toggle
+     - 1
+     - 2
+     - ``core_clk`` into ``spi_sclk``
+     - 2.2e6
+     - 47.80
+     - 47.62
+     - 1.4e139
+     - 4.6e44
+     - 1.4e139
+     - 4.6e44
+   * - Release of ``link_reset``
+     - 1
+     - 3
+     - ``core_clk`` into ``frame_clk``
+     - 4.9e5
+     - 17.99
+     - 17.83
+     - 5.7e42
+     - 1.4e8
+     - 5.7e42
+     - 1.4e8
+   * - Release of ``rst_n`` (three reset synchronizers)
+     - 3
+     - 3
+     - pad into ``core_clk``
+     - 3
+     - 13.41
+     - 13.25
+     - 1.0e34
+     - 1.7e8
+     - 3.6e38
+     - 7.5e9
+   * - Release of ``rst_n`` (link reset synchronizer)
+     - 1
+     - 3
+     - pad into ``frame_clk``
+     - 1
+     - 17.99
+     - 17.83
+     - 2.8e48
+     - 7.0e13
+     - 2.8e48
+     - 7.0e13
+   * - Chip
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1.0e34
+     - 3.3e6
+     - 3.6e38
+     - 7.1e6
+
+MTBF in years at the slow corner, 1.08 V. The 118 MHz columns take release 4.0's resolution times at
+7.69 ns plus, for each stage after the first, the longer period less its 3 % setup uncertainty
+(0.7566 ns on ``core_clk``), with no layout at 8.47 ns. At -40 C the resolution time is
+(stages - 1) T - 1.0795 ((stages - 1) T - t_r at 125 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 34 12 12
+
+   * - Release
+     - Core clock
+     - Synchronizer stages
+     - 125 C (years)
+     - -40 C (years)
+   * - Release 4.0
+     - 130 MHz
+     - 4 into ``core_clk``, on ``msg_ready`` and on the input FIFO read pointer; 3 on the output queue write pointer, the core reset state and in the four reset synchronizers; 2 on the SPI acknowledge
+     - 1.0e34
+     - 3.3e6
+   * - Release 4.0, resolution times derived
+     - 118 MHz
+     - as release 4.0
+     - 3.6e38
+     - 7.1e6
+   * - Release 3.0 (130 MHz grade)
+     - 130 MHz
+     - 3 into ``core_clk``, 2 elsewhere
+     - 2.0e14
+     - 3.9e-4
+   * - Release 2.0
+     - 118 MHz
+     - 2
+     - 7.3e9
+     - 9.4e-6
+
+Release 4.0 meets the aim at both temperatures, at 130 and at 118 MHz. At
+-40 C its margin is thin: both constants may grow by only 3 % (5 % at
+118 MHz) before the chip falls below the aim, set by the input FIFO's write
+pointer, ``spi_cs_n``, the output queue's write pointer and the core reset
+state. Measured at 1.0736 V, release 3.0's worst rail, the cold constants are
+0.3374 and 0.4843 ns, 7 % higher, and the chip has 1.5e5 years at -40 C and
+130 MHz (3.8e5 at 118 MHz), below the aim (review finding H1, run rev4-01).
+The aim is stated at 1.08 V at the flops, as the decision for this release
+takes it; the supply drop when cold, local variation of the loop devices,
+ageing and the skewed corners stay outside the model, and any of them can
+take more than the 3 %. One more stage on each crossing that sets the
+figure (a fifth on the input FIFO's write pointer and on ``spi_cs_n``, whose
+armed flag would then be set within 6 core cycles, and a fourth on the
+output queue's write pointer and the core reset state; 10 flops, none on the
+message link's promise) would leave the release of ``link_reset`` and the
+output queue's read pointer to set it, a few million years at the worst
+rail by an estimate with the same model (not laid out); that choice belongs
+to the payload's systems.
+
 Cycle effects of the added stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
