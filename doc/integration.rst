@@ -775,6 +775,50 @@ grade-03. The timing views and the ``func`` constraints are at 7.69 ns, the ``sh
 50 ns; the chip's views read the grade partition's. The views leave out what the other levels' leave
 out (below).
 
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0's chip with more synchronizer stages (interface specification, section
+Release 4.0). At the package it is release 3.0, and so release 2.0: the same die, pads, leads, bond pad
+cells and bonding table (``make rev4-bonding-check``), on the grade's partition as built. ``core_clk``
+may run at 7.69 ns, and the frame link, SPI and scan keep their timing. A receiver built to release
+3.0's interface must change the following.
+
+- The message link's FPGA must accept up to 5 nibbles after it lowers ``msg_ready``, not 4. The count
+  holds at the chip's pins over every phase of the fall. Nibbles on the board come on top: an FPGA that
+  lowers ``msg_ready`` on a rising ``msg_clk`` edge receives at most 5 after that edge while
+  ``msg_clk``'s trace, its own ``msg_clk``-to-``msg_ready`` delay and ``msg_ready``'s trace together
+  stay below 13.86 ns at the chip's slow corner, and 6 up to 23.86 ns; release 3.0 gave at most 4 up
+  to 23.91 ns. A receive buffer sized for 4 overflows.
+- An SPI write lands more than 4 and at most 6 core cycles after its SCLK edge 39 (30.8 to 46.1 ns), one
+  cycle later than in release 3.0. A configuration write is used by a search whose shadow load comes
+  more than 6 core cycles after its edge 39 and by the next when less than 5; a ``CONTROL`` pulse ends
+  at most 169.2 ns after its edge 39. Software that writes thresholds just before a burst and counts on
+  the search using them needs one core cycle more of lead.
+- The SPI is armed within 5 core cycles of ``rst_n`` rising, plus the recovery time and the pads'
+  delay (38.5 ns and a fraction), inside the 50 ns that ``spi_cs_n`` must stay high before the first
+  transfer; the 50 ns rule is unchanged.
+- Each domain leaves reset one clock edge later: the core logic 15.4 to 23.1 ns after ``rst_n`` rises,
+  the link logic 20 to 30 ns after it. ``frame_ready`` rises 4 ``frame_clk`` cycles after the link
+  logic, or after ``core_reset`` the core logic, has left reset (3 in release 3.0), and falls up to 4
+  cycles after a ``core_reset`` pulse begins. The reset minimum lengths are unchanged: ``rst_n`` low
+  for 20 ns, ``spi_cs_n`` high for 50 ns.
+- The core sees a frame-link byte one core cycle later, so a burst's tag write follows its last nibble
+  by one more core cycle than in release 3.0; the latency (315 of 320 cycles) and the sustained rate
+  (263 of 288 cycles a burst) are those of release 3.0.
+- The scan chains are release 4.0's own (``build/goslarite_chip_rev4/stitch/chains.txt``): 2,115 to
+  2,116 flops, of which 1,139 each in the partition, so a full load or unload takes 2,116 clocks. The
+  tester's procedure (section Scan chains) is unchanged.
+- ``AGE_PERIOD`` keeps the grade's reset value and meaning (section 130 MHz grade).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff-goslarite_chip_rev4`` builds release 4.0's views into
+``build/handoff/goslarite_chip_rev4/`` with the files and names of the other levels, on the grade
+partition's views (``make handoff-frame_engine_130mhz``); its timing views and ``func`` constraints are at
+7.69 ns.
+
 What the views leave out
 ------------------------
 
