@@ -756,8 +756,14 @@ a run that does not exist yet.
        latches (none has faster loops) and worked the stage counts: every
        set that meets the aim at -40 C raises ``msg_ready``'s promise to 5
        nibbles or adds a board limit, which is for the payload's systems to
-       decide.
-     - run grade-04; decision open
+       decide. Decided for release 4.0: four stages on the crossings into
+       ``core_clk``, on ``msg_ready`` and on the input FIFO's read pointer,
+       three on the other crossings into ``frame_clk`` and in the reset
+       synchronizers, and a stop promise of 5 nibbles; release 4.0 has
+       3.3e6 years at -40 C and 130 MHz with the window factor of G19 and
+       the cold derating (run rev4-01). Releases 1.0 to 3.0 stay below the
+       aim at -40 C (own row in ``signoff/pending``).
+     - run grade-04; runs rev4-01 and rev4-02, ``make check-mtbf``
    * - G2
      - The row path's +0.224 ns is timed at 1.08 V flat. The standard cells'
        delay grows about 1.5 % for each 1 % of supply lost, so static IR drop
@@ -781,8 +787,15 @@ a run that does not exist yet.
        placement, with the capture flops beside their macros; why it falls
        by 0.3 ns was not analysed. The top balances to the grade partition's
        own views. Listed as an open item; the fallback is the tree stage's
-       latch and branch steps with a tighter bar.
-     - ``make grade-checks`` (flat clock report, run grade-03)
+       latch and branch steps with a tighter bar. Analysed for release 4.0
+       (run rev4-02): release 2.0's partition tree held a slow
+       ``sg13g2_buf_2`` at its third level (0.49 ns with the next level),
+       which the grade's tree lacks; the insertion swings by about 0.3 ns
+       with the placement. The top's tree stage read the flat spread 0.07
+       to 0.08 ns low, and release 4.0 keeps one more delay buffer before
+       the partition's clock pin: 0.389 ns, margin 0.111 ns.
+     - ``make grade-checks`` (flat clock report, run grade-03); ``make
+       rev4-checks`` (run rev4-02)
    * - G4
      - The locked testbench passes with both the two-stage and the
        three-stage RTL at 7.69 ns, so it does not test the grade's moved
@@ -901,8 +914,10 @@ a run that does not exist yet.
        it; Liberty's setup and hold are characterized at a push-out of clock
        to output, so the zero-push-out window may be about 1.3 times wider.
      - note
-     - Reworded in the specification; the factor is within G1's study.
-     - planned
+     - Reworded in the specification; release 4.0's model takes the window
+       as 1.3 times Liberty's setup plus hold at both temperatures, for
+       every release in the table.
+     - ``make check-mtbf`` (run rev4-01)
    * - G20
      - ``AGE_PERIOD``'s reset value 720,000 is 6.245 s at 8.47 ns but 5.670 s
        at 7.69 ns, so entries stop matching 9 % sooner in the grade (39.69 to
@@ -971,17 +986,14 @@ way), and gate-level or timed simulation.
        works -40 C at 1.08 V only, though its section Synchronizer MTBF at
        130 MHz shows the constants' dependence on supply.
      - major
-     - The specification gives the -40 C figures at the layout's worst rail
-       too, as it does at 125 C, and says whether the aim holds there. If it
-       must, a fourth stage on the output queue's write pointer and on the
-       core reset state into ``frame_clk`` and a fifth on the input FIFO's
-       write pointer (9 more flops) give 3.2e6 years at 1.0736 V on the
-       second estimate; each moves one more window by a cycle (a queued
-       message seen by the link, ``frame_ready``'s rise after a reset, a
-       frame-link byte seen by the core). Otherwise the aim is stated at
-       1.08 V at the flops and the rail drop is listed as left out.
-     - the release's MTBF check on its sign-off timing, at 1.08 V and at the
-       worst rail's supply (planned)
+     - Partly done: the specification gives the -40 C figure at 1.0736 V as
+       well, 1.5e5 years against the aim (run rev4-01), and states the
+       aim at 1.08 V at the flops, as the release's decision takes it;
+       the cold supply drop stays outside the model. One more stage on
+       each of the four crossings that set the figure (10 flops) is left
+       to the payload's systems. Open.
+     - run rev4-01 (``python3 scripts/mtbf.py --measure-tau --supply 1.0736
+       --temperature -40`` and ``--tau-cold``); ``make check-mtbf``
    * - H2
      - Rates and crossings of the MTBF table. ``spi_cs_n``'s 4.4e6 changes a
        second assume a select of at least 8 SCLK periods, but a transfer may
@@ -999,11 +1011,12 @@ way), and gate-level or timed simulation.
        recovery path) and the reset rows' windows (recovery plus removal,
        0.047 to 0.049 ns with the 1.3 factor) need nothing.
      - note
-     - The table takes ``spi_cs_n`` at the rate that the shortest select
-       allows, or the interface gives a shortest ``spi_cs_n`` low time, and
-       adds the ``rst_n`` release into the chip-select synchronizer. The
-       output queue's rate may stay as a bound.
-     - the release's MTBF check (planned)
+     - Done: the table takes ``spi_cs_n`` at two changes in each 50 ns of high
+       time (4.0e7 a second) and adds the release of ``rst_n`` into the
+       chip-select synchronizer as a reset-release row; the chip has
+       3.3e6 years at -40 C (3.8e6 before). The output queue's rate
+       stays as a bound.
+     - ``make check-mtbf`` (run rev4-01)
    * - H3
      - ``msg_ready``: the derivation is right, at most ``N`` +
        floor(``D``/``T`` + 1/2) nibbles leave the pins after the fall, and
@@ -1021,14 +1034,17 @@ way), and gate-level or timed simulation.
        interface's row counts at the chip's pins and gives the FPGA no
        figure.
      - major
-     - The interface's row states the FPGA's allowance: at most 5 nibbles
-       reach the FPGA after it lowers ``msg_ready`` while the delay of
-       ``msg_ready`` from the FPGA's pin to the chip's pin plus that of
-       ``msg_clk`` and ``msg_data`` back stay below 15 ns less ``D`` at the
-       slow corner (the margin that the plan gives before a sixth nibble),
-       and 6 beyond that.
-     - static timing of ``D`` at both corners (run rev4-02, planned); the
-       testbench cannot see it (zero delay gives at most 4)
+     - Done: the specification and the interface give the FPGA's side from the
+       routed layout: lowering ``msg_ready`` on a ``msg_clk`` edge it
+       receives at most 5 nibbles while its loop (``msg_clk``'s trace,
+       its own delay, ``msg_ready``'s trace) stays below 13.86 ns at the
+       slow corner, 6 up to 23.86 ns (release 3.0: 4 up to 23.91 ns);
+       lowering it at any phase, at most 5 while the traces stay below
+       7.46 ns. The release keeps the promise at the pins and sets no
+       board limit, as decided; the figures are open for the payload's
+       systems.
+     - ``make rev4-msg-stop`` (static timing of the routed layout at both
+       corners, run rev4-02)
    * - H4
      - At the fast corner the output pad takes about 1.8 ns into 10 pF
        (kit's fast I/O Liberty) against 4.3 ns at slow, so ``D`` there is
@@ -1036,10 +1052,9 @@ way), and gate-level or timed simulation.
        fall. The plan's sentence that both ``D`` lie between 5 and 15 ns may
        then be false, though the promise holds.
      - note
-     - The plan writes that both ``D`` lie below 15 ns and gives the count
-       at each corner (5 at slow, 4 where ``D`` is below 5 ns), with the
-       margin taken from the slow corner.
-     - static timing of ``D`` (run rev4-02, planned)
+     - Done: ``D`` is 7.545 ns at the slow corner and 3.173 ns at the fast,
+       which gives at most 5 and 4 nibbles; the specification says so.
+     - ``make rev4-msg-stop`` (run rev4-02)
    * - H5
      - Armed flag: the sixth edge is needed only when the first edge after
        ``rst_n`` falls within the recovery window, so the flag is set within
@@ -1055,11 +1070,8 @@ way), and gate-level or timed simulation.
        reason for stopping ``spi_cs_n`` at four stages is wrong, though four
        meet the aim.
      - minor
-     - The plan's armed-flag item says "within five core cycles (38.5 ns)
-       plus the recovery time and the difference between ``rst_n``'s
-       pad-to-flop delay and the core clock's insertion" and replaces the
-       sentence on a fifth stage with "four stages meet the aim"; the
-       interface's row reads "within 5 core cycles (38.5 ns)".
+     - Done as proposed in the specification and the interface; four stages on
+       ``spi_cs_n`` meet the aim.
      - testbench ``resets`` run (first write after ``rst_n`` with 50 ns
        high; passes on these stage counts)
    * - H6
@@ -1075,12 +1087,7 @@ way), and gate-level or timed simulation.
        every simulated phase (three for release 3.0), not "at the earliest
        five".
      - minor
-     - In the plan's Resets item, "(15.4 to 23.1 ns)", "(20 to 30 ns)" and
-       "four ``frame_clk`` cycles after the link logic or the core logic
-       leaves reset, or five where the core reset state resolves late"; the
-       interface's ``frame_ready`` row reads "rises 4 ``frame_clk`` cycles
-       after the link and core logic have left reset (5 where its
-       synchronizer resolves late)".
+     - Done as proposed in the specification and the interface.
      - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs
        (pass on these stage counts)
    * - H7
@@ -1097,9 +1104,7 @@ way), and gate-level or timed simulation.
        stage by edge 13, 300 ns after edge 7 at 20 MHz, since the second
        stage feeds the load at edge 15.
      - note
-     - The plan's Reads item reads "its data and acknowledge are taken at
-       the landing edge (46.1 ns) ... well before edge 13, the last that
-       can take the acknowledge for the load at edge 15".
+     - Done as proposed in the specification.
      - testbench ``registers`` run (passes on these stage counts)
    * - H8
      - The plan's and the interface's sentence on cycle effects says the
@@ -1108,7 +1113,7 @@ way), and gate-level or timed simulation.
        which carries a queued message. A sent message frees an entry, which
        the core sees through the read pointer, already listed.
      - note
-     - "a newly queued message one cycle later" in both.
+     - Done in both.
      - none needed
    * - H9
      - ``frame_ready`` and the input FIFO: the claim holds. With bursts
@@ -1126,11 +1131,8 @@ way), and gate-level or timed simulation.
        at most 4 bytes, as simulated); release 3.0's 60.8 ns does not follow
        the plan's own count (68.5 ns).
      - note
-     - The plan says that at exactly 263 cycles a burst the ingress's wait
-       does not grow, and the next burst's first byte comes 63 core cycles
-       after the previous one's last, so the FIFO holds at most 4 entries;
-       a faster average rate than the search's fills it, and
-       ``frame_ready`` then falls as specified.
+     - Done: the specification takes the review's count (78.5 ns, at most 4
+       entries) and its simulation at 263, 262 and 261 cycles a burst.
      - review simulation at 263, 262 and 261 cycles a burst; testbench
        ``workload`` run
    * - H10
@@ -1154,10 +1156,10 @@ way), and gate-level or timed simulation.
        partition stays release 3.0's as built only if ``reset_sync`` keeps a
        default of two stages in the release's RTL copy.
      - note
-     - The plan states that the default stays two and the top's four
-       instances set three.
-     - equivalence of the partition's netlist against the release's RTL
-       copy (planned)
+     - Done: the specification states that the default stays two and the top's
+       four instances set three; sign-off's ``levels`` check finds the
+       grade partition's own run of the same GDS.
+     - run rev4-02 (``equiv`` and ``levels``)
    * - H12
      - Latency and burst rate: no added stage lies on the tag-write to
        verdict path or on the search. The copy with release 4.0's stage
@@ -1179,6 +1181,6 @@ way), and gate-level or timed simulation.
        clear, and the ingress discards them up to the next start, so no
        port takes a transfer into logic in reset.
      - note
-     - The interface's reset table may add that ``frame_ready`` falls up to
-       4 ``frame_clk`` cycles after a ``core_reset`` pulse begins.
+     - Done: the interface's Release 4.0 table gives ``frame_ready``'s fall up
+       to 4 cycles after a ``core_reset`` pulse begins.
      - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs
