@@ -361,9 +361,52 @@ check-reset-release-mutant:
 	grep -q '^FAIL ' $(RESET_MUTANT)/run.log
 	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT)/run.log
 
+# the same bench with three stages expected, on release 4.0's reset synchronizer as patched and on two broken
+# copies of it: the copy as patched must pass, and each broken copy must fail. The first broken copy resets its
+# first stage to 1, which releases as the draw's surviving stuck first stage does, and the second bypasses the
+# third stage; both release one edge early
+RESET_MUTANT_REV4 := $(CHECKS_BUILD)/reset_release_mutant_rev4
+RESET_MUTANT_REV4_CASES := as_patched first_stage_set third_stage_bypassed
+
+# $(call reset_mutant_rev4_run,CASE): build the bench on the case's copy and run it at 7.69 ns
+reset_mutant_rev4_run = \
+	sed 's|^$(REV4_BUILD)/rtl/reset_sync.sv$$|$(RESET_MUTANT_REV4)/$(1)/reset_sync.sv|' tb/unit/clock_reset_rev4.f \
+		> $(RESET_MUTANT_REV4)/$(1)/files.f && \
+	grep -q '^$(RESET_MUTANT_REV4)/$(1)/reset_sync.sv$$' $(RESET_MUTANT_REV4)/$(1)/files.f && \
+	verilator --binary --timing --timescale-override 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--top-module clock_reset_tb -f $(RESET_MUTANT_REV4)/$(1)/files.f -j 4 -Mdir $(RESET_MUTANT_REV4)/$(1)/obj \
+		-o clock_reset_tb > $(RESET_MUTANT_REV4)/$(1)/build.log 2>&1 && \
+	{ $(RESET_MUTANT_REV4)/$(1)/obj/clock_reset_tb +period_ns=7.69 +reset_stages=3 > $(RESET_MUTANT_REV4)/$(1)/run.log \
+		2>&1; echo $$? > $(RESET_MUTANT_REV4)/$(1)/status; } && \
+	grep -q '^reset synchronizer stages expected: 3$$' $(RESET_MUTANT_REV4)/$(1)/run.log
+
+.PHONY: check-reset-release-mutant-rev4
+check-reset-release-mutant-rev4: rev4-rtl
+	rm -rf $(RESET_MUTANT_REV4) && mkdir -p $(addprefix $(RESET_MUTANT_REV4)/,$(RESET_MUTANT_REV4_CASES))
+	cp $(REV4_BUILD)/rtl/reset_sync.sv $(RESET_MUTANT_REV4)/as_patched/reset_sync.sv
+	sed "s/stage1 <= 1'b0;/stage1 <= 1'b1;/" $(REV4_BUILD)/rtl/reset_sync.sv \
+		> $(RESET_MUTANT_REV4)/first_stage_set/reset_sync.sv
+	test "$$(diff $(REV4_BUILD)/rtl/reset_sync.sv $(RESET_MUTANT_REV4)/first_stage_set/reset_sync.sv | grep -c '^>')" -eq 1
+	sed 's/assign released = stage3;/assign released = stage2;/' $(REV4_BUILD)/rtl/reset_sync.sv \
+		> $(RESET_MUTANT_REV4)/third_stage_bypassed/reset_sync.sv
+	test "$$(diff $(REV4_BUILD)/rtl/reset_sync.sv $(RESET_MUTANT_REV4)/third_stage_bypassed/reset_sync.sv | grep -c '^>')" -eq 1
+	$(call reset_mutant_rev4_run,as_patched)
+	test "$$(cat $(RESET_MUTANT_REV4)/as_patched/status)" -eq 0
+	grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT_REV4)/as_patched/run.log
+	! grep -q '^FAIL ' $(RESET_MUTANT_REV4)/as_patched/run.log
+	$(call reset_mutant_rev4_run,first_stage_set)
+	grep -qE '^FAIL [a-z_]+ released at rising edge 2 after the request ended .*expected 3$$' \
+		$(RESET_MUTANT_REV4)/first_stage_set/run.log
+	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT_REV4)/first_stage_set/run.log
+	$(call reset_mutant_rev4_run,third_stage_bypassed)
+	grep -qE '^FAIL [a-z_]+ released at rising edge 2 after the request ended .*expected 3$$' \
+		$(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
+	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
+
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
-	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases check-reset-release-mutant
+	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases check-reset-release-mutant \
+	check-reset-release-mutant-rev4
 
 # release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
 # fails on the targets that it breaks and no others; it reads the placed DEF and never builds it

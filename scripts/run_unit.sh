@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 : "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
 # UNIT_CASES may point at another copy of tests/cases, relative to the repository
 cases=${UNIT_CASES:-tests/cases}
-out=build/unit
+# UNIT_OUT may put the builds and logs elsewhere
+out=${UNIT_OUT:-build/unit}
 mkdir -p "$out/logs"
 
 passed=0
@@ -114,6 +115,22 @@ if build clock_reset clock_reset_tb tb/unit/clock_reset.f; then
     done
 else
     build_failed clock_reset
+fi
+
+# the same on release 4.0's RTL copy, whose reset synchronizers have three stages
+rev4_list=tb/unit/clock_reset_rev4.f
+if ! make -s rev4-rtl > "$out/logs/rev4_rtl.log" 2>&1; then
+    record FAIL clock_reset_rev4 - "make rev4-rtl failed, see $out/logs/rev4_rtl.log"
+elif missing=$(grep '^build/' "$rev4_list" | while read -r file; do [ -f "$file" ] || echo "$file"; done) &&
+    [ -n "$missing" ]; then
+    record FAIL clock_reset_rev4 - "missing after make rev4-rtl: $(echo $missing)"
+elif build clock_reset_rev4 clock_reset_tb "$rev4_list"; then
+    for period in 8.47 7.69; do
+        run "clock_reset_rev4_$period" "$out/clock_reset_rev4/clock_reset_tb" "$count_pattern" "+period_ns=$period" \
+            +reset_stages=3
+    done
+else
+    build_failed clock_reset_rev4
 fi
 
 echo "all builds and runs took $((SECONDS - start)) s"
