@@ -1145,12 +1145,15 @@ way), and gate-level or timed simulation.
        message monitor allows 4 nibbles and passes in RTL, where ``D`` is
        0, so no simulation covers the fifth nibble.
      - minor
-     - The plan's release section lists the unit bench with the third edge
-       expected on release 4.0's RTL copy, the mutant check on the
-       three-stage ``reset_sync``, and states that the 5-nibble promise is
-       covered by static timing of ``D`` alone.
-     - unit bench of the reset synchronizers on the release's RTL
-       (planned)
+     - Done: the unit bench of the reset synchronizers takes the stage count
+       (``+reset_stages``) and runs on release 4.0's RTL copy with three
+       stages at both periods; ``make check-reset-release-mutant-rev4``
+       shows it failing on the first stage reset to 1 and on the third
+       stage bypassed. The 5-nibble promise rests on static timing of
+       ``D`` (``make rev4-msg-stop``), since the simulation has no pad
+       delays.
+     - ``scripts/run_unit.sh``, ``make check-reset-release-mutant-rev4`` (in
+       ``make checks-cases``), ``make rev4-msg-stop``
    * - H11
      - The partition's ``u_reset_sync`` instance sets no stage count, so the
        partition stays release 3.0's as built only if ``reset_sync`` keeps a
