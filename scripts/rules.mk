@@ -338,7 +338,7 @@ check-mtbf-cases:
 	sed -e '/^at\."release 4\.0/d' \
 		-e 's/^at\."release 3\.0" = \(.*\)$$/&\nat."release 4.0" = \1\nat."release 4.0 at 118 MHz" = \1/' \
 		scripts/mtbf_crossings.toml > $(MTBF_CASES)/release_3_stages.toml
-	test "$$(grep -c '^at\."release 4\.0" = { stages = 3,' $(MTBF_CASES)/release_3_stages.toml)" -eq 4
+	test "$$(grep -c '^at\."release 4\.0" = { stages = 3,' $(MTBF_CASES)/release_3_stages.toml)" -eq 5
 	! $(MTBF) --crossings $(MTBF_CASES)/release_3_stages.toml > $(MTBF_CASES)/release_3_stages.log 2>&1
 	grep -q "^FAIL mtbf: release 4.0, -40 C: chip MTBF .* below the aim" $(MTBF_CASES)/release_3_stages.log
 	! grep -q "^FAIL mtbf: release 4.0, 125 C" $(MTBF_CASES)/release_3_stages.log
