@@ -33,6 +33,17 @@ if {[info exists ::env(SCAN_PARTITION)] && $::env(SCAN_PARTITION) ne ""} {
     set partition_lengths [split [string map {{ } {}} $found] ,]
 }
 
+# the nearest flop to the end that is no synchronizer's first stage moves to the end, where synchronizers'
+# stages stand side by side and the last two flops may both be first stages
+proc last_not_first_stage {flops} {
+    for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $flops $index]]} {
+            return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+        }
+    }
+    return $flops
+}
+
 proc find_master {name} {
     foreach library [[ord::get_db] getLibs] {
         set master [$library findMaster $name]
@@ -211,10 +222,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set falling [lmap item $segment {if {[lindex $item 2]} {lindex $item 1} else continue}]
     set rising [lmap item $segment {if {![lindex $item 2]} {lindex $item 1} else continue}]
     if {[llength $rising] > 1 && [first_stage [lindex $rising end]]} {
-        set rising [lreplace $rising end-1 end [lindex $rising end] [lindex $rising end-1]]
+        set rising [last_not_first_stage $rising]
     }
     if {![llength $rising] && [first_stage [lindex $falling end]]} {
-        set falling [lreplace $falling end-1 end [lindex $falling end] [lindex $falling end-1]]
+        set falling [last_not_first_stage $falling]
     }
     set order [concat $falling $rising]
 
