@@ -403,10 +403,42 @@ check-reset-release-mutant-rev4: rev4-rtl
 		$(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
 	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
 
+# the SPI register unit bench on release 4.0's register file as patched and on a copy whose STATUS bit 0 reads
+# link_in_reset stuck at 0, a mutant that the top's bench leaves alive (no port can see the bit while the link
+# logic is in reset): the STATUS field checks must pass on the first and fail on the second. Two checks of
+# that bench read CONTROL during a pulse at a 4 ns SCLK, outside the specification's 20 MHz, and fail on the
+# register files of releases 3.0 and 4.0, whose SPI requests pass three and four stages (tb/README.rst); this
+# target judges the STATUS checks alone
+STATUS_MUTANT_REV4 := $(CHECKS_BUILD)/status_mutant_rev4
+
+# $(call status_mutant_rev4_run,CASE): build the unit bench on the case's copy and run it
+status_mutant_rev4_run = \
+	sed 's|^$(REV4_BUILD)/rtl/spi_regs.sv$$|$(STATUS_MUTANT_REV4)/$(1)/spi_regs.sv|' tb/unit/spi_regs_rev4.f \
+		> $(STATUS_MUTANT_REV4)/$(1)/files.f && \
+	grep -q '^$(STATUS_MUTANT_REV4)/$(1)/spi_regs.sv$$' $(STATUS_MUTANT_REV4)/$(1)/files.f && \
+	verilator --binary --timing --timescale-override 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--top-module spi_regs_tb -f $(STATUS_MUTANT_REV4)/$(1)/files.f -j 4 -Mdir $(STATUS_MUTANT_REV4)/$(1)/obj \
+		-o spi_regs_tb > $(STATUS_MUTANT_REV4)/$(1)/build.log 2>&1 && \
+	{ $(STATUS_MUTANT_REV4)/$(1)/obj/spi_regs_tb > $(STATUS_MUTANT_REV4)/$(1)/run.log 2>&1; true; } && \
+	grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(STATUS_MUTANT_REV4)/$(1)/run.log
+
+.PHONY: check-status-mutant-rev4
+check-status-mutant-rev4: rev4-rtl
+	rm -rf $(STATUS_MUTANT_REV4) && mkdir -p $(STATUS_MUTANT_REV4)/as_patched $(STATUS_MUTANT_REV4)/link_in_reset_0
+	cp $(REV4_BUILD)/rtl/spi_regs.sv $(STATUS_MUTANT_REV4)/as_patched/spi_regs.sv
+	sed "s/core_in_reset, link_in_reset};/core_in_reset, 1'b0};/" $(REV4_BUILD)/rtl/spi_regs.sv \
+		> $(STATUS_MUTANT_REV4)/link_in_reset_0/spi_regs.sv
+	test "$$(diff $(REV4_BUILD)/rtl/spi_regs.sv $(STATUS_MUTANT_REV4)/link_in_reset_0/spi_regs.sv | grep -c '^>')" -eq 1
+	$(call status_mutant_rev4_run,as_patched)
+	! grep -q '^FAIL .*STATUS' $(STATUS_MUTANT_REV4)/as_patched/run.log
+	$(call status_mutant_rev4_run,link_in_reset_0)
+	grep -q '^FAIL .*STATUS fields: read 0x[0-9a-f]*[02468ace], expected 0x[0-9a-f]*[13579bdf]$$' \
+		$(STATUS_MUTANT_REV4)/link_in_reset_0/run.log
+
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
 	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases check-reset-release-mutant \
-	check-reset-release-mutant-rev4
+	check-reset-release-mutant-rev4 check-status-mutant-rev4
 
 # release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
 # fails on the targets that it breaks and no others; it reads the placed DEF and never builds it
