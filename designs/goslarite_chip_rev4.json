@@ -78,9 +78,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=resets",
+      "+test=registers +also=spi_windows",
+      "+test=backpressure +also=msg_stop",
+      "+test=resets +also=reset_edges",
       "+test=reset_sweep",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review",

@@ -21,6 +21,11 @@ $(REV4_BUILD)/applied.json: $(REV4_STAMPS)/rtl.sha
 .PHONY: rev4-rtl
 rev4-rtl: $(REV4_BUILD)/applied.json
 
+# the release's own checks ride on runs of the same subject, since the sign-off takes twelve runs at most: msg_stop
+# after backpressure, reset_edges after resets and spi_windows after registers (eco/release-4.0/README.rst)
+REV4_PLUSARGS := --move 'backpressure"=backpressure +also=msg_stop"' --move 'resets"=resets +also=reset_edges"' \
+	--move 'registers"=registers +also=spi_windows"'
+
 # the configuration and design file, generated from the grade's; rev4-config-check fails where a committed copy
 # is out of step. The grade's third-stage crossing gives way to the release's own (crossings.toml)
 REV4_GENERATE = \
@@ -139,3 +144,39 @@ rev4-msg-stop-case:
 	! $(call MSG_STOP_RUN,--corner slow_1p08V_125C --promise 4) > $(REV4_CHECKS_BUILD)/msg_stop_case.log 2>&1
 	grep "^FAIL msg stop slow_1p08V_125C: up to 5 nibbles leave the pins after msg_ready falls, against a promise of 4" \
 		$(REV4_CHECKS_BUILD)/msg_stop_case.log
+
+# the release bench's own checks on wrong windows: each new test passes as the release states it and fails when
+# held to release 3.0's stop promise, to a sixth nibble's delay, to reset synchronizers of two stages, to an SPI
+# armed one edge early and to the frozen chip's write window. The bench's main process is one coroutine that the
+# compiler takes many minutes to optimize, so its file is compiled without optimization
+REV4_BENCH_CASES := $(BUILD)/rev4_bench_cases
+REV4_BENCH_MODELS = $(addprefix $(KIT_MODELS)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+# $(call rev4_bench_case,NAME,PLUSARGS): one run of the bench at 7.69 ns, its log in NAME.log; the bench ends
+# each run with BENCH PASS or BENCH FAIL
+rev4_bench_case = $(REV4_BENCH_CASES)/obj/goslarite_tb $(2) +period_ns=$(GRADE_PERIOD) > $(REV4_BENCH_CASES)/$(1).log 2>&1
+rev4_bench_passes = $(call rev4_bench_case,$(1),$(2)); grep -qx 'BENCH PASS' $(REV4_BENCH_CASES)/$(1).log
+rev4_bench_fails = $(call rev4_bench_case,$(1),$(2)); grep -qx 'BENCH FAIL' $(REV4_BENCH_CASES)/$(1).log && \
+	grep -qE '$(3)' $(REV4_BENCH_CASES)/$(1).log
+
+.PHONY: rev4-bench-cases
+rev4-bench-cases: rev4-rtl
+	@mkdir -p $(REV4_BENCH_CASES)
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+		--top-module goslarite_tb -Mdir $(REV4_BENCH_CASES)/obj -o goslarite_tb $(REV4_BENCH_MODELS) \
+		$(REV4_BUILD)/rtl/*.sv $(addprefix $(REV4_BUILD)/tb/,frame_link_driver.sv msg_link_monitor.sv spi_master.sv \
+		goslarite_tb.sv) > $(REV4_BENCH_CASES)/build.log 2>&1
+	main=$$(basename $$(ls -S $(REV4_BENCH_CASES)/obj/Vgoslarite_tb___024root__*.cpp | grep -v '__Slow\.cpp$$' | head -1) .cpp).o && \
+		printf 'OPT_FAST := -O1\nOPT_GLOBAL := -O1\n%s: private OPT_FAST := -O0\n%s: private VK_PCH_I_FAST := -include Vgoslarite_tb__pch.h\n' \
+		$$main $$main > $(REV4_BENCH_CASES)/obj/main.mk
+	cd $(REV4_BENCH_CASES)/obj && make -f Vgoslarite_tb.mk -f main.mk -j 3 goslarite_tb >> ../build.log 2>&1
+	$(call rev4_bench_passes,msg_stop,+test=msg_stop)
+	$(call rev4_bench_passes,reset_edges,+test=reset_edges)
+	$(call rev4_bench_passes,spi_windows,+test=spi_windows)
+	$(call rev4_bench_fails,late_nibbles_4,+test=msg_stop +late_nibbles=4,^ERROR [0-9]+ message link sent 5 nibbles after msg_ready fell$$)
+	$(call rev4_bench_fails,sixth_nibble,+test=msg_stop +msg_ready_delay_ns=15.5,^ERROR [0-9]+ message link sent 6 nibbles after msg_ready fell$$)
+	$(call rev4_bench_fails,reset_stages_2,+test=reset_edges +reset_stages=2,^ERROR [0-9]+ rst_n at [0-9.]+ ns: frame_ready rose at [0-9.]+ ns$(comma) expected)
+	$(call rev4_bench_fails,armed_cycles_4,+test=reset_edges +armed_cycles=4,^ERROR [0-9]+ rst_n at [0-9.]+ ns: register 0x04 written first after the reset)
+	$(call rev4_bench_fails,frozen_window,+test=spi_windows +used_before=4 +next_before=3,^ERROR [0-9]+ SLOT_WINDOW write [0-9.]+ core cycles after the last nibble: taken by the next search)
