@@ -403,6 +403,28 @@ check-reset-release-mutant-rev4: rev4-rtl
 		$(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
 	! grep -qE '^[0-9]+ passed, 0 failed$$' $(RESET_MUTANT_REV4)/third_stage_bypassed/run.log
 
+# release 4.0's bench on the synchronizer models of its tb/sync_random, in which each crossing may resolve one
+# edge later than the RTL does, with three seeds and with every crossing late (scripts/run_sync_random.sh)
+SYNC_RANDOM_OUT := $(BUILD)/sync_random
+SYNC_RANDOM_CASE_SEED := 101
+SYNC_RANDOM_CASE_LOG := $(SYNC_RANDOM_OUT)/logs/seed_$(SYNC_RANDOM_CASE_SEED)/test_backpressure_late_nibbles_4.log
+
+.PHONY: rev4-sync-random rev4-sync-random-case
+rev4-sync-random: rev4-rtl
+	scripts/run_sync_random.sh
+
+# the backpressure run, whose msg_ready moves at random, held to release 3.0's stop promise of 4 nibbles: where
+# msg_ready's synchronizer resolves late a fifth nibble follows the fall, so that run must fail on it and on
+# nothing else, and the same run held to 5 must pass
+rev4-sync-random-case: rev4-rtl
+	@mkdir -p $(SYNC_RANDOM_OUT)
+	! SYNC_RANDOM_SEEDS=$(SYNC_RANDOM_CASE_SEED) scripts/run_sync_random.sh "+test=backpressure +late_nibbles=4" \
+		"+test=backpressure +late_nibbles=5" > $(SYNC_RANDOM_OUT)/case.log 2>&1
+	grep -qx '1 passed, 1 failed' $(SYNC_RANDOM_OUT)/case.log
+	grep -qE '^seed $(SYNC_RANDOM_CASE_SEED) test=backpressure,late_nibbles=5 .* BENCH PASS$$' $(SYNC_RANDOM_OUT)/case.log
+	grep -qE '^ERROR [0-9]+ message link sent 5 nibbles after msg_ready fell$$' $(SYNC_RANDOM_CASE_LOG)
+	! grep '^ERROR ' $(SYNC_RANDOM_CASE_LOG) | grep -v ' message link sent 5 nibbles after msg_ready fell$$'
+
 # the SPI register unit bench on release 4.0's register file as patched and on a copy whose STATUS bit 0 reads
 # link_in_reset stuck at 0, a mutant that the top's bench leaves alive (no port can see the bit while the link
 # logic is in reset): the STATUS field checks must pass on the first and fail on the second. Two checks of

@@ -59,6 +59,8 @@ step check-floorplan-goslarite_chip_130mhz make grade-check-floorplan
 step rev4-config-check make rev4-config-check
 step function-goslarite_chip_rev4 bash -c "make rev4-rtl && signoff run signoff/goslarite_chip_rev4.toml \
     --only lock,design,bench -j 6 --out $out/signoff-function-goslarite_chip_rev4"
+step rev4-sync-random make rev4-sync-random SYNC_RANDOM_JOBS=6
+step rev4-sync-random-case make rev4-sync-random-case SYNC_RANDOM_JOBS=6
 step flow-goslarite_chip_rev4 make rev4-place
 step early-goslarite_chip_rev4 signoff run signoff/goslarite_chip_rev4.toml \
     --early build/goslarite_chip_rev4/global_place/goslarite_chip.def --out "$out/signoff-early-goslarite_chip_rev4"
