@@ -101,7 +101,7 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
      // sustained workload at the full link rate
      task automatic run_workload();
          int first;
-@@ -2157,4 +2189,627 @@
+@@ -2157,4 +2189,721 @@
          check_settled("POSITION_RULE at 1 again and written 0 in the search of part B");
      endtask
  
@@ -112,6 +112,8 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +    // write lands at the fifth rising core_clk edge after SCLK edge 39, its pulse lasts 16 core
 +    // cycles, the core logic leaves reset at the third core_clk edge after it, and frame_ready
 +    // follows four frame_clk edges after the later release (three stages and the ready register).
++    // Each synchronizer on the path may take one edge more where the change reaches its first stage
++    // within the setup time before an edge, or a release within the recovery time.
 +    localparam int RESET_KINDS = 5;
 +    localparam int RESET_IDLE_STEPS = 8;
 +    localparam int RESET_TRAFFIC_STEPS = 2;
@@ -131,6 +133,14 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +    realtime ready_times [$];
 +    logic    ready_levels [$];
 +    int      armed_cycles = 5;
++
++    // the first stage's recovery time (sg13g2_sdfrbpq_1, slow corner) and setup time, in which a
++    // release or a change may resolve late
++    real     recovery_ns = 0.4;
++    real     setup_ns = 0.4;
++
++    // SCLK edge 0 after the armed flag's deadline
++    localparam real ARMED_MARGIN_NS = 0.5;
 +
 +    always @(posedge core_clk) begin
 +        if (edge_record) begin
@@ -160,28 +170,27 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +
 +    // the n-th rising edge after t (the first is 1), or -1 where it has not come yet
 +    function automatic realtime edge_after(input realtime t, input int n, input bit frame);
-+        int seen;
-+        seen = 0;
-+        if (frame) begin
-+            foreach (frame_edges[i]) begin
-+                if (frame_edges[i] > t + 0.0005) begin
-+                    seen++;
-+                    if (seen == n) begin
-+                        return frame_edges[i];
-+                    end
-+                end
-+            end
-+        end else begin
-+            foreach (core_edges[i]) begin
-+                if (core_edges[i] > t + 0.0005) begin
-+                    seen++;
-+                    if (seen == n) begin
-+                        return core_edges[i];
-+                    end
-+                end
++        int low;
++        int high;
++        int middle;
++        int count;
++        count = frame ? frame_edges.size() : core_edges.size();
++
++        // first edge later than t, by bisection
++        low = 0;
++        high = count;
++        while (low < high) begin
++            middle = (low + high) / 2;
++            if ((frame ? frame_edges[middle] : core_edges[middle]) > t + 0.0005) begin
++                high = middle;
++            end else begin
++                low = middle + 1;
 +            end
 +        end
-+        return -1.0;
++        if (low + n - 1 >= count) begin
++            return -1.0;
++        end
++        return frame ? frame_edges[low + n - 1] : core_edges[low + n - 1];
 +    endfunction
 +
 +    // frame_ready's first change to level after t, or -1
@@ -194,31 +203,62 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        return -1.0;
 +    endfunction
 +
++    // the n-th edge after a change at t, or the (n+1)-th where late is set and the first edge comes
++    // within window of t; valid is cleared where late is set and it does not
++    function automatic realtime sync_edge(input realtime t, input int n, input bit frame, input bit late,
++                                          input real window, inout bit valid);
++        realtime first;
++        if (!late) begin
++            return edge_after(t, n, frame);
++        end
++        first = edge_after(t, 1, frame);
++        if (first < 0.0 || first - t > window) begin
++            valid = 1'b0;
++        end
++        return edge_after(t, n + 1, frame);
++    endfunction
++
 +    // frame_ready's edges after a reset that starts at start (rst_n released, or SCLK edge 39 of the
-+    // CONTROL write); an event that meets a clock edge in the same time step may be taken by it or not
-+    function automatic void ready_expected(input int kind, input realtime start, output realtime fall,
-+                                           output realtime rise);
++    // CONTROL write), with the synchronizers that late names resolving one edge late: bit 0 the SPI
++    // request, bit 1 the release into the link logic, bit 2 the release of rst_n into the core logic,
++    // bits 3 and 4 the core reset state's fall and rise; valid is cleared where that cannot happen
++    function automatic void ready_expected(input int kind, input realtime start, input int late,
++                                           output realtime fall, output realtime rise, output bit valid);
 +        realtime landing;
++        realtime pulse_end;
 +        realtime link_free;
 +        realtime core_free;
 +        realtime later;
++        valid = 1'b1;
++        fall = -1.0;
 +        if (kind == 0 || kind == 4) begin
-+            fall = -1.0;
-+            link_free = edge_after(start, reset_stages, 1'b1);
-+            rise = edge_after(link_free, ready_latency, 1'b1);
-+            return;
-+        end
-+        landing = edge_after(start, request_stages + 1, 1'b0);
-+        core_free = edge_after(landing, PULSE_CYCLES + reset_stages, 1'b0);
-+        link_free = edge_after(edge_after(landing, PULSE_CYCLES, 1'b0), reset_stages, 1'b1);
-+        if (kind == 2) begin
-+            fall = edge_after(landing, ready_latency, 1'b1);
-+            later = core_free;
++            valid = late[0] == 1'b0 && late[3] == 1'b0;
++            link_free = sync_edge(start, reset_stages, 1'b1, late[1], recovery_ns, valid);
++            core_free = sync_edge(start, reset_stages, 1'b0, late[2], recovery_ns, valid);
 +        end else begin
-+            fall = landing;
-+            later = kind == 1 ? link_free : (link_free > core_free ? link_free : core_free);
++            valid = late[2] == 1'b0;
++            landing = sync_edge(start, request_stages + 1, 1'b0, late[0], setup_ns, valid);
++            pulse_end = edge_after(landing, PULSE_CYCLES, 1'b0);
++            core_free = edge_after(landing, PULSE_CYCLES + reset_stages, 1'b0);
++            link_free = sync_edge(pulse_end, reset_stages, 1'b1, late[1], recovery_ns, valid);
++            if (kind == 2) begin
++                valid = valid && late[1] == 1'b0;
++                fall = sync_edge(landing, ready_latency, 1'b1, late[3], setup_ns, valid);
++            end else begin
++                valid = valid && late[3] == 1'b0;
++                fall = landing;
++            end
 +        end
-+        rise = edge_after(later, ready_latency, 1'b1);
++
++        // the core reset state's first stage is released by the link logic's reset, launched by a
++        // frame_clk edge, and then takes the core logic's release
++        if (kind == 2 || (kind != 1 && core_free > link_free)) begin
++            rise = sync_edge(core_free, ready_latency, 1'b1, late[4], setup_ns, valid);
++        end else begin
++            valid = valid && late[4] == 1'b0;
++            later = kind == 1 || link_free > core_free ? link_free : core_free;
++            rise = edge_after(later, ready_latency, 1'b1);
++        end
 +    endfunction
 +
 +    function automatic bit same_time(input realtime a, input realtime b);
@@ -235,42 +275,89 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        endcase
 +    endfunction
 +
++    function automatic bit has_text(input string text, input string part);
++        for (int i = 0; i + part.len() <= text.len(); i++) begin
++            if (text.substr(i, i + part.len() - 1) == part) begin
++                return 1'b1;
++            end
++        end
++        return 1'b0;
++    endfunction
++
++    // every combination of late resolutions, each with an event in the same time step as a clock edge
++    // taken by that edge or not
++    localparam int LATE_BITS = 5;
++
 +    task automatic check_ready_edges(input int kind, input realtime start, input bit traffic);
 +        realtime fall;
 +        realtime rise;
-+        realtime early_fall;
-+        realtime early_rise;
-+        realtime late_fall;
-+        realtime late_rise;
 +        realtime seen_fall;
 +        realtime seen_rise;
-+        ready_expected(kind, start - 0.02, early_fall, early_rise);
-+        ready_expected(kind, start + 0.02, late_fall, late_rise);
++        realtime first_fall;
++        realtime first_rise;
++        realtime earliest_rise;
++        string   other_falls;
++        string   other_rises;
++        string   text;
++        bit      valid;
++        bit      fall_matched;
++        bit      rise_matched;
++        ready_expected(kind, start, 0, first_fall, first_rise, valid);
++        earliest_rise = first_rise;
 +        ready_edges_checked++;
 +        if (kind == 0 || kind == 4) begin
++            seen_fall = -1.0;
 +            seen_rise = ready_change(start, 1'b1);
 +        end else begin
 +            ready_edges_checked++;
 +            seen_fall = ready_change(start, 1'b0);
 +            seen_rise = ready_change(seen_fall, 1'b1);
-+            if (!same_time(seen_fall, early_fall) && !same_time(seen_fall, late_fall)) begin
-+                fail($sformatf("frame_ready fell at %0.3f ns, expected %0.3f ns (SCLK edge 39 at %0.3f ns)",
-+                               seen_fall, late_fall, start));
++        end
++        fall_matched = 1'b0;
++        rise_matched = 1'b0;
++        other_falls = "";
++        other_rises = "";
++        for (int shift = -1; shift <= 1; shift += 2) begin
++            for (int late = 0; late < (1 << LATE_BITS); late++) begin
++                ready_expected(kind, start + 0.02 * real'(shift), late, fall, rise, valid);
++                if (valid) begin
++                    if (rise < earliest_rise) begin
++                        earliest_rise = rise;
++                    end
++                    text = $sformatf(" or %0.3f ns", fall);
++                    if (!same_time(fall, first_fall) && kind != 0 && kind != 4 && !has_text(other_falls, text)) begin
++                        other_falls = {other_falls, text};
++                    end
++                    text = $sformatf(" or %0.3f ns", rise);
++                    if (!same_time(rise, first_rise) && !has_text(other_rises, text)) begin
++                        other_rises = {other_rises, text};
++                    end
++                    if (kind == 0 || kind == 4 || same_time(seen_fall, fall)) begin
++                        fall_matched = 1'b1;
++                        if (same_time(seen_rise, rise)) begin
++                            rise_matched = 1'b1;
++                        end
++                    end
++                end
 +            end
++        end
++        if (!fall_matched) begin
++            fail($sformatf("frame_ready fell at %0.3f ns, expected %0.3f ns%s (SCLK edge 39 at %0.3f ns)",
++                           seen_fall, first_fall, other_falls, start));
 +        end
 +
 +        // in mid-traffic the input FIFO may hold more than 8 bytes when the reset ends
 +        if (traffic && kind == 2) begin
-+            if (seen_rise < early_rise - 0.0005) begin
-+                fail($sformatf("frame_ready rose at %0.3f ns, before %0.3f ns", seen_rise, early_rise));
++            if (seen_rise < earliest_rise - 0.0005) begin
++                fail($sformatf("frame_ready rose at %0.3f ns, before %0.3f ns", seen_rise, earliest_rise));
 +            end
-+        end else if (!same_time(seen_rise, early_rise) && !same_time(seen_rise, late_rise)) begin
++        end else if (fall_matched && !rise_matched) begin
 +            if (kind == 0 || kind == 4) begin
-+                fail($sformatf("frame_ready rose at %0.3f ns, expected %0.3f ns (rst_n released at %0.3f ns)",
-+                               seen_rise, late_rise, start));
++                fail($sformatf("frame_ready rose at %0.3f ns, expected %0.3f ns%s (rst_n released at %0.3f ns)",
++                               seen_rise, first_rise, other_rises, start));
 +            end else begin
-+                fail($sformatf("frame_ready rose at %0.3f ns, expected %0.3f ns (SCLK edge 39 at %0.3f ns)",
-+                               seen_rise, late_rise, start));
++                fail($sformatf("frame_ready rose at %0.3f ns, expected %0.3f ns%s (SCLK edge 39 at %0.3f ns)",
++                               seen_rise, first_rise, other_rises, start));
 +            end
 +        end
 +        last_ready_rise = seen_rise;
@@ -296,7 +383,7 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        realtime first;
 +        realtime target;
 +        realtime release_time;
-+        realtime first_core;
++        realtime armed_deadline;
 +        int value_written;
 +        what = reset_name(kind);
 +        if (traffic) begin
@@ -373,9 +460,10 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        slot = (slot + 7) % 2250;
 +
 +        // an SPI transfer in the first cycle after the reset: after rst_n, the select falls 50 ns after
-+        // the release on the link with traffic, and on the idle link just after the first core_clk edge
-+        // with SCLK edge 0 just after the edge that sets the armed flag; after a domain reset, the select
-+        // falls 1 ns after the core_clk edge at which the core logic leaves reset
++        // the release on the link with traffic, and on the idle link 1 ns after the core_clk edge at
++        // which the chip-select synchronizer's first stage takes the high select, with SCLK edge 0 just
++        // after the latest time that the specification gives the armed flag; after a domain reset, the
++        // select falls 1 ns after the core_clk edge at which the core logic leaves reset
 +        value_written = value;
 +        value++;
 +        if (kind == 0 || kind == 4) begin
@@ -383,12 +471,15 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +                u_spi.select_gap = 50.0;
 +                write_register(ADDRESS_HAMMING_MAX, 32'(16 + value_written % 40));
 +            end else begin
++                // the second edge where the first comes within the recovery time
 +                @(posedge core_clk);
-+                first_core = $realtime;
++                if ($realtime - start <= recovery_ns) begin
++                    @(posedge core_clk);
++                end
 +                #1.0;
 +                u_spi.select_gap = 0.0;
-+                u_spi.select_setup = first_core + real'(armed_cycles - 1) * core_period - $realtime
-+                                     - u_spi.half_period + 1.0;
++                armed_deadline = start + real'(armed_cycles) * core_period + recovery_ns;
++                u_spi.select_setup = armed_deadline + ARMED_MARGIN_NS - $realtime - u_spi.half_period;
 +                if (u_spi.select_setup < 0.0) begin
 +                    u_spi.select_setup = 0.0;
 +                end
@@ -431,6 +522,8 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        void'($value$plusargs("request_stages=%d", request_stages));
 +        void'($value$plusargs("reset_stages=%d", reset_stages));
 +        void'($value$plusargs("ready_latency=%d", ready_latency));
++        void'($value$plusargs("recovery_ns=%f", recovery_ns));
++        void'($value$plusargs("setup_ns=%f", setup_ns));
 +        load_probe();
 +        slot = 20;
 +        value = 1;
@@ -447,10 +540,11 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +
 +    // SPI windows. A SLOT_WINDOW write of 1 is swept over the end of a burst whose only match lies one
 +    // slot away: each copy fails alone and the two decode together, so the search used the write when
-+    // the second copy decodes. The shadow load follows the last nibble by 10.3 to 11.3 core cycles at
-+    // 7.69 ns (one frame_clk cycle to the input FIFO, four stages on its write pointer and six cycles
-+    // to the tag write), so a write whose SCLK edge 39 comes less than 4.3 core cycles after the last
-+    // nibble is more than 6 before the load and must be used, and one more than 6.3 after it must not.
++    // the second copy decodes. The shadow load follows the last nibble by 10.3 to 12.3 core cycles at
++    // 7.69 ns: one frame_clk cycle to the input FIFO, four or five core_clk edges on its write pointer
++    // (five where it resolves late) and six cycles to the tag write. A write whose SCLK edge 39 comes
++    // less than 4.3 core cycles after the last nibble is more than 6 before the earliest load and
++    // must be used, and one more than 7.3 after it is less than 5 before the latest and must not.
 +    localparam int WINDOW_PAUSE = 120;
 +    localparam int WINDOW_STEPS = 13;
 +    localparam int READ_STEPS = 12;
@@ -513,7 +607,7 @@ diff -ru a/tb/goslarite_tb.sv b/tb/goslarite_tb.sv
 +        logic [31:0] pattern;
 +        logic [31:0] data;
 +        shadow_early = frame_period / core_period + 9.0;
-+        shadow_late = shadow_early + 1.0;
++        shadow_late = shadow_early + 2.0;
 +        void'($value$plusargs("used_before=%f", used_before));
 +        void'($value$plusargs("next_before=%f", next_before));
 +        start_chip(100.0);

@@ -27,6 +27,10 @@ unchanged, and so is its layout: release 4.0 is built on the grade's partition.
        ``clock_reset``. The SPI acknowledge keeps two.
    * - ``70_release4_tb.patch``
      - the testbench of release 4.0 (section Release 4.0 testbench)
+   * - ``80_sync_random_tb.patch``
+     - simulation models of ``sync_cell`` and ``reset_sync`` in ``tb/sync_random``, whose first stage
+       takes a change near a clock edge one edge late, for ``make rev4-sync-random``; the sign-off
+       bench does not read them (section Synchronizers resolving early or late)
 
 What it costs: 30 flops; one core cycle more before the core sees a
 frame-link byte, a freed output queue entry, a chip-select edge or an SPI
@@ -138,7 +142,11 @@ pulse begins. Each is placed at 8 phases 1.25 ns apart against ``frame_clk`` on 
 phases in mid-traffic, with a message held in flight by ``msg_ready`` and the next burst at its nibble
 100. The testbench records every rising clock edge and every change of ``frame_ready``, and checks the
 edges that the stage counts give, counted from ``rst_n`` rising or from SCLK edge 39 of the ``CONTROL``
-write:
+write. A synchronizer of N stages shows a change N rising edges of its clock after the change reaches
+its first stage, or N + 1 where the change comes within the setup time before the first of them, or a
+release within the recovery time (specification, section Release 4.0, Cycle effects of the added
+stages). The test accepts each such outcome of each synchronizer on the path, alone or together, and
+nothing else:
 
 .. list-table::
    :header-rows: 1
@@ -147,39 +155,52 @@ write:
    * - Reset
      - Checked at the ports
    * - ``rst_n``
-     - ``frame_ready`` rises at the 7th rising ``frame_clk`` edge after ``rst_n`` rises (the link
-       logic leaves reset at the 3rd, and the core reset state passes three stages and the ready
-       register)
+     - ``frame_ready`` rises at the 7th rising ``frame_clk`` edge after ``rst_n`` rises: the link
+       logic leaves reset at the 3rd (the 4th where the first comes within the recovery time), and
+       the core reset state passes three stages and the ready register
    * - ``link_reset``
-     - ``frame_ready`` falls at the landing, the 5th rising ``core_clk`` edge after SCLK edge 39;
-       the request ends 16 core cycles later, the link logic leaves reset at the 3rd rising
-       ``frame_clk`` edge after that, and ``frame_ready`` rises 4 edges later
+     - ``frame_ready`` falls at the landing, the 5th rising ``core_clk`` edge after SCLK edge 39 (the
+       6th where the first comes within the setup time); the request ends 16 core cycles later, the
+       link logic leaves reset at the 3rd rising ``frame_clk`` edge after that (the 4th where the
+       first comes within the recovery time), and ``frame_ready`` rises 4 edges later
    * - ``core_reset``
-     - ``frame_ready`` falls at the 4th rising ``frame_clk`` edge after the landing; the core logic
-       leaves reset at the 19th ``core_clk`` edge after the landing (16 cycles and three stages), and
-       ``frame_ready`` rises at the 4th ``frame_clk`` edge after that
+     - ``frame_ready`` falls at the 4th rising ``frame_clk`` edge after the landing (the 5th where the
+       first comes within the setup time); the core logic leaves reset at the 19th ``core_clk`` edge
+       after the landing (16 cycles and three stages), and ``frame_ready`` rises at the 4th
+       ``frame_clk`` edge after that, or the 5th where the core reset state resolves late
    * - both pulses
      - ``frame_ready`` falls at the landing and rises at the 4th ``frame_clk`` edge after the later of
-       the two releases
+       the two releases, or the 5th where the core logic's is the later and resolves late
    * - ``rst_n`` in a pulse
      - as ``rst_n``; the pulse is cleared
+
+A release that an edge of the capturing clock launches is timed as recovery and is never late: the
+core logic's release after ``core_reset``, and the link logic's reset into the core reset state's
+synchronizer. The setup and recovery times are ``+setup_ns`` and ``+recovery_ns``, both 0.4 ns. The
+kit's slow Liberty (1.08 V, 125 C) gives ``sg13g2_sdfrbpq_1`` a ``RESET_B`` recovery time of 0.014 to
+1.278 ns over its table, 0.399 ns at a 0.516 ns transition on ``RESET_B`` and 0.019 ns on ``CLK``,
+which is the value taken. The setup time is that of the first stage in the routed layout, 0.376 ns
+(specification, section ``msg_ready`` and the 5-nibble promise), rounded up. Both cover the 0.2 ns
+window of the synchronizer models. The RTL never resolves late, so its runs show only the first outcome.
 
 Where an event meets a clock edge in the same time step, either edge is accepted. In mid-traffic the
 input FIFO may hold more than 8 bytes when a ``core_reset`` ends, so there ``frame_ready`` must only not
 rise early. After each reset a burst is queued with the sender following ``frame_ready`` at the pin, and
 its nibble 0 must be taken at the first rising edge after ``frame_ready`` rises, and its message must
-arrive. An SPI write starts in the first cycle after the reset: after ``rst_n`` on the idle link the
-select falls 1 ns after the first ``core_clk`` edge and SCLK edge 0 comes 1 ns after the 5th edge, the
-edge at which the specification sets the armed flag (``+armed_cycles=N`` moves it); after ``rst_n`` in
-mid-traffic the select falls at the 50 ns that the interface requires; after a domain reset it falls 1 ns
-after the ``core_clk`` edge at which the core logic leaves reset. Each written value is read back. Queued
-messages must be lost after ``rst_n`` and ``link_reset`` and sent after ``core_reset``. The stage counts
+arrive. An SPI write starts in the first cycle after the reset. After ``rst_n`` on the idle link the
+select falls 1 ns after the ``core_clk`` edge at which the chip-select synchronizer's first stage takes
+the high select, the first after ``rst_n`` rises or the second where the first comes within the
+recovery time. SCLK edge 0 comes 0.5 ns after the latest time at which the specification sets the armed
+flag, 5 core cycles plus the recovery time after ``rst_n`` rises (``+armed_cycles=N`` sets the 5).
+After ``rst_n`` in mid-traffic the select falls at the 50 ns that the interface requires, and after a
+domain reset 1 ns after the ``core_clk`` edge at which the core logic leaves reset. Each written value is
+read back. Queued messages must be lost after ``rst_n`` and ``link_reset`` and sent after ``core_reset``. The stage counts
 are plusargs (``+request_stages``, ``+reset_stages``, ``+ready_latency``), so that a wrong count can be
 seen to fail.
 
-The SCLK edge 0 before the armed edge, which the failing case below uses, lies outside the interface's
-rule of 50 ns with ``spi_cs_n`` high after ``rst_n``: the check on the 5th edge tests the specification's
-armed flag, and the write at 50 ns tests the interface's promise.
+The transfer at the armed flag's deadline lies outside the interface's rule of 50 ns with ``spi_cs_n``
+high after ``rst_n``: it tests the specification's armed flag, and the write at 50 ns tests the
+interface's promise.
 
 ``spi_windows``
 ~~~~~~~~~~~~~~~
@@ -189,16 +210,18 @@ message one slot after the first, each copy with five weak errors, so that each 
 decode together (``copies`` 2) only when the search uses the write. ``SLOT_WINDOW`` is 0 before, and
 ``DECODED`` is read after each search. SCLK edge 39 comes 3 to 8 core cycles after the burst's last
 nibble in steps of half a cycle, and once 40 cycles before and once 10 cycles after it. The shadow load
-follows the last nibble by 10.3 to 11.3 core cycles at 7.69 ns, by the stage counts: the byte reaches
-the input FIFO a ``frame_clk`` cycle after the last nibble, its write pointer passes four ``core_clk``
-stages and the ingress writes the tag 6 cycles later. The interface gives 8.3 to 9.1 cycles for the
-frozen chip, with two stages, measured at some clock phases. The shadow load is not visible at the
-ports; a probe on the tag write in a copy of this testbench, outside the patch, found it 10.42 to 11.07
-core cycles after the last nibble in 52 searches at four settings of ``+phase_ns``. By the contention
-table a write whose edge 39 comes less than 4.3 core cycles after the last nibble is more than 6 cycles
-before the load and must be used by that search, one more than 6.3 cycles after it is less than 5 before
-and must be left to the next, and only one change from used to next is allowed (``+used_before`` and
-``+next_before`` set the 6 and 5).
+follows the last nibble by 10.3 to 12.3 core cycles at 7.69 ns, by the stage counts with either
+resolution of the write pointer: the byte reaches the input FIFO a ``frame_clk`` cycle after the last
+nibble, its write pointer shows at the 4th ``core_clk`` edge after it reaches the first stage, or at
+the 5th where it resolves late, and the ingress writes the tag 6 cycles later. The interface gives 8.3
+to 9.1 cycles for the frozen chip, with two stages, measured at some clock phases. The shadow load is
+not visible at the ports; a probe on the tag write in a copy of this testbench, outside the patch,
+found it 10.42 to 11.07 core cycles after the last nibble in 52 searches at four settings of
+``+phase_ns``, on the RTL, which never resolves late. By the contention table a write whose edge 39
+comes less than 4.3 core cycles after the last nibble is more than 6 cycles before the earliest load
+and must be used by that search, one more than 7.3 cycles after it is less than 5 before the latest
+load and must be left to the next, and only one change from used to next is allowed (``+used_before``
+and ``+next_before`` set the 6 and 5). Between the two the outcome is free.
 
 The test then writes ``CONTROL`` with each of its three values and reads it in the next transfer at the
 shortest gap (``spi_cs_n`` high 50 ns), which must read 0, and reads at 20 MHz with SCLK swept over 12
@@ -230,8 +253,9 @@ are unchanged: 263 cycles a burst and 315 cycles of latency.
    * - ``reset_edges``
      - pass
      - 381
-     - 50 resets, 80 ``frame_ready`` edges each at the expected clock edge, every burst taken at the first
-       edge after ``frame_ready`` rose, every first write read back, 52 messages
+     - 50 resets, 80 ``frame_ready`` edges each at the clock edge that the stage counts give (the RTL
+       never resolves late), every burst taken at the first edge after ``frame_ready`` rose, every
+       first write read back, 52 messages
    * - ``spi_windows``
      - pass
      - 307
@@ -242,15 +266,22 @@ are unchanged: 263 cycles a burst and 315 cycles of latency.
 The three runs that carry them took 1.6, 2.8 and 6.0 s, against 1.1, 1.2 and 4.8 s without them, so the
 twelve runs take about 3.3 s more (45.1 s without them on the loaded machine, one run at a time). The
 sign-off command's lock, design and bench checks on this configuration pass (``signoff run
-signoff/goslarite_chip_rev4.toml --only lock,design,bench -j 3``, SIGNOFF PARTIAL as ``--only`` leaves the
-other checks out): lock 2 of 2, design 14 of 14 and bench 17 of 17 items in 178 s with the build, with
-``rtl_simulation_s`` 37.2 s for the twelve runs, close to the 40 s that the sign-off allows them together.
-Coverage, mutants and gate-level runs were not run with this patch.
+signoff/goslarite_chip_rev4.toml --only lock,design,bench -j 4``, SIGNOFF PARTIAL as ``--only`` leaves the
+other checks out): lock 2 of 2, design 14 of 14 and bench 17 of 17 items, the bench in 157 and 174 s
+with the build in two runs, with ``rtl_simulation_s`` 38.9 and 39.1 s for the twelve runs. The first
+version of the bench gave 37.2 s at ``-j 3``. The corrected windows add no simulated time (every run ends
+at the same time as before), and the two runs that carry ``reset_edges`` and ``spi_windows`` took 1.9
+to 2.4 s and 4.4 to 4.6 s, against 2.2 and 4.5 s before. The rest of the difference comes from runs
+that the patch does not change, whose times vary with the shared machine's load (``position`` 12.4 to
+12.9 s against 14.2 s, ``entries`` 7.5 to 7.9 s against 5.4 s). The figure stays close to the 40 s that
+the sign-off allows the twelve runs together. Coverage, mutants and gate-level runs were not run with
+this patch.
 
 Each check was seen to fail on a wrong input. ``make rev4-bench-cases`` builds the bench into
-``build/rev4_bench_cases`` and repeats the three tests, which must pass, and the first, second, fourth,
-sixth and last rows below, which must fail with the error named (2 minutes 16 s with the RTL's objects
-already compiled):
+``build/rev4_bench_cases`` and repeats the three tests, which must pass, and every row below, which must
+fail with the error named (2 minutes 36 s with the build, on the shared machine). A wrong stage count
+can still meet the chip's edge at a step where the window of a late resolution that it allows reaches
+that edge, so a wrong count fails at most steps rather than at all:
 
 .. list-table::
    :header-rows: 1
@@ -264,23 +295,205 @@ already compiled):
    * - ``+test=msg_stop +msg_ready_delay_ns=15.5``
      - ``D`` 7.455 ns longer than the slow corner's: a sixth nibble at phases 4.55 to 4.95 ns, 60 errors
    * - ``+test=reset_edges +reset_stages=2``
-     - two-stage reset synchronizers expected: every ``frame_ready`` rise one ``frame_clk`` edge early
-       against the chip, 45 errors
+     - two-stage reset synchronizers expected: ``frame_ready`` rises one ``frame_clk`` edge after the
+       expected edge, 43 errors
    * - ``+test=reset_edges +request_stages=3``
-     - a three-stage SPI request expected: falls and rises after ``link_reset`` and ``core_reset`` one
-       edge off, 44 errors
+     - a three-stage SPI request expected: ``frame_ready`` falls or rises one edge off after the
+       ``CONTROL`` write in 26 of the 30 domain resets
    * - ``+test=reset_edges +ready_latency=5``
-     - one more ``frame_ready`` stage expected: 60 errors
+     - one more ``frame_ready`` stage expected: 52 errors
    * - ``+test=reset_edges +armed_cycles=4``
-     - SCLK edge 0 placed before the 5th ``core_clk`` edge: the first write after ``rst_n`` is lost in
-       all 16 steps on the idle link
+     - SCLK edge 0 at 4 core cycles plus the recovery time after ``rst_n`` rises: the first write
+       after ``rst_n`` is lost in 15 of the 16 steps on the idle link
    * - ``+test=spi_windows +used_before=4 +next_before=3``
      - the frozen chip's window: writes 5.5 and 6.0 core cycles after the last nibble were left to the
        next search, 2 errors
 
 Not covered: the resets are not placed at every cycle of every crossing, only at 8 phases a reset; the
-armed flag's edge is seen only through a transfer outside the interface's 50 ns rule; the shadow load is
-not visible at the ports, so the write window is checked against the shadow load's range derived from
-the stage counts, and the sweep's half-cycle steps find the change to within half a cycle; the message
+armed flag's edge is seen only through a transfer outside the interface's 50 ns rule; the first write
+after a domain reset is timed from the landing at the 5th edge, so where the request resolves late its
+select falls one core cycle before the core logic leaves reset; the shadow load is not visible at the
+ports, so the write window is checked against the shadow load's range derived from the stage counts,
+and the sweep's half-cycle steps find the change to within half a cycle; the message
 link's count rests on the RTL's edges and a lumped ``D``, and a late resolution is seen only in the
 synchronizer models' runs.
+
+Synchronizers resolving early or late
+-------------------------------------
+
+The RTL's synchronizers are shift registers, so in simulation a change always
+shows at a synchronizer's output N edges after the first edge that follows it.
+On silicon a change that reaches the first stage close to an edge may resolve
+to the old value and show at N + 1. Seen against the launching clock, the
+RTL's outcome is the early one and the other is one cycle late. The windows of
+the specification's section Release 4.0 must hold for both.
+``80_sync_random_tb.patch`` adds simulation models of ``sync_cell`` and
+``reset_sync`` to the copy's ``tb/sync_random``, which the sign-off bench does
+not read, and ``make rev4-sync-random`` builds release 4.0's testbench on them
+in place of the two RTL files.
+
+Each model has the RTL's ports, parameters and stage names, asserts its reset
+at once, and keeps the test bypass through the same mux cell. Its first stage
+sees the input, and the release of the reset, later by a fixed part of its
+clock's period: at an edge it takes the value that the input had that long
+before. A change that comes within that time before an edge is therefore
+taken one edge late, as by a flop that resolved to the old value, and every
+other change as in the RTL. A change in the ``+sync_window_ns`` before that
+point resolves either way at random. The first stage takes only values that
+its input held, and the later stages are plain flops. A release launched by an
+edge of the same clock (``core_reset`` into the core domain, the core reset
+into the partition's synchronizer) is never late, as it is timed as recovery
+on silicon. The delay is drawn once a run for each crossing from the seed
+(``+sync_seed=N``) and the instance name, from 0 to 0.999 of the shortest
+period seen on its clock, and the bits of a Gray-coded pointer share one
+delay, so that a pointer never shows a value that it did not hold. Which
+changes resolve late then follows their phase, as on silicon, and each
+crossing sees both outcomes in a run. ``+sync_delay=F`` gives every crossing
+F of a period. At 0.999 every change that can resolve late does, and at 0
+with no window the runs equal the RTL's. A run prints its seed and settings
+first and, at its end, each synchronizer's delay and how many of its changes
+resolved late.
+
+A model that decides each change at random, whatever its phase
+(``+sync_delay=0 +sync_window_ns=10``), fails ``test=registers`` with every
+seed (``BURSTS clears around its increment do not change over once``, and the
+same for ``LATENCY_MAX``). The counter clear swept in 1 ns steps over its
+increment then lands a cycle earlier than the step before it, which a flop
+does not do: its outcome follows the phase, and at most one of those steps
+comes within its window. That model is not run in CI.
+
+``scripts/run_sync_random.sh`` builds the bench once into
+``build/sync_random`` from the copy's RTL without ``sync_cell.sv`` and
+``reset_sync.sv``, the models, every testbench file of the copy (the register
+checks included) and the kit's cell models, with the options of the project's
+bench script. It runs the list at its top at 7.69 ns with seeds 101, 102 and
+103 (window 0.2 ns) and with every delay at 0.999 (seed ``late``): ``workload``,
+``backpressure``, ``registers``, ``resets``, ``reset_sweep``,
+``reset_random``, ``spi_windows``, and ``msg_stop`` and ``reset_edges`` with
+no delay. These two predict each outcome from the phase of a change, and
+``msg_stop`` sweeps the chip's delay itself, so their crossings resolve late
+only within the window. The bench's runs form a coroutine that Verilator
+writes into one or two files of about 20 MB, which the compiler takes about 16
+minutes each to optimize and about one minute not to. They run once a
+simulation, so the files above 4 MB are compiled without optimization, and the
+runs are as fast as the project's bench script's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run (7.69 ns)
+     - Seed 101
+     - Seed 102
+     - Seed 103
+     - Late
+   * - ``workload``, ``backpressure``, ``registers``, ``resets``,
+       ``reset_sweep``, ``reset_random``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``msg_stop`` (no delay)
+     - pass
+     - pass
+     - pass
+     - pass (no delay, no window: the RTL's outcome)
+   * - ``spi_windows``
+     - pass
+     - pass
+     - pass (fail before the correction)
+     - pass
+   * - ``reset_edges`` (no delay)
+     - pass (fail before the correction)
+     - pass (fail before the correction)
+     - pass (fail before the correction)
+     - pass (the RTL's outcome)
+
+Every crossing resolved late in some run, except the partition's reset
+synchronizer, whose release is launched by ``core_clk``. In the last run
+(``make rev4-sync-random SYNC_RANDOM_JOBS=4`` on the shared machine) all 36
+runs passed, in 19 s on four jobs after a build of 153 s from nothing, 2
+minutes 53 s in all; the failing case took 2 s.
+
+The random resolution found that the first version of release 4.0's
+testbench predicted one outcome in three places where the specification
+allows either. With that version, 32 of the 36 runs passed and four failed,
+each with one error and none from the chip:
+
+* ``spi_windows`` (seed 103): ``SLOT_WINDOW write 6.5 core cycles after the
+  last nibble: used by its search, though less than 5.0 core cycles before the
+  latest shadow load``. The test took the shadow load at 10.3 to 11.3 core
+  cycles after the last nibble, but the input FIFO's write pointer resolving
+  late moves it one core cycle later, to about 12.1, where the write lies 5.6
+  cycles before it, inside the band in which the specification leaves the
+  outcome free (inferred from the stage counts, not traced in the run).
+* ``reset_edges`` (seed 101): ``core_reset at 2.80 ns: frame_ready rose at
+  157958.100 ns, expected 157948.100 ns``, one
+  ``frame_clk`` cycle late where the core reset state resolved late, which the
+  specification allows (five cycles); seeds 102 and 103: ``rst_n at 7.80 ns:
+  register 0x04 written first after the reset: read 00000003, expected
+  00000017``, the write lost: the test
+  timed SCLK edge 0 on the fifth ``core_clk`` edge after the release, and
+  dropped the select just after the first, while the specification arms the
+  SPI at the sixth where the first edge falls within the recovery time, which
+  this phase models, and then takes the high select at the second.
+
+The testbench was corrected to the specification's windows (section Release
+4.0 testbench), and all 36 runs pass with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - First version
+     - Corrected
+   * - Shadow load after the last nibble
+     - 10.3 to 11.3 core cycles, a write "next" from 6.3
+     - 10.3 to 12.3 core cycles, a write "next" from 7.3
+   * - ``frame_ready`` after a reset
+     - the edge of the stage counts, or the next only for an event in the
+       same time step as an edge
+     - also one edge later for each synchronizer on the path whose change
+       comes within the setup time, or release within the recovery time,
+       before its first edge
+   * - First write after ``rst_n``
+     - select 1 ns after the 1st ``core_clk`` edge, SCLK edge 0 1 ns after
+       the 5th
+     - select 1 ns after the 1st edge (the 2nd within the recovery time),
+       SCLK edge 0 0.5 ns after 5 core cycles plus the recovery time
+   * - Runs on the models
+     - 32 of 36 pass
+     - 36 of 36 pass
+
+With the setup and recovery windows at 0 (``+setup_ns=0 +recovery_ns=0``)
+``reset_edges`` fails again with seed 101 on the late core reset state and
+with seed 102 on the lost write, so each window is needed by some run. Every
+wrong stage count of ``make rev4-bench-cases`` still fails.
+
+The locked testbench's message monitor allows 4 nibbles after ``msg_ready``
+falls, release 3.0's promise. Before release 4.0's testbench held the link to
+5 (``+late_nibbles``, default 5), the models failed ``backpressure`` with
+every seed and ``resets`` with two, 97 times in all, each with ``message link
+sent 5 nibbles after msg_ready fell`` and no other error; the same runs on the
+RTL's synchronizers, and on the models with no delay, pass.
+``make rev4-sync-random-case`` keeps that case: ``test=backpressure`` with seed
+101 (``msg_ready``'s synchronizer at 0.182 of a period, 113 of its 510 falls
+late) held to 4 nibbles must fail with that line and no other, 12 times in the
+last run, and held to 5 must pass.
+
+Not covered:
+
+* A crossing's delay is fixed for a run, so the combinations of outcomes
+  across crossings are those of three seeds and the all-late run.
+* The model never takes a change earlier than the RTL does. A change in the
+  same time step as an edge, after it, is taken at the next edge, as in the
+  RTL.
+* With a delay drawn, a release of ``rst_n`` resolves late wherever it comes
+  within the delay before the first edge, where the specification allows the
+  fourth edge only within the recovery time, so those runs can end a reset up
+  to 30.8 ns after ``rst_n`` rises; they cover the specification's cases and
+  more, which is why ``reset_edges`` runs with no delay.
+* Only the first stage resolves late, by one edge; a metastable state lasting
+  into the second stage is the MTBF's subject.
+* The runs are at 7.69 ns only, with ``test_mode`` low.

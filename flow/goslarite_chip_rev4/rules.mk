@@ -147,7 +147,8 @@ rev4-msg-stop-case:
 
 # the release bench's own checks on wrong windows: each new test passes as the release states it and fails when
 # held to release 3.0's stop promise, to a sixth nibble's delay, to reset synchronizers of two stages, to an SPI
-# armed one edge early and to the frozen chip's write window. The bench's main process is one coroutine that the
+# request of three stages, to one more frame_ready stage, to an SPI armed one edge early and to the frozen chip's
+# write window. The bench's main process is one coroutine that the
 # compiler takes many minutes to optimize, so its file is compiled without optimization
 REV4_BENCH_CASES := $(BUILD)/rev4_bench_cases
 REV4_BENCH_MODELS = $(addprefix $(KIT_MODELS)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -178,5 +179,7 @@ rev4-bench-cases: rev4-rtl
 	$(call rev4_bench_fails,late_nibbles_4,+test=msg_stop +late_nibbles=4,^ERROR [0-9]+ message link sent 5 nibbles after msg_ready fell$$)
 	$(call rev4_bench_fails,sixth_nibble,+test=msg_stop +msg_ready_delay_ns=15.5,^ERROR [0-9]+ message link sent 6 nibbles after msg_ready fell$$)
 	$(call rev4_bench_fails,reset_stages_2,+test=reset_edges +reset_stages=2,^ERROR [0-9]+ rst_n at [0-9.]+ ns: frame_ready rose at [0-9.]+ ns$(comma) expected)
+	$(call rev4_bench_fails,request_stages_3,+test=reset_edges +request_stages=3,^ERROR [0-9]+ link_reset at [0-9.]+ ns: frame_ready fell at [0-9.]+ ns$(comma) expected)
+	$(call rev4_bench_fails,ready_latency_5,+test=reset_edges +ready_latency=5,^ERROR [0-9]+ rst_n at [0-9.]+ ns: frame_ready rose at [0-9.]+ ns$(comma) expected)
 	$(call rev4_bench_fails,armed_cycles_4,+test=reset_edges +armed_cycles=4,^ERROR [0-9]+ rst_n at [0-9.]+ ns: register 0x04 written first after the reset)
 	$(call rev4_bench_fails,frozen_window,+test=spi_windows +used_before=4 +next_before=3,^ERROR [0-9]+ SLOT_WINDOW write [0-9.]+ core cycles after the last nibble: taken by the next search)
