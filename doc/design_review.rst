@@ -804,8 +804,17 @@ a run that does not exist yet.
      - major
      - The testbench is locked for the grade and stays as it is; the moved
        windows are derived in the specification and not tested at their
-       edges. Listed as a weakness in the README.
-     - none (testbench locked)
+       edges. Listed as a weakness in the README. Release 4.0 tests its
+       windows at their edges: its testbench patch checks the SPI write
+       window, the resets' edges and the stop promise, and its bench runs on
+       synchronizer models whose first stage resolves a change one edge late
+       where its phase allows, with three seeds and an all-late run. Those
+       runs found three places where the first version of the patch
+       predicted one outcome where the specification allows either; the
+       patch was corrected to the specification's windows.
+     - none for release 3.0 (testbench locked); release 4.0: ``make
+       rev4-sync-random`` and ``make rev4-sync-random-case`` (in CI), ``make
+       rev4-bench-cases`` (run rev4-03)
    * - G5
      - The SRAM's slow clock to output spans 6.42 to 6.73 ns over its whole
        table (6.74 to 7.06 ns derated), not 6.42 to 6.56 ns; the row path
@@ -1044,7 +1053,9 @@ way), and gate-level or timed simulation.
        board limit, as decided; the figures are open for the payload's
        systems.
      - ``make rev4-msg-stop`` (static timing of the routed layout at both
-       corners, run rev4-02)
+       corners, run rev4-02); release 4.0's testbench ``msg_stop`` test (the
+       fall swept over the ``frame_clk`` period with ``D`` lumped in, run
+       rev4-03)
    * - H4
      - At the fast corner the output pad takes about 1.8 ns into 10 pF
        (kit's fast I/O Liberty) against 4.3 ns at slow, so ``D`` there is
@@ -1073,7 +1084,9 @@ way), and gate-level or timed simulation.
      - Done as proposed in the specification and the interface; four stages on
        ``spi_cs_n`` meet the aim.
      - testbench ``resets`` run (first write after ``rst_n`` with 50 ns
-       high; passes on these stage counts)
+       high; passes on these stage counts); release 4.0's ``reset_edges``
+       test (first write at 5 core cycles plus the recovery time, and at
+       50 ns; run rev4-03)
    * - H6
      - The third rising edge after a release comes more than two and at
        most three periods later, so the core logic leaves reset 15.4 to
@@ -1089,7 +1102,8 @@ way), and gate-level or timed simulation.
      - minor
      - Done as proposed in the specification and the interface.
      - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs
-       (pass on these stage counts)
+       (pass on these stage counts); release 4.0's ``reset_edges`` test
+       (each ``frame_ready`` edge at the edge the stages give, run rev4-03)
    * - H7
      - SPI windows. The landing (more than 4, at most 6 core cycles) and the
        contention bounds (used above 6, next below 5) agree with each other
@@ -1105,7 +1119,9 @@ way), and gate-level or timed simulation.
        stage feeds the load at edge 15.
      - note
      - Done as proposed in the specification.
-     - testbench ``registers`` run (passes on these stage counts)
+     - testbench ``registers`` run (passes on these stage counts); release
+       4.0's ``spi_windows`` test (write window, ``CONTROL`` reads, reads at
+       20 MHz; run rev4-03)
    * - H8
      - The plan's and the interface's sentence on cycle effects says the
        link logic sees "a sent message one cycle later"; the crossing that
@@ -1151,7 +1167,8 @@ way), and gate-level or timed simulation.
        shows it failing on the first stage reset to 1 and on the third
        stage bypassed. The 5-nibble promise rests on static timing of
        ``D`` (``make rev4-msg-stop``), since the simulation has no pad
-       delays.
+       delays; release 4.0's testbench holds the monitor to 5 nibbles and
+       its ``msg_stop`` test lumps ``D`` into ``msg_ready``'s path.
      - ``scripts/run_unit.sh``, ``make check-reset-release-mutant-rev4`` (in
        ``make checks-cases``), ``make rev4-msg-stop``
    * - H11
@@ -1186,4 +1203,6 @@ way), and gate-level or timed simulation.
      - note
      - Done: the interface's Release 4.0 table gives ``frame_ready``'s fall up
        to 4 cycles after a ``core_reset`` pulse begins.
-     - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs
+     - testbench ``resets``, ``reset_sweep`` and ``reset_random`` runs;
+       release 4.0's ``reset_edges`` test (each reset at its minimum length,
+       alone and together, idle and in mid-traffic, run rev4-03)
