@@ -219,4 +219,4 @@ synchronizer MTBF (``make check-mtbf``)     resolution times agree with the sign
 (``make rev4-msg-stop``)                    at the fast (``D`` 3.173 ns); a promise of 4 fails
 ==========================================  ==========================================================
 
-Not checked here: the release's own testbench patch (run rev4-03), the kit's extra DRC rules (below).
+Not checked here: the release's own testbench patch and the kit's extra DRC rules (both in run rev4-03).
