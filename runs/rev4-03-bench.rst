@@ -71,6 +71,15 @@ partition's (run grade-02).
 and fill, LEF, Liberty and SPEF at the slow, typical and fast corners, the netlist with its scan chains,
 SDC for the ``func`` and ``shift`` modes) in 12 s, exit 0.
 
+Pad ring, bonding and floorplan
+-------------------------------
+
+On the same layout: ``make rev4-pad-ring-room``, every opening 25.735 um from the seal ring (at least
+25) and 12.140 um from the Activ inside (at least 11.2), all 56 bond pads joined to their I/O cells' pad
+pins on six layers, "limits met"; ``make rev4-bonding-check`` (in the clean run's clone, which holds
+release 1.0's routed DEF that it compares), "doc/integration.rst holds the layout's bonding table";
+``make rev4-check-floorplan``, 14 of 14 floorplan targets met.
+
 Not checked
 -----------
 
