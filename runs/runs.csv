@@ -37,3 +37,4 @@ signoff-clean-06,2026-12-25,all levels and release 3.0,sign-off (PASS all seven;
 rev4-01-mtbf,2026-12-25,goslarite_chip_rev4,synchronizer MTBF at 125 C and -40 C (no design change),,,,,,
 rev4-02-chip,2026-12-25,goslarite_chip_rev4,sign-off (PASS with --record; release PASS),0.000,0.000,0.123,93,0,405244
 rev4-03-bench,2026-12-25,goslarite_chip_rev4,sign-off with the release's testbench (PASS 31; release PASS 31; extra rules no marker),0.000,0.000,0.123,93,0,405244
+signoff-clean-07,2026-12-25,all levels and release 4.0,sign-off (PASS all eight; own checks pass),0.000,0.000,0.018,,0,
