@@ -31,8 +31,8 @@ Command                                                            Result
                                                                    4.0's copy has no ``STATUS`` failure, and on the
                                                                    copy with ``link_in_reset`` stuck at 0 fails two
                                                                    ``STATUS fields`` checks (21 s)
-``signoff run signoff/goslarite_chip_rev4.toml --only               lock 2 of 2, design 14 of 14, bench 17 of 17;
-lock,design,bench -j 4``                                           ``rtl_simulation_s`` 38.9 and 39.1 s in two runs
+sign-off's lock, design and bench checks                           lock 2 of 2, design 14 of 14, bench 17 of 17;
+(``--only lock,design,bench -j 4``)                                ``rtl_simulation_s`` 38.9 and 39.1 s in two runs
 =================================================================  ====================================================
 
 The bench's figures are unchanged: 263 cycles a burst and 315 cycles of latency at 7.69 ns.
