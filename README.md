@@ -14,21 +14,44 @@ static data report are never combined across transmissions. Release 2.0 is a bas
 release 1.1's function: every mask new, the pad ring moved inward for the kit's bond pad rules, and the
 channel under the lower tag SRAM designed again. Release 3.0 is a faster grade of release 2.0: the core
 clock at 130 MHz (7.69 ns) on release 2.0's floorplan, with a third synchronizer stage on the crossings
-into the core clock.
+into the core clock. Release 4.0 is release 3.0 with more synchronizer stages, so that the
+synchronizer MTBF meets its aim at -40 C as well as at 125 C, and with the message link's stop promise
+at 5 nibbles.
 
-<img src="doc/goslarite_chip_130mhz_routed.png" width="400" alt="routed release 3.0 chip, run grade-03">
+<img src="doc/goslarite_chip_rev4_routed.png" width="400" alt="routed release 4.0 chip, run rev4-02">
 
-The picture shows the routed release 3.0 chip, the 130 MHz grade (run grade-03, `make
-grade-routed-image`; `doc/goslarite_chip_130mhz_routed.png` is a copy), with its pads, bond pads and
-seal ring: the empty notch in the north-east corner, the partition with its two columns of frame-store
-strips in the south leg, and the tag SRAMs in the west leg with the channel to the partition's pins
-below them. Release 2.0's is `doc/goslarite_chip_rev2_routed.png` (run rev2-02), release 1.1's
+The picture shows the routed release 4.0 chip (run rev4-02, `make rev4-routed-image`;
+`doc/goslarite_chip_rev4_routed.png` is a copy), with its pads, bond pads and seal ring: the empty notch
+in the north-east corner, the partition with its two columns of frame-store strips in the south leg,
+and the tag SRAMs in the west leg with the channel to the partition's pins below them. Release 3.0's
+is `doc/goslarite_chip_130mhz_routed.png` (run grade-03), release 2.0's is `doc/goslarite_chip_rev2_routed.png` (run rev2-02), release 1.1's
 `doc/goslarite_chip_eco2_routed.png` (run eco2-01), whose base layers are release 1.0's
 (`doc/goslarite_chip_eco_routed.png`, run eco-03).
 
 ## Status
 
-**Release 3.0, the 130 MHz grade, is signed off at 130 MHz, with one critical finding open.** `signoff run` gives SIGNOFF PASS at
+**Release 4.0 is signed off at 130 MHz and meets the synchronizer MTBF aim at -40 C by the stated model; releases 1.0 to 3.0 do not meet it at -40 C.** `signoff run` gives SIGNOFF PASS at 7.69 ns on the
+release 4.0 chip (30 checks, `signoff/goslarite_chip_rev4.toml`, run rev4-02; 31 with its figures
+recorded, with the release's own testbench, run rev4-03) on release 3.0's partition as built and signed
+off, with equivalence deciding every register and the crossings declared with their stages; `signoff run
+--release` gives SIGNOFF PASS (31 checks, with the locked testbench and with the release's); every own
+check passes on the chip; and the kit's extra DRC rules find no marker on it. The chip's synchronizer MTBF at the slow corner, 1.08 V,
+is 1.0e34 years at 125 C and 3.3e6 years at -40 C at 130 MHz against the 1e6-year aim, with the
+resolution times from sign-off derated by the measured cold-to-hot delay ratio and the window factor of
+review finding G19 (run rev4-01, `make check-mtbf`); the margin at -40 C is 3 % on the regeneration
+constants, and at the grid's worst rail (1.0736 V) the figure falls to 1.5e5 years (review finding H1,
+open). The message link's stop promise is 5 nibbles. One `make signoff` from a clean clone of commit 77d09fe
+(`runs/signoff-clean-07.rst`, 8 threads, 8 sign-off jobs, 284 min 26 s on a shared machine) built all
+eight configurations from the RTL to GDS and gave SIGNOFF PASS on each (29, 31, 32, 32, 31, 29, 31 and 31
+checks), with every own check passing on the six chips and the figures of every release equal to this
+README's; the release's testbench patches came after that commit and change no layout. The release's global route leaves 93 gcell
+edges over capacity against release 3.0's 11 after three attempts (own row in `signoff/pending`).
+Release 4.0's testbench holds the FPGA side to 5 nibbles over a sweep of `msg_ready`'s fall, checks
+every reset at its minimum length against the clock edges that its stages give and the SPI windows against
+the contention table, and runs in CI on synchronizer models that resolve a change one edge late where its
+phase allows (run rev4-03).
+
+**Release 3.0, the 130 MHz grade, is signed off at 130 MHz, with one critical finding open, which release 4.0 fixes.** `signoff run` gives SIGNOFF PASS at
 7.69 ns on the grade's partition (28 checks, `signoff/frame_engine_130mhz.toml`, run grade-02) and chip
 (30 checks, `signoff/goslarite_chip_130mhz.toml`, run grade-03), with the locked testbench passing at
 7.69 ns and equivalence deciding every register; `signoff run --release` gives SIGNOFF PASS on the
@@ -42,6 +65,8 @@ synchronizers' MTBF meets its 1e6-year aim at the slow corner at 125 C but not a
 specification's model with constants measured on the kit's netlist, for this release and every earlier
 one; every fix found changes the message link's interface (`runs/grade-04-mtbf-cold.rst`). Its global
 route leaves 11 gcell edges over capacity, fewer than release 2.0's 13 (own row in `signoff/pending`).
+Release 4.0 is the fix of G1; release 3.0's own layout keeps its figures (3.9e-4 years at -40 C by the
+model of release 4.0, run rev4-01).
 
 **Release 2.0 is signed off.** `signoff run --release` gives SIGNOFF PASS on the release 2.0 chip
 (31 checks, `signoff/goslarite_chip_rev2.toml`, run rev2-02), every own check passes on it, and the
@@ -156,8 +181,9 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level; for release 2.0 its placement and floorplan targets; for the 130 MHz grade its configurations, the lock, design and bench checks of both grade levels at 7.69 ns, their placements, early sign-off runs and floorplan targets |
-| `make signoff` | all seven configurations from a clean checkout to GDS: the partition, the frozen top, the ECO chip, the release 1.1 and release 2.0 chips, and the grade's partition and chip, the sign-off command on each, then every own check on the five chips |
+| `make test` | the continuous-integration checks: model self-tests, unit testbenches, the function checks of both levels with coverage and mutants, the partition's flow through placement with its equivalence and floorplan checks, every own check on its hand-made and broken inputs, the top's flow through global placement, and the early sign-off run on each level; for release 2.0 its placement and floorplan targets; for the 130 MHz grade its configurations, the lock, design and bench checks of both grade levels at 7.69 ns, their placements, early sign-off runs and floorplan targets; for release 4.0 its configuration, lock, design and bench checks at 7.69 ns, the run with synchronizers resolving early or late and its failing case, its placement, early sign-off run and floorplan targets |
+| `make signoff` | all eight configurations from a clean checkout to GDS: the partition, the frozen top, the ECO chip, the release 1.1 and release 2.0 chips, the grade's partition and chip, and the release 4.0 chip, the sign-off command on each, then every own check on the six chips |
+| `make rev4-final`, `make rev4-signoff`, `make rev4-checks` | release 4.0: its chip built, signed off, and every own check on it with `make check-mtbf` and `make rev4-msg-stop` |
 | `make grade-fe-all`, `make grade-signoff`, `make grade-checks` | the 130 MHz grade: its partition built and signed off, its chip built and signed off, and the own checks on the grade chip |
 | `make eco-signoff` | the ECO on the frozen routed top and its sign-off |
 | `make eco-checks` | the own checks on the ECO chip, from its sign-off run |
@@ -165,9 +191,9 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 | `make eco2-checks` | the own checks on the release 1.1 chip, from its sign-off run |
 | `make eco2-cones` | the match lanes' distance registers of release 1.1's synthesis against release 1.0's |
 | `make pad-ring-room` | the room across each side of release 1.0's pad ring, from its GDS and DEF |
-| `make decks-extra` | the decks with the kit's extra rules on the partition, the release 1.1 and release 2.0 chips, and the grade's partition and chip |
+| `make decks-extra` | the decks with the kit's extra rules on the partition, the release 1.1 and release 2.0 chips, the grade's partition and chip, and the release 4.0 chip |
 | `make eco-routed-image` | the picture of the routed ECO chip; `doc/goslarite_chip_eco_routed.png` is a copy |
-| `make handoff` | the hand-off views of each level, of the ECO chip and of the release 1.1 chip into build/handoff |
+| `make handoff` | the hand-off views of each level and of every release's chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
 | `make checks CHECK_STAGE=final` | the project's own checks on the routed levels and their sign-off runs |
 | `make bench` | the top-level testbench's eleven runs |
@@ -435,14 +461,17 @@ sign-off, own checks, extra rules) runs in `make signoff` and the targets above.
 
 Open items of release 3.0:
 
-- Critical (review finding G1): the synchronizer MTBF meets its 1e6-year aim at the slow corner at
-  125 C (2.4e14 years) but not at the slow corner, 1.08 V and -40 C, where the first stage's
+- Critical (review finding G1), fixed by release 4.0 and not in this release's layout: the synchronizer
+  MTBF meets its 1e6-year aim at the slow corner at 125 C (2.4e14 years) but not at the slow corner,
+  1.08 V and -40 C, where the first stage's
   regeneration constants, measured on the kit's netlist, are 2.5 to 2.9 times larger: 6.7e-4 years at
   130 MHz by the specification's model, set by the two-stage crossings into `frame_clk` and
   `msg_ready`. By the same model release 2.0 has 2.5e-5 years at 118 MHz, so the finding holds for
   every release. No flop of the kit has faster loops, and every set of stage counts that meets the aim
   at -40 C changes the interface, `msg_ready`'s 4-nibble promise first (`runs/grade-04-mtbf-cold.rst`);
-  the choice belongs to the payload's systems (own row in `signoff/pending`).
+  the choice belongs to the payload's systems (own row in `signoff/pending`). Release 4.0 takes the
+  5-nibble promise; by its model, with G19's window factor and the cold delay derating, release 3.0 has
+  3.9e-4 years at -40 C (run rev4-01).
 - The row path is timed at the corner's 1.08 V; by the standard cells' supply sensitivity the grade's
   worst combined IR drop of 0.595 % costs it about 0.06 ns of its 0.224 ns (estimate, G2).
 - The locked testbench does not exercise the grade's moved SPI windows at their edges (G4), and the
@@ -457,8 +486,13 @@ Open items of release 3.0:
   included; no ECO was made for it.
 - The locked testbench leaves one more mutant alive on the grade chip than on release 2.0: the core
   reset synchronizer's first stage stuck at 1, which its `reset_sweep` run catches at 8.47 ns. The unit
-  bench `tb/unit/clock_reset_tb.sv` catches it (`tb/README.rst`); why the bench no longer does at
-  7.69 ns was not analysed.
+  bench `tb/unit/clock_reset_tb.sv` catches it (`tb/README.rst`). The bench misses it at 7.69 ns because
+  its limit is in ns while `frame_ready`'s low time moves in 10 ns steps, and its measurement races
+  `frame_ready`'s fall (analysed for release 4.0, `eco/release-4.0/README.rst`).
+- The register file's unit bench fails two of its checks on release 3.0's register file: it reads
+  `CONTROL` during a pulse with SCLK at 4 ns, 12.5 times the specification's 20 MHz, and reads 0
+  (found for release 4.0, `tb/README.rst`). `scripts/run_unit.sh` runs that bench on release 2.0's RTL
+  only.
 - The MTBF rests on regeneration constants measured on the kit's transistor netlist with a 1 fF
   allowance a node for the cell's own wiring, at the slow corner only; local variation and ageing are
   not included.
@@ -468,6 +502,143 @@ Open items of release 3.0:
 - The open items of release 2.0 that lie outside its routed layout (Pad.fR met with no margin, the
   bonding diagram against the lead frame, the surviving mutants of earlier releases) stand for release
   3.0 as well.
+
+## Release 4.0
+
+Release 4.0 is release 3.0's chip with more synchronizer stages, so that the chip's synchronizer MTBF
+meets its 1e6-year aim at the slow corner, 1.08 V, at -40 C as well as at 125 C (review finding G1). The
+message link's stop promise becomes 5 nibbles: the FPGA accepts up to 5 further nibbles after it lowers
+`msg_ready`. The core clock stays at 7.69 ns, the locked limits are the 130 MHz grade's, the floorplan is
+release 2.0's and the partition is release 3.0's `frame_engine_130mhz` as built and signed off: every
+crossing of the chip lies at the top, and the partition's one synchronizer takes the top's core reset
+(`runs/rev4-02-chip.rst`). The specification derives it in `doc/plan.rst` (section Release 4.0), the
+review of that plan before the RTL is in `doc/design_review.rst` (H1 to H13), `doc/interface.rst`
+(section Release 4.0) gives the changed promise and windows, and `doc/integration.rst` (section Release
+4.0) says what a receiver built to release 3.0's interface must change.
+
+- **Stages.** The release's RTL patch (`eco/release-4.0`, 30 flops) gives four stages to the input FIFO's
+  write pointer, the output queue's read pointer, `spi_cs_n` and the SPI request into `core_clk`, and to
+  `msg_ready` and the input FIFO's read pointer into `frame_clk`; three to the output queue's write
+  pointer, the core reset state for `frame_ready` and the four reset synchronizers; the SPI acknowledge
+  keeps two. SPI writes land more than 4 and at most 6 core cycles after SCLK edge 39, the SPI is armed
+  within 5 core cycles of `rst_n` rising, and every reset release takes one clock edge more; the verdict
+  latency (315 cycles) and the burst rate (263 cycles) do not change.
+- **MTBF model.** The kit has no slow Liberty at -40 C: each resolution time is derated there by the
+  cold-to-hot delay ratio measured with ngspice at `mos_ss` and 1.08 V (1.0795, the first stage's setup),
+  the window is 1.3 times Liberty's setup plus hold (G19), and no slack after the last stage is credited
+  (`python3 scripts/mtbf.py`, run rev4-01). The kit's other flops and latches were measured again from the
+  repository (`--cell`): none has faster loops.
+- **Layout.** Synthesis at 7.69 ns, release 2.0's stages on the grade's floorplan and partition views;
+  each synchronizer's stages stand side by side from global placement on, found by query
+  (`flow/goslarite_chip/sync_place.tcl`); the tree stage keeps one delay buffer more before the
+  partition's clock pin than its estimate finds best, which that estimate read 0.07 to 0.08 ns low
+  against sign-off on release 2.0, release 3.0 and this release (review finding G3, run rev4-02).
+
+`make rev4-final` builds the chip from the RTL to GDS in `build/goslarite_chip_rev4`, `make rev4-signoff`
+runs `signoff/goslarite_chip_rev4.toml`, `make rev4-checks` runs every own check on it (with `make
+check-mtbf` at both temperatures and `make rev4-msg-stop`, the nibbles after `msg_ready` falls from the
+routed layout at both corners), `make rev4-pad-ring-room`, `make rev4-bonding-check` and `make
+rev4-check-floorplan` its pad ring, bonding and floorplan targets, `make decks-extra-goslarite_chip_rev4`
+the kit's extra rules, `make rev4-path-classes` the flat slack by path class, `make rev4-routed-image` its
+picture and `make handoff-goslarite_chip_rev4` its hand-off views. `make rev4-sync-random` runs its
+testbench on synchronizer models that resolve a change one edge late and `make rev4-sync-random-case` its
+failing case (both in CI), `make rev4-bench-cases` the testbench's new tests and their wrong windows, and
+`make check-status-mutant-rev4` the register file's unit bench on the surviving mutant. `make rev4-config` writes its
+configuration and design file from the grade's, and `make rev4-config-check` fails where a committed copy
+is out of step. Releases 1.0 to 3.0 build and sign off unchanged from the same checkout, and `make
+signoff` builds and signs off all eight configurations.
+
+| Commit | What it fixes |
+|---|---|
+| fdefed3 | the plan, the interface's changed windows and the review before the RTL (H1 to H13) |
+| d56b7cd | the RTL patch |
+| 89e50f8, 270ffde | the release's flow, configuration and CI steps; no scan chain ending on a first stage |
+| addbd71, a0b7248 | the MTBF model at both temperatures and its script options (run rev4-01) |
+| 1d79b00, 771ae46 | run rev4-02, the pending rows and the integration notes |
+| e7fdb86, 5ef8ff3, 77d09fe | the reset release unit bench on three stages (H10) and the analysis of release 3.0's stuck first stage |
+| 77d09fe | the commit of the clean `make signoff` run (`runs/signoff-clean-07.rst`) |
+| f57b747 | the register file's unit bench on the release's copy for the surviving `STATUS` mutant |
+| 7d8fb7c, 799b5d0, ed1886e | the release's testbench patch, the synchronizer-model runs (G4) and the testbench held to the specification's windows (run rev4-03) |
+| ed1886e | the release commit: the release 4.0 chip signed off with its testbench, the release run and the hand-off (run rev4-03), on the clean run's layout; later commits change documents and records only |
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off at 7.69 ns | SIGNOFF PASS | PASS, 30 checks in run rev4-02, 31 with the figures recorded (clean run, and with the release's testbench); equivalence deciding every register, crossings declared with their stages (14 of 14) | rev4-02, signoff-clean-07, rev4-03 |
+| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks, with the locked testbench and with the release's | rev4-02, rev4-03 |
+| Synchronizer MTBF, slow corner, 1.08 V, 130 MHz | 1e6 years at 125 C and at -40 C | 1.0e34 and 3.3e6 years; both constants may grow by 3 % at -40 C | rev4-01, `make check-mtbf` |
+| The same at 118 MHz (resolution times derived) | 1e6 years | 3.6e38 and 7.1e6 years | rev4-01, `make check-mtbf` |
+| Nibbles after `msg_ready` falls, at the pins | at most 5 | 5 at the slow corner, 4 at the fast; a promise of 4 fails | rev4-02, `make rev4-msg-stop` |
+| Core clock, slow corner, both modes, all corners | 7.69 ns | met; worst hold +0.123 ns (top, fast) | rev4-02 |
+| Edge-triggered setup margin | 0 | top +0.126 ns (func, `frame_data[2]`), partition +0.224 ns | rev4-02, `make rev4-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns, margin at least release 3.0's 0.020 ns (aim 0.041 ns) | hold +0.0177 ns; 0.389 ns from the mean (margin 0.111 ns) | rev4-02, `make rev4-checks` |
+| Global route | no more than release 3.0's 11 edges over capacity | 93, open (below) | rev4-02 |
+| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | rev4-02 |
+| Release testbench at 7.69 ns | the 5-nibble promise over a sweep of the fall, resets at their minimum length, the SPI windows | all pass, each seen to fail on a wrong window or stage count (`make rev4-bench-cases`) | rev4-03 |
+| Synchronizers resolving one edge late | the windows hold for either resolution | 36 of 36 runs pass (seeds 101 to 103 and all late); a promise of 4 nibbles fails | rev4-03, `make rev4-sync-random`, `make rev4-sync-random-case` |
+| Utilization of the free L | 52% within 1 point | 51.96% | rev4-02, `make rev4-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VSS 0.699% | rev4-02, `make rev4-checks` |
+| Current density | the kit's DC limits | worst item at 33.5% of its limit | rev4-02, `make rev4-checks` |
+| Power on the workload | | top 47.18 mW (release 3.0: 47.01) | rev4-02 |
+| Scan | four balanced chains, shifted at 20 MHz | 2,115 to 2,116 flops, 8,461 of both levels shift intact | rev4-02, `make rev4-checks` |
+| Four-state reset check | no unknown control output | none | rev4-02, `make rev4-checks` |
+| Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | rev4-03, `make rev4-pad-ring-room`, `make rev4-bonding-check` |
+| Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed and on the routed design | rev4-03, `make rev4-check-floorplan` |
+| Kit's extra DRC rules | no marker | none (863 rules) | rev4-03 |
+| Cells | about 31,000 | 32,576 synthesized (14,910 top, 17,666 partition) | rev4-02 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 with the release's testbench (28 of 30 with the locked one) | rev4-03, rev4-02 |
+
+Sign-off runs of release 4.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
+`SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`), as for release 3.0.
+The clean `make signoff` of all eight configurations took 284 min 26 s on a machine shared with a second
+build and sign-off of the release 4.0 chip, its extra-rules run, testbench builds and rehearsals of
+continuous integration (`runs/signoff-clean-07.rst`); in run rev4-03 the release 4.0 chip's layout took
+354 s and its sign-off 31 minutes beside it. The kit's extra rules took 59 minutes on the release 4.0
+chip with 2 jobs. The routed DEFs of releases 1.0 to 3.0 could not be compared byte for byte with those of
+the earlier clean run, whose files went with a replaced machine; their sign-off figures equal the README's,
+and the clean run's record keeps each DEF's SHA-256 sum for the next comparison.
+Continuous integration, with release 4.0's steps, passed 28 of 28 steps in 28 min 9 s at commit 260b69c
+on the otherwise idle replacement machine, over the 20-minute aim and within the 180-minute limit
+(27 min 46 s at commit 676aa75 beside the clean run's own checks, 36 min 44 s at ed1886e beside its
+sign-off runs). Release 4.0's own steps take 4 min 41 s of it: its lock, design and bench checks 125 s,
+the synchronizer-model runs 112 s and their failing case 2 s, its placement, early sign-off run and
+floorplan targets 40 s. The function checks of the partition, the frozen top and release 1.1 with
+coverage and mutants take 13 min of it (175, 224 and 379 s) and the own checks' broken inputs 183 s;
+the steps that the earlier releases' rehearsal ran in 13 min 36 s at commit 3d04411, on the replaced
+machine, were not timed apart on this one.
+
+Open items of release 4.0:
+
+- The MTBF aim at -40 C is met with a margin of 3 % on the regeneration constants, smaller than what the
+  model leaves out: local variation of the loop devices, ageing, the skewed corners and supply drop when
+  cold. At the grid's worst rail, 1.0736 V, the chip has 1.5e5 years at -40 C and 130 MHz, below the aim
+  (review finding H1); the aim is stated at 1.08 V at the flops. One more stage on the four crossings
+  that set the figure (10 flops) would give a few million years there by the same model; it was not laid
+  out (`doc/plan.rst`, section Release 4.0).
+- Global route leaves 93 gcell edges over the router's adjusted capacity, each by one to three tracks,
+  against release 3.0's 11: 54 in the 52 um gap between the lower tag SRAM's east end and the notch, 17
+  over the SRAM's middle and 10 at the channel's mouth. Three attempts gave 117, 181 and 487 (run
+  rev4-02, own row in `signoff/pending`). Detailed routing ends with no marker.
+- The top's setup margin is +0.126 ns (release 3.0: +0.492), on the frame link input `frame_data[2]`,
+  where hold repair at the fast corner put two delay cells; it meets the frame link's budget.
+- The 5 nibbles rest on the routed layout's timing at the slow corner (`D` 7.545 ns): the FPGA's loop
+  from `msg_clk` to `msg_ready` must stay below 13.86 ns for 5 nibbles after a `msg_clk` edge
+  (`doc/integration.rst`, section Release 4.0).
+- The twelve bench runs take 35.2 to 39.1 s together against the 40 s that the sign-off allows them, on a
+  shared machine; the new tests ride on three of the twelve runs, since the sign-off takes twelve at most.
+  The synchronizer models resolve a change late only, at 7.69 ns with `test_mode` low, and the resets are
+  placed at 8 phases each (`eco/release-4.0/README.rst`).
+- Sign-off's mutant draw with the release's testbench leaves one mutant alive at the top besides the
+  control draw's survivor of earlier releases: the `STATUS` bit `link_in_reset` stuck at 0, which no port
+  can see and the register file's unit bench catches (`make check-status-mutant-rev4`, `tb/README.rst`).
+  With the locked testbench the core reset synchronizer's first stage stuck at 1 survives too; the
+  release's `reset_edges` test and the unit bench catch it (`make check-reset-release-mutant-rev4`; why
+  the locked testbench misses it is in `eco/release-4.0/README.rst`). The register
+  file's unit bench fails two of its checks on release 3.0's and 4.0's register files, both reading
+  `CONTROL` during a pulse with SCLK at 4 ns, 12.5 times the specification's 20 MHz.
+- The open items of release 3.0 that lie outside its synchronizers (the supply sensitivity of the row
+  path, G12's figure not measured again, the ageing period at 7.69 ns, the surviving mutants of earlier
+  releases, Pad.fR met with no margin, the bonding diagram against the lead frame) stand for release
+  4.0 as well.
 
 ## Documents
 
