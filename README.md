@@ -635,6 +635,8 @@ Open items of release 4.0:
   the locked testbench misses it is in `eco/release-4.0/README.rst`). The register
   file's unit bench fails two of its checks on release 3.0's and 4.0's register files, both reading
   `CONTROL` during a pulse with SCLK at 4 ns, 12.5 times the specification's 20 MHz.
+- Continuous integration takes 28 min 9 s on the idle machine, over its 20-minute aim; release 4.0's
+  steps add 4 min 41 s, and the earlier releases' function checks with mutants take most of the rest.
 - The open items of release 3.0 that lie outside its synchronizers (the supply sensitivity of the row
   path, G12's figure not measured again, the ageing period at 7.69 ns, the surviving mutants of earlier
   releases, Pad.fR met with no margin, the bonding diagram against the lead frame) stand for release
