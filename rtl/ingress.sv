@@ -22,6 +22,7 @@ module ingress (
     localparam logic [6:0] LAST_BYTE = 7'd76;
     localparam logic [3:0] LAST_STRIP = 4'd8;
 
+    logic       intake_open;
     logic       active;
     logic       complete;
     logic       strip_full;
@@ -45,7 +46,9 @@ module ingress (
     logic high_clock;
 
     // byte intake
-    assign rx_pop = rx_valid & ~strip_full & ~complete;
+    // The input FIFO's read side takes the link reset, not this one, so the intake stays shut while this
+    // reset is held and in the cycle after it. Bytes that wait in the FIFO then outlast a core reset.
+    assign rx_pop = rx_valid & ~strip_full & ~complete & intake_open;
     assign take = rx_pop;
     assign take_start = take & rx_start;
     assign take_data = take & ~rx_start & active;
@@ -53,6 +56,14 @@ module ingress (
     assign last_byte = byte_count == LAST_BYTE;
     assign strip_end = in_soft & ((byte_count[2:0] == 3'd7) | last_byte);
     assign launch = strip_full & ready_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            intake_open <= 1'b0;
+        end else begin
+            intake_open <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
