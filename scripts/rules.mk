@@ -491,3 +491,78 @@ check-floorplan-rev2-cases:
 	grep -qE "^FAIL tag SRAM halos" $(FLOORPLAN_REV2_CASES)/tag_moved.log
 	$(call floorplan_rev2_fails,spare_dropped,spare gates in four groups: 159 spares.*spare_west_leg_sg13g2_xor2_1_3 missing,1)
 	$(call floorplan_rev2_fails,wide_rail_via,rail via stacks two cuts wide: .*1 not one row of 2 cuts,1)
+
+# the core reset intake bench (tb/core_reset) on the frozen RTL at 8.47 ns and on release 4.0's copy at 7.69 ns, and
+# outside CI on the copies of releases 1.0, 1.1 and 3.0. A write lands at the third core_clk edge after SCLK edge 39
+# on the frozen chip and releases 1.0 and 1.1, at the fourth on release 3.0 and at the fifth on release 4.0, whose
+# frame_ready also falls one frame_clk cycle later after a core_reset, so its sweep runs on to 40 ns
+INTAKE_BUILD := $(BUILD)/intake
+INTAKE_CASES := $(CHECKS_CASES)/core_reset
+INTAKE_MODELS := $(addprefix $(KIT_MODELS)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+INTAKE_BENCH := tb/frame_link_driver.sv tb/msg_link_monitor.sv tb/spi_master.sv tb/core_reset/core_reset_tb.sv
+INTAKE_VARIANTS := frozen eco eco2 grade rev4
+
+INTAKE_PATCHES_eco := $(ECO_PATCHES)
+INTAKE_PATCHES_eco2 := $(ECO2_PATCHES)
+INTAKE_PATCHES_grade := $(GRADE_PATCHES)
+INTAKE_PATCHES_rev4 := $(REV4_PATCHES)
+INTAKE_ARGS_frozen := +period_ns=8.47 +landing_edge=3
+INTAKE_ARGS_eco := +period_ns=8.47 +landing_edge=3
+INTAKE_ARGS_eco2 := +period_ns=8.47 +landing_edge=3
+INTAKE_ARGS_grade := +period_ns=7.69 +landing_edge=4
+INTAKE_ARGS_rev4 := +period_ns=7.69 +landing_edge=5 +offset_last_ns=40
+
+# $(call intake_copy,VARIANT,PATCHES): rtl/ and tb/ copied into the variant's folder and patched
+intake_copy = rm -rf $(INTAKE_BUILD)/$(1) && mkdir -p $(INTAKE_BUILD)/$(1) && \
+	$(PYTHON) $(ECO_FLOW)/apply_patches.py --out $(INTAKE_BUILD)/$(1) $(2) > $(INTAKE_BUILD)/$(1)/patch.log
+
+# $(call intake_build,VARIANT,RTL FOLDER)
+intake_build = mkdir -p $(INTAKE_BUILD)/$(1) && rm -rf $(INTAKE_BUILD)/$(1)/obj && \
+	{ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+		--top-module core_reset_tb -j 4 -Mdir $(INTAKE_BUILD)/$(1)/obj -o core_reset_tb $(INTAKE_MODELS) $(2)/*.sv \
+		$(INTAKE_BENCH) > $(INTAKE_BUILD)/$(1)/build.log 2>&1 || { tail -5 $(INTAKE_BUILD)/$(1)/build.log; exit 1; }; }
+
+# $(call intake_run,VARIANT,TEST): the run's log in VARIANT/TEST.log, its exit status the command's
+intake_run = $(INTAKE_BUILD)/$(1)/obj/core_reset_tb +test=$(2) $(INTAKE_ARGS_$(1)) > $(INTAKE_BUILD)/$(1)/$(2).log 2>&1
+
+# $(call intake_pass,VARIANT,TEST): exit status 0, the pass line and no error line
+intake_pass = { $(call intake_run,$(1),$(2)) || { grep -E '^(ERROR|FAIL)|%Error' $(INTAKE_BUILD)/$(1)/$(2).log | head -20; \
+		exit 1; }; } && grep -qx 'PASS $(2)' $(INTAKE_BUILD)/$(1)/$(2).log && \
+	! grep -qE '^(ERROR|FAIL)|%Error|%Fatal' $(INTAKE_BUILD)/$(1)/$(2).log && \
+	grep -E '^$(2), sender' $(INTAKE_BUILD)/$(1)/$(2).log | sed 's/^/$(1) /' && echo "$(1) $(2): PASS"
+
+.PHONY: core-reset-intake core-reset-intake-releases core-reset-intake-case $(addprefix core-reset-intake-,$(INTAKE_VARIANTS))
+$(addprefix core-reset-intake-,$(INTAKE_VARIANTS)): core-reset-intake-%:
+	$(if $(INTAKE_PATCHES_$*),$(call intake_copy,$*,$(INTAKE_PATCHES_$*)))
+	$(call intake_build,$*,$(if $(INTAKE_PATCHES_$*),$(INTAKE_BUILD)/$*/rtl,rtl))
+	@$(call intake_pass,$*,contended)
+	@$(call intake_pass,$*,phases)
+
+core-reset-intake: core-reset-intake-frozen core-reset-intake-rev4
+
+core-reset-intake-releases: core-reset-intake-eco core-reset-intake-eco2 core-reset-intake-grade
+
+# the bench on a copy of the frozen RTL whose ingress pops the input FIFO while it is held in core reset: the
+# contended case and every trial of the sweep must lose the burst, with no message, no BURSTS count and no
+# CUT_BURSTS count
+INTAKE_UNMENDED := $(INTAKE_BUILD)/unmended
+INTAKE_ARGS_unmended := $(INTAKE_ARGS_frozen)
+
+core-reset-intake-case:
+	$(call intake_copy,unmended,$(INTAKE_CASES)/unmended_intake.patch)
+	! cmp -s rtl/ingress.sv $(INTAKE_UNMENDED)/rtl/ingress.sv
+	$(call intake_build,unmended,$(INTAKE_UNMENDED)/rtl)
+	! $(call intake_run,unmended,contended)
+	grep -qE '^FAIL contended with [0-9]+ errors$$' $(INTAKE_UNMENDED)/contended.log
+	test "$$(grep -cE '^ERROR [0-9]+ contended, sender [28] cycles: message 0 missing, expected slot 30 ' \
+		$(INTAKE_UNMENDED)/contended.log)" -eq 2
+	test "$$(grep -cE '^ERROR [0-9]+ contended, sender [28] cycles: BURSTS is 1, expected 2$$' \
+		$(INTAKE_UNMENDED)/contended.log)" -eq 2
+	! grep -qE 'CUT_BURSTS|watchdog' $(INTAKE_UNMENDED)/contended.log
+	! $(call intake_run,unmended,phases)
+	grep -qE '^FAIL phases with [0-9]+ errors$$' $(INTAKE_UNMENDED)/phases.log
+	test "$$(grep -cE '^phases, sender [28] cycles: [1-9][0-9]* trials, 0 taken whole,' $(INTAKE_UNMENDED)/phases.log)" -eq 2
+	! grep -qE 'CUT_BURSTS|watchdog' $(INTAKE_UNMENDED)/phases.log
+	grep -E '^ERROR' $(INTAKE_UNMENDED)/contended.log | head -5

@@ -28,6 +28,8 @@ step() {
 
 step model python3 model/test_model.py
 step unit scripts/run_unit.sh
+step core-reset-intake make core-reset-intake
+step core-reset-intake-case make core-reset-intake-case
 step function-frame_engine signoff run signoff/frame_engine.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out "$out/signoff-function-frame_engine"
 step function-goslarite_chip signoff run signoff/goslarite_chip.toml --only lock,design,bench,coverage,mutants -j 6 \
