@@ -1196,10 +1196,11 @@ way), and gate-level or timed simulation.
        own domain's reset, and the partition's ready outputs stay 0 until
        its own synchronizer releases, two core cycles after the top's core
        logic. At the start of a ``core_reset`` pulse ``frame_ready`` falls
-       only at the fourth ``frame_clk`` edge (third in release 3.0); bytes
-       taken until then enter the input FIFO, which the pulse does not
-       clear, and the ingress discards them up to the next start, so no
-       port takes a transfer into logic in reset.
+       only at the fourth ``frame_clk`` edge (third in release 3.0). Bytes
+       already in the input FIFO, and those taken until the sender stops,
+       are kept, because the pulse does not clear the FIFO and the ingress
+       takes no byte while it is in reset, so no port takes a transfer into
+       logic in reset.
      - note
      - Done: the interface's Release 4.0 table gives ``frame_ready``'s fall up
        to 4 cycles after a ``core_reset`` pulse begins.

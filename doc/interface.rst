@@ -141,12 +141,15 @@ section Burst format.
 
 A start nibble that arrives before the current burst's nibble 153 has been
 received cuts that burst short. The cut burst is discarded and counted in
-``CUT_BURSTS``, and its entry stays free. The start nibble begins a new burst. Nibbles that follow
-nibble 153 without a start are discarded, as are nibbles received after any
-reset before the first start.
+``CUT_BURSTS``, and its entry stays free. The start nibble begins a new burst.
+A burst cut after its first nibble forms no byte and is not counted. Nibbles
+that follow nibble 153 without a start are discarded, as are nibbles received
+after any reset before the first start.
 
 ``frame_ready`` is 1 when the input FIFO has at least 8 free entries by its
 write side's count and neither the link logic nor the core logic is in reset.
+One more byte waits outside the FIFO's count, so a FIFO that is not read takes
+17 bytes and ``frame_ready`` falls at the tenth.
 The sender stops presenting nibbles no later than 8 ``frame_clk`` cycles after
 ``frame_ready`` falls at the pin, and may resume once it has seen
 ``frame_ready`` at 1. A sender that breaks this rule can fill the FIFO. A byte
@@ -516,13 +519,16 @@ section Resets. The table gives what is seen at the ports.
      - ``msg_valid`` is 0, queued messages are lost
      - SPI served, partition runs
    * - ``core_reset``
-     - ``frame_ready`` is 0, bytes already in the input FIFO are kept
+     - ``frame_ready`` is 0, bytes already in the input FIFO, and those
+       taken until the sender stops, are kept
      - queued messages are still sent
      - SPI served, partition in reset
 
 After ``link_reset`` or ``core_reset`` the ingress discards bytes up to the
 next start byte, so the first complete burst after the reset is taken whole.
-A transfer may begin in the first cycle after a reset ends.
+A burst that the ingress has begun and not yet taken whole when ``link_reset``
+lands is counted in ``CUT_BURSTS`` at the next start byte, and ``core_reset``
+counts none. A transfer may begin in the first cycle after a reset ends.
 
 Contention
 ----------
@@ -617,8 +623,9 @@ search.
        before.
    * - ``CONTROL`` read against its own pulse
      - They never meet at the ports, so ``CONTROL`` reads 0. A write lands
-       two or three core cycles after its SCLK edge 39 and its pulse ends 16
-       core cycles later, at most 161 ns after that edge. A read is served
+       at the third or fourth rising ``core_clk`` edge after its SCLK edge 39
+       and its pulse ends 16 core cycles later, at most 20 core cycles
+       (169.4 ns) after that edge. A read is served
        only after edge 7 of a later transfer, which comes at least 425 ns
        after that edge at 20 MHz (25 ns to ``spi_cs_n`` rising, 50 ns high
        and seven SCLK periods).

@@ -83,13 +83,14 @@ measured counts.
 Pipeline and budgets
 --------------------
 
-The search engine sets the rate. After a tag write it is busy for 262 search
-cycles and one dispatch cycle, and the next tag write can follow in the cycle
-after dispatch, so one burst takes 264 core cycles against the sustained limit
-of 288. The frame link delivers a burst of 154 nibbles in 1.54 us
-(182 core cycles), the frame engine is busy for about 50 cycles a job and the
-message link sends a message in 0.58 us (69 core cycles), so none of these
-limits the rate. The workload run of the testbench measures the rate.
+The search engine sets the rate. After a tag write (cycle 0) it stays busy up
+to its dispatch, which loads the job into the top's output flop at the end of
+cycle 262, and the next tag write can follow in cycle 263, so one burst takes
+263 core cycles against the sustained limit of 288. The frame link delivers a
+burst of 154 nibbles in 1.54 us (182 core cycles), the frame engine is busy
+for about 50 cycles a job and the message link sends a message in 0.58 us
+(69 core cycles), so none of these limits the rate. The workload run of the
+testbench measures the rate.
 
 The verdict latency is counted from the cycle of the tag write (cycle 0) to
 the cycle in which the result reaches the top level's input flop.
@@ -118,32 +119,37 @@ the cycle in which the result reaches the top level's input flop.
    * - Frame reads of up to four rows, SRAM access, capture, delivery
      - 8
      - 272
-     - 272
+     - 276
    * - Last accumulation
      - 1
      - 273
      - 277
    * - Least-reliable search, syndrome in parallel
-     - 20
+     - 16
+     - 289
      - 293
-     - 297
+   * - Column lookup for ``p_0`` to ``p_3``, two a cycle
+     - 2
+     - 291
+     - 295
    * - Pattern test, 16 patterns a cycle, and selection
      - 18
-     - 311
-     - 315
+     - 309
+     - 313
    * - Result pin register in the partition
      - 1
-     - 312
-     - 316
+     - 310
+     - 314
    * - Verdict at the top level's input flop
      - 1
-     - 313
-     - 317
+     - 311
+     - 315
 
-The limit is 320 cycles, which leaves three cycles at 184 lanes. The
-partition takes 48 cycles from its job pin register to its result pin
-register (52 at 92 lanes, where each row takes two combiner cycles). The
-latency run of the testbench measures the total on isolated bursts.
+The limit is 320 cycles, which leaves five cycles at the chip's 92 lanes
+(nine at 184). The partition takes 46 cycles from its job pin register to its
+result pin register (50 at 92 lanes, where each row takes two combiner
+cycles). The latency run of the testbench measures the total on isolated
+bursts.
 
 Burst format
 ------------
@@ -627,7 +633,8 @@ Resets
    * - ``core_reset``
      - ``CONTROL[1]`` pulse
      - ingress, search, match, entry states (all free), ``wp`` to 0,
-       dispatcher, ageing state, partition through ``core_rst_n``
+       dispatcher, ageing timer (restarted), snapshots and expired count,
+       partition through ``core_rst_n``
      - fixed, 16 core cycles
    * - ``spi_cs_n`` high
      - pad
@@ -2653,9 +2660,10 @@ follow.
   ``frame_ready`` rises four ``frame_clk`` cycles after the link logic, or
   after ``core_reset`` the core logic, has left reset (three stages and the
   ready register; five where the core reset state resolves late), and falls
-  up to four ``frame_clk`` cycles after a ``core_reset`` pulse begins; bytes
-  taken until then enter the input FIFO, which that pulse does not clear,
-  and the ingress discards them up to the next start (review finding H13).
+  up to four ``frame_clk`` cycles after a ``core_reset`` pulse begins. Bytes
+  already in the input FIFO, and those taken until the sender stops, are
+  kept, because that pulse does not clear the FIFO and the ingress takes no
+  byte while it is in reset (review finding H13).
   A transfer may begin in the first cycle after a reset ends. ``reset_sync``
   keeps a default of two stages, which the partition's ``u_reset_sync``
   takes, and the top's four instances set three (review finding H11).
