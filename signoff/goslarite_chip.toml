@@ -88,6 +88,13 @@ extra_rules = false
 # crossings and asynchronous ports
 [[crossing]]
 scheme = "other"
+from = ["*"]
+to = ["u_frame_engine.scan_in"]
+modes = ["func"]
+reason = "the last flop of each top scan segment, whichever flop the stitching by location puts last, feeds the partition's scan input, which the partition's first scan flop takes only with scan_en high, in shift mode, where every flop runs on core_clk; this entry stands first, since later entries would take those flops"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 to = ["u_spi_regs.u_spi_shifter.*"]
 reason = "the SPI shifter is held in reset by rst_n with no synchronizer, since SCLK runs only during a transfer and is low whenever spi_cs_n is high"
@@ -143,13 +150,6 @@ reason = "held address, data and read data of the SPI handshake, taken only once
 scheme = "other"
 from = ["u_spi_regs.armed"]
 reason = "the armed flag changes only while spi_cs_n is high, when SCLK is stopped and the SPI shifter is held in reset"
-
-[[crossing]]
-scheme = "other"
-from = ["u_spi_regs.u_spi_shifter.shift*"]
-to = ["u_frame_engine.scan_in"]
-modes = ["func"]
-reason = "the last flop of a top scan segment feeds the partition's scan input, which the partition's first scan flop takes only with scan_en high, in shift mode, where every flop runs on core_clk"
 
 [[crossing]]
 scheme = "other"

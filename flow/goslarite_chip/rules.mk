@@ -168,8 +168,11 @@ $(CHIP_BUILD)/partition/clock_offsets.tsv: $(CHIP_STAMPS)/partition_clock.sha
 	$(CHIP_PARTITION_CLOCK_ENV) OFFSETS=$@ sta -no_init -no_splash -exit $(CHIP_FLOW)/partition_clock.tcl \
 		> $(CHIP_BUILD)/partition/clock_offsets.log 2>&1 || { tail -5 $(CHIP_BUILD)/partition/clock_offsets.log; exit 1; }
 
-# another outline of the same top may give the tree stage settings of its own
-CHIP_CTS_ENV ?=
+# another outline of the same top may give the tree stage settings of its own. The frozen top moves a scan
+# lockup latch beside its clock tap where it stands more than 200 um from it, or off the mean, and delays a
+# latch that is then early with small buffers: a latch left 1.2 mm from its tap missed the clock slew limit
+# at the typical corner, and beside its tap it came 0.39 ns early (run chip-07)
+CHIP_CTS_ENV ?= BALANCE_PULL_LATCHES=200 BALANCE_DELAY_CELL=sg13g2_buf_1
 
 $(CHIP_STAMPS)/cts.sha: $(CHIP_BUILD)/place/$(CHIP).odb $(CHIP_PARTITION_OFFSETS) FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $< $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/clock_tree.tcl $(CHIP_FLOW)/flat_balance.tcl \

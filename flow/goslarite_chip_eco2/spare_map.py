@@ -191,6 +191,42 @@ def find_net(values, target, mask, circuit, role):
     return min(found, key=lambda net: (len(circuit.loads.get(net, [])), net))
 
 
+GATE_WORDS = {
+    "nor2": lambda a, b, mask: ~(a | b) & mask,
+    "nand2": lambda a, b, mask: ~(a & b) & mask,
+    "mux2": lambda a0, a1, select, mask: ((a0 & ~select) | (a1 & select)) & mask,
+}
+
+
+def reuse_nets(gates, roles, values, mask, circuit, keep, fanout_limit):
+    """Gates whose function a net of the chip already computes, with a load to spare, read that net.
+
+    Release 1.0's own change computes some of the same type decodes, and reading them saves spares
+    and loads on the tag registers."""
+    words = {role: values[net] for role, net in roles.items()}
+    kept = []
+    reused = {}
+    for name, kind, operands in gates:
+        word = GATE_WORDS[kind](*(words[operand] for operand in operands), mask)
+        words[name] = word
+        found = [net for net, net_word in values.items()
+                 if net_word == word and net in circuit.driver and circuit.driver[net][0] != "port"
+                 and len(circuit.loads.get(net, [])) < fanout_limit]
+        if name in keep or not found:
+            kept.append((name, kind, operands))
+            continue
+        net = min(found, key=lambda net: (len(circuit.loads.get(net, [])), net))
+        roles[name] = net
+        reused[name] = net
+
+    # gates that only fed a reused one are left out
+    needed = set(keep)
+    for name, _, operands in reversed(kept):
+        if name in needed:
+            needed.update(operands)
+    return [gate for gate in kept if gate[0] in needed], reused
+
+
 def free_spares(design):
     """Spares whose inputs are all still on their tie net and whose output drives nothing."""
     spares = {}
@@ -288,7 +324,9 @@ def main():
         blocked = design.netlist.instances[f"u_search.u_match_{lane}.blocked_b$_DFF_P_"]
         roles[f"{lane}_blocked_old"] = blocked.pins["D"]
 
-    gates = change_gates()
+    fanout_limit = 8
+    sink_gates = {f"{lane}_blocked" for lane in LANES}
+    gates, reused = reuse_nets(change_gates(), roles, values, mask, design.circuit, sink_gates, fanout_limit)
     spares = free_spares(design)
     sources = {role: design.driver_place(net) for role, net in roles.items()}
     sinks = {f"{lane}_blocked": design.place(f"u_search.u_match_{lane}.blocked_b$_DFF_P_") for lane in LANES}
@@ -328,7 +366,6 @@ def main():
         sys.exit(f"spare_map: the mapped gates differ from the condition in {mismatches} of {width} samples")
 
     # load limits of the tapped nets
-    fanout_limit = 8
     tapped = {}
     for spare, pins in spare_items:
         for pin, net in pins.items():
@@ -354,6 +391,10 @@ def main():
         spare, place, target = chosen[name]
         report.append(f"{name:28} {kind:6} {spare:26} {place[0]:9.2f} {place[1]:9.2f} {distance(place, target):7.1f}")
     report.append("")
+    report.append("gates read from nets of the chip (gate, net):")
+    for name, net in reused.items():
+        report.append(f"  {name:28} {net}")
+    report.append("")
     report.append("tapped nets (role, net, loads before and after):")
     for role, net in roles.items():
         report.append(f"  {role:28} {net:40} {len(design.loads(net)):3} {loads_after.get(net, len(design.loads(net))):3}")
@@ -365,7 +406,7 @@ def main():
     for _, kind, _ in gates:
         kinds[kind] = kinds.get(kind, 0) + 1
     figures = {"spares_free": len(spares), "spares_used": len(gates), "spares_by_kind": kinds,
-               "nets_created": len(nets), "nets_tapped": len(tapped), "samples": width,
+               "gates_reused": len(reused), "nets_created": len(nets), "nets_tapped": len(tapped), "samples": width,
                "wire_estimate_um": round(sum(distance(chosen[name][1], chosen[name][2]) for name, _, _ in gates), 1)}
     Path(args.figures).write_text(json.dumps(figures, indent=2) + "\n")
     print("\n".join(report))
