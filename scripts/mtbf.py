@@ -222,15 +222,10 @@ STAGE_ENDPOINTS = {
 }
 
 
-def derived_resolution(settings, base, grade, crossing):
-    # stages between the same cells, each period longer by the added time less its setup uncertainty
-    stages = crossing["at"][base["name"]]["stages"]
-    added = grade["clocks"][crossing["clock"]] - base["clocks"][crossing["clock"]]
-    return crossing["at"][base["name"]]["resolution"] + (stages - 1) * added * (1 - settings["uncertainty_fraction"])
-
-
-def check_timing(settings, crossings, grades):
+def timing_resolutions(settings, crossings, grades):
+    """Resolution time of each crossing and grade from the sign-off timing facts, or derived from its base grade."""
     by_name = {grade["name"]: grade for grade in grades}
+    resolutions = {}
     for grade in grades:
         if "derived_from" in grade:
             continue
@@ -256,21 +251,50 @@ def check_timing(settings, crossings, grades):
                 if len(matched) != crossing["bits"]:
                     raise Failure(f"{path}: {len(matched)} endpoints match {' '.join(patterns)}, expected {crossing['bits']}")
                 resolved += min(matched)
-            typed = crossing["at"][grade["name"]]["resolution"]
-            if abs(resolved - typed) > 0.0005:
-                raise Failure(f"{crossing['name']}: resolution {typed} ns for {grade['name']}, timing gives {resolved:.4f} ns")
-        print(f"timing facts of {grade['name']} agree: {grade['timing']}")
+            resolutions[(crossing["name"], grade["name"])] = resolved
     for grade in grades:
         if "derived_from" not in grade:
             continue
         base = by_name[grade["derived_from"]]
         for crossing in crossings:
-            derived = derived_resolution(settings, base, grade, crossing)
+            stages = crossing["at"][base["name"]]["stages"]
+            added = grade["clocks"][crossing["clock"]] - base["clocks"][crossing["clock"]]
+            resolutions[(crossing["name"], grade["name"])] = (resolutions[(crossing["name"], base["name"])]
+                                                              + (stages - 1) * added * (1 - settings["uncertainty_fraction"]))
+    return resolutions
+
+
+def check_timing(settings, crossings, grades):
+    resolutions = timing_resolutions(settings, crossings, grades)
+    for grade in grades:
+        for crossing in crossings:
             typed = crossing["at"][grade["name"]]["resolution"]
-            if abs(derived - typed) > 0.0005:
-                raise Failure(f"{crossing['name']}: resolution {typed} ns for {grade['name']}, "
-                              f"{base['name']}'s with the longer periods gives {derived:.4f} ns")
-        print(f"resolution times of {grade['name']} agree with {base['name']}'s and the longer periods")
+            resolved = resolutions[(crossing["name"], grade["name"])]
+            if abs(resolved - typed) > 0.0005:
+                source = f"{grade['derived_from']}'s with the longer periods" if "derived_from" in grade else "timing"
+                raise Failure(f"{crossing['name']}: resolution {typed} ns for {grade['name']}, {source} gives {resolved:.4f} ns")
+        if "derived_from" in grade:
+            print(f"resolution times of {grade['name']} agree with {grade['derived_from']}'s and the longer periods")
+        else:
+            print(f"timing facts of {grade['name']} agree: {grade['timing']}")
+
+
+def write_timing(table, settings, crossings, grades):
+    """Rewrites each resolution time of the table with the one that the sign-off timing gives."""
+    resolutions = timing_resolutions(settings, crossings, grades)
+    text = Path(table).read_text()
+    blocks = text.split("[[crossing]]")
+    for index, block in enumerate(blocks[1:], start=1):
+        name = re.search(r'^name = "([^"]+)"', block, re.MULTILINE).group(1)
+        for grade in grades:
+            pattern = re.compile(r'(at\."' + re.escape(grade["name"]) + r'" = \{ stages = \d+, resolution = )[0-9.]+( \})')
+            block, count = pattern.subn(lambda match: f"{match.group(1)}{resolutions[(name, grade['name'])]:.4f}{match.group(2)}",
+                                        block)
+            if count != 1:
+                raise Failure(f"{table}: {count} resolution entries of {grade['name']} in crossing {name}, expected 1")
+        blocks[index] = block
+    Path(table).write_text("[[crossing]]".join(blocks))
+    print(f"resolution times written from the sign-off timing: {table}")
 
 
 class Corner:
@@ -892,6 +916,8 @@ def main():
     parser.add_argument("--crossings", default=str(ROOT / "scripts/mtbf_crossings.toml"))
     parser.add_argument("--check-timing", action="store_true",
                         help="compare each resolution time with the sign-off timing facts or the grade it is derived from")
+    parser.add_argument("--write-timing", action="store_true",
+                        help="rewrite the table's resolution times from the sign-off timing facts, then report")
     parser.add_argument("--measure-tau", action="store_true", help="measure the regeneration constants with ngspice")
     parser.add_argument("--cell", action="append", help="cell to measure instead of the table's, may be repeated")
     parser.add_argument("--allowance-only", action="store_true", help="measure with the table's allowance only")
@@ -923,7 +949,11 @@ def main():
         if "$" in path or not Path(path).is_file():
             raise Failure(f"{path}: Liberty file missing")
         liberty = Liberty(path)
-        if arguments.check_timing:
+        if arguments.write_timing:
+            write_timing(arguments.crossings, settings, crossings, grades)
+            settings = load_table(arguments.crossings)
+            grades, crossings = validate(settings)
+        if arguments.check_timing or arguments.write_timing:
             check_timing(settings, crossings, grades)
         return report(settings, liberty, crossings, grades)
     except Failure as failure:
