@@ -29,92 +29,92 @@ frame_engine_130mhz,timed_endpoints,20132
 frame_engine_130mhz,wire_length_um,2.04486e+06
 goslarite_chip,bench_cycles_per_burst,263
 goslarite_chip,bench_verdict_latency,315
-goslarite_chip,cell_area_um2,401294
+goslarite_chip,cell_area_um2,398693
 goslarite_chip,core_area_um2,4.25142e+06
 goslarite_chip,die_area_um2,7.6608e+06
-goslarite_chip,excepted_endpoints,5035
+goslarite_chip,excepted_endpoints,5063
 goslarite_chip,exceptions,27
-goslarite_chip,hold_slack_ns,0.120775
+goslarite_chip,hold_slack_ns,0.118681
 goslarite_chip,max_delays_ns,67.44
 goslarite_chip,period_ns,8.47
-goslarite_chip,power_mw,43.5645
+goslarite_chip,power_mw,44.147
 goslarite_chip,setup_slack_ns,0
-goslarite_chip,synth_cells,14783
-goslarite_chip,timed_endpoints,19707
-goslarite_chip,wire_length_um,1.60829e+06
+goslarite_chip,synth_cells,14765
+goslarite_chip,timed_endpoints,19711
+goslarite_chip,wire_length_um,1.66216e+06
 goslarite_chip_130mhz,bench_cycles_per_burst,263
 goslarite_chip_130mhz,bench_verdict_latency,315
-goslarite_chip_130mhz,cell_area_um2,401451
+goslarite_chip_130mhz,cell_area_um2,404241
 goslarite_chip_130mhz,core_area_um2,4.25142e+06
 goslarite_chip_130mhz,die_area_um2,7.6608e+06
-goslarite_chip_130mhz,excepted_endpoints,5077
+goslarite_chip_130mhz,excepted_endpoints,5079
 goslarite_chip_130mhz,exceptions,27
-goslarite_chip_130mhz,hold_slack_ns,0.088332
+goslarite_chip_130mhz,hold_slack_ns,0.105056
 goslarite_chip_130mhz,max_delays_ns,65.88
 goslarite_chip_130mhz,period_ns,7.69
-goslarite_chip_130mhz,power_mw,47.0123
+goslarite_chip_130mhz,power_mw,46.749
 goslarite_chip_130mhz,setup_slack_ns,0
-goslarite_chip_130mhz,synth_cells,14882
-goslarite_chip_130mhz,timed_endpoints,19824
-goslarite_chip_130mhz,wire_length_um,1.6513e+06
+goslarite_chip_130mhz,synth_cells,14904
+goslarite_chip_130mhz,timed_endpoints,19830
+goslarite_chip_130mhz,wire_length_um,1.62554e+06
 goslarite_chip_eco,bench_cycles_per_burst,263
 goslarite_chip_eco,bench_verdict_latency,315
-goslarite_chip_eco,cell_area_um2,402900
+goslarite_chip_eco,cell_area_um2,400264
 goslarite_chip_eco,core_area_um2,4.25142e+06
 goslarite_chip_eco,die_area_um2,7.6608e+06
-goslarite_chip_eco,eco_changed_cells,139
-goslarite_chip_eco,excepted_endpoints,5039
+goslarite_chip_eco,eco_changed_cells,145
+goslarite_chip_eco,excepted_endpoints,5067
 goslarite_chip_eco,exceptions,27
-goslarite_chip_eco,hold_slack_ns,0.097273
+goslarite_chip_eco,hold_slack_ns,0.118776
 goslarite_chip_eco,max_delays_ns,67.44
 goslarite_chip_eco,period_ns,8.47
-goslarite_chip_eco,power_mw,44.1699
+goslarite_chip_eco,power_mw,44.1115
 goslarite_chip_eco,setup_slack_ns,0
-goslarite_chip_eco,synth_cells,14879
-goslarite_chip_eco,timed_endpoints,19766
-goslarite_chip_eco,wire_length_um,1.64821e+06
+goslarite_chip_eco,synth_cells,14860
+goslarite_chip_eco,timed_endpoints,19769
+goslarite_chip_eco,wire_length_um,1.69227e+06
 goslarite_chip_eco2,bench_cycles_per_burst,263
 goslarite_chip_eco2,bench_verdict_latency,315
-goslarite_chip_eco2,cell_area_um2,402898
+goslarite_chip_eco2,cell_area_um2,400264
 goslarite_chip_eco2,core_area_um2,4.25142e+06
 goslarite_chip_eco2,die_area_um2,7.6608e+06
-goslarite_chip_eco2,excepted_endpoints,5039
+goslarite_chip_eco2,excepted_endpoints,5067
 goslarite_chip_eco2,exceptions,27
-goslarite_chip_eco2,hold_slack_ns,0.097311
+goslarite_chip_eco2,hold_slack_ns,0.118775
 goslarite_chip_eco2,max_delays_ns,67.44
 goslarite_chip_eco2,period_ns,8.47
-goslarite_chip_eco2,power_mw,44.16
+goslarite_chip_eco2,power_mw,44.1756
 goslarite_chip_eco2,setup_slack_ns,0
-goslarite_chip_eco2,synth_cells,14867
-goslarite_chip_eco2,timed_endpoints,19766
-goslarite_chip_eco2,wire_length_um,1.65719e+06
+goslarite_chip_eco2,synth_cells,14848
+goslarite_chip_eco2,timed_endpoints,19769
+goslarite_chip_eco2,wire_length_um,1.69893e+06
 goslarite_chip_rev2,bench_cycles_per_burst,263
 goslarite_chip_rev2,bench_verdict_latency,315
-goslarite_chip_rev2,cell_area_um2,404341
+goslarite_chip_rev2,cell_area_um2,403216
 goslarite_chip_rev2,core_area_um2,4.25142e+06
 goslarite_chip_rev2,die_area_um2,7.6608e+06
-goslarite_chip_rev2,excepted_endpoints,5049
+goslarite_chip_rev2,excepted_endpoints,5069
 goslarite_chip_rev2,exceptions,27
-goslarite_chip_rev2,hold_slack_ns,0.104428
+goslarite_chip_rev2,hold_slack_ns,0.119858
 goslarite_chip_rev2,max_delays_ns,67.44
 goslarite_chip_rev2,period_ns,8.47
-goslarite_chip_rev2,power_mw,44.3341
+goslarite_chip_rev2,power_mw,44.0063
 goslarite_chip_rev2,setup_slack_ns,0
-goslarite_chip_rev2,synth_cells,14890
-goslarite_chip_rev2,timed_endpoints,19765
-goslarite_chip_rev2,wire_length_um,1.63883e+06
+goslarite_chip_rev2,synth_cells,14896
+goslarite_chip_rev2,timed_endpoints,19770
+goslarite_chip_rev2,wire_length_um,1.62006e+06
 goslarite_chip_rev4,bench_cycles_per_burst,263
 goslarite_chip_rev4,bench_verdict_latency,315
-goslarite_chip_rev4,cell_area_um2,405244
+goslarite_chip_rev4,cell_area_um2,401639
 goslarite_chip_rev4,core_area_um2,4.25142e+06
 goslarite_chip_rev4,die_area_um2,7.6608e+06
-goslarite_chip_rev4,excepted_endpoints,5185
+goslarite_chip_rev4,excepted_endpoints,5193
 goslarite_chip_rev4,exceptions,27
-goslarite_chip_rev4,hold_slack_ns,0.122784
+goslarite_chip_rev4,hold_slack_ns,0.112356
 goslarite_chip_rev4,max_delays_ns,65.88
 goslarite_chip_rev4,period_ns,7.69
-goslarite_chip_rev4,power_mw,47.1781
+goslarite_chip_rev4,power_mw,47.258
 goslarite_chip_rev4,setup_slack_ns,0
-goslarite_chip_rev4,synth_cells,14910
-goslarite_chip_rev4,timed_endpoints,20006
-goslarite_chip_rev4,wire_length_um,1.64806e+06
+goslarite_chip_rev4,synth_cells,14894
+goslarite_chip_rev4,timed_endpoints,20009
+goslarite_chip_rev4,wire_length_um,1.61749e+06
