@@ -2371,7 +2371,7 @@ stage-to-stage paths in the sign-off timing of release 4.0's layout.
 
 MTBF in years at the slow corner, 1.08 V, from ``python3 scripts/mtbf.py
 --check-timing`` (``make check-mtbf``) on release 4.0's sign-off timing (run
-rev4-02); a crossing's figure counts all its bits. ``spi_cs_n`` is taken at
+chip-07); a crossing's figure counts all its bits. ``spi_cs_n`` is taken at
 two changes in each 50 ns of high time, since a select may be cut before its
 first edge and no shortest low time is specified, and the release of
 ``rst_n`` into the chip-select synchronizer, which ``rst_n`` clears, is a
@@ -2397,144 +2397,144 @@ crossing of its own (review finding H2).
      - 4
      - ``frame_clk`` into ``core_clk``
      - 5.0e7
-     - 20.03
-     - 19.79
-     - 1.5e45
-     - 9.3e6
-     - 7.2e51
-     - 2.2e9
+     - 20.06
+     - 19.82
+     - 1.8e45
+     - 9.9e6
+     - 8.5e51
+     - 2.4e9
    * - Input FIFO read pointer
      - 5
      - 4
      - ``core_clk`` into ``frame_clk``
      - 5.0e7
-     - 26.84
-     - 26.59
-     - 1.7e65
+     - 26.86
+     - 26.60
+     - 1.8e65
      - 1.3e14
-     - 1.7e65
+     - 1.8e65
      - 1.3e14
    * - Output queue write pointer
      - 3
      - 3
      - ``core_clk`` into ``frame_clk``
      - 1.7e6
-     - 17.95
-     - 17.78
-     - 4.3e41
-     - 1.3e7
-     - 4.3e41
-     - 1.3e7
+     - 17.90
+     - 17.73
+     - 3.2e41
+     - 1.1e7
+     - 3.2e41
+     - 1.1e7
    * - Output queue read pointer
      - 3
      - 4
      - ``frame_clk`` into ``core_clk``
      - 1.7e6
-     - 20.14
-     - 19.91
-     - 9.1e46
-     - 3.6e8
-     - 4.4e53
-     - 8.7e10
+     - 20.21
+     - 19.99
+     - 1.5e47
+     - 4.3e8
+     - 7.0e53
+     - 1.0e11
    * - ``msg_ready``
      - 1
      - 4
      - pad into ``frame_clk``
      - 1.0e8
-     - 26.91
-     - 26.67
-     - 1.3e65
-     - 7.7e13
-     - 1.3e65
-     - 7.7e13
+     - 27.00
+     - 26.76
+     - 2.4e65
+     - 9.6e13
+     - 2.4e65
+     - 9.6e13
    * - Core reset state for ``frame_ready``
      - 1
      - 3
      - ``core_clk`` into ``frame_clk``
      - 9.8e5
-     - 17.91
-     - 17.75
-     - 5.3e41
-     - 1.9e7
-     - 5.3e41
-     - 1.9e7
+     - 17.94
+     - 17.78
+     - 6.3e41
+     - 2.0e7
+     - 6.3e41
+     - 2.0e7
    * - SPI request toggle
      - 1
      - 4
      - ``spi_sclk`` into ``core_clk``
      - 2.2e6
-     - 20.21
-     - 19.98
-     - 1.1e47
-     - 3.3e8
-     - 5.3e53
-     - 7.9e10
+     - 20.23
+     - 20.01
+     - 1.3e47
+     - 3.5e8
+     - 6.2e53
+     - 8.3e10
    * - ``spi_cs_n``
      - 1
      - 4
      - pad into ``core_clk``
      - 4.0e7
-     - 20.27
-     - 20.04
-     - 8.9e45
-     - 2.1e7
-     - 4.3e52
-     - 5.0e9
+     - 20.23
+     - 20.00
+     - 7.1e45
+     - 1.9e7
+     - 3.4e52
+     - 4.6e9
    * - Release of ``rst_n`` into the chip-select synchronizer
      - 1
      - 4
      - pad into ``core_clk``
      - 1
-     - 20.27
-     - 20.04
-     - 1.0e54
-     - 2.4e15
-     - 5.0e60
-     - 5.9e17
+     - 20.23
+     - 20.00
+     - 8.2e53
+     - 2.2e15
+     - 4.0e60
+     - 5.4e17
    * - SPI acknowledge toggle
      - 1
      - 2
      - ``core_clk`` into ``spi_sclk``
      - 2.2e6
-     - 47.80
-     - 47.62
-     - 1.4e139
-     - 4.6e44
-     - 1.4e139
-     - 4.6e44
+     - 47.78
+     - 47.61
+     - 1.2e139
+     - 4.5e44
+     - 1.2e139
+     - 4.5e44
    * - Release of ``link_reset``
      - 1
      - 3
      - ``core_clk`` into ``frame_clk``
      - 4.9e5
-     - 17.99
-     - 17.83
-     - 5.7e42
-     - 1.4e8
-     - 5.7e42
-     - 1.4e8
+     - 17.92
+     - 17.76
+     - 3.8e42
+     - 1.2e8
+     - 3.8e42
+     - 1.2e8
    * - Release of ``rst_n`` (three reset synchronizers)
      - 3
      - 3
      - pad into ``core_clk``
      - 3
-     - 13.41
-     - 13.25
-     - 1.0e34
+     - 13.43
+     - 13.27
+     - 1.2e34
      - 1.7e8
-     - 3.6e38
-     - 7.5e9
+     - 4.2e38
+     - 7.9e9
    * - Release of ``rst_n`` (link reset synchronizer)
      - 1
      - 3
      - pad into ``frame_clk``
      - 1
-     - 17.99
-     - 17.83
-     - 2.8e48
-     - 7.0e13
-     - 2.8e48
-     - 7.0e13
+     - 17.92
+     - 17.76
+     - 1.8e48
+     - 6.0e13
+     - 1.8e48
+     - 6.0e13
    * - Chip
      -
      -
@@ -2542,10 +2542,10 @@ crossing of its own (review finding H2).
      -
      -
      -
-     - 1.0e34
-     - 3.3e6
-     - 3.6e38
-     - 7.1e6
+     - 1.2e34
+     - 3.2e6
+     - 4.2e38
+     - 6.8e6
 
 MTBF in years at the slow corner, 1.08 V. The 118 MHz columns take release 4.0's resolution times at
 7.69 ns plus, for each stage after the first, the longer period less its 3 % setup uncertainty
@@ -2564,23 +2564,23 @@ MTBF in years at the slow corner, 1.08 V. The 118 MHz columns take release 4.0's
    * - Release 4.0
      - 130 MHz
      - 4 into ``core_clk``, on ``msg_ready`` and on the input FIFO read pointer; 3 on the output queue write pointer, the core reset state and in the four reset synchronizers; 2 on the SPI acknowledge
-     - 1.0e34
-     - 3.3e6
+     - 1.2e34
+     - 3.2e6
    * - Release 4.0, resolution times derived
      - 118 MHz
      - as release 4.0
-     - 3.6e38
-     - 7.1e6
+     - 4.2e38
+     - 6.8e6
    * - Release 3.0 (130 MHz grade)
      - 130 MHz
      - 3 into ``core_clk``, 2 elsewhere
-     - 2.0e14
-     - 3.9e-4
+     - 1.7e14
+     - 3.6e-4
    * - Release 2.0
      - 118 MHz
      - 2
-     - 7.3e9
-     - 9.4e-6
+     - 3.8e9
+     - 7.6e-6
 
 Release 4.0 meets the aim at both temperatures, at 130 and at 118 MHz. At
 -40 C its margin is thin: both constants may grow by only 3 % (5 % at
