@@ -38,3 +38,12 @@ rev4-01-mtbf,2026-12-25,goslarite_chip_rev4,synchronizer MTBF at 125 C and -40 C
 rev4-02-chip,2026-12-25,goslarite_chip_rev4,sign-off (PASS with --record; release PASS),0.000,0.000,0.123,93,0,405244
 rev4-03-bench,2026-12-25,goslarite_chip_rev4,sign-off with the release's testbench (PASS 31; release PASS 31; extra rules no marker),0.000,0.000,0.123,93,0,405244
 signoff-clean-07,2026-12-25,all levels and release 4.0,sign-off (PASS all eight; own checks pass),0.000,0.000,0.018,,0,
+intake-01-core-reset,2026-12-26,goslarite_chip,RTL bench (core reset intake: mended RTL passes on five releases; ingress before the mend fails),,,,,,
+chip-07-intake-layouts (frame_engine),2026-12-26,frame_engine,sign-off (PASS; routed DEF equal to signoff-clean-07's),0.000,0.000,0.043,31,0,475665
+chip-07-intake-layouts (frame_engine_130mhz),2026-12-26,frame_engine_130mhz,sign-off (PASS; routed DEF equal to signoff-clean-07's),0.000,0.000,0.018,24,0,478510
+chip-07-intake-layouts (goslarite_chip),2026-12-26,goslarite_chip,sign-off (PASS with --record),0.000,0.000,0.119,143,0,398693
+chip-07-intake-layouts (goslarite_chip_eco),2026-12-26,goslarite_chip_eco,sign-off (PASS with --record),0.000,0.000,0.119,,0,400264
+chip-07-intake-layouts (goslarite_chip_eco2),2026-12-26,goslarite_chip_eco2,sign-off (PASS with --record),0.000,0.000,0.119,,0,400264
+chip-07-intake-layouts (goslarite_chip_rev2),2026-12-26,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.120,14,0,403216
+chip-07-intake-layouts (goslarite_chip_130mhz),2026-12-26,goslarite_chip_130mhz,sign-off (PASS with --record),0.000,0.000,0.105,12,0,404241
+chip-07-intake-layouts (goslarite_chip_rev4),2026-12-26,goslarite_chip_rev4,sign-off (PASS with --record),0.000,0.000,0.112,14,0,401639
