@@ -566,13 +566,12 @@ that the whole chains differ by one flop at most. A lockup latch (``sg13g2_dllrq
 high, open while ``core_clk`` is low) stands at each segment's start and where its flops pass from
 falling to rising edge, and no segment ends on a synchronizer's first stage. The chain order is written
 to ``build/goslarite_chip/stitch/chains.txt``, a line a flop: chain, edge and instance, the partition's
-flops under ``u_frame_engine/``. The table gives the chains of run chip-05, whose lengths and lockup
-latches are those of run chip-04.
+flops under ``u_frame_engine/``. The table gives the chains of run chip-07.
 
 =====  ===========  =================  =====  ==============
 chain  top's flops  partition's flops  whole  lockup latches
 =====  ===========  =================  =====  ==============
-0      962          1,139              2,101  2
+0      963          1,139              2,102  2
 1      963          1,139              2,102  1
 2      963          1,139              2,102  2
 3      963          1,139              2,102  2
@@ -594,8 +593,8 @@ The tester shifts the chains as follows:
 
 The simulation (``make check-scan-shift``, ``runs/checks-scan-shift.rst``) shifted a 64-bit pattern
 through each chain intact in this way on the routed netlists of the frozen chip's sign-off runs, in
-run chip-06 and in the clean run of commit 25f9e3f (8,407 flops with both levels, 4,556 in the
-partition). It was not run on the ECO chip's netlist. Only the shift is timed:
+run chip-07 (8,408 flops with both levels, 4,556 in the partition), and on those of every release's
+chip. Only the shift is timed:
 sign-off times ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``, so a capture clock with
 ``test_mode`` high and ``scan_en`` low is not timed, and the SRAMs are outside the chains.
 
@@ -755,8 +754,8 @@ top's abstract equals release 2.0's. What differs at its boundary:
   5.670 s at 7.69 ns (6.245 s at 8.47 ns), and entries stop matching between 39.69 and 45.36 s of
   age. Writing 793,000 gives release 2.0's 43.71 to 49.96 s. Both keep the specification's bound of
   50 s with the default slot window.
-- The scan chains are the grade's own (``build/goslarite_chip_130mhz/stitch/chains.txt``): 2,107,
-  2,108, 2,108 and 2,108 flops, of which 1,139 each in the partition, so a full load or unload takes
+- The scan chains are the grade's own (``build/goslarite_chip_130mhz/stitch/chains.txt``): 2,108
+  flops each, of which 1,139 each in the partition, so a full load or unload takes
   2,108 clocks. The tester's procedure (section Scan chains) is unchanged.
 - The partition keeps its outline, place, pin names and pin sides and regions; the pins' order along
   its sides is the grade's own (270 of its 315 pins stand elsewhere than in release 2.0's abstract),
