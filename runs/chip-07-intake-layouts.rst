@@ -138,8 +138,9 @@ another way, and the frozen top's aim of no edge over capacity stays unmet.
 What was not run
 ----------------
 
-- The kit's extra DRC rules (``make decks-extra``) on the new chips; their figures in the README are the
-  earlier layouts'.
+- The kit's extra DRC rules on the new chips other than release 4.0's; their figures in the README are the
+  earlier layouts'. On release 4.0's chip ``make decks-extra-goslarite_chip_rev4 SIGNOFF_JOBS=2`` found no
+  marker (``drc`` 3 of 3, ``lvs`` 26 of 26, 2,373 s), with the partition a black box.
 - A clean ``make signoff`` from a fresh clone. The runs above are of the working checkout, whose build
   folder was empty when the partitions were first built on this machine.
 - The first stages' slews and clock-to-output in the MTBF table were not measured again.

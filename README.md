@@ -568,7 +568,7 @@ signoff` builds and signs off all eight configurations.
 | Four-state reset check | no unknown control output | none | chip-07, `make rev4-checks` |
 | Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | chip-07, `make rev4-pad-ring-room`, `make rev4-bonding-check` |
 | Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed and on the routed design | chip-07, `make rev4-check-floorplan` |
-| Kit's extra DRC rules | no marker | none (863 rules) on the layout before the ingress mend; not run on this one | rev4-03 |
+| Kit's extra DRC rules | no marker | none | chip-07, `make decks-extra-goslarite_chip_rev4` |
 | Cells | about 31,000 | 32,560 synthesized (14,894 top, 17,666 partition) | chip-07 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 with the release's testbench (28 of 30 with the locked one) | chip-07, rev4-02 |
 
