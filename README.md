@@ -581,8 +581,8 @@ continuous integration (`runs/signoff-clean-07.rst`); in run rev4-03 the release
 chip with 2 jobs. The routed DEFs of releases 1.0 to 3.0 could not be compared byte for byte with those of
 the earlier clean run, whose files went with a replaced machine; their sign-off figures equal the README's,
 and the clean run's record keeps each DEF's SHA-256 sum for the next comparison.
-Continuous integration passed 30 of 30 steps in 26 min 42 s at commit 635db42 on this machine, beside two
-release sign-off runs, over the 20-minute aim and within the 180-minute limit (28 of 28 in 28 min 9 s at
+Continuous integration passed 30 of 30 steps in 22 min 52 s at commit b487c04 on this machine, otherwise
+idle, and in 26 min 42 s at commit 635db42 beside two release sign-off runs, over the 20-minute aim and within the 180-minute limit (28 of 28 in 28 min 9 s at
 commit 260b69c before the core reset intake bench, on the earlier machine, otherwise idle). Release 4.0's
 own steps take 4 min 50 s of it, the core reset intake bench and its failing case 51 s, and the function
 checks of the partition, the frozen top and release 1.1 with coverage and mutants 11 min 31 s (176, 192
@@ -616,7 +616,7 @@ Open items of release 4.0:
   the locked testbench misses it is in `eco/release-4.0/README.rst`). The register
   file's unit bench fails two of its checks on release 3.0's and 4.0's register files, both reading
   `CONTROL` during a pulse with SCLK at 4 ns, 12.5 times the specification's 20 MHz.
-- Continuous integration takes 26 to 28 minutes, over its 20-minute aim; release 4.0's steps take
+- Continuous integration takes about 23 minutes on an idle machine, over its 20-minute aim; release 4.0's steps take
   under 5 minutes of it, and the earlier releases' function checks with mutants most of the rest.
 - The open items of release 3.0 that lie outside its synchronizers (the supply sensitivity of the row
   path, G12's figure not measured again, the ageing period at 7.69 ns, the surviving mutants of earlier
