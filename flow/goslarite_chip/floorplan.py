@@ -10,7 +10,7 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
 # die margin, outside in: the seal ring with its 25 um edge box, the bond pads, the pad cells, and the
-# gap that holds the core ring (two 10 um rings 4 um apart, 4 um off the core) and the scan pads' wires
+# gap that holds the core ring (two 10 um rings 5 um apart, 4 um off the core) and the scan pads' wires
 SEAL_RING = 45.0
 BOND_PAD = 70.0
 PAD_HEIGHT = 180.0

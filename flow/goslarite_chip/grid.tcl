@@ -21,7 +21,9 @@ puts "scan enables moved behind the pad: $moved"
 global_connect
 
 # core grid: ring on the two top layers around the core's bounding box, fed by the core supply pads,
-# TopMetal1 and TopMetal2 straps across it, Metal1 rails. TopMetal1 straps go in VDD and VSS pairs,
+# TopMetal1 and TopMetal2 straps across it, Metal1 rails. The ring's two 10 um rails stand 5 um apart,
+# the kit's recommended space beside TopMetal2 wider than 5 um over a run of more than 50 um (TM2.bR),
+# which their TopMetal2 sides, parallel across the core's whole width, must keep. TopMetal1 straps go in VDD and VSS pairs,
 # and one pair stands in the middle of the gap between the partition's halo and the east edge, whose
 # rails have no other strap
 set strap_pitch 75.6
@@ -33,7 +35,7 @@ set east_gap_middle [expr {([microns [$partition_box xMax]] + $halo + $core_x2) 
 set top1_offset [expr {fmod($east_gap_middle - $pair_width / 2 - $core_x1, $strap_pitch)}]
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.0 \
     -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $top1_offset \
