@@ -315,8 +315,27 @@ pad-ring-room-gap-short:
 pad-ring-room-cases: pad-ring-room-no-seal pad-ring-room-short pad-ring-room-moved pad-ring-room-unjoined \
 	pad-ring-room-gap-short
 
+# space beside wide TopMetal2 (the kit's recommended rule TM2.bR), which sign-off's decks don't judge, on the GDS
+# beside the top's DEF; a layout before the final stage has none, and the check then fails
+CHECK_TOP_GDS ?= $(CHECK_TOP_DEF:.def=.gds)
+TM2_SPACE = $(PYTHON) scripts/tm2_space.py
+TM2_SPACE_CASES := $(CHECKS_BUILD)/tm2_space_cases
+
+.PHONY: check-tm2-space check-tm2-space-cases
+check-tm2-space:
+	$(TM2_SPACE) --gds $(CHECK_TOP_GDS) --top goslarite_chip --out $(CHECKS_BUILD)/tm2_space/report.txt
+
+# the generated cases: two wide rails 4 um apart fail with one marker; the same 5 um apart, two rails 5 um wide
+# (not wider than 5) 3 um apart, and wide rails 4 um apart over a run of 50 um (not more than 50) pass
+check-tm2-space-cases:
+	$(PYTHON) $(CHECKS_CASES)/tm2_space/generate.py --out $(TM2_SPACE_CASES)
+	! $(TM2_SPACE) --gds $(TM2_SPACE_CASES)/close.gds --top tm2_space > $(TM2_SPACE_CASES)/close.txt
+	test "$$(grep -c '^FAIL TM2.bR: space 4.00 um' $(TM2_SPACE_CASES)/close.txt)" = 1
+	set -e; for case in apart narrow short; do \
+		$(TM2_SPACE) --gds $(TM2_SPACE_CASES)/$$case.gds --top tm2_space > $(TM2_SPACE_CASES)/$$case.txt; done
+
 checks: check-utilization check-power check-flat-timing check-clock-report check-setup-margin check-scan-shift \
-	check-reset-xcheck
+	check-reset-xcheck check-tm2-space
 
 # synchronizer MTBF of releases 2.0, 3.0 and 4.0 at 125 C and -40 C, against the sign-off runs' timing; only
 # the table's aim_grades (release 4.0) must meet the aim
@@ -460,7 +479,7 @@ check-status-mutant-rev4: rev4-rtl
 # every check on its hand-made or broken inputs: each passes where it should and fails on the bad one
 checks-cases: check-utilization-cases check-power-cases check-clock-report-cases check-setup-margin-cases \
 	check-scan-shift-cut check-reset-xcheck-dropped check-mtbf-cases check-reset-release-mutant \
-	check-reset-release-mutant-rev4 check-status-mutant-rev4
+	check-reset-release-mutant-rev4 check-status-mutant-rev4 check-tm2-space-cases
 
 # release 2.0's floorplan targets on copies of its placed DEF: the copy as it is passes, and each broken copy
 # fails on the targets that it breaks and no others; it reads the placed DEF and never builds it
