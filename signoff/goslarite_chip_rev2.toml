@@ -103,7 +103,7 @@ reason = "the SRAM's Liberty states its 64 fF output limit in farads where the l
 # the core ring is fed where its TopMetal2 straps meet the pad rails beside the core supply pads of the
 # west and east sides; the north and south supply pads feed the same pad rails
 [power]
-sources.VDD = [["TopMetal2", 2551.080, 1745.495], ["TopMetal2", 2551.080, 2180.495], ["TopMetal2", 329.400, 1745.495], ["TopMetal2", 329.400, 2180.495]]
+sources.VDD = [["TopMetal2", 2552.080, 1745.495], ["TopMetal2", 2552.080, 2180.495], ["TopMetal2", 328.400, 1745.495], ["TopMetal2", 328.400, 2180.495]]
 sources.VSS = [["TopMetal2", 2537.080, 393.655], ["TopMetal2", 2537.080, 2134.655], ["TopMetal2", 343.400, 393.655], ["TopMetal2", 343.400, 2134.655]]
 
 # over 10,000 cells a release leaves the extra rules out, and they run on one core for over an hour
