@@ -463,8 +463,10 @@ a run that does not exist yet.
        (east 6.92 um, west 7.40 um, which still holds 15 Metal2 and about
        19 Metal4 tracks beside the frame link pads). Otherwise the plan
        lists the recommended rules that release 2.0 does not meet.
-     - planned: the kit's main deck with its recommended rules on release
-       2.0's GDS
+     - grid script, rings 5 um apart on every chip (run ring-01);
+       ``make check-tm2-space`` on each chip's GDS, which states TM2.bR
+       itself, since the kit's TopMetal2 table gives no marker for two
+       10 um rails 4 um apart
    * - R41
      - Pad pitch, lead order and bond wires of release 2.0. The corner
        cells' inner edges move to 314 um from the die edges, which leaves

@@ -45,7 +45,7 @@ Margin, outside in                                                     Width (um
 Seal ring with its 25 um edge box                                      45
 Bond pad                                                               70
 Pad cell                                                               180
-Core ring (two 10 um rings 4 um apart, 4 um off the core), scan wires  55
+Core ring (two 10 um rings 5 um apart, 4 um off the core), scan wires  55
 Total                                                                  350
 =====================================================================  ==========
 
@@ -395,6 +395,11 @@ bond pad. The room is the same along each side, because the pad ring's inner edg
 are both straight. It differs between the sides because the core box is rounded to the site and row
 grid and the die to 10 um. The west side's room carries the most wiring, 34 nets on Metal2, Metal4
 and TopMetal1, at most 28 of them side by side beside the frame link pads (y = 1510.7 um).
+These figures are run eco-03's. The core ring's two rails now stand 5 um apart, not 4, which moves
+the outer rail 1 um outward: on release 1.0's pad ring the room is 33.98, 25.92, 27.54 and 26.40 um
+(north, east, south, west) and the core ring's outer edge stands 29 um from the core box, and on
+release 2.0's it is 14.98, 6.92, 8.54 and 7.40 um (run ring-01, ``make pad-ring-room`` and ``make
+rev2-pad-ring-room``).
 
 Every opening must move inward by at least 25 - 10.735 = 14.265 um. The revision moves the whole pad
 ring (I/O cells, corner cells, I/O fillers and bond pads) 15 um inward on every side, which puts each
@@ -420,7 +425,7 @@ pad pitch, north and south                  163.6 um                  161.4 um
 pad pitch, east and west                    147.9 um                  145.7 um
 pad positions along each side               as in section Pads and    up to 14 um toward the
                                             leads                     side's middle
-core ring                                   two 10 um rings 4 um      unchanged
+core ring                                   two 10 um rings 5 um      unchanged
                                             apart, 4 um off the core
 core box                                    2179.68 x 1950.48 um at   unchanged
                                             (350.40, 351.54)
@@ -566,7 +571,7 @@ that the whole chains differ by one flop at most. A lockup latch (``sg13g2_dllrq
 high, open while ``core_clk`` is low) stands at each segment's start and where its flops pass from
 falling to rising edge, and no segment ends on a synchronizer's first stage. The chain order is written
 to ``build/goslarite_chip/stitch/chains.txt``, a line a flop: chain, edge and instance, the partition's
-flops under ``u_frame_engine/``. The table gives the chains of run chip-07.
+flops under ``u_frame_engine/``. The table gives the chains of run ring-01, equal to those of run chip-07.
 
 =====  ===========  =================  =====  ==============
 chain  top's flops  partition's flops  whole  lockup latches
@@ -593,7 +598,7 @@ The tester shifts the chains as follows:
 
 The simulation (``make check-scan-shift``, ``runs/checks-scan-shift.rst``) shifted a 64-bit pattern
 through each chain intact in this way on the routed netlists of the frozen chip's sign-off runs, in
-run chip-07 (8,408 flops with both levels, 4,556 in the partition), and on those of every release's
+runs chip-07 and ring-01 (8,408 flops with both levels, 4,556 in the partition), and on those of every release's
 chip. Only the shift is timed:
 sign-off times ``func`` (``test_mode`` and ``scan_en`` low) and ``shift``, so a capture clock with
 ``test_mode`` high and ``scan_en`` low is not timed, and the SRAMs are outside the chains.

@@ -1642,9 +1642,10 @@ exit metal is the pad's own, as the kit's bond pad's TopMetal2 is.
 
 The die stays 2880 x 2660 um and the seal ring is the kit's, so the 19 um come
 from the gap between the I/O cells and the core box, which shrinks from 55 to
-36 um. The core ring (two 10 um rings 4 um apart, 4 um off the core, 28 um
+36 um. The core ring (two 10 um rings 5 um apart, 4 um off the core, 29 um
 in all) stays, and the room between the I/O cells and the core ring shrinks
-by 19 um on every side:
+by 19 um on every side (run ring-01, ``make pad-ring-room`` and ``make
+rev2-pad-ring-room``):
 
 .. list-table:: Room between the I/O cells and the core ring (um)
    :header-rows: 1
@@ -1655,26 +1656,26 @@ by 19 um on every side:
      - East
      - South
      - West
-   * - 1.0 (run eco-03)
-     - 34.98
-     - 26.92
-     - 28.54
-     - 27.40
+   * - 1.0
+     - 33.98
+     - 25.92
+     - 27.54
+     - 26.40
    * - 2.0
-     - 15.98
-     - 7.92
-     - 9.54
-     - 8.40
+     - 14.98
+     - 6.92
+     - 8.54
+     - 7.40
 
 The room differs between the sides because the core box is on the site and
-row grid and the die on 10 um. The least, 7.92 um on the east side, is several
+row grid and the die on 10 um. The least, 6.92 um on the east side, is several
 times the kit's spacing between the ring and the I/O cells' own rails on
 TopMetal1 (1.64 um; the rails end 2 um inside the cells) and TopMetal2
 (2.0 um), and the ring's joins to the pad rails cross it on TopMetal2. The
 west side's room carried up to 28 wires side by side beside the frame link
-pads in release 1.0. Its 8.40 um holds 17 tracks at the 0.48 um pitch on
-Metal2 and about 21 on Metal4, and the 4 um gaps around the two rings add
-about 8 tracks a layer each; the ring itself, on TopMetal1 and TopMetal2,
+pads in release 1.0. Its 7.40 um holds 15 tracks at the 0.48 um pitch on
+Metal2 and about 19 on Metal4, and the gaps of 4 um beside the inner ring
+and 5 um between the two rings add about 8 and 10 tracks a layer; the ring itself, on TopMetal1 and TopMetal2,
 leaves Metal2 to Metal5 under it free but for the rails' via stacks to it.
 The router may also take these wires into the core (review finding R39).
 
@@ -2371,7 +2372,7 @@ stage-to-stage paths in the sign-off timing of release 4.0's layout.
 
 MTBF in years at the slow corner, 1.08 V, from ``python3 scripts/mtbf.py
 --check-timing`` (``make check-mtbf``) on release 4.0's sign-off timing (run
-chip-07); a crossing's figure counts all its bits. ``spi_cs_n`` is taken at
+ring-01); a crossing's figure counts all its bits. ``spi_cs_n`` is taken at
 two changes in each 50 ns of high time, since a select may be cut before its
 first edge and no shortest low time is specified, and the release of
 ``rst_n`` into the chip-select synchronizer, which ``rst_n`` clears, is a
@@ -2401,7 +2402,7 @@ crossing of its own (review finding H2).
      - 19.82
      - 1.8e45
      - 9.9e6
-     - 8.5e51
+     - 8.7e51
      - 2.4e9
    * - Input FIFO read pointer
      - 5
@@ -2409,7 +2410,7 @@ crossing of its own (review finding H2).
      - ``core_clk`` into ``frame_clk``
      - 5.0e7
      - 26.86
-     - 26.60
+     - 26.61
      - 1.8e65
      - 1.3e14
      - 1.8e65
@@ -2431,8 +2432,8 @@ crossing of its own (review finding H2).
      - ``frame_clk`` into ``core_clk``
      - 1.7e6
      - 20.21
-     - 19.99
-     - 1.5e47
+     - 19.98
+     - 1.4e47
      - 4.3e8
      - 7.0e53
      - 1.0e11
@@ -2452,11 +2453,11 @@ crossing of its own (review finding H2).
      - 3
      - ``core_clk`` into ``frame_clk``
      - 9.8e5
-     - 17.94
+     - 17.95
      - 17.78
-     - 6.3e41
+     - 6.7e41
      - 2.0e7
-     - 6.3e41
+     - 6.7e41
      - 2.0e7
    * - SPI request toggle
      - 1
@@ -2474,23 +2475,23 @@ crossing of its own (review finding H2).
      - 4
      - pad into ``core_clk``
      - 4.0e7
-     - 20.23
-     - 20.00
-     - 7.1e45
+     - 20.22
+     - 19.99
+     - 6.7e45
      - 1.9e7
-     - 3.4e52
-     - 4.6e9
+     - 3.2e52
+     - 4.5e9
    * - Release of ``rst_n`` into the chip-select synchronizer
      - 1
      - 4
      - pad into ``core_clk``
      - 1
-     - 20.23
-     - 20.00
-     - 8.2e53
+     - 20.22
+     - 19.99
+     - 7.7e53
      - 2.2e15
-     - 4.0e60
-     - 5.4e17
+     - 3.7e60
+     - 5.3e17
    * - SPI acknowledge toggle
      - 1
      - 2
@@ -2508,29 +2509,29 @@ crossing of its own (review finding H2).
      - ``core_clk`` into ``frame_clk``
      - 4.9e5
      - 17.92
-     - 17.76
-     - 3.8e42
+     - 17.75
+     - 3.7e42
      - 1.2e8
-     - 3.8e42
+     - 3.7e42
      - 1.2e8
    * - Release of ``rst_n`` (three reset synchronizers)
      - 3
      - 3
      - pad into ``core_clk``
      - 3
-     - 13.43
-     - 13.27
+     - 13.44
+     - 13.28
      - 1.2e34
-     - 1.7e8
-     - 4.2e38
-     - 7.9e9
+     - 1.8e8
+     - 4.4e38
+     - 8.1e9
    * - Release of ``rst_n`` (link reset synchronizer)
      - 1
      - 3
      - pad into ``frame_clk``
      - 1
      - 17.92
-     - 17.76
+     - 17.75
      - 1.8e48
      - 6.0e13
      - 1.8e48
@@ -2544,7 +2545,7 @@ crossing of its own (review finding H2).
      -
      - 1.2e34
      - 3.2e6
-     - 4.2e38
+     - 4.4e38
      - 6.8e6
 
 MTBF in years at the slow corner, 1.08 V. The 118 MHz columns take release 4.0's resolution times at
@@ -2569,7 +2570,7 @@ MTBF in years at the slow corner, 1.08 V. The 118 MHz columns take release 4.0's
    * - Release 4.0, resolution times derived
      - 118 MHz
      - as release 4.0
-     - 4.2e38
+     - 4.4e38
      - 6.8e6
    * - Release 3.0 (130 MHz grade)
      - 130 MHz
