@@ -395,10 +395,10 @@ bond pad. The room is the same along each side, because the pad ring's inner edg
 are both straight. It differs between the sides because the core box is rounded to the site and row
 grid and the die to 10 um. The west side's room carries the most wiring, 34 nets on Metal2, Metal4
 and TopMetal1, at most 28 of them side by side beside the frame link pads (y = 1510.7 um).
-These figures are run eco-03's. The core ring's two rails now stand 5 um apart, not 4, which moves
-the outer rail 1 um outward: on release 1.0's pad ring the room is 33.98, 25.92, 27.54 and 26.40 um
-(north, east, south, west) and the core ring's outer edge stands 29 um from the core box, and on
-release 2.0's it is 14.98, 6.92, 8.54 and 7.40 um (run ring-01, ``make pad-ring-room`` and ``make
+These figures are run eco-03's, with the core ring's rails 4 um apart. With the rails 5 um apart, as
+they stand, the outer rail lies 1 um further out: on release 1.0's pad ring the room is 33.98, 25.92,
+27.54 and 26.40 um (north, east, south, west) and the core ring's outer edge stands 29 um from the core
+box, and on release 2.0's it is 14.98, 6.92, 8.54 and 7.40 um (run ring-01, ``make pad-ring-room`` and ``make
 rev2-pad-ring-room``).
 
 Every opening must move inward by at least 25 - 10.735 = 14.265 um. The revision moves the whole pad

@@ -47,3 +47,11 @@ chip-07-intake-layouts (goslarite_chip_eco2),2026-12-26,goslarite_chip_eco2,sign
 chip-07-intake-layouts (goslarite_chip_rev2),2026-12-26,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.120,14,0,403216
 chip-07-intake-layouts (goslarite_chip_130mhz),2026-12-26,goslarite_chip_130mhz,sign-off (PASS with --record),0.000,0.000,0.105,12,0,404241
 chip-07-intake-layouts (goslarite_chip_rev4),2026-12-26,goslarite_chip_rev4,sign-off (PASS with --record),0.000,0.000,0.112,14,0,401639
+ring-01-tm2-space (frame_engine),2026-12-27,frame_engine,sign-off (PASS; routed DEF equal to signoff-clean-07's),0.000,0.000,0.043,31,0,475665
+ring-01-tm2-space (frame_engine_130mhz),2026-12-27,frame_engine_130mhz,sign-off (PASS; routed DEF equal to signoff-clean-07's),0.000,0.000,0.018,24,0,478510
+ring-01-tm2-space (goslarite_chip),2026-12-27,goslarite_chip,sign-off (PASS with --record),0.000,0.000,0.118,132,0,398587
+ring-01-tm2-space (goslarite_chip_eco),2026-12-27,goslarite_chip_eco,sign-off (PASS with --record),0.000,0.000,0.119,,0,400159
+ring-01-tm2-space (goslarite_chip_eco2),2026-12-27,goslarite_chip_eco2,sign-off (PASS with --record),0.000,0.000,0.119,,0,400159
+ring-01-tm2-space (goslarite_chip_rev2),2026-12-27,goslarite_chip_rev2,sign-off (PASS with --record),0.000,0.000,0.120,14,0,403216
+ring-01-tm2-space (goslarite_chip_130mhz),2026-12-27,goslarite_chip_130mhz,sign-off (PASS with --record),0.000,0.000,0.105,12,0,404241
+ring-01-tm2-space (goslarite_chip_rev4),2026-12-27,goslarite_chip_rev4,sign-off (PASS with --record),0.000,0.000,0.115,15,0,401904

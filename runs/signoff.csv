@@ -29,19 +29,19 @@ frame_engine_130mhz,timed_endpoints,20132
 frame_engine_130mhz,wire_length_um,2.04486e+06
 goslarite_chip,bench_cycles_per_burst,263
 goslarite_chip,bench_verdict_latency,315
-goslarite_chip,cell_area_um2,398693
+goslarite_chip,cell_area_um2,398587
 goslarite_chip,core_area_um2,4.25142e+06
 goslarite_chip,die_area_um2,7.6608e+06
-goslarite_chip,excepted_endpoints,5063
+goslarite_chip,excepted_endpoints,5065
 goslarite_chip,exceptions,27
-goslarite_chip,hold_slack_ns,0.118681
+goslarite_chip,hold_slack_ns,0.117841
 goslarite_chip,max_delays_ns,67.44
 goslarite_chip,period_ns,8.47
-goslarite_chip,power_mw,44.147
+goslarite_chip,power_mw,44.1458
 goslarite_chip,setup_slack_ns,0
 goslarite_chip,synth_cells,14765
-goslarite_chip,timed_endpoints,19711
-goslarite_chip,wire_length_um,1.66216e+06
+goslarite_chip,timed_endpoints,19712
+goslarite_chip,wire_length_um,1.65905e+06
 goslarite_chip_130mhz,bench_cycles_per_burst,263
 goslarite_chip_130mhz,bench_verdict_latency,315
 goslarite_chip_130mhz,cell_area_um2,404241
@@ -56,38 +56,38 @@ goslarite_chip_130mhz,power_mw,46.749
 goslarite_chip_130mhz,setup_slack_ns,0
 goslarite_chip_130mhz,synth_cells,14904
 goslarite_chip_130mhz,timed_endpoints,19830
-goslarite_chip_130mhz,wire_length_um,1.62554e+06
+goslarite_chip_130mhz,wire_length_um,1.62552e+06
 goslarite_chip_eco,bench_cycles_per_burst,263
 goslarite_chip_eco,bench_verdict_latency,315
-goslarite_chip_eco,cell_area_um2,400264
+goslarite_chip_eco,cell_area_um2,400159
 goslarite_chip_eco,core_area_um2,4.25142e+06
 goslarite_chip_eco,die_area_um2,7.6608e+06
 goslarite_chip_eco,eco_changed_cells,145
-goslarite_chip_eco,excepted_endpoints,5067
+goslarite_chip_eco,excepted_endpoints,5069
 goslarite_chip_eco,exceptions,27
-goslarite_chip_eco,hold_slack_ns,0.118776
+goslarite_chip_eco,hold_slack_ns,0.118778
 goslarite_chip_eco,max_delays_ns,67.44
 goslarite_chip_eco,period_ns,8.47
-goslarite_chip_eco,power_mw,44.1115
+goslarite_chip_eco,power_mw,44.105
 goslarite_chip_eco,setup_slack_ns,0
 goslarite_chip_eco,synth_cells,14860
-goslarite_chip_eco,timed_endpoints,19769
-goslarite_chip_eco,wire_length_um,1.69227e+06
+goslarite_chip_eco,timed_endpoints,19770
+goslarite_chip_eco,wire_length_um,1.68823e+06
 goslarite_chip_eco2,bench_cycles_per_burst,263
 goslarite_chip_eco2,bench_verdict_latency,315
-goslarite_chip_eco2,cell_area_um2,400264
+goslarite_chip_eco2,cell_area_um2,400159
 goslarite_chip_eco2,core_area_um2,4.25142e+06
 goslarite_chip_eco2,die_area_um2,7.6608e+06
-goslarite_chip_eco2,excepted_endpoints,5067
+goslarite_chip_eco2,excepted_endpoints,5069
 goslarite_chip_eco2,exceptions,27
-goslarite_chip_eco2,hold_slack_ns,0.118775
+goslarite_chip_eco2,hold_slack_ns,0.118777
 goslarite_chip_eco2,max_delays_ns,67.44
 goslarite_chip_eco2,period_ns,8.47
-goslarite_chip_eco2,power_mw,44.1756
+goslarite_chip_eco2,power_mw,44.1688
 goslarite_chip_eco2,setup_slack_ns,0
 goslarite_chip_eco2,synth_cells,14848
-goslarite_chip_eco2,timed_endpoints,19769
-goslarite_chip_eco2,wire_length_um,1.69893e+06
+goslarite_chip_eco2,timed_endpoints,19770
+goslarite_chip_eco2,wire_length_um,1.695e+06
 goslarite_chip_rev2,bench_cycles_per_burst,263
 goslarite_chip_rev2,bench_verdict_latency,315
 goslarite_chip_rev2,cell_area_um2,403216
@@ -105,16 +105,16 @@ goslarite_chip_rev2,timed_endpoints,19770
 goslarite_chip_rev2,wire_length_um,1.62006e+06
 goslarite_chip_rev4,bench_cycles_per_burst,263
 goslarite_chip_rev4,bench_verdict_latency,315
-goslarite_chip_rev4,cell_area_um2,401639
+goslarite_chip_rev4,cell_area_um2,401904
 goslarite_chip_rev4,core_area_um2,4.25142e+06
 goslarite_chip_rev4,die_area_um2,7.6608e+06
-goslarite_chip_rev4,excepted_endpoints,5193
+goslarite_chip_rev4,excepted_endpoints,5191
 goslarite_chip_rev4,exceptions,27
-goslarite_chip_rev4,hold_slack_ns,0.112356
+goslarite_chip_rev4,hold_slack_ns,0.114683
 goslarite_chip_rev4,max_delays_ns,65.88
 goslarite_chip_rev4,period_ns,7.69
-goslarite_chip_rev4,power_mw,47.258
+goslarite_chip_rev4,power_mw,47.267
 goslarite_chip_rev4,setup_slack_ns,0
 goslarite_chip_rev4,synth_cells,14894
-goslarite_chip_rev4,timed_endpoints,20009
-goslarite_chip_rev4,wire_length_um,1.61749e+06
+goslarite_chip_rev4,timed_endpoints,20008
+goslarite_chip_rev4,wire_length_um,1.61925e+06

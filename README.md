@@ -18,39 +18,48 @@ into the core clock. Release 4.0 is release 3.0 with more synchronizer stages, s
 synchronizer MTBF meets its aim at -40 C as well as at 125 C, and with the message link's stop promise
 at 5 nibbles.
 
-<img src="doc/goslarite_chip_rev4_routed.png" width="400" alt="routed release 4.0 chip, run chip-07">
+<img src="doc/goslarite_chip_rev4_routed.png" width="400" alt="routed release 4.0 chip, run ring-01">
 
-The picture shows the routed release 4.0 chip (run chip-07, `make rev4-routed-image`;
+The picture shows the routed release 4.0 chip (run ring-01, `make rev4-routed-image`;
 `doc/goslarite_chip_rev4_routed.png` is a copy), with its pads, bond pads and seal ring: the empty notch
 in the north-east corner, the partition with its two columns of frame-store strips in the south leg,
 and the tag SRAMs in the west leg with the channel to the partition's pins below them. Release 3.0's
 is `doc/goslarite_chip_130mhz_routed.png`, release 2.0's is `doc/goslarite_chip_rev2_routed.png`, release 1.1's
 `doc/goslarite_chip_eco2_routed.png`, whose base layers are release 1.0's
-(`doc/goslarite_chip_eco_routed.png`), all of run chip-07.
+(`doc/goslarite_chip_eco_routed.png`), all of run ring-01.
 
 ## Status
 
-**Every chip carries the ingress mend, and each passes sign-off again on its new layout; no clean `make signoff` of the mended chips has been made yet.** A `core_reset` keeps the
-bytes in the input FIFO and those that the sender presents until it stops, so the first complete burst
-after the reset is taken whole (commit 32199c1, run intake-01). The mend lies in the RTL that the frozen
-chip and every release share. The frozen top and the release 2.0, 3.0 and 4.0 chips were laid out again by
-their own flows, release 1.0's ECO chip by its ECO on the new frozen top and release 1.1 by its metal-only
-change on that chip. `signoff run --record` gives SIGNOFF PASS on the frozen top and on releases 1.0, 1.1,
-2.0, 3.0 and 4.0 (30, 31, 31, 30, 30 and 30 checks) and on both partitions (29 checks each), whose routed
-DEFs equal those of the clean run of commit 77d09fe byte for byte; `signoff run --release` gives SIGNOFF PASS on the six chips (31, 32, 32, 31, 31 and 31 checks). Every own check passes on
-the six chips (run chip-07). These runs were made in the working checkout. The clean `make signoff` runs
+**Every chip keeps the kit's recommended 5 um of TopMetal2 space beside lines wider than 5 um (TM2.bR),
+and each passes sign-off on its layout of run ring-01.** The core ring's two 10 um rails stand 5 um apart
+(`flow/goslarite_chip/grid.tcl`). Sign-off's DRC does not report TM2.bR, and the kit's own TopMetal2
+table, run with its recommended rules, gives no marker for two 10 um rails 4 um apart, so `make
+check-tm2-space`, one of every chip's own checks, states the rule itself; it finds no marker on the six
+chips' GDS (`runs/ring-01-tm2-space.rst`). The room between the I/O cells and the core ring is at least
+6.92 um on release 2.0's pad ring and 25.92 um on release 1.0's.
+
+Every level was built again on a new machine, from an empty build folder in the working checkout. The
+partitions' routed DEFs equal those of the clean run of commit 77d09fe byte for byte, and their sign-off
+runs pass (29 checks each). `signoff run --record` gives SIGNOFF PASS on the frozen top and on releases
+1.0, 1.1, 2.0, 3.0 and 4.0 (30, 31, 31, 30, 30 and 30 checks), and `signoff run --release` on the six
+chips (31, 32, 32, 31, 31 and 31 checks). Every own check passes on the six chips. No clean `make signoff` from a fresh
+clone has been made of these layouts, nor of those before them since the ingress mend; the clean runs
 that the release sections name (`runs/signoff-clean-03.rst` to `runs/signoff-clean-07.rst`) built the
-layouts from before the mend; one such run of the mended chips is still to be made.
+layouts from before the mend.
+
+Every chip carries the ingress mend: a `core_reset` keeps the bytes in the input FIFO and those that
+the sender presents until it stops, so the first complete burst after the reset is taken whole (commit
+32199c1, run intake-01). The mend lies in the RTL that the frozen chip and every release share.
 
 **Release 4.0 is signed off at 130 MHz and meets the synchronizer MTBF aim at -40 C by the stated model;
 releases 1.0 to 3.0 do not meet it at -40 C.** The release 4.0 chip passes sign-off at 7.69 ns on release
 3.0's partition as built and signed off, with the release's own testbench, equivalence deciding every
-register and the crossings declared with their stages (run chip-07). The chip's synchronizer MTBF at the
+register and the crossings declared with their stages (run ring-01). The chip's synchronizer MTBF at the
 slow corner, 1.08 V, is 1.2e34 years at 125 C and 3.2e6 years at -40 C at 130 MHz against the 1e6-year aim,
 with the resolution times from sign-off derated by the measured cold-to-hot delay ratio and the window
-factor of review finding G19 (runs rev4-01 and chip-07, `make check-mtbf`). The margin at -40 C is 3 % on the
+factor of review finding G19 (runs rev4-01 and ring-01, `make check-mtbf`). The margin at -40 C is 3 % on the
 regeneration constants, and at the grid's worst rail (1.0736 V) the figure falls to 1.5e5 years (review
-finding H1, open). The message link's stop promise is 5 nibbles. The release's global route leaves 14 gcell
+finding H1, open). The message link's stop promise is 5 nibbles. The release's global route leaves 15 gcell
 edges over capacity against release 3.0's 12 (own row in `signoff/pending`). Release 4.0's testbench holds
 the FPGA side to 5 nibbles over a sweep of `msg_ready`'s fall, checks every reset at its minimum length
 against the clock edges that its stages give and the SPI windows against the contention table, and runs in
@@ -58,7 +67,7 @@ CI on synchronizer models that resolve a change one edge late where its phase al
 
 **Release 3.0, the 130 MHz grade, is signed off at 130 MHz, with one critical finding open, which release
 4.0 fixes.** Sign-off passes at 7.69 ns on the grade's partition (run grade-02, its routed DEF unchanged)
-and chip (run chip-07), with the locked testbench passing at 7.69 ns and equivalence deciding every
+and chip (run ring-01), with the locked testbench passing at 7.69 ns and equivalence deciding every
 register. Open and critical (review finding G1): the synchronizers' MTBF meets its 1e6-year aim at the slow
 corner at 125 C but not at -40 C, by the specification's model with constants measured on the kit's
 netlist, for this release and every earlier one (3.6e-4 years at -40 C by the model of release 4.0). Every
@@ -66,19 +75,19 @@ fix found changes the message link's interface (`runs/grade-04-mtbf-cold.rst`), 
 Its global route leaves 12 gcell edges over capacity, fewer than release 2.0's 14 (own row in
 `signoff/pending`).
 
-**Release 2.0 is signed off.** Sign-off passes on the release 2.0 chip (run chip-07), and the kit's
+**Release 2.0 is signed off.** Sign-off passes on the release 2.0 chip (run ring-01), and the kit's
 extra DRC rules found no marker on its earlier layout (run rev2-02), whose pad ring it keeps, so its bond
 pad openings meet the kit's Pad.dR and Pad.d1R. Its global route leaves 14 gcell edges over capacity
 against the aim of none, an open item after three outlines (own row in `signoff/pending`).
 
 **Release 1.1 is signed off.** Sign-off passes on the release 1.1 chip, a metal-only change of release
-1.0's chip (run chip-07). The one row in `signoff/pending` that is not a global route or MTBF figure
+1.0's chip (run ring-01). The one row in `signoff/pending` that is not a global route or MTBF figure
 belongs to the separate run of the kit's extra DRC rules, which a release leaves out above 10,000 cells:
 release 1.0's bond pad openings stand 10.7 um from the seal ring, against the kit's recommended 25 um
 (Pad.dR), in base layers that release 1.1 may not change.
 
 **Release 1.0 is signed off.** Sign-off passes on the partition, the frozen top and the ECO chip (run
-chip-07). Both levels are judged in both modes at the slow, typical and fast corners.
+ring-01). Both levels are judged in both modes at the slow, typical and fast corners.
 
 | Commit | What it fixes |
 |---|---|
@@ -87,32 +96,34 @@ chip-07). Both levels are judged in both modes at the slow, typical and fast cor
 | 37c7d07 | the ECO: its patches and its flow as last changed (run eco-03, with the mended reset of the new register) |
 | bb4f651 | the release commit: the clean `make signoff` run (of 8ba2051, which differs only in that record) and the release runs of the layouts before the ingress mend |
 | 32199c1 | the ingress mend in the frozen RTL, which every release carries (run intake-01) |
-| 94f1f4c | the frozen top's tree stage with release 2.0's latch steps, the scan crossing entry, and the layouts of run chip-07, whose figures this README gives |
+| 94f1f4c | the frozen top's tree stage with release 2.0's latch steps and the scan crossing entry (run chip-07) |
+| 6cd72a8, 3f502ec | the core ring's rails 5 um apart (TM2.bR) and the sign-off's feed points on them; the layouts of run ring-01, whose figures this README gives |
 
-The figures below come from run chip-07 unless another run is named; the partition's routed DEF
+The figures below come from run ring-01 unless another run is named; the partition's routed DEF
 equals that of run signoff-clean-07 (its SHA-256 sum).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels and the ECO | 8.47 ns | met; worst hold +0.043 ns (partition), +0.119 ns (top), +0.119 ns (ECO), fast corner | fe-08, chip-07 (sign-off) |
-| Worst edge-triggered setup, slow corner (the lockup latches borrow time and read 0 in sign-off) | 0 | partition +0.605 ns (func, `A_DOUT[10]` of strip 6 into its capture flop); top +0.592 ns (func, `frame_data[2]` into its capture flop); top shift +1.709 ns | chip-07, `make check-setup-margin` |
-| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | chip-07, `make check-flat-timing` |
-| Clock arrival of every register within 0.5 ns of the mean | 0.5 ns | 0.151 ns partition alone; 0.409 ns both levels flat | chip-07, `make check-clock-report` |
-| Frame link window, message link, SPI budgets | locked limits | met (sign-off slack and sdc checks) | chip-07 (sign-off) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty, both levels and the ECO | 8.47 ns | met; worst hold +0.043 ns (partition), +0.118 ns (top), +0.119 ns (ECO), fast corner | fe-08, ring-01 (sign-off) |
+| Worst edge-triggered setup, slow corner (the lockup latches borrow time and read 0 in sign-off) | 0 | partition +0.605 ns (func, `A_DOUT[10]` of strip 6 into its capture flop); top +0.478 ns (func, `u_search.compare_address[1]` into `u_search.odd_state_d[0]`); top shift +1.708 ns | ring-01, `make check-setup-margin` |
+| Core clock across the hierarchy, flat | 8.47 ns | setup met; hold +0.043 ns | ring-01, `make check-flat-timing` |
+| Clock arrival of every register within 0.5 ns of the mean | 0.5 ns | 0.151 ns partition alone; 0.404 ns both levels flat | ring-01, `make check-clock-report` |
+| Frame link window, message link, SPI budgets | locked limits | met (sign-off slack and sdc checks) | ring-01 (sign-off) |
 | Sustained throughput | at most 288 cycles a burst | 263 | testbench run workload |
 | Tag write to verdict | at most 320 cycles | 315 | testbench run latency |
-| Cells, both levels | about 31,000 | 32,150 synthesized at 92 lanes (17,385 and 14,765); 32,245 with the ECO (14,860 at the top) | fe-08, chip-07 |
-| ECO changed cells | at most 3% of the frozen top's 20,129 (603) | 145 (104 added, 25 removed, 16 resized), none moved | chip-07 (sign-off goals) |
-| Utilization of the L-shaped core less SRAMs and halos | 52% within 1 point | 51.40% routed | chip-07, `make check-utilization` |
-| Die | 7,660,800 um2 | 7,660,800 um2 (2880 x 2660 um) | chip-07 (sign-off goals) |
-| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 0.406% top, 0.048% partition; worst rail of both levels VDD 0.43% | chip-07, `make check-power` |
-| Current density on straps and vias | the kit's DC limits | worst item at 61.2% of its limit | chip-07, `make check-power` |
-| Scan | four balanced chains | 2,102 flops each, shifted intact at 20 MHz | chip-07, `make check-scan-shift` |
+| Cells, both levels | about 31,000 | 32,150 synthesized at 92 lanes (17,385 and 14,765); 32,245 with the ECO (14,860 at the top) | fe-08, ring-01 |
+| ECO changed cells | at most 3% of the frozen top's 20,129 (603) | 145 (104 added, 25 removed, 16 resized), none moved | ring-01 (sign-off goals) |
+| Utilization of the L-shaped core less SRAMs and halos | 52% within 1 point | 51.40% routed | ring-01, `make check-utilization` |
+| Die | 7,660,800 um2 | 7,660,800 um2 (2880 x 2660 um) | ring-01 (sign-off goals) |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | 0.406% top, 0.048% partition; worst rail of both levels VDD 0.43% | ring-01, `make check-power` |
+| Current density on straps and vias | the kit's DC limits | worst item at 60.7% of its limit | ring-01, `make check-power` |
+| Scan | four balanced chains | 2,102 flops each, shifted intact at 20 MHz | ring-01, `make check-scan-shift` |
 | Control outputs after reset, four-state | no unknown | none unknown | `make check-reset-xcheck` |
-| DRC and LVS | no marker | none (kit's main rules and density, seal ring and fill) | chip-07 (sign-off) |
-| Coverage and mutants, top and ECO | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 | chip-07 (sign-off) |
-| Pads | 56, 14 a side | 56 | chip-07 |
-| Own checks on the ECO chip | as for the frozen chip | all pass: flat clock report 0.420 ns, scan shift through 8,422 flops, flat timing, setup margin, utilization 51.50%, power, reset | chip-07, `make eco-checks` |
+| DRC and LVS | no marker | none (kit's main rules and density, seal ring and fill) | ring-01 (sign-off) |
+| Space beside TopMetal2 wider than 5 um (the kit's recommended TM2.bR), frozen and ECO chip | 5 um over a run of more than 50 um | no marker (own check; sign-off's DRC does not report the rule) | ring-01, `make check-tm2-space` |
+| Coverage and mutants, top and ECO | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.1% (top) and 99.2% (ECO) branches; 29 of 30, 19 of 20 | ring-01 (sign-off) |
+| Pads | 56, 14 a side | 56 | ring-01 |
+| Own checks on the ECO chip | as for the frozen chip | all pass: flat clock report 0.413 ns, scan shift through 8,422 flops, flat timing, setup margin +0.447 ns, utilization 51.49%, power, reset, TopMetal2 space | ring-01, `make eco-checks` |
 
 Run records are in [runs/](runs/), each figure with the run that made it; the run table is
 `runs/runs.csv` and the sign-off figures are `runs/signoff.csv`. A release leaves the kit's extra
@@ -121,10 +132,11 @@ SRAM macros and the partition are black boxes to the top's decks.
 
 Open items of release 1.0, none of them a sign-off check of release 1.0:
 
-- Global route leaves 143 gcell edges over the adjusted capacity in the whole core (run chip-07), 93
-  of them at the north band's mouth beside the notch's west corner, on the SPI register file's nets;
+- Global route leaves 132 gcell edges over the adjusted capacity in the whole core (run ring-01; 143 in
+  run chip-07), 73 of them at the north band's mouth beside the notch's west corner, where the named nets are
+  mostly the SPI register file's;
   the aim of none is not met. The tree stage's latch steps, which mend a clock slew miss at a lockup
-  latch, set the figure: the same placement with the earlier tree settings left 46. Detailed routing
+  latch, set the figure: in run chip-07 the same placement with the earlier tree settings left 46 of 143. Detailed routing
   ends with no marker. Eleven outlines were tried at global route (`runs/chip-05-refit.rst`).
 - Six mutants of the sign-off draws survive (one of 30 and one of 20 at the top, two and two in the
   partition). Each was worked through the RTL and changes no port and no register once the reset
@@ -147,7 +159,7 @@ routed cells of both levels (run chip-05) and is fixed with it:
 | Notch, north-east, no cells, straps or wires | 1270.08 x 650.16 um (19.4% of the box) |
 | L-shaped core | 3.426 mm2 |
 | Partition `frame_engine` | 1941.6 x 1232.28 um at (568.32, 370.44) |
-| Utilization of the L less SRAMs and halos, routed | 51.40% against 52% (run chip-07) |
+| Utilization of the L less SRAMs and halos, routed | 51.40% against 52% (run ring-01) |
 
 ## ECO
 
@@ -159,8 +171,8 @@ applies to copies. `make eco-signoff` synthesizes the patched copy, carries the 
 the frozen routed top with spare gates and new cells, repairs the change's own paths with every
 other cell and net held, routes the touched nets, builds the GDS with seal ring and fill, and runs
 the ECO's sign-off configuration (`signoff/goslarite_chip_eco.toml`, with a `[frozen]` table and a
-bound of 603 changed cells, 3% of the frozen top's 20,129). On the frozen top of run chip-07 it
-changes 145 cells and moves none, and gives SIGNOFF PASS (`runs/chip-07-intake-layouts.rst`).
+bound of 603 changed cells, 3% of the frozen top's 20,129). On the frozen top of run ring-01 it
+changes 145 cells and moves none, and gives SIGNOFF PASS (`runs/ring-01-tm2-space.rst`).
 `make eco-checks` runs the own checks on the ECO chip; they found that the patch had tied the new
 configuration register's reset ahead of the reset synchronizer's test bypass, which broke a scan
 chain in shift mode while sign-off passed; the patch now keeps such resets on their own cell.
@@ -184,6 +196,7 @@ chain in shift mode while sign-off passed; the patch now keeps such resets on th
 | `make handoff` | the hand-off views of each level and of every release's chip into build/handoff |
 | `make check-setup-margin` | the worst edge-triggered setup and hold of each level and mode from the sign-off runs |
 | `make checks CHECK_STAGE=final` | the project's own checks on the routed levels and their sign-off runs |
+| `make check-tm2-space` | the space beside TopMetal2 wider than 5 um (the kit's recommended rule TM2.bR, which sign-off's DRC does not report) on the frozen chip's GDS; each chip's own checks run it on that chip's, and `make check-tm2-space-cases` on generated layouts |
 | `make bench` | the top-level testbench's eleven runs |
 | `make core-reset-intake`, `make core-reset-intake-case` | the core reset intake bench on the frozen RTL and on release 4.0's (`tb/README.rst`), and its failing case on the ingress as it was before the mend; `make core-reset-intake-releases` runs it on releases 1.0, 1.1 and 3.0 |
 | `make unit` | the unit testbenches |
@@ -233,11 +246,12 @@ pad or macro is added, removed, moved or resized, and release 1.0's front-end fi
 | 9f2a244, 4285c59 | the metal-only flow and its sign-off configuration (run eco2-01) |
 | 075839e, 9868136 | release 1.1's synthesis with release 1.0's operator choices (run eco2-02) |
 | ed48f47 | the release commit: its clean `make signoff` run and its release run (`runs/signoff-clean-04.rst`) on the layouts before the ingress mend |
-| 94f1f4c | the spare mapping reads nets that release 1.0's change computes; the layout of run chip-07, whose figures this section gives |
+| 94f1f4c | the spare mapping reads nets that release 1.0's change computes (run chip-07) |
+| 6cd72a8, 3f502ec | the core ring's rails 5 um apart and the feed points on them; the layout of run ring-01, whose figures this section gives |
 
 `make eco2-final` maps the condition onto 21 free spare gates of the match group (5 NOR2, 8 NAND2
 and 8 MUX2 of 39 free of those kinds), reads three nets that release 1.0's change already computes
-(run chip-07), routes the 63 touched nets again on release 1.0's routed database, works out the metal fill again over release 1.0's
+(runs chip-07 and ring-01), routes the 63 touched nets again on release 1.0's routed database, works out the metal fill again over release 1.0's
 front-end fill and compares the base layers with release 1.0's GDS. The patched RTL is synthesized
 with the operator choices of release 1.0's synthesis (`make eco2-synth`, `runs/eco2-02-equivalence.rst`),
 so that the sign-off's equivalence check pairs the routed chip's frozen population counts with the
@@ -249,15 +263,16 @@ the own checks on the three chips, and `make handoff` writes the release 1.1 chi
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells added, removed, resized, moved | 0 each | 0 each (sign-off goals); base layers, clock tree, pins and outline unchanged (frozen check) | chip-07 |
-| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.119 ns (sign-off) | chip-07 |
-| New paths through the spares | met | setup +2.478 ns (func, slow), hold +0.373 ns (func, fast) (layout stage) | chip-07 |
-| DRC and LVS, main rules and density | no marker | none (sign-off) | chip-07 |
+| Cells added, removed, resized, moved | 0 each | 0 each (sign-off goals); base layers, clock tree, pins and outline unchanged (frozen check) | ring-01 |
+| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.119 ns (sign-off) | ring-01 |
+| New paths through the spares | met | setup +2.420 ns (func, slow), hold +0.361 ns (func, fast) (layout stage) | ring-01 |
+| DRC and LVS, main rules and density | no marker | none (sign-off) | ring-01 |
+| Space beside TopMetal2 wider than 5 um (TM2.bR) | 5 um over a run of more than 50 um | no marker (own check) | ring-01, `make check-tm2-space` |
 | Kit's extra DRC rules | no marker | partition: none; chip: 56 Pad.dR markers in release 1.0's pad ring (open) | eco2-01 (the layout before the ingress mend) |
-| Equivalence | proved | every register of the routed netlist proved equal to the synthesized patched RTL by the sign-off's check, and by the flow's own proof | eco2-02, chip-07 |
+| Equivalence | proved | every register of the routed netlist proved equal to the synthesized patched RTL by the sign-off's check, and by the flow's own proof | eco2-02, ring-01 |
 | Testbench | 40 s for the twelve runs | all pass; 21.1 s best, 28.6 s median, 35.6 s worst of ten passes on a shared machine | `eco/release-1.1/README.rst` |
-| Coverage and mutants | 90% lines and branches; 85% and 70% | 100% lines, 99.2% branches; 29 of 30, 19 of 20 | chip-07 |
-| Own checks | as for release 1.0's chip | all pass: flat clock report 0.417 ns, scan shift through 8,422 flops, flat timing hold +0.043 ns, setup margin +0.592 ns, utilization 51.50%, IR drop 0.433%, reset | chip-07 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% | 100% lines, 99.2% branches; 29 of 30, 19 of 20 | ring-01 |
+| Own checks | as for release 1.0's chip | all pass: flat clock report 0.413 ns, scan shift through 8,422 flops, flat timing hold +0.043 ns, setup margin +0.447 ns, utilization 51.49%, IR drop 0.433%, reset, TopMetal2 space | ring-01 |
 
 Open items of release 1.1:
 
@@ -325,21 +340,22 @@ the other four configurations.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks with its figures renewed, equivalence deciding every register | chip-07 |
-| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks | chip-07 |
-| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.120 ns (func, fast) | chip-07 |
-| Edge-triggered setup margin | 0 | top +0.537 ns (func), +1.705 ns (shift); partition +0.605 ns | chip-07, `make rev2-checks` |
-| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.043 ns; 0.477 ns from the mean | chip-07, `make rev2-checks` |
-| Opening to seal ring (Pad.dR) | 25 um | 25.735 um at all 56 | chip-07, `make rev2-pad-ring-room` |
-| Opening to Activ (Pad.d1R) | 11.2 um | 12.140 um at all 56 | chip-07, `make rev2-pad-ring-room` |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks with its figures renewed, equivalence deciding every register | ring-01 |
+| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks | ring-01 |
+| Core clock, slow corner, both modes, all corners | 8.47 ns | met; worst hold +0.120 ns (func, fast) | ring-01 |
+| Edge-triggered setup margin | 0 | top +0.537 ns (func), +1.705 ns (shift); partition +0.605 ns | ring-01, `make rev2-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.043 ns; 0.477 ns from the mean | ring-01, `make rev2-checks` |
+| Opening to seal ring (Pad.dR) | 25 um | 25.735 um at all 56 | ring-01, `make rev2-pad-ring-room` |
+| Opening to Activ (Pad.d1R) | 11.2 um | 12.140 um at all 56 | ring-01, `make rev2-pad-ring-room` |
 | Kit's extra DRC rules | no marker | none (Pad.dR, Pad.kR and the rest met) | rev2-02 (the layout before the ingress mend) |
-| DRC and LVS, main rules and density | no marker | none | chip-07 |
-| Global route | no gcell edge over capacity | 14 edges (143 in release 1.0); open | chip-07 |
-| Utilization of the free L | 52% within 1 point | 51.67% | chip-07, `make rev2-checks` |
-| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | VDD 0.487% | chip-07, `make rev2-checks` |
-| Current density | the kit's DC limits | worst item at 29.9% of its limit | chip-07, `make rev2-checks` |
-| Scan | four balanced chains, shifted at 20 MHz | 8,422 flops of both levels shift intact | chip-07, `make rev2-checks` |
-| Cells | about 31,000 | 30,901 synthesized (14,896 at the top) | chip-07 |
+| DRC and LVS, main rules and density | no marker | none | ring-01 |
+| Space beside TopMetal2 wider than 5 um (TM2.bR) | 5 um over a run of more than 50 um | no marker (own check) | ring-01, `make check-tm2-space` |
+| Global route | no gcell edge over capacity | 14 edges (132 in release 1.0); open | ring-01 |
+| Utilization of the free L | 52% within 1 point | 51.67% | ring-01, `make rev2-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | VDD 0.487% | ring-01, `make rev2-checks` |
+| Current density | the kit's DC limits | worst item at 29.9% of its limit | ring-01, `make rev2-checks` |
+| Scan | four balanced chains, shifted at 20 MHz | 8,422 flops of both levels shift intact | ring-01, `make rev2-checks` |
+| Cells | about 31,000 | 30,901 synthesized (14,896 at the top) | ring-01 |
 | Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed design | `make rev2-check-floorplan` |
 
 Sign-off runs of release 2.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
@@ -350,14 +366,14 @@ about 21 and its own checks about 11. The kit's extra rules on it took 47 minute
 
 Open items of release 2.0:
 
-- Global route leaves 14 gcell edges over the router's adjusted capacity, against 143 in release 1.0
-  (run chip-07, own row in `signoff/pending`), after three outlines (`runs/rev2-01-outlines.rst`).
+- Global route leaves 14 gcell edges over the router's adjusted capacity, against 132 in release 1.0
+  (run ring-01, own row in `signoff/pending`), after three outlines (`runs/rev2-01-outlines.rst`).
   Detailed routing ends with no marker. The whole global route after the repairs was better than the
   incremental one on one layout and worse on another.
 - The flat clock report holds both levels 0.477 ns from the mean, 0.023 ns inside its 0.5 ns bar.
 - The kit's rule Pad.fR is met with no margin: the 4 um of exit metal and the I/O cell's 3 um pin
   strip give exactly its 7 um (R42).
-- The tree stage's latch steps leave a latch that is late at its tap as it is. In run chip-07 no latch of
+- The tree stage's latch steps leave a latch that is late at its tap as it is. In run ring-01 no latch of
   release 2.0 stands more than 0.1 ns from the mean in the flow's estimate, and on the grade chip
   `scan_lockup_3_edge` stands 0.298 ns after it and passes the sign-off's port skew.
 - The bonding diagram and bond wire lengths against the package's lead frame were not analysed,
@@ -412,26 +428,28 @@ seven configurations.
 | 2fd5e24, 96dbd80 | the MTBF statement and script; the reset release unit bench |
 | f69afe4, 5da38d2 | the review's findings G1 to G20 and the cold-corner study (run grade-04); documents only |
 | 96dbd80 | the release commit: its clean `make signoff` run (`runs/signoff-clean-06.rst`) on the layouts before the ingress mend |
-| 32199c1, cd6d970 | the ingress mend; the MTBF table's resolution times from the layout of run chip-07, whose figures this section gives |
+| 32199c1, cd6d970 | the ingress mend; the MTBF table's resolution times from the layout of run chip-07 |
+| 6cd72a8, 3f502ec | the core ring's rails 5 um apart and the feed points on them; the layout of run ring-01, whose figures this section gives |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at 7.69 ns | SIGNOFF PASS | partition PASS, 29 checks; chip PASS, 30 checks; equivalence deciding every register | chip-07 |
-| Release runs | SIGNOFF PASS with `--release` | partition PASS, 29 checks; chip PASS, 31 checks | grade-02, chip-07 |
-| Core clock, slow corner, both modes, all corners, both levels | 7.69 ns | met; worst hold +0.0177 ns (partition, fast), +0.105 ns (top, fast) | chip-07 |
-| Edge-triggered setup margin | 0 | partition +0.224 ns (row path); top +0.514 ns (func), +1.737 ns (shift) | chip-07, `make grade-checks` |
-| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.0177 ns; 0.488 ns from the mean (margin 0.012 ns) | chip-07, `make grade-checks` |
-| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | chip-07 |
-| Synchronizer MTBF, slow corner | stated (aim 1e6 years) | 1.7e14 years at 125 C (3.8e9 for release 2.0 at 118 MHz); 3.6e-4 years at -40 C (7.6e-6 for release 2.0), open (G1), by release 4.0's model | chip-07, rev4-01, `make check-mtbf` |
-| Global route | no more than release 2.0's edges over capacity (14) | 12 (partition 24) | chip-07, grade-02 |
-| Utilization of the free L | 52% within 1 point | 51.90% | chip-07, `make grade-checks` |
-| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.582% | chip-07, `make grade-checks` |
-| Current density | the kit's DC limits | worst item at 32.7% of its limit | chip-07, `make grade-checks` |
-| Power on the workload | | top 46.75 mW, partition 8.80 mW (44.01 and 7.94 at 118 MHz) | chip-07 |
-| Scan | four balanced chains, shifted at 20 MHz | 2,108 flops each, 8,432 of both levels shift intact | chip-07, `make grade-checks` |
+| Sign-off at 7.69 ns | SIGNOFF PASS | partition PASS, 29 checks; chip PASS, 30 checks; equivalence deciding every register | ring-01 |
+| Release runs | SIGNOFF PASS with `--release` | partition PASS, 29 checks; chip PASS, 31 checks | grade-02, ring-01 |
+| Core clock, slow corner, both modes, all corners, both levels | 7.69 ns | met; worst hold +0.0177 ns (partition, fast), +0.105 ns (top, fast) | ring-01 |
+| Edge-triggered setup margin | 0 | partition +0.224 ns (row path); top +0.514 ns (func), +1.737 ns (shift) | ring-01, `make grade-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns | hold +0.0177 ns; 0.488 ns from the mean (margin 0.012 ns) | ring-01, `make grade-checks` |
+| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | ring-01 |
+| Synchronizer MTBF, slow corner | stated (aim 1e6 years) | 1.7e14 years at 125 C (3.8e9 for release 2.0 at 118 MHz); 3.6e-4 years at -40 C (7.6e-6 for release 2.0), open (G1), by release 4.0's model | ring-01, rev4-01, `make check-mtbf` |
+| Global route | no more than release 2.0's edges over capacity (14) | 12 (partition 24) | ring-01, grade-02 |
+| Utilization of the free L | 52% within 1 point | 51.90% | ring-01, `make grade-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.582% | ring-01, `make grade-checks` |
+| Current density | the kit's DC limits | worst item at 32.7% of its limit | ring-01, `make grade-checks` |
+| Power on the workload | | top 46.75 mW, partition 8.80 mW (44.01 and 7.94 at 118 MHz) | ring-01 |
+| Scan | four balanced chains, shifted at 20 MHz | 2,108 flops each, 8,432 of both levels shift intact | ring-01, `make grade-checks` |
 | Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | `make grade-pad-ring-room`, `make grade-bonding-check` |
 | Kit's extra DRC rules | no marker | none on either level (the chip's layout before the ingress mend) | grade-02, grade-03 |
-| Cells | about 31,000 | 32,570 synthesized (17,666 partition, 14,904 top) | grade-02, chip-07 |
+| Cells | about 31,000 | 32,570 synthesized (17,666 partition, 14,904 top) | grade-02, ring-01 |
+| Space beside TopMetal2 wider than 5 um (TM2.bR) | 5 um over a run of more than 50 um | no marker (own check) | ring-01, `make check-tm2-space` |
 | Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed design | `make grade-check-floorplan` |
 
 Sign-off runs of release 3.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
@@ -456,7 +474,7 @@ Open items of release 3.0:
   at -40 C changes the interface, `msg_ready`'s 4-nibble promise first (`runs/grade-04-mtbf-cold.rst`);
   the choice belongs to the payload's systems (own row in `signoff/pending`). Release 4.0 takes the
   5-nibble promise; by its model, with G19's window factor and the cold delay derating, release 3.0 has
-  3.6e-4 years at -40 C (runs rev4-01 and chip-07).
+  3.6e-4 years at -40 C (runs rev4-01, chip-07 and ring-01).
 - The row path is timed at the corner's 1.08 V; by the standard cells' supply sensitivity the grade's
   worst combined IR drop of 0.582 % costs it about 0.06 ns of its 0.224 ns (estimate, G2).
 - The locked testbench does not exercise the grade's moved SPI windows at their edges (G4), and the
@@ -481,7 +499,7 @@ Open items of release 3.0:
 - The MTBF rests on regeneration constants measured on the kit's transistor netlist with a 1 fF
   allowance a node for the cell's own wiring, at the slow corner only; local variation and ageing are
   not included.
-- Global route leaves 12 gcell edges over the router's adjusted capacity (run chip-07), and 24 in the
+- Global route leaves 12 gcell edges over the router's adjusted capacity (run ring-01), and 24 in the
   partition. Detailed routing ends with no marker at either level.
 - The open items of release 2.0 that lie outside its routed layout (Pad.fR met with no margin, the
   bonding diagram against the lead frame, the surviving mutants of earlier releases) stand for release
@@ -544,33 +562,35 @@ signoff` builds and signs off all eight configurations.
 | f57b747 | the register file's unit bench on the release's copy for the surviving `STATUS` mutant |
 | 7d8fb7c, 799b5d0, ed1886e | the release's testbench patch, the synchronizer-model runs (G4) and the testbench held to the specification's windows (run rev4-03) |
 | ed1886e | the release commit: the release 4.0 chip signed off with its testbench, the release run and the hand-off (run rev4-03), on the layout before the ingress mend |
-| 32199c1, 625bf7f, cd6d970 | the ingress mend, its bench (run intake-01) and the MTBF table from the layout of run chip-07, whose figures this section gives |
+| 32199c1, 625bf7f, cd6d970 | the ingress mend, its bench (run intake-01) and the MTBF table from the layout of run chip-07 |
+| 6cd72a8, 3f502ec | the core ring's rails 5 um apart and the feed points on them; the layout of run ring-01 and the MTBF table from it, whose figures this section gives |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off at 7.69 ns | SIGNOFF PASS | PASS, 30 checks with the figures renewed and the release's testbench; equivalence deciding every register, crossings declared with their stages | chip-07 |
-| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks, with the release's testbench | chip-07 |
-| Synchronizer MTBF, slow corner, 1.08 V, 130 MHz | 1e6 years at 125 C and at -40 C | 1.2e34 and 3.2e6 years; both constants may grow by 3 % at -40 C | rev4-01, chip-07, `make check-mtbf` |
-| The same at 118 MHz (resolution times derived) | 1e6 years | 4.2e38 and 6.8e6 years | rev4-01, chip-07, `make check-mtbf` |
-| Nibbles after `msg_ready` falls, at the pins | at most 5 | 5 at the slow corner, 4 at the fast; a promise of 4 fails | chip-07, `make rev4-msg-stop` |
-| Core clock, slow corner, both modes, all corners | 7.69 ns | met; worst hold +0.112 ns (top, fast) | chip-07 |
-| Edge-triggered setup margin | 0 | top +0.100 ns (func, `frame_start`), partition +0.224 ns | chip-07, `make rev4-checks` |
-| Flat timing and clock report, both levels | met; 0.5 ns, margin at least release 3.0's 0.020 ns (aim 0.041 ns) | hold +0.0177 ns; 0.392 ns from the mean (margin 0.108 ns) | chip-07, `make rev4-checks` |
-| Global route | no more than release 3.0's edges over capacity (12) | 14, open (below) | chip-07 |
-| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | chip-07 |
+| Sign-off at 7.69 ns | SIGNOFF PASS | PASS, 30 checks with the figures renewed and the release's testbench; equivalence deciding every register, crossings declared with their stages | ring-01 |
+| Release run | SIGNOFF PASS with `--release` | PASS, 31 checks, with the release's testbench | ring-01 |
+| Synchronizer MTBF, slow corner, 1.08 V, 130 MHz | 1e6 years at 125 C and at -40 C | 1.2e34 and 3.2e6 years; both constants may grow by 3 % at -40 C | rev4-01, ring-01, `make check-mtbf` |
+| The same at 118 MHz (resolution times derived) | 1e6 years | 4.4e38 and 6.8e6 years | rev4-01, ring-01, `make check-mtbf` |
+| Nibbles after `msg_ready` falls, at the pins | at most 5 | 5 at the slow corner, 4 at the fast; a promise of 4 fails | ring-01, `make rev4-msg-stop` |
+| Core clock, slow corner, both modes, all corners | 7.69 ns | met; worst hold +0.115 ns (top, fast) | ring-01 |
+| Edge-triggered setup margin | 0 | top +0.103 ns (func, `frame_start`), partition +0.224 ns | ring-01, `make rev4-checks` |
+| Flat timing and clock report, both levels | met; 0.5 ns, margin at least release 3.0's 0.020 ns (aim 0.041 ns) | hold +0.0177 ns; 0.395 ns from the mean (margin 0.105 ns) | ring-01, `make rev4-checks` |
+| Global route | no more than release 3.0's edges over capacity (12) | 15, open (below) | ring-01 |
+| Bench at 7.69 ns | at most 288 cycles a burst, 320 to the verdict | 263 and 315 | ring-01 |
 | Release testbench at 7.69 ns | the 5-nibble promise over a sweep of the fall, resets at their minimum length, the SPI windows | all pass, each seen to fail on a wrong window or stage count (`make rev4-bench-cases`) | rev4-03 |
 | Synchronizers resolving one edge late | the windows hold for either resolution | 36 of 36 runs pass (seeds 101 to 103 and all late); a promise of 4 nibbles fails | rev4-03, `make rev4-sync-random`, `make rev4-sync-random-case` |
-| Utilization of the free L | 52% within 1 point | 51.75% | chip-07, `make rev4-checks` |
-| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.548% | chip-07, `make rev4-checks` |
-| Current density | the kit's DC limits | worst item at 29.5% of its limit | chip-07, `make rev4-checks` |
-| Power on the workload | | top 47.26 mW (release 3.0: 46.75) | chip-07 |
-| Scan | four balanced chains, shifted at 20 MHz | 2,115 to 2,116 flops, 8,462 of both levels shift intact | chip-07, `make rev4-checks` |
-| Four-state reset check | no unknown control output | none | chip-07, `make rev4-checks` |
-| Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | chip-07, `make rev4-pad-ring-room`, `make rev4-bonding-check` |
-| Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed and on the routed design | chip-07, `make rev4-check-floorplan` |
-| Kit's extra DRC rules | no marker | none | chip-07, `make decks-extra-goslarite_chip_rev4` |
-| Cells | about 31,000 | 32,560 synthesized (14,894 top, 17,666 partition) | chip-07 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 with the release's testbench (28 of 30 with the locked one) | chip-07, rev4-02 |
+| Utilization of the free L | 52% within 1 point | 51.76% | ring-01, `make rev4-checks` |
+| Static IR drop, top plus partition | 3% (2.0% + 1.0%) | worst rail VDD 0.549% | ring-01, `make rev4-checks` |
+| Current density | the kit's DC limits | worst item at 30.0% of its limit | ring-01, `make rev4-checks` |
+| Power on the workload | | top 47.27 mW (release 3.0: 46.75) | ring-01 |
+| Scan | four balanced chains, shifted at 20 MHz | 2,115 to 2,116 flops, 8,462 of both levels shift intact | ring-01, `make rev4-checks` |
+| Four-state reset check | no unknown control output | none | ring-01, `make rev4-checks` |
+| Space beside TopMetal2 wider than 5 um (TM2.bR) | 5 um over a run of more than 50 um | no marker (own check) | ring-01, `make check-tm2-space` |
+| Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | ring-01, `make rev4-pad-ring-room`, `make rev4-bonding-check` |
+| Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed and on the routed design | ring-01, `make rev4-check-floorplan` |
+| Kit's extra DRC rules | no marker | none (the layout of run chip-07) | chip-07, `make decks-extra-goslarite_chip_rev4` |
+| Cells | about 31,000 | 32,560 synthesized (14,894 top, 17,666 partition) | ring-01 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 with the release's testbench (28 of 30 with the locked one) | ring-01, rev4-02 |
 
 Sign-off runs of release 4.0 were made with 8 threads for synthesis and layout (`PNR_THREADS`,
 `SYNTH_THREADS`), 4 for equivalence proofs and 8 sign-off jobs (`SIGNOFF_JOBS`), as for release 3.0.
@@ -596,11 +616,11 @@ Open items of release 4.0:
   (review finding H1); the aim is stated at 1.08 V at the flops. One more stage on the four crossings
   that set the figure (10 flops) would give a few million years there by the same model; it was not laid
   out (`doc/plan.rst`, section Release 4.0).
-- Global route leaves 14 gcell edges over the router's adjusted capacity against release 3.0's 12 (run
-  chip-07, own row in `signoff/pending`). Detailed routing ends with no marker.
-- The top's setup margin is +0.100 ns (release 3.0: +0.514), on the frame link input `frame_start`
-  into its capture flop (run chip-07); it meets the frame link's budget.
-- The 5 nibbles rest on the routed layout's timing at the slow corner (`D` 7.480 ns in run chip-07): the
+- Global route leaves 15 gcell edges over the router's adjusted capacity against release 3.0's 12 (run
+  ring-01, own row in `signoff/pending`). Detailed routing ends with no marker.
+- The top's setup margin is +0.103 ns (release 3.0: +0.514), on the frame link input `frame_start`
+  into its capture flop (run ring-01); it meets the frame link's budget.
+- The 5 nibbles rest on the routed layout's timing at the slow corner (`D` 7.480 ns in runs chip-07 and ring-01): the
   FPGA's loop from `msg_clk` to `msg_ready` must stay below 13.89 ns for 5 nibbles after a `msg_clk`
   edge, and the interface states 13.86 ns, the bound of the earlier layout (`doc/integration.rst`,
   section Release 4.0). The release's testbench lumps that layout's `D` of 7.545 ns, the longer of the two.
