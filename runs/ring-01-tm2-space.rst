@@ -156,11 +156,16 @@ with the same 3 % margin on the regeneration constants at -40 C. Releases 2.0 an
 
 ``make handoff`` on these databases built the views of all eight levels in 80 s with 4 threads.
 
+The kit's extra DRC rules on release 4.0's new chip (``make decks-extra-goslarite_chip_rev4
+SIGNOFF_JOBS=4``) found no marker: ``drc`` 3 of 3 and ``lvs`` 26 of 26 passed, in 1,853 s, with the
+partition a black box.
+
 What was not run
 ----------------
 
 - A clean ``make signoff`` from a fresh clone. The runs above are of the working checkout on a new
   machine, whose build folder started empty. They ran from committed files: the commits above were
   made before the stages that they change.
-- The kit's extra DRC rules on the new chips; the README gives those of the earlier layouts.
+- The kit's extra DRC rules on the new chips other than release 4.0's; the README gives those of the earlier
+  layouts.
 - The first stages' slews and clock-to-output in the MTBF table were not measured again.

@@ -588,7 +588,7 @@ signoff` builds and signs off all eight configurations.
 | Space beside TopMetal2 wider than 5 um (TM2.bR) | 5 um over a run of more than 50 um | no marker (own check) | ring-01, `make check-tm2-space` |
 | Pad ring and bonding | Pad.dR 25 um, Pad.d1R 11.2 um; release 2.0's bond pads | 25.735 and 12.140 um at all 56; bonding table holds | ring-01, `make rev4-pad-ring-room`, `make rev4-bonding-check` |
 | Floorplan check in CI | its own floorplan | 14 of 14 targets on the placed and on the routed design | ring-01, `make rev4-check-floorplan` |
-| Kit's extra DRC rules | no marker | none (the layout of run chip-07) | chip-07, `make decks-extra-goslarite_chip_rev4` |
+| Kit's extra DRC rules | no marker | none | ring-01, `make decks-extra-goslarite_chip_rev4` |
 | Cells | about 31,000 | 32,560 synthesized (14,894 top, 17,666 partition) | ring-01 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.2% branches; 29 of 30, 19 of 20 with the release's testbench (28 of 30 with the locked one) | ring-01, rev4-02 |
 
