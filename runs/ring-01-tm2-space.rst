@@ -160,6 +160,14 @@ The kit's extra DRC rules on release 4.0's new chip (``make decks-extra-goslarit
 SIGNOFF_JOBS=4``) found no marker: ``drc`` 3 of 3 and ``lvs`` 26 of 26 passed, in 1,853 s, with the
 partition a black box.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 57c0929, with an empty home folder and build/ linked to an empty
+folder, passed 30 of 30 steps in 34 min 23 s beside the kit's extra-rules run on release 4.0 (4 jobs),
+``checks-cases`` with the TopMetal2 cases among them (228 s). Later commits change records and documents
+only.
+
 What was not run
 ----------------
 

@@ -601,8 +601,9 @@ continuous integration (`runs/signoff-clean-07.rst`); in run rev4-03 the release
 chip with 2 jobs. The routed DEFs of releases 1.0 to 3.0 could not be compared byte for byte with those of
 the earlier clean run, whose files went with a replaced machine; their sign-off figures equal the README's,
 and the clean run's record keeps each DEF's SHA-256 sum for the next comparison.
-Continuous integration passed 30 of 30 steps in 22 min 52 s at commit b487c04 on this machine, otherwise
-idle, and in 26 min 42 s at commit 635db42 beside two release sign-off runs, over the 20-minute aim and within the 180-minute limit (28 of 28 in 28 min 9 s at
+Continuous integration passed 30 of 30 steps in 22 min 52 s at commit b487c04 on the earlier machine, otherwise
+idle, in 26 min 42 s at commit 635db42 beside two release sign-off runs, and in 34 min 23 s at commit 57c0929 on
+the present machine beside the kit's extra-rules run on release 4.0 (run ring-01), over the 20-minute aim and within the 180-minute limit (28 of 28 in 28 min 9 s at
 commit 260b69c before the core reset intake bench, on the earlier machine, otherwise idle). Release 4.0's
 own steps take 4 min 50 s of it, the core reset intake bench and its failing case 51 s, and the function
 checks of the partition, the frozen top and release 1.1 with coverage and mutants 11 min 31 s (176, 192
